@@ -1,0 +1,190 @@
+.. ==========================================================================
+.. interface.rst
+.. Gully-TSF ports, transfers and registers
+.. ==========================================================================
+
+======================================
+Gully-TSF Interface
+======================================
+
+1. Ports
+========
+
+Every port of ``tsf`` is listed below. Directions are seen from the block.
+
+======================== ====== ======= =========== ==========================================
+Port                     Dir    Width   Clock       Function
+======================== ====== ======= =========== ==========================================
+``clk``                  in     1                   core clock, 140 MHz
+``cfg_clk``              in     1                   control clock, 25 MHz
+``rst_n``                in     1                   core reset, active low
+``cfg_rst_n``            in     1                   control reset, active low
+``link{k}_valid``        in     1       ``clk``     cluster link k valid, k = 0..3
+``link{k}_data``         in     32      ``clk``     cluster or EOW word
+``link{k}_ready``        out    1       ``clk``     cluster link k ready
+``seg_valid``            out    1       ``clk``     segment word valid
+``seg_data``             out    64      ``clk``     segment word
+``seg_ready``            in     1       ``clk``     segment linker ready
+``cfg_req``              in     1       ``cfg_clk`` control request
+``cfg_we``               in     1       ``cfg_clk`` 1 for a write
+``cfg_addr``             in     12      ``cfg_clk`` register address
+``cfg_wdata``            in     32      ``cfg_clk`` write data
+``cfg_ack``              out    1       ``cfg_clk`` control acknowledge
+``cfg_rdata``            out    32      ``cfg_clk`` read data
+``test_mode``            in     1                   test mode, 0 in ``func``
+``scan_en``              in     1                   scan shift enable, 0 in ``func``
+``scan_in``              in     8                   scan chain inputs
+``scan_out``             out    8                   scan chain outputs, 0 while ``scan_en`` is 0
+======================== ====== ======= =========== ==========================================
+
+The port budgets are listed below. They count from the mean clock arrival at
+the registers. Every input is driven by ``sg13g2_buf_4`` and every output
+loaded with 20 fF.
+
+=========================== ======================= ============== ==============
+Ports                       Mode                    Input (ns)     Output (ns)
+=========================== ======================= ============== ==============
+``link*``                   ``func``                3.6            3.6
+``seg_*``                   ``func``                2.9            2.9
+``cfg_*``                   ``func``                18.0           18.0
+``scan_*``, ``test_mode``   ``func``                3.571          3.571
+every port                  ``shift``               18.0           18.0
+=========================== ======================= ============== ==============
+
+2. Cluster links
+================
+
+2.1 Transfer
+------------
+
+A word is accepted in every ``clk`` cycle in which ``link{k}_valid`` and
+``link{k}_ready`` are both high. ``link{k}_ready`` is driven from a register
+and does not depend on ``link{k}_valid`` in the same cycle. The sender may
+raise ``link{k}_valid`` at any time and must hold the word until it is
+accepted. The word formats are given in the specification, section 4.
+
+2.2 Ready
+---------
+
+``link{k}_ready`` is low in each of the following cases:
+
+1. while the core is in reset, during the vote clear after reset, and while
+   no window is open (run bit clear);
+2. from the cycle after link k's EOW word is accepted until the window
+   closes;
+3. while the link's skid register holds two words.
+
+2.3 Outcomes where transfers meet
+---------------------------------
+
+The outcomes where transfers can meet on one resource are listed below.
+
+================================================ =========================================================
+Case                                             Outcome
+================================================ =========================================================
+Two or more links write one queue bank in a      The bank's round-robin arbiter orders them. The order
+cycle                                            between links is free, the order within a link is kept.
+A cluster for a wire whose queue is full         Accepted, dropped, ``QUEUE_FULL`` + 1.
+A cluster for a wire of another layer            Accepted, dropped, ``WRONG_LINK`` + 1.
+Merge read and crossbar write on one queue        Never on one address (specification, section 6.3).
+bank in a cycle
+Votes on one bin at read distance 1, 2 or 3       Each sees the count left by the one before
+                                                  (specification, section 10.4).
+A window's EOW words complete while the previous  The window stays open with its links held until the
+window is still in the merge unit                 merge unit releases the previous window.
+EOW missing on a link                             Forced close after ``TIMEOUT`` cycles from the first
+                                                  EOW, ``LINK_ERRORS`` + 1.
+================================================ =========================================================
+
+3. Segment link
+===============
+
+A segment word is transferred in every ``clk`` cycle in which ``seg_valid``
+and ``seg_ready`` are both high. Once ``seg_valid`` is high, it and
+``seg_data`` hold until the transfer. ``seg_valid`` is driven from a
+register. A window's words leave in the order of the specification, section
+11.2, and the words of one window leave before any of the next.
+
+4. Control port
+===============
+
+4.1 Transfer
+------------
+
+The control port is a four-phase request/acknowledge port on ``cfg_clk``.
+
+1. The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and (for a
+   write) ``cfg_wdata``, and holds them until ``cfg_ack`` is high.
+2. The block performs the access in the core domain and raises ``cfg_ack``.
+   For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+3. The host drops ``cfg_req``.
+4. The block drops ``cfg_ack``. The host may then start the next transfer.
+
+A request raised before the block is ready for it (``cfg_ack`` still high, or
+the core side of the previous transfer not yet idle) waits. A transfer takes
+about three ``cfg_clk`` cycles and four ``clk`` cycles from ``cfg_req`` to
+``cfg_ack``.
+
+4.2 Outcomes where transfers meet
+---------------------------------
+
+The outcomes where a control transfer meets other activity are listed below.
+
+================================================ =========================================================
+Case                                             Outcome
+================================================ =========================================================
+Write to a table entry or ``THRESHOLD`` during   Only the shadow register changes. The open window keeps
+a window                                         its live settings.
+``COMMIT`` set during a window                   The shadow set is copied at the next window open.
+Write to a counter in the cycle it counts        The write wins: the counter reads 0.
+Request while the core is in reset               Not acknowledged until the core leaves reset, then
+                                                 performed.
+Core reset after the core has performed a        The access has taken effect and the reset then returns
+request, before ``cfg_ack``                      every register to its reset value. If ``cfg_req`` is
+                                                 still high when the core leaves reset, the access is
+                                                 performed again and acknowledged.
+Control reset during a transfer                  ``cfg_ack`` and ``cfg_rdata`` go to 0. A write takes
+                                                 effect if its request reached the core before the reset,
+                                                 so the register holds the old or the new value.
+================================================ =========================================================
+
+5. Registers
+============
+
+Registers are 32 bits wide at word addresses on ``cfg_addr``. Bits not
+listed read 0 and ignore writes. An address not listed reads 0 and ignores
+writes, and its transfer is acknowledged. All registers are in the core
+domain and are reset by ``rst_n`` alone.
+
+The register map is listed below.
+
+========== =================== ====== =========== ==============================================
+Address    Name                Access Reset       Function
+========== =================== ====== =========== ==============================================
+0x000      ``CONTROL``         rw     0x0         bit 0 ``RUN``, bit 1 ``COMMIT``
+0x001      ``STATUS``          ro     0x0         bit 0 vote clear busy, bit 1 window open,
+                                                  bits 15:8 number of the open window
+0x002      ``THRESHOLD``       rw     0x4         bits 9:0, shadow threshold
+0x003      ``TIMEOUT``         rw     0x1000      bits 15:0, EOW timeout in cycles, 0 disables
+0x004      ``LIVE_THRESHOLD``  ro     0x4         bits 9:0, live threshold
+0x010+s    ``TABLE[s]``        rw     see below   bits 9:0 ``base``, bits 23:16 ``slope``,
+                                                  s = 0..15, shadow table
+0x020      ``WINDOWS``         rc     0x0         windows closed
+0x021      ``CLUSTERS``        rc     0x0         clusters written to the queues
+0x022      ``WRONG_LINK``      rc     0x0         cluster words for a wire of another layer
+0x023      ``QUEUE_FULL``      rc     0x0         clusters dropped at a full queue
+0x024      ``LINK_ERRORS``     rc     0x0         windows closed by the timeout
+0x025      ``PAIRS``           rc     0x0         radius pairs issued
+0x026      ``OUT_OF_RANGE``    rc     0x0         votes dropped outside the bin range
+0x027      ``SEGMENTS``        rc     0x0         segment words sent
+========== =================== ====== =========== ==============================================
+
+``TABLE[s]`` resets to ``base = 64 s`` and ``slope = 16``.
+
+``RUN`` enables the opening of windows (specification, section 7.1). Writing
+1 to ``COMMIT`` requests the copy of the shadow table and threshold to the
+live set at the next window open. ``COMMIT`` reads 1 until the copy is made.
+Writing 0 to ``COMMIT`` has no effect.
+
+The counters (access rc) are 16 bits wide and wrap. Any write sets a counter
+to 0. A counter counts every event of a cycle, up to four in one cycle.

@@ -1,0 +1,629 @@
+.. ==========================================================================
+.. specification.rst
+.. Gully-TSF segment finder specification
+.. ==========================================================================
+
+==========================================
+Gully-TSF Track Segment Finder
+==========================================
+
+1. Design
+=========
+
+Gully-TSF is the track segment finder of one sector of a helium drift
+chamber. The sector has 64 sense wires in four staggered layers. The block
+accepts peak-detected cluster words on four links, converts each drift time
+to a distance, queues the clusters of each wire and closes a window when every
+link has delivered its end-of-window word. It then pairs the earliest
+clusters of adjacent wires in neighbouring layers, computes the four lines
+tangent to both drift circles of each pair, votes the lines into a histogram
+of 1,024 bins and sends the local maxima of the histogram to the segment
+linker as 64-bit segment words.
+
+The block is one level named ``tsf`` with top module ``tsf``. It is
+implemented in IHP SG13G2 at 140 MHz with 12 two-port SRAM macros. The
+parameter ``WIRES`` sets the number of wires (48 to 80, a multiple of 8) and
+is 64. All figures in this document are for ``WIRES`` = 64.
+
+Most windows carry no hits. The design therefore stops the clock of every
+region that has no work, and accesses no macro in a window without clusters.
+
+2. Sector geometry
+==================
+
+2.1 Wires and layers
+--------------------
+
+Wire ``w`` (0 to 63) lies in layer ``L = w[5:4]`` at index ``i = w[3:0]``.
+Positions are given in distance units of 1/1024 of the wire pitch. The
+layer spacing is 1,024 units. Odd layers are staggered by half a pitch.
+
+The wire position is listed below.
+
+============ =====================================
+Coordinate   Value (units)
+============ =====================================
+x            1024 i + 512 (L mod 2) + 512
+y            1024 L
+============ =====================================
+
+2.2 Adjacent-wire pairs
+-----------------------
+
+A pair joins wire ``a`` of layer ``L`` (0 to 2) with a wire ``b`` of layer
+``L + 1`` whose cell overlaps it in the stagger. For even ``L`` the partners
+of index ``i`` are ``i - 1`` and ``i``. For odd ``L`` they are ``i`` and
+``i + 1``. Partners outside 0 to 15 do not exist. Each layer pair has 31
+pairs, so the sector has 93. The horizontal offset ``dx = x(b) - x(a)`` of a
+pair is always +512 or -512.
+
+3. Data flow and units
+======================
+
+The units are listed in data-flow order. Each is one module in its own file.
+
+====================== ======================= =================================================
+Unit                   Module                  Function
+====================== ======================= =================================================
+Link ingress (x4)      ``tsf_link_in``         skid register, EOW detection, wrong-link check
+Distance converter(x4) ``tsf_distance``        drift time to distance, 2 stages
+Queue write crossbar   ``tsf_queue_xbar``      4 links to 8 queue banks, round-robin per bank
+Queue bank (x8)        ``tsf_queue_bank``      queue macro, per-wire pointers, read capture
+Window sequencer       ``tsf_window_seq``      window open and close, hit maps, root gate enables
+Merge unit             ``tsf_merge``           head registers, radius pair issue
+Tangent lane (x4)      ``tsf_tangent_lane``    one tangent per lane, 5 stages, bin and bank
+Vote crossbar          ``tsf_vote_xbar``       4 votes to 4 banks, stall on conflict
+Vote bank (x4)         ``tsf_vote_bank``       read, capture, modify, write with forwarding
+Candidate list         ``tsf_candidates``      8 entries, local-maximum pass
+Segment output         ``tsf_seg_out``         segment words, valid/ready
+Control port           ``tsf_cfg_port``        request/acknowledge port on ``cfg_clk``
+Registers and counters ``tsf_regs``            shadow and live settings, run bit, counters
+Wrappers               ``tsf_sram_256x32``,    kit macros and cells
+                       ``tsf_sram_256x16``,
+                       ``tsf_clock_gate``,
+                       ``tsf_sync``,
+                       ``tsf_reset_sync``
+====================== ======================= =================================================
+
+Link ``k`` carries the wires of layer ``k``. Every cluster of one wire
+arrives on that link in drift-time order, and the crossbar never reorders the
+words of one link. The head of each wire's queue therefore holds its earliest
+clusters.
+
+4. Link words
+=============
+
+4.1 Cluster word
+----------------
+
+Each link carries 32-bit words on ``link{k}_data``. Bit 31 tells a cluster
+word from an end-of-window (EOW) word.
+
+The cluster word fields are listed below.
+
+========= ============ =========================================================
+Bits      Field        Meaning
+========= ============ =========================================================
+31        ``eow``      0
+30:25     ``wire``     wire number ``w`` (0 to 63)
+24:13     ``time``     drift time in TDC ticks, unsigned
+12:5      ``amp``      cluster amplitude, unsigned
+4:0       reserved     ignored
+========= ============ =========================================================
+
+A cluster word whose wire is not of layer ``k`` (``wire[5:4] != k``) is
+accepted, dropped and counted in ``WRONG_LINK``. A word whose wire number is
+``WIRES`` or more is treated the same way. The amplitude is not used by the
+segment finder and is not stored.
+
+4.2 End-of-window word
+----------------------
+
+An EOW word has bit 31 set. Bits 30 to 0 are reserved and ignored.
+
+5. Distance conversion
+======================
+
+Each link has its own converter. All four share the live table of 16
+segments, each with a 10-bit ``base`` and an 8-bit ``slope``. The time is
+split into the segment ``s = time[11:8]`` and the fraction ``f = time[7:0]``.
+
+.. code-block:: text
+
+   d = base[s] + ((slope[s] * f) >> 6)        saturated at 1023
+
+The distance ``d`` is a 10-bit unsigned number in distance units. The reset
+table has ``base[s] = 64 s`` and ``slope[s] = 16``, which gives
+``d = time / 4``.
+
+6. Cluster queues
+=================
+
+6.1 Banks and addresses
+-----------------------
+
+Eight queue banks hold 32 entries for each of 64 wires. Wire ``w`` of layer
+``L`` at index ``i`` is held in bank ``q = (i + 2 L) mod 8`` in slot
+``{L, i[3]}`` (3 bits). An entry ``e`` (0 to 31) of the wire's circular
+queue lies at macro address ``{slot, e}``. The two wires of every adjacent
+pair lie in different banks, and each link writes all eight banks.
+
+The queue word is listed below.
+
+========= ============ ===============================
+Bits      Field        Meaning
+========= ============ ===============================
+9:0       ``dist``     distance (section 5)
+31:10     reserved     written as 0
+========= ============ ===============================
+
+6.2 Write crossbar
+------------------
+
+Each bank accepts one write per cycle on its port B. When several links
+present a word for one bank in the same cycle, a round-robin arbiter of that
+bank grants one of them and the others wait. A waiting link holds its word
+and every later word of that link, so a link's words are written in the
+order in which they were accepted.
+
+6.3 Pointers
+------------
+
+Each wire has three 6-bit pointers (entry index plus a wrap bit): ``head``,
+``window_end`` and ``tail``. Entries from ``head`` to ``window_end`` belong
+to the closed window, entries from ``window_end`` to ``tail`` to the open
+window. A cluster is appended at ``tail``. A cluster for a wire whose queue
+holds 32 entries is dropped and counted in ``QUEUE_FULL``.
+
+At window close each wire keeps at most its first two entries of the closing
+window for the merge unit and releases the rest:
+``window_end = head + min(2, tail - head)`` and ``tail = window_end``.
+Clusters of the new open window are appended from there on, so the open
+window has at least 30 free entries at once. When the merge unit has read a
+wire's kept entries, it releases them and ``head = window_end``.
+
+The merge unit reads a wire's entries only after window close, and close
+waits until every cluster accepted before the last EOW word has been written.
+Writes of the open window never reach the two kept entries. A read and a
+write therefore never meet one address in one cycle.
+
+7. Windows
+==========
+
+7.1 Open and close
+------------------
+
+After a core reset all links are not ready. The first window opens in the
+first cycle in which the run bit is set and the clear of the vote banks
+(section 10.5) has finished. Each later window opens in the cycle in which
+the previous one closes, provided the run bit is set. While the run bit is
+clear no window opens, and the window that is open goes on to its close.
+
+Windows are numbered from 0 after each core reset. The number is 8 bits and
+wraps.
+
+While a window is open, link ``k`` is ready except when its skid register is
+full. Once link ``k`` has delivered its EOW word, it holds ``link{k}_ready``
+low until the window closes, so no word of the next window joins the closing
+one.
+
+A window closes when all four EOW words have been accepted and every cluster
+accepted before them has been written to its queue. At most one closed window
+is in flight: a window whose EOW words are complete while the merge unit
+still holds the previous window stays open, with its links held, until the
+merge unit releases the previous one.
+
+7.2 Timeout
+-----------
+
+A 16-bit counter starts with the first EOW word of a window. When it reaches
+``TIMEOUT`` cycles before all four EOW words have arrived, the window is
+closed as if they had, and ``LINK_ERRORS`` is incremented once. The words
+that a link sends after a forced close belong to the next window. A
+``TIMEOUT`` of 0 disables the timeout.
+
+7.3 Settings and commit
+-----------------------
+
+The distance table and the threshold are written into shadow registers
+through the control port. Setting the commit bit requests a copy. The copy
+from the shadow to the live set is made at the next window open, and the
+commit bit then reads 0. The first window after a core reset opens only when
+the run bit is set, so settings committed before the run bit are copied at
+that open and used for the first window.
+
+Each window is converted with the live table that was copied at or before
+its open. Because the next window opens only when the closing window's
+clusters have all been written, no cluster of the closing window is
+converted with the new table. The threshold of a window is the live
+threshold at its open. It is carried with the window's radius pairs, so a
+window is judged with its own threshold even while the next window's
+settings are live.
+
+8. Merge unit
+=============
+
+At close the window sequencer hands the merge unit the hit map of the
+closed window (one bit for each wire with at least one kept entry) and the
+number of kept entries of each wire (1 or 2). The merge unit reads the kept
+entries into head registers and issues radius pairs.
+
+A radius pair ``(a, b, ra, rb)`` joins one kept cluster of wire ``a`` with
+one of wire ``b`` of an adjacent pair. The pairs of a window are issued in
+this order:
+
+1. layer pair ``L`` = 0, 1, 2;
+2. within it, index ``i`` of wire ``a`` ascending;
+3. for one ``a``, partner ``b`` ascending;
+4. for one wire pair, the clusters (a0, b0), (a0, b1), (a1, b0), (a1, b1),
+   where 0 is the earlier cluster, leaving out those that do not exist.
+
+A full window therefore has at most 372 radius pairs. Each pair carries its
+window's number and threshold, and the last pair of a window is marked.
+A window without radius pairs sends nothing downstream and has no
+segments. After the last read of a window the merge unit releases it.
+
+9. Tangent lanes
+================
+
+Lane ``j`` computes one tangent line for each radius pair. A line is given by
+its position ``x_line(y)`` under the small-angle approximation used
+throughout the block. It touches the drift circle of wire ``c`` on the side
+``s_c`` (+1 or -1) at ``x_line(y(c)) = x(c) + s_c r_c``.
+
+The lanes are listed below.
+
+====== =========== ====== ======
+Lane   Tangent     s_a    s_b
+====== =========== ====== ======
+0      outer +     +1     +1
+1      outer -     -1     -1
+2      inner +     +1     -1
+3      inner -     -1     +1
+====== =========== ====== ======
+
+For a pair whose wire ``a`` is in layer ``L``, the lane computes the slope
+numerator ``u`` (the change of ``x`` over one layer spacing) and the offset
+``x0`` at the reference height ``y = 1536`` between layers 1 and 2, with
+signed integer arithmetic. The division by 2 rounds towards minus infinity
+(arithmetic shift).
+
+.. code-block:: text
+
+   u   = dx + s_b rb - s_a ra
+   x0  = x(a) + s_a ra + (((3 - 2 L) u) >>> 1)
+
+The vote is valid when ``-2048 <= u <= 2047`` and ``0 <= x0 <= 16383``.
+Otherwise it is dropped and counted in ``OUT_OF_RANGE``.
+
+A valid vote goes to bin ``{sbin, obin}`` of 10 bits, with the slope bin
+``sbin = (u + 2048) >> 7`` and the offset bin ``obin = x0 >> 9``, each 5 bits.
+
+10. Vote banks
+==============
+
+10.1 Bin mapping
+----------------
+
+Bin ``{sbin, obin}`` lies in vote bank ``sbin[1:0]`` at address
+``{sbin[4:2], obin}``. The four tangents of a pair differ mostly in slope, so
+the two low slope bits spread them best. The bank-conflict statistics of the
+reference model for radius pairs with random radii of 0 to 700 units give a
+mean of 0.46 conflict cycles per pair for this mapping. The other mappings
+evaluated are listed below with the same statistic.
+
+=============================== ===================
+Bank                            Conflict cycles
+=============================== ===================
+``sbin[1:0]``                   0.46
+``(sbin + 2 obin) mod 4``       0.49
+``(sbin + obin) mod 4``         0.52
+``sbin[1:0] ^ obin[1:0]``       0.80
+``obin[1:0]``                   1.41
+=============================== ===================
+
+10.2 Crossbar and conflicts
+---------------------------
+
+The crossbar sends each valid vote of a radius pair to its bank, one vote per
+bank per cycle. Votes of one pair for one bank go in lane order. While a
+pair has votes left, the lanes and the merge unit stall. A pair therefore
+takes ``1 + C`` cycles, where the conflict count ``C`` is the largest number
+of its valid votes in one bank less one, or 0 when it has no valid vote.
+
+10.3 Word and pipeline
+----------------------
+
+Each vote bank word holds a 6-bit vote tag in bits 15:10 and a 10-bit count in
+bits 9:0. A vote is processed in four stages.
+
+======== =========================================================
+Stage    Action
+======== =========================================================
+read     address on port A
+capture  macro output registered
+modify   tag compare, forwarding, saturating increment, candidates
+write    word ``{tag, count}`` written on port B
+======== =========================================================
+
+The stored count is used only if the stored tag equals the vote's tag and
+otherwise reads as 0. The new count is the old count plus one, saturated at
+1023.
+
+10.4 Forwarding
+---------------
+
+A vote whose read follows that of an earlier vote with the same bin and tag by
+1, 2 or 3 cycles takes the count from the pipeline and not from the macro. At
+distance 3 the macro's read meets the earlier vote's write on one address in
+one cycle and returns an undefined word, which is discarded. The result
+equals that of votes applied one at a time in order.
+
+10.5 Tags, sweep and clear
+--------------------------
+
+The vote tag is 0 after reset and advances by one after each window that
+issued at least one radius pair. After each such window, a sweep writes zero
+to 8 words of every bank, at addresses ``{sweep, 3'b000}`` to
+``{sweep, 3'b111}``, and the 5-bit ``sweep`` counter advances. Every word is
+then rewritten within 32 tag steps, and the 6-bit tag never meets a word
+written 64 steps earlier. The first radius pair of the next window waits until
+the sweep and the hand-off to the local-maximum pass are done. A window
+without radius pairs advances no tag and touches no macro.
+
+After every core reset all 256 words of each vote bank are written to zero,
+the four banks in parallel, in 256 cycles. No link is ready before this
+clear has finished.
+
+11. Candidates and segments
+===========================
+
+11.1 Candidate list
+-------------------
+
+The candidate list has eight entries, two for each vote bank, each holding a
+bin and its count. A bin is only ever held in the entries of its own bank,
+so each bank updates its two entries once per cycle. In the modify stage of
+every vote, with new count ``c`` and the window's threshold
+``T = max(THRESHOLD, 1)``:
+
+1. if the bin is held in an entry, the entry's count becomes ``c``;
+2. otherwise, if ``c >= T`` and an entry of the bank is free, the bin takes
+   the free entry with the lower index;
+3. otherwise, if ``c >= T`` and ``c`` is greater than the smaller count of
+   the two entries, the bin replaces the entry with the smaller count, or
+   entry 1 when both counts are equal;
+4. otherwise the list is unchanged.
+
+11.2 Local-maximum pass
+-----------------------
+
+When the last vote of a window has been modified, the candidate list is handed
+to the local-maximum pass and cleared for the next window. An entry ``e`` is
+a local maximum unless another entry ``f`` lies in its neighbourhood
+(``|sbin(f) - sbin(e)| <= 1`` and ``|obin(f) - obin(e)| <= 1``) and has a
+greater count, or an equal count and a lower bin number.
+
+Every local maximum is sent as a segment word. They leave in order of
+descending count, and equal counts in order of ascending bin. A window with
+no local maximum sends nothing. If the segment output has not sent every word
+of the previous window when a window's last vote is modified, that hand-off
+waits, and the next window's radius pairs wait behind it.
+
+11.3 Segment word
+-----------------
+
+The segment word fields are listed below.
+
+========= ============ =====================================================
+Bits      Field        Meaning
+========= ============ =====================================================
+63:56     ``window``   window number (section 7.1)
+55        ``last``     last segment word of the window
+54:52     ``rank``     position in the window's order, 0 first
+51:42     ``bin``      bin ``{sbin, obin}``
+41:32     ``count``    votes in the bin
+31:23     ``pairs``    radius pairs of the window, saturated at 511
+22:0      reserved     0
+========= ============ =====================================================
+
+12. Latency and throughput
+==========================
+
+Latency is counted from the cycle in which the last EOW word of a window is
+accepted to the first cycle in which ``seg_valid`` is high with a word of that
+window. For a window holding one hit pair (one cluster on each of two adjacent
+wires, one radius pair, threshold 1) it is at most 22 cycles.
+
+The planned budget is listed below. ``C`` is the pair's conflict count
+(0 to 3).
+
+=========================================================== ========
+Step                                                        Cycles
+=========================================================== ========
+EOW ingress, window close, overlapping the last queue write 4
+Queue read address, macro read and capture                  2
+Radius pair register                                        1
+Tangent lanes                                               5
+Vote crossbar and bank read address                         1
+Bank read and capture                                       2
+Modify and candidate update                                 1
+Local-maximum pass and output register                      2
+Total                                                       18 + C
+=========================================================== ========
+
+A window with ``N`` radius pairs reaches its first segment word after about
+``T_1 + (N - 1) + C`` cycles, where ``C`` is the sum of its pairs' conflict
+counts and ``T_1`` the latency of a one-pair window without conflict. The
+sustained rate is one radius pair per cycle when no two votes of a pair meet
+in one bank. The bench measures it as
+``100 * sum(N - 1) / sum(T_N - T_1 - C)`` over the full windows of the
+full-occupancy workload, which must be at least 98.
+
+13. Clocks, resets and modes
+============================
+
+13.1 Clocks
+-----------
+
+The clocks are listed below.
+
+=========== ========== ================================ ===========
+Port        Domain     Function                         Shift mode
+=========== ========== ================================ ===========
+``clk``     core       140 MHz (7.142 ns)               25 MHz
+``cfg_clk`` control    25 MHz, asynchronous to ``clk``  25 MHz
+=========== ========== ================================ ===========
+
+13.2 Resets
+-----------
+
+Both resets assert asynchronously and are released through a two-stage
+synchronizer in their own domain. The minimum lengths are listed below.
+
+============== ========= ======================= ================================
+Port           Domain    Minimum length          Clears
+============== ========= ======================= ================================
+``rst_n``      core      3 ``clk`` cycles        all core state, then the vote clear
+``cfg_rst_n``  control   3 ``cfg_clk`` cycles    the control port's ``cfg_clk`` side
+============== ========= ======================= ================================
+
+A core reset alone discards the open and the closed window, the queues, the
+candidate list and any segment word not yet sent. It returns every register
+of ``tsf_regs`` to its reset value, including the shadow and live settings
+and the run bit, and clears the counters. The links stay not ready until the
+vote clear has finished and the run bit has been set again. A control
+request that reaches the core during its reset is not served until the core
+leaves reset.
+
+A control reset alone returns ``cfg_ack`` and ``cfg_rdata`` to 0 and drops
+the request held by the port. The core's registers keep their values. A
+write whose request reached the core before the reset has taken effect,
+and one that had not is lost. The port accepts a new request once the core
+has seen the request drop.
+
+The ports behind a reset accept nothing while it lasts: the links are not
+ready, ``seg_valid`` is low and ``cfg_ack`` is low.
+
+13.3 Modes
+----------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1 and every register shifts at 25 MHz. In ``func`` both are
+0.
+
+14. Clock gating
+================
+
+The clock enters on the west edge and runs along the strip's centreline to
+the root at the centre. Six root clock gates sit at the root, one for each
+region below. The window sequencer registers each root gate's enable one
+cycle ahead of the cycle that it enables. A region's enable is set in cycle
+``t`` when the region or the unit feeding it holds work in cycle ``t - 1``.
+
+The regions are listed below.
+
+================ ================================================ =================
+Region           Units                                            Idle window
+================ ================================================ =================
+input            link ingress, distance converters, crossbar      running
+queue            queue banks and their macros                     stopped
+merge            merge unit                                       stopped
+lanes            tangent lanes, vote crossbar                     stopped
+vote             vote banks and their macros, candidate list      stopped
+output           segment output                                   stopped
+================ ================================================ =================
+
+Synthesis adds leaf gates for every register group with an enable. Every
+clock gate is ``sg13g2_slgcp_1``, whose test enable is ``scan_en`` or
+``test_mode``. The window sequencer, registers, control port and
+synchronizers run on the ungated clocks.
+
+In an idle window (EOW words only) no macro is enabled. Both enables of
+every macro (``A_MEN``, ``B_MEN``) are low in at least 98 % of the cycles of
+the idle workload.
+
+15. Memories
+============
+
+Every memory is a kit macro behind a wrapper. Port A reads and port B writes
+in every bank. The BIST pins are tied inactive, and ``A_DLY`` and ``B_DLY``
+are tied high, as the macro datasheet requires.
+
+========================= ===================================== ======= ===================
+Use                       Macro                                 Count   Size (um)
+========================= ===================================== ======= ===================
+Cluster queues            ``RM_IHPSG13_2P_256x32_c2_bm_bist``   8       702.83 x 136.97
+Vote bins                 ``RM_IHPSG13_2P_256x16_c2_bm_bist``   4       419.95 x 136.97
+========================= ===================================== ======= ===================
+
+The macros' clock-to-output time is 5.3 ns at the slow corner against the
+7.142 ns period, so every macro output is captured in a register with no
+logic between.
+
+16. Floorplan
+=============
+
+The outline is a strip of about 4:1 with its long axis east to west. It is
+set at RTL freeze from 52 % utilization, counted as standard-cell plus macro
+area over the core area. The planning estimate is 0.60 mm2 of cells after
+scan and 1.00 mm2 of macros, which gives a core of about 3,510 x 878 um.
+Data flows from the south edge to the north edge.
+
+The regions are listed from south to north. ``x`` is measured from the west
+core edge.
+
+================ ============== =========== =====================================================
+Region           x (um)         y (um)      Contents
+================ ============== =========== =====================================================
+West block       0 to 300       all         clock, reset and test pins, control port, counters
+Queue row A      340 to 3,510   0 to 137    Q0 to Q3, mirrored (MX), pins facing north
+Queue channel    340 to 3,510   137 to 400  ingress, converters, crossbar, pointers, merge unit
+Queue row B      340 to 3,510   400 to 537  Q4 to Q7, R0, pins facing south
+Centre band      340 to 3,510   537 to 741  lanes, vote crossbar, vote pipelines, sequencer, root
+Vote row         centred        741 to 878  V0, V1, output unit, V2, V3; R0, pins facing south
+================ ============== =========== =====================================================
+
+Bank ``k`` of row A sits below bank ``k + 4`` of row B. Macros keep gaps and
+halos of at least 40 um. The link pins sit on the south edge above their
+banks, and the segment pins on the north edge between V1 and V2.
+
+17. Power grid
+==============
+
+Signals use Metal1 to TopMetal1. TopMetal2 carries power, with TopMetal1
+straps, Metal1 rails and Metal5 stripes over the macros to reach their Metal4
+supply pins. ``VDDARRAY`` joins ``VDD``. Each rail is fed at five taps on
+TopMetal2 on the strip's centreline, at ``x = (2k - 1) W / 10`` for k = 1 to
+5, where ``W`` is the die width. The static drop limit is 2 % per rail at
+1.25 times the full-occupancy power, which is 1.6 % at the workload's own
+power.
+
+18. Power workloads
+===================
+
+The three power workloads run windows at a period of 1,024 cycles, long
+enough for a full window (372 radius pairs and about 170 conflict cycles)
+to be processed within it.
+
+============ =================== ==================================================
+Run          Occupancy           Window contents
+============ =================== ==================================================
+workload     full                every wire hit, 2 to 4 clusters a wire
+quarter      quarter             16 of the 64 wires hit, 2 to 4 clusters a wire
+idle         none                EOW words only
+============ =================== ==================================================
+
+Idle standard-cell power must be at most 15 % of that of the full run, and
+quarter-occupancy power at most 40 %. Standard-cell power is total power less
+macro power.
+
+19. Test
+========
+
+The design is fully scanned with at most 8 chains, each within one clock
+domain and none ending on a synchronizer's first stage. The scan ports stand
+in the RTL with their outputs tied low until insertion. Each scan output is
+gated by ``scan_en``, so the test pins are constant in ``func``. Clock gates
+pass the clock while ``scan_en`` or ``test_mode`` is 1, and the reset
+synchronizers are bypassed while ``test_mode`` is 1.
