@@ -140,9 +140,14 @@ Write to a counter in the cycle it counts        The write wins: the counter rea
 Request while the core is in reset               Not acknowledged until the core leaves reset, then
                                                  performed.
 Core reset after the core has performed a        The access has taken effect and the reset then returns
-request, before ``cfg_ack``                      every register to its reset value. If ``cfg_req`` is
-                                                 still high when the core leaves reset, the access is
-                                                 performed again and acknowledged.
+request, before ``cfg_ack``                      every register to its reset value. If ``cfg_ack`` has
+                                                 not returned to 0 when the core leaves reset, the access
+                                                 is performed again. A read then returns the value from
+                                                 before the reset, the reset value, or a bitwise mix of
+                                                 the two.
+``COMMIT`` written in the cycle of a window open A pending copy is made and ``COMMIT`` stays set, so the
+                                                 copy is made again at the next open. A shadow write in
+                                                 that cycle is not part of the first copy.
 Control reset during a transfer                  ``cfg_ack`` and ``cfg_rdata`` go to 0. A write takes
                                                  effect if its request reached the core before the reset,
                                                  so the register holds the old or the new value.

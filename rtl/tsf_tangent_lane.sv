@@ -1,0 +1,192 @@
+// ==========================================================================
+// tsf_tangent_lane.sv
+// One tangent line per radius pair, binned
+// ==========================================================================
+
+module tsf_tangent_lane #(
+    parameter int LANE = 0
+) (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       advance,
+    input  logic       pair_take,
+    input  logic [1:0] pair_layer,
+    input  logic [3:0] pair_index_a,
+    input  logic [3:0] pair_index_b,
+    input  logic [9:0] pair_radius_a,
+    input  logic [9:0] pair_radius_b,
+    input  logic       pair_last,
+    output logic       early_valid,
+    output logic [1:0] early_bank,
+    output logic       vote_valid,
+    output logic       vote_out_of_range,
+    output logic [1:0] vote_bank,
+    output logic [7:0] vote_address,
+    output logic       vote_last,
+    output logic       busy
+);
+
+    // Lanes 0 and 2 touch circle a on its + side, lanes 0 and 3 circle b.
+    localparam bit SIDE_A_NEGATIVE = (LANE == 1) || (LANE == 3);
+    localparam bit SIDE_B_NEGATIVE = (LANE == 1) || (LANE == 2);
+
+    logic [5:1] present;
+
+    // ----------------------------------------------------------------------
+    // Stage 1: pair capture
+    // ----------------------------------------------------------------------
+
+    logic [1:0] layer_1;
+    logic [3:0] index_a_1;
+    logic [3:0] index_b_1;
+    logic [9:0] radius_a_1;
+    logic [9:0] radius_b_1;
+    logic       last_1;
+
+    always_ff @(posedge clk) begin
+        if (pair_take) begin
+            layer_1    <= pair_layer;
+            index_a_1  <= pair_index_a;
+            index_b_1  <= pair_index_b;
+            radius_a_1 <= pair_radius_a;
+            radius_b_1 <= pair_radius_b;
+            last_1     <= pair_last;
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Stage 2: slope numerator and tangent point
+    // ----------------------------------------------------------------------
+
+    logic signed [17:0] position_a;
+    logic signed [17:0] position_b;
+    logic signed [17:0] signed_radius_a;
+    logic signed [17:0] signed_radius_b;
+
+    // Wire b sits one layer up, so its stagger is the opposite of wire a.
+    assign position_a = $signed({4'b0, index_a_1, 10'b0}) + (layer_1[0] ? 18'sd1024 : 18'sd512);
+    assign position_b = $signed({4'b0, index_b_1, 10'b0}) + (layer_1[0] ? 18'sd512 : 18'sd1024);
+
+    assign signed_radius_a = SIDE_A_NEGATIVE ? -$signed({8'b0, radius_a_1}) : $signed({8'b0, radius_a_1});
+    assign signed_radius_b = SIDE_B_NEGATIVE ? -$signed({8'b0, radius_b_1}) : $signed({8'b0, radius_b_1});
+
+    logic signed [17:0] slope_2;
+    logic signed [17:0] point_2;
+    logic [1:0]         layer_2;
+    logic               last_2;
+
+    always_ff @(posedge clk) begin
+        if (advance && present[1]) begin
+            slope_2 <= position_b - position_a + signed_radius_b - signed_radius_a;
+            point_2 <= position_a + signed_radius_a;
+            layer_2 <= layer_1;
+            last_2  <= last_1;
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Stage 3: offset at the reference height
+    // ----------------------------------------------------------------------
+
+    // (3 - 2L) u for the layer of wire a; layer 3 never carries wire a.
+    logic signed [17:0] slope_scaled;
+
+    always_comb begin
+        case (layer_2)
+            2'd0:    slope_scaled = slope_2 + (slope_2 <<< 1);
+            2'd1:    slope_scaled = slope_2;
+            2'd2:    slope_scaled = -slope_2;
+            default: slope_scaled = -(slope_2 + (slope_2 <<< 1));
+        endcase
+    end
+
+    logic signed [17:0] offset;
+    logic [17:9]        offset_3;
+    logic               slope_in_range_3;
+    logic [4:0]         slope_bin_3;
+    logic               last_3;
+
+    assign offset = point_2 + (slope_scaled >>> 1);
+
+    always_ff @(posedge clk) begin
+        if (advance && present[2]) begin
+            offset_3         <= offset[17:9];
+            slope_in_range_3 <= (slope_2 >= -18'sd2048) && (slope_2 <= 18'sd2047);
+            slope_bin_3      <= {~slope_2[11], slope_2[10:7]};
+            last_3           <= last_2;
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Stage 4: range check and bin
+    // ----------------------------------------------------------------------
+
+    logic       in_range;
+    logic       valid_4;
+    logic       out_of_range_4;
+    logic [4:0] slope_bin_4;
+    logic [4:0] offset_bin_4;
+    logic       last_4;
+
+    assign in_range = slope_in_range_3 && (offset_3[17:14] == 4'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_4        <= 1'b0;
+            out_of_range_4 <= 1'b0;
+            last_4         <= 1'b0;
+        end else if (advance) begin
+            valid_4        <= present[3] && in_range;
+            out_of_range_4 <= present[3] && !in_range;
+            last_4         <= present[3] && last_3;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance && present[3]) begin
+            slope_bin_4  <= slope_bin_3;
+            offset_bin_4 <= offset_3[13:9];
+        end
+    end
+
+    assign early_valid = valid_4;
+    assign early_bank  = slope_bin_4[1:0];
+
+    // ----------------------------------------------------------------------
+    // Stage 5: vote register
+    // ----------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            vote_valid        <= 1'b0;
+            vote_out_of_range <= 1'b0;
+            vote_last         <= 1'b0;
+        end else if (advance) begin
+            vote_valid        <= valid_4;
+            vote_out_of_range <= out_of_range_4;
+            vote_last         <= last_4;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance && present[4]) begin
+            vote_bank    <= slope_bin_4[1:0];
+            vote_address <= {slope_bin_4[4:2], offset_bin_4};
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Stage occupancy
+    // ----------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            present <= '0;
+        end else if (advance) begin
+            present <= {present[4:1], pair_take};
+        end
+    end
+
+    assign busy = |present;
+
+endmodule

@@ -1,0 +1,240 @@
+// ==========================================================================
+// tsf_window_seq.sv
+// Window sequencer and root clock gate enables
+// ==========================================================================
+
+module tsf_window_seq #(
+    parameter  int WIRES = 64,
+    localparam int BANKS = WIRES / 8
+) (
+    input  logic                   clk,
+    input  logic                   rst_n,
+
+    // Registers
+    input  logic                   run,
+    input  logic [15:0]            timeout,
+    input  logic [9:0]             live_threshold,
+    output logic                   window_opening,
+    output logic                   window_open,
+    output logic [7:0]             window_number,
+
+    // Link ingress and crossbar
+    input  logic [3:0]             eow_accepted,
+    input  logic [3:0]             link_forced,
+    input  logic [3:0]             wrong_link,
+    input  logic [3:0]             eow_at_head,
+    input  logic                   input_busy,
+    input  logic                   cluster_busy,
+    output logic                   force_eow,
+    output logic                   close_pulse,
+
+    // Queue banks
+    input  logic [BANKS-1:0]       bank_write_event,
+    input  logic [BANKS-1:0]       bank_full_event,
+    input  logic [BANKS-1:0][15:0] bank_open_count,
+    input  logic                   queue_busy,
+    output logic                   read_start,
+
+    // Merge unit
+    output logic [WIRES-1:0][1:0]  closed_count,
+    output logic [7:0]             closed_window,
+    output logic [9:0]             closed_threshold,
+    input  logic                   merge_release,
+    input  logic                   merge_busy,
+
+    // Back end
+    input  logic                   vote_clear_busy,
+    input  logic                   lanes_busy,
+    input  logic                   vote_busy,
+    input  logic                   output_busy,
+
+    // Counter events
+    output logic                   count_windows,
+    output logic [2:0]             count_clusters,
+    output logic [2:0]             count_wrong_link,
+    output logic [2:0]             count_queue_full,
+    output logic                   count_link_error,
+
+    // Root clock gates
+    output logic                   enable_input,
+    output logic                   enable_queue,
+    output logic                   enable_merge,
+    output logic                   enable_lanes,
+    output logic                   enable_vote,
+    output logic                   enable_output
+);
+
+    // ----------------------------------------------------------------------
+    // Close
+    // ----------------------------------------------------------------------
+
+    logic in_flight;
+    logic has_clusters;
+    logic close_now;
+    logic hits_now;
+    logic open_now;
+
+    // The EOW words reach the crossbar head only after every earlier word of
+    // their link has been granted, so the last queue write is already in the
+    // macro input registers when all four are there.
+    assign close_now = window_open
+                    && (eow_at_head == 4'b1111)
+                    && !close_pulse
+                    && (!in_flight || merge_release);
+
+    assign hits_now = has_clusters || (bank_write_event != '0);
+
+    assign open_now = run && !vote_clear_busy && !window_open && !close_pulse;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_open    <= 1'b0;
+            window_opening <= 1'b0;
+            close_pulse    <= 1'b0;
+            read_start     <= 1'b0;
+            in_flight      <= 1'b0;
+            has_clusters   <= 1'b0;
+            window_number  <= '0;
+        end else begin
+            close_pulse    <= close_now;
+            read_start     <= close_now && hits_now;
+            window_opening <= close_now ? run : open_now;
+
+            if (close_now) begin
+                window_open <= run;
+            end else if (open_now) begin
+                window_open <= 1'b1;
+            end
+
+            if (close_now) begin
+                in_flight <= hits_now;
+            end else if (merge_release) begin
+                in_flight <= 1'b0;
+            end
+
+            if (close_now) begin
+                has_clusters <= 1'b0;
+            end else if (bank_write_event != '0) begin
+                has_clusters <= 1'b1;
+            end
+
+            if (close_pulse) begin
+                window_number <= window_number + 8'd1;
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Closed window
+    // ----------------------------------------------------------------------
+
+    logic [WIRES-1:0][1:0] open_count;
+
+    for (genvar w = 0; w < WIRES; w++) begin : g_open_count
+        localparam int LAYER = w / 16;
+        localparam int INDEX = w % 16;
+        localparam int BANK  = (INDEX + 2 * LAYER) % BANKS;
+        localparam int SLOT  = 2 * LAYER + INDEX / 8;
+
+        assign open_count[w] = bank_open_count[BANK][2*SLOT +: 2];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            closed_count     <= '0;
+            closed_window    <= '0;
+            closed_threshold <= '0;
+        end else if (close_now && hits_now) begin
+            closed_count     <= open_count;
+            closed_window    <= window_number;
+            closed_threshold <= live_threshold;
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Timeout
+    // ----------------------------------------------------------------------
+
+    logic [3:0]  eow_seen;
+    logic [15:0] timer;
+    logic        timing;
+
+    assign timing = (eow_seen != 4'b0000) && (eow_seen != 4'b1111) && (timeout != 16'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eow_seen  <= '0;
+            timer     <= '0;
+            force_eow <= 1'b0;
+        end else begin
+            if (close_pulse) begin
+                eow_seen <= '0;
+            end else begin
+                eow_seen <= eow_seen | eow_accepted | link_forced;
+            end
+
+            timer     <= (timing && !close_pulse) ? timer + 16'd1 : 16'd0;
+            force_eow <= timing && !close_pulse && (timer + 16'd1 == timeout);
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Counter events
+    // ----------------------------------------------------------------------
+
+    function automatic logic [2:0] ones(input logic [7:0] bits);
+        logic [3:0] total;
+
+        total = '0;
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            total = total + {3'b000, bits[bit_index]};
+        end
+        return (total > 4'd4) ? 3'd4 : total[2:0];
+    endfunction
+
+    assign count_windows = close_pulse;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_clusters   <= '0;
+            count_wrong_link <= '0;
+            count_queue_full <= '0;
+            count_link_error <= 1'b0;
+        end else begin
+            count_clusters   <= ones(8'(bank_write_event));
+            count_wrong_link <= ones({4'b0000, wrong_link});
+            count_queue_full <= ones(8'(bank_full_event));
+            count_link_error <= (link_forced != 4'b0000);
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Root clock gate enables
+    // ----------------------------------------------------------------------
+
+    // Each enable is registered one cycle ahead of the edge that it passes,
+    // from the work that the region or its feeder holds now. They reset to 1
+    // so that every region runs through reset and the vote clear.
+    logic start_now;
+
+    assign start_now = close_now && hits_now;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_input  <= 1'b1;
+            enable_queue  <= 1'b1;
+            enable_merge  <= 1'b1;
+            enable_lanes  <= 1'b1;
+            enable_vote   <= 1'b1;
+            enable_output <= 1'b1;
+        end else begin
+            enable_input  <= window_open || open_now || input_busy;
+            enable_queue  <= cluster_busy || queue_busy || start_now;
+            enable_merge  <= merge_busy || read_start || start_now;
+            enable_lanes  <= merge_busy || lanes_busy;
+            enable_vote   <= lanes_busy || vote_busy || vote_clear_busy;
+            enable_output <= vote_busy || output_busy;
+        end
+    end
+
+endmodule
