@@ -34,7 +34,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=quarter", "+test=idle", "+test=latency",
+                 "+test=backpressure +seed=2", "+test=backpressure +seed=3", "+test=mixed +seed=4", "+test=settings",
+                 "+test=hazards", "+test=reset_core", "+test=reset_cfg", "+test=reset_both"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tsf_model_pkg.sv",

@@ -11,8 +11,87 @@ synth = "build/tsf/synth.v"
 odb   = "build/tsf/final.odb"
 gds   = "build/tsf/final.gds"
 
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/tsf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/tsf_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the registers at the floorplan and are stitched into chains after global placement"
+
+# --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "each reset asserts asynchronously and is released through a reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so that the tester drives every reset pin, and holds both resets inactive while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_port.core_request"]
+reason = "control port request to the core, a level held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_done"]
+reason = "core completion back to the control port, a level held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["core_write", "core_address", "core_write_data"]
+reason = "held in the control domain from acceptance until the request falls, and read in the core only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["core_read_data"]
+reason = "held in the core from completion until the next request, and taken in the control domain only on the synchronized completion"
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+# Five taps a rail on TopMetal2 at x = (2k - 1) W / 10 along the strip,
+# with W the die width of 3,528.96 um. The VSS and VDD straps straddle the
+# centreline (449.82 um) at 442.32 and 457.32 um.
+[power]
+workload = "test=workload"
+
+[power.sources]
+VDD = [["TopMetal2",  352.90, 457.32],
+       ["TopMetal2", 1058.69, 457.32],
+       ["TopMetal2", 1764.48, 457.32],
+       ["TopMetal2", 2470.27, 457.32],
+       ["TopMetal2", 3176.06, 457.32]]
+VSS = [["TopMetal2",  352.90, 442.32],
+       ["TopMetal2", 1058.69, 442.32],
+       ["TopMetal2", 1764.48, 442.32],
+       ["TopMetal2", 2470.27, 442.32],
+       ["TopMetal2", 3176.06, 442.32]]

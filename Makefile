@@ -1,0 +1,100 @@
+# ==========================================================================
+# Makefile
+# Flow for tsf from synthesis to placement, and its checks
+# ==========================================================================
+
+include flow/config.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+B       := $(BUILD_DIR)
+LOGS    := $(B)/logs
+YOSYS   := yosys
+ROUTER  := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
+SDC_FILES := flow/sdc/tsf_func.sdc flow/sdc/tsf_shift.sdc
+LOADER    := flow/scripts/load.tcl
+KIT_VIEWS  = $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB) $(MACRO_LEF) $(MACRO_SLOW) $(MACRO_FAST)
+
+.PHONY: all synth floorplan pdn place picture check-floorplan \
+        check-floorplan-bad early ci-flow clean FORCE
+
+all: place check-floorplan
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+# A stage reruns when the checksum of its inputs changes, never on file
+# dates, because a fresh checkout dates every file anew.
+define stamp
+	@mkdir -p $(@D) $(LOGS)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis reads only these keys of the design file.
+DESIGN_KEYS = $(shell jq -c '{top, files, inc, clocks}' $(DESIGN_JSON) | sha256sum)
+
+$(B)/synth.sum: FORCE
+	$(call stamp,$(RTL_FILES) flow/scripts/synth.tcl flow/scripts/abc.script,$(DESIGN_KEYS) $(SLOW_LIB) $(MACRO_SLOW) $(DONT_USE) $(CLOCK_GATE_MIN))
+
+$(B)/floorplan.sum: $(B)/synth.v FORCE
+	$(call stamp,$(B)/synth.v flow/scripts/floorplan.tcl $(SDC_FILES) $(LOADER),$(KIT_VIEWS) $(STRAP_WIDTH) $(STRAP_PITCH) $(STRAP_OFFSET))
+
+$(B)/pdn.sum: $(B)/floorplan.odb FORCE
+	$(call stamp,$(B)/floorplan.odb flow/scripts/pdn.tcl $(LOADER),$(MACROS) $(STRAP_WIDTH) $(STRAP_PITCH) $(STRAP_OFFSET))
+
+$(B)/place.sum: $(B)/pdn.odb FORCE
+	$(call stamp,$(B)/pdn.odb $(B)/synchronizers.txt flow/scripts/place.tcl $(SDC_FILES) $(LOADER),$(PLACE_DENSITY) $(SCAN_CHAINS))
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+synth: $(B)/synth.v
+$(B)/synth.v: $(B)/synth.sum
+	$(YOSYS) -c flow/scripts/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@grep -A6 "^cells, all" $(LOGS)/synth.log
+
+floorplan: $(B)/floorplan.odb
+$(B)/floorplan.odb: $(B)/floorplan.sum
+	$(ROUTER) flow/scripts/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+
+pdn: $(B)/pdn.odb
+$(B)/pdn.odb: $(B)/pdn.sum
+	$(ROUTER) flow/scripts/pdn.tcl > $(LOGS)/pdn.log 2>&1 || { tail -20 $(LOGS)/pdn.log; exit 1; }
+
+place: $(B)/place.odb
+$(B)/place.odb: $(B)/place.sum
+	$(ROUTER) flow/scripts/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+check-floorplan: $(B)/place.odb check-floorplan-bad
+	CHECK_DB=$(B)/place.odb $(ROUTER) flow/scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# A copy with one queue macro flipped must fail the check.
+check-floorplan-bad: $(B)/place.odb
+	$(ROUTER) flow/scripts/break_floorplan.tcl > $(LOGS)/break_floorplan.log 2>&1
+	@if CHECK_DB=$(B)/broken.odb $(ROUTER) flow/scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a flipped macro"; exit 1; \
+	else \
+	    grep "FAIL" $(LOGS)/check_floorplan_bad.log; echo "check_floorplan failed the broken copy, as it must"; \
+	fi
+
+# The picture needs the viewer, which runs without a display here.
+picture: runs/tsf_placed.png
+runs/tsf_placed.png: $(B)/place.odb flow/scripts/picture.tcl
+	PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+
+early: $(B)/place.odb
+	signoff run signoff/tsf.toml --early $(B)/place.odb --out build/signoff-early
+
+ci-flow: place check-floorplan
+
+clean:
+	rm -rf $(B)
+
+FORCE:

@@ -1,0 +1,368 @@
+# ==========================================================================
+# check_floorplan.tcl
+# Placed design against the floorplan and scan targets
+# ==========================================================================
+
+read_db $::env(CHECK_DB)
+
+set block    [ord::get_db_block]
+set tech     [[ord::get_db] getTech]
+set failures 0
+
+proc judge {ok message} {
+    global failures
+    if {$ok} {
+        puts "PASS  $message"
+    } else {
+        puts "FAIL  $message"
+        incr failures
+    }
+}
+
+proc um {value} {
+    return [expr {$value / 1000.0}]
+}
+
+proc plain_name {object} {
+    return [string map {\\ ""} [$object getName]]
+}
+
+# --------------------------------------------------------------------------
+# Outline and utilization
+# --------------------------------------------------------------------------
+# The outline is a 4:1 strip. Cells and macros fill at most 70 % of the
+# core, beyond which the channel does not route.
+set max_utilization 70.0
+
+set core        [$block getCoreArea]
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect      [expr {$core_width / $core_height}]
+judge [expr {abs($aspect - 4.0) < 0.2}] [format "outline %.1f x %.1f um, aspect %.2f" $core_width $core_height $aspect]
+
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+judge [expr {$utilization <= $max_utilization}] [format "utilization %.1f %% (cells %.0f um2, macros %.0f um2), at most %.0f %%" \
+    $utilization $cell_area $macro_area $max_utilization]
+
+# --------------------------------------------------------------------------
+# Macro rows and orientation
+# --------------------------------------------------------------------------
+# Queue banks: row A (banks 0 to 3, south) mirrored so that pins face
+# north, row B (banks 4 to 7) and the vote row unmirrored.
+set queue_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set vote_master  RM_IHPSG13_2P_256x16_c2_bm_bist
+
+set queue_banks {}
+set vote_banks  {}
+foreach inst $macros {
+    regexp {\[(\d+)\\?\]} [$inst getName] -> index
+    switch [[$inst getMaster] getName] \
+        $queue_master { lappend queue_banks [list $index $inst] } \
+        $vote_master  { lappend vote_banks  [list $index $inst] }
+}
+set queue_banks [lmap pair [lsort -integer -index 0 $queue_banks] {lindex $pair 1}]
+set vote_banks  [lmap pair [lsort -integer -index 0 $vote_banks]  {lindex $pair 1}]
+set per_row     [expr {[llength $queue_banks] / 2}]
+judge [expr {[llength $queue_banks] == 8 && [llength $vote_banks] == 4}] \
+    "[llength $queue_banks] queue banks and [llength $vote_banks] vote banks"
+
+set row_a [lrange $queue_banks 0 [expr {$per_row - 1}]]
+set row_b [lrange $queue_banks $per_row end]
+foreach inst $row_a {
+    judge [expr {[$inst getOrient] eq "MX"}] "[plain_name $inst] in row A is [$inst getOrient], must be MX"
+}
+foreach inst [concat $row_b $vote_banks] {
+    judge [expr {[$inst getOrient] eq "R0"}] "[plain_name $inst] is [$inst getOrient], must be R0"
+}
+
+# Bank k of row A below bank k of row B, rows in bank order from west
+foreach lower $row_a upper $row_b {
+    set a [$lower getBBox]
+    set b [$upper getBBox]
+    judge [expr {[$a xMin] == [$b xMin] && [$a yMax] < [$b yMin]}] \
+        "[plain_name $lower] lies below [plain_name $upper]"
+}
+foreach row [list $row_a $row_b $vote_banks] {
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+        judge [expr {[[$west getBBox] xMax] < [[$east getBBox] xMin]}] \
+            "[plain_name $west] lies west of [plain_name $east]"
+    }
+}
+
+# --------------------------------------------------------------------------
+# Keep-outs
+# --------------------------------------------------------------------------
+# Macros stand at least 40 um apart, and no cell lies within 40 um of one.
+set halo 40.0
+set halo_dbu [expr {round($halo * 1000)}]
+
+set close_pairs 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set next [$other getBBox]
+        set dx [expr {max([$next xMin] - [$box xMax], [$box xMin] - [$next xMax])}]
+        set dy [expr {max([$next yMin] - [$box yMax], [$box yMin] - [$next yMax])}]
+        if {max($dx, $dy) < $halo_dbu} {
+            incr close_pairs
+            puts "      [plain_name $inst] and [plain_name $other] are [um [expr {max($dx, $dy)}]] um apart"
+        }
+    }
+}
+judge [expr {$close_pairs == 0}] "macros at least $halo um apart"
+
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {[$cell xMax] > [$box xMin] - $halo_dbu && [$cell xMin] < [$box xMax] + $halo_dbu &&
+            [$cell yMax] > [$box yMin] - $halo_dbu && [$cell yMin] < [$box yMax] + $halo_dbu} {
+            incr intruders
+            if {$intruders <= 5} {
+                puts "      [plain_name $inst] lies within $halo um of [plain_name $macro]"
+            }
+        }
+    }
+}
+judge [expr {$intruders == 0}] "no cell within $halo um of a macro ($intruders found)"
+
+# --------------------------------------------------------------------------
+# Pins by edge
+# --------------------------------------------------------------------------
+set die [$block getDieArea]
+
+proc edge_of {bterm} {
+    global die
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box yMax] == [$die yMax]} { return north }
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    return inside
+}
+
+set misplaced 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match link* $name]} {
+        set wanted south
+    } elseif {[string match seg_* $name]} {
+        set wanted north
+    } else {
+        set wanted west
+    }
+    if {![llength [$bterm getBPins]]} {
+        incr misplaced
+        puts "      $name has no pin"
+        continue
+    }
+    set edge [edge_of $bterm]
+    if {$edge ne $wanted} {
+        incr misplaced
+        puts "      $name is on the $edge edge, wanted $wanted"
+    }
+}
+judge [expr {$misplaced == 0}] "every pin on its edge ($misplaced misplaced)"
+
+# Link k above queue bank k, segment pins between V1 and V2
+set strays 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set box  [[lindex [$bterm getBPins] 0] getBBox]
+    set x    [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[regexp {^link(\d)_} $name -> k]} {
+        set bank [[lindex $row_a $k] getBBox]
+        set west [$bank xMin]
+        set east [$bank xMax]
+    } elseif {[string match seg_* $name]} {
+        set west [[[lindex $vote_banks 1] getBBox] xMax]
+        set east [[[lindex $vote_banks 2] getBBox] xMin]
+    } else {
+        continue
+    }
+    if {$x < $west || $x > $east} {
+        incr strays
+        puts "      $name at x = [um $x] um lies outside [um $west] to [um $east] um"
+    }
+}
+judge [expr {$strays == 0}] "link pins above their banks, segment pins above the output unit ($strays astray)"
+
+# --------------------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------------------
+# Signals end at TopMetal1; TopMetal2 carries power only.
+set top_signal [$tech findRoutingLayer [$block getMaxRoutingLayer]]
+judge [expr {$top_signal ne "NULL" && [$top_signal getName] eq "TopMetal1"}] \
+    "signal routing ends at [expr {$top_signal eq "NULL" ? "no layer" : [$top_signal getName]}], must be TopMetal1"
+
+set high_pins 0
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                incr high_pins
+            }
+        }
+    }
+}
+judge [expr {$high_pins == 0}] "no signal pin on TopMetal2"
+
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [odb::getWireShapes $wire] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+            incr high_wires
+        }
+    }
+}
+judge [expr {$high_wires == 0}] "no signal wire on TopMetal2"
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+# Each chain is traced from its scan input through the registers' scan
+# inputs to its scan output gate. At most 8 chains, each on one clock,
+# together holding every register, and none ending on a synchronizer's
+# first stage.
+proc clock_root {net} {
+    global clock_roots
+    if {[info exists clock_roots($net)]} {
+        return $clock_roots($net)
+    }
+    set root ""
+    foreach bterm [$net getBTerms] {
+        set root [$bterm getName]
+    }
+    if {$root eq ""} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set input  [expr {[string match sg13g2_slgcp_* $master] ? "CLK" : "A"}]
+            set root   [clock_root [[$inst findITerm $input] getNet]]
+        }
+    }
+    set clock_roots($net) $root
+    return $root
+}
+
+set registers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm Q] ne "NULL" && [$master findMTerm CLK] ne "NULL"} {
+        incr registers
+    }
+}
+
+# Synchronizer registers whose input comes from outside the synchronizer
+set by_name {}
+foreach inst [$block getInsts] {
+    dict set by_name [plain_name $inst] $inst
+}
+set handle [open [file dirname $::env(CHECK_DB)]/synchronizers.txt]
+set synchronizers [split [string trim [read $handle]] "\n"]
+close $handle
+set first_stages {}
+foreach name $synchronizers {
+    set driver ""
+    foreach iterm [[[[dict get $by_name $name] findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [plain_name [$iterm getInst]]
+        }
+    }
+    if {$driver ni $synchronizers} {
+        lappend first_stages $name
+    }
+}
+
+# Pins and ports that a net reaches, through repair buffers; ports come
+# as names, pins as objects
+proc sinks {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        lappend found [list port [$bterm getName]]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend found {*}[sinks [[$inst findITerm X] getNet]]
+        } else {
+            lappend found [list pin $iterm]
+        }
+    }
+    return $found
+}
+
+set chains  0
+set chained 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> k]} continue
+    set net    [$bterm getNet]
+    set clocks {}
+    set length 0
+    set ends   {}
+    while {$net ne "NULL"} {
+        set next ""
+        foreach entry [sinks $net] {
+            lassign $entry kind sink
+            if {$kind eq "port"} {
+                lappend ends $sink
+                continue
+            }
+            set inst [$sink getInst]
+            set pin  [[$sink getMTerm] getName]
+            if {$pin eq "SCD"} {
+                set next $inst
+            } elseif {$pin eq "A" && [[$inst getMaster] getName] eq "sg13g2_and2_1"} {
+                foreach out [sinks [[$inst findITerm X] getNet]] {
+                    lassign $out kind port
+                    if {$kind eq "port"} {
+                        lappend ends $port
+                    }
+                }
+            }
+        }
+        if {$next eq ""} break
+        incr length
+        dict set clocks [clock_root [[$next findITerm CLK] getNet]] 1
+        set last $next
+        set net [[$next findITerm Q] getNet]
+    }
+    if {!$length} continue
+    incr chains
+    incr chained $length
+    judge [expr {[dict size $clocks] == 1}] "chain $k: $length registers on clock [dict keys $clocks]"
+    judge [expr {[plain_name $last] ni $first_stages}] "chain $k ends on [plain_name $last], no synchronizer's first stage"
+    judge [expr {"scan_out\[$k\]" in $ends}] "chain $k ends at scan_out\[$k\]"
+}
+judge [expr {$chains >= 1 && $chains <= 8}] "$chains scan chains, at most 8"
+judge [expr {$chained == $registers}] "$chained of $registers registers in chains"
+
+# --------------------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------------------
+if {$failures} {
+    puts "check_floorplan: $failures FAIL"
+    exit 1
+}
+puts "check_floorplan: all PASS"

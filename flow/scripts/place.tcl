@@ -1,0 +1,297 @@
+# ==========================================================================
+# place.tcl
+# Global placement, scan stitching and legal placement of tsf
+# ==========================================================================
+
+read_db $::env(BUILD_DIR)/pdn.odb
+source flow/scripts/load.tcl
+read_flow_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------------------
+# Signals stay below TopMetal2, which carries only power. Metal2 and
+# Metal3 are derated for the pin access of the dense channel.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2    0.65
+set_global_routing_layer_adjustment Metal3    0.50
+set_global_routing_layer_adjustment Metal4    0.15
+set_global_routing_layer_adjustment Metal5    0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+# --------------------------------------------------------------------------
+# Global placement
+# --------------------------------------------------------------------------
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# --------------------------------------------------------------------------
+# Scan chains, stitched by location
+# --------------------------------------------------------------------------
+# Port of the clock that reaches a net, through buffers and clock gates;
+# an inverter on the way is an error, since chains hold rising-edge
+# registers only.
+proc clock_root {net} {
+    global clock_roots
+    if {[info exists clock_roots($net)]} {
+        return $clock_roots($net)
+    }
+    set root ""
+    foreach bterm [$net getBTerms] {
+        set root [$bterm getName]
+    }
+    if {$root eq ""} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_inv_* $master]} {
+                error "clock of net [$net getName] is inverted at [$inst getName]"
+            }
+            set input [expr {[string match sg13g2_slgcp_* $master] ? "CLK" : "A"}]
+            set root [clock_root [[$inst findITerm $input] getNet]]
+        }
+    }
+    set clock_roots($net) $root
+    return $root
+}
+
+proc pin_net {inst pin} {
+    return [[$inst findITerm $pin] getNet]
+}
+
+proc plain_name {object} {
+    return [string map {\\ ""} [$object getName]]
+}
+
+# Scan registers by clock; a register without a scan twin stops the flow
+set registers {}
+set by_name   {}
+foreach inst [$block getInsts] {
+    dict set by_name [plain_name $inst] $inst
+    set master [$inst getMaster]
+    if {[$master findMTerm Q] eq "NULL" || [$master findMTerm CLK] eq "NULL"} continue
+    if {[$master findMTerm SCD] eq "NULL"} {
+        error "register [$inst getName] ([$master getName]) has no scan input"
+    }
+    dict lappend registers [clock_root [pin_net $inst CLK]] $inst
+}
+
+# Synchronizer stages stay together, first stage ahead, so that no chain
+# ends on a first stage and each stage feeds only the next one.
+set handle [open $::env(BUILD_DIR)/synchronizers.txt]
+set synchronizer_names [split [string trim [read $handle]] "\n"]
+close $handle
+
+set stage_of {}
+foreach name $synchronizer_names {
+    if {![dict exists $by_name $name]} {
+        error "synchronizer register $name is not in the design"
+    }
+    set inst [dict get $by_name $name]
+    dict set stage_of [pin_net $inst Q] $inst
+}
+set next_stage {}
+set later_stages {}
+dict for {net inst} $stage_of {
+    set driver [pin_net $inst D]
+    if {[dict exists $stage_of $driver]} {
+        dict set next_stage [dict get $stage_of $driver] $inst
+        lappend later_stages $inst
+    }
+}
+
+# Each unit is a run of registers that the chain takes in order, placed at
+# its first register.
+proc units_of {insts} {
+    global next_stage later_stages
+    set units {}
+    foreach inst $insts {
+        if {$inst in $later_stages} continue
+        set run [list $inst]
+        while {[dict exists $next_stage [lindex $run end]]} {
+            lappend run [dict get $next_stage [lindex $run end]]
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend units [list $x $y $run]
+    }
+    return $units
+}
+
+# Chains of one clock fill equal bands of y; each runs east along the lower
+# half of its band and back west along the upper half, so that it starts
+# and ends near the west edge.
+proc order_bands {units count} {
+    set units  [lsort -integer -index 1 $units]
+    set chains {}
+    set size   [expr {double([llength $units]) / $count}]
+    for {set k 0} {$k < $count} {incr k} {
+        set band [lrange $units [expr {round($k * $size)}] [expr {round(($k + 1) * $size) - 1}]]
+        set half [expr {[llength $band] / 2}]
+        set lower [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]]
+        set upper [lsort -integer -decreasing -index 0 [lrange $band $half end]]
+        set chain {}
+        foreach unit [concat $lower $upper] {
+            lappend chain {*}[lindex $unit 2]
+        }
+        lappend chains $chain
+    }
+    return $chains
+}
+
+# The core clock takes every chain but the last, which holds the control
+# clock's registers.
+set chain_count $::env(SCAN_CHAINS)
+if {[lsort [dict keys $registers]] ne {cfg_clk clk}} {
+    error "registers on clocks [dict keys $registers], expected clk and cfg_clk"
+}
+set chains [concat \
+    [order_bands [units_of [dict get $registers clk]] [expr {$chain_count - 1}]] \
+    [order_bands [units_of [dict get $registers cfg_clk]] 1]]
+
+# Scan output gates, found by the port that each drives
+set scan_enable [[$block findBTerm scan_en] getNet]
+set report [open $reports/scan_chains.txt w]
+for {set k 0} {$k < $chain_count} {incr k} {
+    set chain    [lindex $chains $k]
+    set net      [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set out_net  [[$block findBTerm "scan_out\[$k\]"] getNet]
+    set gate     ""
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || [[$gate getMaster] getName] ne "sg13g2_and2_1"} {
+        error "scan_out\[$k\] is not driven by a scan output gate"
+    }
+
+    puts $report "chain $k clock [clock_root [pin_net [lindex $chain 0] CLK]] length [llength $chain]"
+    foreach inst $chain {
+        [$inst findITerm SCD] connect $net
+        [$inst findITerm SCE] connect $scan_enable
+        set net [pin_net $inst Q]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[plain_name $inst]_scan"]
+            [$inst findITerm Q] connect $net
+        }
+        puts $report "  [plain_name $inst]"
+    }
+
+    # The gate's placeholder input was tied low until now.
+    set placeholder [$gate findITerm A]
+    set tie_net [$placeholder getNet]
+    $placeholder disconnect
+    $placeholder connect $net
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
+}
+close $report
+
+# --------------------------------------------------------------------------
+# Repair and legal placement
+# --------------------------------------------------------------------------
+connect_supplies
+estimate_parasitics -placement
+
+# The test pins are constant in functional mode, and the repair skips
+# constant nets, so they are freed while their fanout is buffered. The
+# margins cover the macros' 0.6 ns input slew limit after legalization.
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_pins
+
+detailed_placement
+
+# Legalization lengthens a few nets past their slew limit; a second
+# round repairs those.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+# The grid has no pins: sign-off feeds it at the five centreline taps.
+foreach net_name {VDD VSS} {
+    check_power_grid -net $net_name -dont_require_terminals
+}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+            error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on VDD or VSS"
+        }
+    }
+}
+
+estimate_parasitics -placement
+check_setup -unconstrained_endpoints -verbose > $reports/place_unconstrained.txt
+set handle [open $reports/place_unconstrained.txt]
+set unconstrained [string trim [read $handle]]
+close $handle
+if {$unconstrained ne ""} {
+    error "constraints leave endpoints unconstrained:\n$unconstrained"
+}
+
+write_db $::env(BUILD_DIR)/place.odb
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_design_area
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
+    -format full_clock_expanded > $reports/place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.txt
+
+# Channel between the queue rows, inside the halos
+set halo 40.0
+set low  ""
+set high ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_256x32_c2_bm_bist"} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set low  [expr {[$box yMax] / 1000.0 + $halo}]
+    } else {
+        set high [expr {[$box yMin] / 1000.0 - $halo}]
+    }
+}
+set cell_area 0.0
+set row_area  0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / 1000.0}]
+    if {$y > $low && $y < $high} {
+        set cell_area [expr {$cell_area + [$box getDX] * [$box getDY] / 1.0e6}]
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {[$box yCenter] / 1000.0}]
+    if {$y > $low && $y < $high} {
+        set row_area [expr {$row_area + [$box dx] * [$box dy] / 1.0e6}]
+    }
+}
+puts [format "Channel density: %.1f %% (%.0f um2 of cells in %.0f um2 of rows, y %.1f to %.1f um)" \
+    [expr {100.0 * $cell_area / $row_area}] $cell_area $row_area $low $high]
+
+# Congestion estimate from a global route that is not kept
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
+puts "Placement stage finished"
