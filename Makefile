@@ -92,7 +92,7 @@ runs/tsf_placed.png: $(B)/place.odb flow/scripts/picture.tcl
 early: $(B)/place.odb
 	signoff run signoff/tsf.toml --early $(B)/place.odb --out build/signoff-early
 
-ci-flow: place check-floorplan
+ci-flow: place check-floorplan early
 
 clean:
 	rm -rf $(B)

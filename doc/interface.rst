@@ -174,14 +174,14 @@ Address    Name                Access Reset       Function
 0x004      ``LIVE_THRESHOLD``  ro     0x4         bits 9:0, live threshold
 0x010+s    ``TABLE[s]``        rw     see below   bits 9:0 ``base``, bits 23:16 ``slope``,
                                                   s = 0..15, shadow table
-0x020      ``WINDOWS``         rc     0x0         windows closed
-0x021      ``CLUSTERS``        rc     0x0         clusters written to the queues
-0x022      ``WRONG_LINK``      rc     0x0         cluster words for a wire of another layer
-0x023      ``QUEUE_FULL``      rc     0x0         clusters dropped at a full queue
-0x024      ``LINK_ERRORS``     rc     0x0         windows closed by the timeout
-0x025      ``PAIRS``           rc     0x0         radius pairs issued
-0x026      ``OUT_OF_RANGE``    rc     0x0         votes dropped outside the bin range
-0x027      ``SEGMENTS``        rc     0x0         segment words sent
+0x020      ``WINDOWS``         wc     0x0         windows closed
+0x021      ``CLUSTERS``        wc     0x0         clusters written to the queues
+0x022      ``WRONG_LINK``      wc     0x0         cluster words for a wire of another layer
+0x023      ``QUEUE_FULL``      wc     0x0         clusters dropped at a full queue
+0x024      ``LINK_ERRORS``     wc     0x0         windows closed by the timeout
+0x025      ``PAIRS``           wc     0x0         radius pairs issued
+0x026      ``OUT_OF_RANGE``    wc     0x0         votes dropped outside the bin range
+0x027      ``SEGMENTS``        wc     0x0         segment words sent
 ========== =================== ====== =========== ==============================================
 
 ``TABLE[s]`` resets to ``base = 64 s`` and ``slope = 16``.
@@ -191,5 +191,5 @@ Address    Name                Access Reset       Function
 live set at the next window open. ``COMMIT`` reads 1 until the copy is made.
 Writing 0 to ``COMMIT`` has no effect.
 
-The counters (access rc) are 16 bits wide and wrap. Any write sets a counter
-to 0. A counter counts every event of a cycle, up to four in one cycle.
+The counters (access wc) are 16 bits wide and wrap. A read leaves a counter
+unchanged, and any write sets it to 0. A counter counts every event of a cycle, up to four in one cycle.

@@ -308,8 +308,9 @@ A valid vote goes to bin ``{sbin, obin}`` of 10 bits, with the slope bin
 Bin ``{sbin, obin}`` lies in vote bank ``sbin[1:0]`` at address
 ``{sbin[4:2], obin}``. The four tangents of a pair differ mostly in slope, so
 the two low slope bits spread them best. The bank-conflict statistics of the
-reference model for radius pairs with random radii of 0 to 700 units give a
-mean of 0.46 conflict cycles per pair for this mapping. The other mappings
+reference model (20,000 random radius pairs with
+radii of 0 to 700 units on each of the 93 pairs) give a mean of 0.46
+conflict cycles per pair for this mapping. The other mappings
 evaluated are listed below with the same statistic.
 
 =============================== ===================
@@ -317,9 +318,9 @@ Bank                            Conflict cycles
 =============================== ===================
 ``sbin[1:0]``                   0.46
 ``(sbin + 2 obin) mod 4``       0.49
-``(sbin + obin) mod 4``         0.52
-``sbin[1:0] ^ obin[1:0]``       0.80
-``obin[1:0]``                   1.41
+``(sbin + obin) mod 4``         0.51
+``sbin[1:0] ^ obin[1:0]``       0.79
+``obin[1:0]``                   1.40
 =============================== ===================
 
 10.2 Crossbar and conflicts
