@@ -19,7 +19,7 @@ LOADER    := flow/scripts/load.tcl
 KIT_VIEWS  = $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB) $(MACRO_LEF) $(MACRO_SLOW) $(MACRO_FAST)
 
 .PHONY: all synth floorplan pdn place picture check-floorplan \
-        check-floorplan-bad early ci-flow clean FORCE
+        check-floorplan-bad early ci-flow function-check ci clean FORCE
 
 all: place check-floorplan
 
@@ -93,6 +93,14 @@ early: $(B)/place.odb
 	signoff run signoff/tsf.toml --early $(B)/place.odb --out build/signoff-early
 
 ci-flow: place check-floorplan early
+
+# --------------------------------------------------------------------------
+# Sign-off groups on the sources, and the CI entry
+# --------------------------------------------------------------------------
+function-check:
+	signoff run signoff/tsf.toml --only lock,design,bench,mutants --out build/signoff-function
+
+ci: function-check ci-flow
 
 clean:
 	rm -rf $(B)

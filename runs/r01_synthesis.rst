@@ -25,9 +25,27 @@ that synthesis added (groups of at least 3 registers with one enable). Cell
 area is 0.597 mm2 before scan, of which 0.326 mm2 is registers.
 
 The logic count is 24 % above the planned 31,000 instances, and within the
-specification's ceiling of 62,000. The step of 8 wires changes the count by
-about one eighth of the per-wire logic, so the choice of ``WIRES`` is left as
-it stands; the count is recorded here for that decision.
+specification's ceiling of 62,000. The size of one step of 8 wires was
+measured with a plain area-oriented mapping (Yosys ``synth``, default
+``abc`` and ``dfflibmap`` to the slow cells, no clock gates), once at each
+size:
+
+.. list-table:: Cell count against ``WIRES``, area-oriented mapping
+   :header-rows: 1
+
+   * - ``WIRES``
+     - Cells
+   * - 64
+     - 31,106
+   * - 56
+     - 29,027
+
+One step is therefore about 2,080 cells. The area-oriented count at 64 wires
+lies 106 cells from the planned 31,000, well within one step, so ``WIRES``
+stays at 64. The delay-oriented mapping of the flow adds about 7,200 cells
+(mostly faster adders and duplicated logic) at the same ``WIRES``. Note that
+the RTL's wire-to-bank mapping is written for 16 wires a layer, so the
+56-wire netlist served only for the count.
 
 After the floorplan, tie cells are split to one per load (2,471 low and
 2,978 high, since every kit register has a reset pin and registers without
