@@ -106,3 +106,61 @@ clean:
 	rm -rf $(B)
 
 FORCE:
+
+# --------------------------------------------------------------------------
+# Scan shift and four-state reset simulations
+# --------------------------------------------------------------------------
+.PHONY: scan-shift scan-shift-bad xprop xprop-bad
+
+DFT       := build/dft
+XPROP     := build/xprop
+SCAN_DB   ?= $(B)/place.odb
+CUT_CHAIN := 3
+
+# The database and its chain report are copied together, because the flow
+# rewrites both whenever the RTL changes.
+$(DFT)/place.odb: $(SCAN_DB)
+	@mkdir -p $(DFT)
+	cp $(SCAN_DB) $@
+	cp $(B)/reports/scan_chains.txt $(DFT)/scan_chains.txt
+
+$(DFT)/tsf_scan.v: $(DFT)/place.odb tests/scan/write_netlist.tcl
+	SCAN_DB=$< SCAN_NETLIST=$@ $(ROUTER) tests/scan/write_netlist.tcl > $(DFT)/write_netlist.log 2>&1 || { tail -20 $(DFT)/write_netlist.log; exit 1; }
+
+scan-shift: $(DFT)/tsf_scan.v
+	tests/scan/run_scan_shift.sh $< $(DFT)/scan_chains.txt $(DFT)/shift
+
+# A netlist with one register of a chain bypassed must fail the shift,
+# and for that chain alone.
+scan-shift-bad: $(DFT)/place.odb
+	SCAN_DB=$< SCAN_REPORT=$(DFT)/scan_chains.txt SCAN_NETLIST=$(DFT)/tsf_scan_cut.v CUT_CHAIN=$(CUT_CHAIN) \
+	    $(ROUTER) tests/scan/cut_chain.tcl > $(DFT)/cut_chain.log 2>&1 || { tail -20 $(DFT)/cut_chain.log; exit 1; }
+	@if tests/scan/run_scan_shift.sh $(DFT)/tsf_scan_cut.v $(DFT)/scan_chains.txt $(DFT)/shift_cut > $(DFT)/shift_cut.log 2>&1; then \
+	    echo "scan shift passed a cut chain"; exit 1; \
+	fi
+	@grep "does not shift" $(DFT)/shift_cut.log
+	@if [ "$$(grep -c 'does not shift' $(DFT)/shift_cut.log)" -ne 1 ] || ! grep -q "^FAIL chain $(CUT_CHAIN) does not shift" $(DFT)/shift_cut.log; then \
+	    echo "scan shift failed the cut netlist for another reason"; exit 1; \
+	fi
+	@echo "scan shift failed the cut chain, as it must"
+
+xprop:
+	tests/xprop/run_xprop.sh $(XPROP)/rtl $(RTL_FILES)
+
+# A copy of the RTL without the reset of cfg_ack must fail.
+XPROP_BAD_RTL := $(XPROP)/rtl_no_ack_reset
+CFG_PORT_RTL  := $(filter %/tsf_cfg_port.sv,$(RTL_FILES))
+
+xprop-bad:
+	@rm -rf $(XPROP_BAD_RTL)
+	@mkdir -p $(XPROP_BAD_RTL)
+	cp $(RTL_FILES) $(XPROP_BAD_RTL)/
+	sed -i "0,/cfg_ack <= 1'b0;/{/cfg_ack <= 1'b0;/d}" $(XPROP_BAD_RTL)/tsf_cfg_port.sv
+	@if [ "$$(diff $(CFG_PORT_RTL) $(XPROP_BAD_RTL)/tsf_cfg_port.sv | grep -c '^<')" -ne 1 ]; then \
+	    echo "the reset of cfg_ack was not found"; exit 1; \
+	fi
+	@if tests/xprop/run_xprop.sh $(XPROP)/no_ack_reset $(addprefix $(XPROP_BAD_RTL)/,$(notdir $(RTL_FILES))) > $(XPROP)/no_ack_reset.log 2>&1; then \
+	    echo "xprop passed an RTL without the reset of cfg_ack"; exit 1; \
+	fi
+	@grep -m3 "cfg_ack unknown" $(XPROP)/no_ack_reset.log
+	@echo "xprop failed the RTL without the reset of cfg_ack, as it must"
