@@ -249,10 +249,12 @@ module tsf #(
     logic [3:0][11:0]       word_time;
     logic [3:0]             word_ready;
 
+    logic [3:0]             distance_next_valid;
+    logic [3:0]             distance_next_eow;
+    logic [3:0][2:0]        distance_next_bank;
+    logic [3:0][2:0]        distance_next_slot;
     logic [3:0]             distance_valid;
     logic [3:0]             distance_eow;
-    logic [3:0][BANKS-1:0]  distance_bank;
-    logic [3:0][2:0]        distance_slot;
     logic [3:0][9:0]        distance_value;
     logic [3:0]             distance_take;
     logic [3:0]             distance_cluster_held;
@@ -282,9 +284,7 @@ module tsf #(
             .busy         (link_busy[k])
         );
 
-        tsf_distance #(
-            .WIRES (WIRES)
-        ) u_distance (
+        tsf_distance u_distance (
             .clk          (input_clk),
             .rst_n        (core_rst_n),
             .live_base    (live_base),
@@ -294,10 +294,12 @@ module tsf #(
             .in_wire      (word_wire[k]),
             .in_time      (word_time[k]),
             .in_ready     (word_ready[k]),
+            .next_valid   (distance_next_valid[k]),
+            .next_eow     (distance_next_eow[k]),
+            .next_bank    (distance_next_bank[k]),
+            .next_slot    (distance_next_slot[k]),
             .out_valid    (distance_valid[k]),
             .out_eow      (distance_eow[k]),
-            .out_bank     (distance_bank[k]),
-            .out_slot     (distance_slot[k]),
             .out_distance (distance_value[k]),
             .out_take     (distance_take[k]),
             .cluster_held (distance_cluster_held[k])
@@ -309,8 +311,8 @@ module tsf #(
     // ----------------------------------------------------------------------
 
     logic [3:0]                 eow_at_head;
-    logic [BANKS-1:0]           write_request;
-    logic [BANKS-1:0][2:0]      write_slot;
+    logic [BANKS-1:0][3:0]      write_grant;
+    logic [BANKS-1:0][3:0][2:0] write_slots;
     logic [BANKS-1:0][9:0]      write_distance;
 
     logic                       read_start;
@@ -318,7 +320,7 @@ module tsf #(
     logic [BANKS-1:0]           bank_write_event;
     logic [BANKS-1:0]           bank_full_event;
     logic [BANKS-1:0][9:0]      capture_data;
-    logic [BANKS-1:0][15:0]     capture_select;
+    logic [BANKS-1:0][15:0]     capture_next;
     logic [BANKS-1:0]           bank_read_busy;
     logic [BANKS-1:0]           bank_busy;
 
@@ -327,16 +329,18 @@ module tsf #(
     ) u_queue_xbar (
         .clk            (input_clk),
         .rst_n          (core_rst_n),
+        .next_valid     (distance_next_valid),
+        .next_eow       (distance_next_eow),
+        .next_bank      (distance_next_bank),
+        .next_slot      (distance_next_slot),
         .link_valid     (distance_valid),
         .link_eow       (distance_eow),
-        .link_bank      (distance_bank),
-        .link_slot      (distance_slot),
         .link_distance  (distance_value),
         .link_take      (distance_take),
         .close_pulse    (close_pulse),
         .eow_at_head    (eow_at_head),
-        .write_request  (write_request),
-        .write_slot     (write_slot),
+        .write_grant    (write_grant),
+        .write_slots    (write_slots),
         .write_distance (write_distance)
     );
 
@@ -346,15 +350,15 @@ module tsf #(
         ) u_queue_bank (
             .clk            (queue_clk),
             .rst_n          (core_rst_n),
-            .write_request  (write_request[q]),
-            .write_slot     (write_slot[q]),
+            .write_grant    (write_grant[q]),
+            .write_slots    (write_slots[q]),
             .write_distance (write_distance[q]),
             .read_start     (read_start),
             .open_count     (bank_open_count[q]),
             .write_event    (bank_write_event[q]),
             .full_event     (bank_full_event[q]),
             .capture_data   (capture_data[q]),
-            .capture_select (capture_select[q]),
+            .capture_next   (capture_next[q]),
             .read_busy      (bank_read_busy[q]),
             .busy           (bank_busy[q])
         );
@@ -364,7 +368,11 @@ module tsf #(
     // Window sequencer and merge unit
     // ----------------------------------------------------------------------
 
-    logic [WIRES-1:0][1:0]  closed_count;
+    localparam int PAIR_GROUPS = (3 * (WIRES / 2) + 15) / 16;
+
+    logic [WIRES-1:0]           closed_two;
+    logic [PAIR_GROUPS*16-1:0]  closed_pairs;
+    logic [PAIR_GROUPS-1:0]     closed_groups;
     logic [7:0]             closed_window;
     logic [9:0]             closed_threshold;
     logic                   merge_release;
@@ -398,7 +406,9 @@ module tsf #(
         .bank_open_count  (bank_open_count),
         .queue_busy       (bank_busy != '0),
         .read_start       (read_start),
-        .closed_count     (closed_count),
+        .closed_two       (closed_two),
+        .closed_pairs     (closed_pairs),
+        .closed_groups    (closed_groups),
         .closed_window    (closed_window),
         .closed_threshold (closed_threshold),
         .merge_release    (merge_release),
@@ -437,13 +447,15 @@ module tsf #(
         .clk              (merge_clk),
         .rst_n            (core_rst_n),
         .read_start       (read_start),
-        .closed_count     (closed_count),
+        .closed_two       (closed_two),
+        .closed_pairs     (closed_pairs),
+        .closed_groups    (closed_groups),
         .closed_window    (closed_window),
         .closed_threshold (closed_threshold),
         .merge_release    (merge_release),
         .merge_busy       (merge_busy),
         .capture_data     (capture_data),
-        .capture_select   (capture_select),
+        .capture_next     (capture_next),
         .bank_read_busy   (bank_read_busy),
         .pair_valid       (pair_valid),
         .pair_ready       (pair_ready),

@@ -3,10 +3,7 @@
 // Piecewise-linear drift time to distance converter
 // ==========================================================================
 
-module tsf_distance #(
-    parameter  int WIRES = 64,
-    localparam int BANKS = WIRES / 8
-) (
+module tsf_distance (
     input  logic             clk,
     input  logic             rst_n,
 
@@ -22,10 +19,12 @@ module tsf_distance #(
     output logic             in_ready,
 
     // Queue crossbar
+    output logic             next_valid,
+    output logic             next_eow,
+    output logic [2:0]       next_bank,
+    output logic [2:0]       next_slot,
     output logic             out_valid,
     output logic             out_eow,
-    output logic [BANKS-1:0] out_bank,
-    output logic [2:0]       out_slot,
     output logic [9:0]       out_distance,
     input  logic             out_take,
 
@@ -109,13 +108,9 @@ module tsf_distance #(
         if (!rst_n) begin
             stage2_valid <= 1'b0;
             out_eow      <= 1'b0;
-            out_bank     <= '0;
-            out_slot     <= '0;
         end else if (stage2_free) begin
             stage2_valid <= stage1_valid;
             out_eow      <= stage1_eow;
-            out_bank     <= BANKS'(1) << stage1_bank;
-            out_slot     <= stage1_slot;
         end
     end
 
@@ -126,6 +121,13 @@ module tsf_distance #(
     end
 
     assign out_valid = stage2_valid;
+
+    // The crossbar sees each word one stage early, so that every bank
+    // arbitrates from its own registers in the cycle the word is here.
+    assign next_valid = stage1_valid;
+    assign next_eow   = stage1_eow;
+    assign next_bank  = stage1_bank;
+    assign next_slot  = stage1_slot;
 
     // ----------------------------------------------------------------------
     // Activity

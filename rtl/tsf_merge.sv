@@ -4,15 +4,19 @@
 // ==========================================================================
 
 module tsf_merge #(
-    parameter  int WIRES = 64,
-    localparam int BANKS = WIRES / 8
+    parameter  int WIRES  = 64,
+    localparam int BANKS  = WIRES / 8,
+    localparam int PAIRS  = 3 * (WIRES / 2),
+    localparam int GROUPS = (PAIRS + 15) / 16
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
 
     // Window sequencer
     input  logic                   read_start,
-    input  logic [WIRES-1:0][1:0]  closed_count,
+    input  logic [WIRES-1:0]       closed_two,
+    input  logic [GROUPS*16-1:0]   closed_pairs,
+    input  logic [GROUPS-1:0]      closed_groups,
     input  logic [7:0]             closed_window,
     input  logic [9:0]             closed_threshold,
     output logic                   merge_release,
@@ -20,7 +24,7 @@ module tsf_merge #(
 
     // Queue banks
     input  logic [BANKS-1:0][9:0]  capture_data,
-    input  logic [BANKS-1:0][15:0] capture_select,
+    input  logic [BANKS-1:0][15:0] capture_next,
     input  logic [BANKS-1:0]       bank_read_busy,
 
     // Radius pairs
@@ -40,7 +44,7 @@ module tsf_merge #(
 
     localparam int LAYER_WIRES = WIRES / 4;
     localparam int LAYER_PAIRS = 2 * LAYER_WIRES;
-    localparam int PAIRS       = 3 * LAYER_PAIRS;
+    localparam int MAP_BITS    = GROUPS * 16;
 
     // ----------------------------------------------------------------------
     // Pair table
@@ -83,11 +87,21 @@ module tsf_merge #(
         return 2 * (2 * (w / LAYER_WIRES) + (w % LAYER_WIRES) / 8) + entry;
     endfunction
 
-    function automatic logic [PAIRS-1:0] lowest_one(input logic [PAIRS-1:0] bits);
-        logic [PAIRS-1:0] below;
+    function automatic logic [GROUPS-1:0] lowest_group(input logic [GROUPS-1:0] bits);
+        logic [GROUPS-1:0] below;
+
+        below = '0;
+        for (int group = 1; group < GROUPS; group++) begin
+            below[group] = below[group - 1] || bits[group - 1];
+        end
+        return bits & ~below;
+    endfunction
+
+    function automatic logic [15:0] lowest_member(input logic [15:0] bits);
+        logic [15:0] below;
 
         below = bits << 1;
-        for (int step = 1; step < PAIRS; step = step * 2) begin
+        for (int step = 1; step < 16; step = step * 2) begin
             below = below | (below << step);
         end
         return bits & ~below;
@@ -105,10 +119,13 @@ module tsf_merge #(
     logic                       release_now;
 
     // A capture is usable in its own cycle, so the first pair of a window
-    // leaves two cycles after its read.
+    // leaves two cycles after its read. The merge unit keeps its own copy of
+    // each bank's capture select, taken a cycle early, so the issue decision
+    // starts from local registers. The head registers are cleared at the
+    // next window's start rather than at release, which keeps the banks'
+    // busy flags off their enables.
     for (genvar w = 0; w < WIRES; w++) begin : g_head
         for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-            assign capture_hit[w][entry]   = capture_select[bank_of(w)][select_of(w, entry)];
             assign current_data[w][entry]  = capture_hit[w][entry] ? capture_data[bank_of(w)]
                                                                          : head_data[w][entry];
             assign current_valid[w][entry] = capture_hit[w][entry] || head_valid[w][entry];
@@ -121,9 +138,11 @@ module tsf_merge #(
 
             always_ff @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    head_valid[w][entry] <= 1'b0;
+                    capture_hit[w][entry] <= 1'b0;
+                    head_valid[w][entry]  <= 1'b0;
                 end else begin
-                    head_valid[w][entry] <= current_valid[w][entry] && !release_now;
+                    capture_hit[w][entry] <= capture_next[bank_of(w)][select_of(w, entry)];
+                    head_valid[w][entry]  <= current_valid[w][entry] && !read_start;
                 end
             end
         end
@@ -133,55 +152,78 @@ module tsf_merge #(
     // Pair search
     // ----------------------------------------------------------------------
 
-    logic [WIRES-1:0] hit;
-    logic [WIRES-1:0] two;
-    logic [PAIRS-1:0] pair_hit;
-    logic [PAIRS-1:0] done;
-    logic [PAIRS-1:0] remaining;
-    logic [PAIRS-1:0] found;
-    logic             active;
-    logic             searching;
+    // Two levels: the lowest group of 16 positions that still holds a pair,
+    // then the lowest pair in it. The map and its group summary are kept in
+    // registers, and the window sequencer supplies both for the first search.
+    logic [MAP_BITS-1:0] remaining;
+    logic [GROUPS-1:0]   remaining_groups;
+    logic [MAP_BITS-1:0] source_pairs;
+    logic [GROUPS-1:0]   source_groups;
+    logic [GROUPS-1:0]   group_select;
+    logic [15:0]         group_pairs;
+    logic [15:0]         group_found;
+    logic [15:0]         group_rest;
+    logic [MAP_BITS-1:0] found;
+    logic [MAP_BITS-1:0] next_remaining;
+    logic [GROUPS-1:0]   next_groups;
+    logic                active;
+    logic                searching;
 
-    for (genvar w = 0; w < WIRES; w++) begin : g_hit
-        assign hit[w] = (closed_count[w] != 2'd0);
-        assign two[w] = closed_count[w][1];
-    end
+    assign searching     = active || read_start;
+    assign source_pairs  = active ? remaining        : closed_pairs;
+    assign source_groups = active ? remaining_groups : closed_groups;
+    assign group_select  = lowest_group(source_groups);
 
-    for (genvar position = 0; position < PAIRS; position++) begin : g_pair
-        if (pair_exists(position)) begin : g_real
-            assign pair_hit[position] = hit[wire_a_of(position)] && hit[wire_b_of(position)];
-        end else begin : g_none
-            assign pair_hit[position] = 1'b0;
+    always_comb begin
+        group_pairs = '0;
+        for (int group = 0; group < GROUPS; group++) begin
+            group_pairs = group_pairs | ({16{group_select[group]}} & source_pairs[16*group +: 16]);
         end
     end
 
-    assign searching = active || read_start;
-    assign remaining = pair_hit & ~done;
-    assign found     = lowest_one(remaining);
+    assign group_found = lowest_member(group_pairs);
+    assign group_rest  = group_pairs & ~group_found;
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        assign found[16*group +: 16]          = {16{group_select[group]}} & group_found;
+        assign next_remaining[16*group +: 16] = source_pairs[16*group +: 16] & ~found[16*group +: 16];
+        assign next_groups[group]             = group_select[group] ? (group_rest != 16'h0)
+                                                                    : source_groups[group];
+    end
 
     // ----------------------------------------------------------------------
     // Found pair
     // ----------------------------------------------------------------------
 
-    logic             found_valid;
-    logic [PAIRS-1:0] found_pair;
-    logic             found_load;
-    logic             current_load;
+    logic                found_valid;
+    logic [MAP_BITS-1:0] found_pair;
+    logic                found_load;
+    logic                current_load;
 
     assign found_load = searching && (!found_valid || current_load);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            found_valid <= 1'b0;
-            found_pair  <= '0;
-            done        <= '0;
+            found_valid      <= 1'b0;
+            remaining_groups <= '0;
         end else if (release_now) begin
-            found_valid <= 1'b0;
-            done        <= '0;
+            found_valid      <= 1'b0;
+            remaining_groups <= '0;
         end else if (found_load) begin
-            found_valid <= (remaining != '0);
-            found_pair  <= found;
-            done        <= done | found;
+            found_valid      <= (source_groups != '0);
+            remaining_groups <= next_groups;
+        end
+    end
+
+    // A load at release finds nothing and leaves the map empty, so the wide
+    // registers need not wait for the banks' busy flags.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            found_pair <= '0;
+            remaining  <= '0;
+        end else if (found_load) begin
+            found_pair <= found;
+            remaining  <= next_remaining;
         end
     end
 
@@ -249,8 +291,8 @@ module tsf_merge #(
             current_pair_valid <= found_valid;
             current_a          <= decode_a;
             current_b          <= decode_b;
-            current_a_two      <= ((decode_a & two) != '0);
-            current_b_two      <= ((decode_b & two) != '0);
+            current_a_two      <= ((decode_a & closed_two) != '0);
+            current_b_two      <= ((decode_b & closed_two) != '0);
             current_layer      <= decode_layer;
             current_index_a    <= decode_index_a;
             current_index_b    <= decode_index_b;
@@ -276,19 +318,33 @@ module tsf_merge #(
     assign entry_a = current_b_two ? current_step[1] : current_step[0];
     assign entry_b = current_b_two && current_step[0];
 
+    // Both entries are selected by wire first and by entry last, so the
+    // entry select does not fan out to every wire.
+    logic [1:0][9:0] radius_a_entry;
+    logic [1:0][9:0] radius_b_entry;
+    logic [1:0]      ready_a_entry;
+    logic [1:0]      ready_b_entry;
+
     always_comb begin
-        radius_a = '0;
-        radius_b = '0;
-        ready_a  = 1'b0;
-        ready_b  = 1'b0;
+        radius_a_entry = '0;
+        radius_b_entry = '0;
+        ready_a_entry  = '0;
+        ready_b_entry  = '0;
 
         for (int w = 0; w < WIRES; w++) begin
-            radius_a = radius_a | ({10{current_a[w]}} & current_data[w][entry_a]);
-            radius_b = radius_b | ({10{current_b[w]}} & current_data[w][entry_b]);
-            ready_a  = ready_a  | (current_a[w] && current_valid[w][entry_a]);
-            ready_b  = ready_b  | (current_b[w] && current_valid[w][entry_b]);
+            for (int entry = 0; entry < 2; entry++) begin
+                radius_a_entry[entry] = radius_a_entry[entry] | ({10{current_a[w]}} & current_data[w][entry]);
+                radius_b_entry[entry] = radius_b_entry[entry] | ({10{current_b[w]}} & current_data[w][entry]);
+                ready_a_entry[entry]  = ready_a_entry[entry]  | (current_a[w] && current_valid[w][entry]);
+                ready_b_entry[entry]  = ready_b_entry[entry]  | (current_b[w] && current_valid[w][entry]);
+            end
         end
     end
+
+    assign radius_a = radius_a_entry[entry_a];
+    assign radius_b = radius_b_entry[entry_b];
+    assign ready_a  = ready_a_entry[entry_a];
+    assign ready_b  = ready_b_entry[entry_b];
 
     assign issue = current_pair_valid && ready_a && ready_b && !spare_valid;
 
@@ -318,7 +374,7 @@ module tsf_merge #(
     assign issued.index_b   = current_index_b;
     assign issued.radius_a  = radius_a;
     assign issued.radius_b  = radius_b;
-    assign issued.last      = last_step && !found_valid && (remaining == '0);
+    assign issued.last      = last_step && !found_valid && (remaining_groups == '0);
     assign issued.window    = closed_window;
     assign issued.threshold = closed_threshold;
 
@@ -367,7 +423,7 @@ module tsf_merge #(
     assign release_now = active
                       && !current_pair_valid
                       && !found_valid
-                      && (remaining == '0)
+                      && (remaining_groups == '0)
                       && (bank_read_busy == '0);
 
     always_ff @(posedge clk or negedge rst_n) begin

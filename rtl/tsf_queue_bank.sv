@@ -6,26 +6,26 @@
 module tsf_queue_bank #(
     parameter int BANK = 0
 ) (
-    input  logic        clk,
-    input  logic        rst_n,
+    input  logic            clk,
+    input  logic            rst_n,
 
     // Write crossbar
-    input  logic        write_request,
-    input  logic [2:0]  write_slot,
-    input  logic [9:0]  write_distance,
+    input  logic [3:0]      write_grant,
+    input  logic [3:0][2:0] write_slots,
+    input  logic [9:0]      write_distance,
 
     // Window sequencer
-    input  logic        read_start,
-    output logic [15:0] open_count,
-    output logic        write_event,
-    output logic        full_event,
+    input  logic            read_start,
+    output logic [15:0]     open_count,
+    output logic            write_event,
+    output logic            full_event,
 
     // Merge unit
-    output logic [9:0]  capture_data,
-    output logic [15:0] capture_select,
-    output logic        read_busy,
+    output logic [9:0]      capture_data,
+    output logic [15:0]     capture_next,
+    output logic            read_busy,
 
-    output logic        busy
+    output logic            busy
 );
 
     // ----------------------------------------------------------------------
@@ -77,12 +77,34 @@ module tsf_queue_bank #(
     // Write port
     // ----------------------------------------------------------------------
 
+    logic       write_request;
+    logic [2:0] write_slot;
     logic       write_accept;
+    logic [7:0] slot_accept;
     logic       write_enable;
     logic [7:0] write_address;
     logic [9:0] write_data;
 
-    assign write_accept = write_request && !full[write_slot];
+    // Each link's slot is checked for room before the grant is known, so the
+    // grant only selects among finished results.
+    always_comb begin
+        write_request = |write_grant;
+        write_slot    = '0;
+        write_accept  = 1'b0;
+        slot_accept   = '0;
+
+        for (int k = 0; k < 4; k++) begin
+            logic room;
+
+            room          = !full[write_slots[k]];
+            write_slot    = write_slot | ({3{write_grant[k]}} & write_slots[k]);
+            write_accept  = write_accept || (write_grant[k] && room);
+
+            for (int slot = 0; slot < 8; slot++) begin
+                slot_accept[slot] = slot_accept[slot] || (write_grant[k] && room && (write_slots[k] == 3'(slot)));
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -93,14 +115,16 @@ module tsf_queue_bank #(
             write_enable <= write_accept;
             full_event   <= write_request && full[write_slot];
 
-            if (write_accept) begin
+            if (write_request) begin
                 write_address <= {write_slot, tail[write_slot][4:0]};
             end
         end
     end
 
+    // Address and data load on the request alone, to keep the full check off
+    // their enables. They are used only while write_enable is set.
     always_ff @(posedge clk) begin
-        if (write_accept) begin
+        if (write_request) begin
             write_data <= write_distance;
         end
     end
@@ -200,7 +224,7 @@ module tsf_queue_bank #(
                     window_end[slot] <= window_end[slot] + {4'b0000, count[slot]};
                     tail[slot]       <= window_end[slot] + {4'b0000, count[slot]};
                     count[slot]      <= 2'd0;
-                end else if (write_accept && (write_slot == 3'(slot))) begin
+                end else if (slot_accept[slot]) begin
                     tail[slot]  <= tail[slot] + 6'd1;
                     count[slot] <= count[slot][1] ? 2'd2 : count[slot] + 2'd1;
                 end
@@ -218,6 +242,7 @@ module tsf_queue_bank #(
 
     logic [31:0] read_data;
     logic [15:0] macro_select;
+    logic [15:0] capture_select;
 
     tsf_sram_256x32 u_sram (
         .clk           (clk),
@@ -244,6 +269,8 @@ module tsf_queue_bank #(
     always_ff @(posedge clk) begin
         capture_data <= read_data[9:0];
     end
+
+    assign capture_next = macro_select;
 
     assign read_busy = read_enable || reading || (macro_select != '0) || (capture_select != '0);
     assign busy      = read_busy || write_enable || full_event;

@@ -11,10 +11,12 @@ module tsf_queue_xbar #(
     input  logic                        rst_n,
 
     // Distance converters
+    input  logic [3:0]                  next_valid,
+    input  logic [3:0]                  next_eow,
+    input  logic [3:0][2:0]             next_bank,
+    input  logic [3:0][2:0]             next_slot,
     input  logic [3:0]                  link_valid,
     input  logic [3:0]                  link_eow,
-    input  logic [3:0][BANKS-1:0]       link_bank,
-    input  logic [3:0][2:0]             link_slot,
     input  logic [3:0][9:0]             link_distance,
     output logic [3:0]                  link_take,
 
@@ -23,37 +25,75 @@ module tsf_queue_xbar #(
     output logic [3:0]                  eow_at_head,
 
     // Queue banks
-    output logic [BANKS-1:0]            write_request,
-    output logic [BANKS-1:0][2:0]       write_slot,
+    output logic [BANKS-1:0][3:0]       write_grant,
+    output logic [BANKS-1:0][3:0][2:0]  write_slots,
     output logic [BANKS-1:0][9:0]       write_distance
 );
 
-    logic [BANKS-1:0][1:0] first_link;
-    logic [BANKS-1:0][3:0] grant;
+    // ----------------------------------------------------------------------
+    // Bank requests
+    // ----------------------------------------------------------------------
+
+    // Each bank keeps its own copy of the request of the word in each
+    // converter's output register, loaded from the stage before. The
+    // arbiters then start from registers at their banks, and only the
+    // grant and the distance cross the strip.
+    logic [BANKS-1:0][3:0]      pending;
+    logic [BANKS-1:0][3:0][2:0] pending_slot;
+    logic [BANKS-1:0][1:0]      first_link;
+    logic [BANKS-1:0][3:0]      grant;
+    logic [3:0]                 taken;
+    logic [3:0]                 advance;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending <= '0;
+        end else begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                for (int k = 0; k < 4; k++) begin
+                    if (advance[k]) begin
+                        pending[bank][k] <= next_valid[k] && !next_eow[k] && (next_bank[k] == 3'(bank));
+                    end
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+            for (int k = 0; k < 4; k++) begin
+                if (advance[k] && (next_bank[k] == 3'(bank))) begin
+                    pending_slot[bank][k] <= next_slot[k];
+                end
+            end
+        end
+    end
 
     // ----------------------------------------------------------------------
     // Arbitration
     // ----------------------------------------------------------------------
 
+    // Link k wins when no request lies between the first link of the
+    // rotation and k.
     always_comb begin
         for (int bank = 0; bank < BANKS; bank++) begin
-            logic [3:0] request;
-            logic       found;
-            logic [1:0] link;
-
             for (int k = 0; k < 4; k++) begin
-                request[k] = link_valid[k] && !link_eow[k] && link_bank[k][bank];
-            end
+                logic unblocked;
 
-            grant[bank] = '0;
-            found       = 1'b0;
+                unblocked = 1'b0;
+                for (int first = 0; first < 4; first++) begin
+                    logic blocked;
 
-            for (int offset = 0; offset < 4; offset++) begin
-                link = first_link[bank] + 2'(offset);
-                if (request[link] && !found) begin
-                    grant[bank][link] = 1'b1;
-                    found             = 1'b1;
+                    blocked = 1'b0;
+                    for (int step = 0; step < 4; step++) begin
+                        if (step < ((k - first + 4) % 4)) begin
+                            blocked = blocked || pending[bank][(first + step) % 4];
+                        end
+                    end
+                    unblocked = unblocked || ((first_link[bank] == 2'(first)) && !blocked);
                 end
+
+                grant[bank][k] = pending[bank][k] && unblocked;
             end
         end
     end
@@ -76,14 +116,13 @@ module tsf_queue_xbar #(
     // Bank write ports
     // ----------------------------------------------------------------------
 
+    assign write_grant = grant;
+    assign write_slots = pending_slot;
+
     always_comb begin
         for (int bank = 0; bank < BANKS; bank++) begin
-            write_request[bank]  = |grant[bank];
-            write_slot[bank]     = '0;
             write_distance[bank] = '0;
-
             for (int k = 0; k < 4; k++) begin
-                write_slot[bank]     = write_slot[bank]     | ({3{grant[bank][k]}}  & link_slot[k]);
                 write_distance[bank] = write_distance[bank] | ({10{grant[bank][k]}} & link_distance[k]);
             end
         end
@@ -93,19 +132,18 @@ module tsf_queue_xbar #(
     // Link advance
     // ----------------------------------------------------------------------
 
-    // An EOW word waits at the head of its link until the window closes, so
-    // the close sees every earlier word of that link already granted.
+    // A link holds its word until its bank grants it, so its words are
+    // written in order. An EOW word waits at the head until the window closes.
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            logic granted;
-
-            granted = 1'b0;
+            taken[k] = 1'b0;
             for (int bank = 0; bank < BANKS; bank++) begin
-                granted = granted || grant[bank][k];
+                taken[k] = taken[k] || grant[bank][k];
             end
 
             eow_at_head[k] = link_valid[k] && link_eow[k];
-            link_take[k]   = granted || (eow_at_head[k] && close_pulse);
+            link_take[k]   = taken[k] || (eow_at_head[k] && close_pulse);
+            advance[k]     = !link_valid[k] || link_take[k];
         end
     end
 

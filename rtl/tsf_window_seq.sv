@@ -4,8 +4,10 @@
 // ==========================================================================
 
 module tsf_window_seq #(
-    parameter  int WIRES = 64,
-    localparam int BANKS = WIRES / 8
+    parameter  int WIRES  = 64,
+    localparam int BANKS  = WIRES / 8,
+    localparam int PAIRS  = 3 * (WIRES / 2),
+    localparam int GROUPS = (PAIRS + 15) / 16
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
@@ -36,7 +38,9 @@ module tsf_window_seq #(
     output logic                   read_start,
 
     // Merge unit
-    output logic [WIRES-1:0][1:0]  closed_count,
+    output logic [WIRES-1:0]       closed_two,
+    output logic [GROUPS*16-1:0]   closed_pairs,
+    output logic [GROUPS-1:0]      closed_groups,
     output logic [7:0]             closed_window,
     output logic [9:0]             closed_threshold,
     input  logic                   merge_release,
@@ -128,7 +132,34 @@ module tsf_window_seq #(
     // Closed window
     // ----------------------------------------------------------------------
 
-    logic [WIRES-1:0][1:0] open_count;
+    localparam int LAYER_WIRES = WIRES / 4;
+    localparam int LAYER_PAIRS = 2 * LAYER_WIRES;
+
+    // Pair positions in issue order: layer pair, index of wire a, partner
+    function automatic int wire_a_of(int position);
+        return (position / LAYER_PAIRS) * LAYER_WIRES + (position % LAYER_PAIRS) / 2;
+    endfunction
+
+    function automatic int index_b_of(int position);
+        int layer;
+
+        layer = position / LAYER_PAIRS;
+        return (position % LAYER_PAIRS) / 2 + (position % 2) - ((layer % 2 == 0) ? 1 : 0);
+    endfunction
+
+    function automatic int wire_b_of(int position);
+        return (position / LAYER_PAIRS + 1) * LAYER_WIRES + index_b_of(position);
+    endfunction
+
+    function automatic bit pair_exists(int position);
+        return (position < PAIRS) && (index_b_of(position) >= 0) && (index_b_of(position) < LAYER_WIRES);
+    endfunction
+
+    logic [WIRES-1:0][1:0]  open_count;
+    logic [WIRES-1:0]       open_hit;
+    logic [WIRES-1:0]       open_two;
+    logic [GROUPS*16-1:0]   open_pairs;
+    logic [GROUPS-1:0]      open_groups;
 
     for (genvar w = 0; w < WIRES; w++) begin : g_open_count
         localparam int LAYER = w / 16;
@@ -137,15 +168,35 @@ module tsf_window_seq #(
         localparam int SLOT  = 2 * LAYER + INDEX / 8;
 
         assign open_count[w] = bank_open_count[BANK][2*SLOT +: 2];
+        assign open_hit[w]   = (open_count[w] != 2'd0);
+        assign open_two[w]   = open_count[w][1];
     end
 
+    for (genvar position = 0; position < GROUPS * 16; position++) begin : g_open_pair
+        if (pair_exists(position)) begin : g_real
+            assign open_pairs[position] = open_hit[wire_a_of(position)] && open_hit[wire_b_of(position)];
+        end else begin : g_none
+            assign open_pairs[position] = 1'b0;
+        end
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_open_group
+        assign open_groups[group] = (open_pairs[16*group +: 16] != 16'h0);
+    end
+
+    // The pair map and its group summary are taken at close, so the merge
+    // unit starts its search from registers.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            closed_count     <= '0;
+            closed_two       <= '0;
+            closed_pairs     <= '0;
+            closed_groups    <= '0;
             closed_window    <= '0;
             closed_threshold <= '0;
         end else if (close_now && hits_now) begin
-            closed_count     <= open_count;
+            closed_two       <= open_two;
+            closed_pairs     <= open_pairs;
+            closed_groups    <= open_groups;
             closed_window    <= window_number;
             closed_threshold <= live_threshold;
         end
