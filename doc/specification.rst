@@ -71,7 +71,7 @@ Queue write crossbar   ``tsf_queue_xbar``      4 links to 8 queue banks, round-r
 Queue bank (x8)        ``tsf_queue_bank``      queue macro, per-wire pointers, read capture
 Window sequencer       ``tsf_window_seq``      window open and close, hit maps, root gate enables
 Merge unit             ``tsf_merge``           head registers, radius pair issue
-Tangent lane (x4)      ``tsf_tangent_lane``    one tangent per lane, 5 stages, bin and bank
+Tangent lane (x4)      ``tsf_tangent_lane``    one tangent per lane, 4 stages, bin and bank
 Vote crossbar          ``tsf_vote_xbar``       4 votes to 4 banks, stall on conflict
 Vote bank (x4)         ``tsf_vote_bank``       read, capture, modify, write with forwarding
 Candidate list         ``tsf_candidates``      8 entries, local-maximum pass
@@ -445,11 +445,11 @@ Step                                                        Cycles
 EOW ingress, window close, overlapping the last queue write 4
 Queue read address, macro read and capture                  2
 Radius pair register                                        1
-Tangent lanes                                               5
+Tangent lanes                                               4
 Vote crossbar and bank read address                         1
 Bank read and capture                                       2
 Modify and candidate update                                 1
-Local-maximum pass and output register                      2
+Local-maximum pass and output register                      3
 Total                                                       18 + C
 =========================================================== ========
 

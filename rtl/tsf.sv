@@ -321,7 +321,7 @@ module tsf #(
     logic [BANKS-1:0]           bank_full_event;
     logic [BANKS-1:0][9:0]      capture_data;
     logic [BANKS-1:0][15:0]     capture_next;
-    logic [BANKS-1:0]           bank_read_busy;
+    logic [BANKS-1:0]           bank_read_next;
     logic [BANKS-1:0]           bank_busy;
 
     tsf_queue_xbar #(
@@ -359,7 +359,7 @@ module tsf #(
             .full_event     (bank_full_event[q]),
             .capture_data   (capture_data[q]),
             .capture_next   (capture_next[q]),
-            .read_busy      (bank_read_busy[q]),
+            .read_busy_next (bank_read_next[q]),
             .busy           (bank_busy[q])
         );
     end
@@ -456,7 +456,7 @@ module tsf #(
         .merge_busy       (merge_busy),
         .capture_data     (capture_data),
         .capture_next     (capture_next),
-        .bank_read_busy   (bank_read_busy),
+        .bank_read_next   (bank_read_next),
         .pair_valid       (pair_valid),
         .pair_ready       (pair_ready),
         .pair_layer       (pair_layer),

@@ -31,44 +31,72 @@ module tsf_candidates (
     output logic        vote_clear_busy
 );
 
-    logic [9:0] entry_bin [8];
-    logic [9:0] entry_count [8];
-
-    for (genvar e = 0; e < 8; e++) begin : g_unpack
-        assign entry_bin[e]   = candidate_bin[10*e +: 10];
-        assign entry_count[e] = candidate_count[10*e +: 10];
-    end
-
     // ----------------------------------------------------------------------
     // End of window marker
     // ----------------------------------------------------------------------
 
     // The marker leaves the crossbar with the last issue and runs beside the
-    // bank read, access, capture and modify stages, so it arrives in the
-    // cycle after the last vote is modified.
-    logic [3:0] end_stage;
+    // bank read, access, capture and modify stages, so stage 3 is the cycle
+    // after the last vote is modified. Stage 4 is the first cycle in which
+    // the entry copies hold the final entries.
+    logic [4:0] end_stage;
     logic       handoff_pending;
     logic       closing;
+    logic       finishing;
+    logic       sweep_active;
     logic       handoff_request;
     logic       handoff;
     logic [7:0] pass_remaining;
 
-    assign handoff_request = end_stage[3] || handoff_pending;
+    assign handoff_request = end_stage[4] || handoff_pending;
     assign handoff         = handoff_request && (pass_remaining == 8'd0) && !output_pending;
+    assign finishing       = closing && !handoff_pending && !sweep_active;
 
-    assign sweep_start     = end_stage[3];
-    assign candidate_clear = handoff;
-    assign window_done     = closing && !handoff_pending && (bank_sweep_busy == 4'd0);
+    // Each bank registers the sweep start, so it sweeps from stage 3.
+    assign sweep_start = end_stage[2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             end_stage       <= '0;
             handoff_pending <= 1'b0;
             closing         <= 1'b0;
+            sweep_active    <= 1'b0;
+            candidate_clear <= 1'b0;
+            window_done     <= 1'b0;
         end else begin
-            end_stage       <= {end_stage[2:0], window_end};
+            end_stage       <= {end_stage[3:0], window_end};
             handoff_pending <= handoff_request && !handoff;
-            closing         <= (closing || end_stage[3]) && !window_done;
+            closing         <= (closing || end_stage[4]) && !finishing;
+            sweep_active    <= bank_sweep_busy != 4'd0;
+            candidate_clear <= handoff;
+            window_done     <= finishing;
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Entry copies
+    // ----------------------------------------------------------------------
+
+    // The banks sit up to the length of the vote row away, so their entries
+    // are copied here once they are final and the comparisons use the copy.
+    logic [7:0] entry_valid;
+    logic [9:0] entry_bin [8];
+    logic [9:0] entry_count [8];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_valid <= '0;
+        end else if (end_stage[3]) begin
+            entry_valid <= candidate_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (end_stage[3]) begin
+            for (int e = 0; e < 8; e++) begin
+                entry_bin[e]   <= candidate_bin[10*e +: 10];
+                entry_count[e] <= candidate_count[10*e +: 10];
+            end
         end
     end
 
@@ -110,15 +138,15 @@ module tsf_candidates (
 
         for (genvar f = 0; f < 8; f++) begin : g_suppress
             if (f < e) begin : g_below
-                assign suppressors[f] = candidate_valid[f] && adjacent[order_index(f, e)] && goes_before[order_index(f, e)];
+                assign suppressors[f] = entry_valid[f] && adjacent[order_index(f, e)] && goes_before[order_index(f, e)];
             end else if (f > e) begin : g_above
-                assign suppressors[f] = candidate_valid[f] && adjacent[order_index(e, f)] && !goes_before[order_index(e, f)];
+                assign suppressors[f] = entry_valid[f] && adjacent[order_index(e, f)] && !goes_before[order_index(e, f)];
             end else begin : g_self
                 assign suppressors[f] = 1'b0;
             end
         end
 
-        assign local_maximum[e] = candidate_valid[e] && (suppressors == 8'd0);
+        assign local_maximum[e] = entry_valid[e] && (suppressors == 8'd0);
     end
 
     // ----------------------------------------------------------------------
@@ -198,7 +226,7 @@ module tsf_candidates (
     // ----------------------------------------------------------------------
 
     assign vote_busy = (bank_busy != 4'd0)
-                    || (end_stage != 4'd0)
+                    || (end_stage != 5'd0)
                     || handoff_pending
                     || closing
                     || word_valid;

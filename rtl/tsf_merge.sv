@@ -25,7 +25,7 @@ module tsf_merge #(
     // Queue banks
     input  logic [BANKS-1:0][9:0]  capture_data,
     input  logic [BANKS-1:0][15:0] capture_next,
-    input  logic [BANKS-1:0]       bank_read_busy,
+    input  logic [BANKS-1:0]       bank_read_next,
 
     // Radius pairs
     output logic                   pair_valid,
@@ -121,9 +121,8 @@ module tsf_merge #(
     // A capture is usable in its own cycle, so the first pair of a window
     // leaves two cycles after its read. The merge unit keeps its own copy of
     // each bank's capture select, taken a cycle early, so the issue decision
-    // starts from local registers. The head registers are cleared at the
-    // next window's start rather than at release, which keeps the banks'
-    // busy flags off their enables.
+    // starts from local registers. The head registers are cleared by the
+    // registered release, which keeps read_start to a small fanout.
     for (genvar w = 0; w < WIRES; w++) begin : g_head
         for (genvar entry = 0; entry < 2; entry++) begin : g_entry
             assign current_data[w][entry]  = capture_hit[w][entry] ? capture_data[bank_of(w)]
@@ -142,7 +141,7 @@ module tsf_merge #(
                     head_valid[w][entry]  <= 1'b0;
                 end else begin
                     capture_hit[w][entry] <= capture_next[bank_of(w)][select_of(w, entry)];
-                    head_valid[w][entry]  <= current_valid[w][entry] && !read_start;
+                    head_valid[w][entry]  <= current_valid[w][entry] && !merge_release;
                 end
             end
         end
@@ -322,22 +321,69 @@ module tsf_merge #(
     // entry select does not fan out to every wire.
     logic [1:0][9:0] radius_a_entry;
     logic [1:0][9:0] radius_b_entry;
-    logic [1:0]      ready_a_entry;
-    logic [1:0]      ready_b_entry;
 
     always_comb begin
         radius_a_entry = '0;
         radius_b_entry = '0;
-        ready_a_entry  = '0;
-        ready_b_entry  = '0;
 
         for (int w = 0; w < WIRES; w++) begin
             for (int entry = 0; entry < 2; entry++) begin
                 radius_a_entry[entry] = radius_a_entry[entry] | ({10{current_a[w]}} & current_data[w][entry]);
                 radius_b_entry[entry] = radius_b_entry[entry] | ({10{current_b[w]}} & current_data[w][entry]);
-                ready_a_entry[entry]  = ready_a_entry[entry]  | (current_a[w] && current_valid[w][entry]);
-                ready_b_entry[entry]  = ready_b_entry[entry]  | (current_b[w] && current_valid[w][entry]);
             end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Ready flags
+    // ----------------------------------------------------------------------
+
+    // The ready flags of the current wire pair are registered a cycle ahead,
+    // for both the pair that stays and the decoded pair that may replace it.
+    // This keeps the select across all wires out of the issue decision,
+    // whose load enables fan out to the whole search state. The clear at
+    // release is left out, because no wire pair is valid in the next cycle.
+    logic [WIRES-1:0][1:0] next_valid;
+    logic [1:0]            keep_ready_a;
+    logic [1:0]            keep_ready_b;
+    logic [1:0]            load_ready_a;
+    logic [1:0]            load_ready_b;
+    logic [1:0]            ready_a_entry;
+    logic [1:0]            ready_b_entry;
+
+    for (genvar w = 0; w < WIRES; w++) begin : g_next_valid
+        for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+            assign next_valid[w][entry] = capture_next[bank_of(w)][select_of(w, entry)]
+                                       || current_valid[w][entry];
+        end
+    end
+
+    always_comb begin
+        keep_ready_a = '0;
+        keep_ready_b = '0;
+        load_ready_a = '0;
+        load_ready_b = '0;
+
+        for (int w = 0; w < WIRES; w++) begin
+            for (int entry = 0; entry < 2; entry++) begin
+                keep_ready_a[entry] = keep_ready_a[entry] | (current_a[w] && next_valid[w][entry]);
+                keep_ready_b[entry] = keep_ready_b[entry] | (current_b[w] && next_valid[w][entry]);
+                load_ready_a[entry] = load_ready_a[entry] | (decode_a[w] && next_valid[w][entry]);
+                load_ready_b[entry] = load_ready_b[entry] | (decode_b[w] && next_valid[w][entry]);
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_a_entry <= '0;
+            ready_b_entry <= '0;
+        end else if (current_load) begin
+            ready_a_entry <= load_ready_a;
+            ready_b_entry <= load_ready_b;
+        end else begin
+            ready_a_entry <= keep_ready_a;
+            ready_b_entry <= keep_ready_b;
         end
     end
 
@@ -419,23 +465,50 @@ module tsf_merge #(
 
     // The window is held until its last pair has been issued and every bank
     // has delivered its last capture, so no late capture lands in the next
-    // window's head registers.
+    // window's head registers. The banks' read activity is registered here
+    // from its next values, which keeps the strip-long OR off the release.
+    logic banks_reading;
+
     assign release_now = active
                       && !current_pair_valid
                       && !found_valid
                       && (remaining_groups == '0)
-                      && (bank_read_busy == '0);
+                      && !banks_reading;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active        <= 1'b0;
             merge_release <= 1'b0;
+            banks_reading <= 1'b0;
         end else begin
             active        <= read_start || (active && !release_now);
             merge_release <= release_now;
+            banks_reading <= (bank_read_next != '0);
         end
     end
 
     assign merge_busy = active || pair_valid || spare_valid;
+
+    // ----------------------------------------------------------------------
+    // Checks
+    // ----------------------------------------------------------------------
+
+    logic [1:0] select_ready_a;
+    logic [1:0] select_ready_b;
+
+    always_comb begin
+        select_ready_a = '0;
+        select_ready_b = '0;
+
+        for (int w = 0; w < WIRES; w++) begin
+            for (int entry = 0; entry < 2; entry++) begin
+                select_ready_a[entry] = select_ready_a[entry] | (current_a[w] && current_valid[w][entry]);
+                select_ready_b[entry] = select_ready_b[entry] | (current_b[w] && current_valid[w][entry]);
+            end
+        end
+    end
+
+    ready_matches_heads : assert property (@(posedge clk) disable iff (!rst_n)
+        !current_pair_valid || ((ready_a_entry == select_ready_a) && (ready_b_entry == select_ready_b)));
 
 endmodule

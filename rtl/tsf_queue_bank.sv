@@ -23,7 +23,7 @@ module tsf_queue_bank #(
     // Merge unit
     output logic [9:0]      capture_data,
     output logic [15:0]     capture_next,
-    output logic            read_busy,
+    output logic            read_busy_next,
 
     output logic            busy
 );
@@ -84,6 +84,7 @@ module tsf_queue_bank #(
     logic       write_enable;
     logic [7:0] write_address;
     logic [9:0] write_data;
+    logic       full_next;
 
     // Each link's slot is checked for room before the grant is known, so the
     // grant only selects among finished results.
@@ -106,6 +107,8 @@ module tsf_queue_bank #(
         end
     end
 
+    assign full_next = write_request && full[write_slot];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_enable  <= 1'b0;
@@ -113,7 +116,7 @@ module tsf_queue_bank #(
             write_address <= '0;
         end else begin
             write_enable <= write_accept;
-            full_event   <= write_request && full[write_slot];
+            full_event   <= full_next;
 
             if (write_request) begin
                 write_address <= {write_slot, tail[write_slot][4:0]};
@@ -144,6 +147,7 @@ module tsf_queue_bank #(
     logic [15:0] read_mask;
     logic        read_enable;
     logic        engine_active;
+    logic        reading_next;
 
     logic [15:0] mask_open;
     logic [15:0] mask_source;
@@ -189,6 +193,7 @@ module tsf_queue_bank #(
     end
 
     assign release_window = engine_active && (mask_source == '0);
+    assign reading_next   = engine_active && (read_mask != '0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -198,7 +203,7 @@ module tsf_queue_bank #(
             read_select  <= '0;
             read_mask    <= '0;
         end else begin
-            reading      <= engine_active && (mask_source != '0);
+            reading      <= reading_next;
             read_valid   <= (mask_source != '0);
             read_address <= next_address;
             read_select  <= next_select;
@@ -242,7 +247,6 @@ module tsf_queue_bank #(
 
     logic [31:0] read_data;
     logic [15:0] macro_select;
-    logic [15:0] capture_select;
 
     tsf_sram_256x32 u_sram (
         .clk           (clk),
@@ -256,11 +260,9 @@ module tsf_queue_bank #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            macro_select   <= '0;
-            capture_select <= '0;
+            macro_select <= '0;
         end else begin
-            macro_select   <= read_enable ? read_select : 16'h0;
-            capture_select <= macro_select;
+            macro_select <= read_enable ? read_select : 16'h0;
         end
     end
 
@@ -272,8 +274,24 @@ module tsf_queue_bank #(
 
     assign capture_next = macro_select;
 
-    assign read_busy = read_enable || reading || (macro_select != '0) || (capture_select != '0);
-    assign busy      = read_busy || write_enable || full_event;
+    // ----------------------------------------------------------------------
+    // Activity
+    // ----------------------------------------------------------------------
+
+    // Both flags are formed from the next values of the read and write
+    // registers, so the merge unit and the window sequencer see them across
+    // the strip without the local logic in front. A read started by
+    // read_start itself is left out, because the merge unit is idle in that
+    // cycle and the sequencer counts read_start on its own.
+    assign read_busy_next = reading_next || read_enable || (macro_select != '0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+        end else begin
+            busy <= read_busy_next || write_accept || full_next;
+        end
+    end
 
     // ----------------------------------------------------------------------
     // Checks
@@ -284,5 +302,8 @@ module tsf_queue_bank #(
 
     no_read_write_collision : assert property (@(posedge clk) disable iff (!rst_n)
         !(read_enable && write_enable && (read_address == write_address)));
+
+    busy_matches_registers : assert property (@(posedge clk) disable iff (!rst_n)
+        busy == (reading || (macro_select != '0) || ($past(macro_select) != '0) || write_enable || full_event));
 
 endmodule

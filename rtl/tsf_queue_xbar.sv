@@ -59,10 +59,14 @@ module tsf_queue_xbar #(
         end
     end
 
+    // A slot is reloaded whenever its request is free or granted, and held
+    // only while it waits. A link advances exactly then, and a slot loaded
+    // while its request is clear is never used, so the strip-wide advance
+    // stays off these enables.
     always_ff @(posedge clk) begin
         for (int bank = 0; bank < BANKS; bank++) begin
             for (int k = 0; k < 4; k++) begin
-                if (advance[k] && (next_bank[k] == 3'(bank))) begin
+                if ((!pending[bank][k] || grant[bank][k]) && (next_bank[k] == 3'(bank))) begin
                     pending_slot[bank][k] <= next_slot[k];
                 end
             end

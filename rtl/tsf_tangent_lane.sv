@@ -30,7 +30,7 @@ module tsf_tangent_lane #(
     localparam bit SIDE_A_NEGATIVE = (LANE == 1) || (LANE == 3);
     localparam bit SIDE_B_NEGATIVE = (LANE == 1) || (LANE == 2);
 
-    logic [5:1] present;
+    logic [4:1] present;
 
     // ----------------------------------------------------------------------
     // Stage 1: pair capture
@@ -118,43 +118,12 @@ module tsf_tangent_lane #(
     end
 
     // ----------------------------------------------------------------------
-    // Stage 4: range check and bin
+    // Stage 4: range check and vote register
     // ----------------------------------------------------------------------
 
-    logic       in_range;
-    logic       valid_4;
-    logic       out_of_range_4;
-    logic [4:0] slope_bin_4;
-    logic [4:0] offset_bin_4;
-    logic       last_4;
+    logic in_range;
 
     assign in_range = slope_in_range_3 && (offset_3[17:14] == 4'd0);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            valid_4        <= 1'b0;
-            out_of_range_4 <= 1'b0;
-            last_4         <= 1'b0;
-        end else if (advance) begin
-            valid_4        <= present[3] && in_range;
-            out_of_range_4 <= present[3] && !in_range;
-            last_4         <= present[3] && last_3;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (advance && present[3]) begin
-            slope_bin_4  <= slope_bin_3;
-            offset_bin_4 <= offset_3[13:9];
-        end
-    end
-
-    assign early_valid = valid_4;
-    assign early_bank  = slope_bin_4[1:0];
-
-    // ----------------------------------------------------------------------
-    // Stage 5: vote register
-    // ----------------------------------------------------------------------
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -162,18 +131,23 @@ module tsf_tangent_lane #(
             vote_out_of_range <= 1'b0;
             vote_last         <= 1'b0;
         end else if (advance) begin
-            vote_valid        <= valid_4;
-            vote_out_of_range <= out_of_range_4;
-            vote_last         <= last_4;
+            vote_valid        <= present[3] && in_range;
+            vote_out_of_range <= present[3] && !in_range;
+            vote_last         <= present[3] && last_3;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (advance && present[4]) begin
-            vote_bank    <= slope_bin_4[1:0];
-            vote_address <= {slope_bin_4[4:2], offset_bin_4};
+        if (advance && present[3]) begin
+            vote_bank    <= slope_bin_3[1:0];
+            vote_address <= {slope_bin_3[4:2], offset_3[13:9]};
         end
     end
+
+    // The crossbar plans the stall from the pair about to enter the vote
+    // register, so pair_ready can still be driven from a register.
+    assign early_valid = present[3] && in_range;
+    assign early_bank  = slope_bin_3[1:0];
 
     // ----------------------------------------------------------------------
     // Stage occupancy
@@ -183,7 +157,7 @@ module tsf_tangent_lane #(
         if (!rst_n) begin
             present <= '0;
         end else if (advance) begin
-            present <= {present[4:1], pair_take};
+            present <= {present[3:1], pair_take};
         end
     end
 

@@ -50,6 +50,7 @@ module tsf_vote_bank #(
 
     logic [5:0]  vote_tag;
     logic [7:0]  sweep_address;
+    logic        sweep_request;
 
     logic [1:0]  entry_valid;
     logic [7:0]  entry_address [2];
@@ -117,7 +118,7 @@ module tsf_vote_bank #(
     logic [7:0] next_write_address;
     logic [5:0] next_write_tag;
 
-    assign sweep_write = !capture_valid && (clear_busy || sweep_busy || sweep_start);
+    assign sweep_write = !capture_valid && (clear_busy || sweep_busy || sweep_request);
 
     assign next_write_enable  = capture_valid || sweep_write;
     assign next_write_address = capture_valid ? capture_address : sweep_address;
@@ -324,10 +325,13 @@ module tsf_vote_bank #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_address <= '0;
+            sweep_request <= 1'b0;
             clear_busy    <= 1'b1;
             sweep_busy    <= 1'b0;
             vote_tag      <= '0;
         end else begin
+            sweep_request <= sweep_start;
+
             if (sweep_write) begin
                 sweep_address <= sweep_address + 8'd1;
             end
@@ -338,7 +342,7 @@ module tsf_vote_bank #(
 
             if (sweep_last) begin
                 sweep_busy <= 1'b0;
-            end else if (sweep_start) begin
+            end else if (sweep_request) begin
                 sweep_busy <= 1'b1;
             end
 
@@ -357,6 +361,7 @@ module tsf_vote_bank #(
                || capture_valid
                || write_enable
                || last_write_enable
+               || sweep_request
                || sweep_busy
                || clear_busy;
 

@@ -42,7 +42,7 @@ module tsf_vote_xbar (
     assign pair_take    = pair_valid && pair_ready;
 
     // ----------------------------------------------------------------------
-    // Conflict slots of the pair in stage 4
+    // Conflict slots of the next pair
     // ----------------------------------------------------------------------
 
     // A vote's slot is the number of valid votes of lower lanes in its bank,
@@ -73,7 +73,7 @@ module tsf_vote_xbar (
     // ----------------------------------------------------------------------
 
     // pair_ready must come from a register, so the stall is decided one cycle
-    // ahead from the conflicts of the pair in stage 4.
+    // ahead from the conflicts of the pair entering the vote register.
     logic next_hold;
     logic next_draining;
 

@@ -280,7 +280,7 @@ module tsf_window_seq #(
             enable_output <= 1'b1;
         end else begin
             enable_input  <= window_open || open_now || input_busy;
-            enable_queue  <= cluster_busy || queue_busy || start_now;
+            enable_queue  <= cluster_busy || queue_busy || start_now || read_start;
             enable_merge  <= merge_busy || read_start || start_now;
             enable_lanes  <= merge_busy || lanes_busy;
             enable_vote   <= lanes_busy || vote_busy || vote_clear_busy;
