@@ -18,7 +18,7 @@ SDC_FILES := flow/sdc/tsf_func.sdc flow/sdc/tsf_shift.sdc
 LOADER    := flow/scripts/load.tcl
 KIT_VIEWS  = $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB) $(MACRO_LEF) $(MACRO_SLOW) $(MACRO_FAST)
 
-.PHONY: all synth floorplan pdn place picture check-floorplan \
+.PHONY: all synth floorplan pdn place cts grt route final clock-report picture check-floorplan \
         check-floorplan-bad early ci-flow function-check ci clean FORCE
 
 all: place check-floorplan
@@ -68,6 +68,53 @@ $(B)/pdn.odb: $(B)/pdn.sum
 place: $(B)/place.odb
 $(B)/place.odb: $(B)/place.sum
 	$(ROUTER) flow/scripts/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Clock tree, routing and hand-off views
+# --------------------------------------------------------------------------
+CTS_KEYS   = $(DONT_USE) $(CTS_TRUNK_BUFFER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
+             $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_PAD_BUFFER) $(CTS_PAD_STEP) $(CTS_PAD_ROUNDS) \
+             $(SETUP_MARGIN) $(SETUP_REPAIR_TNS) $(HOLD_MARGIN)
+KIT_GDS    = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
+PYTHON_EXE ?= python3
+
+$(B)/cts.sum: $(B)/place.odb FORCE
+	$(call stamp,$(B)/place.odb flow/scripts/cts.tcl $(SDC_FILES) $(LOADER),$(CTS_KEYS))
+
+$(B)/grt.sum: $(B)/cts.odb FORCE
+	$(call stamp,$(B)/cts.odb flow/scripts/grt.tcl $(SDC_FILES) $(LOADER),$(ANTENNA_DIODE) $(ANTENNA_ROUNDS))
+
+$(B)/route.sum: $(B)/grt.odb FORCE
+	$(call stamp,$(B)/grt.odb flow/scripts/drt.tcl $(LOADER),$(FILL_CELLS) $(ANTENNA_DIODE))
+
+$(B)/final.sum: $(B)/route.odb FORCE
+	$(call stamp,$(B)/route.odb flow/scripts/final.tcl flow/scripts/merge_gds.py $(SDC_FILES) $(LOADER),$(KIT_GDS))
+
+cts: $(B)/cts.odb
+$(B)/cts.odb: $(B)/cts.sum
+	$(ROUTER) flow/scripts/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+
+grt: $(B)/grt.odb
+$(B)/grt.odb: $(B)/grt.sum
+	$(ROUTER) flow/scripts/grt.tcl > $(LOGS)/grt.log 2>&1 || { tail -20 $(LOGS)/grt.log; exit 1; }
+
+route: $(B)/route.odb
+$(B)/route.odb: $(B)/route.sum
+	$(ROUTER) flow/scripts/drt.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+
+final: $(B)/final.gds
+$(B)/final.gds: $(B)/final.sum
+	$(ROUTER) flow/scripts/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+	$(PYTHON_EXE) flow/scripts/merge_gds.py $(B)/final.def $@ $(KIT_GDS) > $(LOGS)/merge_gds.log 2>&1 || { tail -20 $(LOGS)/merge_gds.log; exit 1; }
+
+# Each corner is measured in a session of its own.
+CLOCK_DB ?= $(B)/cts.odb
+clock-report: $(CLOCK_DB)
+	for corner in slow fast; do \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner $(ROUTER) flow/scripts/clock_report.tcl \
+	        > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+	    tail -1 $(LOGS)/clock_report_$$corner.log; \
+	done; exit $${status:-0}
 
 # --------------------------------------------------------------------------
 # Checks

@@ -49,8 +49,43 @@ STRAP_OFFSET := 30.0
 PLACE_DENSITY   := 0.60
 SCAN_CHAINS     := 8
 
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# Clusters of 8 at most, since the kit's fanout limit of 8 binds clock
+# nets too. The trunk cell must stay out of the tree's own list.
+CTS_TRUNK_BUFFER     := sg13g2_buf_16
+CTS_ROOT_BUFFER      := sg13g2_buf_8
+CTS_BUFFERS          := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_CLUSTER_SIZE     := 8
+CTS_CLUSTER_DIAMETER := 60
+CTS_BUF_DISTANCE     := 400
+CTS_PAD_BUFFER       := sg13g2_buf_2
+CTS_PAD_STEP         := 0.12
+CTS_PAD_ROUNDS       := 6
+CLOCK_INSERTION_MAX  := 3.0
+CLOCK_SKEW_MAX       := 0.6
+
+# --------------------------------------------------------------------------
+# Timing repair after the tree
+# --------------------------------------------------------------------------
+SETUP_MARGIN     := 0.0
+SETUP_REPAIR_TNS := 100
+HOLD_MARGIN      := 0.05
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+ANTENNA_DIODE    := sg13g2_antennanp
+ANTENNA_ROUNDS   := 5
+FILL_CELLS       := sg13g2_fill_1 sg13g2_fill_2
+
 export DESIGN DESIGN_JSON BUILD_DIR NUM_THREADS
 export KIT_REF PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB
 export MACROS MACRO_LEF MACRO_SLOW MACRO_FAST
 export DONT_USE CLOCK_GATE_MIN STRAP_WIDTH STRAP_PITCH STRAP_OFFSET
 export PLACE_DENSITY SCAN_CHAINS
+export CTS_TRUNK_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE
+export CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_PAD_BUFFER CTS_PAD_STEP CTS_PAD_ROUNDS
+export CLOCK_INSERTION_MAX CLOCK_SKEW_MAX
+export SETUP_MARGIN SETUP_REPAIR_TNS HOLD_MARGIN ANTENNA_DIODE ANTENNA_ROUNDS FILL_CELLS

@@ -8,3 +8,8 @@ S2,synthesis,,,,,,1596768,second RTL landing: 38317 cells (R01)
 P4,placement,-2.44,-728.70,-0.55,0,,1798678,second RTL: test pins freed for repair only (R03)
 P4a,placement + repair_timing,-1.83,-336.69,,,,1799335,trial only; 588 s of repair (R04)
 P5,placement,-2.44,-728.70,-0.55,0,,1798816,adopted flow; figures in R04
+C1,clock tree,-1.58,-606.43,0.05,,,1853346,first tree on P5 copy: insertion 3.68 ns and skew 1.93 ns at slow (R07)
+G1,global route,-2.20,-734.57,-0.25,0,,1855551,C1 routed globally; hold misses at seg_data ports (R08)
+R1,detailed route,-3.65,-746.82,-0.26,0,0,1855785,C1 routed and extracted; one antenna net; trunk SPEF names lost (R08)
+C2,clock tree,-2.03,-486.29,0.04,,,1854730,balanced tree: skew 0.54 ns; insertion 3.57 ns at slow (R07)
+G2,global route,-1.93,-836.59,-0.34,0,,1856804,C2 routed globally; hold misses in the tangent lanes (R08)

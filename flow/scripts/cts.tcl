@@ -1,0 +1,347 @@
+# ==========================================================================
+# cts.tcl
+# Clock trunk, root gates, trees and timing repair
+# ==========================================================================
+
+read_db $::env(BUILD_DIR)/place.odb
+source flow/scripts/load.tcl
+read_flow_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# --------------------------------------------------------------------------
+# Root at the centre of the strip
+# --------------------------------------------------------------------------
+# The root lies in the middle gap of queue row B, on the centreline where
+# the clock pin sits, and the root gates go just north of that row.
+set clock_pin [$block findBTerm clk]
+set clock_net [$clock_pin getNet]
+set centre_y  [microns [[$clock_pin getBBox] yCenter]]
+
+set row_b {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_256x32_c2_bm_bist"} continue
+    if {[$inst getOrient] ne "R0"} continue
+    lappend row_b [list [microns [[$inst getBBox] xMin]] $inst]
+}
+set row_b [lmap entry [lsort -real -index 0 $row_b] {lindex $entry 1}]
+if {[llength $row_b] < 2} {
+    error "queue row B has [llength $row_b] macros"
+}
+
+set gaps {}
+for {set k 1} {$k < [llength $row_b]} {incr k} {
+    set west [microns [[[lindex $row_b [expr {$k - 1}]] getBBox] xMax]]
+    set east [microns [[[lindex $row_b $k] getBBox] xMin]]
+    lappend gaps [expr {($west + $east) / 2}]
+}
+set root_gap [expr {[llength $row_b] / 2 - 1}]
+set root_x   [lindex $gaps $root_gap]
+set row_b_top [microns [[[lindex $row_b 0] getBBox] yMax]]
+
+# --------------------------------------------------------------------------
+# Trunk along the centreline
+# --------------------------------------------------------------------------
+# Stops: beside the pin, at the east side of the west block, and in each
+# gap of row B up to the root. Over the macros the trunk can only use
+# Metal5 and TopMetal1.
+set core      [$block getCoreArea]
+set west_edge [microns [[[lindex $row_b 0] getBBox] xMin]]
+set stops [list [expr {[microns [$core xMin]] + 15.0}] [expr {$west_edge - 30.0}]]
+lappend stops {*}[lrange $gaps 0 $root_gap]
+
+# The buffer command appends a number to each name that it is given, from
+# one count for cells and nets. Nets and cells get different stems, or a
+# net can take the name of a cell and its parasitics are lost when the
+# SPEF is read back.
+set net_name [$clock_net getName]
+set trunk {}
+foreach x $stops {
+    set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -net $net_name \
+        -location [list $x $centre_y] -buffer_name clk_trunk -net_name clk_trunk_net]
+    set buffer [$block findInst [get_full_name $buffer]]
+    lappend trunk $buffer
+    set net_name [[[$buffer findITerm X] getNet] getName]
+}
+set root_net [$block findNet $net_name]
+puts [format "Clock trunk: %d buffers, root at x %.1f y %.1f um" [llength $stops] $root_x $centre_y]
+
+# --------------------------------------------------------------------------
+# Root clock gates and their enable registers
+# --------------------------------------------------------------------------
+# The six region gates are the kit cells inside tsf_clock_gate, on the
+# root net. Each enable register and any cell between it and the gate
+# move with the gate.
+set root_gates {}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {![string match "u_gate_*.u_gate" [$inst getName]]} continue
+    lappend root_gates $inst
+}
+set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates]
+if {[llength $root_gates] != 6} {
+    error "found [llength $root_gates] root clock gates on the clock root, expected 6"
+}
+
+# Registers on the ungated clock get a branch of their own at the root,
+# so that the root net carries only short wires to seven cells.
+set ungated_loads {}
+foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"] {
+    if {![string match "u_gate_*.u_gate" [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend ungated_loads $pin
+    }
+}
+set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -net [$root_net getName] \
+    -load_pins $ungated_loads -location [list [expr {$root_x + 12.0}] $centre_y] \
+    -buffer_name clk_ungated -net_name clk_ungated_net]
+set branch_buffers [list [$block findInst [get_full_name $buffer]]]
+
+# Each gate drives a strong buffer beside it, which drives its tree, since
+# sg13g2_slgcp_1 alone is too weak for a net that spans the strip.
+set gate_pitch 16.0
+set x [expr {$root_x - 2.5 * $gate_pitch}]
+foreach gate $root_gates {
+    set y [expr {$row_b_top + 6.0}]
+    place_inst -name [$gate getName] -location [list $x $y] -status PLACED
+    regexp {^u_gate_([a-z]+)} [$gate getName] -> region
+    set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) \
+        -net [[[$gate findITerm GCLK] getNet] getName] \
+        -location [list [expr {$x + 6.0}] $y] -buffer_name clk_$region -net_name clk_${region}_net]
+    lappend branch_buffers [$block findInst [get_full_name $buffer]]
+
+    set net [[$gate findITerm GATE] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set y [expr {$y + 4.0}]
+        place_inst -name [$driver getName] -location [list $x $y] -status PLACED
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_inv_* $master] && ![string match sg13g2_buf_* $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    puts "Root gate [$gate getName] at x [format %.1f $x], enable from [$driver getName]"
+    set x [expr {$x + $gate_pitch}]
+}
+detailed_placement
+
+# The tree builder moves and clones any clock gate or buffer that is not
+# fixed, towards its sinks, which would undo the root.
+foreach inst [concat $trunk $root_gates $branch_buffers] {
+    $inst setPlacementStatus FIRM
+}
+
+# --------------------------------------------------------------------------
+# Trees below the root
+# --------------------------------------------------------------------------
+# Every net behind a clock gate is listed, or the tree builder leaves it
+# unbuffered. The trunk and root nets are not listed, and their cell is
+# kept out of the builder's list, or the builder takes a listed net that
+# it drives for a built tree and skips it.
+set queue [list [[$block findBTerm cfg_clk] getNet]]
+foreach buffer $branch_buffers {
+    lappend queue [[$buffer findITerm X] getNet]
+}
+set clock_nets {}
+while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend clock_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        lappend queue [[$inst findITerm GCLK] getNet]
+    }
+}
+puts "Clock nets below the roots: [llength $clock_nets]"
+
+# The kit's fanout limit of 8 holds on clock nets too. The names go as
+# one plain string, since the builder splits it at spaces and a Tcl list
+# would escape the brackets of bus names.
+clock_tree_synthesis -clk_nets [join $clock_nets " "] \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+# --------------------------------------------------------------------------
+# Branch and leaf balancing
+# --------------------------------------------------------------------------
+# The builder does not see the delay of the leaf gates, so the registers
+# beside them are early. Each leaf net whose latest register is more than
+# one buffer ahead of the target gets a buffer in front of its loads, for
+# a few rounds. The target is the latency that 98 % of the registers
+# reach, so that a few late outliers do not set it. The buffer takes only
+# the net's registers, because one in front of a gate, a tree buffer or a
+# macro would delay everything behind it.
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set arrivals [lsort -real [lmap pin [all_registers -clock clk -clock_pins] {
+    if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
+    get_property $pin arrival_max_rise
+}]]
+set target [lindex $arrivals [expr {int(0.98 * [llength $arrivals])}]]
+puts [format "Leaf balancing: %d registers from %.3f to %.3f ns, target %.3f ns" \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
+
+# Branch of every register, by the net of its branch buffer at the root
+foreach buffer $branch_buffers {
+    set branch_net([[[$buffer findITerm X] getNet] getName]) 1
+}
+proc branch_of {net} {
+    global branch_net branch_cache
+    set path {}
+    set branch ""
+    while {$net ne "NULL"} {
+        if {[info exists branch_cache($net)]} {
+            set branch $branch_cache($net)
+            break
+        }
+        if {[info exists branch_net([$net getName])]} {
+            set branch [$net getName]
+            break
+        }
+        lappend path $net
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set input [expr {[[$driver getMaster] findMTerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    foreach visited $path {
+        set branch_cache($visited) $branch
+    }
+    return $branch
+}
+
+# A branch whose latest register is early gets buffers at the root.
+for {set round 1} {$round <= 2 * $::env(CTS_PAD_ROUNDS)} {incr round} {
+    array unset branch_cache
+    array unset branch_latest
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getInst] isBlock]} continue
+        set branch  [branch_of [$iterm getNet]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$branch eq ""} continue
+        if {![info exists branch_latest($branch)] || $arrival > $branch_latest($branch)} {
+            set branch_latest($branch) $arrival
+        }
+    }
+    set padded 0
+    foreach net [array names branch_latest] {
+        if {$target - $branch_latest($net) < $::env(CTS_PAD_STEP)} continue
+        set location [lmap value [[driver_of [$block findNet $net]] getLocation] {expr {$value / double($dbu)}}]
+        insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -net $net -location $location \
+            -buffer_name clk_pad -net_name clk_pad_net
+        incr padded
+    }
+    puts "Branch balancing round $round: $padded branches padded"
+    if {$padded == 0} break
+    estimate_parasitics -placement
+}
+
+for {set round 1} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
+    array unset latest
+    array unset registers
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
+        set net     [get_full_name [get_nets -of_objects $pin]]
+        set arrival [get_property $pin arrival_max_rise]
+        lappend registers($net) $pin
+        if {![info exists latest($net)] || $arrival > $latest($net)} {
+            set latest($net) $arrival
+        }
+    }
+    set padded 0
+    foreach net [array names latest] {
+        if {$target - $latest($net) < $::env(CTS_PAD_STEP)} continue
+        set driver   [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+        set location [[[sta::sta_to_db_pin [lindex $driver 0]] getInst] getLocation]
+        set location [lmap value $location {expr {$value / double($dbu)}}]
+        insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -net $net -load_pins $registers($net) \
+            -location $location -buffer_name clk_pad -net_name clk_pad_net
+        incr padded
+    }
+    puts "Leaf balancing round $round: $padded nets padded"
+    if {$padded == 0} break
+    estimate_parasitics -placement
+}
+detailed_placement
+
+# --------------------------------------------------------------------------
+# Constraints on the built tree
+# --------------------------------------------------------------------------
+# The port budgets count from the mean arrival of the built tree, so the
+# constraints are read again once it exists.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_clock_latency -clocks clk
+report_worst_slack -max
+report_worst_slack -min
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_REPAIR_TNS)
+
+# Hold is repaired with scan_en free, so that the shift paths from each Q
+# to the next SCD are repaired along with the functional ones.
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 $scan_enable
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+write_db $::env(BUILD_DIR)/cts.odb
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+report_cts -out_file $reports/cts_tree.txt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach corner {slow fast} {
+    puts "Corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only
+    report_checks -path_delay min -scenes $corner -format slack_only
+}
+report_design_area
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
+    -format full_clock_expanded > $reports/cts_timing.txt
+report_checks -path_delay min -group_path_count 20 -fields {fanout capacitance slew} \
+    -format full_clock_expanded > $reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.txt
+puts "Clock tree stage finished"
