@@ -13,3 +13,6 @@ G1,global route,-2.20,-734.57,-0.25,0,,1855551,C1 routed globally; hold misses a
 R1,detailed route,-3.65,-746.82,-0.26,0,0,1855785,C1 routed and extracted; one antenna net; trunk SPEF names lost (R08)
 C2,clock tree,-2.03,-486.29,0.04,,,1854730,balanced tree: skew 0.54 ns; insertion 3.57 ns at slow (R07)
 G2,global route,-1.93,-836.59,-0.34,0,,1856804,C2 routed globally; hold misses in the tangent lanes (R08)
+P6,placement,-0.85,-137.90,-0.51,,,,queue write port registered at each bank and two-level merge search (R09)
+P7,placement,-0.71,-19.74,-0.54,,,1804611,merge ready flags registered and candidate entries copied at the list (R09)
+P8,placement,0.12,0.00,-0.54,0,,1804925,P7 with setup repair in the placement stage; commit a8e9c47 (R09)

@@ -216,6 +216,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
+
+# Setup repair
+# The margin keeps the placed paths clear of the swing that legalization
+# and the tree add later.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 connect_supplies
