@@ -247,7 +247,6 @@ module tsf #(
     logic [3:0]             word_eow;
     logic [3:0][5:0]        word_wire;
     logic [3:0][11:0]       word_time;
-    logic [3:0][15:0]       word_segment;
     logic [3:0]             word_ready;
 
     logic [3:0]             distance_next_valid;
@@ -280,7 +279,6 @@ module tsf #(
             .out_eow      (word_eow[k]),
             .out_wire     (word_wire[k]),
             .out_time     (word_time[k]),
-            .out_segment  (word_segment[k]),
             .out_ready    (word_ready[k]),
             .cluster_held (link_cluster_held[k]),
             .busy         (link_busy[k])
@@ -295,7 +293,6 @@ module tsf #(
             .in_eow       (word_eow[k]),
             .in_wire      (word_wire[k]),
             .in_time      (word_time[k]),
-            .in_segment   (word_segment[k]),
             .in_ready     (word_ready[k]),
             .next_valid   (distance_next_valid[k]),
             .next_eow     (distance_next_eow[k]),
@@ -314,7 +311,6 @@ module tsf #(
     // ----------------------------------------------------------------------
 
     logic [3:0]                 eow_at_head;
-    logic [BANKS-1:0]           write_request;
     logic [BANKS-1:0][3:0]      write_grant;
     logic [BANKS-1:0][3:0][2:0] write_slots;
     logic [BANKS-1:0][9:0]      write_distance;
@@ -343,7 +339,6 @@ module tsf #(
         .link_take      (distance_take),
         .close_pulse    (close_pulse),
         .eow_at_head    (eow_at_head),
-        .write_request  (write_request),
         .write_grant    (write_grant),
         .write_slots    (write_slots),
         .write_distance (write_distance)
@@ -355,7 +350,6 @@ module tsf #(
         ) u_queue_bank (
             .clk            (queue_clk),
             .rst_n          (core_rst_n),
-            .write_request  (write_request[q]),
             .write_grant    (write_grant[q]),
             .write_slots    (write_slots[q]),
             .write_distance (write_distance[q]),

@@ -16,7 +16,6 @@ module tsf_distance (
     input  logic             in_eow,
     input  logic [5:0]       in_wire,
     input  logic [11:0]      in_time,
-    input  logic [15:0]      in_segment,
     output logic             in_ready,
 
     // Queue crossbar
@@ -36,6 +35,7 @@ module tsf_distance (
     // Stage 1: table lookup and partial products
     // ----------------------------------------------------------------------
 
+    logic [3:0]  segment;
     logic [7:0]  fraction;
     logic [7:0]  slope;
     logic [9:0]  base;
@@ -43,16 +43,10 @@ module tsf_distance (
     logic [3:0]  index;
     logic [2:0]  bank_number;
 
+    assign segment  = in_time[11:8];
     assign fraction = in_time[7:0];
-
-    always_comb begin
-        slope = '0;
-        base  = '0;
-        for (int segment = 0; segment < 16; segment++) begin
-            slope = slope | ({8{in_segment[segment]}} & live_slope[8*segment +: 8]);
-            base  = base | ({10{in_segment[segment]}} & live_base[10*segment +: 10]);
-        end
-    end
+    assign slope    = live_slope[8*segment +: 8];
+    assign base     = live_base[10*segment +: 10];
 
     assign layer       = in_wire[5:4];
     assign index       = in_wire[3:0];
@@ -106,81 +100,39 @@ module tsf_distance (
     assign sum      = {1'b0, stage1_base} + {1'b0, product[15:6]};
     assign distance = sum[10] ? 10'd1023 : sum[9:0];
 
-    logic       stage2_valid;
-    logic       stage2_eow;
-    logic [2:0] stage2_bank;
-    logic [2:0] stage2_slot;
-    logic [9:0] stage2_distance;
-    logic       skid_valid;
+    logic stage2_valid;
 
-    // Stage 2 moves whenever the skid register is free, so the grant of the
-    // word at the head reaches only the skid valid flag and not the stall
-    // chain back to the link.
-    assign stage2_free = !stage2_valid || !skid_valid;
+    assign stage2_free = !stage2_valid || out_take;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage2_valid <= 1'b0;
-            stage2_eow   <= 1'b0;
-            stage2_bank  <= '0;
-            stage2_slot  <= '0;
+            out_eow      <= 1'b0;
         end else if (stage2_free) begin
             stage2_valid <= stage1_valid;
-            stage2_eow   <= stage1_eow;
-            stage2_bank  <= stage1_bank;
-            stage2_slot  <= stage1_slot;
+            out_eow      <= stage1_eow;
         end
     end
 
     always_ff @(posedge clk) begin
         if (stage2_free && stage1_valid && !stage1_eow) begin
-            stage2_distance <= distance;
+            out_distance <= distance;
         end
     end
 
-    // ----------------------------------------------------------------------
-    // Output skid register
-    // ----------------------------------------------------------------------
+    assign out_valid = stage2_valid;
 
-    logic       skid_eow;
-    logic [9:0] skid_distance;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            skid_valid <= 1'b0;
-        end else begin
-            skid_valid <= (skid_valid || stage2_valid) && !out_take;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!skid_valid) begin
-            skid_eow      <= stage2_eow;
-            skid_distance <= stage2_distance;
-        end
-    end
-
-    assign out_valid    = skid_valid || stage2_valid;
-    assign out_eow      = skid_valid ? skid_eow : stage2_eow;
-    assign out_distance = skid_valid ? skid_distance : stage2_distance;
-
-    // The crossbar loads the request of the word that follows the head. It
-    // is stage 2 while both registers hold a word and stage 1 otherwise.
-    logic next_from_stage2;
-
-    assign next_from_stage2 = skid_valid && stage2_valid;
-
-    assign next_valid = next_from_stage2 ? stage2_valid : stage1_valid;
-    assign next_eow   = next_from_stage2 ? stage2_eow   : stage1_eow;
-    assign next_bank  = next_from_stage2 ? stage2_bank  : stage1_bank;
-    assign next_slot  = next_from_stage2 ? stage2_slot  : stage1_slot;
+    // The crossbar sees each word one stage early, so that every bank
+    // arbitrates from its own registers in the cycle the word is here.
+    assign next_valid = stage1_valid;
+    assign next_eow   = stage1_eow;
+    assign next_bank  = stage1_bank;
+    assign next_slot  = stage1_slot;
 
     // ----------------------------------------------------------------------
     // Activity
     // ----------------------------------------------------------------------
 
-    assign cluster_held = (stage1_valid && !stage1_eow)
-                       || (stage2_valid && !stage2_eow)
-                       || (skid_valid && !skid_eow);
+    assign cluster_held = (stage1_valid && !stage1_eow) || (stage2_valid && !out_eow);
 
 endmodule

@@ -28,7 +28,6 @@ module tsf_link_in #(
     output logic        out_eow,
     output logic [5:0]  out_wire,
     output logic [11:0] out_time,
-    output logic [15:0] out_segment,
     input  logic        out_ready,
 
     // Region activity
@@ -42,12 +41,11 @@ module tsf_link_in #(
         logic [11:0] time_ticks;
     } link_word_t;
 
-    link_word_t  word_head;
-    link_word_t  word_next;
-    logic [15:0] segment_head;
-    logic [1:0]  held_count;
-    logic        eow_held;
-    logic        marker_pending;
+    link_word_t word_head;
+    link_word_t word_next;
+    logic [1:0] held_count;
+    logic       eow_held;
+    logic       marker_pending;
 
     // ----------------------------------------------------------------------
     // Accept and drop
@@ -90,8 +88,6 @@ module tsf_link_in #(
     assign out_wire  = word_head.wire_number;
     assign out_time  = word_head.time_ticks;
 
-    assign out_segment = segment_head;
-
     assign wrong_link = head_present && head_wrong;
 
     // ----------------------------------------------------------------------
@@ -104,20 +100,15 @@ module tsf_link_in #(
     assign next_count    = held_count + {1'b0, accept} - {1'b0, pop};
     assign next_eow_held = !close_pulse && (eow_held || accept_eow || force_apply);
 
-    // The table segment of the head word is also held one-hot, so each
-    // select bit of the converter lookup drives only its own table entry.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            word_head    <= '0;
-            word_next    <= '0;
-            segment_head <= 16'h0001;
+            word_head <= '0;
+            word_next <= '0;
         end else begin
             if (pop && (held_count == 2'd2)) begin
-                word_head    <= word_next;
-                segment_head <= 16'h0001 << word_next.time_ticks[11:8];
+                word_head <= word_next;
             end else if (accept && ((held_count == 2'd0) || pop)) begin
-                word_head    <= incoming;
-                segment_head <= 16'h0001 << incoming.time_ticks[11:8];
+                word_head <= incoming;
             end
 
             if (accept && (pop ? (held_count == 2'd2) : (held_count == 2'd1))) begin

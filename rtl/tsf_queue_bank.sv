@@ -10,7 +10,6 @@ module tsf_queue_bank #(
     input  logic            rst_n,
 
     // Write crossbar
-    input  logic            write_request,
     input  logic [3:0]      write_grant,
     input  logic [3:0][2:0] write_slots,
     input  logic [9:0]      write_distance,
@@ -78,35 +77,37 @@ module tsf_queue_bank #(
     // Write port
     // ----------------------------------------------------------------------
 
+    logic       write_request;
+    logic [2:0] write_slot;
     logic       write_accept;
     logic [7:0] slot_accept;
-    logic [7:0] tail_address;
     logic       write_enable;
     logic [7:0] write_address;
     logic [9:0] write_data;
     logic       full_next;
 
-    // Room and address are formed for each link before the grant is known,
-    // so the grant only selects among finished results.
+    // Each link's slot is checked for room before the grant is known, so the
+    // grant only selects among finished results.
     always_comb begin
-        write_accept = 1'b0;
-        full_next    = 1'b0;
-        slot_accept  = '0;
-        tail_address = '0;
+        write_request = |write_grant;
+        write_slot    = '0;
+        write_accept  = 1'b0;
+        slot_accept   = '0;
 
         for (int k = 0; k < 4; k++) begin
             logic room;
 
-            room         = !full[write_slots[k]];
-            write_accept = write_accept || (write_grant[k] && room);
-            full_next    = full_next || (write_grant[k] && !room);
-            tail_address = tail_address | ({8{write_grant[k]}} & {write_slots[k], tail[write_slots[k]][4:0]});
+            room          = !full[write_slots[k]];
+            write_slot    = write_slot | ({3{write_grant[k]}} & write_slots[k]);
+            write_accept  = write_accept || (write_grant[k] && room);
 
             for (int slot = 0; slot < 8; slot++) begin
                 slot_accept[slot] = slot_accept[slot] || (write_grant[k] && room && (write_slots[k] == 3'(slot)));
             end
         end
     end
+
+    assign full_next = write_request && full[write_slot];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -118,15 +119,17 @@ module tsf_queue_bank #(
             full_event   <= full_next;
 
             if (write_request) begin
-                write_address <= tail_address;
+                write_address <= {write_slot, tail[write_slot][4:0]};
             end
         end
     end
 
-    // The data register loads in every cycle, so the grant stays off its
-    // enable. It is used only while write_enable is set.
+    // Address and data load on the request alone, to keep the full check off
+    // their enables. They are used only while write_enable is set.
     always_ff @(posedge clk) begin
-        write_data <= write_distance;
+        if (write_request) begin
+            write_data <= write_distance;
+        end
     end
 
     assign write_event = write_enable;
@@ -286,7 +289,7 @@ module tsf_queue_bank #(
         if (!rst_n) begin
             busy <= 1'b0;
         end else begin
-            busy <= read_busy_next || write_request;
+            busy <= read_busy_next || write_accept || full_next;
         end
     end
 

@@ -25,7 +25,6 @@ module tsf_queue_xbar #(
     output logic [3:0]                  eow_at_head,
 
     // Queue banks
-    output logic [BANKS-1:0]            write_request,
     output logic [BANKS-1:0][3:0]       write_grant,
     output logic [BANKS-1:0][3:0][2:0]  write_slots,
     output logic [BANKS-1:0][9:0]       write_distance
@@ -121,31 +120,15 @@ module tsf_queue_xbar #(
     // Bank write ports
     // ----------------------------------------------------------------------
 
-    // A bank with any request always grants one of them.
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_request
-        assign write_request[bank] = |pending[bank];
-    end
-
     assign write_grant = grant;
     assign write_slots = pending_slot;
 
-    // The distance is chosen for each rotation start from the requests
-    // alone, and the arbiter state selects among the four results last, so
-    // it stays off the long path into the data mux.
     always_comb begin
         for (int bank = 0; bank < BANKS; bank++) begin
-            logic [3:0][9:0] rotation_distance;
-
-            for (int first = 0; first < 4; first++) begin
-                rotation_distance[first] = '0;
-                for (int step = 3; step >= 0; step--) begin
-                    if (pending[bank][(first + step) % 4]) begin
-                        rotation_distance[first] = link_distance[(first + step) % 4];
-                    end
-                end
+            write_distance[bank] = '0;
+            for (int k = 0; k < 4; k++) begin
+                write_distance[bank] = write_distance[bank] | ({10{grant[bank][k]}} & link_distance[k]);
             end
-
-            write_distance[bank] = rotation_distance[first_link[bank]];
         end
     end
 
