@@ -77,3 +77,11 @@ Not checked in these runs: hold (-0.54 ns with ideal clocks, the macros'
 input hold, repaired after the tree), shift-mode setup, and the paths of the
 clock tree. Placement of the same RTL repeats exactly at 4 threads, but
 small RTL changes moved these paths by up to 0.4 ns between runs.
+
+A fourth change (run P9) put a bypass skid register at each converter's
+output and kept the table segment one-hot, which took the crossbar grant
+off the ingress stall chain. It placed at +0.12 ns with the same repair and
+passed every bench run, but its mutant check fell to 25 of 30: a stuck high
+bit of the one-hot slope select in one converter survived, because the
+bench's table writes keep every slope below 64. The change was reverted,
+and the RTL of P8 stands until the bench reaches the high slope bits.

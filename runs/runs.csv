@@ -16,3 +16,4 @@ G2,global route,-1.93,-836.59,-0.34,0,,1856804,C2 routed globally; hold misses i
 P6,placement,-0.85,-137.90,-0.51,,,,queue write port registered at each bank and two-level merge search (R09)
 P7,placement,-0.71,-19.74,-0.54,,,1804611,merge ready flags registered and candidate entries copied at the list (R09)
 P8,placement,0.12,0.00,-0.54,0,,1804925,P7 with setup repair in the placement stage; commit a8e9c47 (R09)
+P9,placement,0.12,0.00,-0.61,0,,1822037,skid at each converter output; mutants 25 of 30 below the bar, change reverted (R09)

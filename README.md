@@ -55,6 +55,9 @@ The targets against the measured results are listed below.
   20). Of the survivors, two change only clock-gate enables, one changes the
   order between links that the interface leaves free, one needs a bin count
   of 512 that the geometry cannot reach, and the rest are not explained yet.
+- The bench writes distance tables with slopes of 4 to 40 only, so the two
+  high slope bits of the converters are not exercised. A timing change of
+  the converters was reverted for that reason (R09).
 - Utilization is 59 % of the planning outline. The outline is set from 52 %
   at RTL freeze, which has not been declared.
 
