@@ -89,3 +89,10 @@ max    = 22
 [[goal]]
 figure = "bench_pair_rate_pct"
 min    = 98
+
+# Outline set at RTL freeze from 52 % utilization at about 4:1:
+# 752,630 um2 of cells after scan and 1,000,215 um2 of macros give a
+# 3,669.60 x 918.54 um core and a 3,689.76 x 941.22 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 3480000
