@@ -15,11 +15,11 @@ ROUTER  := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 SDC_FILES := flow/sdc/tsf_func.sdc flow/sdc/tsf_shift.sdc
-LOADER    := flow/scripts/load.tcl
+LOADER    := flow/scripts/load.tcl flow/scripts/layer_rc.tcl
 KIT_VIEWS  = $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB) $(MACRO_LEF) $(MACRO_SLOW) $(MACRO_FAST)
 
-.PHONY: all synth floorplan pdn place cts grt route final clock-report picture check-floorplan \
-        check-floorplan-bad early ci-flow function-check ci maps views power-report signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final clock-report picture check-floorplan \
+        check-floorplan-bad check-regions check-regions-bad early ci-flow function-check ci maps views power-report power-estimate signoff clean FORCE
 
 all: place check-floorplan
 
@@ -73,7 +73,7 @@ $(B)/place.odb: $(B)/place.sum
 # Clock tree, routing and hand-off views
 # --------------------------------------------------------------------------
 CTS_KEYS   = $(DONT_USE) $(CTS_TRUNK_BUFFER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
-             $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_PAD_BUFFER) $(CTS_PAD_STEP) $(CTS_PAD_ROUNDS) $(CTS_WIRE_LAYERS) \
+             $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_PAD_BUFFER) $(CTS_BRANCH_PAD_BUFFER) $(CTS_PAD_STEP) $(CTS_PAD_ROUNDS) $(CTS_LEAF_WINDOW) $(CTS_WIRE_LAYERS) \
              $(SETUP_MARGIN) $(SETUP_REPAIR_TNS) $(HOLD_MARGIN)
 KIT_GDS    = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 PYTHON_EXE ?= python3
@@ -87,8 +87,11 @@ $(B)/grt.sum: $(B)/cts.odb FORCE
 $(B)/route.sum: $(B)/grt.odb FORCE
 	$(call stamp,$(B)/grt.odb flow/scripts/drt.tcl $(LOADER),$(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS))
 
-$(B)/final.sum: $(B)/route.odb FORCE
-	$(call stamp,$(B)/route.odb flow/scripts/final.tcl flow/scripts/merge_gds.py $(SDC_FILES) $(LOADER),$(KIT_GDS))
+$(B)/eco.sum: $(B)/route.odb FORCE
+	$(call stamp,$(B)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS))
+
+$(B)/final.sum: $(B)/eco.odb FORCE
+	$(call stamp,$(B)/eco.odb flow/scripts/final.tcl flow/scripts/merge_gds.py $(SDC_FILES) $(LOADER),$(KIT_GDS))
 
 cts: $(B)/cts.odb
 $(B)/cts.odb: $(B)/cts.sum
@@ -101,6 +104,13 @@ $(B)/grt.odb: $(B)/grt.sum
 route: $(B)/route.odb
 $(B)/route.odb: $(B)/route.sum
 	$(ROUTER) flow/scripts/drt.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+
+# The ECO repairs what extraction shows on the routed database and
+# reroutes only the nets that it touched.
+eco: $(B)/eco.odb
+$(B)/eco.odb: $(B)/eco.sum
+	$(ROUTER) flow/scripts/eco_extract.tcl > $(LOGS)/eco_extract.log 2>&1 || { tail -20 $(LOGS)/eco_extract.log; exit 1; }
+	$(ROUTER) flow/scripts/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
 
 final: $(B)/final.gds
 $(B)/final.gds: $(B)/final.sum
@@ -142,9 +152,26 @@ check-floorplan-bad: $(B)/place.odb
 	$(ROUTER) flow/scripts/break_floorplan.tcl > $(LOGS)/break_floorplan.log 2>&1
 	@if CHECK_DB=$(B)/broken.odb $(ROUTER) flow/scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed a flipped macro"; exit 1; \
-	else \
-	    grep "FAIL" $(LOGS)/check_floorplan_bad.log; echo "check_floorplan failed the broken copy, as it must"; \
 	fi
+	@grep "FAIL" $(LOGS)/check_floorplan_bad.log
+	@grep -q "^FAIL .*in row A is R0" $(LOGS)/check_floorplan_bad.log || { echo "check_floorplan missed the flipped macro"; exit 1; }
+	@echo "check_floorplan failed the broken copy, as it must"
+
+# Registers of each unit in its band. It runs outside CI, because the
+# queue banks and vote banks do not meet it yet (signoff/pending).
+check-regions: $(B)/place.odb check-regions-bad
+	CHECK_DB=$(B)/place.odb $(ROUTER) flow/scripts/check_regions.tcl 2>&1 | tee $(LOGS)/check_regions.log
+
+# A copy with the merge unit moved north of row B must fail the check on
+# that unit.
+check-regions-bad: $(B)/place.odb
+	$(ROUTER) flow/scripts/break_regions.tcl > $(LOGS)/break_regions.log 2>&1
+	@if CHECK_DB=$(B)/broken_regions.odb $(ROUTER) flow/scripts/check_regions.tcl > $(LOGS)/check_regions_bad.log 2>&1; then \
+	    echo "check_regions passed a moved merge unit"; exit 1; \
+	fi
+	@grep -q "^FAIL  unit merge:" $(LOGS)/check_regions_bad.log || { cat $(LOGS)/check_regions_bad.log; echo "check_regions missed the moved merge unit"; exit 1; }
+	@grep "^FAIL  unit merge:" $(LOGS)/check_regions_bad.log
+	@echo "check_regions failed the moved merge unit, as it must"
 
 # The picture is drawn from the final GDS by KLayout, without a display.
 picture: runs/tsf_layout.png
@@ -168,21 +195,94 @@ ci: function-check ci-flow
 # --------------------------------------------------------------------------
 # Hand-off views and the whole sign-off
 # --------------------------------------------------------------------------
+HANDOFF        ?= $(B)/handoff
+HANDOFF_WORK   := $(B)/handoff-work
+HANDOFF_BAD    := $(B)/handoff-bad
+HANDOFF_INPUTS := $(B)/final.odb $(B)/final.gds $(B)/final.spef
+VIEW_MODES     := func shift
+VIEW_CORNERS   := slow typical fast
+TYP_LIB        := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_TYP      := $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+HANDOFF_ENV     = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) TYP_LIB="$(TYP_LIB)" MACRO_TYP="$(MACRO_TYP)"
+
+.PHONY: handoff-inputs handoff handoff-check handoff-check-bad
+
+# The views are made from the final database as it stands. They never
+# rebuild it, so that a copied database can be handed off, and a missing
+# input stops here.
+handoff-inputs:
+	@for input in $(HANDOFF_INPUTS); do \
+	    [ -s $$input ] || { echo "missing $$input, which make final writes"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(LOGS)
+
 # Each timing view is written in a session of its own, so that the fast
 # view carries only fast delays.
-views: $(B)/final.gds
-	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner $(ROUTER) flow/scripts/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+views: handoff-inputs
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    log=$(LOGS)/views_$${mode}_$$corner.log; \
+	    $(HANDOFF_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(ROUTER) flow/scripts/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done; done
+
+handoff: handoff-inputs
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	$(MAKE) --no-print-directory views
+	$(HANDOFF_ENV) $(ROUTER) flow/scripts/abstract.tcl > $(LOGS)/abstract.log 2>&1 || { tail -20 $(LOGS)/abstract.log; exit 1; }
+	$(HANDOFF_ENV) $(ROUTER) flow/scripts/netlist.tcl > $(LOGS)/netlist.log 2>&1 || { tail -20 $(LOGS)/netlist.log; exit 1; }
+	for mode in $(VIEW_MODES); do \
+	    $(HANDOFF_ENV) HANDOFF_MODE=$$mode $(ROUTER) flow/scripts/handoff_sdc.tcl > $(LOGS)/sdc_$$mode.log 2>&1 || { tail -20 $(LOGS)/sdc_$$mode.log; exit 1; }; \
 	done
+	cp $(B)/final.gds $(HANDOFF)/tsf.gds
+	cp $(B)/final.spef $(HANDOFF)/tsf_all_corners.spef
+	flow/scripts/manifest.sh $(HANDOFF) $(B)/final.odb > $(HANDOFF_WORK)/MANIFEST.txt
+	mv $(HANDOFF_WORK)/MANIFEST.txt $(HANDOFF)/MANIFEST.txt
+	@cat $(HANDOFF)/MANIFEST.txt
+
+# Every view is read back by the tool that uses it.
+handoff-check:
+	$(HANDOFF_ENV) CHECK_DIE="$(DIE)" tests/handoff/run_checks.sh $(HANDOFF) $(LOGS)/handoff_check
+
+# A truncated abstract and a Liberty view with one group left open must
+# each fail its read-back.
+handoff-check-bad:
+	@[ -s $(HANDOFF)/tsf.lef ] && [ -s $(HANDOFF)/tsf_func_slow.lib ] || { echo "no hand-off views in $(HANDOFF)"; exit 1; }
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	head -n $$(( $$(wc -l < $(HANDOFF)/tsf.lef) / 2 )) $(HANDOFF)/tsf.lef > $(HANDOFF_BAD)/tsf.lef
+	sed '0,/^      }$$/{/^      }$$/d}' $(HANDOFF)/tsf_func_slow.lib > $(HANDOFF_BAD)/tsf_func_slow.lib
+	@if [ "$$(diff $(HANDOFF)/tsf_func_slow.lib $(HANDOFF_BAD)/tsf_func_slow.lib | grep -c '^<')" -ne 1 ]; then \
+	    echo "no group of the Liberty view was left open"; exit 1; \
+	fi
+	@if $(HANDOFF_ENV) CHECK_DIE="$(DIE)" tests/handoff/run_checks.sh $(HANDOFF) $(LOGS)/handoff_bad lef $(HANDOFF_BAD)/tsf.lef \
+	        > $(LOGS)/handoff_bad_lef.log 2>&1; then \
+	    echo "the abstract check passed a truncated LEF"; exit 1; \
+	fi
+	@grep -m3 "Error\|FAIL" $(LOGS)/handoff_bad_lef.log
+	@if $(HANDOFF_ENV) tests/handoff/run_checks.sh $(HANDOFF) $(LOGS)/handoff_bad liberty $(HANDOFF_BAD)/tsf_func_slow.lib \
+	        > $(LOGS)/handoff_bad_lib.log 2>&1; then \
+	    echo "the Liberty check passed a view with an open group"; exit 1; \
+	fi
+	@grep -m3 "Error\|FAIL" $(LOGS)/handoff_bad_lib.log
+	@echo "the read-back failed the truncated abstract and the broken Liberty view, as it must"
 
 POWER := build/power
 
 power-report: $(B)/final.gds
 	tests/power/run_power.sh $(B)/final.v $(B)/final.spef $(POWER)
 
+# Before routing the netlist and the placement estimate of its wires are
+# taken from the clock-tree database.
+ESTIMATE_DB ?= $(B)/cts.odb
+ESTIMATE    ?= build/power-estimate
+
+power-estimate: $(ESTIMATE_DB)
+	@mkdir -p $(ESTIMATE)
+	POWER_DB=$< POWER_NETLIST=$(ESTIMATE)/cts.v POWER_SPEF=$(ESTIMATE)/cts.spef \
+	    $(ROUTER) tests/power/write_estimate.tcl > $(ESTIMATE)/write_estimate.log 2>&1 || { tail -20 $(ESTIMATE)/write_estimate.log; exit 1; }
+	tests/power/run_power.sh --estimate $(ESTIMATE)/cts.v $(ESTIMATE)/cts.spef $(ESTIMATE)/run
+
 # The whole sign-off runs on the final database, after the project's own
 # scripts, and reports every check however the scripts end.
-SIGNOFF_SCRIPTS := clock-report scan-shift scan-shift-bad xprop xprop-bad power-report
+SIGNOFF_SCRIPTS := check-regions clock-report scan-shift scan-shift-bad xprop xprop-bad power-report
 
 signoff: $(B)/final.gds views
 	status=0; \

@@ -35,8 +35,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=quarter", "+test=idle", "+test=latency",
-                 "+test=backpressure +seed=2", "+test=backpressure +seed=3", "+test=mixed +seed=4", "+test=settings",
-                 "+test=hazards", "+test=reset_core", "+test=reset_cfg", "+test=reset_both"]
+                 "+test=backpressure +seed=2 +next_seed=3", "+test=mixed +seed=4", "+test=settings",
+                 "+test=hazards", "+test=reset_core", "+test=reset_cfg", "+test=reset_both", "+test=links"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tsf_model_pkg.sv",

@@ -53,7 +53,62 @@ R1  A committed threshold becomes live at the next        high     Each window c
 R2  The first window after a core reset opens at reset,   high     The first window opens when the run bit is set, and   ``settings``
     before the host has committed its settings, so it is           settings committed before that are copied then.
     converted with the reset table.
-R3  An EOW word carries no window identity, so a lost or  high     Not fixed yet. The case is listed as open.            none yet
-    late EOW makes every later window combine clusters
-    of two real windows without a link error.
+R3  An EOW word carries no window identity, so a lost or  high     EOW words carry the window number in bits 7:0. A late ``links``
+    late EOW makes every later window combine clusters             EOW discards its link's clusters of the open window.
+    of two real windows without a link error.                      An EOW numbered ahead ends the open window for its
+                                                                   link and stands for the link's EOW of the windows
+                                                                   that it passed. Both count a link error.
+=== ===================================================== ======== ===================================================== ==========================
+
+
+2. Review of the changes after the freeze
+=========================================
+
+The window number in the EOW word and the restructured clock gating were
+reviewed after they were made, by a reviewer who had no part in them and
+had only the requirements and the changed sections of the specification.
+The findings are listed below with their fix or the reason for none.
+
+=== ===================================================== ======== ===================================================== ==========================
+ID  Failing case                                          Severity Fix or reason                                         Covered by
+=== ===================================================== ======== ===================================================== ==========================
+W1  A late EOW is judged while the link's last cluster is high     The late EOW travels through its converter behind the ``links`` (late case); the
+    still in its converter, so a discard applied at once           link's clusters, and the discard is applied when it   case with the cluster
+    misses that cluster, which then votes in the next              reaches the crossbar, after the last of them is       stalled by another link is
+    window.                                                        written.                                              not tested
+W2  A late EOW offered in the cycle of a timeout can be   high     The word is judged against the window that is open    not in the testbench; a
+    judged against the closing or the next window.                 when it reaches the head of the skid register. A      throwaway directed test
+                                                                   timeout that meets a word still being judged puts the swept the word across the
+                                                                   forced boundary behind it.                            timeout cycle
+W3  A kept EOW that started the counter of each window it medium   A kept EOW does not start the counter (specification, ``links`` (ahead case, no
+    passes would close those windows by the timeout                section 7.3).                                         timeout); the case with a
+    before the other links' EOW words arrive.                                                                            short ``TIMEOUT`` is not
+                                                                                                                         tested
+W4  A core reset alone while the link receiver is at      medium   The link receiver must restart its window count at    not tested: the receiver
+    window 200 makes every EOW late until the receiver             every core reset of the block and drop any word that  is outside the block
+    wraps, up to 128 windows.                                      it holds (interface, section 2.2; integration notes).
+W5  A region enable set from work in the cycle before     medium   No change. The queue and input regions are woken from ``latency``, ``idle``
+    could miss the crossbar's first write after idle               the link and converter stages ahead of the crossbar,  followed by ``workload``
+    windows.                                                       so the first write is clocked.
+W6  A link gate woken by ``link{k}_valid`` 3.6 ns into    medium   The valid pin reaches each link gate through one kit  sign-off ``slack`` on the
+    the cycle has little time before the gate's early              cell, and the gate is placed beside the link's        final database
+    clock, and a late enable loses a word.                         registers. The path is a clock-gating check in every
+                                                                   timing run.
+W7  A one-cycle event register behind a gate that closes  medium   No change. Every gate that holds event registers      ``hazards`` (counters read
+    after the event stays set and counts in every cycle.           stays enabled while any of them is set.               after single events)
+W8  A control gate that passes only on requests could     high     No change. The control gate holds only the run,       ``reset_core``,
+    hold a flag that must change after the vote clear, so          commit, threshold, timeout, shadow table and request- ``settings``
+    no window opens.                                               done registers, which change only on a request or at
+                                                                   a window open. The window opens from the ungated
+                                                                   sequencer.
+W9  A link gate opens on ``link{k}_valid`` alone, so a    low      Open. It costs power only while a sender holds valid  not tested
+    sender that holds valid high while the link is not             against a low ready, which the idle workload does not
+    ready keeps the gate running.                                  do.
+W10 The 256-cycle vote clear after reset enables the vote low      The idle measurement starts at the first window open  power report, ``idle``
+    macros, so an idle run that counts it could fail the           after the clear (specification, section 18).
+    98 % rule.
+W11 A link that lags by more than one timeout keeps its   low      The specification claims clean windows only after a   not tested
+    clusters of the older window in the next window,               lag of one window (section 7.3).
+    since a late EOW discards only the open window's
+    clusters.
 === ===================================================== ======== ===================================================== ==========================

@@ -63,7 +63,22 @@ and does not depend on ``link{k}_valid`` in the same cycle. The sender may
 raise ``link{k}_valid`` at any time and must hold the word until it is
 accepted. The word formats are given in the specification, section 4.
 
-2.2 Ready
+2.2 Window numbers
+------------------
+
+Every EOW word carries in bits 7:0 the number of the window that it closes.
+Bits 30:8 of an EOW word are reserved and ignored. Windows are numbered from
+0 after each core reset, 8 bits wide and wrapping, and ``STATUS`` bits 15:8
+give the number of the open window. The link receiver must count windows in
+the same way and end each window on each link with exactly one EOW word that
+carries the window's number, after the link's clusters of that window. The
+receiver must restart its count at 0 at every core reset of the block and
+drop any word that it holds, because a count left at window 200 would make
+every EOW word late for 56 windows. An EOW word numbered for another window
+realigns its link as given in section 2.4 and in the specification, section
+7.3.
+
+2.3 Ready
 ---------
 
 ``link{k}_ready`` is low in each of the following cases:
@@ -71,10 +86,11 @@ accepted. The word formats are given in the specification, section 4.
 1. while the core is in reset, during the vote clear after reset, and while
    no window is open (run bit clear);
 2. from the cycle after link k's EOW word is accepted until the window
-   closes;
+   closes, and for an EOW word numbered 1 to 127 windows ahead of the open
+   window, until the window with its number closes;
 3. while the link's skid register holds two words.
 
-2.3 Outcomes where transfers meet
+2.4 Outcomes where transfers meet
 ---------------------------------
 
 The outcomes where transfers can meet on one resource are listed below.
@@ -84,8 +100,11 @@ Case                                             Outcome
 ================================================ =========================================================
 Two or more links write one queue bank in a      The bank's round-robin arbiter orders them. The order
 cycle                                            between links is free, the order within a link is kept.
+                                                 A waiting link is granted before any other link is
+                                                 granted twice.
 A cluster for a wire whose queue is full         Accepted, dropped, ``QUEUE_FULL`` + 1.
-A cluster for a wire of another layer            Accepted, dropped, ``WRONG_LINK`` + 1.
+A cluster for a wire of another layer            Accepted, dropped, ``WRONG_LINK`` + 1, also when it is
+                                                 the last word before a forced close.
 Merge read and crossbar write on one queue        Never on one address (specification, section 6.3).
 bank in a cycle
 Votes on one bin at read distance 1, 2 or 3       Each sees the count left by the one before
@@ -94,6 +113,20 @@ A window's EOW words complete while the previous  The window stays open with its
 window is still in the merge unit                 merge unit releases the previous window.
 EOW missing on a link                             Forced close after ``TIMEOUT`` cycles from the first
                                                   EOW, ``LINK_ERRORS`` + 1.
+EOW word numbered 1 to 127 windows ahead of the   ``LINK_ERRORS`` + 1. The link is done for the open
+open window (the link lost one or more EOWs)      window and held. The word counts as the link's EOW of
+                                                  each later window until the window with its number,
+                                                  and those windows close without the timeout and
+                                                  without a further error.
+EOW word numbered 128 to 255 windows behind the   The link's clusters accepted in the open window ahead
+open window (late, after a forced close)          of the word are discarded from the queues and the hit
+                                                  map, but stay counted in ``CLUSTERS``.
+                                                  ``LINK_ERRORS`` + 1. The link stays ready.
+Late EOW word on a link whose window has been     The open window closes when the other links and this
+closed by the timeout, then that link's EOW of    link's normal EOW have arrived, with only the clusters
+the open window                                   sent after the late word.
+Fourth EOW word accepted in the cycle in which    Normal close, no link error (specification, section
+the timeout expires                               7.2).
 ================================================ =========================================================
 
 3. Segment link
@@ -178,7 +211,8 @@ Address    Name                Access Reset       Function
 0x021      ``CLUSTERS``        wc     0x0         clusters written to the queues
 0x022      ``WRONG_LINK``      wc     0x0         cluster words for a wire of another layer
 0x023      ``QUEUE_FULL``      wc     0x0         clusters dropped at a full queue
-0x024      ``LINK_ERRORS``     wc     0x0         windows closed by the timeout
+0x024      ``LINK_ERRORS``     wc     0x0         windows closed by the timeout, and EOW words
+                                                  numbered for another window
 0x025      ``PAIRS``           wc     0x0         radius pairs issued
 0x026      ``OUT_OF_RANGE``    wc     0x0         votes dropped outside the bin range
 0x027      ``SEGMENTS``        wc     0x0         segment words sent

@@ -123,7 +123,25 @@ segment finder and is not stored.
 4.2 End-of-window word
 ----------------------
 
-An EOW word has bit 31 set. Bits 30 to 0 are reserved and ignored.
+An EOW word ends the link's words of one window and carries the number of
+that window (section 7.1).
+
+The EOW word fields are listed below.
+
+========= ============ =========================================================
+Bits      Field        Meaning
+========= ============ =========================================================
+31        ``eow``      1
+30:8      reserved     ignored
+7:0       ``number``   number of the window that the word closes
+========= ============ =========================================================
+
+The link receiver numbers the windows as the block does. It counts from 0
+after each core reset, 8 bits wide and wrapping, and ends each window on
+each of the four links with one EOW word that carries the window's number,
+after that link's clusters of the window. The number of the open window can
+be read in ``STATUS`` bits 15:8. An EOW word whose number is not that of the
+open window is handled as section 7.3 describes.
 
 5. Distance conversion
 ======================
@@ -223,10 +241,62 @@ merge unit releases the previous one.
 A 16-bit counter starts with the first EOW word of a window. When it reaches
 ``TIMEOUT`` cycles before all four EOW words have arrived, the window is
 closed as if they had, and ``LINK_ERRORS`` is incremented once. The words
-that a link sends after a forced close belong to the next window. A
+that a link sends after a forced close are accepted in the next window, and
+the link's late EOW word then discards its clusters (section 7.3). A
 ``TIMEOUT`` of 0 disables the timeout.
 
-7.3 Settings and commit
+A window closes normally, with no link error, when its fourth EOW word is
+accepted no later than ``TIMEOUT + 2`` cycles after the first. This includes
+an EOW word accepted in the cycle in which the timeout expires. A later
+fourth EOW word finds the window already closed by the timeout.
+
+7.3 Window numbers
+------------------
+
+An EOW word with number ``n`` accepted on link ``k`` while window ``c`` is
+open is judged by its distance ``d = (n - c) mod 256``. The outcomes are
+listed below.
+
+============ ============================ ==================================================
+``d``        Case                         Outcome
+============ ============================ ==================================================
+0            normal                       Link ``k`` is done for window ``c`` and held until
+                                          the window closes.
+1 to 127     ahead: link ``k`` lost the   ``LINK_ERRORS`` + 1. Link ``k`` is done for window
+             EOW of window ``c`` or more  ``c`` and held. The word is kept and counts as link
+                                          ``k``'s EOW of every following window until window
+                                          ``n`` opens, where it is the link's normal EOW.
+                                          The link is held until window ``n`` closes.
+128 to 255   late: the EOW of a window    The clusters that link ``k`` delivered in window
+             that has already closed      ``c`` ahead of the word are discarded, from their
+                                          wires' queues and from the hit map.
+                                          ``LINK_ERRORS`` + 1. Link ``k`` stays ready for
+                                          window ``c``.
+============ ============================ ==================================================
+
+A window that link ``k`` passes with a kept word closes as soon as the other
+three links have delivered their EOW words, without waiting for the timeout,
+and counts no further error. The kept word counts as delivered from the
+cycle in which such a window opens, but it does not start that window's
+timeout counter, which waits for the first EOW word accepted in the window.
+A late EOW word neither ends its link's window nor starts the counter.
+
+When link ``k`` loses the EOW of window ``n``, its clusters of windows ``n``
+and ``n + 1`` are both accepted in window ``n``, and its EOW ``n + 1`` ends
+window ``n``. Window ``n`` therefore mixes two of the sender's windows,
+window ``n + 1`` holds no clusters of link ``k``, and every window from
+``n + 2`` on is right again. After a forced close, the late EOW discards the
+clusters that followed the close, so the windows on both sides of it keep
+only their own clusters. This holds for a lag of one window. A link that
+misses two forced closes in a row leaves its clusters of the older window
+in the window between them.
+
+``CLUSTERS`` counts queue writes, so discarded clusters stay counted in it.
+A wrong-link word or a cluster dropped at a full queue ahead of a late EOW
+word stays counted in ``WRONG_LINK`` or ``QUEUE_FULL``. A discard frees the
+entries of the discarded clusters.
+
+7.4 Settings and commit
 -----------------------
 
 The distance table and the threshold are written into shadow registers
@@ -460,8 +530,11 @@ Total                                                       18 + C
 A window with ``N`` radius pairs reaches its first segment word after about
 ``T_1 + (N - 1) + C`` cycles, where ``C`` is the sum of its pairs' conflict
 counts and ``T_1`` the latency of a one-pair window without conflict. The
-sustained rate is one radius pair per cycle when no two votes of a pair meet
-in one bank. The bench measures it as
+figure is exact for a window whose clusters lie on the two wires of one
+adjacent pair and which starts after the previous window has been fully
+processed, because the merge unit then issues its radius pairs on
+consecutive cycles. The sustained rate is one radius pair per cycle when no
+two votes of a pair meet in one bank. The bench measures it as
 ``100 * sum(N - 1) / sum(T_N - T_1 - C)`` over the full windows of the
 full-occupancy workload, which must be at least 98.
 
@@ -517,6 +590,25 @@ The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1 and every register shifts at 25 MHz. In ``func`` both are
 0.
 
+13.4 Design rules
+-----------------
+
+The constraints of both modes set the design rules below, so that the flow
+buffers long nets at placement, while there is room for the buffers, rather
+than leaving them to the Liberty limits of 2.5 ns at the slow corner. The
+values are derived from the core period of 7.142 ns and from the wire
+model of the upper layers (0.19 fF/um on Metal3 to Metal5).
+
+=================== =========== ===================================================
+Rule                Value       Derivation
+=================== =========== ===================================================
+Data transition     0.70 ns     a tenth of the core period at the slow corner
+Clock transition    0.25 ns     150 ps at typical at the register clock pins, scaled
+                                by the slow-to-typical delay ratio of about 1.7
+Capacitance         0.30 pF     about 1.5 mm of upper-layer wire between repeaters
+Fanout              8           the kit's limit, on clock nets too
+=================== =========== ===================================================
+
 14. Clock gating
 ================
 
@@ -531,7 +623,7 @@ The regions are listed below.
 ================ ================================================ =================
 Region           Units                                            Idle window
 ================ ================================================ =================
-input            link ingress, distance converters, crossbar      running
+input            queue crossbar                                   woken by a word
 queue            queue banks and their macros                     stopped
 merge            merge unit                                       stopped
 lanes            tangent lanes, vote crossbar                     stopped
@@ -539,10 +631,39 @@ vote             vote banks and their macros, candidate list      stopped
 output           segment output                                   stopped
 ================ ================================================ =================
 
-Synthesis adds leaf gates for every register group with an enable. Every
-clock gate is ``sg13g2_slgcp_1``, whose test enable is ``scan_en`` or
-``test_mode``. The window sequencer, registers, control port and
-synchronizers run on the ungated clocks.
+The input region's enable is set while a word is held in any link's skid
+register or in either stage of its distance converter.
+
+Below the root, on the ungated branch, the RTL places a gate of its own in
+front of each group of registers that changes only on an event. They are
+listed below.
+
+=============================== ========================================= ===============================================
+Gate                            Registers                                 Enable
+=============================== ========================================= ===============================================
+link ``k`` (x4)                 link ingress and distance converter ``k`` ``link{k}_valid``, a word held in the link or
+                                                                          converter, a forced EOW, the close pulse, or a
+                                                                          change of ``link{k}_ready``
+window sequencer events         window number, timer, counter events      a link or bank event, a link error, the close
+                                                                          pulse, the timer running, or an event register
+                                                                          still set
+control registers               run, commit, threshold, timeout, shadow   a control request or a window opening
+                                table, request done
+counters                        event counters                            an event or a counter write
+=============================== ========================================= ===============================================
+
+Each of these enables is combinational and is taken by the gate's latch
+ahead of the edge that it passes. Every one of these gates also passes the
+clock while the core reset is asserted, so that the registers behind it load
+their reset values in simulation as well. The link gate's enable includes
+the valid pin through one OR cell, because the pin arrives 3.6 ns after the
+clock and the gate's clock is early. A word is therefore accepted in
+the cycle that it is offered, and no cycle is added to the latency.
+
+Synthesis adds leaf gates for every register group with an enable, behind
+these gates as well. Every clock gate is ``sg13g2_slgcp_1``, whose test
+enable is ``scan_en`` or ``test_mode``. The sequencer's window state, the root gate enables, the
+synchronizers and the control port run on the ungated clocks.
 
 In an idle window (EOW words only) no macro is enabled. Both enables of
 every macro (``A_MEN``, ``B_MEN``) are low in at least 98 % of the cycles of
@@ -596,17 +717,60 @@ Region           x (um)         y (um)        Contents
 ================ ============== ============= =====================================================
 West block       0 to 300       all           clock, reset and test pins, control port, counters
 Queue row A      340 to 3,670   0 to 137      Q0 to Q3, mirrored (MX), pins facing north
-Queue channel    340 to 3,670   137 to 401    ingress, converters, crossbar, pointers, merge unit
-Queue row B      340 to 3,670   401 to 538    Q4 to Q7, R0, pins facing south
-Centre band      340 to 3,670   538 to 782    lanes, vote crossbar, vote pipelines, sequencer, root
+Queue channel    340 to 3,670   137 to 461    ingress, converters, crossbar, pointers, merge unit
+Queue row B      340 to 3,670   461 to 598    Q4 to Q7, R0, pins facing south
+Centre band      340 to 3,670   598 to 782    lanes, vote crossbar, vote pipelines, sequencer, root
 Vote row         centred        782 to 919    V0, V1, output unit, V2, V3; R0, pins facing south
 ================ ============== ============= =====================================================
+
+Row B stands 60 um higher than planned. In placement run P11, with row B
+at 401 um, the channel held 384,000 um2 of cells and the centre band
+335,000 um2, and 35 % of the merge unit's registers and 28 % of the queue
+banks' lay north of row B, because the channel was full. An estimated
+120,000 um2 of the centre band's cells belong to channel units. With that
+area back in the channel, the heights above leave both bands about 61 %
+full.
 
 Bank ``k`` of row A sits below bank ``k + 4`` of row B. Macros keep gaps and
 halos of at least 40 um. The link pins sit on the south edge above their
 banks, and the segment pins on the north edge between V1 and V2. The height
-gained over the planning estimate (878 um) went to the centre band, because
-the vote row stands flush with the north edge.
+gained over the planning estimate (878 um) and the 60 um taken from the
+centre band went to the channel. The vote row stands flush with the north
+edge.
+
+16.1 Crossing of queue row B
+----------------------------
+
+The radius pairs leave the merge unit through the middle gap of queue row
+B. The merge unit's output registers (the pair register and its spare) are
+placed just south of the gap, outside its halo, and the first registers of
+the tangent lanes just north of it. The crossing is therefore one
+register-to-register path of about 240 um through the gap, and the merge
+unit's selection of one radius pair from 64 wires stays in the channel. The
+placement script holds these registers at the gap during global placement
+and releases them to the legalizer.
+
+The channel holds more logic than the planning estimate, so part of the
+merge unit's head registers lies north of row B, beside the lanes. Their
+clock reaches them through the gap (section 16.2), and their data paths
+are timed as any other.
+
+16.2 Clock tree
+---------------
+
+The clock trunk runs from the west pin along the centreline on the upper
+layers to the root in the middle gap of row B. Each root gate sits at the
+mouth of the gap on the side of row B where most of its registers lie. A
+branch whose registers lie on both sides is split at the gap into one
+buffer at each mouth, each of which drives a tree of its own side, so that
+no tree crosses row B again. The ungated registers get one branch on each
+side in the same way.
+
+Branches that arrive early are balanced by delay buffers at the branch
+root, where one buffer serves every register of the branch. Leaf nets get
+a delay buffer only when all of their registers are more than 0.30 ns
+ahead of the target, because every such buffer toggles in every enabled
+cycle of its region.
 
 17. Power grid
 ==============
@@ -636,7 +800,9 @@ idle         none                EOW words only
 
 Idle standard-cell power must be at most 15 % of that of the full run, and
 quarter-occupancy power at most 40 %. Standard-cell power is total power less
-macro power.
+macro power. Power and the share of cycles with each macro enable low are
+measured from the first power window to the end of the last, which leaves
+out the vote clear after reset and the settings.
 
 19. Test
 ========

@@ -213,6 +213,12 @@ package tsf_model_pkg;
         int          near_votes [4];
         logic [63:0] segments [$];
 
+        // Link outcome
+        int          eows_done;
+        int          eows_carried;
+        int          link_errors;
+        bit          timed_out;
+
         function new(int number, settings_t settings);
             this.number   = number;
             this.settings = settings;
@@ -222,6 +228,10 @@ package tsf_model_pkg;
             pairs         = 0;
             conflicts     = 0;
             out_of_range  = 0;
+            eows_done     = 0;
+            eows_carried  = 0;
+            link_errors   = 0;
+            timed_out     = 0;
             for (int d = 0; d < 4; d++) near_votes[d] = 0;
             for (int w = 0; w < WIRES; w++) begin
                 free_entries[w] = QUEUE_DEPTH;
@@ -232,7 +242,7 @@ package tsf_model_pkg;
             end
         endfunction
 
-        // One accepted link word; end-of-window words carry nothing
+        // One accepted link word; EOW words are judged by tsf_link_streams
         function void add_word(int link, logic [31:0] word);
             int w;
             if (word[31]) return;
@@ -250,6 +260,16 @@ package tsf_model_pkg;
             if (kept[w] < KEPT) begin
                 kept_distance[w][kept[w]] = distance(settings, int'(word[24:13]));
                 kept[w]++;
+            end
+        endfunction
+
+        // A late EOW empties the open-window part of every queue of its layer.
+        // CLUSTERS keeps the discarded clusters, because it counts queue writes.
+        function void discard_link(int link);
+            for (int w = 0; w < WIRES; w++) begin
+                if (layer_of(w) != link) continue;
+                accepted[w] = 0;
+                kept[w]     = 0;
             end
         endfunction
 
@@ -405,6 +425,110 @@ package tsf_model_pkg;
             entry_valid[target] = 1;
             entry_bin[target]   = bin;
             entry_count[target] = count;
+        endfunction
+
+    endclass
+
+    // ======================================================================
+    // Window numbers on the links
+    // ======================================================================
+
+    localparam int EOW_NORMAL = 0;
+    localparam int EOW_LATE   = 1;
+    localparam int EOW_AHEAD  = 2;
+
+    function automatic int eow_outcome(int number, int open_number);
+        int ahead;
+        ahead = (number - open_number) & 255;
+        if (ahead == 0) return EOW_NORMAL;
+        return (ahead >= 128) ? EOW_LATE : EOW_AHEAD;
+    endfunction
+
+    // Words of each link in sending order, formed into windows as the block does
+    class tsf_link_streams;
+
+        logic [31:0] words [4][$];
+        bit          pause [4][$];
+        int          kept_eow [4];
+        bit          resumed  [4];
+
+        // Words accepted in the last window formed, and whether a timeout
+        // close came before each of them
+        logic [31:0] taken       [4][$];
+        bit          taken_pause [4][$];
+
+        function new();
+            for (int k = 0; k < 4; k++) begin
+                kept_eow[k] = -1;
+                resumed[k]  = 0;
+            end
+        endfunction
+
+        // A paused word is sent only after the open window has closed by its timeout
+        function void add(int link, logic [31:0] word, bit paused = 0);
+            words[link].push_back(word);
+            pause[link].push_back(paused);
+        endfunction
+
+        function bit empty();
+            for (int k = 0; k < 4; k++) begin
+                if (words[k].size() > 0 || kept_eow[k] >= 0) return 0;
+            end
+            return 1;
+        endfunction
+
+        function tsf_window next_window(int number, settings_t settings);
+            tsf_window   window;
+            logic [31:0] word;
+            bit          done;
+            window = new(number, settings);
+            for (int k = 0; k < 4; k++) begin
+                taken[k].delete();
+                taken_pause[k].delete();
+                done = 0;
+
+                // Kept EOW of a link that ran ahead
+                if (kept_eow[k] >= 0) begin
+                    done = 1;
+                    window.eows_carried++;
+                    if (eow_outcome(kept_eow[k], number) == EOW_NORMAL) kept_eow[k] = -1;
+                end
+
+                while (!done && words[k].size() > 0) begin
+                    if (pause[k][0] && !resumed[k]) begin
+                        resumed[k] = 1;
+                        break;
+                    end
+                    word = words[k].pop_front();
+                    taken_pause[k].push_back(pause[k].pop_front());
+                    taken[k].push_back(word);
+                    resumed[k] = 0;
+                    if (!word[31]) begin
+                        window.add_word(k, word);
+                        continue;
+                    end
+                    case (eow_outcome(int'(word[7:0]), number))
+                        EOW_NORMAL: begin
+                            done = 1;
+                            window.eows_done++;
+                        end
+                        EOW_LATE: begin
+                            window.discard_link(k);
+                            window.link_errors++;
+                        end
+                        default: begin
+                            done = 1;
+                            window.eows_done++;
+                            window.link_errors++;
+                            kept_eow[k] = int'(word[7:0]);
+                        end
+                    endcase
+                end
+
+                if (!done) window.timed_out = 1;
+            end
+            if (window.timed_out) window.link_errors++;
+            return window;
         endfunction
 
     endclass

@@ -167,7 +167,7 @@ module tsf #(
     logic [2:0]        count_clusters;
     logic [2:0]        count_wrong_link;
     logic [2:0]        count_queue_full;
-    logic              count_link_error;
+    logic [2:0]        count_link_error;
     logic              count_pairs;
     logic [2:0]        count_out_of_range;
     logic              count_segments;
@@ -194,6 +194,7 @@ module tsf #(
     tsf_regs u_regs (
         .clk                (clk),
         .rst_n              (core_rst_n),
+        .test_enable        (test_clock_enable),
         .core_request_sync  (core_request_sync),
         .core_write         (core_write),
         .core_address       (core_address),
@@ -238,13 +239,18 @@ module tsf #(
     logic                   force_eow;
     logic                   close_pulse;
     logic [3:0]             eow_accepted;
+    logic [3:0]             eow_applied;
     logic [3:0]             link_forced;
+    logic [3:0]             link_error;
     logic [3:0]             wrong_link;
     logic [3:0]             link_cluster_held;
     logic [3:0]             link_busy;
+    logic [3:0]             link_wake;
+    logic [3:0]             link_clk;
 
     logic [3:0]             word_valid;
     logic [3:0]             word_eow;
+    logic [3:0]             word_discard;
     logic [3:0][5:0]        word_wire;
     logic [3:0][11:0]       word_time;
     logic [3:0]             word_ready;
@@ -255,42 +261,69 @@ module tsf #(
     logic [3:0][2:0]        distance_next_slot;
     logic [3:0]             distance_valid;
     logic [3:0]             distance_eow;
+    logic [3:0]             distance_discard;
     logic [3:0][9:0]        distance_value;
     logic [3:0]             distance_take;
     logic [3:0]             distance_cluster_held;
 
+    // Each link and its converter run behind a gate of their own, which
+    // opens in the cycle that a word is offered. The input region then wakes
+    // one cycle ahead of the crossbar's first use of the word.
     for (genvar k = 0; k < 4; k++) begin : g_link
+        logic link_enable;
+
+        // The valid pin reaches the gate through a single kit cell, because
+        // it arrives 3.6 ns into the cycle and the gate's clock is early.
+        sg13g2_or2_1 u_link_enable (
+            .A (link_valid[k]),
+            .B (link_wake[k] || distance_next_valid[k] || distance_valid[k]),
+            .X (link_enable)
+        );
+
+        tsf_clock_gate u_link_gate (
+            .clk         (clk),
+            .enable      (link_enable),
+            .test_enable (test_clock_enable),
+            .gated_clk   (link_clk[k])
+        );
+
         tsf_link_in #(
             .LINK  (k),
             .WIRES (WIRES)
         ) u_link_in (
-            .clk          (input_clk),
+            .clk          (link_clk[k]),
             .rst_n        (core_rst_n),
             .link_valid   (link_valid[k]),
             .link_data    (link_data[k]),
             .link_ready   (link_ready[k]),
             .window_open  (window_open),
+            .open_number  (window_number),
             .force_eow    (force_eow),
             .close_pulse  (close_pulse),
             .eow_accepted (eow_accepted[k]),
+            .eow_applied  (eow_applied[k]),
             .forced       (link_forced[k]),
+            .link_error   (link_error[k]),
             .wrong_link   (wrong_link[k]),
             .out_valid    (word_valid[k]),
             .out_eow      (word_eow[k]),
+            .out_discard  (word_discard[k]),
             .out_wire     (word_wire[k]),
             .out_time     (word_time[k]),
             .out_ready    (word_ready[k]),
             .cluster_held (link_cluster_held[k]),
-            .busy         (link_busy[k])
+            .busy         (link_busy[k]),
+            .wake         (link_wake[k])
         );
 
         tsf_distance u_distance (
-            .clk          (input_clk),
+            .clk          (link_clk[k]),
             .rst_n        (core_rst_n),
             .live_base    (live_base),
             .live_slope   (live_slope),
             .in_valid     (word_valid[k]),
             .in_eow       (word_eow[k]),
+            .in_discard   (word_discard[k]),
             .in_wire      (word_wire[k]),
             .in_time      (word_time[k]),
             .in_ready     (word_ready[k]),
@@ -300,6 +333,7 @@ module tsf #(
             .next_slot    (distance_next_slot[k]),
             .out_valid    (distance_valid[k]),
             .out_eow      (distance_eow[k]),
+            .out_discard  (distance_discard[k]),
             .out_distance (distance_value[k]),
             .out_take     (distance_take[k]),
             .cluster_held (distance_cluster_held[k])
@@ -314,6 +348,7 @@ module tsf #(
     logic [BANKS-1:0][3:0]      write_grant;
     logic [BANKS-1:0][3:0][2:0] write_slots;
     logic [BANKS-1:0][9:0]      write_distance;
+    logic [3:0]                 discard_layer;
 
     logic                       read_start;
     logic [BANKS-1:0][15:0]     bank_open_count;
@@ -335,13 +370,15 @@ module tsf #(
         .next_slot      (distance_next_slot),
         .link_valid     (distance_valid),
         .link_eow       (distance_eow),
+        .link_discard   (distance_discard),
         .link_distance  (distance_value),
         .link_take      (distance_take),
         .close_pulse    (close_pulse),
         .eow_at_head    (eow_at_head),
         .write_grant    (write_grant),
         .write_slots    (write_slots),
-        .write_distance (write_distance)
+        .write_distance (write_distance),
+        .discard_layer  (discard_layer)
     );
 
     for (genvar q = 0; q < BANKS; q++) begin : g_queue
@@ -353,6 +390,7 @@ module tsf #(
             .write_grant    (write_grant[q]),
             .write_slots    (write_slots[q]),
             .write_distance (write_distance[q]),
+            .discard_layer  (discard_layer),
             .read_start     (read_start),
             .open_count     (bank_open_count[q]),
             .write_event    (bank_write_event[q]),
@@ -387,6 +425,7 @@ module tsf #(
     ) u_window_seq (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .test_enable      (test_clock_enable),
         .run              (run),
         .timeout          (timeout),
         .live_threshold   (live_threshold),
@@ -394,10 +433,12 @@ module tsf #(
         .window_open      (window_open),
         .window_number    (window_number),
         .eow_accepted     (eow_accepted),
+        .eow_applied      (eow_applied),
         .link_forced      (link_forced),
+        .link_error       (link_error),
         .wrong_link       (wrong_link),
         .eow_at_head      (eow_at_head),
-        .input_busy       ((link_busy != 4'b0000) || (distance_valid != 4'b0000)),
+        .input_busy       ((link_busy != 4'b0000) || (distance_next_valid != 4'b0000) || (distance_valid != 4'b0000)),
         .cluster_busy     ((link_cluster_held != 4'b0000) || (distance_cluster_held != 4'b0000)),
         .force_eow        (force_eow),
         .close_pulse      (close_pulse),

@@ -14,6 +14,7 @@ module tsf_distance (
     // Link ingress
     input  logic             in_valid,
     input  logic             in_eow,
+    input  logic             in_discard,
     input  logic [5:0]       in_wire,
     input  logic [11:0]      in_time,
     output logic             in_ready,
@@ -25,6 +26,7 @@ module tsf_distance (
     output logic [2:0]       next_slot,
     output logic             out_valid,
     output logic             out_eow,
+    output logic             out_discard,
     output logic [9:0]       out_distance,
     input  logic             out_take,
 
@@ -54,6 +56,7 @@ module tsf_distance (
 
     logic        stage1_valid;
     logic        stage1_eow;
+    logic        stage1_discard;
     logic [2:0]  stage1_bank;
     logic [2:0]  stage1_slot;
     logic [9:0]  stage1_base;
@@ -68,15 +71,17 @@ module tsf_distance (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage1_valid <= 1'b0;
-            stage1_eow   <= 1'b0;
-            stage1_bank  <= '0;
-            stage1_slot  <= '0;
+            stage1_valid   <= 1'b0;
+            stage1_eow     <= 1'b0;
+            stage1_discard <= 1'b0;
+            stage1_bank    <= '0;
+            stage1_slot    <= '0;
         end else if (stage1_load) begin
-            stage1_valid <= in_valid;
-            stage1_eow   <= in_eow;
-            stage1_bank  <= bank_number;
-            stage1_slot  <= {layer, index[3]};
+            stage1_valid   <= in_valid;
+            stage1_eow     <= in_eow;
+            stage1_discard <= in_discard;
+            stage1_bank    <= bank_number;
+            stage1_slot    <= {layer, index[3]};
         end
     end
 
@@ -108,9 +113,11 @@ module tsf_distance (
         if (!rst_n) begin
             stage2_valid <= 1'b0;
             out_eow      <= 1'b0;
+            out_discard  <= 1'b0;
         end else if (stage2_free) begin
             stage2_valid <= stage1_valid;
             out_eow      <= stage1_eow;
+            out_discard  <= stage1_discard;
         end
     end
 
@@ -133,6 +140,9 @@ module tsf_distance (
     // Activity
     // ----------------------------------------------------------------------
 
-    assign cluster_held = (stage1_valid && !stage1_eow) || (stage2_valid && !out_eow);
+    // A discard rewinds queue pointers, so it keeps the queue clock running
+    // like a cluster.
+    assign cluster_held = (stage1_valid && (!stage1_eow || stage1_discard))
+                       || (stage2_valid && (!out_eow || out_discard));
 
 endmodule

@@ -17,22 +17,27 @@ module tsf_link_in #(
 
     // Window sequencer
     input  logic        window_open,
+    input  logic [7:0]  open_number,
     input  logic        force_eow,
     input  logic        close_pulse,
     output logic        eow_accepted,
+    output logic        eow_applied,
     output logic        forced,
+    output logic        link_error,
     output logic        wrong_link,
 
     // Distance converter
     output logic        out_valid,
     output logic        out_eow,
+    output logic        out_discard,
     output logic [5:0]  out_wire,
     output logic [11:0] out_time,
     input  logic        out_ready,
 
     // Region activity
     output logic        cluster_held,
-    output logic        busy
+    output logic        busy,
+    output logic        wake
 );
 
     typedef struct packed {
@@ -60,9 +65,11 @@ module tsf_link_in #(
     logic       marker_pop;
     logic       force_apply;
 
+    // An EOW word keeps its window number in the time field, which it does
+    // not otherwise use.
     assign incoming.eow         = link_data[31];
     assign incoming.wire_number = link_data[30:25];
-    assign incoming.time_ticks  = link_data[24:13];
+    assign incoming.time_ticks  = link_data[31] ? {4'h0, link_data[7:0]} : link_data[24:13];
 
     assign accept     = link_valid && link_ready;
     assign accept_eow = accept && link_data[31];
@@ -78,6 +85,50 @@ module tsf_link_in #(
     // A forced boundary goes behind the words already accepted, so they stay
     // in the window that the timeout closes.
     assign force_apply = force_eow && !eow_held && !accept_eow;
+
+    // ----------------------------------------------------------------------
+    // Window number of the head EOW
+    // ----------------------------------------------------------------------
+
+    // The number is compared when the EOW reaches the skid head. The window
+    // cannot close while this link's EOW is still in the skid register, so
+    // open_number is that of the window open at its acceptance.
+    logic [7:0] number_distance;
+    logic       head_eow;
+    logic       head_late;
+    logic       head_ahead;
+    logic       eow_pop;
+    logic       late_pop;
+    logic       ahead_pop;
+    logic       eow_in_skid;
+    logic       force_waiting;
+    logic       late_force;
+    logic       late_release;
+    logic       ahead_active;
+    logic [7:0] ahead_number;
+    logic       ahead_hold;
+    logic       ahead_apply;
+
+    assign number_distance = word_head.time_ticks[7:0] - open_number;
+    assign head_eow        = head_present && word_head.eow;
+    assign head_late       = number_distance[7];
+    assign head_ahead      = (number_distance != 8'd0) && !number_distance[7];
+
+    assign eow_pop   = pop && word_head.eow;
+    assign late_pop  = eow_pop && head_late;
+    assign ahead_pop = eow_pop && head_ahead;
+
+    assign out_discard = head_eow && head_late;
+
+    assign eow_in_skid = head_eow || ((held_count == 2'd2) && word_next.eow);
+
+    // A timeout that meets an EOW not yet compared waits for the compare. If
+    // that EOW turns out late, the forced boundary goes in behind it.
+    assign late_force   = late_pop && (force_waiting || force_eow);
+    assign late_release = late_pop && !late_force;
+
+    assign ahead_hold  = ahead_active && (ahead_number != open_number);
+    assign ahead_apply = close_pulse && ahead_hold;
 
     // ----------------------------------------------------------------------
     // Output word
@@ -98,7 +149,7 @@ module tsf_link_in #(
     logic       next_eow_held;
 
     assign next_count    = held_count + {1'b0, accept} - {1'b0, pop};
-    assign next_eow_held = !close_pulse && (eow_held || accept_eow || force_apply);
+    assign next_eow_held = close_pulse ? ahead_hold : ((eow_held && !late_release) || accept_eow || force_apply);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -129,14 +180,45 @@ module tsf_link_in #(
             marker_pending <= 1'b0;
             link_ready     <= 1'b0;
             eow_accepted   <= 1'b0;
+            eow_applied    <= 1'b0;
             forced         <= 1'b0;
+            link_error     <= 1'b0;
         end else begin
             held_count     <= next_count;
             eow_held       <= next_eow_held;
-            marker_pending <= (marker_pending && !marker_pop) || force_apply;
+            marker_pending <= (marker_pending && !marker_pop) || force_apply || late_force || ahead_apply;
             link_ready     <= window_open && !next_eow_held && (next_count != 2'd2);
-            eow_accepted   <= accept_eow;
-            forced         <= force_apply;
+            eow_accepted   <= eow_pop && !head_late;
+            eow_applied    <= ahead_apply;
+            forced         <= force_apply || late_force;
+            link_error     <= late_pop || ahead_pop;
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Lost and late EOW
+    // ----------------------------------------------------------------------
+
+    // An EOW ahead of the open window stands for this link's EOW in every
+    // window up to and including the one that it names.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            force_waiting <= 1'b0;
+            ahead_active  <= 1'b0;
+            ahead_number  <= '0;
+        end else begin
+            if (eow_pop || close_pulse) begin
+                force_waiting <= 1'b0;
+            end else if (force_eow && (accept_eow || eow_in_skid)) begin
+                force_waiting <= 1'b1;
+            end
+
+            if (ahead_pop) begin
+                ahead_active <= 1'b1;
+                ahead_number <= word_head.time_ticks[7:0];
+            end else if (close_pulse && !ahead_hold) begin
+                ahead_active <= 1'b0;
+            end
         end
     end
 
@@ -147,6 +229,15 @@ module tsf_link_in #(
     assign cluster_held = ((held_count != 2'd0) && !word_head.eow)
                        || ((held_count == 2'd2) && !word_next.eow);
 
-    assign busy = head_present || marker_pending || eow_accepted || forced;
+    assign busy = head_present || marker_pending || eow_accepted || eow_applied || forced || link_error;
+
+    // Besides a valid word, which opens the link's gate directly, only a
+    // held word, the window events and a ready that trails the open window
+    // change the registers above. The gate also runs in reset.
+    assign wake = !rst_n
+               || busy
+               || force_eow
+               || close_pulse
+               || (link_ready != (window_open && !eow_held));
 
 endmodule

@@ -13,6 +13,7 @@ module tsf_queue_bank #(
     input  logic [3:0]      write_grant,
     input  logic [3:0][2:0] write_slots,
     input  logic [9:0]      write_distance,
+    input  logic [3:0]      discard_layer,
 
     // Window sequencer
     input  logic            read_start,
@@ -215,8 +216,19 @@ module tsf_queue_bank #(
     // Close and release
     // ----------------------------------------------------------------------
 
+    // A discard empties the open window of both slots of its layer.
+    logic [7:0]      discard_slot;
+    logic [7:0][5:0] kept_end;
+
+    for (genvar slot = 0; slot < 8; slot++) begin : g_kept_end
+        assign discard_slot[slot] = discard_layer[slot / 2];
+        assign kept_end[slot]     = window_end[slot] + {4'b0000, read_start ? count[slot] : 2'd0};
+    end
+
     // The kept entries stay readable until the engine has addressed the last
     // of them. The head then moves to the window end in every slot at once.
+    // Close, discard and release share one adder, whose count is masked
+    // outside close.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head       <= '0;
@@ -226,16 +238,19 @@ module tsf_queue_bank #(
         end else begin
             for (int slot = 0; slot < 8; slot++) begin
                 if (read_start) begin
-                    window_end[slot] <= window_end[slot] + {4'b0000, count[slot]};
-                    tail[slot]       <= window_end[slot] + {4'b0000, count[slot]};
-                    count[slot]      <= 2'd0;
+                    window_end[slot] <= kept_end[slot];
+                end
+
+                if (read_start || discard_slot[slot]) begin
+                    tail[slot]  <= kept_end[slot];
+                    count[slot] <= 2'd0;
                 end else if (slot_accept[slot]) begin
                     tail[slot]  <= tail[slot] + 6'd1;
                     count[slot] <= count[slot][1] ? 2'd2 : count[slot] + 2'd1;
                 end
 
                 if (release_window) begin
-                    head[slot] <= read_start ? window_end[slot] + {4'b0000, count[slot]} : window_end[slot];
+                    head[slot] <= kept_end[slot];
                 end
             end
         end
@@ -299,6 +314,12 @@ module tsf_queue_bank #(
 
     no_write_at_close : assert property (@(posedge clk) disable iff (!rst_n)
         !(read_start && write_request));
+
+    no_discard_at_close : assert property (@(posedge clk) disable iff (!rst_n)
+        !(read_start && (discard_layer != 4'b0000)));
+
+    no_write_at_discard : assert property (@(posedge clk) disable iff (!rst_n)
+        (slot_accept & discard_slot) == 8'h00);
 
     no_read_write_collision : assert property (@(posedge clk) disable iff (!rst_n)
         !(read_enable && write_enable && (read_address == write_address)));

@@ -17,6 +17,7 @@ module tsf_queue_xbar #(
     input  logic [3:0][2:0]             next_slot,
     input  logic [3:0]                  link_valid,
     input  logic [3:0]                  link_eow,
+    input  logic [3:0]                  link_discard,
     input  logic [3:0][9:0]             link_distance,
     output logic [3:0]                  link_take,
 
@@ -27,7 +28,8 @@ module tsf_queue_xbar #(
     // Queue banks
     output logic [BANKS-1:0][3:0]       write_grant,
     output logic [BANKS-1:0][3:0][2:0]  write_slots,
-    output logic [BANKS-1:0][9:0]       write_distance
+    output logic [BANKS-1:0][9:0]       write_distance,
+    output logic [3:0]                  discard_layer
 );
 
     // ----------------------------------------------------------------------
@@ -138,6 +140,8 @@ module tsf_queue_xbar #(
 
     // A link holds its word until its bank grants it, so its words are
     // written in order. An EOW word waits at the head until the window closes.
+    // A late EOW leaves at once and rewinds its layer in every bank, after
+    // the last write of the clusters ahead of it.
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             taken[k] = 1'b0;
@@ -145,9 +149,10 @@ module tsf_queue_xbar #(
                 taken[k] = taken[k] || grant[bank][k];
             end
 
-            eow_at_head[k] = link_valid[k] && link_eow[k];
-            link_take[k]   = taken[k] || (eow_at_head[k] && close_pulse);
-            advance[k]     = !link_valid[k] || link_take[k];
+            discard_layer[k] = link_valid[k] && link_eow[k] && link_discard[k];
+            eow_at_head[k]   = link_valid[k] && link_eow[k] && !link_discard[k];
+            link_take[k]     = taken[k] || (eow_at_head[k] && close_pulse) || discard_layer[k];
+            advance[k]       = !link_valid[k] || link_take[k];
         end
     end
 

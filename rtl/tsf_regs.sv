@@ -6,6 +6,7 @@
 module tsf_regs (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               test_enable,
 
     // Control port, core side
     input  logic               core_request_sync,
@@ -26,7 +27,7 @@ module tsf_regs (
     input  logic [2:0]         count_clusters,
     input  logic [2:0]         count_wrong_link,
     input  logic [2:0]         count_queue_full,
-    input  logic               count_link_error,
+    input  logic [2:0]         count_link_error,
     input  logic               count_pairs,
     input  logic [2:0]         count_out_of_range,
     input  logic               count_segments,
@@ -88,9 +89,39 @@ module tsf_regs (
     assign entry            = core_address[3:0];
     assign counter_index    = core_address[2:0];
 
+    // --------------------------------------------------------------------
+    // Clock gates
+    // --------------------------------------------------------------------
+
+    // The control registers change only during a request or at a window
+    // opening, and the counters only on an event or a write. Both gates
+    // also pass the clock in reset, so that a simulation whose reset is low
+    // from time 0 still loads the reset values.
+    logic control_enable;
+    logic control_clk;
+    logic counter_enable;
+    logic counter_clk;
+
+    assign control_enable = !rst_n || core_request_sync || core_done || window_opening;
+    assign counter_enable = !rst_n || (increment != '0) || (write && counter_selected);
+
+    tsf_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_enable),
+        .test_enable (test_enable),
+        .gated_clk   (control_clk)
+    );
+
+    tsf_clock_gate u_counter_gate (
+        .clk         (clk),
+        .enable      (counter_enable),
+        .test_enable (test_enable),
+        .gated_clk   (counter_clk)
+    );
+
     // Done is the synchronized request delayed by one cycle. The access is
     // therefore made in the first cycle of each request and never repeated.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             core_done <= 1'b0;
         end else begin
@@ -102,7 +133,7 @@ module tsf_regs (
     // Control
     // --------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             run <= 1'b0;
         end else if (write && core_address == ADDRESS_CONTROL) begin
@@ -112,7 +143,7 @@ module tsf_regs (
 
     // A COMMIT write in the cycle of a copy keeps COMMIT set. The copy then
     // repeats at the next open, which is harmless, and no request is lost.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             commit <= 1'b0;
         end else if (write && core_address == ADDRESS_CONTROL && core_write_data[1]) begin
@@ -126,7 +157,7 @@ module tsf_regs (
     // Shadow settings and timeout
     // --------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             threshold <= THRESHOLD_RESET;
         end else if (write && core_address == ADDRESS_THRESHOLD) begin
@@ -134,7 +165,7 @@ module tsf_regs (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             timeout <= TIMEOUT_RESET;
         end else if (write && core_address == ADDRESS_TIMEOUT) begin
@@ -186,13 +217,13 @@ module tsf_regs (
     assign increment[1] = count_clusters;
     assign increment[2] = count_wrong_link;
     assign increment[3] = count_queue_full;
-    assign increment[4] = {2'b00, count_link_error};
+    assign increment[4] = count_link_error;
     assign increment[5] = {2'b00, count_pairs};
     assign increment[6] = count_out_of_range;
     assign increment[7] = {2'b00, count_segments};
 
     // Write wins over a count in the same cycle
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge counter_clk or negedge rst_n) begin
         if (!rst_n) begin
             counter <= '0;
         end else begin

@@ -11,6 +11,7 @@ module tsf_window_seq #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   test_enable,
 
     // Registers
     input  logic                   run,
@@ -22,7 +23,9 @@ module tsf_window_seq #(
 
     // Link ingress and crossbar
     input  logic [3:0]             eow_accepted,
+    input  logic [3:0]             eow_applied,
     input  logic [3:0]             link_forced,
+    input  logic [3:0]             link_error,
     input  logic [3:0]             wrong_link,
     input  logic [3:0]             eow_at_head,
     input  logic                   input_busy,
@@ -57,7 +60,7 @@ module tsf_window_seq #(
     output logic [2:0]             count_clusters,
     output logic [2:0]             count_wrong_link,
     output logic [2:0]             count_queue_full,
-    output logic                   count_link_error,
+    output logic [2:0]             count_link_error,
 
     // Root clock gates
     output logic                   enable_input,
@@ -98,7 +101,6 @@ module tsf_window_seq #(
             read_start     <= 1'b0;
             in_flight      <= 1'b0;
             has_clusters   <= 1'b0;
-            window_number  <= '0;
         end else begin
             close_pulse    <= close_now;
             read_start     <= close_now && hits_now;
@@ -120,10 +122,6 @@ module tsf_window_seq #(
                 has_clusters <= 1'b0;
             end else if (bank_write_event != '0) begin
                 has_clusters <= 1'b1;
-            end
-
-            if (close_pulse) begin
-                window_number <= window_number + 8'd1;
             end
         end
     end
@@ -203,25 +201,65 @@ module tsf_window_seq #(
     end
 
     // ----------------------------------------------------------------------
+    // Event clock
+    // ----------------------------------------------------------------------
+
+    // The window number, the timeout and the counter events change only on
+    // a link or bank event, at close, or while the timer runs, so they are
+    // clocked only then, and in reset.
+    logic [3:0]  eow_seen;
+    logic        word_seen;
+    logic [15:0] timer;
+    logic        timing;
+    logic        event_enable;
+    logic        event_clk;
+
+    assign event_enable = !rst_n
+                       || close_pulse
+                       || timing
+                       || force_eow
+                       || (timer != 16'd0)
+                       || ((eow_accepted | eow_applied | link_forced | link_error | wrong_link) != 4'b0000)
+                       || ((bank_write_event | bank_full_event) != '0)
+                       || ({count_clusters, count_wrong_link, count_queue_full, count_link_error} != '0);
+
+    tsf_clock_gate u_event_gate (
+        .clk         (clk),
+        .enable      (event_enable),
+        .test_enable (test_enable),
+        .gated_clk   (event_clk)
+    );
+
+    always_ff @(posedge event_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_number <= '0;
+        end else if (close_pulse) begin
+            window_number <= window_number + 8'd1;
+        end
+    end
+
+    // ----------------------------------------------------------------------
     // Timeout
     // ----------------------------------------------------------------------
 
-    logic [3:0]  eow_seen;
-    logic [15:0] timer;
-    logic        timing;
+    assign timing = word_seen && (eow_seen != 4'b1111) && (timeout != 16'd0);
 
-    assign timing = (eow_seen != 4'b0000) && (eow_seen != 4'b1111) && (timeout != 16'd0);
-
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge event_clk or negedge rst_n) begin
         if (!rst_n) begin
             eow_seen  <= '0;
+            word_seen <= 1'b0;
             timer     <= '0;
             force_eow <= 1'b0;
         end else begin
+            // An EOW carried over from an earlier window counts as seen but
+            // does not start the counter, which waits for an EOW word of
+            // this window.
             if (close_pulse) begin
-                eow_seen <= '0;
+                eow_seen  <= '0;
+                word_seen <= 1'b0;
             end else begin
-                eow_seen <= eow_seen | eow_accepted | link_forced;
+                eow_seen  <= eow_seen | eow_accepted | eow_applied | link_forced;
+                word_seen <= word_seen || (eow_accepted != 4'b0000);
             end
 
             timer     <= (timing && !close_pulse) ? timer + 16'd1 : 16'd0;
@@ -245,17 +283,35 @@ module tsf_window_seq #(
 
     assign count_windows = close_pulse;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A link forced after an EOW that turned out late joins the timeout of
+    // the others one or more cycles later, so a timeout counts once per
+    // window.
+    logic timeout_counted;
+    logic timeout_error;
+
+    assign timeout_error = (link_forced != 4'b0000) && !timeout_counted;
+
+    always_ff @(posedge event_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            timeout_counted <= 1'b0;
+        end else if (close_pulse) begin
+            timeout_counted <= 1'b0;
+        end else if (timeout_error) begin
+            timeout_counted <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge event_clk or negedge rst_n) begin
         if (!rst_n) begin
             count_clusters   <= '0;
             count_wrong_link <= '0;
             count_queue_full <= '0;
-            count_link_error <= 1'b0;
+            count_link_error <= '0;
         end else begin
             count_clusters   <= ones(8'(bank_write_event));
             count_wrong_link <= ones({4'b0000, wrong_link});
             count_queue_full <= ones(8'(bank_full_event));
-            count_link_error <= (link_forced != 4'b0000);
+            count_link_error <= ones({3'b000, timeout_error, link_error});
         end
     end
 
@@ -279,7 +335,7 @@ module tsf_window_seq #(
             enable_vote   <= 1'b1;
             enable_output <= 1'b1;
         end else begin
-            enable_input  <= window_open || open_now || input_busy;
+            enable_input  <= input_busy;
             enable_queue  <= cluster_busy || queue_busy || start_now || read_start;
             enable_merge  <= merge_busy || read_start || start_now;
             enable_lanes  <= merge_busy || lanes_busy;

@@ -39,3 +39,10 @@ G6,global route,-0.54,-2.90,-0.30,0,,,G4 with repair margins of 30 % for slew an
 R3,detailed route,,,,0,0,,G6 routed; three rounds of diodes leave no antenna net (R15)
 F5,final,-2.70,-75.61,-0.11,,,1897400,R3 extracted; clock insertion 3.575 ns and skew 1.095 ns at slow; idle power 31.0 % and quarter 45.1 % (R15)
 SO3,sign-off (whole),-3.40,-116.10,-0.063,,0,1897400,whole run on F5 with --record: 25 passed; slack; clocks and electrical open; antenna clean (R15)
+M1,mutants,,,,,,,bench cases for the SO3 survivors on the frozen RTL: mutants 29 of 30 and 16 of 20; five survivors change no output (R17)
+C8,clock tree,-0.01,-0.01,0.09,,,1883017,RTL with link and event gates (R16): insertion 3.435 ns and skew 0.581 ns at slow on the placement estimate
+P11a,placement (failed),,,,,,,regions for all three bands: GPL-0301 then DPL-0017 with 573000 um2 of cells in the channel region (R19)
+P11,placement,0.11,0.00,-0.33,,,1850570,fitted wire model and design rules; crossing registers held at the gap of row B; no regions: merge 64.8 % and queue banks 71.5 % of registers in the channel (R18; R19)
+C9,clock tree,,,,,,,P11 with the gap buffer as a sink of the near tree: insertion 4.36 ns at slow on the fitted model; 938 leaf pads (R19)
+C10,clock tree,-0.10,-0.10,0.09,,,1902094,P11 split at the gap into one tree a side; leaf window 0.30 ns: registers 2.66 to 3.18 ns at slow; 111 leaf pads (R19)
+G7,global route (stopped),,,,,,,C10: stopped after 18 rounds of overflow removal; floorplan changed (R19)

@@ -82,19 +82,11 @@ reason = "no register has a bit above 23, and writes to unlisted bits are ignore
 
 [[allow]]
 what   = "unread_input"
-names  = ["link0_data[0]", "link0_data[1]", "link0_data[2]", "link0_data[3]", "link0_data[4]",
-          "link0_data[5]", "link0_data[6]", "link0_data[7]", "link0_data[8]", "link0_data[9]",
-          "link0_data[10]", "link0_data[11]", "link0_data[12]",
-          "link1_data[0]", "link1_data[1]", "link1_data[2]", "link1_data[3]", "link1_data[4]",
-          "link1_data[5]", "link1_data[6]", "link1_data[7]", "link1_data[8]", "link1_data[9]",
-          "link1_data[10]", "link1_data[11]", "link1_data[12]",
-          "link2_data[0]", "link2_data[1]", "link2_data[2]", "link2_data[3]", "link2_data[4]",
-          "link2_data[5]", "link2_data[6]", "link2_data[7]", "link2_data[8]", "link2_data[9]",
-          "link2_data[10]", "link2_data[11]", "link2_data[12]",
-          "link3_data[0]", "link3_data[1]", "link3_data[2]", "link3_data[3]", "link3_data[4]",
-          "link3_data[5]", "link3_data[6]", "link3_data[7]", "link3_data[8]", "link3_data[9]",
-          "link3_data[10]", "link3_data[11]", "link3_data[12]"]
-reason = "the amplitude (bits 12 to 5) and the reserved bits 4 to 0 of a cluster word are not used (specification, cluster word)"
+names  = ["link0_data[8]", "link0_data[9]", "link0_data[10]", "link0_data[11]", "link0_data[12]",
+          "link1_data[8]", "link1_data[9]", "link1_data[10]", "link1_data[11]", "link1_data[12]",
+          "link2_data[8]", "link2_data[9]", "link2_data[10]", "link2_data[11]", "link2_data[12]",
+          "link3_data[8]", "link3_data[9]", "link3_data[10]", "link3_data[11]", "link3_data[12]"]
+reason = "bits 12 to 8 carry only amplitude bits of a cluster word, which are not used, and are reserved in an EOW word (specification, link words)"
 
 # --------------------------------------------------------------------------
 # Crossings

@@ -132,6 +132,7 @@ module tsf_tb;
     class window_record;
         tsf_window model;
         int        eows_expected;
+        int        eows_carried;
         int        eows_seen;
         longint    first_eow_cycle;
         longint    close_cycle;
@@ -154,6 +155,7 @@ module tsf_tb;
     bit           link_busy    [4];
     int           link_wait    [4];
     int           held_window  [4];
+    int           held_through [4];
     int           ready_low_cycles [4];
     bit           close_pending = 1'b0;
     int           last_accepted_window = -1;
@@ -196,6 +198,7 @@ module tsf_tb;
             link_busy[k]   = 1'b0;
             link_wait[k]   = 0;
             held_window[k] = -1;
+            held_through[k] = -1;
             ready_low_cycles[k] = 0;
         end
         for (int d = 0; d < 4; d++) near_total[d] = 0;
@@ -360,7 +363,7 @@ module tsf_tb;
         int           elapsed;
         record  = windows[held_window[k]];
         elapsed = int'(cycle - record.first_eow_cycle);
-        if (record.eows_expected == 4 || record.eows_seen < record.eows_expected) begin
+        if (record.eows_expected + record.eows_carried == 4 || record.eows_seen < record.eows_expected) begin
             error($sformatf("link%0d_ready high after its EOW of window %0d", k, held_window[k]));
         end else if (elapsed < timeout_value - 2 || elapsed > timeout_value + 16) begin
             error($sformatf("forced close %0d cycles after the first EOW, TIMEOUT %0d", elapsed, timeout_value));
@@ -371,9 +374,10 @@ module tsf_tb;
         release_holds(held_window[k]);
     endfunction
 
+    // A link whose EOW ran ahead stays held into the next window
     function automatic void release_holds(int index);
         for (int j = 0; j < 4; j++) begin
-            if (held_window[j] == index) held_window[j] = -1;
+            if (held_window[j] == index) held_window[j] = (held_through[j] > index) ? index + 1 : -1;
         end
     endfunction
 
@@ -393,14 +397,18 @@ module tsf_tb;
         window_record record;
         last_accepted_window = int'(item.window);
         if (!item.word[31]) return;
+
+        // A late EOW leaves its link open
+        if (eow_outcome(int'(item.word[7:0]), int'(item.window)) == EOW_LATE) return;
         record = windows[item.window];
         record.eows_seen++;
         if (record.eows_seen == 1) record.first_eow_cycle = cycle;
-        held_window[k] = int'(item.window);
+        held_window[k]  = int'(item.window);
+        held_through[k] = int'(item.window) + ((int'(item.word[7:0]) - int'(item.window)) & 255);
         if (record.eows_seen == record.eows_expected) begin
             record.close_cycle = cycle;
             close_pending      = 1'b1;
-            if (record.eows_expected == 4) release_holds(int'(item.window));
+            if (record.eows_expected + record.eows_carried == 4) release_holds(int'(item.window));
         end
     endfunction
 
@@ -572,6 +580,7 @@ module tsf_tb;
             link_busy[k]   = 1'b0;
             link_wait[k]   = 0;
             held_window[k] = -1;
+            held_through[k] = -1;
             ready_low_cycles[k] = 0;
         end
         close_pending = 1'b0;
@@ -791,6 +800,7 @@ module tsf_tb;
         settings = settings_for(index);
         record.model         = new(index % 256, settings);
         record.eows_expected = 0;
+        record.eows_carried  = 0;
         record.eows_seen     = 0;
         record.first_eow_cycle = 0;
         record.close_cycle   = 0;
@@ -806,8 +816,9 @@ module tsf_tb;
                 link_queue[k].push_back('{stimulus.words[k][i], 16'(stimulus.gaps[k][i]), 16'(index)});
             end
             if (!skip_eow[k]) begin
-                eow     = random32();
-                eow[31] = 1'b1;
+                eow      = random32();
+                eow[31]  = 1'b1;
+                eow[7:0] = 8'(index);
                 link_queue[k].push_back('{eow, 16'(eow_gap[k]), 16'(index)});
                 record.eows_expected++;
             end
@@ -1071,6 +1082,9 @@ module tsf_tb;
         print_latency();
         if (latency_max > 22) error($sformatf("one-pair latency %0d exceeds 22 cycles", latency_max));
         $display("%0d latency windows", cases);
+
+        // Several radius pairs from one wire pair
+        wire_pair_latency();
     endtask
 
     // ======================================================================
@@ -1115,6 +1129,22 @@ module tsf_tb;
         finish_checks(16);
     endtask
 
+    // A second seed in the same run, from power-on again
+    task automatic test_backpressure_seeds();
+        int unsigned next_seed;
+        test_backpressure();
+        if (!$value$plusargs("next_seed=%d", next_seed)) return;
+        @(posedge clk);
+        #0.5;
+        assert_core_reset();
+        assert_cfg_reset();
+        seg_stall_left = 0;
+        random_state   = 32'h9E37_79B9 ^ (next_seed * 32'h0001_0003);
+        if (random_state == 0) random_state = 1;
+        $display("seed %0d", next_seed);
+        test_backpressure();
+    endtask
+
     // ======================================================================
     // Mixed windows
     // ======================================================================
@@ -1141,7 +1171,228 @@ module tsf_tb;
             void'(submit(stimulus, eow_gap));
             if (n % 6 == 5) wait_quiet(0);
         end
+
+        // Each wire behind the rest of its queue bank
+        late_captures();
         finish_checks(400);
+    endtask
+
+    // ======================================================================
+    // Arbitration, timeout edges, merge timing and steep tables
+    // ======================================================================
+
+    // Every link streams clusters into one queue bank, bank by bank. A link
+    // waiting on the round-robin arbiter is granted before any other link
+    // is granted twice, so its ready never stays low for long.
+    task automatic bank_contention(input int clusters_per_wire);
+        window_stimulus stimulus;
+        int             low_run [4];
+        int             longest;
+        int             index;
+
+        longest = 0;
+        for (int bank = 0; bank < 8; bank++) begin
+            stimulus = new();
+            for (int c = 0; c < clusters_per_wire; c++) begin
+                for (int k = 0; k < 4; k++) begin
+                    add_cluster(stimulus, 16 * k + (bank - 2 * k + 8) % 8, 100 * c + random_range(0, 40));
+                    add_cluster(stimulus, 16 * k + 8 + (bank - 2 * k + 8) % 8, 100 * c + random_range(0, 40));
+                end
+            end
+            wait_quiet(16);
+            index = submit(stimulus);
+            for (int k = 0; k < 4; k++) low_run[k] = 0;
+            while (windows[index].eows_seen < 4) begin
+                @(negedge clk);
+                for (int k = 0; k < 4; k++) begin
+                    if (link_busy[k] && held_window[k] < 0 && link_ready[k] !== 1'b1) begin
+                        low_run[k]++;
+                    end else begin
+                        low_run[k] = 0;
+                    end
+                    if (low_run[k] > longest) longest = low_run[k];
+                    if (low_run[k] == 9) begin
+                        error($sformatf("link%0d waited 9 cycles for queue bank %0d", k, bank));
+                    end
+                end
+            end
+        end
+        wait_quiet(16);
+        check_counters("one queue bank from every link");
+        $display("longest wait of a link on a shared queue bank: %0d cycles", longest);
+    endtask
+
+    // The fourth EOW word one cycle before the timeout expires and in its
+    // cycle, then wrong-link words on the late link through a forced close.
+    // Each link is the late one in turn.
+    task automatic timeout_edges(input int limit);
+        window_stimulus stimulus;
+        int             eow_gap [4];
+        bit             skip [4];
+        int             index;
+        int             elapsed;
+
+        cfg_write(REG_TIMEOUT, limit);
+        for (int late = 0; late < 4; late++) begin
+            for (int extra = 1; extra <= 2; extra++) begin
+                wait_quiet(16);
+                stimulus = new();
+                eow_gap = '{0, 0, 0, 0};
+                eow_gap[late] = limit + extra;
+                index = submit(stimulus, eow_gap);
+                while (windows[index].eows_seen < 4) @(negedge clk);
+                elapsed = int'(windows[index].close_cycle - windows[index].first_eow_cycle);
+                if (elapsed != limit + extra) begin
+                    error($sformatf("link%0d EOW accepted %0d cycles after the first, not %0d", late, elapsed,
+                                    limit + extra));
+                end
+                void'(submit(make_occupancy(24, 1, 0)));
+            end
+
+            wait_quiet(16);
+            stimulus = new();
+            for (int n = 0; n < limit + 12; n++) begin
+                add_word_on(stimulus, late, cluster_word(16 * ((late + 1 + n % 3) % 4) + random_range(0, 15),
+                                                         random_range(0, 2800)));
+            end
+            skip = '{0, 0, 0, 0};
+            skip[late] = 1'b1;
+            void'(submit(stimulus, '{0, 0, 0, 0}, skip));
+            void'(submit(make_occupancy(24, 1, 0)));
+        end
+        wait_quiet(100);
+        check_counters("timeout edges");
+        cfg_write(REG_TIMEOUT, 32'h1000);
+    endtask
+
+    // Windows with clusters on the two wires of one pair only, and two
+    // clusters on at least one of them. Their first segment word leaves
+    // exactly T_1 + (N - 1) + C cycles after the last EOW word.
+    task automatic wire_pair_latency();
+        window_stimulus stimulus;
+        int             wire_a [PAIR_COUNT];
+        int             wire_b [PAIR_COUNT];
+        int             eow_gap [4];
+        int             first [$];
+        int             latency_one;
+        int             expected_latency;
+        int             kept_a;
+        int             kept_b;
+        int             time_a;
+        int             time_b;
+
+        build_pairs(wire_a, wire_b);
+        latency_one = -1;
+        foreach (windows[i]) begin
+            if (windows[i].model.pairs == 1 && windows[i].model.conflicts == 0 && windows[i].latency >= 0 &&
+                (latency_one < 0 || windows[i].latency < latency_one)) latency_one = windows[i].latency;
+        end
+        if (latency_one < 0) fatal("no one-pair window without conflicts to give T_1");
+
+        for (int p = 0; p < PAIR_COUNT; p++) begin
+            for (int shape = 1; shape <= 3; shape++) begin
+                kept_a = (shape == 1) ? 1 : 2;
+                kept_b = (shape == 2) ? 1 : 2;
+
+                // A window without segments is not waited for, so the margin covers its sweep
+                wait_quiet(48);
+                stimulus = new();
+                time_a = random_range(0, 1400);
+                time_b = random_range(0, 1400);
+                for (int c = 0; c < kept_a; c++) add_cluster(stimulus, wire_a[p], time_a + c * random_range(0, 1400));
+                for (int c = 0; c < kept_b; c++) add_cluster(stimulus, wire_b[p], time_b + c * random_range(0, 1400));
+                for (int k = 0; k < 4; k++) eow_gap[k] = (stimulus.words[k].size() > 0) ? 0 : 1;
+                first.push_back(submit(stimulus, eow_gap));
+            end
+        end
+        wait_quiet(16);
+
+        foreach (first[i]) begin
+            window_record record;
+            record = windows[first[i]];
+            if (record.model.segments.size() == 0) continue;
+            expected_latency = latency_one + record.model.pairs - 1 + record.model.conflicts;
+            if (record.latency != expected_latency) begin
+                error($sformatf("window %0d with %0d pairs and C %0d: latency %0d, expected %0d", first[i],
+                                record.model.pairs, record.model.conflicts, record.latency, expected_latency));
+            end
+        end
+        check_counters("one wire pair a window");
+    endtask
+
+    // Each wire in turn is read after the other wires of its queue bank, in
+    // two windows with new distances, so a pair issued ahead of that wire's
+    // capture would take the distance of the window before.
+    task automatic late_captures();
+        window_stimulus stimulus;
+        int             wire_a [PAIR_COUNT];
+        int             wire_b [PAIR_COUNT];
+        bit             adjacent [WIRES][WIRES];
+        int             hit [$];
+        int             partner;
+        bit             free;
+
+        build_pairs(wire_a, wire_b);
+        for (int x = 0; x < WIRES; x++) begin
+            for (int y = 0; y < WIRES; y++) adjacent[x][y] = 1'b0;
+        end
+        for (int p = 0; p < PAIR_COUNT; p++) begin
+            adjacent[wire_a[p]][wire_b[p]] = 1'b1;
+            adjacent[wire_b[p]][wire_a[p]] = 1'b1;
+        end
+
+        for (int target = 0; target < WIRES; target++) begin
+            partner = -1;
+            for (int p = 0; p < PAIR_COUNT; p++) begin
+                if (wire_b[p] == target && (partner < 0 || random_range(0, 1) == 1)) partner = wire_a[p];
+                if (wire_a[p] == target && partner < 0) partner = wire_b[p];
+            end
+
+            // Other wires of the bank that pair with nothing chosen
+            hit = '{target, partner};
+            for (int w = 0; w < WIRES; w++) begin
+                if (w == target || queue_bank(w) != queue_bank(target)) continue;
+                free = 1'b1;
+                foreach (hit[i]) free = free && !adjacent[w][hit[i]];
+                if (free) hit.push_back(w);
+            end
+
+            for (int round = 0; round < 2; round++) begin
+                stimulus = new();
+                foreach (hit[i]) begin
+                    int drift_time;
+                    drift_time = random_range(0, 2800);
+                    add_cluster(stimulus, hit[i], drift_time);
+                    add_cluster(stimulus, hit[i], (i < 2) ? drift_time : random_range(drift_time, 2800));
+                end
+                void'(submit(stimulus));
+            end
+        end
+        wait_quiet(100);
+        check_counters("late captures");
+    endtask
+
+    // Tables with slopes of 64 to 127, then 128 to 255, so the two high
+    // slope bits of every converter take part. Large bases reach the
+    // saturation at 1023.
+    task automatic steep_tables();
+        settings_t steep;
+
+        for (int round = 0; round < 2; round++) begin
+            steep = reset_settings();
+            for (int s = 0; s < 16; s++) begin
+                steep.base[s]  = 10'((s % 5 == 4) ? random_range(700, 1023) : random_range(0, 40 * s));
+                steep.slope[s] = 8'((round == 0) ? random_range(64, 127) : random_range(128, 255));
+            end
+            steep.threshold = 10'd2;
+            wait_quiet(16);
+            write_settings(steep);
+            commit(windows.size() + 1);
+            void'(submit_idle());
+            for (int n = 0; n < 3; n++) void'(submit(make_occupancy(WIRES, 2, 0, 1, 2)));
+            void'(submit(make_occupancy(32, 1, 0, 1, 3)));
+        end
+        wait_quiet(600);
     endtask
 
     // ======================================================================
@@ -1287,6 +1538,9 @@ module tsf_tb;
         cfg_write(REG_CONTROL, 32'h1);
         wait_quiet(300);
 
+        // Slopes of 64 and up
+        steep_tables();
+
         // Counters clear on any write
         check_counters("before clear");
         cfg_write(REG_COUNTERS + CNT_WINDOWS, 32'h0);
@@ -1340,6 +1594,9 @@ module tsf_tb;
         wait_quiet(200);
         check_counters("interleaved wires and wrong links");
 
+        // Every link on one queue bank, for each bank
+        bank_contention(20);
+
         // Skewed EOWs and back-to-back windows behind a full merge
         for (int n = 0; n < 3; n++) begin
             for (int k = 0; k < 4; k++) eow_gap[k] = random_range(0, 80);
@@ -1363,6 +1620,9 @@ module tsf_tb;
         wait_quiet(400);
         check_counters("timeout disabled");
         cfg_write(REG_TIMEOUT, 32'h1000);
+
+        // EOW words at the edges of the timeout
+        timeout_edges(40);
 
         // Consecutive windows on the same bins, votes 1 to 3 cycles apart
         wires = '{4, 5, 6, 20, 21, 22, 36, 37};
@@ -1645,6 +1905,220 @@ module tsf_tb;
     endtask
 
     // ======================================================================
+    // Window numbers
+    // ======================================================================
+
+    string links_case = "all";
+
+    // Windows formed from link streams, until every word is placed
+    function automatic void submit_streams(tsf_link_streams streams, int pause_gap);
+        window_record record;
+        settings_t    settings;
+        int           index;
+        while (!streams.empty()) begin
+            index    = windows.size();
+            settings = settings_for(index);
+            record   = new();
+            record.model           = streams.next_window(index % 256, settings);
+            record.eows_expected   = record.model.eows_done;
+            record.eows_carried    = record.model.eows_carried;
+            record.eows_seen       = 0;
+            record.first_eow_cycle = 0;
+            record.close_cycle     = 0;
+            record.latency         = -1;
+            record.measured        = 1'b0;
+            record.full            = 1'b0;
+            record.first_seen      = 1'b0;
+            windows.push_back(record);
+
+            for (int k = 0; k < 4; k++) begin
+                foreach (streams.taken[k][i]) begin
+                    link_queue[k].push_back('{streams.taken[k][i],
+                                              16'(streams.taken_pause[k][i] ? pause_gap : 0), 16'(index)});
+                end
+            end
+
+            record.model.evaluate();
+            foreach (record.model.segments[i]) expected.push_back('{record.model.segments[i], 16'(index)});
+            for (int d = 1; d < 4; d++) near_total[d] += record.model.near_votes[d];
+            expected_counter[CNT_WINDOWS]      += 1;
+            expected_counter[CNT_CLUSTERS]     += record.model.clusters;
+            expected_counter[CNT_WRONG_LINK]   += record.model.wrong_link;
+            expected_counter[CNT_QUEUE_FULL]   += record.model.queue_full;
+            expected_counter[CNT_LINK_ERRORS]  += record.model.link_errors;
+            expected_counter[CNT_PAIRS]        += record.model.pairs;
+            expected_counter[CNT_OUT_OF_RANGE] += record.model.out_of_range;
+            expected_counter[CNT_SEGMENTS]     += record.model.segments.size();
+        end
+    endfunction
+
+    // One window as the sender sends it, numbered EOWs unless dropped, and
+    // the second half of the pause link's words held back past a timeout
+    function automatic void send_window(tsf_link_streams streams, window_stimulus stimulus, int number,
+                                        bit drop_eow [4] = '{0, 0, 0, 0}, int pause_link = -1);
+        logic [31:0] eow;
+        int          middle;
+        for (int k = 0; k < 4; k++) begin
+            middle = stimulus.words[k].size() / 2;
+            foreach (stimulus.words[k][i]) streams.add(k, stimulus.words[k][i], k == pause_link && i == middle);
+            if (drop_eow[k]) continue;
+            eow      = random32();
+            eow[31]  = 1'b1;
+            eow[7:0] = 8'(number);
+            streams.add(k, eow, k == pause_link && middle == 0);
+        end
+    endfunction
+
+    function automatic bit link_matters(window_stimulus stimulus, int link);
+        tsf_window whole;
+        tsf_window part;
+        settings_t settings;
+        settings = settings_for(windows.size());
+        whole    = new(0, settings);
+        part     = new(0, settings);
+        for (int k = 0; k < 4; k++) begin
+            foreach (stimulus.words[k][i]) begin
+                whole.add_word(k, stimulus.words[k][i]);
+                if (k != link) part.add_word(k, stimulus.words[k][i]);
+            end
+        end
+        whole.evaluate();
+        part.evaluate();
+        if (whole.segments.size() != part.segments.size()) return 1'b1;
+        foreach (whole.segments[i]) begin
+            if (whole.segments[i] != part.segments[i]) return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    // A window whose segments change without the words of one link
+    function automatic window_stimulus make_link_dependent(int link);
+        window_stimulus stimulus;
+        for (int t = 0; t < 50; t++) begin
+            stimulus = make_occupancy(24, 2, 0);
+            if (stimulus.words[link].size() >= 2 && link_matters(stimulus, link)) return stimulus;
+        end
+        error($sformatf("no window found whose segments depend on link %0d", link));
+        return stimulus;
+    endfunction
+
+    // Whether window n+1 would read differently if the late half of link 3
+    // in window n were not discarded
+    function automatic bit discard_matters(window_stimulus late, window_stimulus next);
+        tsf_window kept_too;
+        tsf_window own;
+        settings_t settings;
+        settings = settings_for(windows.size() + 1);
+        kept_too = new(0, settings);
+        own      = new(0, settings);
+        foreach (late.words[3][i]) begin
+            if (i >= late.words[3].size() / 2) kept_too.add_word(3, late.words[3][i]);
+        end
+        for (int k = 0; k < 4; k++) begin
+            foreach (next.words[k][i]) begin
+                kept_too.add_word(k, next.words[k][i]);
+                own.add_word(k, next.words[k][i]);
+            end
+        end
+        kept_too.evaluate();
+        own.evaluate();
+        if (kept_too.segments.size() != own.segments.size()) return 1'b1;
+        foreach (own.segments[i]) begin
+            if (kept_too.segments[i] != own.segments[i]) return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    task automatic check_realigned(input string what, input int errors_before, input int errors_added);
+        wait_quiet(400);
+        if (expected_counter[CNT_LINK_ERRORS] != errors_before + errors_added) begin
+            error($sformatf("%s: model gives %0d link errors, expected %0d", what,
+                            expected_counter[CNT_LINK_ERRORS] - errors_before, errors_added));
+        end
+        cfg_expect(REG_COUNTERS + CNT_LINK_ERRORS, 32'(errors_before + errors_added), {what, ", LINK_ERRORS"});
+        cfg_expect(REG_STATUS, {16'h0, 8'(windows.size()), 8'h2}, {what, ", number of the open window"});
+        check_counters(what);
+    endtask
+
+    // Link 3 loses the EOW of window n, and its EOW n+1 closes window n
+    task automatic case_lost_eow();
+        tsf_link_streams streams;
+        int              first;
+        int              errors;
+        wait_quiet(16);
+        streams = new();
+        first   = windows.size();
+        errors  = expected_counter[CNT_LINK_ERRORS];
+        for (int n = 0; n < 4; n++) begin
+            send_window(streams, make_link_dependent(3), first + n, '{0, 0, 0, n == 0});
+        end
+        submit_streams(streams, 0);
+        check_realigned("lost EOW", errors, 1);
+    endtask
+
+    // The timeout closes window n, then link 3 sends the rest of window n
+    // and its late EOW n in window n+1
+    task automatic case_late_eow();
+        tsf_link_streams streams;
+        window_stimulus  late;
+        window_stimulus  next;
+        int              first;
+        int              errors;
+        cfg_write(REG_TIMEOUT, 1000);
+        wait_quiet(16);
+        streams = new();
+        first   = windows.size();
+        errors  = expected_counter[CNT_LINK_ERRORS];
+        for (int t = 0; t < 20; t++) begin
+            late = make_link_dependent(3);
+            next = make_link_dependent(3);
+            if (discard_matters(late, next)) break;
+            if (t == 19) error("no window pair found in which the discard shows");
+        end
+        send_window(streams, late, first, '{0, 0, 0, 0}, 3);
+        send_window(streams, next, first + 1);
+        for (int n = 2; n < 4; n++) send_window(streams, make_link_dependent(3), first + n);
+        submit_streams(streams, 1500);
+        check_realigned("late EOW", errors, 2);
+        cfg_write(REG_TIMEOUT, 32'h1000);
+    endtask
+
+    // Link 2 loses EOWs 254 and 255, and its EOW 0 arrives in window 254
+    task automatic case_eow_ahead();
+        tsf_link_streams streams;
+        int              first;
+        int              errors;
+        while (windows.size() % 256 != 254) void'(submit_idle());
+        wait_quiet(16);
+        streams = new();
+        first   = windows.size();
+        errors  = expected_counter[CNT_LINK_ERRORS];
+        for (int n = 0; n < 5; n++) begin
+            send_window(streams, make_link_dependent(2), first + n, '{0, 0, n < 2, 0});
+        end
+        submit_streams(streams, 0);
+        check_realigned("EOW two windows ahead", errors, 1);
+    endtask
+
+    task automatic test_links();
+        tsf_link_streams streams;
+        void'($value$plusargs("case=%s", links_case));
+        start_run(8, 4, 2);
+
+        // Every EOW in place
+        streams = new();
+        for (int n = 0; n < 2; n++) send_window(streams, make_occupancy(24, 2, 0), n);
+        submit_streams(streams, 0);
+        check_realigned("numbered EOWs", 0, 0);
+
+        if (links_case == "all" || links_case == "lost") case_lost_eow();
+        if (links_case == "all" || links_case == "late") case_late_eow();
+        if (links_case == "all" || links_case == "ahead") case_eow_ahead();
+        void'(submit(make_occupancy(WIRES, 2, 1)));
+        finish_checks(400);
+    endtask
+
+    // ======================================================================
     // Main
     // ======================================================================
 
@@ -1656,13 +2130,14 @@ module tsf_tb;
             "quarter":      test_power(16);
             "idle":         test_power(0);
             "latency":      test_latency();
-            "backpressure": test_backpressure();
+            "backpressure": test_backpressure_seeds();
             "mixed":        test_mixed();
             "settings":     test_settings();
             "hazards":      test_hazards();
             "reset_core":   test_reset_core();
             "reset_cfg":    test_reset_cfg();
             "reset_both":   test_reset_both();
+            "links":        test_links();
             default:        fatal($sformatf("unknown test %s", test_name));
         endcase
         $display("%0d segment words checked in %0d cycles", segments_received, cycle);

@@ -22,6 +22,7 @@ foreach library $libraries {
 set ::clock_tree_built 1
 read_sdc flow/sdc/tsf_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/layer_rc.tcl
 
 # Extracted parasitics where they exist, else the placement estimate
 if {[info exists ::env(CLOCK_SPEF)]} {

@@ -6,7 +6,7 @@
 read_db $::env(BUILD_DIR)/place.odb
 source flow/scripts/load.tcl
 read_flow_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_wire_model
 set_dont_use $::env(DONT_USE)
 
 # Clock nets are routed on Metal4 and above, so the tree is built and
@@ -60,17 +60,17 @@ for {set k 1} {$k < [llength $row_b]} {incr k} {
 }
 set root_gap [expr {[llength $row_b] / 2 - 1}]
 set root_x   [lindex $gaps $root_gap]
-set row_b_top [microns [[[lindex $row_b 0] getBBox] yMax]]
+set row_b_top    [microns [[[lindex $row_b 0] getBBox] yMax]]
+set row_b_bottom [microns [[[lindex $row_b 0] getBBox] yMin]]
 
 # --------------------------------------------------------------------------
 # Trunk along the centreline
 # --------------------------------------------------------------------------
-# Stops: beside the pin, at the east side of the west block, and in each
-# gap of row B up to the root. Over the macros the trunk can only use
-# Metal5 and TopMetal1.
+# Stops: beside the pin, and in each gap of row B up to the root. Over the
+# macros the trunk can only use Metal5 and TopMetal1. A stop at the east
+# side of the west block added 0.13 ns and was dropped (R19).
 set core      [$block getCoreArea]
-set west_edge [microns [[[lindex $row_b 0] getBBox] xMin]]
-set stops [list [expr {[microns [$core xMin]] + 15.0}] [expr {$west_edge - 30.0}]]
+set stops [list [expr {[microns [$core xMin]] + 15.0}]]
 lappend stops {*}[lrange $gaps 0 $root_gap]
 
 # The buffer command appends a number to each name that it is given, from
@@ -107,25 +107,53 @@ if {[llength $root_gates] != 6} {
     error "found [llength $root_gates] root clock gates on the clock root, expected 6"
 }
 
-# Registers on the ungated clock get a branch of their own at the root,
-# so that the root net carries only short wires to seven cells.
-set ungated_loads {}
+# Registers on the ungated clock get two branches at the root, one for
+# each side of queue row B, so that no branch crosses the row again.
+set south_loads {}
+set north_loads {}
 foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"] {
-    if {![string match "u_gate_*.u_gate" [get_full_name [get_cells -of_objects $pin]]]} {
-        lappend ungated_loads $pin
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match "u_gate_*.u_gate" [$inst getName]]} continue
+    if {[microns [lindex [$inst getLocation] 1]] < $centre_y} {
+        lappend south_loads $pin
+    } else {
+        lappend north_loads $pin
     }
 }
-set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -net [$root_net getName] \
-    -load_pins $ungated_loads -location [list [expr {$root_x + 12.0}] $centre_y] \
-    -buffer_name clk_ungated -net_name clk_ungated_net]
-set branch_buffers [list [$block findInst [get_full_name $buffer]]]
+set branch_buffers {}
+foreach side {south north} loads [list $south_loads $north_loads] y [list [expr {$row_b_bottom - 6.0}] [expr {$row_b_top + 6.0}]] {
+    if {![llength $loads]} continue
+    set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -net [$root_net getName] \
+        -load_pins $loads -location [list [expr {$root_x + 12.0}] $y] \
+        -buffer_name clk_ungated_$side -net_name clk_ungated_${side}_net]
+    lappend branch_buffers [$block findInst [get_full_name $buffer]]
+    puts "Ungated branch $side: [llength $loads] loads"
+}
 
-# Each gate drives a strong buffer beside it, which drives its tree, since
-# sg13g2_slgcp_1 alone is too weak for a net that spans the strip.
+# Each gate sits at the mouth of the root gap on the side of row B where
+# its registers are, and drives a strong buffer beside it, which drives
+# its tree, since sg13g2_slgcp_1 alone is too weak for a net that spans
+# the strip. The gate's enable register and any cell between it and the
+# gate move with the gate, out of their unit's region.
 set gate_pitch 16.0
-set x [expr {$root_x - 2.5 * $gate_pitch}]
+set next_x [dict create south [expr {$root_x - 1.5 * $gate_pitch}] north [expr {$root_x - 1.5 * $gate_pitch}]]
 foreach gate $root_gates {
-    set y [expr {$row_b_top + 6.0}]
+    set sum   0.0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set sum [expr {$sum + [microns [lindex [[$iterm getInst] getLocation] 1]]}]
+        incr count
+    }
+    set side [expr {$count && $sum / $count < $centre_y ? "south" : "north"}]
+    set x    [dict get $next_x $side]
+    set y    [expr {$side eq "south" ? $row_b_bottom - 6.0 : $row_b_top + 6.0}]
+    set step [expr {$side eq "south" ? -4.0 : 4.0}]
+    dict set next_x $side [expr {$x + $gate_pitch}]
+
+    if {[$gate getGroup] ne "NULL"} {
+        [$gate getGroup] removeInst $gate
+    }
     place_inst -name [$gate getName] -location [list $x $y] -status PLACED
     regexp {^u_gate_([a-z]+)} [$gate getName] -> region
     set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) \
@@ -137,20 +165,57 @@ foreach gate $root_gates {
     for {set depth 0} {$depth < 4} {incr depth} {
         set driver [driver_of $net]
         if {$driver eq ""} break
-        set y [expr {$y + 4.0}]
+        set y [expr {$y + $step}]
+        if {[$driver getGroup] ne "NULL"} {
+            [$driver getGroup] removeInst $driver
+        }
         place_inst -name [$driver getName] -location [list $x $y] -status PLACED
         set master [[$driver getMaster] getName]
         if {![string match sg13g2_inv_* $master] && ![string match sg13g2_buf_* $master]} break
         set net [[$driver findITerm A] getNet]
     }
-    puts "Root gate [$gate getName] at x [format %.1f $x], enable from [$driver getName]"
-    set x [expr {$x + $gate_pitch}]
+    puts "Root gate [$gate getName] $side of row B at x [format %.1f $x], enable from [$driver getName]"
 }
+# A branch whose loads lie on both sides of row B is split at the gap:
+# the branch buffer then drives one buffer at each mouth, each with the
+# loads of its side, and gets no tree of its own. Each tree then stays on
+# one side and the row is crossed once, through the gap.
+set side_buffers {}
+set split_buffers {}
+foreach buffer $branch_buffers {
+    set y_buffer [microns [lindex [$buffer getLocation] 1]]
+    set x_buffer [microns [lindex [$buffer getLocation] 0]]
+    set net [[$buffer findITerm X] getNet]
+    set loads [dict create near {} far {}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set y [microns [lindex [[$iterm getInst] getLocation] 1]]
+        set side [expr {($y < $centre_y) == ($y_buffer < $centre_y) ? "near" : "far"}]
+        dict lappend loads $side [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {![llength [dict get $loads far]]} {
+        lappend side_buffers $buffer
+        continue
+    }
+    foreach side {near far} {
+        set far_side [expr {$side eq "far"}]
+        set y [expr {($y_buffer < $centre_y) != $far_side ? $row_b_bottom - 6.0 : $row_b_top + 6.0}]
+        set new [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -net [$net getName] \
+            -load_pins [dict get $loads $side] -location [list [expr {$x_buffer + 6.0}] $y] \
+            -buffer_name clk_${side}_side -net_name clk_${side}_side_net]
+        lappend side_buffers [$block findInst [get_full_name $new]]
+    }
+    lappend split_buffers $buffer
+    puts "Branch [$net getName] split at the gap: [llength [dict get $loads near]] loads near, [llength [dict get $loads far]] across row B"
+}
+set branch_buffers $side_buffers
+
+join_fences
 detailed_placement
 
 # The tree builder moves and clones any clock gate or buffer that is not
 # fixed, towards its sinks, which would undo the root.
-foreach inst [concat $trunk $root_gates $branch_buffers] {
+foreach inst [concat $trunk $root_gates $split_buffers $branch_buffers] {
     $inst setPlacementStatus FIRM
 }
 
@@ -202,6 +267,7 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] \
 # reach, so that a few late outliers do not set it. The buffer takes only
 # the net's registers, because one in front of a gate, a tree buffer or a
 # macro would delay everything behind it.
+join_fences
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -243,7 +309,8 @@ proc branch_of {net} {
     return $branch
 }
 
-# A branch whose latest register is early gets buffers at the root.
+# A branch whose latest register is early gets buffers at the root. They
+# drive the whole branch net, so they are stronger than the leaf pads.
 for {set round 1} {$round <= 2 * $::env(CTS_PAD_ROUNDS)} {incr round} {
     array unset branch_cache
     array unset branch_latest
@@ -261,7 +328,7 @@ for {set round 1} {$round <= 2 * $::env(CTS_PAD_ROUNDS)} {incr round} {
     foreach net [array names branch_latest] {
         if {$target - $branch_latest($net) < $::env(CTS_PAD_STEP)} continue
         set location [lmap value [[driver_of [$block findNet $net]] getLocation] {expr {$value / double($dbu)}}]
-        insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -net $net -location $location \
+        insert_buffer -buffer_cell $::env(CTS_BRANCH_PAD_BUFFER) -net $net -location $location \
             -buffer_name clk_pad -net_name clk_pad_net
         incr padded
     }
@@ -284,13 +351,16 @@ foreach pin [all_registers -clock clk -clock_pins] {
     set resized([$driver getName]) 1
     set master [[$driver getMaster] getName]
     if {![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} continue
-    replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] sg13g2_buf_[expr {2 * $size}]
+    replace_cell [get_cells [$driver getName]] sg13g2_buf_[expr {2 * $size}]
     incr faster
 }
 puts "Leaf drivers made stronger: $faster"
 estimate_parasitics -placement
 set pads {}
 
+# A leaf net whose registers are all more than the leaf window ahead of
+# the target gets a pad. Registers inside the window are left early,
+# since every pad toggles in every cycle of its region.
 for {set round 1} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
     array unset latest
     array unset registers
@@ -305,7 +375,7 @@ for {set round 1} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
     }
     set padded 0
     foreach net [array names latest] {
-        if {$target - $latest($net) < $::env(CTS_PAD_STEP)} continue
+        if {$target - $latest($net) < $::env(CTS_LEAF_WINDOW)} continue
         if {[info exists blocked($net)]} continue
         set x 0.0
         set y 0.0
@@ -348,6 +418,7 @@ for {set round 1} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
         estimate_parasitics -placement
     }
 }
+join_fences
 detailed_placement
 
 # --------------------------------------------------------------------------
@@ -375,6 +446,7 @@ unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 $scan_enable
 
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -3,7 +3,7 @@
 # Extraction, final timing and hand-off views of tsf
 # ==========================================================================
 
-read_db $::env(BUILD_DIR)/route.odb
+read_db $::env(BUILD_DIR)/eco.odb
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
 read_flow_constraints

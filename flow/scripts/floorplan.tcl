@@ -13,7 +13,7 @@ source flow/scripts/load.tcl
 read_verilog $build/synth.v
 link_design $::env(DESIGN)
 read_flow_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_wire_model
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -122,8 +122,11 @@ set queue_gap [expr {floor($queue_gap / $site_width) * $site_width}]
 set queue_gaps [lrepeat [expr {$per_row - 1}] $queue_gap]
 
 # Row A faces north (MX), row B faces south; the channel lies between.
+# Row B stands 460 um above the core edge, which leaves the channel 323 um
+# and the centre band 185 um, both near 61 % full once the channel's
+# units are back in the channel (specification, section 16).
 set row_a_y $margin_y
-set row_b_y [expr {$margin_y + round(400.0 / $row_height) * $row_height}]
+set row_b_y [expr {$margin_y + round(460.0 / $row_height) * $row_height}]
 place_row $row_a $row_x $row_a_y MX $queue_gaps
 place_row $row_b $row_x $row_b_y R0 $queue_gaps
 

@@ -7,7 +7,7 @@ read_db $::env(BUILD_DIR)/cts.odb
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
 read_flow_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_wire_model
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
@@ -54,6 +54,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 30
 global_route -start_incremental
+join_fences
 detailed_placement
 global_route -end_incremental
 
@@ -64,6 +65,7 @@ unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 $scan_enable
 global_route -start_incremental
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
 

@@ -48,6 +48,55 @@ proc read_flow_constraints {} {
     read_constraints flow/sdc/tsf_func.sdc
 }
 
+# --------------------------------------------------------------------------
+# Wire model
+# --------------------------------------------------------------------------
+# The kit's model prices Metal5 at less than half the capacitance that
+# extraction gives, which hid long detours and made the clock tree look
+# 0.6 ns faster than it routed. Metal2 to Metal5 take the values fitted
+# to the extraction of a routed run.
+proc read_wire_model {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    source flow/scripts/layer_rc.tcl
+    set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
+}
+
+# Cells added inside a fence, such as repair and clock buffers, join the
+# fence's group ahead of legalization. The legalizer can only move a cell
+# out of a fence by 240 um, less than the west block's width.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set fences {}
+    foreach region [$block getRegions] {
+        if {[$region getRegionType] ne "EXCLUSIVE"} continue
+        foreach group [$region getGroups] {
+            foreach box [$region getBoundaries] {
+                lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    if {![llength $fences]} {
+        return
+    }
+    # Cells that the tree builder puts at a port, outside the core, count
+    # as inside a fence on the core's edge.
+    set margin [expr {50 * [$block getDefUnits]}]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        foreach fence $fences {
+            lassign $fence group x_min y_min x_max y_max
+            if {$x >= $x_min - $margin && $x < $x_max && $y >= $y_min - $margin && $y < $y_max + $margin} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "Cells joined to their fence: $joined"
+}
+
 # Every supply pin on a supply net
 proc connect_supplies {} {
     add_global_connection -net VDD -pin_pattern {^VDD$}       -power

@@ -6,7 +6,7 @@
 read_db $::env(BUILD_DIR)/pdn.odb
 source flow/scripts/load.tcl
 read_flow_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_wire_model
 
 set block [ord::get_db_block]
 
@@ -23,9 +23,160 @@ set_global_routing_layer_adjustment Metal5    0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
 
 # --------------------------------------------------------------------------
+# Crossing of queue row B
+# --------------------------------------------------------------------------
+# The radius pairs leave the merge unit through the middle gap of row B.
+# The merge unit's output registers are held just south of the gap and
+# the lanes' first registers just north of it, so that the crossing is a
+# register-to-register path and the merge unit's wide selection stays in
+# the channel. The output registers carry the name of the lane inputs
+# that they drive. They are released to the legalizer after global
+# placement.
+set dbu  [$block getDefUnits]
+set row_b {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_2P_256x32* [[$inst getMaster] getName]] && [$inst getOrient] eq "R0"} {
+        lappend row_b [list [[$inst getBBox] xMin] $inst]
+    }
+}
+set row_b [lmap entry [lsort -integer -index 0 $row_b] {lindex $entry 1}]
+set middle [expr {[llength $row_b] / 2}]
+set gap_x  [expr {([[[lindex $row_b [expr {$middle - 1}]] getBBox] xMax] + [[[lindex $row_b $middle] getBBox] xMin]) / 2}]
+set south_y [expr {[[[lindex $row_b 0] getBBox] yMin] - int(50.0 * $dbu)}]
+set north_y [expr {[[[lindex $row_b 0] getBBox] yMax] + int(50.0 * $dbu)}]
+
+set crossing_patterns {
+    south {g_lane*.u_tangent_lane.pair_* u_merge.spare_pair* pair_valid* u_merge.spare_valid*}
+    north {g_lane*.u_tangent_lane.*_1\\[* g_lane*.u_tangent_lane.*_1_reg g_lane*.u_tangent_lane.present*}
+}
+set held {}
+foreach {side patterns} $crossing_patterns {
+    set members {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend members $inst
+                break
+            }
+        }
+    }
+    if {![llength $members]} {
+        error "no registers found for the $side side of the row B crossing"
+    }
+    set columns 8
+    set pitch_x [expr {int(12.0 * $dbu)}]
+    set pitch_y [expr {int(3.78 * $dbu)}]
+    set y0 [expr {$side eq "south" ? $south_y : $north_y}]
+    set step [expr {$side eq "south" ? -$pitch_y : $pitch_y}]
+    set k 0
+    foreach inst $members {
+        set x [expr {$gap_x + ($k % $columns - $columns / 2) * $pitch_x}]
+        set y [expr {$y0 + ($k / $columns) * $step}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr k
+    }
+    puts "Row B crossing, $side side: [llength $members] registers at x [format %.1f [expr {double($gap_x) / $dbu}]] um"
+}
+
+# --------------------------------------------------------------------------
+# West block
+# --------------------------------------------------------------------------
+# The control port, registers and reset synchronizers are fenced into the
+# west block, and nothing else may enter it. Without the fence the live
+# table pulled the distance converters into the west block. Only
+# registers keep their unit's name in the flat netlist, so every other
+# cell takes the region that most of its neighbours are in, from seeds in
+# all three bands; clock, supply and wide nets carry no vote.
+set core [$block getCoreArea]
+set west_end [expr {[[[lindex $row_b 0] getBBox] xMin] - int(40.0 * $dbu)}]
+set seeds {
+    west    {u_cfg_port.* u_regs.* u_core_reset.* u_cfg_reset.*}
+    channel {g_link*.u_link_in.* g_link*.u_distance.* u_queue_xbar.* g_queue*.u_queue_bank.* u_merge.*}
+    centre  {g_lane*.u_tangent_lane.* u_vote_xbar.* g_vote*.u_vote_bank.* u_window_seq.* u_candidates.* u_seg_out.*}
+}
+set label {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL"} continue
+    set name [string map {\\ ""} [$inst getName]]
+    foreach {band patterns} $seeds {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                dict set label $inst $band
+                break
+            }
+        }
+        if {[dict exists $label $inst]} break
+    }
+}
+set nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 32} continue
+    set insts {}
+    foreach iterm $iterms {
+        if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
+            set insts {}
+            break
+        }
+        lappend insts [$iterm getInst]
+    }
+    if {[llength $insts]} {
+        lappend nets $insts
+    }
+}
+for {set round 1} {$round <= 40} {incr round} {
+    array unset votes
+    foreach insts $nets {
+        set here {}
+        foreach inst $insts {
+            if {[dict exists $label $inst]} {
+                lappend here [dict get $label $inst]
+            }
+        }
+        if {![llength $here]} continue
+        foreach inst $insts {
+            if {[dict exists $label $inst]} continue
+            foreach band $here {
+                incr votes($inst,$band)
+            }
+        }
+    }
+    set added {}
+    foreach key [array names votes] {
+        lassign [split $key ,] inst band
+        if {![dict exists $added $inst] || $votes($key) > [lindex [dict get $added $inst] 1]} {
+            dict set added $inst [list $band $votes($key)]
+        }
+    }
+    if {![dict size $added]} break
+    dict for {inst choice} $added {
+        dict set label $inst [lindex $choice 0]
+    }
+}
+set region [odb::dbRegion_create $block west_block]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] $west_end [$core yMax]
+set group [odb::dbGroup_create $region west_block]
+set fenced 0
+dict for {inst band} $label {
+    if {$band ne "west" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    $group addInst $inst
+    incr fenced
+}
+puts "West block: $fenced cells fenced west of x [format %.1f [expr {double($west_end) / $dbu}]] um"
+
+# --------------------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------------------
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # --------------------------------------------------------------------------
 # Scan chains, stitched by location
@@ -209,12 +360,14 @@ unset_case_analysis $test_pins
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_pins
 
+join_fences
 detailed_placement
 
 # Legalization lengthens a few nets past their slew limit; a second
 # round repairs those.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+join_fences
 detailed_placement
 
 # Setup repair
@@ -222,6 +375,7 @@ detailed_placement
 # and the tree add later.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -39,6 +39,16 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# --------------------------------------------------------------------------
+# Design rules
+# --------------------------------------------------------------------------
+# Derived from the core period in the specification, section 13.4, and
+# kept in shift mode too, because both modes time the same nets.
+set_max_fanout      8    [current_design]
+set_max_capacitance 0.30 [current_design]
+set_max_transition  0.70 [current_design]
+set_max_transition  -clock_path 0.25 [all_clocks]
+
 source /opt/signoff/sdc.tcl
 
 # --------------------------------------------------------------------------

@@ -129,9 +129,102 @@ foreach cell $macro_cells {
 }
 report_power -digits 4 -instances $macro_cells
 
+# --------------------------------------------------------------------------
+# Clock-gating regions
+# --------------------------------------------------------------------------
+# The clock nets are walked from each clock port through buffers, inverters
+# and clock gates. A root gate u_gate_* starts its region, and the cells
+# between the clk port and the root gates form the trunk. Everything else
+# on clk is the ungated branch, leaf gates and their registers included.
+proc clock_cell {cell} {
+    set ref [get_property $cell ref_name]
+    return [expr {[string match sg13g2_buf_* $ref] || [string match sg13g2_inv_* $ref]
+                  || [string match sg13g2_slgcp_* $ref]}]
+}
+
+proc output_net {cell} {
+    set pins [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $pins] != 1} {
+        return ""
+    }
+    return [get_nets -quiet -of_objects $pins]
+}
+
+set root_gates {}
+set queue {}
+foreach port {clk cfg_clk} {
+    set net [get_nets -quiet $port]
+    if {![llength $net]} {
+        puts "FAIL no net on the clock port $port"
+        exit 1
+    }
+    lappend queue [list $net [expr {$port eq "clk" ? "ungated" : "cfg_clk"}] ""]
+}
+while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net region parent
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[info exists region_of($name)]} continue
+        set ref [get_property $cell ref_name]
+        if {[string match RM_IHPSG13_* $ref]} continue
+        set cell_of($name) $cell
+        if {![clock_cell $cell] || ([string match sg13g2_slgcp_* $ref] && [get_property $pin lib_pin_name] ne "CLK")} {
+            set region_of($name) $region
+            set kind_of($name) register
+            continue
+        }
+        set cell_region $region
+        if {$region eq "ungated" && [regexp {^(u_gate_[a-z]+)\.u_gate$} $name -> gate]} {
+            set cell_region $gate
+            lappend root_gates $name
+        }
+        set region_of($name) $cell_region
+        set kind_of($name) clock
+        set parent_of($name) $parent
+        set next [output_net $cell]
+        if {$next ne ""} {
+            lappend queue [list $next $cell_region $name]
+        }
+    }
+}
+if {[llength $root_gates] != 6} {
+    puts "FAIL [llength $root_gates] root clock gates u_gate_* found below clk, not 6"
+    exit 1
+}
+
+# The trunk is every clock cell above a root gate.
+foreach gate $root_gates {
+    set cell $parent_of($gate)
+    while {$cell ne ""} {
+        set region_of($cell) trunk
+        set cell $parent_of($cell)
+    }
+}
+
+set regions [concat trunk [lsort [lmap gate $root_gates {set region_of($gate)}]] ungated cfg_clk]
+foreach region $regions {
+    set region_mw($region,clock)    0.0
+    set region_mw($region,register) 0.0
+}
+set clock_mw 0.0
+foreach name [array names region_of] {
+    set power [expr {1e3 * [lindex [sta::instance_power $cell_of($name) $scene] 3]}]
+    set key $region_of($name),$kind_of($name)
+    set region_mw($key) [expr {$region_mw($key) + $power}]
+    if {$kind_of($name) eq "clock"} {
+        set clock_mw [expr {$clock_mw + $power}]
+    }
+}
+
 set result [open $::env(POWER_RESULT) w]
 puts $result [format "total_mw      %.4f" $total_mw]
 puts $result [format "macro_mw      %.4f" $macro_mw]
 puts $result [format "stdcell_mw    %.4f" [expr {$total_mw - $macro_mw}]]
+puts $result [format "clock_mw      %.4f" $clock_mw]
 puts $result [format "annotated_pct %.2f" $annotated_pct]
+foreach region $regions {
+    puts $result [format "region %-12s %.4f %.4f" $region $region_mw($region,clock) $region_mw($region,register)]
+}
 close $result

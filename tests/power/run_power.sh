@@ -5,8 +5,13 @@
 # ==========================================================================
 set -euo pipefail
 
+estimate=0
+if [[ ${1:-} == --estimate ]]; then
+    estimate=1
+    shift
+fi
 if [[ $# -ne 3 ]]; then
-    echo "FAIL usage: run_power.sh NETLIST SPEF|none WORK_DIR"
+    echo "FAIL usage: run_power.sh [--estimate] NETLIST SPEF|none WORK_DIR"
     exit 1
 fi
 netlist=$(realpath -m "$1")
@@ -188,7 +193,8 @@ figure() {
 # --------------------------------------------------------------------------
 # Each run goes twice: once to find its steady window, then again with the
 # VCD from the window start. The tail after the window end is cut off.
-declare -A start_ns end_ns total_mw macro_mw stdcell_mw annotated_pct seconds
+declare -A start_ns end_ns total_mw macro_mw stdcell_mw clock_mw annotated_pct seconds region_mw
+regions=()
 workloads=(workload quarter idle)
 for name in "${workloads[@]}"; do
     for pass in window vcd; do
@@ -251,7 +257,7 @@ for name in "${workloads[@]}"; do
     fi
     seconds[$name,power]=$((SECONDS - started))
 
-    for key in total_mw macro_mw stdcell_mw annotated_pct; do
+    for key in total_mw macro_mw stdcell_mw clock_mw annotated_pct; do
         value=$(awk -v key="$key" '$1 == key {print $2}' "$result")
         if [[ ! $value =~ ^-?[0-9]+\.[0-9]+$ ]]; then
             echo "FAIL $result gives no $key"
@@ -261,6 +267,40 @@ for name in "${workloads[@]}"; do
         column[$name]=$value
         unset -n column
     done
+
+    # Every line of the result must be read, and the regions must not
+    # change between workloads.
+    found=()
+    while read -r key rest; do
+        case $key in
+            total_mw | macro_mw | stdcell_mw | clock_mw | annotated_pct)
+                ;;
+            region)
+                read -r region clock register extra <<< "$rest"
+                if [[ -z $region || -n $extra || ! $clock =~ ^-?[0-9]+\.[0-9]+$ || ! $register =~ ^-?[0-9]+\.[0-9]+$ ]]; then
+                    echo "FAIL unparsed line in $result: $key $rest"
+                    exit 1
+                fi
+                found+=("$region")
+                region_mw[$name,$region]=$(awk -v a="$clock" -v b="$register" 'BEGIN { printf "%.4f", a + b }')
+                region_mw[$name,$region,clock]=$clock
+                ;;
+            *)
+                echo "FAIL unparsed line in $result: $key $rest"
+                exit 1
+                ;;
+        esac
+    done < "$result"
+    if [[ ${#found[@]} -lt 8 ]]; then
+        echo "FAIL $result gives ${#found[@]} clock-gating regions"
+        exit 1
+    fi
+    if [[ ${#regions[@]} -eq 0 ]]; then
+        regions=("${found[@]}")
+    elif [[ ${regions[*]} != "${found[*]}" ]]; then
+        echo "FAIL the regions of $name differ from those of ${workloads[0]}"
+        exit 1
+    fi
     echo "$name: ${stdcell_mw[$name]} mW of standard cells"
 done
 
@@ -296,14 +336,35 @@ idle_pct=$(ratio "${stdcell_mw[idle]}" "$full")
 if [[ $spef == none ]]; then
     parasitics="none, so nets carry pin capacitance only (pre-layout estimate)"
     clocks="ideal, since the netlist has no parasitics"
+elif [[ $estimate -eq 1 ]]; then
+    parasitics="$spef, estimated from the placement"
+    clocks="propagated"
 else
     parasitics=$spef
     clocks="propagated"
 fi
 
+# Results from estimated parasitics are marked on every verdict line.
+if [[ $spef == none || $estimate -eq 1 ]]; then
+    title="Power of tsf under the bench workloads (ESTIMATE, before routing)"
+    mark=" (estimate)"
+else
+    title="Power of tsf under the bench workloads"
+    mark=""
+fi
+
+region_label() {
+    case $1 in
+        trunk)   echo "clock trunk" ;;
+        ungated) echo "ungated branch" ;;
+        cfg_clk) echo "cfg_clk domain" ;;
+        *)       echo "$1" ;;
+    esac
+}
+
 report=$work/power_report.txt
 {
-    echo "Power of tsf under the bench workloads"
+    echo "$title"
     echo
     printf "%-12s %s\n" "Netlist"    "$netlist"
     printf "%-12s %s\n" "Parasitics" "$parasitics"
@@ -313,15 +374,43 @@ report=$work/power_report.txt
     printf "%-12s %s\n" ""           "over the steady window of each run, so glitches are not counted"
     printf "%-12s %s\n" "SRAM power" "from the kit's Liberty model of the macros, an estimate"
     echo
-    printf "%-9s  %-15s  %10s  %10s  %13s  %7s  %10s\n" \
-        "Workload" "Window (ns)" "Total (mW)" "Macro (mW)" "Std cell (mW)" "Ratio" "Annotated"
+    printf "%-9s  %-15s  %10s  %10s  %13s  %10s  %7s  %10s\n" \
+        "Workload" "Window (ns)" "Total (mW)" "Macro (mW)" "Std cell (mW)" "Clock (mW)" "Ratio" "Annotated"
     for name in "${workloads[@]}"; do
-        printf "%-9s  %-15s  %10.3f  %10.3f  %13.3f  %5.1f %%  %8.1f %%\n" "$name" \
+        printf "%-9s  %-15s  %10.3f  %10.3f  %13.3f  %10.3f  %5.1f %%  %8.1f %%\n" "$name" \
             "${start_ns[$name]}-${end_ns[$name]}" "${total_mw[$name]}" "${macro_mw[$name]}" \
-            "${stdcell_mw[$name]}" "$(ratio "${stdcell_mw[$name]}" "$full")" "${annotated_pct[$name]}"
+            "${stdcell_mw[$name]}" "${clock_mw[$name]}" "$(ratio "${stdcell_mw[$name]}" "$full")" \
+            "${annotated_pct[$name]}"
     done
     echo
     echo "Ratio is standard-cell power over that of the full-occupancy run (test=workload)."
+    echo "Clock is the clock network: trunk, root and leaf gates, and clock buffers."
+    echo
+    echo "Standard-cell power by clock-gating region (mW): the region's clock cells and the"
+    echo "registers that they clock. The ungated branch holds everything on clk outside the"
+    echo "root gates, leaf gates and their registers included. Logic is every other standard cell."
+    echo
+    printf "%-16s" "Region"
+    for name in "${workloads[@]}"; do
+        printf "  %9s  %9s" "$name" "of clock"
+    done
+    echo
+    for region in "${regions[@]}"; do
+        printf "%-16s" "$(region_label "$region")"
+        for name in "${workloads[@]}"; do
+            printf "  %9.3f  %9.3f" "${region_mw[$name,$region]}" "${region_mw[$name,$region,clock]}"
+        done
+        echo
+    done
+    printf "%-16s" "logic"
+    for name in "${workloads[@]}"; do
+        logic_mw=${stdcell_mw[$name]}
+        for region in "${regions[@]}"; do
+            logic_mw=$(awk -v a="$logic_mw" -v b="${region_mw[$name,$region]}" 'BEGIN { printf "%.4f", a - b }')
+        done
+        printf "  %9.3f  %9s" "$logic_mw" ""
+    done
+    echo
     echo
     echo "Wall times in seconds, after $build_seconds s to build the bench on the netlist"
     echo
@@ -335,9 +424,9 @@ report=$work/power_report.txt
     echo
     grep -vE '^(PASS|FAIL)' "$work/enable_share.txt"
     echo
-    echo "$(verdict "${stdcell_mw[idle]}" "$full" "$idle_limit_pct") idle standard-cell power $idle_pct % of full load (limit $idle_limit_pct %)"
-    echo "$(verdict "${stdcell_mw[quarter]}" "$full" "$quarter_limit_pct") quarter-occupancy standard-cell power $quarter_pct % of full load (limit $quarter_limit_pct %)"
-    echo "$enable_verdict"
+    echo "$(verdict "${stdcell_mw[idle]}" "$full" "$idle_limit_pct") idle standard-cell power $idle_pct % of full load (limit $idle_limit_pct %)$mark"
+    echo "$(verdict "${stdcell_mw[quarter]}" "$full" "$quarter_limit_pct") quarter-occupancy standard-cell power $quarter_pct % of full load (limit $quarter_limit_pct %)$mark"
+    echo "$enable_verdict$mark"
 } > "$report"
 
 tail -3 "$report"

@@ -175,18 +175,18 @@ module xprop_tb;
 
     // One cluster on wire 5 of layer 0 and one on wire 5 of layer 1, an
     // adjacent pair, then the end-of-window word on every link
-    task automatic send_window;
+    task automatic send_window(input logic [7:0] number);
         fork
             begin
                 send_word(0, {1'b0, 6'd5, 12'd400, 8'd90, 5'd0});
-                send_word(0, EOW_WORD);
+                send_word(0, EOW_WORD | 32'(number));
             end
             begin
                 send_word(1, {1'b0, 6'd21, 12'd600, 8'd70, 5'd0});
-                send_word(1, EOW_WORD);
+                send_word(1, EOW_WORD | 32'(number));
             end
-            send_word(2, EOW_WORD);
-            send_word(3, EOW_WORD);
+            send_word(2, EOW_WORD | 32'(number));
+            send_word(3, EOW_WORD | 32'(number));
         join
     endtask
 
@@ -264,11 +264,11 @@ module xprop_tb;
         control_access(1'b1, REG_THRESHOLD, 32'd1);
         control_access(1'b1, REG_CONTROL, 32'h3);
         control_access(1'b0, REG_STATUS, 32'h0);
-        send_window();
+        send_window(8'd0);
         wait_segments(1);
 
         // Core reset alone, while the window's pair is in the pipeline
-        send_window();
+        send_window(8'd1);
         repeat (8) @(negedge clk);
         core_reset();
         repeat (20) @(negedge clk);
@@ -288,7 +288,7 @@ module xprop_tb;
         control_access(1'b1, REG_THRESHOLD, 32'd1);
         control_access(1'b1, REG_CONTROL, 32'h3);
         control_access(1'b0, REG_WINDOWS, 32'h0);
-        send_window();
+        send_window(8'd0);
         wait_segments(segments + 1);
         repeat (300) @(negedge clk);
 

@@ -1,0 +1,447 @@
+.. ==========================================================================
+.. integration.rst
+.. Gully-TSF views and rules for chip integration
+.. ==========================================================================
+
+======================================
+Gully-TSF Integration
+======================================
+
+1. Design
+=========
+
+``tsf`` is a flat hard block of 3,689.76 x 941.22 um in IHP SG13G2. It holds
+about 38,000 standard cells and 12 two-port SRAMs and runs its core on
+``clk`` at 140 MHz and its control port on ``cfg_clk`` at 25 MHz. The ports,
+transfers and registers are given in the interface document.
+
+The block is not signed off. The views described here are of run F5, the
+last routed design (RTL of commit a8e9c47), whose GDS sign-off run SO3
+found clean in DRC and LVS. The open items are listed in section 10. Figures marked H1 come from ``make handoff`` and
+``make handoff-check`` on the F5 database. They will be replaced when the
+final design is rebuilt with the same targets.
+
+2. Views
+========
+
+``make handoff BUILD_DIR=...`` writes every view into ``handoff/`` of the
+build folder from the flow's final database (``final.odb``), GDS
+(``final.gds``) and SPEF (``final.spef``), and stops if one of them is
+missing. It never rebuilds an earlier stage. ``MANIFEST.txt`` holds the
+sha256 of each file, the git commit of the scripts and whether the work
+tree differed from it, so the views can be checked with
+``grep -v '^#' MANIFEST.txt | sha256sum -c``.
+
+The views are listed below.
+
+============================ =====================================================
+File                         Contents
+============================ =====================================================
+``tsf.gds``                  the flow's final layout, with the kit's cell and
+                             SRAM layouts merged, top cell ``tsf``
+``tsf.lef``                  abstract: outline, signal pins, supply taps,
+                             obstructions (section 6)
+``tsf_func_slow.lib``        timing view, functional mode, 1.08 V, 125 C
+``tsf_func_typical.lib``     timing view, functional mode, 1.20 V, 25 C
+``tsf_func_fast.lib``        timing view, functional mode, 1.32 V, -40 C
+``tsf_shift_*.lib``          the same three corners in scan shift mode
+``tsf.v``                    final netlist without physical-only cells
+``tsf_physical.v``           final netlist with every cell, including 252,784
+                             fill cells and 359 antenna diodes
+``tsf_all_corners.spef``     parasitics of the routed design, one RC model for
+                             every corner
+``tsf_func.sdc``             constraints of functional mode, as the flow reads them
+``tsf_shift.sdc``            constraints of scan shift mode, as the flow reads them
+``pin_map.rst``              the pin tables of section 3, generated
+============================ =====================================================
+
+Each timing view is written by ``write_timing_model`` in an OpenROAD session
+of its own, which reads only that corner's Liberty files, so that the fast
+view holds fast delays alone. The typical view uses the kit's typical
+standard cells and the typical views of both SRAMs, which the kit provides.
+The views are made from a copy of the mode's SDC without
+``set_driving_cell``, because the tool would otherwise add the clock port's
+driver to every arc. The tool sets the port delays, port loads and the 5 %
+derate aside while it writes a view, so the arcs carry the corner's delays
+without derate. Each input has setup and hold arcs against its clock pin,
+each registered output a clock-to-output arc, and the clock pins carry the
+block's insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path``. Ports that are constant in a mode have no arcs in
+that mode's views (for example ``scan_out`` in functional mode).
+
+The kit's extraction rules for OpenRCX hold one RC model, so the flow
+extracts once and ``tsf_all_corners.spef`` serves every corner. The kit also
+ships minimum, nominal and maximum rule files made with another extractor.
+The flow does not use them, and no SPEF has been written from them.
+
+The SDC files are written by ``write_sdc`` after the flow has read
+``flow/sdc/tsf_func.sdc`` or ``flow/sdc/tsf_shift.sdc`` on the final
+database. The port budgets of the sources refer to the register nearest the
+mean clock arrival, which a procedure of the sign-off command picks. The written files name
+that register (``g_vote[1].u_vote_bank.near_count[0]_reg/CLK`` for ``clk``
+and ``u_cfg_port.done_sync_filled[1]_reg/CLK`` for ``cfg_clk`` in run F5),
+so they stand alone.
+
+The netlists carry no supply connections. Every cell's supplies join
+``VDD`` and ``VSS`` of the abstract. The physical netlist matches the SPEF,
+whose nets reach the antenna diodes.
+
+3. Outline and pins
+===================
+
+3.1 Outline
+-----------
+
+The outline is the die of 3,689.76 x 941.22 um with its origin at the
+south-west corner. The core is inset by 10.08 um on the west and east and
+11.34 um on the south and north, and no pin sits on the east edge. The GDS
+carries the outline on the kit's boundary layer.
+
+3.2 Signal pins
+---------------
+
+The table below is generated from the final database by
+``flow/scripts/abstract.tcl`` and copied from ``pin_map.rst`` of run H1.
+Each row is one bus or single port on one edge. The span gives the first
+and last pin centre along the edge, as y on the west edge and as x on the
+south and north edges. Every pin reaches the outline. ``make
+handoff-check`` fails when the tables of this document differ from the
+generated map.
+
+=================== ====== ====== ========== ============= ===== ============ ============
+Port                Dir    Edge   Layer      Size (um)      Pins From (um)    To (um)
+=================== ====== ====== ========== ============= ===== ============ ============
+``test_mode``       input  west   Metal3     1.000 x 0.200     1      350.700      350.700
+``scan_en``         input  west   Metal3     1.000 x 0.200     1      352.380      352.380
+``scan_in``         input  west   Metal3     1.000 x 0.200     8      354.060      365.820
+``scan_out``        output west   Metal3     1.000 x 0.200     8      367.500      379.260
+``clk``             input  west   Metal3     1.000 x 0.200     1      470.820      470.820
+``rst_n``           input  west   Metal3     1.000 x 0.200     1      474.180      474.180
+``cfg_clk``         input  west   Metal3     1.000 x 0.200     1      510.720      510.720
+``cfg_rst_n``       input  west   Metal3     1.000 x 0.200     1      512.400      512.400
+``cfg_req``         input  west   Metal3     1.000 x 0.200     1      514.080      514.080
+``cfg_we``          input  west   Metal3     1.000 x 0.200     1      515.760      515.760
+``cfg_addr``        input  west   Metal3     1.000 x 0.200    12      517.440      535.920
+``cfg_wdata``       input  west   Metal3     1.000 x 0.200    32      537.600      589.680
+``cfg_ack``         output west   Metal3     1.000 x 0.200     1      591.360      591.360
+``cfg_rdata``       output west   Metal3     1.000 x 0.200    32      593.040      645.120
+``link0_valid``     input  south  TopMetal1  1.640 x 6.560     1      569.080      569.080
+``link0_data``      input  south  TopMetal1  1.640 x 6.560    32      585.480      811.800
+``link0_ready``     output south  TopMetal1  1.640 x 6.560     1      824.920      824.920
+``link1_valid``     input  south  TopMetal1  1.640 x 6.560     1     1441.560     1441.560
+``link1_data``      input  south  TopMetal1  1.640 x 6.560    32     1448.120     1677.720
+``link1_ready``     output south  TopMetal1  1.640 x 6.560     1     1684.280     1684.280
+``link2_valid``     input  south  TopMetal1  1.640 x 6.560     1     2327.160     2327.160
+``link2_data``      input  south  TopMetal1  1.640 x 6.560    32     2333.720     2566.600
+``link2_ready``     output south  TopMetal1  1.640 x 6.560     1     2573.160     2573.160
+``link3_valid``     input  south  TopMetal1  1.640 x 6.560     1     3193.080     3193.080
+``link3_data``      input  south  TopMetal1  1.640 x 6.560    32     3199.640     3432.520
+``link3_ready``     output south  TopMetal1  1.640 x 6.560     1     3439.080     3439.080
+``seg_valid``       output north  Metal4     0.200 x 1.000     1     1951.200     1951.200
+``seg_data``        output north  Metal4     0.200 x 1.000    64     1953.120     2074.080
+``seg_ready``       input  north  Metal4     0.200 x 1.000     1     2076.000     2076.000
+=================== ====== ====== ========== ============= ===== ============ ============
+
+The link pins are on TopMetal1 because their wires cross queue row A, where
+the macros block Metal1 to Metal4. The chip's link wires should approach
+them on TopMetal1 from the south.
+
+4. Timing at the ports
+======================
+
+4.1 Port budgets
+----------------
+
+The block was closed against the budgets below. Each is the time left
+outside the block in a clock period, counted from the mean clock arrival at
+the block's registers. Inputs are driven by ``sg13g2_buf_4`` and outputs
+loaded with 20 fF in the block's own analysis.
+
+=========================== ======== ============ ============ =============
+Ports                       Mode     Clock        Input (ns)   Output (ns)
+=========================== ======== ============ ============ =============
+``link*``                   func     ``clk``      3.6          3.6
+``seg_*``                   func     ``clk``      2.9          2.9
+``cfg_*``                   func     ``cfg_clk``  18.0         18.0
+``scan_*``, ``test_mode``   func     ``clk``      3.571        3.571
+every port but chain 7      shift    ``clk``      18.0         18.0
+``cfg_*``, chain 7 pins     shift    ``cfg_clk``  18.0         18.0
+=========================== ======== ============ ============ =============
+
+Every minimum budget is 0 ns. ``rst_n`` and ``cfg_rst_n`` are bounded by
+one core period (7.142 ns) without clock latency and have no hold check,
+because each is released through a synchronizer. Paths between ``clk`` and
+``cfg_clk`` inside the block carry the same bound, since the clocks are
+asynchronous. In shift mode both clocks run at 25 MHz from the tester.
+
+4.2 Clock as delivered
+----------------------
+
+The insertion delay and skew of ``clk`` on the extracted design are listed
+below, from the clock report of run F5 (``make clock-report``). They are
+counted from the ``clk`` pin to every register clock pin, with the 5 %
+derate and the port driver of the constraints. The typical corner was not
+measured by that report.
+
+========= ============ ============= ============= ============ =========
+Corner    Earliest     Mean          Latest        Skew         Registers
+========= ============ ============= ============= ============ =========
+slow      2.480 ns     2.833 ns      3.575 ns      1.095 ns     6,832
+fast      1.207 ns     1.344 ns      1.845 ns      0.637 ns     6,832
+========= ============ ============= ============= ============ =========
+
+Both corners miss the targets of 3.0 ns insertion and 0.6 ns skew (section
+10). The registers behind the cluster links (input region) see a mean of
+2.819 ns at slow and 1.353 ns at fast, and those of the segment output
+3.110 ns and 1.523 ns. The SRAM clock pins see the edge earlier and are
+reported apart: 1.654 to 2.165 ns at slow and 0.785 to 1.046 ns at fast.
+
+The timing views carry the tree without derate and without the port
+driver, over every clock pin with the SRAMs included. In run H1 ``clk``
+spans 1.449 to 3.347 ns at slow, 0.968 to 2.319 ns at typical and 0.693 to
+1.736 ns at fast, and ``cfg_clk`` spans 0.627 to 0.716 ns at slow and 0.271
+to 0.319 ns at fast.
+
+4.3 Neighbours' link registers
+------------------------------
+
+The links to the receiver and to the segment linker are synchronous, so the
+chip's clock tree must place the neighbours' link registers in step with
+the block. A neighbour's link register is in step when its clock pin sees
+the edge at the block's mean register arrival (2.833 ns after the ``clk``
+pin at slow and 1.344 ns at fast, run F5). The chip tree must therefore
+give those registers the latency of the block's ``clk`` pin plus this mean,
+measured from their common point.
+
+A register in step can use the budgets of section 4.1. The receiver's
+registers have 3.6 ns for clock-to-output and the path to a
+``link*_valid`` or ``link*_data`` pin, and 3.6 ns from a ``link*_ready``
+pin to their own setup. The segment linker has 2.9 ns each way. A
+neighbour's clock that leads the block's mean arrival eats into hold by
+the same amount, and one that lags it eats into setup. The chip's timing
+with the views checks both, with its own uncertainty and derate.
+
+The receiver's registers sit outside the south edge facing the pins of
+their link (x = 569 to 825 um for link 0 up to 3,193 to 3,439 um for
+link 3), and the linker's outside the north edge facing x = 1,951 to
+2,076 um.
+
+5. Supply
+=========
+
+5.1 Taps and straps
+-------------------
+
+Each supply is fed at five taps on TopMetal2, at x = (2k - 1) W / 10 for
+k = 1 to 5 with W = 3,689.76 um, on the strap of that supply next to the
+core centreline. The sign-off analysis of static drop takes these points as
+its sources. The chip must deliver ``VDD`` and ``VSS`` at the tap pins of
+the abstract, and the drop of section 5.2 holds only for that hookup.
+
+The tap pins are listed below, at the centre of each pin. Each pin is a
+square of 10 x 10 um on TopMetal2, and the table is generated with the pin
+map.
+
+======= ========== ========== ========== ========== ========== ==========
+Supply  y (um)          Tap 1      Tap 2      Tap 3      Tap 4      Tap 5
+======= ========== ========== ========== ========== ========== ==========
+``VDD``    478.110    368.975   1106.930   1844.880   2582.830   3320.785
+``VSS``    463.110    368.975   1106.930   1844.880   2582.830   3320.785
+======= ========== ========== ========== ========== ========== ==========
+
+The grid below the taps is listed below.
+
+=========== =========== ========== ================================ ===================
+Layer       Direction   Width      Pitch                            Extent
+=========== =========== ========== ================================ ===================
+TopMetal2   horizontal  10 um      110 um a pair, VSS 5 um below    x = 38 to 3,642 um
+                                   VDD                              (VDD), 98 to 3,582
+                                                                    um (VSS)
+TopMetal1   vertical    4 um       120 um a supply                  full core height
+Metal5      horizontal  2 um       40 um, over the SRAMs only       each SRAM
+Metal1      horizontal  0.44 um    every standard-cell row          full core width
+=========== =========== ========== ================================ ===================
+
+``VDDARRAY`` of the SRAMs joins ``VDD`` inside the block.
+
+5.2 Current and IR drop
+-----------------------
+
+Sign-off run SO3 gave a static drop of 0.279 % (3.35 mV) of 1.2 V at the
+full-occupancy workload's power of 34.53 mW (typical corner). Static drop
+is linear in the current, so at 1.25 times that power (43.16 mW, 36.0 mA a
+rail) the drop is 0.349 % (4.19 mV), scaled from SO3 and not analysed. The
+limit is 2 % at that power. The chip's network up to the taps adds its own
+drop to the block's, so its share of the limit is at most 1.65 %.
+
+The standard cells draw 33.28 mW at full load (typical corner, run F5). The
+idle run draws 31.0 % of that and the quarter-occupancy run 45.1 %. The
+power reports of the three workloads are written by ``make power-report``
+and are not yet part of ``make handoff``.
+
+6. Abstract obstructions
+========================
+
+The abstract is made from ``write_abstract_lef -bloat_occupied_layers``,
+which gives ``VDD`` and ``VSS`` every shape of the grid down to the Metal1
+rails and an obstruction over the whole block on every layer, TopMetal2
+included. That obstruction covers the supply taps on their own layer.
+``flow/scripts/abstract.tcl`` keeps the tool's signal pins and replaces the
+supply pins and the obstructions as listed below. The supply shapes are
+found in the database by query.
+
+=========================== ================================================================
+Layer                       In the abstract
+=========================== ================================================================
+Metal1 to TopMetal1         one obstruction over the whole outline, because the router used
+                            these layers everywhere, over the SRAMs included
+TopMetal2                   the ten tap pins, and an obstruction on every other TopMetal2
+                            shape of the grid, with the centre straps cut around the pins
+cut layers                  none, because a via into the block lands on an obstructed metal
+=========================== ================================================================
+
+The signal pins lie inside the obstruction of their layer and reach the
+outline, where a chip router connects to them. TopMetal2 between the
+straps is free in the abstract. The read-back of the GDS confirms that every TopMetal2 shape
+of the layout lies under a pin or an obstruction of the abstract.
+
+7. Reset and configuration
+==========================
+
+The start-up sequence is listed below. Reset lengths and the effect of each
+reset are given in the specification, section 13.2, and the registers in
+the interface document, section 5.
+
+1. Hold ``test_mode`` and ``scan_en`` at 0.
+2. Run both clocks and assert ``rst_n`` for at least 3 ``clk`` cycles and
+   ``cfg_rst_n`` for at least 3 ``cfg_clk`` cycles.
+3. Release both resets. The core then writes zero to every vote bank
+   (``STATUS`` bit 0 reads 1 while this lasts). The links are not ready.
+4. Write ``TABLE[0]`` to ``TABLE[15]``, ``THRESHOLD`` and ``TIMEOUT``
+   through the control port.
+5. Write ``CONTROL`` = 0x3, which sets ``RUN`` and ``COMMIT`` together.
+6. The first window opens once the vote clear has finished. The settings
+   are copied to the live set at that open, and the links become ready.
+
+A core reset alone clears ``RUN`` and every setting, so steps 3 to 6 must
+follow each core reset. A control reset alone leaves the core's registers
+as they were.
+
+8. End-of-window numbering
+==========================
+
+The link receiver must number its windows. Windows are counted from 0 after
+each core reset, in 8 bits that wrap, and bits 7:0 of every EOW word carry
+the number of the window that the EOW closes. All four links send the same
+number for one window. An EOW whose number is late or early is realigned by
+the block and counted in ``LINK_ERRORS``. The word format is given in the
+specification, section 4.2.
+
+The receiver must see each core reset of the block, so that its count
+restarts with the block's. Note that the F5 design (RTL of commit a8e9c47)
+ignores these bits and does not realign (section 10), but the receiver must
+send them already.
+
+9. Test
+=======
+
+The design is fully scanned in 8 chains, each within one clock domain.
+In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
+25 MHz. Every ``scan_out`` is gated by ``scan_en`` and is 0 in functional
+mode.
+
+The chains of run F5 are listed below, from the flow's chain report.
+
+======= ============= ================ ================= ==========
+Chain   Clock         Input            Output            Registers
+======= ============= ================ ================= ==========
+0       ``clk``       ``scan_in[0]``   ``scan_out[0]``   976
+1       ``clk``       ``scan_in[1]``   ``scan_out[1]``   975
+2       ``clk``       ``scan_in[2]``   ``scan_out[2]``   976
+3       ``clk``       ``scan_in[3]``   ``scan_out[3]``   977
+4       ``clk``       ``scan_in[4]``   ``scan_out[4]``   977
+5       ``clk``       ``scan_in[5]``   ``scan_out[5]``   975
+6       ``clk``       ``scan_in[6]``   ``scan_out[6]``   976
+7       ``cfg_clk``   ``scan_in[7]``   ``scan_out[7]``   69
+======= ============= ================ ================= ==========
+
+A shift of the longest chain takes 977 cycles. The scan shift simulation
+passes through all 8 chains on the final netlist of run F5.
+
+10. Open items and known limits
+===============================
+
+The design misses the targets below. Each stands with its figure and the
+run that measured it.
+
+========================================== ================================================ ===========
+Item                                       Figure                                           Run
+========================================== ================================================ ===========
+Setup at slow, functional mode             -3.40 ns on 123 endpoints, merge unit to         SO3
+                                           tangent lane 0 across queue row B
+Hold at typical and fast                   -0.014 ns (2 endpoints) and -0.063 ns (39),      SO3
+                                           scan paths into the merge unit
+Clock insertion and skew                   3.575 ns and 1.095 ns at slow, skew 0.637 ns     F5
+                                           at fast, against 3.0 ns and 0.6 ns
+Clock slew at the register pins            248 ps against 150 ps on 75 pins at typical      SO3
+Slew, capacitance and fanout               66 slew and 45 capacitance misses at slow, one   SO3
+                                           clock buffer with fanout 16 against 8
+Idle and quarter-load power                31.0 % and 45.1 % of full load, against 15 %     F5
+                                           and 40 %
+EOW window number                          not implemented, so a lost or late EOW is not    design
+                                           realigned                                        review R3
+Kit's extra DRC rules                      not run on F5; ran once in SO1                   SO1
+Mutant check and distance tables           passes at its bars with no margin; the two       R09
+                                           high slope bits are not exercised
+========================================== ================================================ ===========
+
+The views themselves have the limits below.
+
+- The SPEF comes from one RC model for every corner, so the slow and fast
+  views differ only in their cells.
+- The timing views carry no on-chip variation derate. The chip applies its
+  own.
+- The IR drop at 1.25 times full load is scaled from SO3, not analysed.
+- The abstract has not been placed or routed in a chip. The read-back
+  checks of section 11 load it, and compare it with the GDS.
+
+11. Read-back checks
+====================
+
+``make handoff-check`` reads each view back into the tool that uses it.
+``make handoff-check-bad`` truncates the abstract at half its lines and
+leaves one group of ``tsf_func_slow.lib`` open, and passes only if both
+read-backs fail. The checks and their results in run H1 are listed below.
+
+====================== ========================================================= ================================
+Check                  What is read                                              Run H1
+====================== ========================================================= ================================
+manifest               every file against its sha256                             pass
+lef                    kit technology LEF and ``tsf.lef`` in OpenROAD: outline,  pass: 303 signal pins, 7 routing
+                       303 pins on the outline, taps against the sign-off        layers obstructed
+                       sources, an obstruction on every routing layer
+liberty                each of the 6 views in OpenSTA with the kit cells of its  pass, 6 views
+                       corner, in a small top (``tests/cases/handoff_top.v``)
+                       with a setup and a hold path through one input and one
+                       output of the block
+netlist                ``tsf.v`` and ``tsf_physical.v`` linked in OpenSTA        pass: 55,484 logic cells in both,
+                       against the kit's Liberty, physical-only cells counted    253,143 physical-only cells in
+                                                                                 ``tsf_physical.v`` alone
+timing                 ``tsf_physical.v`` in OpenROAD with the kit LEFs, the     pass: worst setup -2.70 ns and
+                       SPEF at slow and fast, each mode's SDC with every         hold -0.11 ns in func, as the
+                       warning an error; no loaded driver without parasitics     flow gave on F5; +1.58 ns and
+                                                                                 -0.11 ns in shift
+gds                    ``tsf.gds`` in KLayout: top cell and outline against the  pass: 572 TopMetal2 shapes
+                       abstract, every TopMetal2 shape under the abstract
+pin map                the tables of sections 3.2 and 5.1 against                pass
+                       ``pin_map.rst``
+bad case               truncated LEF, Liberty with an open group                 both fail (LEF parser error at
+                                                                                 line 1271, Liberty syntax
+                                                                                 error at line 5386)
+====================== ========================================================= ================================
+
+The GDS check was also seen to fail on the truncated abstract, the timing
+check on an SDC naming a port that does not exist, and the pin map check on
+a table with one moved pin, each run once by hand. No chip-level run has
+used the views, and the typical timing view has not been compared with a
+flat analysis at typical.

@@ -30,8 +30,8 @@ The targets against the measured results are listed below.
 |---|---|---|---|
 | Latency, last EOW word to first segment word, one hit pair | at most 22 cycles | 21 (18 + 3 conflict cycles) | SO3, bench `test=latency`, `test=workload` |
 | Sustained pair rate, full occupancy | at least 98 % | 99.98 % | SO3, bench `test=workload` |
-| Coverage, lines / branches | 90 % / 90 % | 99.88 % / 98.16 % | SO3 |
-| Mutants caught, all modules / control logic | 85 % / 70 % | 86.7 % / 70.0 % | SO3 |
+| Coverage, lines / branches | 90 % / 90 % | 99.88 % / 98.47 % | M1 (R17) |
+| Mutants caught, all modules / control logic | 85 % / 70 % | 96.7 % / 80.0 % | M1 (R17) |
 | Synthesized cells | at most 62,000 | 38,411 | SO3 |
 | Outline at 52 % utilization, about 4:1 | 52 % | core 3,669.60 x 918.54 um, 52 % after scan, 56.3 % routed | F2, R10, SO3 |
 | Setup at slow, extracted, both modes | no negative slack | -3.40 ns on 123 endpoints (func); +1.36 ns (shift) | SO3 |
@@ -71,9 +71,10 @@ The targets against the measured results are listed below.
   report as its reason.
 - An EOW word carries no window number, so a lost or late EOW is not
   realigned (design review, finding R3).
-- The mutant check passes at its bars (26 of 30, 14 of 20) with no margin,
-  and the bench writes distance tables with slopes of 4 to 40 only, so the
-  two high slope bits of the converters are not exercised (R09).
+- Five mutants of the sign-off draw survive because they change no output
+  (three clock enables held high, a count bit above any reachable count
+  and a kept count that is never read), so the check passes at 29 of 30
+  and 16 of 20 (R17).
 - `signoff/tsf.toml` leaves the kit's extra DRC rules out, as a release
   does for a block of over 10,000 cells. They ran once, in SO1, on a GDS
   that had lost the router's patches; they have not run on F5.
