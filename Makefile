@@ -73,7 +73,7 @@ $(B)/place.odb: $(B)/place.sum
 # Clock tree, routing and hand-off views
 # --------------------------------------------------------------------------
 CTS_KEYS   = $(DONT_USE) $(CTS_TRUNK_BUFFER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
-             $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_PAD_BUFFER) $(CTS_BRANCH_PAD_BUFFER) $(CTS_PAD_STEP) $(CTS_PAD_ROUNDS) $(CTS_LEAF_WINDOW) $(CTS_WIRE_LAYERS) \
+             $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_PAD_BUFFER) $(CTS_BRANCH_PAD_BUFFER) $(CTS_PAD_STEP) $(CTS_PAD_ROUNDS) $(CTS_LEAF_WINDOW) $(CTS_CLONE_SPAN) $(CTS_WIRE_LAYERS) \
              $(SETUP_MARGIN) $(SETUP_REPAIR_TNS) $(HOLD_MARGIN)
 KIT_GDS    = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 PYTHON_EXE ?= python3
@@ -175,8 +175,12 @@ check-regions-bad: $(B)/place.odb
 
 # The picture is drawn from the final GDS by KLayout, without a display.
 picture: runs/tsf_layout.png
+# Supply taps at x = (2k - 1) W / 10 on the centreline
+TAPS = $(shell awk 'BEGIN { for (k = 1; k <= 5; k++) printf "%.2f ", (2 * k - 1) * $(word 1,$(DIE)) / 10 }')
+
 runs/tsf_layout.png: $(B)/final.gds flow/scripts/picture.py
-	PICTURE_GDS=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/picture.py > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	PICTURE_GDS=$< PICTURE_DEF=$(B)/final.def PICTURE_TAPS="$(TAPS)" PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(PYTHON_EXE) flow/scripts/picture.py > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 early: $(B)/place.odb
 	signoff run signoff/tsf.toml --early $(B)/place.odb --out build/signoff-early

@@ -15,11 +15,11 @@ about 38,000 standard cells and 12 two-port SRAMs and runs its core on
 ``clk`` at 140 MHz and its control port on ``cfg_clk`` at 25 MHz. The ports,
 transfers and registers are given in the interface document.
 
-The block is not signed off. The views described here are of run F5, the
-last routed design (RTL of commit a8e9c47), whose GDS sign-off run SO3
-found clean in DRC and LVS. The open items are listed in section 10. Figures marked H1 come from ``make handoff`` and
-``make handoff-check`` on the F5 database. They will be replaced when the
-final design is rebuilt with the same targets.
+The block is not signed off. The views described here are those of run F7,
+the routed design of the RTL of commit 4c87c40, built by ``make handoff``
+(run H2). The open items are listed in section 10. Figures marked H1 come
+from the same target on the earlier design F5, where the read-back checks
+were first run.
 
 2. Views
 ========
@@ -178,23 +178,25 @@ asynchronous. In shift mode both clocks run at 25 MHz from the tester.
 ----------------------
 
 The insertion delay and skew of ``clk`` on the extracted design are listed
-below, from the clock report of run F5 (``make clock-report``). They are
+below, from the clock report of run F7 (``make clock-report``). They are
 counted from the ``clk`` pin to every register clock pin, with the 5 %
-derate and the port driver of the constraints. The typical corner was not
+derate and the port driver of the constraints. The typical corner is not
 measured by that report.
 
 ========= ============ ============= ============= ============ =========
 Corner    Earliest     Mean          Latest        Skew         Registers
 ========= ============ ============= ============= ============ =========
-slow      2.480 ns     2.833 ns      3.575 ns      1.095 ns     6,832
-fast      1.207 ns     1.344 ns      1.845 ns      0.637 ns     6,832
+slow      2.584 ns     2.887 ns      3.515 ns      0.931 ns     6,892
+fast      1.242 ns     1.361 ns      1.772 ns      0.530 ns     6,892
 ========= ============ ============= ============= ============ =========
 
-Both corners miss the targets of 3.0 ns insertion and 0.6 ns skew (section
-10). The registers behind the cluster links (input region) see a mean of
-2.819 ns at slow and 1.353 ns at fast, and those of the segment output
-3.110 ns and 1.523 ns. The SRAM clock pins see the edge earlier and are
-reported apart: 1.654 to 2.165 ns at slow and 0.785 to 1.046 ns at fast.
+The slow corner misses the targets of 3.0 ns insertion and 0.6 ns skew
+(section 10), because of a late tail of queue-bank registers (up to
+3.515 ns against a mean of 2.848 ns for that region). The fast corner meets
+both. The registers behind the cluster links see a mean of 2.862 ns at
+slow and 1.319 ns at fast, and those of the segment output 2.960 ns and
+1.458 ns. The SRAM clock pins see the edge earlier and are reported apart:
+1.924 to 2.301 ns at slow and 0.913 to 1.105 ns at fast.
 
 The timing views carry the tree without derate and without the port
 driver, over every clock pin with the SRAMs included. In run H1 ``clk``
@@ -208,8 +210,8 @@ to 0.319 ns at fast.
 The links to the receiver and to the segment linker are synchronous, so the
 chip's clock tree must place the neighbours' link registers in step with
 the block. A neighbour's link register is in step when its clock pin sees
-the edge at the block's mean register arrival (2.833 ns after the ``clk``
-pin at slow and 1.344 ns at fast, run F5). The chip tree must therefore
+the edge at the block's mean register arrival (2.887 ns after the ``clk``
+pin at slow and 1.361 ns at fast, run F7). The chip tree must therefore
 give those registers the latency of the block's ``clk`` pin plus this mean,
 measured from their common point.
 
@@ -274,10 +276,10 @@ rail) the drop is 0.349 % (4.19 mV), scaled from SO3 and not analysed. The
 limit is 2 % at that power. The chip's network up to the taps adds its own
 drop to the block's, so its share of the limit is at most 1.65 %.
 
-The standard cells draw 33.28 mW at full load (typical corner, run F5). The
-idle run draws 31.0 % of that and the quarter-occupancy run 45.1 %. The
-power reports of the three workloads are written by ``make power-report``
-and are not yet part of ``make handoff``.
+The standard cells draw 25.36 mW at full load (typical corner, run F7,
+``make power-report``). The idle run draws 11.2 % of that and the
+quarter-occupancy run 30.0 %, and every SRAM enable is low in all of the
+idle run's cycles. An excerpt of the report is in ``runs/power_f7.txt``.
 
 6. Abstract obstructions
 ========================
@@ -338,9 +340,9 @@ the block and counted in ``LINK_ERRORS``. The word format is given in the
 specification, section 4.2.
 
 The receiver must see each core reset of the block, so that its count
-restarts with the block's. Note that the F5 design (RTL of commit a8e9c47)
-ignores these bits and does not realign (section 10), but the receiver must
-send them already.
+restarts with the block's, and drop any word that it holds at that reset.
+A count left at window 200 after a core reset of the block would make every
+EOW word late, and its link's clusters discarded, for 56 windows.
 
 9. Test
 =======
@@ -350,23 +352,23 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 25 MHz. Every ``scan_out`` is gated by ``scan_en`` and is 0 in functional
 mode.
 
-The chains of run F5 are listed below, from the flow's chain report.
+The chains of run F7 are listed below, from the flow's chain report.
 
 ======= ============= ================ ================= ==========
 Chain   Clock         Input            Output            Registers
 ======= ============= ================ ================= ==========
-0       ``clk``       ``scan_in[0]``   ``scan_out[0]``   976
-1       ``clk``       ``scan_in[1]``   ``scan_out[1]``   975
-2       ``clk``       ``scan_in[2]``   ``scan_out[2]``   976
-3       ``clk``       ``scan_in[3]``   ``scan_out[3]``   977
-4       ``clk``       ``scan_in[4]``   ``scan_out[4]``   977
-5       ``clk``       ``scan_in[5]``   ``scan_out[5]``   975
-6       ``clk``       ``scan_in[6]``   ``scan_out[6]``   976
+0       ``clk``       ``scan_in[0]``   ``scan_out[0]``   984
+1       ``clk``       ``scan_in[1]``   ``scan_out[1]``   985
+2       ``clk``       ``scan_in[2]``   ``scan_out[2]``   986
+3       ``clk``       ``scan_in[3]``   ``scan_out[3]``   984
+4       ``clk``       ``scan_in[4]``   ``scan_out[4]``   984
+5       ``clk``       ``scan_in[5]``   ``scan_out[5]``   985
+6       ``clk``       ``scan_in[6]``   ``scan_out[6]``   984
 7       ``cfg_clk``   ``scan_in[7]``   ``scan_out[7]``   69
 ======= ============= ================ ================= ==========
 
-A shift of the longest chain takes 977 cycles. The scan shift simulation
-passes through all 8 chains on the final netlist of run F5.
+A shift of the longest chain takes 986 cycles. The scan shift simulation
+passes through all 8 chains on the final netlist of run F7.
 
 10. Open items and known limits
 ===============================
@@ -377,22 +379,17 @@ run that measured it.
 ========================================== ================================================ ===========
 Item                                       Figure                                           Run
 ========================================== ================================================ ===========
-Setup at slow, functional mode             -3.40 ns on 123 endpoints, merge unit to         SO3
-                                           tangent lane 0 across queue row B
-Hold at typical and fast                   -0.014 ns (2 endpoints) and -0.063 ns (39),      SO3
-                                           scan paths into the merge unit
-Clock insertion and skew                   3.575 ns and 1.095 ns at slow, skew 0.637 ns     F5
-                                           at fast, against 3.0 ns and 0.6 ns
-Clock slew at the register pins            248 ps against 150 ps on 75 pins at typical      SO3
-Slew, capacitance and fanout               66 slew and 45 capacitance misses at slow, one   SO3
-                                           clock buffer with fanout 16 against 8
-Idle and quarter-load power                31.0 % and 45.1 % of full load, against 15 %     F5
-                                           and 40 %
-EOW window number                          not implemented, so a lost or late EOW is not    design
-                                           realigned                                        review R3
-Kit's extra DRC rules                      not run on F5; ran once in SO1                   SO1
-Mutant check and distance tables           passes at its bars with no margin; the two       R09
-                                           high slope bits are not exercised
+Setup at slow, functional mode             -0.503 ns on 43 endpoints: ``seg_ready`` through SO5
+                                           an ECO hold cell, the core reset's recovery, and
+                                           control registers in the west block
+Clock insertion and skew at slow           3.515 ns and 0.931 ns against 3.0 ns and 0.6 ns; F7
+                                           fast meets both
+Clock slew at the register pins            369 ps against 150 ps on 62 pins at typical      SO5
+Slew, capacitance and fanout               21 slew, 31 capacitance and 12 fanout misses at  SO5
+                                           slow, mostly clock buffers
+Unit registers in their floorplan band     distance converters 69.8 %, queue banks 74.3 %,  P13
+                                           window sequencer 66.7 %, against 95 %
+Kit's extra DRC rules                      not run on the final GDS                         none
 ========================================== ================================================ ===========
 
 The views themselves have the limits below.

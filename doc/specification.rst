@@ -246,7 +246,7 @@ the link's late EOW word then discards its clusters (section 7.3). A
 ``TIMEOUT`` of 0 disables the timeout.
 
 A window closes normally, with no link error, when its fourth EOW word is
-accepted no later than ``TIMEOUT + 2`` cycles after the first. This includes
+accepted no later than ``TIMEOUT + 3`` cycles after the first. This includes
 an EOW word accepted in the cycle in which the timeout expires. A later
 fourth EOW word finds the window already closed by the timeout.
 
@@ -765,6 +765,14 @@ branch whose registers lie on both sides is split at the gap into one
 buffer at each mouth, each of which drives a tree of its own side, so that
 no tree crosses row B again. The ungated registers get one branch on each
 side in the same way.
+
+The RTL's gates below the root (the link gates, the sequencer events,
+the control registers and the counters) are moved to the root beside the
+six root gates, each with its own buffer, so that their trees start at the
+root. Synthesis gives one leaf gate to each enable, however many registers
+it has. A leaf gate whose registers span more than 250 um along the strip
+is cloned, one clone for each 250 um stretch, each with the gate's clock,
+enable and test enable, so that no leaf tree spans the strip.
 
 Branches that arrive early are balanced by delay buffers at the branch
 root, where one buffer serves every register of the branch. Leaf nets get

@@ -207,3 +207,135 @@ The RTL will change for the window number in the EOW word and for more
 clock gating, which redraws some mutants. The new cases aim at the faults
 and not at one drawn bit: the arbiter case covers every bank and link, the
 late capture case every wire, and the latency case every pair.
+
+Redraw on the frozen RTL of commit 4c87c40
+------------------------------------------
+
+The window number and the new clock gates changed the RTL, which redrew
+part of the sample. Run M2 (``signoff run signoff/tsf.toml --only
+lock,design,bench,mutants``, 1,777 s for the mutants) caught 27 of 30 over
+all modules and 14 of 20 in control logic, so control logic is again at
+its bar. The survivors are listed below.
+
+.. list-table:: Survivors of M2
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - 6 (all)
+     - ``force_eow`` stuck at 0 in the late-EOW force of link 2
+     - not analysed
+   * - 13 (all)
+     - test enable of the link 0 gate inverted at the input root gate
+     - shows only when a test pin rises, which the function runs hold at 0
+   * - 15 (all)
+     - ``scan_en`` stuck at 1 at a scan output gate
+     - the scan output's placeholder input is tied low until scan stitching
+   * - 92 (control)
+     - ``force_eow`` stuck at 0 in the wake of the link 2 gate
+     - no bench case yet: a timeout on an idle link
+   * - 97 (control)
+     - bit 9 of a forwarded count held at 0
+     - unreachable, as in M1
+   * - 104 (control)
+     - a kept count can reach 3
+     - never read, as in M1
+   * - 106 (control)
+     - lanes enable held on by ``merge_busy``
+     - power only, as in M1
+   * - 107 (control)
+     - ``!accept_eow`` stuck at 1 in the force of link 1
+     - no bench case yet: the timeout in the cycle of the link's own EOW
+   * - 108 (control)
+     - ``ahead_number != open_number`` stuck at 0 on link 0
+     - no bench case yet: an EOW kept for more than one window
+
+M3: window numbers
+------------------
+
+The freeze with the window number in the EOW word redrew the mutants, and
+the check again passed at its bars, with 27 of 30 caught over all modules
+and 14 of 20 in control logic. Three control survivors sat in the new logic
+of the link ingress, each on a link that the bench never drove into its
+case. The lost-EOW case ran on link 3 only and the EOW ahead case on link 2,
+so link 0 never kept an EOW for a later window (108). The only timeout with
+an idle link was on link 3, so the timeout alone never had to open the clock
+gate of link 2 (92). Both cases of the ``links`` run now go through every
+link in turn, the second as a new case in which a link misses its EOW and
+sends nothing until after the forced close.
+
+Mutant 107 forces a boundary on link 1 in the cycle of its own EOW word, as
+109 did before it. It was missed because the edge of the timeout moved by
+one cycle with the window number, since an EOW word now counts as delivered
+when it is compared at the head of the skid register. A short Icarus
+simulation of the frozen RTL with a ``TIMEOUT`` of 40 closed the window normally for a fourth
+EOW word 43 cycles after the first. One offered a cycle later was held off
+and arrived late in the next window, with two link errors. The
+specification (section 7.2) gave ``TIMEOUT + 2`` and now gives
+``TIMEOUT + 3``, and the ``hazards`` run places the fourth EOW word
+``TIMEOUT + 1`` to ``TIMEOUT + 3`` cycles after the first on each link.
+
+The new cases report these lines when a mutant is set:
+
+.. code-block:: text
+
+   92   ERROR cycle 12598: forced close 196 cycles after the first EOW, TIMEOUT 100
+   107  ERROR cycle 8136: link0_ready high after its EOW of window 28
+   108  ERROR cycle 1511: link0_ready high after its EOW of window 3
+
+The survivors of the redrawn check before and after are listed below.
+
+.. list-table:: Link ingress survivors of the redrawn check
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Before
+     - M3
+     - Caught by
+   * - 92
+     - link 2 not woken by a forced EOW
+     - survived
+     - caught
+     - ``links``, EOW missing on an idle link
+   * - 107
+     - link 1 forces a boundary in the cycle of its own EOW word
+     - survived
+     - caught
+     - ``hazards``, fourth EOW word in the cycle of the timeout
+   * - 108
+     - link 0 releases a kept EOW at the next close
+     - survived
+     - caught
+     - ``links``, lost EOW on every link
+
+The run (M3) was ``signoff run signoff/tsf.toml --only
+design,bench,mutants`` on the frozen RTL, with the same draw. It took
+58 min on four cores and ended:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 3216 s
+   PASS  mutants      2 of 2 items passed, 3394 s
+   SIGNOFF PARTIAL tsf (not signed off): 3 passed; not run: lock, coverage, ...
+
+The figures before and after are listed below.
+
+.. list-table:: Mutant figures before and after M3
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - M3
+   * - Mutants caught, all modules (bar 85 %)
+     - 27 of 30, 90.0 %
+     - 27 of 30, 90.0 %
+   * - Mutants caught, control logic (bar 70 %)
+     - 14 of 20, 70.0 %
+     - 17 of 20, 85.0 %
+
+M3 also gave a latency of 21 cycles and a pair rate of 99.98 %. Survivors
+6, 13 and 15 (all modules) and 97, 104 and 106 (control) were left as they
+stand. Coverage, the lock check and the gate-level runs were not part of
+M3.

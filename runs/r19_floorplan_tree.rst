@@ -86,3 +86,68 @@ converters' names include the live table, which the control registers
 load. Six of the window sequencer's registers lie south of row B beside
 the root gates of the channel. The check runs outside CI and the item
 stands in ``signoff/pending``.
+
+Clock tree of the refrozen RTL
+------------------------------
+
+The RTL of commit 4c87c40 put the links, the sequencer events, the control
+registers and the counters behind gates of their own below the root. On
+the tree script above (C13) the registers came out between 1.22 and
+4.25 ns at slow, and the target of the balancing, the latency that 98 %
+of the registers reach, rose to 4.06 ns. The latest register was a
+window-end pointer of queue bank 2:
+
+.. code-block:: text
+
+   1.11 ^ u_gate_queue.u_gate/GCLK (sg13g2_slgcp_1)
+   2.76 ^ _59201_/GCLK (sg13g2_slgcp_1)
+   2.98 ^ clkbuf_0__28399_/X (sg13g2_buf_8)
+   ...  five more levels
+   4.25 ^ clkbuf_leaf_48__28399_/X (sg13g2_buf_8)
+
+Synthesis gives one leaf gate to each enable, and one enable serves the
+window-end pointers of all eight queue banks, so that gate drove a tree of
+six levels across the strip. Moving the RTL's lower gates to the root
+alone (C14) changed nothing (4.30 ns). Cloning each leaf gate whose
+registers span more than a set stretch of the strip did:
+
+.. list-table:: Leaf gate clones, slow corner, fitted wire model
+   :header-rows: 1
+
+   * - Run
+     - Clone stretch
+     - Clones
+     - Registers (ns)
+     - Balancing target (ns)
+     - Setup after repair (ns)
+   * - C13
+     - none
+     - 0
+     - 1.22 to 4.25
+     - 4.06
+     - -0.61
+   * - C15
+     - 400 um
+     - 36
+     - 1.29 to 3.55
+     - 3.22
+     - -0.67
+   * - C16
+     - 250 um
+     - 63
+     - 1.29 to 3.33
+     - 3.25
+     - -0.39
+
+C16 went on. The global route stage also splits the seven clock nets that
+the tree builder left with more than 8 loads, and frees the test pins while
+it repairs slew, because the scan enable net reached the root gates'
+enable registers, which the tree stage had moved, with a 3.0 ns slew
+(SO4). G9 had failed on antenna diodes that the repair put inside the west
+block's fence; the fence is now removed once placement is done.
+
+SO4 was a partial sign-off run (parasitics, slack, clocks, electrical and
+corners) on F6, the final stage of the rehearsal P12 to E2 on the RTL of
+the first freeze. Its setup at slow read -0.41 ns where the flow's own
+extraction of the same database read -0.14 ns, so the ECO now repairs to a
+setup margin of 0.30 ns.

@@ -46,3 +46,24 @@ P11,placement,0.11,0.00,-0.33,,,1850570,fitted wire model and design rules; cros
 C9,clock tree,,,,,,,P11 with the gap buffer as a sink of the near tree: insertion 4.36 ns at slow on the fitted model; 938 leaf pads (R19)
 C10,clock tree,-0.10,-0.10,0.09,,,1902094,P11 split at the gap into one tree a side; leaf window 0.30 ns: registers 2.66 to 3.18 ns at slow; 111 leaf pads (R19)
 G7,global route (stopped),,,,,,,C10: stopped after 18 rounds of overflow removal; floorplan changed (R19)
+P12,placement,0.13,0.00,,0,,1848687,row B at 461 um; west block fenced; crossing held at the gap: merge 98.0 % of registers in the channel; queue banks 73.5 % (R19)
+C11,clock tree,-0.00,-0.00,0.09,,,1906833,P12 split at the gap: registers up to 3.25 ns at slow on the fitted model (R19)
+G8,global route,-0.02,-0.06,0.07,0,,1927165,C11 routed globally: register clock arrivals 2.66 to 3.35 ns on the routed estimate (R19)
+R4,detailed route,,,,0,0,,G8 routed on 6 threads: no router violation; 17 antenna nets cleared in one round of diodes (R19)
+E2,ECO on the routed database,-0.05,,-0.04,,0,,R4 extracted in a session of its own: 48 cells added (36 for hold) and 97 nets rerouted; no router violation and no DRT-1010 (R19)
+P13,placement,0.17,0.00,,,,1855355,RTL of commit 4c87c40 (window number and new gates); channel density 59.6 % (R19)
+G9,global route (failed),,,,,,,DPL-0036 on antenna diodes inside the west block's fence; the fence is now removed after placement (R19)
+C12,clock tree (superseded),,,,,,,P13 on the first tree script of this RTL; rebuilt as C13 once the fence was removed after placement (R19)
+C13,clock tree,-0.61,,0.09,,,,P13: registers 1.22 to 4.25 ns at slow; one leaf gate drove the window-end pointers of all eight queue banks through six levels (R19)
+G10,global route (stopped),-0.65,-9.00,0.05,0,,,C13 routed globally; stopped for the leaf gate clones (R19)
+C14,clock tree (stopped),,,,,,,C13 with the RTL's lower gates moved to the root: registers up to 4.30 ns; no gain (R19)
+C15,clock tree,,,,,,,C14 with leaf gates cloned over 400 um stretches (36 clones): registers 1.29 to 3.55 ns; target 3.22 ns (R19)
+C16,clock tree,-0.39,,0.09,,,1933497,C15 with clones over 250 um stretches (63 clones): registers 1.29 to 3.33 ns at slow; setup on reset recovery paths (R19)
+M2,mutants,,,,,,,RTL of commit 4c87c40: 27 of 30 and 14 of 20; three new control survivors in the window-number logic of the link ingress (R17)
+G11,global route,-0.44,-3.83,0.03,0,,,C16 with seven clock nets split for fanout and scan_en repaired: register clock arrivals 2.84 to 3.90 ns on the routed estimate (R19)
+SO4,sign-off (partial),-0.41,,0.006,,,,parasitics; slack; clocks; electrical and corners on F6 (rehearsal on the first freeze's RTL): 80 slew misses led by the scan enable; 3 clock nets with fanout 16; clock slew 446 ps at typical (R19)
+F6,final,-0.14,-0.14,0.05,,,,E2 extracted by the flow: setup -0.14 ns against -0.41 ns in SO4 (R19)
+R5,detailed route,,,,0,0,,G11 routed on 8 threads: no router violation; 15 antenna nets cleared by diodes (R20)
+E3,ECO on the routed database,-0.35,,-0.05,,0,,R5 extracted in a session of its own: 224 cells added (222 for hold); 579 nets rerouted; no router violation and no antenna net (R20)
+F7,final,-0.33,-5.60,0.06,,,1958904,E3 extracted by the flow: worst setup on the core reset's recovery through a chain of eight weak repair buffers (R20)
+M3,mutants,,,,,,,bench cases for the M2 survivors 92; 107 and 108 in the window-number logic: 27 of 30 and 17 of 20 on the RTL of commit 4c87c40 (R17)

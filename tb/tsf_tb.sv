@@ -1222,9 +1222,9 @@ module tsf_tb;
         $display("longest wait of a link on a shared queue bank: %0d cycles", longest);
     endtask
 
-    // The fourth EOW word one cycle before the timeout expires and in its
-    // cycle, then wrong-link words on the late link through a forced close.
-    // Each link is the late one in turn.
+    // The fourth EOW word two cycles and one cycle before the timeout
+    // expires and in its cycle, then wrong-link words on the late link
+    // through a forced close. Each link is the late one in turn.
     task automatic timeout_edges(input int limit);
         window_stimulus stimulus;
         int             eow_gap [4];
@@ -1234,7 +1234,7 @@ module tsf_tb;
 
         cfg_write(REG_TIMEOUT, limit);
         for (int late = 0; late < 4; late++) begin
-            for (int extra = 1; extra <= 2; extra++) begin
+            for (int extra = 1; extra <= 3; extra++) begin
                 wait_quiet(16);
                 stimulus = new();
                 eow_gap = '{0, 0, 0, 0};
@@ -2040,9 +2040,10 @@ module tsf_tb;
         check_counters(what);
     endtask
 
-    // Link 3 loses the EOW of window n, and its EOW n+1 closes window n
-    task automatic case_lost_eow();
+    // The link loses the EOW of window n, and its EOW n+1 closes window n
+    task automatic case_lost_eow(input int link);
         tsf_link_streams streams;
+        bit              drop [4];
         int              first;
         int              errors;
         wait_quiet(16);
@@ -2050,10 +2051,12 @@ module tsf_tb;
         first   = windows.size();
         errors  = expected_counter[CNT_LINK_ERRORS];
         for (int n = 0; n < 4; n++) begin
-            send_window(streams, make_link_dependent(3), first + n, '{0, 0, 0, n == 0});
+            drop       = '{0, 0, 0, 0};
+            drop[link] = (n == 0);
+            send_window(streams, make_link_dependent(link), first + n, drop);
         end
         submit_streams(streams, 0);
-        check_realigned("lost EOW", errors, 1);
+        check_realigned($sformatf("lost EOW on link %0d", link), errors, 1);
     endtask
 
     // The timeout closes window n, then link 3 sends the rest of window n
@@ -2080,6 +2083,25 @@ module tsf_tb;
         for (int n = 2; n < 4; n++) send_window(streams, make_link_dependent(3), first + n);
         submit_streams(streams, 1500);
         check_realigned("late EOW", errors, 2);
+        cfg_write(REG_TIMEOUT, 32'h1000);
+    endtask
+
+    // The link misses its EOW and sends nothing until the next window, so
+    // only the timeout can end its part of the window.
+    task automatic case_missing_eow(input int link);
+        bit skip [4];
+        int index;
+        int errors;
+        cfg_write(REG_TIMEOUT, 100);
+        wait_quiet(16);
+        errors     = expected_counter[CNT_LINK_ERRORS];
+        skip       = '{0, 0, 0, 0};
+        skip[link] = 1'b1;
+        index      = submit(make_link_dependent(link), '{0, 0, 0, 0}, skip);
+        while (windows[index].eows_seen < 3 || !links_idle()) @(negedge clk);
+        wait_cycles(100 + 60);
+        void'(submit(make_link_dependent(link)));
+        check_realigned($sformatf("missing EOW on link %0d", link), errors, 1);
         cfg_write(REG_TIMEOUT, 32'h1000);
     endtask
 
@@ -2111,8 +2133,13 @@ module tsf_tb;
         submit_streams(streams, 0);
         check_realigned("numbered EOWs", 0, 0);
 
-        if (links_case == "all" || links_case == "lost") case_lost_eow();
+        for (int k = 0; k < 4; k++) begin
+            if (links_case == "all" || links_case == "lost") case_lost_eow(k);
+        end
         if (links_case == "all" || links_case == "late") case_late_eow();
+        for (int k = 0; k < 4; k++) begin
+            if (links_case == "all" || links_case == "missing") case_missing_eow(k);
+        end
         if (links_case == "all" || links_case == "ahead") case_eow_ahead();
         void'(submit(make_occupancy(WIRES, 2, 1)));
         finish_checks(400);

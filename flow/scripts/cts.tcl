@@ -5,6 +5,16 @@
 
 read_db $::env(BUILD_DIR)/place.odb
 source flow/scripts/load.tcl
+
+# The west block's fence has served global placement and is removed here,
+# because the antenna repair legalizes its diodes without regard to groups
+# and failed on diodes inside the fence (run G9).
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 read_flow_constraints
 read_wire_model
 set_dont_use $::env(DONT_USE)
@@ -107,13 +117,27 @@ if {[llength $root_gates] != 6} {
     error "found [llength $root_gates] root clock gates on the clock root, expected 6"
 }
 
+# The RTL's other gates on the root net (links, sequencer events, control
+# registers, counters) join the root gates at the gap. Left on the ungated
+# branch, each sat behind a tree of its own that spanned the strip, and
+# the registers behind them came out at 4.25 ns (run C13).
+set lower_gates {}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $inst in $root_gates} continue
+    lappend lower_gates $inst
+}
+set lower_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $lower_gates]
+puts "Gates of the RTL below the root moved to the root: [llength $lower_gates]"
+set root_gates [concat $root_gates $lower_gates]
+
 # Registers on the ungated clock get two branches at the root, one for
 # each side of queue row B, so that no branch crosses the row again.
 set south_loads {}
 set north_loads {}
 foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[string match "u_gate_*.u_gate" [$inst getName]]} continue
+    if {$inst in $root_gates} continue
     if {[microns [lindex [$inst getLocation] 1]] < $centre_y} {
         lappend south_loads $pin
     } else {
@@ -155,7 +179,9 @@ foreach gate $root_gates {
         [$gate getGroup] removeInst $gate
     }
     place_inst -name [$gate getName] -location [list $x $y] -status PLACED
-    regexp {^u_gate_([a-z]+)} [$gate getName] -> region
+    if {![regexp {^u_gate_([a-z]+)} [$gate getName] -> region]} {
+        set region gate
+    }
     set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) \
         -net [[[$gate findITerm GCLK] getNet] getName] \
         -location [list [expr {$x + 6.0}] $y] -buffer_name clk_$region -net_name clk_${region}_net]
@@ -218,6 +244,72 @@ detailed_placement
 foreach inst [concat $trunk $root_gates $split_buffers $branch_buffers] {
     $inst setPlacementStatus FIRM
 }
+
+# --------------------------------------------------------------------------
+# Leaf gate clones
+# --------------------------------------------------------------------------
+# Synthesis gives one leaf gate to each enable, however many registers it
+# has, and one gate drove the window-end pointers of all eight queue banks
+# through six levels of tree (run C13). A leaf gate whose registers span
+# more than the clone span is cloned, one clone for each stretch of that
+# width along the strip, so that each clone's tree stays short. A clone
+# takes the gate's clock, enable and test enable.
+set clone_span [expr {int($::env(CTS_CLONE_SPAN) * $dbu)}]
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set cloned 0
+set leaf_gates {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $gate_master || $inst in $root_gates} continue
+    lappend leaf_gates $inst
+}
+foreach gate $leaf_gates {
+    set out_net [[$gate findITerm GCLK] getNet]
+    if {$out_net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+        }
+    }
+    if {[llength $loads] < 2} continue
+    set loads [lsort -integer -index 0 $loads]
+    set west [lindex $loads 0 0]
+    if {[lindex $loads end 0] - $west <= $clone_span} continue
+    set groups [dict create]
+    foreach entry $loads {
+        dict lappend groups [expr {([lindex $entry 0] - $west) / $clone_span}] [lindex $entry 1]
+    }
+    set first 1
+    dict for {index iterms} $groups {
+        if {$first} {
+            set first 0
+            continue
+        }
+        set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
+        foreach pin {CLK GATE SCE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$out_net getName]_clone$index"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+        $clone setPlacementStatus PLACED
+        incr cloned
+    }
+}
+puts "Leaf gates cloned: $cloned clones"
+connect_supplies
+join_fences
+detailed_placement
 
 # --------------------------------------------------------------------------
 # Trees below the root

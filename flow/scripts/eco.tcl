@@ -35,7 +35,10 @@ remove_fillers
 set before [placements]
 
 global_route -start_incremental
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable

@@ -36,6 +36,49 @@ if {$::env(CLOCK_NDR) eq "none"} {
 }
 
 # --------------------------------------------------------------------------
+# Clock fanout
+# --------------------------------------------------------------------------
+# The tree builder leaves a few buffers above the root of a subtree with
+# up to 16 loads, and the kit's fanout limit of 8 holds on clock nets. The
+# far half of such a net's loads gets a buffer of its own at their centre.
+set dbu [$block getDefUnits]
+set split 0
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets $net
+    }
+}
+foreach net $clock_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 0 $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach entry $far {
+        set iterm [lindex $entry 1]
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set count [llength $far]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins \
+        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+        -buffer_name clk_split -net_name clk_split_net
+    incr split
+}
+puts "Clock nets split for fanout: $split"
+detailed_placement
+
+# --------------------------------------------------------------------------
 # Global route
 # --------------------------------------------------------------------------
 # Without -allow_congestion the router stops on overflow, so detailed
@@ -52,7 +95,10 @@ global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 # the nets that moved.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
 repair_design -slew_margin 30 -cap_margin 30
+set_case_analysis 0 $test_pins
 global_route -start_incremental
 join_fences
 detailed_placement
