@@ -269,12 +269,12 @@ Metal1      horizontal  0.44 um    every standard-cell row          full core wi
 5.2 Current and IR drop
 -----------------------
 
-Sign-off run SO3 gave a static drop of 0.279 % (3.35 mV) of 1.2 V at the
-full-occupancy workload's power of 34.53 mW (typical corner). Static drop
-is linear in the current, so at 1.25 times that power (43.16 mW, 36.0 mA a
-rail) the drop is 0.349 % (4.19 mV), scaled from SO3 and not analysed. The
-limit is 2 % at that power. The chip's network up to the taps adds its own
-drop to the block's, so its share of the limit is at most 1.65 %.
+Sign-off run SO5 gave a static drop of 0.225 % on ``VDD`` (2.7 mV) and
+0.173 % on ``VSS`` at the full-occupancy workload's power of 26.67 mW
+(typical corner). Static drop is linear in the current, so at 1.25 times
+that power the drop is 0.28 % on ``VDD``, scaled from SO5 and not analysed.
+The limit is 2 % at that power. The chip's network up to the taps adds its
+own drop to the block's, so its share of the limit is at most 1.72 %.
 
 The standard cells draw 25.36 mW at full load (typical corner, run F7,
 ``make power-report``). The idle run draws 11.2 % of that and the

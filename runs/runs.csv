@@ -67,3 +67,5 @@ R5,detailed route,,,,0,0,,G11 routed on 8 threads: no router violation; 15 anten
 E3,ECO on the routed database,-0.35,,-0.05,,0,,R5 extracted in a session of its own: 224 cells added (222 for hold); 579 nets rerouted; no router violation and no antenna net (R20)
 F7,final,-0.33,-5.60,0.06,,,1958904,E3 extracted by the flow: worst setup on the core reset's recovery through a chain of eight weak repair buffers (R20)
 M3,mutants,,,,,,,bench cases for the M2 survivors 92; 107 and 108 in the window-number logic: 27 of 30 and 17 of 20 on the RTL of commit 4c87c40 (R17)
+H2,hand-off,,,,,,,make handoff; handoff-check and handoff-check-bad on F7: every view read back; truncated LEF and broken Liberty fail (R20)
+SO5,sign-off (whole),-0.50,-13.26,0.018,,0,958690,signoff run -D flow=build/tsf3 --record on F7: 26 passed; open: slack; clocks; electrical; 73 min (R20)
