@@ -21,7 +21,7 @@ clock gating that idle power needed (R16). The outline of 3,689.76 x
 (specification, section 16). The figures below come from the flow of the
 commit that carries this README: placement P13, clock tree C16, global route
 G11, detailed route R5, ECO E3 and final stage F7 (records R16
-to R19), and the whole sign-off run SO5, unless a row names another run.
+to R20), and the whole sign-off run SO5, unless a row names another run.
 
 The targets against the measured results are listed below.
 
