@@ -471,1470 +471,365 @@ module tsf_tb;
     end
 
     // ======================================================================
-    // Control host
+    // Sequences
     // ======================================================================
 
-    task automatic cfg_transfer(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
-                                output logic [31:0] rdata, output bit done);
-        int waited;
-        done  = 1'b0;
-        rdata = '0;
-        cfg_abort = 1'b0;
-        // Inputs change 1 ns after the falling edge, so the monitor samples them settled
-        @(negedge cfg_clk);
-        #1;
-        cfg_req   = 1'b1;
-        cfg_we    = we;
-        cfg_addr  = addr;
-        cfg_wdata = we ? wdata : random32();
-        cfg_transfer_open      = 1'b1;
-        core_reset_in_transfer = !rst_n;
-        if (we && addr == REG_CONTROL && wdata[0]) run_requested = 1'b1;
+    // The sequences are methods of a class, which Verilator compiles once
+    // each. Module tasks would be copied into every caller, and the copies
+    // made one process of about a million lines.
+    class bench_sequences;
 
-        waited = 0;
-        forever begin
+        // ==================================================================
+        // Control host
+        // ==================================================================
+
+        task cfg_transfer(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output bit done);
+            int waited;
+            done  = 1'b0;
+            rdata = '0;
+            cfg_abort = 1'b0;
+            // Inputs change 1 ns after the falling edge, so the monitor samples them settled
             @(negedge cfg_clk);
+            #1;
+            cfg_req   = 1'b1;
+            cfg_we    = we;
+            cfg_addr  = addr;
+            cfg_wdata = we ? wdata : random32();
+            cfg_transfer_open      = 1'b1;
+            core_reset_in_transfer = !rst_n;
+            if (we && addr == REG_CONTROL && wdata[0]) run_requested = 1'b1;
+
+            waited = 0;
+            forever begin
+                @(negedge cfg_clk);
+                if (cfg_abort) return;
+                if (cfg_ack === 1'b1) break;
+                if (rst_n) waited++;
+                if (waited > 100) fatal($sformatf("no cfg_ack for address %h", addr));
+            end
+            rdata = cfg_rdata;
+            #1;
             if (cfg_abort) return;
-            if (cfg_ack === 1'b1) break;
-            if (rst_n) waited++;
-            if (waited > 100) fatal($sformatf("no cfg_ack for address %h", addr));
-        end
-        rdata = cfg_rdata;
-        #1;
-        if (cfg_abort) return;
-        cfg_req   = 1'b0;
-        cfg_we    = random32() % 2;
-        cfg_addr  = random32();
-        cfg_wdata = random32();
+            cfg_req   = 1'b0;
+            cfg_we    = random32() % 2;
+            cfg_addr  = random32();
+            cfg_wdata = random32();
 
-        waited = 0;
-        forever begin
-            @(negedge cfg_clk);
-            if (cfg_abort) return;
-            if (cfg_ack === 1'b0) break;
-            if (rst_n) waited++;
-            if (waited > 100) fatal($sformatf("cfg_ack held for address %h", addr));
-        end
-        done = 1'b1;
-    endtask
-
-    task automatic cfg_write(input logic [11:0] addr, input logic [31:0] wdata);
-        logic [31:0] rdata;
-        bit          done;
-        cfg_transfer(1'b1, addr, wdata, rdata, done);
-        if (addr == REG_THRESHOLD) shadow.threshold = wdata[9:0];
-        if (addr >= REG_TABLE && addr < REG_TABLE + 16) begin
-            shadow.base[addr - REG_TABLE]  = wdata[9:0];
-            shadow.slope[addr - REG_TABLE] = wdata[23:16];
-        end
-        if (addr >= REG_COUNTERS && addr < REG_COUNTERS + 8) expected_counter[addr - REG_COUNTERS] = 0;
-        if (addr == REG_CONTROL) run_bit = wdata[0];
-        if (addr == REG_TIMEOUT) timeout_value = int'(wdata[15:0]);
-    endtask
-
-    task automatic cfg_read(input logic [11:0] addr, output logic [31:0] rdata);
-        bit done;
-        cfg_transfer(1'b0, addr, '0, rdata, done);
-    endtask
-
-    task automatic cfg_expect(input logic [11:0] addr, input logic [31:0] value, input string what);
-        logic [31:0] rdata;
-        cfg_read(addr, rdata);
-        if (rdata !== value) error($sformatf("%s: address %h read %h, expected %h", what, addr, rdata, value));
-    endtask
-
-    // The copy takes effect at the open of window first_window
-    task automatic commit(input int first_window);
-        cfg_write(REG_CONTROL, {30'h0, 1'b1, run_bit});
-        setting_value.push_back(shadow);
-        setting_from.push_back(first_window);
-    endtask
-
-    function automatic settings_t settings_for(int index);
-        settings_t chosen;
-        chosen = setting_value[0];
-        foreach (setting_from[i]) begin
-            if (setting_from[i] <= index) chosen = setting_value[i];
-        end
-        return chosen;
-    endfunction
-
-    task automatic check_counters(input string what);
-        logic [31:0] rdata;
-        for (int c = 0; c < 8; c++) begin
-            cfg_read(REG_COUNTERS + 12'(c), rdata);
-            if (rdata !== 32'(expected_counter[c] % 65536)) begin
-                error($sformatf("%s: counter %h read %0d, expected %0d", what, REG_COUNTERS + 12'(c), rdata,
-                                expected_counter[c] % 65536));
+            waited = 0;
+            forever begin
+                @(negedge cfg_clk);
+                if (cfg_abort) return;
+                if (cfg_ack === 1'b0) break;
+                if (rst_n) waited++;
+                if (waited > 100) fatal($sformatf("cfg_ack held for address %h", addr));
             end
-        end
-    endtask
+            done = 1'b1;
+        endtask
 
-    // ======================================================================
-    // Resets
-    // ======================================================================
-
-    function automatic void flush_core();
-        for (int k = 0; k < 4; k++) begin
-            link_queue[k].delete();
-            link_busy[k]   = 1'b0;
-            link_wait[k]   = 0;
-            held_window[k] = -1;
-            held_through[k] = -1;
-            ready_low_cycles[k] = 0;
-        end
-        close_pending = 1'b0;
-        expected.delete();
-        windows.delete();
-        last_accepted_window = -1;
-        for (int c = 0; c < 8; c++) expected_counter[c] = 0;
-        seg_hold_pending = 1'b0;
-        run_requested    = 1'b0;
-        run_bit          = 1'b0;
-        run_stopped      = 1'b0;
-        timeout_value    = 32'h1000;
-        shadow = reset_settings();
-        setting_value.delete();
-        setting_from.delete();
-        setting_value.push_back(shadow);
-        setting_from.push_back(0);
-    endfunction
-
-    task automatic assert_core_reset();
-        rst_n = 1'b0;
-        flush_core();
-    endtask
-
-    task automatic release_core_reset();
-        rst_n = 1'b1;
-    endtask
-
-    task automatic core_reset_pulse(input int cycles);
-        @(posedge clk);
-        #0.5;
-        assert_core_reset();
-        repeat (cycles) @(posedge clk);
-        #0.5;
-        release_core_reset();
-    endtask
-
-    task automatic assert_cfg_reset();
-        cfg_rst_n = 1'b0;
-        cfg_abort = 1'b1;
-        cfg_req   = 1'b0;
-        cfg_transfer_open = 1'b0;
-    endtask
-
-    task automatic release_cfg_reset();
-        cfg_rst_n = 1'b1;
-        cfg_release_cycle = cfg_cycle;
-    endtask
-
-    task automatic cfg_reset_pulse(input int cycles);
-        @(posedge cfg_clk);
-        #0.5;
-        assert_cfg_reset();
-        repeat (cycles) @(posedge cfg_clk);
-        #0.5;
-        release_cfg_reset();
-    endtask
-
-    // Both resets start together and each ends after its own cycles
-    task automatic power_on(input int core_cycles, input int cfg_cycles);
-        flush_core();
-        fork
-            begin
-                repeat (core_cycles) @(posedge clk);
-                #0.5;
-                release_core_reset();
+        task cfg_write(input logic [11:0] addr, input logic [31:0] wdata);
+            logic [31:0] rdata;
+            bit          done;
+            cfg_transfer(1'b1, addr, wdata, rdata, done);
+            if (addr == REG_THRESHOLD) shadow.threshold = wdata[9:0];
+            if (addr >= REG_TABLE && addr < REG_TABLE + 16) begin
+                shadow.base[addr - REG_TABLE]  = wdata[9:0];
+                shadow.slope[addr - REG_TABLE] = wdata[23:16];
             end
-            begin
-                repeat (cfg_cycles) @(posedge cfg_clk);
-                #0.5;
-                release_cfg_reset();
+            if (addr >= REG_COUNTERS && addr < REG_COUNTERS + 8) expected_counter[addr - REG_COUNTERS] = 0;
+            if (addr == REG_CONTROL) run_bit = wdata[0];
+            if (addr == REG_TIMEOUT) timeout_value = int'(wdata[15:0]);
+        endtask
+
+        task cfg_read(input logic [11:0] addr, output logic [31:0] rdata);
+            bit done;
+            cfg_transfer(1'b0, addr, '0, rdata, done);
+        endtask
+
+        task cfg_expect(input logic [11:0] addr, input logic [31:0] value, input string what);
+            logic [31:0] rdata;
+            cfg_read(addr, rdata);
+            if (rdata !== value) error($sformatf("%s: address %h read %h, expected %h", what, addr, rdata, value));
+        endtask
+
+        // The copy takes effect at the open of window first_window
+        task commit(input int first_window);
+            cfg_write(REG_CONTROL, {30'h0, 1'b1, run_bit});
+            setting_value.push_back(shadow);
+            setting_from.push_back(first_window);
+        endtask
+
+        function settings_t settings_for(int index);
+            settings_t chosen;
+            chosen = setting_value[0];
+            foreach (setting_from[i]) begin
+                if (setting_from[i] <= index) chosen = setting_value[i];
             end
-        join
-    endtask
+            return chosen;
+        endfunction
 
-    task automatic wait_cycles(input int count);
-        repeat (count) @(negedge clk);
-    endtask
-
-    task automatic wait_clear_done();
-        while (cycle - release_cycle < VOTE_CLEAR + 8) @(negedge clk);
-    endtask
-
-    // ======================================================================
-    // Stimulus
-    // ======================================================================
-
-    function automatic logic [31:0] cluster_word(int wire_number, int drift_time);
-        logic [31:0] word;
-        word        = random32();
-        word[31]    = 1'b0;
-        word[30:25] = 6'(wire_number);
-        word[24:13] = 12'(drift_time);
-        return word;
-    endfunction
-
-    function automatic void add_cluster(window_stimulus stimulus, int wire_number, int drift_time, int gap = 0);
-        stimulus.words[layer_of(wire_number)].push_back(cluster_word(wire_number, drift_time));
-        stimulus.gaps[layer_of(wire_number)].push_back(gap);
-    endfunction
-
-    // Clusters of every listed wire, wires of one layer interleaved at random
-    function automatic window_stimulus make_hits(int wires [$], int min_clusters, int max_clusters,
-                                                 int max_time, int centres [$], int slopes [$], int gap_max);
-        window_stimulus stimulus;
-        int             times  [WIRES][$];
-        int             first  [WIRES];
-        int             open_wires [$];
-        int             offset;
-        int             pick;
-        int             w;
-        stimulus = new();
-        for (int i = 0; i < WIRES; i++) first[i] = -1;
-
-        // Track clusters come first on their wires
-        foreach (centres[t]) begin
-            foreach (wires[i]) begin
-                w      = wires[i];
-                offset = track_offset(centres[t], slopes[t], w);
-                if (offset <= 700 && (first[w] < 0 || 4 * offset < first[w])) first[w] = 4 * offset;
-            end
-        end
-
-        foreach (wires[i]) begin
-            int count;
-            int low;
-            w     = wires[i];
-            count = random_range(min_clusters, max_clusters);
-            low   = (first[w] >= 0) ? first[w] : 0;
-            for (int c = 0; c < count; c++) times[w].push_back(random_range(low, max_time));
-            times[w].sort();
-            if (first[w] >= 0) times[w][0] = first[w];
-        end
-
-        for (int k = 0; k < 4; k++) begin
-            open_wires.delete();
-            foreach (wires[i]) begin
-                if (layer_of(wires[i]) == k) open_wires.push_back(wires[i]);
-            end
-            while (open_wires.size() > 0) begin
-                pick = random_range(0, open_wires.size() - 1);
-                w    = open_wires[pick];
-                add_cluster(stimulus, w, times[w].pop_front(), random_range(0, gap_max));
-                if (times[w].size() == 0) open_wires.delete(pick);
-            end
-        end
-        return stimulus;
-    endfunction
-
-    // Horizontal distance from a wire to a straight track
-    function automatic int track_offset(int centre, int slope, int w);
-        int offset;
-        offset = centre + ((slope * (2 * layer_of(w) - 3)) >>> 1) - wire_x(w);
-        return (offset < 0) ? -offset : offset;
-    endfunction
-
-    // Wires nearest the tracks first (two a layer), then others at random
-    function automatic window_stimulus make_occupancy(int wire_count, int tracks, int gap_max,
-                                                      int min_clusters = 2, int max_clusters = 4);
-        int  centres [$];
-        int  slopes  [$];
-        int  chosen  [$];
-        int  pool    [$];
-        bit  taken   [WIRES];
-        int  nearest;
-        int  pick;
-        for (int w = 0; w < WIRES; w++) taken[w] = 1'b0;
-        for (int t = 0; t < tracks; t++) begin
-            centres.push_back(random_range(1500, 15000));
-            slopes.push_back(random_range(-1200, 1200));
-            for (int layer = 0; layer < 4; layer++) begin
-                for (int n = 0; n < 2; n++) begin
-                    nearest = -1;
-                    for (int w = 16 * layer; w < 16 * layer + 16; w++) begin
-                        if (taken[w]) continue;
-                        if (nearest < 0 || track_offset(centres[t], slopes[t], w) <
-                                           track_offset(centres[t], slopes[t], nearest)) nearest = w;
-                    end
-                    if (chosen.size() < wire_count) begin
-                        chosen.push_back(nearest);
-                        taken[nearest] = 1'b1;
-                    end
+        task check_counters(input string what);
+            logic [31:0] rdata;
+            for (int c = 0; c < 8; c++) begin
+                cfg_read(REG_COUNTERS + 12'(c), rdata);
+                if (rdata !== 32'(expected_counter[c] % 65536)) begin
+                    error($sformatf("%s: counter %h read %0d, expected %0d", what, REG_COUNTERS + 12'(c), rdata,
+                                    expected_counter[c] % 65536));
                 end
             end
-        end
-        for (int w = 0; w < WIRES; w++) begin
-            if (!taken[w]) pool.push_back(w);
-        end
-        while (chosen.size() < wire_count) begin
-            pick = random_range(0, pool.size() - 1);
-            chosen.push_back(pool[pick]);
-            pool.delete(pick);
-        end
-        return make_hits(chosen, min_clusters, max_clusters, 2800, centres, slopes, gap_max);
-    endfunction
+        endtask
 
-    // One hit pair with the reset table (distance = time / 4)
-    function automatic window_stimulus make_pair(int wire_a, int wire_b, int radius_a, int radius_b);
-        window_stimulus stimulus;
-        stimulus = new();
-        add_cluster(stimulus, wire_a, 4 * radius_a);
-        add_cluster(stimulus, wire_b, 4 * radius_b);
-        return stimulus;
-    endfunction
+        // ==================================================================
+        // Resets
+        // ==================================================================
 
-    function automatic int submit(window_stimulus stimulus, int eow_gap [4] = '{0, 0, 0, 0},
-                                  bit skip_eow [4] = '{0, 0, 0, 0}, bit measured = 0, bit full = 0);
-        window_record record;
-        settings_t    settings;
-        logic [31:0]  eow;
-        int           index;
-        index  = windows.size();
-        record = new();
-
-        // Settings go through a variable, because Verilator 5.046 passes zeros
-        // when a function result of a packed struct type is given to new().
-        settings = settings_for(index);
-        record.model         = new(index % 256, settings);
-        record.eows_expected = 0;
-        record.eows_carried  = 0;
-        record.eows_seen     = 0;
-        record.first_eow_cycle = 0;
-        record.close_cycle   = 0;
-        record.latency       = -1;
-        record.measured      = measured;
-        record.full          = full;
-        record.first_seen    = 1'b0;
-        windows.push_back(record);
-
-        for (int k = 0; k < 4; k++) begin
-            foreach (stimulus.words[k][i]) begin
-                record.model.add_word(k, stimulus.words[k][i]);
-                link_queue[k].push_back('{stimulus.words[k][i], 16'(stimulus.gaps[k][i]), 16'(index)});
-            end
-            if (!skip_eow[k]) begin
-                eow      = random32();
-                eow[31]  = 1'b1;
-                eow[7:0] = 8'(index);
-                link_queue[k].push_back('{eow, 16'(eow_gap[k]), 16'(index)});
-                record.eows_expected++;
-            end
-        end
-
-        record.model.evaluate();
-        foreach (record.model.segments[i]) expected.push_back('{record.model.segments[i], 16'(index)});
-        for (int d = 1; d < 4; d++) near_total[d] += record.model.near_votes[d];
-        expected_counter[CNT_WINDOWS]      += 1;
-        expected_counter[CNT_CLUSTERS]     += record.model.clusters;
-        expected_counter[CNT_WRONG_LINK]   += record.model.wrong_link;
-        expected_counter[CNT_QUEUE_FULL]   += record.model.queue_full;
-        expected_counter[CNT_LINK_ERRORS]  += (record.eows_expected < 4) ? 1 : 0;
-        expected_counter[CNT_PAIRS]        += record.model.pairs;
-        expected_counter[CNT_OUT_OF_RANGE] += record.model.out_of_range;
-        expected_counter[CNT_SEGMENTS]     += record.model.segments.size();
-        return index;
-    endfunction
-
-    function automatic int submit_idle();
-        window_stimulus stimulus;
-        stimulus = new();
-        return submit(stimulus);
-    endfunction
-
-    // Results of a stimulus under other settings, for tests that need a difference
-    function automatic bit results_differ(window_stimulus stimulus, settings_t first, settings_t second);
-        tsf_window one;
-        tsf_window two;
-        one = new(0, first);
-        two = new(0, second);
-        for (int k = 0; k < 4; k++) begin
-            foreach (stimulus.words[k][i]) begin
-                one.add_word(k, stimulus.words[k][i]);
-                two.add_word(k, stimulus.words[k][i]);
-            end
-        end
-        one.evaluate();
-        two.evaluate();
-        if (one.segments.size() != two.segments.size()) return 1'b1;
-        foreach (one.segments[i]) begin
-            if (one.segments[i] != two.segments[i]) return 1'b1;
-        end
-        return 1'b0;
-    endfunction
-
-    function automatic bit links_idle();
-        for (int k = 0; k < 4; k++) begin
-            if (link_queue[k].size() > 0 || link_busy[k]) return 1'b0;
-        end
-        return 1'b1;
-    endfunction
-
-    // All words sent, all segments out, then margin for windows without segments
-    task automatic wait_quiet(input int margin);
-        while (!links_idle() || expected.size() > 0) @(negedge clk);
-        wait_cycles(margin);
-    endtask
-
-    // ======================================================================
-    // Radius search
-    // ======================================================================
-
-    // Radii whose four votes are valid and give conflict count C
-    function automatic bit find_radii(int wire_a, int wire_b, int conflict, int tries,
-                                      output int radius_a, output int radius_b);
-        vote_t vote;
-        bit    valid;
-        for (int t = 0; t < tries; t++) begin
-            radius_a = random_range(0, 700);
-            radius_b = (t % 4 == 0) ? radius_a : random_range(0, 700);
-            valid    = 1'b1;
-            for (int lane = 0; lane < 4; lane++) begin
-                vote  = tangent(wire_a, wire_b, radius_a, radius_b, lane);
-                valid = valid && vote.valid;
-            end
-            if (valid && pair_conflicts(wire_a, wire_b, radius_a, radius_b) == conflict) return 1'b1;
-        end
-        return 1'b0;
-    endfunction
-
-    // ======================================================================
-    // Common sequences
-    // ======================================================================
-
-    task automatic start_run(input int core_cycles, input int cfg_cycles, input int threshold);
-        power_on(core_cycles, cfg_cycles);
-        wait_clear_done();
-        cfg_write(REG_THRESHOLD, threshold);
-        commit(0);
-        cfg_write(REG_CONTROL, 32'h1);
-    endtask
-
-    // One-pair windows sent one at a time, so their latency is their own
-    task automatic send_pair_window(input int wire_a, input int wire_b, input int radius_a, input int radius_b);
-        window_stimulus stimulus;
-        int             eow_gap [4];
-        wait_quiet(16);
-        stimulus = make_pair(wire_a, wire_b, radius_a, radius_b);
-        for (int k = 0; k < 4; k++) eow_gap[k] = (stimulus.words[k].size() > 0) ? 0 : 1;
-        void'(submit(stimulus, eow_gap, '{0, 0, 0, 0}, 1'b1));
-    endtask
-
-    function automatic void print_latency();
-        foreach (windows[i]) begin
-            if (windows[i].measured && windows[i].latency > latency_max) latency_max = windows[i].latency;
-        end
-        if (latency_max >= 0) $display("FIGURE latency_cycles %0d", latency_max);
-    endfunction
-
-    task automatic finish_checks(input int margin);
-        wait_quiet(margin);
-        check_counters("end of run");
-        wait_quiet(8);
-        foreach (windows[i]) begin
-            if (windows[i].measured && windows[i].model.segments.size() > 0 && windows[i].latency < 0) begin
-                error($sformatf("window %0d latency not measured", i));
-            end
-        end
-    endtask
-
-    // ======================================================================
-    // Workloads
-    // ======================================================================
-
-    // Activity of the power runs: one window every PERIOD cycles
-    task automatic run_power(input int wire_count, input int window_count);
-        longint start;
-        wait_quiet(16);
-        start = cycle;
-        $display("FIGURE steady_start_ns %0d", longint'($realtime));
-        for (int n = 0; n < window_count; n++) begin
-            while (cycle < start + n * PERIOD) @(negedge clk);
-            if (wire_count == 0) begin
-                void'(submit_idle());
-            end else begin
-                void'(submit(make_occupancy(wire_count, 2, 0), '{0, 0, 0, 0}, '{0, 0, 0, 0}, 0,
-                             wire_count == WIRES));
-            end
-        end
-        while (cycle < start + window_count * PERIOD) @(negedge clk);
-        $display("FIGURE steady_end_ns %0d", longint'($realtime));
-    endtask
-
-    task automatic test_workload();
-        int     radius_a;
-        int     radius_b;
-        real    pairs_sum;
-        real    cycles_sum;
-        int     wire_a [PAIR_COUNT];
-        int     wire_b [PAIR_COUNT];
-        int     p;
-
-        start_run(8, 4, 1);
-        build_pairs(wire_a, wire_b);
-
-        // One-pair windows, C = 0 first
-        for (int c = 0; c < 4; c++) begin
-            for (int n = 0; n < ((c == 0) ? 3 : 1); n++) begin
-                do p = random_range(0, PAIR_COUNT - 1);
-                while (!find_radii(wire_a[p], wire_b[p], c, 4000, radius_a, radius_b));
-                send_pair_window(wire_a[p], wire_b[p], radius_a, radius_b);
-            end
-        end
-        wait_quiet(16);
-        foreach (windows[i]) begin
-            if (windows[i].model.conflicts == 0 && (latency_zero < 0 || windows[i].latency < latency_zero)) begin
-                latency_zero = windows[i].latency;
-            end
-        end
-
-        // Full windows at the realistic threshold
-        cfg_write(REG_THRESHOLD, 6);
-        commit(windows.size() + 1);
-        void'(submit_idle());
-        run_power(WIRES, 12);
-        finish_checks(64);
-
-        pairs_sum  = 0.0;
-        cycles_sum = 0.0;
-        foreach (windows[i]) begin
-            if (!windows[i].full) continue;
-            $display("window %0d: N %0d C %0d T_N %0d segments %0d", i, windows[i].model.pairs,
-                     windows[i].model.conflicts, windows[i].latency, windows[i].model.segments.size());
-            if (windows[i].latency < 0) begin
-                error($sformatf("full window %0d sent no segment to time", i));
-                continue;
-            end
-            if (windows[i].latency >= PERIOD) error($sformatf("full window %0d took %0d cycles", i, windows[i].latency));
-            pairs_sum  += real'(windows[i].model.pairs - 1);
-            cycles_sum += real'(windows[i].latency - latency_zero - windows[i].model.conflicts);
-        end
-        print_latency();
-        $display("T_1 %0d cycles", latency_zero);
-        if (cycles_sum > 0.0) $display("FIGURE pair_rate_pct %0.2f", 100.0 * pairs_sum / cycles_sum);
-    endtask
-
-    task automatic test_power(input int wire_count);
-        start_run(8, 4, 6);
-        run_power(wire_count, 12);
-        finish_checks(wire_count == 0 ? 16 : 600);
-    endtask
-
-    // ======================================================================
-    // Latency
-    // ======================================================================
-
-    task automatic test_latency();
-        int  wire_a [PAIR_COUNT];
-        int  wire_b [PAIR_COUNT];
-        bit  seen [3][8][4];
-        int  radius_a;
-        int  radius_b;
-        int  layer;
-        int  step;
-        int  bank_a;
-        int  cases;
-        bit  found;
-
-        start_run(8, 4, 1);
-        build_pairs(wire_a, wire_b);
-        cases = 0;
-        for (int l = 0; l < 3; l++) begin
-            for (int q = 0; q < 8; q++) begin
-                for (int s = 0; s < 4; s++) seen[l][q][s] = 1'b0;
-            end
-        end
-
-        // Every layer pair, bank of wire a and bank step to wire b
-        for (int p = 0; p < PAIR_COUNT; p++) begin
-            layer  = layer_of(wire_a[p]);
-            bank_a = queue_bank(wire_a[p]);
-            step   = (queue_bank(wire_b[p]) - bank_a + 8) % 8;
-            if (seen[layer][bank_a][step]) continue;
-            for (int c = 0; c < 4; c++) begin
-                found = find_radii(wire_a[p], wire_b[p], c, 20000, radius_a, radius_b);
-                if (!found && p + 1 < PAIR_COUNT) continue;
-                if (!found) begin
-                    error($sformatf("no radii with C %0d for wires %0d and %0d", c, wire_a[p], wire_b[p]));
-                    continue;
-                end
-                send_pair_window(wire_a[p], wire_b[p], radius_a, radius_b);
-                cases++;
-            end
-            seen[layer][bank_a][step] = 1'b1;
-        end
-        finish_checks(16);
-
-        for (int c = 0; c < 4; c++) begin
-            int worst;
-            int count;
-            worst = -1;
-            count = 0;
-            foreach (windows[i]) begin
-                if (windows[i].model.conflicts != c) continue;
-                count++;
-                if (windows[i].latency > worst) worst = windows[i].latency;
-            end
-            $display("C %0d: %0d windows, latency at most %0d", c, count, worst);
-        end
-        print_latency();
-        if (latency_max > 22) error($sformatf("one-pair latency %0d exceeds 22 cycles", latency_max));
-        $display("%0d latency windows", cases);
-
-        // Several radius pairs from one wire pair
-        wire_pair_latency();
-    endtask
-
-    // ======================================================================
-    // Back-pressure
-    // ======================================================================
-
-    task automatic test_backpressure();
-        window_stimulus stimulus;
-        int             eow_gap [4];
-        int             kind;
-
-        start_run(8, 4, 2);
-        seg_ready_percent = 60;
-        seg_stall_max     = 40;
-
-        // Back-to-back windows, so closes wait behind full merges
-        for (int n = 0; n < 14; n++) begin
-            kind = random_range(0, 5);
-            case (kind)
-                0, 1: stimulus = make_occupancy(WIRES, 2, 3);
-                2:    stimulus = make_occupancy(16, 1, 3);
-                3:    stimulus = make_occupancy(random_range(2, 10), 0, 2);
-                4: begin
-                    stimulus = new();
-                    if (n % 2 == 1) stimulus = make_occupancy(WIRES, 1, 2, 1, 2);
-                end
-                default: stimulus = make_occupancy(40, 3, 1);
-            endcase
-            for (int k = 0; k < 4; k++) eow_gap[k] = random_range(0, 60);
-            void'(submit(stimulus, eow_gap));
-        end
-        wait_quiet(400);
-
-        // Output held off across several windows
-        seg_ready_percent = 0;
-        for (int n = 0; n < 4; n++) void'(submit(make_occupancy(24, 2, 0)));
-        wait_cycles(2500);
-        seg_ready_percent = 50;
-        seg_stall_max     = 8;
-        wait_quiet(400);
-        seg_ready_percent = 100;
-        finish_checks(16);
-    endtask
-
-    // A second seed in the same run, from power-on again
-    task automatic test_backpressure_seeds();
-        int unsigned next_seed;
-        test_backpressure();
-        if (!$value$plusargs("next_seed=%d", next_seed)) return;
-        @(posedge clk);
-        #0.5;
-        assert_core_reset();
-        assert_cfg_reset();
-        seg_stall_left = 0;
-        random_state   = 32'h9E37_79B9 ^ (next_seed * 32'h0001_0003);
-        if (random_state == 0) random_state = 1;
-        $display("seed %0d", next_seed);
-        test_backpressure();
-    endtask
-
-    // ======================================================================
-    // Mixed windows
-    // ======================================================================
-
-    // Wires with one to six clusters, so kept counts change between windows
-    task automatic test_mixed();
-        window_stimulus stimulus;
-        window_stimulus repeated;
-        int             eow_gap [4];
-
-        start_run(8, 4, 2);
-        seg_ready_percent = 80;
-        seg_stall_max     = 6;
-        repeated = make_occupancy(WIRES, 2, 2, 1, 3);
-        for (int n = 0; n < 24; n++) begin
-            case (random_range(0, 4))
-                0: stimulus = make_occupancy(random_range(8, WIRES), random_range(0, 3), 2, 1, 2);
-                1: stimulus = make_occupancy(random_range(2, 24), 1, 0, 1, 6);
-                2: stimulus = make_occupancy(WIRES, 1, 0, 1, 1);
-                3: stimulus = repeated;
-                default: stimulus = make_occupancy(WIRES, 2, 3, 2, 2);
-            endcase
-            for (int k = 0; k < 4; k++) eow_gap[k] = random_range(0, 12);
-            void'(submit(stimulus, eow_gap));
-            if (n % 6 == 5) wait_quiet(0);
-        end
-
-        // Each wire behind the rest of its queue bank
-        late_captures();
-        finish_checks(400);
-    endtask
-
-    // ======================================================================
-    // Arbitration, timeout edges, merge timing and steep tables
-    // ======================================================================
-
-    // Every link streams clusters into one queue bank, bank by bank. A link
-    // waiting on the round-robin arbiter is granted before any other link
-    // is granted twice, so its ready never stays low for long.
-    task automatic bank_contention(input int clusters_per_wire);
-        window_stimulus stimulus;
-        int             low_run [4];
-        int             longest;
-        int             index;
-
-        longest = 0;
-        for (int bank = 0; bank < 8; bank++) begin
-            stimulus = new();
-            for (int c = 0; c < clusters_per_wire; c++) begin
-                for (int k = 0; k < 4; k++) begin
-                    add_cluster(stimulus, 16 * k + (bank - 2 * k + 8) % 8, 100 * c + random_range(0, 40));
-                    add_cluster(stimulus, 16 * k + 8 + (bank - 2 * k + 8) % 8, 100 * c + random_range(0, 40));
-                end
-            end
-            wait_quiet(16);
-            index = submit(stimulus);
-            for (int k = 0; k < 4; k++) low_run[k] = 0;
-            while (windows[index].eows_seen < 4) begin
-                @(negedge clk);
-                for (int k = 0; k < 4; k++) begin
-                    if (link_busy[k] && held_window[k] < 0 && link_ready[k] !== 1'b1) begin
-                        low_run[k]++;
-                    end else begin
-                        low_run[k] = 0;
-                    end
-                    if (low_run[k] > longest) longest = low_run[k];
-                    if (low_run[k] == 9) begin
-                        error($sformatf("link%0d waited 9 cycles for queue bank %0d", k, bank));
-                    end
-                end
-            end
-        end
-        wait_quiet(16);
-        check_counters("one queue bank from every link");
-        $display("longest wait of a link on a shared queue bank: %0d cycles", longest);
-    endtask
-
-    // The fourth EOW word two cycles and one cycle before the timeout
-    // expires and in its cycle, then wrong-link words on the late link
-    // through a forced close. Each link is the late one in turn.
-    task automatic timeout_edges(input int limit);
-        window_stimulus stimulus;
-        int             eow_gap [4];
-        bit             skip [4];
-        int             index;
-        int             elapsed;
-
-        cfg_write(REG_TIMEOUT, limit);
-        for (int late = 0; late < 4; late++) begin
-            for (int extra = 1; extra <= 3; extra++) begin
-                wait_quiet(16);
-                stimulus = new();
-                eow_gap = '{0, 0, 0, 0};
-                eow_gap[late] = limit + extra;
-                index = submit(stimulus, eow_gap);
-                while (windows[index].eows_seen < 4) @(negedge clk);
-                elapsed = int'(windows[index].close_cycle - windows[index].first_eow_cycle);
-                if (elapsed != limit + extra) begin
-                    error($sformatf("link%0d EOW accepted %0d cycles after the first, not %0d", late, elapsed,
-                                    limit + extra));
-                end
-                void'(submit(make_occupancy(24, 1, 0)));
-            end
-
-            wait_quiet(16);
-            stimulus = new();
-            for (int n = 0; n < limit + 12; n++) begin
-                add_word_on(stimulus, late, cluster_word(16 * ((late + 1 + n % 3) % 4) + random_range(0, 15),
-                                                         random_range(0, 2800)));
-            end
-            skip = '{0, 0, 0, 0};
-            skip[late] = 1'b1;
-            void'(submit(stimulus, '{0, 0, 0, 0}, skip));
-            void'(submit(make_occupancy(24, 1, 0)));
-        end
-        wait_quiet(100);
-        check_counters("timeout edges");
-        cfg_write(REG_TIMEOUT, 32'h1000);
-    endtask
-
-    // Windows with clusters on the two wires of one pair only, and two
-    // clusters on at least one of them. Their first segment word leaves
-    // exactly T_1 + (N - 1) + C cycles after the last EOW word.
-    task automatic wire_pair_latency();
-        window_stimulus stimulus;
-        int             wire_a [PAIR_COUNT];
-        int             wire_b [PAIR_COUNT];
-        int             eow_gap [4];
-        int             first [$];
-        int             latency_one;
-        int             expected_latency;
-        int             kept_a;
-        int             kept_b;
-        int             time_a;
-        int             time_b;
-
-        build_pairs(wire_a, wire_b);
-        latency_one = -1;
-        foreach (windows[i]) begin
-            if (windows[i].model.pairs == 1 && windows[i].model.conflicts == 0 && windows[i].latency >= 0 &&
-                (latency_one < 0 || windows[i].latency < latency_one)) latency_one = windows[i].latency;
-        end
-        if (latency_one < 0) fatal("no one-pair window without conflicts to give T_1");
-
-        for (int p = 0; p < PAIR_COUNT; p++) begin
-            for (int shape = 1; shape <= 3; shape++) begin
-                kept_a = (shape == 1) ? 1 : 2;
-                kept_b = (shape == 2) ? 1 : 2;
-
-                // A window without segments is not waited for, so the margin covers its sweep
-                wait_quiet(48);
-                stimulus = new();
-                time_a = random_range(0, 1400);
-                time_b = random_range(0, 1400);
-                for (int c = 0; c < kept_a; c++) add_cluster(stimulus, wire_a[p], time_a + c * random_range(0, 1400));
-                for (int c = 0; c < kept_b; c++) add_cluster(stimulus, wire_b[p], time_b + c * random_range(0, 1400));
-                for (int k = 0; k < 4; k++) eow_gap[k] = (stimulus.words[k].size() > 0) ? 0 : 1;
-                first.push_back(submit(stimulus, eow_gap));
-            end
-        end
-        wait_quiet(16);
-
-        foreach (first[i]) begin
-            window_record record;
-            record = windows[first[i]];
-            if (record.model.segments.size() == 0) continue;
-            expected_latency = latency_one + record.model.pairs - 1 + record.model.conflicts;
-            if (record.latency != expected_latency) begin
-                error($sformatf("window %0d with %0d pairs and C %0d: latency %0d, expected %0d", first[i],
-                                record.model.pairs, record.model.conflicts, record.latency, expected_latency));
-            end
-        end
-        check_counters("one wire pair a window");
-    endtask
-
-    // Each wire in turn is read after the other wires of its queue bank, in
-    // two windows with new distances, so a pair issued ahead of that wire's
-    // capture would take the distance of the window before.
-    task automatic late_captures();
-        window_stimulus stimulus;
-        int             wire_a [PAIR_COUNT];
-        int             wire_b [PAIR_COUNT];
-        bit             adjacent [WIRES][WIRES];
-        int             hit [$];
-        int             partner;
-        bit             free;
-
-        build_pairs(wire_a, wire_b);
-        for (int x = 0; x < WIRES; x++) begin
-            for (int y = 0; y < WIRES; y++) adjacent[x][y] = 1'b0;
-        end
-        for (int p = 0; p < PAIR_COUNT; p++) begin
-            adjacent[wire_a[p]][wire_b[p]] = 1'b1;
-            adjacent[wire_b[p]][wire_a[p]] = 1'b1;
-        end
-
-        for (int target = 0; target < WIRES; target++) begin
-            partner = -1;
-            for (int p = 0; p < PAIR_COUNT; p++) begin
-                if (wire_b[p] == target && (partner < 0 || random_range(0, 1) == 1)) partner = wire_a[p];
-                if (wire_a[p] == target && partner < 0) partner = wire_b[p];
-            end
-
-            // Other wires of the bank that pair with nothing chosen
-            hit = '{target, partner};
-            for (int w = 0; w < WIRES; w++) begin
-                if (w == target || queue_bank(w) != queue_bank(target)) continue;
-                free = 1'b1;
-                foreach (hit[i]) free = free && !adjacent[w][hit[i]];
-                if (free) hit.push_back(w);
-            end
-
-            for (int round = 0; round < 2; round++) begin
-                stimulus = new();
-                foreach (hit[i]) begin
-                    int drift_time;
-                    drift_time = random_range(0, 2800);
-                    add_cluster(stimulus, hit[i], drift_time);
-                    add_cluster(stimulus, hit[i], (i < 2) ? drift_time : random_range(drift_time, 2800));
-                end
-                void'(submit(stimulus));
-            end
-        end
-        wait_quiet(100);
-        check_counters("late captures");
-    endtask
-
-    // Tables with slopes of 64 to 127, then 128 to 255, so the two high
-    // slope bits of every converter take part. Large bases reach the
-    // saturation at 1023.
-    task automatic steep_tables();
-        settings_t steep;
-
-        for (int round = 0; round < 2; round++) begin
-            steep = reset_settings();
-            for (int s = 0; s < 16; s++) begin
-                steep.base[s]  = 10'((s % 5 == 4) ? random_range(700, 1023) : random_range(0, 40 * s));
-                steep.slope[s] = 8'((round == 0) ? random_range(64, 127) : random_range(128, 255));
-            end
-            steep.threshold = 10'd2;
-            wait_quiet(16);
-            write_settings(steep);
-            commit(windows.size() + 1);
-            void'(submit_idle());
-            for (int n = 0; n < 3; n++) void'(submit(make_occupancy(WIRES, 2, 0, 1, 2)));
-            void'(submit(make_occupancy(32, 1, 0, 1, 3)));
-        end
-        wait_quiet(600);
-    endtask
-
-    // ======================================================================
-    // Settings and registers
-    // ======================================================================
-
-    task automatic check_reset_registers(input string what);
-        cfg_expect(REG_CONTROL, 32'h0, what);
-        cfg_expect(REG_THRESHOLD, 32'h4, what);
-        cfg_expect(REG_TIMEOUT, 32'h1000, what);
-        cfg_expect(REG_LIVE_THRESHOLD, 32'h4, what);
-        for (int s = 0; s < 16; s++) cfg_expect(REG_TABLE + 12'(s), (32'd16 << 16) | 32'(64 * s), what);
-        for (int c = 0; c < 8; c++) cfg_expect(REG_COUNTERS + 12'(c), 32'h0, what);
-    endtask
-
-    function automatic settings_t random_settings(int threshold);
-        settings_t settings;
-        for (int s = 0; s < 16; s++) begin
-            settings.base[s]  = 10'(random_range(40 * s, 40 * s + 30));
-            settings.slope[s] = 8'(random_range(4, 40));
-        end
-        settings.threshold = 10'(threshold);
-        return settings;
-    endfunction
-
-    task automatic write_settings(input settings_t settings);
-        for (int s = 0; s < 16; s++) begin
-            cfg_write(REG_TABLE + 12'(s), {8'h0, settings.slope[s], 6'h0, settings.base[s]});
-        end
-        cfg_write(REG_THRESHOLD, 32'(settings.threshold));
-    endtask
-
-    function automatic window_stimulus make_sensitive(settings_t first, settings_t second, int wire_count);
-        window_stimulus stimulus;
-        for (int t = 0; t < 50; t++) begin
-            stimulus = make_occupancy(wire_count, 2, 0);
-            if (results_differ(stimulus, first, second)) return stimulus;
-        end
-        error("no stimulus found that tells the two settings apart");
-        return stimulus;
-    endfunction
-
-    // Hold back the second half of every link, so the window stays open
-    function automatic void delay_second_half(window_stimulus stimulus, int gap);
-        for (int k = 0; k < 4; k++) begin
-            if (stimulus.words[k].size() > 1) stimulus.gaps[k][stimulus.words[k].size() / 2] = gap;
-        end
-    endfunction
-
-    task automatic wait_window_word(input int index);
-        while (last_accepted_window < index) @(negedge clk);
-    endtask
-
-    task automatic test_settings();
-        settings_t      first;
-        settings_t      second;
-        window_stimulus stimulus;
-        logic [11:0]    unlisted [5];
-        int             index;
-
-        power_on(6, 4);
-        cfg_expect(REG_STATUS, 32'h1, "status during vote clear");
-        wait_clear_done();
-        cfg_expect(REG_STATUS, 32'h0, "status after vote clear");
-        check_reset_registers("reset values");
-
-        // Unlisted addresses, read-only registers and unused bits
-        unlisted = '{12'h005, 12'h00F, 12'h030, 12'h7FF, 12'hFFF};
-        foreach (unlisted[i]) begin
-            cfg_write(unlisted[i], 32'hFFFF_FFFF);
-            cfg_expect(unlisted[i], 32'h0, "unlisted address");
-        end
-        cfg_write(REG_STATUS, 32'hFFFF_FFFF);
-        cfg_write(REG_LIVE_THRESHOLD, 32'hFFFF_FFFF);
-        cfg_expect(REG_STATUS, 32'h0, "status after write");
-        cfg_expect(REG_LIVE_THRESHOLD, 32'h4, "live threshold after write");
-        cfg_write(REG_THRESHOLD, 32'hFFFF_FFFF);
-        cfg_expect(REG_THRESHOLD, 32'h3FF, "threshold bits");
-        cfg_write(REG_TIMEOUT, 32'hFFFF_FFFF);
-        cfg_expect(REG_TIMEOUT, 32'hFFFF, "timeout bits");
-        cfg_write(REG_TABLE + 12'd5, 32'hFFFF_FFFF);
-        cfg_expect(REG_TABLE + 12'd5, 32'h00FF_03FF, "table bits");
-        cfg_write(REG_CONTROL, 32'h0);
-        cfg_expect(REG_CONTROL, 32'h0, "control after writing 0");
-
-        // Settings committed before RUN serve window 0
-        first = random_settings(2);
-        write_settings(first);
-        cfg_write(REG_TIMEOUT, 32'h1000);
-        commit(0);
-        cfg_expect(REG_CONTROL, 32'h2, "commit pending before RUN");
-        cfg_expect(REG_LIVE_THRESHOLD, 32'h4, "live threshold before RUN");
-        cfg_write(REG_CONTROL, 32'h1);
-        cfg_expect(REG_CONTROL, 32'h1, "commit done at the first open");
-        cfg_expect(REG_LIVE_THRESHOLD, 32'h2, "live threshold after the first open");
-        cfg_expect(REG_STATUS, 32'h2, "window 0 open");
-        void'(submit(make_sensitive(first, reset_settings(), 24)));
-        wait_quiet(400);
-
-        // New table and threshold written during window 1, not committed
-        second   = random_settings(3);
-        stimulus = make_sensitive(first, second, 16);
-        delay_second_half(stimulus, 1500);
-        index = submit(stimulus);
-        wait_window_word(index);
-        cfg_expect(REG_STATUS, {16'h0, 8'(index), 8'h2}, "window 1 open");
-        write_settings(second);
-        cfg_expect(REG_CONTROL, 32'h1, "no commit requested");
-
-        // Committed during window 2, with window 3 following at once on the new set
-        stimulus = make_sensitive(first, second, WIRES);
-        delay_second_half(stimulus, 1500);
-        index = submit(stimulus);
-        wait_window_word(index);
-        commit(index + 1);
-        cfg_expect(REG_CONTROL, 32'h3, "commit pending in window 2");
-        cfg_expect(REG_LIVE_THRESHOLD, 32'h2, "live threshold in window 2");
-        void'(submit(make_sensitive(second, first, WIRES)));
-        wait_quiet(600);
-        cfg_expect(REG_CONTROL, 32'h1, "commit done");
-        cfg_expect(REG_LIVE_THRESHOLD, 32'h3, "live threshold after commit");
-        cfg_expect(REG_TABLE + 12'd7, {8'h0, second.slope[7], 6'h0, second.base[7]}, "shadow table");
-
-        // Threshold 0 judges as 1
-        cfg_write(REG_THRESHOLD, 0);
-        commit(windows.size() + 1);
-        void'(submit_idle());
-        void'(submit(make_occupancy(12, 1, 0)));
-        wait_quiet(400);
-
-        // RUN cleared in an open window, which closes while no next window opens
-        stimulus = make_occupancy(8, 1, 0);
-        delay_second_half(stimulus, 200);
-        index = submit(stimulus);
-        wait_window_word(index);
-        cfg_write(REG_CONTROL, 32'h0);
-        wait_quiet(200);
-        run_stopped = 1'b1;
-        cfg_expect(REG_STATUS, {16'h0, 8'(index + 1), 8'h0}, "no window open with RUN clear");
-        void'(submit(make_occupancy(8, 1, 0)));
-        wait_cycles(300);
-        run_stopped = 1'b0;
-        cfg_write(REG_CONTROL, 32'h1);
-        wait_quiet(300);
-
-        // Slopes of 64 and up
-        steep_tables();
-
-        // Counters clear on any write
-        check_counters("before clear");
-        cfg_write(REG_COUNTERS + CNT_WINDOWS, 32'h0);
-        cfg_write(REG_COUNTERS + CNT_PAIRS, 32'h1234);
-        cfg_write(REG_COUNTERS + CNT_CLUSTERS, 32'hFFFF_FFFF);
-        check_counters("after clear");
-        void'(submit(make_occupancy(20, 1, 0)));
-        finish_checks(400);
-    endtask
-
-    // ======================================================================
-    // Design-review cases
-    // ======================================================================
-
-    function automatic void add_word_on(window_stimulus stimulus, int link, logic [31:0] word);
-        stimulus.words[link].push_back(word);
-        stimulus.gaps[link].push_back(0);
-    endfunction
-
-    task automatic test_hazards();
-        window_stimulus stimulus;
-        tsf_window      probe;
-        settings_t      settings;
-        int             same_bank [4][2];
-        int             wires [$];
-        int             radii [3];
-        int             record_index;
-        int             eow_gap [4];
-        bit             covered;
-
-        start_run(8, 4, 2);
-
-        // Interleaved wires of one layer, all links on queue bank 5, wrong-link words
-        same_bank = '{'{5, 13}, '{19, 27}, '{33, 41}, '{55, 63}};
-        stimulus  = new();
-        add_word_on(stimulus, 0, cluster_word(29, 40));
-        add_word_on(stimulus, 1, cluster_word(5, 220));
-        add_word_on(stimulus, 1, cluster_word(5, 248));
-        add_word_on(stimulus, 2, cluster_word(63, 100));
-        add_word_on(stimulus, 3, cluster_word(0, 100));
-        for (int c = 0; c < 6; c++) begin
+        function void flush_core();
             for (int k = 0; k < 4; k++) begin
-                add_cluster(stimulus, same_bank[k][c % 2], 160 + 300 * (c / 2) + random_range(0, 50));
-                add_cluster(stimulus, same_bank[k][(c + 1) % 2], 160 + 300 * (c / 2) + random_range(0, 50));
+                link_queue[k].delete();
+                link_busy[k]   = 1'b0;
+                link_wait[k]   = 0;
+                held_window[k] = -1;
+                held_through[k] = -1;
+                ready_low_cycles[k] = 0;
             end
-        end
-        wires = '{20, 21, 12, 4, 28, 26};
-        foreach (wires[i]) add_cluster(stimulus, wires[i], random_range(0, 2800));
-        wait_quiet(16);
-        void'(submit(stimulus));
-        wait_quiet(200);
-        check_counters("interleaved wires and wrong links");
+            close_pending = 1'b0;
+            expected.delete();
+            windows.delete();
+            last_accepted_window = -1;
+            for (int c = 0; c < 8; c++) expected_counter[c] = 0;
+            seg_hold_pending = 1'b0;
+            run_requested    = 1'b0;
+            run_bit          = 1'b0;
+            run_stopped      = 1'b0;
+            timeout_value    = 32'h1000;
+            shadow = reset_settings();
+            setting_value.delete();
+            setting_from.delete();
+            setting_value.push_back(shadow);
+            setting_from.push_back(0);
+        endfunction
 
-        // Every link on one queue bank, for each bank
-        bank_contention(20);
+        task assert_core_reset();
+            rst_n = 1'b0;
+            flush_core();
+        endtask
 
-        // Skewed EOWs and back-to-back windows behind a full merge
-        for (int n = 0; n < 3; n++) begin
-            for (int k = 0; k < 4; k++) eow_gap[k] = random_range(0, 80);
-            void'(submit(make_occupancy(n == 2 ? 10 : WIRES, 2, 1), eow_gap));
-        end
-        wait_quiet(400);
+        task release_core_reset();
+            rst_n = 1'b1;
+        endtask
 
-        // Link 3 misses its EOW and the timeout closes the window
-        cfg_write(REG_TIMEOUT, 150);
-        wait_quiet(16);
-        record_index = submit(make_occupancy(20, 1, 0), '{0, 0, 0, 0}, '{0, 0, 0, 1});
-        while (windows[record_index].eows_seen < 3 || !links_idle()) @(negedge clk);
-        wait_cycles(150 + 60);
-        void'(submit(make_occupancy(20, 1, 0)));
-        wait_quiet(400);
-        check_counters("timeout");
+        task core_reset_pulse(input int cycles);
+            @(posedge clk);
+            #0.5;
+            assert_core_reset();
+            repeat (cycles) @(posedge clk);
+            #0.5;
+            release_core_reset();
+        endtask
 
-        // TIMEOUT 0 waits for a late EOW
-        cfg_write(REG_TIMEOUT, 0);
-        void'(submit(make_occupancy(20, 1, 0), '{0, 0, 400, 0}));
-        wait_quiet(400);
-        check_counters("timeout disabled");
-        cfg_write(REG_TIMEOUT, 32'h1000);
+        task assert_cfg_reset();
+            cfg_rst_n = 1'b0;
+            cfg_abort = 1'b1;
+            cfg_req   = 1'b0;
+            cfg_transfer_open = 1'b0;
+        endtask
 
-        // EOW words at the edges of the timeout
-        timeout_edges(40);
+        task release_cfg_reset();
+            cfg_rst_n = 1'b1;
+            cfg_release_cycle = cfg_cycle;
+        endtask
 
-        // Consecutive windows on the same bins, votes 1 to 3 cycles apart
-        wires = '{4, 5, 6, 20, 21, 22, 36, 37};
-        for (int t = 0; t < 200; t++) begin
-            for (int r = 0; r < 3; r++) radii[r] = random_range(0, 300);
+        task cfg_reset_pulse(input int cycles);
+            @(posedge cfg_clk);
+            #0.5;
+            assert_cfg_reset();
+            repeat (cycles) @(posedge cfg_clk);
+            #0.5;
+            release_cfg_reset();
+        endtask
+
+        // Both resets start together and each ends after its own cycles
+        task power_on(input int core_cycles, input int cfg_cycles);
+            flush_core();
+            fork
+                begin
+                    repeat (core_cycles) @(posedge clk);
+                    #0.5;
+                    release_core_reset();
+                end
+                begin
+                    repeat (cfg_cycles) @(posedge cfg_clk);
+                    #0.5;
+                    release_cfg_reset();
+                end
+            join
+        endtask
+
+        task wait_cycles(input int count);
+            repeat (count) @(negedge clk);
+        endtask
+
+        task wait_clear_done();
+            while (cycle - release_cycle < VOTE_CLEAR + 8) @(negedge clk);
+        endtask
+
+        // ==================================================================
+        // Stimulus
+        // ==================================================================
+
+        function logic [31:0] cluster_word(int wire_number, int drift_time);
+            logic [31:0] word;
+            word        = random32();
+            word[31]    = 1'b0;
+            word[30:25] = 6'(wire_number);
+            word[24:13] = 12'(drift_time);
+            return word;
+        endfunction
+
+        function void add_cluster(window_stimulus stimulus, int wire_number, int drift_time, int gap = 0);
+            stimulus.words[layer_of(wire_number)].push_back(cluster_word(wire_number, drift_time));
+            stimulus.gaps[layer_of(wire_number)].push_back(gap);
+        endfunction
+
+        // Clusters of every listed wire, wires of one layer interleaved at random
+        function window_stimulus make_hits(int wires [$], int min_clusters, int max_clusters,
+                                           int max_time, int centres [$], int slopes [$], int gap_max);
+            window_stimulus stimulus;
+            int             times  [WIRES][$];
+            int             first  [WIRES];
+            int             open_wires [$];
+            int             offset;
+            int             pick;
+            int             w;
             stimulus = new();
+            for (int i = 0; i < WIRES; i++) first[i] = -1;
+
+            // Track clusters come first on their wires
+            foreach (centres[t]) begin
+                foreach (wires[i]) begin
+                    w      = wires[i];
+                    offset = track_offset(centres[t], slopes[t], w);
+                    if (offset <= 700 && (first[w] < 0 || 4 * offset < first[w])) first[w] = 4 * offset;
+                end
+            end
+
             foreach (wires[i]) begin
-                add_cluster(stimulus, wires[i], 4 * radii[random_range(0, 2)]);
-                add_cluster(stimulus, wires[i], 4 * radii[random_range(0, 2)]);
+                int count;
+                int low;
+                w     = wires[i];
+                count = random_range(min_clusters, max_clusters);
+                low   = (first[w] >= 0) ? first[w] : 0;
+                for (int c = 0; c < count; c++) times[w].push_back(random_range(low, max_time));
+                times[w].sort();
+                if (first[w] >= 0) times[w][0] = first[w];
             end
-            settings = settings_for(windows.size());
-            probe    = new(0, settings);
-            for (int k = 0; k < 4; k++) foreach (stimulus.words[k][i]) probe.add_word(k, stimulus.words[k][i]);
-            probe.evaluate();
-            covered = probe.near_votes[1] > 0 && probe.near_votes[2] > 0 && probe.near_votes[3] > 0;
-            if (covered) break;
-        end
-        if (!covered) error("no window with votes 1, 2 and 3 cycles apart");
-        for (int n = 0; n < 4; n++) void'(submit(stimulus));
-        wait_quiet(100);
 
-        // A full wire, then early clusters on it in the next window
-        wait_quiet(600);
-        stimulus = new();
-        for (int c = 0; c < 32; c++) add_cluster(stimulus, 63, 100 + 100 * c);
-        for (int c = 0; c < 34; c++) add_cluster(stimulus, 62, 100 + 100 * c);
-        wires = '{46, 47, 45};
-        foreach (wires[i]) add_cluster(stimulus, wires[i], random_range(0, 2800));
-        void'(submit(stimulus));
-        stimulus = new();
-        add_cluster(stimulus, 63, 20);
-        add_cluster(stimulus, 63, 24);
-        add_cluster(stimulus, 62, 8);
-        add_cluster(stimulus, 62, 400);
-        add_cluster(stimulus, 47, 300);
-        add_cluster(stimulus, 46, 900);
-        void'(submit(stimulus));
-        wait_quiet(400);
+            for (int k = 0; k < 4; k++) begin
+                open_wires.delete();
+                foreach (wires[i]) begin
+                    if (layer_of(wires[i]) == k) open_wires.push_back(wires[i]);
+                end
+                while (open_wires.size() > 0) begin
+                    pick = random_range(0, open_wires.size() - 1);
+                    w    = open_wires[pick];
+                    add_cluster(stimulus, w, times[w].pop_front(), random_range(0, gap_max));
+                    if (times[w].size() == 0) open_wires.delete(pick);
+                end
+            end
+            return stimulus;
+        endfunction
 
-        // Window number wraps after 256 windows
-        while (windows.size() < 258) void'(submit_idle());
-        void'(submit(make_occupancy(16, 2, 0)));
-        wait_quiet(400);
+        // Horizontal distance from a wire to a straight track
+        function int track_offset(int centre, int slope, int w);
+            int offset;
+            offset = centre + ((slope * (2 * layer_of(w) - 3)) >>> 1) - wire_x(w);
+            return (offset < 0) ? -offset : offset;
+        endfunction
 
-        $display("votes on one bin 1, 2 and 3 cycles apart: %0d %0d %0d", near_total[1], near_total[2],
-                 near_total[3]);
-        finish_checks(16);
-    endtask
-
-    // ======================================================================
-    // Resets
-    // ======================================================================
-
-    // Link words and a control request in the first cycle after a core reset
-    task automatic after_core_reset(input window_stimulus first_window);
-        logic [31:0] rdata;
-        void'(submit(first_window));
-        cfg_read(REG_STATUS, rdata);
-        if (rdata !== 32'h1 && rdata !== 32'h0) error($sformatf("first status after core reset %h", rdata));
-        cfg_expect(REG_STATUS, 32'h1, "vote clear after core reset");
-        cfg_expect(REG_CONTROL, 32'h0, "RUN after core reset");
-        cfg_expect(REG_THRESHOLD, 32'h4, "threshold after core reset");
-        cfg_expect(REG_COUNTERS + CNT_WINDOWS, 32'h0, "windows after core reset");
-    endtask
-
-    // A write of THRESHOLD with a reset asserted delay core cycles after the request
-    task automatic interrupted_write(input logic [31:0] value, input int delay, input bit core, input bit control,
-                                     output bit done);
-        logic [31:0] rdata;
-        fork
-            cfg_transfer(1'b1, REG_THRESHOLD, value, rdata, done);
-            begin
-                wait (cfg_req === 1'b1);
-                repeat (delay) @(posedge clk);
-                #0.5;
-                if (core) assert_core_reset();
-                if (control) assert_cfg_reset();
-                fork
-                    if (core) begin
-                        repeat (3) @(posedge clk);
-                        #0.5;
-                        release_core_reset();
-                        cfg_release_cycle = cfg_cycle;
+        // Wires nearest the tracks first (two a layer), then others at random
+        function window_stimulus make_occupancy(int wire_count, int tracks, int gap_max,
+                                                int min_clusters = 2, int max_clusters = 4);
+            int  centres [$];
+            int  slopes  [$];
+            int  chosen  [$];
+            int  pool    [$];
+            bit  taken   [WIRES];
+            int  nearest;
+            int  pick;
+            for (int w = 0; w < WIRES; w++) taken[w] = 1'b0;
+            for (int t = 0; t < tracks; t++) begin
+                centres.push_back(random_range(1500, 15000));
+                slopes.push_back(random_range(-1200, 1200));
+                for (int layer = 0; layer < 4; layer++) begin
+                    for (int n = 0; n < 2; n++) begin
+                        nearest = -1;
+                        for (int w = 16 * layer; w < 16 * layer + 16; w++) begin
+                            if (taken[w]) continue;
+                            if (nearest < 0 || track_offset(centres[t], slopes[t], w) <
+                                               track_offset(centres[t], slopes[t], nearest)) nearest = w;
+                        end
+                        if (chosen.size() < wire_count) begin
+                            chosen.push_back(nearest);
+                            taken[nearest] = 1'b1;
+                        end
                     end
-                    if (control) begin
-                        repeat (3) @(posedge cfg_clk);
-                        #0.5;
-                        release_cfg_reset();
-                    end
-                join
+                end
             end
-        join
-        if (!control) shadow.threshold = value[9:0];
-    endtask
-
-    function automatic window_stimulus make_double_pair(int wire_a, int wire_b, int radius_a, int radius_b);
-        window_stimulus stimulus;
-        stimulus = new();
-        add_cluster(stimulus, wire_a, 4 * radius_a);
-        add_cluster(stimulus, wire_a, 4 * radius_a);
-        add_cluster(stimulus, wire_b, 4 * radius_b);
-        add_cluster(stimulus, wire_b, 4 * radius_b);
-        return stimulus;
-    endfunction
-
-    // Radii whose votes all lie at bank addresses 48 and up, beyond six sweeps
-    function automatic bit find_high_radii(int wire_a, int wire_b, output int radius_a, output int radius_b);
-        vote_t vote;
-        bit    good;
-        for (int t = 0; t < 20000; t++) begin
-            radius_a = random_range(0, 700);
-            radius_b = random_range(0, 700);
-            good     = 1'b1;
-            for (int lane = 0; lane < 4; lane++) begin
-                vote = tangent(wire_a, wire_b, radius_a, radius_b, lane);
-                good = good && vote.valid && vote_address(int'(vote.bin)) >= 48;
+            for (int w = 0; w < WIRES; w++) begin
+                if (!taken[w]) pool.push_back(w);
             end
-            if (good) return 1'b1;
-        end
-        return 1'b0;
-    endfunction
-
-    // Whether a pair with radii 0 writes a bank word that the first pair uses
-    function automatic bit shares_word(int wire_a, int wire_b, int radius_a, int radius_b, int other_a,
-                                       int other_b);
-        vote_t first;
-        vote_t second;
-        for (int i = 0; i < 4; i++) begin
-            first = tangent(wire_a, wire_b, radius_a, radius_b, i);
-            for (int j = 0; j < 4; j++) begin
-                second = tangent(other_a, other_b, 0, 0, j);
-                if (first.valid && second.valid && vote_bank(int'(first.bin)) == vote_bank(int'(second.bin)) &&
-                    vote_address(int'(first.bin)) == vote_address(int'(second.bin))) return 1'b1;
+            while (chosen.size() < wire_count) begin
+                pick = random_range(0, pool.size() - 1);
+                chosen.push_back(pool[pick]);
+                pool.delete(pick);
             end
-        end
-        return 1'b0;
-    endfunction
+            return make_hits(chosen, min_clusters, max_clusters, 2800, centres, slopes, gap_max);
+        endfunction
 
-    task automatic test_reset_core();
-        logic [31:0] rdata;
-        bit          done;
-        bit          acked_late;
-        int          wire_a [PAIR_COUNT];
-        int          wire_b [PAIR_COUNT];
-        int          radius_a;
-        int          radius_b;
-        int          first_pair;
-        int          other_pair;
+        // One hit pair with the reset table (distance = time / 4)
+        function window_stimulus make_pair(int wire_a, int wire_b, int radius_a, int radius_b);
+            window_stimulus stimulus;
+            stimulus = new();
+            add_cluster(stimulus, wire_a, 4 * radius_a);
+            add_cluster(stimulus, wire_b, 4 * radius_b);
+            return stimulus;
+        endfunction
 
-        start_run(3, 4, 2);
-        build_pairs(wire_a, wire_b);
+        function int submit(window_stimulus stimulus, int eow_gap [4] = '{0, 0, 0, 0},
+                            bit skip_eow [4] = '{0, 0, 0, 0}, bit measured = 0, bit full = 0);
+            window_record record;
+            settings_t    settings;
+            logic [31:0]  eow;
+            int           index;
+            index  = windows.size();
+            record = new();
 
-        // Core reset in mid-traffic
-        for (int n = 0; n < 3; n++) void'(submit(make_occupancy(WIRES, 2, 1)));
-        wait_cycles(random_range(250, 450));
-        core_reset_pulse(random_range(3, 12));
-        after_core_reset(make_occupancy(24, 1, 0));
-        wait_clear_done();
-        cfg_write(REG_CONTROL, 32'h1);
-        void'(submit(make_occupancy(WIRES, 2, 0)));
-        wait_quiet(400);
-        check_counters("after core reset in traffic");
-
-        // A request made during a long core reset waits for its end
-        fork
-            core_reset_pulse(300);
-            begin
-                wait_cycles(30);
-                cfg_write(REG_THRESHOLD, 9);
-            end
-        join
-        cfg_expect(REG_THRESHOLD, 9, "write requested during core reset");
-
-        // Core reset swept over a control write
-        for (int delay = 0; delay < 44; delay++) begin
-            logic [31:0] value;
-            value = 32'(100 + delay);
-            interrupted_write(value, delay, 1'b1, 1'b0, done);
-            if (!done) error("control write lost at a core reset");
-            acked_late = cfg_ack_rise_cycle > cfg_release_cycle + 3;
-            cfg_read(REG_THRESHOLD, rdata);
-            if (rdata !== value && (rdata !== 32'h4 || acked_late)) begin
-                error($sformatf("core reset %0d cycles into a write: threshold %h", delay, rdata));
-            end
-        end
-        cfg_expect(REG_CONTROL, 32'h0, "RUN after core reset sweep");
-
-        // More than 64 voting windows, then a core reset and a vote on old bins
-        first_pair = -1;
-        for (int p = 0; p < PAIR_COUNT && first_pair < 0; p++) begin
-            if (find_high_radii(wire_a[p], wire_b[p], radius_a, radius_b)) first_pair = p;
-        end
-        if (first_pair < 0) fatal("no pair with votes beyond the sweep");
-        wait_clear_done();
-        cfg_write(REG_CONTROL, 32'h1);
-        for (int n = 0; n < 65; n++) begin
-            void'(submit(make_double_pair(wire_a[first_pair], wire_b[first_pair], radius_a, radius_b)));
-        end
-
-        // Windows 65 to 69 vote another pair, so the words of window 64 keep
-        // tag 0 until the reset and would count again without the vote clear.
-        other_pair = PAIR_COUNT - 1;
-        while (shares_word(wire_a[first_pair], wire_b[first_pair], radius_a, radius_b, wire_a[other_pair],
-                           wire_b[other_pair])) other_pair--;
-        for (int n = 0; n < 5; n++) begin
-            void'(submit(make_double_pair(wire_a[other_pair], wire_b[other_pair], 0, 0)));
-        end
-        wait_quiet(40);
-        core_reset_pulse(3);
-        after_core_reset(make_double_pair(wire_a[first_pair], wire_b[first_pair], radius_a, radius_b));
-        wait_clear_done();
-        cfg_write(REG_CONTROL, 32'h1);
-        finish_checks(40);
-    endtask
-
-    task automatic test_reset_cfg();
-        logic [31:0] rdata;
-        logic [31:0] current;
-        logic [31:0] value;
-        bit          done;
-
-        start_run(10, 3, 2);
-        current = 2;
-
-        // Traffic runs on through every control reset below
-        for (int n = 0; n < 7; n++) void'(submit(make_occupancy(n % 2 == 0 ? WIRES : 32, 2, 1)));
-        wait_cycles(200);
-
-        // Control reset alone in mid-traffic
-        value = 77;
-        interrupted_write(value, random_range(0, 30), 1'b0, 1'b1, done);
-        cfg_read(REG_THRESHOLD, rdata);
-        if (rdata !== value && (done || rdata !== current)) error($sformatf("threshold %h after control reset", rdata));
-        current = rdata;
-
-        // Control reset swept over a control write
-        for (int delay = 0; delay < 44; delay++) begin
-            value = 32'(300 + delay);
-            interrupted_write(value, delay, 1'b0, 1'b1, done);
-            cfg_read(REG_THRESHOLD, rdata);
-            if (rdata !== value && (done || rdata !== current)) begin
-                error($sformatf("control reset %0d cycles into a write: threshold %h, old %h", delay, rdata,
-                                current));
-            end
-            current = rdata;
-        end
-        shadow.threshold = current[9:0];
-        cfg_expect(REG_CONTROL, 32'h1, "RUN kept over control resets");
-        cfg_expect(REG_LIVE_THRESHOLD, 32'h2, "live threshold kept over control resets");
-        void'(submit(make_occupancy(WIRES, 2, 0)));
-        finish_checks(600);
-    endtask
-
-    task automatic test_reset_both();
-        logic [31:0] rdata;
-        bit          done;
-
-        start_run(3, 3, 2);
-        void'(submit(make_occupancy(WIRES, 2, 1)));
-        wait_quiet(400);
-
-        // Both resets at minimum length in mid-traffic, from a state left by traffic
-        cfg_write(REG_TIMEOUT, 32'h0321);
-        for (int n = 0; n < 3; n++) void'(submit(make_occupancy(WIRES, 2, 1)));
-        wait_cycles(random_range(300, 600));
-        interrupted_write(32'h155, random_range(0, 30), 1'b1, 1'b1, done);
-        after_core_reset(make_occupancy(16, 1, 0));
-        cfg_expect(REG_TIMEOUT, 32'h1000, "timeout after both resets");
-
-        // Both resets swept over a control write
-        for (int delay = 0; delay < 44; delay++) begin
-            interrupted_write(32'(500 + delay), delay, 1'b1, 1'b1, done);
-            cfg_expect(REG_THRESHOLD, 32'h4, "threshold after both resets");
-        end
-        shadow = reset_settings();
-        wait_clear_done();
-        cfg_write(REG_CONTROL, 32'h1);
-        void'(submit(make_occupancy(WIRES, 2, 0)));
-        finish_checks(600);
-    endtask
-
-    // ======================================================================
-    // Window numbers
-    // ======================================================================
-
-    string links_case = "all";
-
-    // Windows formed from link streams, until every word is placed
-    function automatic void submit_streams(tsf_link_streams streams, int pause_gap);
-        window_record record;
-        settings_t    settings;
-        int           index;
-        while (!streams.empty()) begin
-            index    = windows.size();
+            // Settings go through a variable, because Verilator 5.046 passes zeros
+            // when a function result of a packed struct type is given to new().
             settings = settings_for(index);
-            record   = new();
-            record.model           = streams.next_window(index % 256, settings);
-            record.eows_expected   = record.model.eows_done;
-            record.eows_carried    = record.model.eows_carried;
-            record.eows_seen       = 0;
+            record.model         = new(index % 256, settings);
+            record.eows_expected = 0;
+            record.eows_carried  = 0;
+            record.eows_seen     = 0;
             record.first_eow_cycle = 0;
-            record.close_cycle     = 0;
-            record.latency         = -1;
-            record.measured        = 1'b0;
-            record.full            = 1'b0;
-            record.first_seen      = 1'b0;
+            record.close_cycle   = 0;
+            record.latency       = -1;
+            record.measured      = measured;
+            record.full          = full;
+            record.first_seen    = 1'b0;
             windows.push_back(record);
 
             for (int k = 0; k < 4; k++) begin
-                foreach (streams.taken[k][i]) begin
-                    link_queue[k].push_back('{streams.taken[k][i],
-                                              16'(streams.taken_pause[k][i] ? pause_gap : 0), 16'(index)});
+                foreach (stimulus.words[k][i]) begin
+                    record.model.add_word(k, stimulus.words[k][i]);
+                    link_queue[k].push_back('{stimulus.words[k][i], 16'(stimulus.gaps[k][i]), 16'(index)});
+                end
+                if (!skip_eow[k]) begin
+                    eow      = random32();
+                    eow[31]  = 1'b1;
+                    eow[7:0] = 8'(index);
+                    link_queue[k].push_back('{eow, 16'(eow_gap[k]), 16'(index)});
+                    record.eows_expected++;
                 end
             end
 
@@ -1945,205 +840,1323 @@ module tsf_tb;
             expected_counter[CNT_CLUSTERS]     += record.model.clusters;
             expected_counter[CNT_WRONG_LINK]   += record.model.wrong_link;
             expected_counter[CNT_QUEUE_FULL]   += record.model.queue_full;
-            expected_counter[CNT_LINK_ERRORS]  += record.model.link_errors;
+            expected_counter[CNT_LINK_ERRORS]  += (record.eows_expected < 4) ? 1 : 0;
             expected_counter[CNT_PAIRS]        += record.model.pairs;
             expected_counter[CNT_OUT_OF_RANGE] += record.model.out_of_range;
             expected_counter[CNT_SEGMENTS]     += record.model.segments.size();
-        end
-    endfunction
+            return index;
+        endfunction
 
-    // One window as the sender sends it, numbered EOWs unless dropped, and
-    // the second half of the pause link's words held back past a timeout
-    function automatic void send_window(tsf_link_streams streams, window_stimulus stimulus, int number,
-                                        bit drop_eow [4] = '{0, 0, 0, 0}, int pause_link = -1);
-        logic [31:0] eow;
-        int          middle;
-        for (int k = 0; k < 4; k++) begin
-            middle = stimulus.words[k].size() / 2;
-            foreach (stimulus.words[k][i]) streams.add(k, stimulus.words[k][i], k == pause_link && i == middle);
-            if (drop_eow[k]) continue;
-            eow      = random32();
-            eow[31]  = 1'b1;
-            eow[7:0] = 8'(number);
-            streams.add(k, eow, k == pause_link && middle == 0);
-        end
-    endfunction
+        function int submit_idle();
+            window_stimulus stimulus;
+            stimulus = new();
+            return submit(stimulus);
+        endfunction
 
-    function automatic bit link_matters(window_stimulus stimulus, int link);
-        tsf_window whole;
-        tsf_window part;
-        settings_t settings;
-        settings = settings_for(windows.size());
-        whole    = new(0, settings);
-        part     = new(0, settings);
-        for (int k = 0; k < 4; k++) begin
-            foreach (stimulus.words[k][i]) begin
-                whole.add_word(k, stimulus.words[k][i]);
-                if (k != link) part.add_word(k, stimulus.words[k][i]);
+        // Results of a stimulus under other settings, for tests that need a difference
+        function bit results_differ(window_stimulus stimulus, settings_t first, settings_t second);
+            tsf_window one;
+            tsf_window two;
+            one = new(0, first);
+            two = new(0, second);
+            for (int k = 0; k < 4; k++) begin
+                foreach (stimulus.words[k][i]) begin
+                    one.add_word(k, stimulus.words[k][i]);
+                    two.add_word(k, stimulus.words[k][i]);
+                end
             end
-        end
-        whole.evaluate();
-        part.evaluate();
-        if (whole.segments.size() != part.segments.size()) return 1'b1;
-        foreach (whole.segments[i]) begin
-            if (whole.segments[i] != part.segments[i]) return 1'b1;
-        end
-        return 1'b0;
-    endfunction
-
-    // A window whose segments change without the words of one link
-    function automatic window_stimulus make_link_dependent(int link);
-        window_stimulus stimulus;
-        for (int t = 0; t < 50; t++) begin
-            stimulus = make_occupancy(24, 2, 0);
-            if (stimulus.words[link].size() >= 2 && link_matters(stimulus, link)) return stimulus;
-        end
-        error($sformatf("no window found whose segments depend on link %0d", link));
-        return stimulus;
-    endfunction
-
-    // Whether window n+1 would read differently if the late half of link 3
-    // in window n were not discarded
-    function automatic bit discard_matters(window_stimulus late, window_stimulus next);
-        tsf_window kept_too;
-        tsf_window own;
-        settings_t settings;
-        settings = settings_for(windows.size() + 1);
-        kept_too = new(0, settings);
-        own      = new(0, settings);
-        foreach (late.words[3][i]) begin
-            if (i >= late.words[3].size() / 2) kept_too.add_word(3, late.words[3][i]);
-        end
-        for (int k = 0; k < 4; k++) begin
-            foreach (next.words[k][i]) begin
-                kept_too.add_word(k, next.words[k][i]);
-                own.add_word(k, next.words[k][i]);
+            one.evaluate();
+            two.evaluate();
+            if (one.segments.size() != two.segments.size()) return 1'b1;
+            foreach (one.segments[i]) begin
+                if (one.segments[i] != two.segments[i]) return 1'b1;
             end
-        end
-        kept_too.evaluate();
-        own.evaluate();
-        if (kept_too.segments.size() != own.segments.size()) return 1'b1;
-        foreach (own.segments[i]) begin
-            if (kept_too.segments[i] != own.segments[i]) return 1'b1;
-        end
-        return 1'b0;
-    endfunction
+            return 1'b0;
+        endfunction
 
-    task automatic check_realigned(input string what, input int errors_before, input int errors_added);
-        wait_quiet(400);
-        if (expected_counter[CNT_LINK_ERRORS] != errors_before + errors_added) begin
-            error($sformatf("%s: model gives %0d link errors, expected %0d", what,
-                            expected_counter[CNT_LINK_ERRORS] - errors_before, errors_added));
-        end
-        cfg_expect(REG_COUNTERS + CNT_LINK_ERRORS, 32'(errors_before + errors_added), {what, ", LINK_ERRORS"});
-        cfg_expect(REG_STATUS, {16'h0, 8'(windows.size()), 8'h2}, {what, ", number of the open window"});
-        check_counters(what);
-    endtask
+        function bit links_idle();
+            for (int k = 0; k < 4; k++) begin
+                if (link_queue[k].size() > 0 || link_busy[k]) return 1'b0;
+            end
+            return 1'b1;
+        endfunction
 
-    // The link loses the EOW of window n, and its EOW n+1 closes window n
-    task automatic case_lost_eow(input int link);
-        tsf_link_streams streams;
-        bit              drop [4];
-        int              first;
-        int              errors;
-        wait_quiet(16);
-        streams = new();
-        first   = windows.size();
-        errors  = expected_counter[CNT_LINK_ERRORS];
-        for (int n = 0; n < 4; n++) begin
-            drop       = '{0, 0, 0, 0};
-            drop[link] = (n == 0);
-            send_window(streams, make_link_dependent(link), first + n, drop);
-        end
-        submit_streams(streams, 0);
-        check_realigned($sformatf("lost EOW on link %0d", link), errors, 1);
-    endtask
+        // All words sent, all segments out, then margin for windows without segments
+        task wait_quiet(input int margin);
+            while (!links_idle() || expected.size() > 0) @(negedge clk);
+            wait_cycles(margin);
+        endtask
 
-    // The timeout closes window n, then link 3 sends the rest of window n
-    // and its late EOW n in window n+1
-    task automatic case_late_eow();
-        tsf_link_streams streams;
-        window_stimulus  late;
-        window_stimulus  next;
-        int              first;
-        int              errors;
-        cfg_write(REG_TIMEOUT, 1000);
-        wait_quiet(16);
-        streams = new();
-        first   = windows.size();
-        errors  = expected_counter[CNT_LINK_ERRORS];
-        for (int t = 0; t < 20; t++) begin
-            late = make_link_dependent(3);
-            next = make_link_dependent(3);
-            if (discard_matters(late, next)) break;
-            if (t == 19) error("no window pair found in which the discard shows");
-        end
-        send_window(streams, late, first, '{0, 0, 0, 0}, 3);
-        send_window(streams, next, first + 1);
-        for (int n = 2; n < 4; n++) send_window(streams, make_link_dependent(3), first + n);
-        submit_streams(streams, 1500);
-        check_realigned("late EOW", errors, 2);
-        cfg_write(REG_TIMEOUT, 32'h1000);
-    endtask
+        // ==================================================================
+        // Radius search
+        // ==================================================================
 
-    // The link misses its EOW and sends nothing until the next window, so
-    // only the timeout can end its part of the window.
-    task automatic case_missing_eow(input int link);
-        bit skip [4];
-        int index;
-        int errors;
-        cfg_write(REG_TIMEOUT, 100);
-        wait_quiet(16);
-        errors     = expected_counter[CNT_LINK_ERRORS];
-        skip       = '{0, 0, 0, 0};
-        skip[link] = 1'b1;
-        index      = submit(make_link_dependent(link), '{0, 0, 0, 0}, skip);
-        while (windows[index].eows_seen < 3 || !links_idle()) @(negedge clk);
-        wait_cycles(100 + 60);
-        void'(submit(make_link_dependent(link)));
-        check_realigned($sformatf("missing EOW on link %0d", link), errors, 1);
-        cfg_write(REG_TIMEOUT, 32'h1000);
-    endtask
+        // Radii whose four votes are valid and give conflict count C
+        function bit find_radii(int wire_a, int wire_b, int conflict, int tries,
+                                output int radius_a, output int radius_b);
+            vote_t vote;
+            bit    valid;
+            for (int t = 0; t < tries; t++) begin
+                radius_a = random_range(0, 700);
+                radius_b = (t % 4 == 0) ? radius_a : random_range(0, 700);
+                valid    = 1'b1;
+                for (int lane = 0; lane < 4; lane++) begin
+                    vote  = tangent(wire_a, wire_b, radius_a, radius_b, lane);
+                    valid = valid && vote.valid;
+                end
+                if (valid && pair_conflicts(wire_a, wire_b, radius_a, radius_b) == conflict) return 1'b1;
+            end
+            return 1'b0;
+        endfunction
 
-    // Link 2 loses EOWs 254 and 255, and its EOW 0 arrives in window 254
-    task automatic case_eow_ahead();
-        tsf_link_streams streams;
-        int              first;
-        int              errors;
-        while (windows.size() % 256 != 254) void'(submit_idle());
-        wait_quiet(16);
-        streams = new();
-        first   = windows.size();
-        errors  = expected_counter[CNT_LINK_ERRORS];
-        for (int n = 0; n < 5; n++) begin
-            send_window(streams, make_link_dependent(2), first + n, '{0, 0, n < 2, 0});
-        end
-        submit_streams(streams, 0);
-        check_realigned("EOW two windows ahead", errors, 1);
-    endtask
+        // ==================================================================
+        // Common sequences
+        // ==================================================================
 
-    task automatic test_links();
-        tsf_link_streams streams;
-        void'($value$plusargs("case=%s", links_case));
-        start_run(8, 4, 2);
+        task start_run(input int core_cycles, input int cfg_cycles, input int threshold);
+            power_on(core_cycles, cfg_cycles);
+            wait_clear_done();
+            cfg_write(REG_THRESHOLD, threshold);
+            commit(0);
+            cfg_write(REG_CONTROL, 32'h1);
+        endtask
 
-        // Every EOW in place
-        streams = new();
-        for (int n = 0; n < 2; n++) send_window(streams, make_occupancy(24, 2, 0), n);
-        submit_streams(streams, 0);
-        check_realigned("numbered EOWs", 0, 0);
+        // One-pair windows sent one at a time, so their latency is their own
+        task send_pair_window(input int wire_a, input int wire_b, input int radius_a, input int radius_b);
+            window_stimulus stimulus;
+            int             eow_gap [4];
+            wait_quiet(16);
+            stimulus = make_pair(wire_a, wire_b, radius_a, radius_b);
+            for (int k = 0; k < 4; k++) eow_gap[k] = (stimulus.words[k].size() > 0) ? 0 : 1;
+            void'(submit(stimulus, eow_gap, '{0, 0, 0, 0}, 1'b1));
+        endtask
 
-        for (int k = 0; k < 4; k++) begin
-            if (links_case == "all" || links_case == "lost") case_lost_eow(k);
-        end
-        if (links_case == "all" || links_case == "late") case_late_eow();
-        for (int k = 0; k < 4; k++) begin
-            if (links_case == "all" || links_case == "missing") case_missing_eow(k);
-        end
-        if (links_case == "all" || links_case == "ahead") case_eow_ahead();
-        void'(submit(make_occupancy(WIRES, 2, 1)));
-        finish_checks(400);
-    endtask
+        function void print_latency();
+            foreach (windows[i]) begin
+                if (windows[i].measured && windows[i].latency > latency_max) latency_max = windows[i].latency;
+            end
+            if (latency_max >= 0) $display("FIGURE latency_cycles %0d", latency_max);
+        endfunction
+
+        task finish_checks(input int margin);
+            wait_quiet(margin);
+            check_counters("end of run");
+            wait_quiet(8);
+            foreach (windows[i]) begin
+                if (windows[i].measured && windows[i].model.segments.size() > 0 && windows[i].latency < 0) begin
+                    error($sformatf("window %0d latency not measured", i));
+                end
+            end
+        endtask
+
+        // ==================================================================
+        // Workloads
+        // ==================================================================
+
+        // Activity of the power runs: one window every PERIOD cycles
+        task run_power(input int wire_count, input int window_count);
+            longint start;
+            wait_quiet(16);
+            start = cycle;
+            $display("FIGURE steady_start_ns %0d", longint'($realtime));
+            for (int n = 0; n < window_count; n++) begin
+                while (cycle < start + n * PERIOD) @(negedge clk);
+                if (wire_count == 0) begin
+                    void'(submit_idle());
+                end else begin
+                    void'(submit(make_occupancy(wire_count, 2, 0), '{0, 0, 0, 0}, '{0, 0, 0, 0}, 0,
+                                 wire_count == WIRES));
+                end
+            end
+            while (cycle < start + window_count * PERIOD) @(negedge clk);
+            $display("FIGURE steady_end_ns %0d", longint'($realtime));
+        endtask
+
+        task test_workload();
+            int     radius_a;
+            int     radius_b;
+            real    pairs_sum;
+            real    cycles_sum;
+            int     wire_a [PAIR_COUNT];
+            int     wire_b [PAIR_COUNT];
+            int     p;
+
+            start_run(8, 4, 1);
+            build_pairs(wire_a, wire_b);
+
+            // One-pair windows, C = 0 first
+            for (int c = 0; c < 4; c++) begin
+                for (int n = 0; n < ((c == 0) ? 3 : 1); n++) begin
+                    do p = random_range(0, PAIR_COUNT - 1);
+                    while (!find_radii(wire_a[p], wire_b[p], c, 4000, radius_a, radius_b));
+                    send_pair_window(wire_a[p], wire_b[p], radius_a, radius_b);
+                end
+            end
+            wait_quiet(16);
+            foreach (windows[i]) begin
+                if (windows[i].model.conflicts == 0 && (latency_zero < 0 || windows[i].latency < latency_zero)) begin
+                    latency_zero = windows[i].latency;
+                end
+            end
+
+            // Full windows at the realistic threshold
+            cfg_write(REG_THRESHOLD, 6);
+            commit(windows.size() + 1);
+            void'(submit_idle());
+            run_power(WIRES, 12);
+            finish_checks(64);
+
+            pairs_sum  = 0.0;
+            cycles_sum = 0.0;
+            foreach (windows[i]) begin
+                if (!windows[i].full) continue;
+                $display("window %0d: N %0d C %0d T_N %0d segments %0d", i, windows[i].model.pairs,
+                         windows[i].model.conflicts, windows[i].latency, windows[i].model.segments.size());
+                if (windows[i].latency < 0) begin
+                    error($sformatf("full window %0d sent no segment to time", i));
+                    continue;
+                end
+                if (windows[i].latency >= PERIOD) error($sformatf("full window %0d took %0d cycles", i, windows[i].latency));
+                pairs_sum  += real'(windows[i].model.pairs - 1);
+                cycles_sum += real'(windows[i].latency - latency_zero - windows[i].model.conflicts);
+            end
+            print_latency();
+            $display("T_1 %0d cycles", latency_zero);
+            if (cycles_sum > 0.0) $display("FIGURE pair_rate_pct %0.2f", 100.0 * pairs_sum / cycles_sum);
+        endtask
+
+        task test_power(input int wire_count);
+            start_run(8, 4, 6);
+            run_power(wire_count, 12);
+            finish_checks(wire_count == 0 ? 16 : 600);
+        endtask
+
+        // ==================================================================
+        // Latency
+        // ==================================================================
+
+        task test_latency();
+            int  wire_a [PAIR_COUNT];
+            int  wire_b [PAIR_COUNT];
+            bit  seen [3][8][4];
+            int  radius_a;
+            int  radius_b;
+            int  layer;
+            int  step;
+            int  bank_a;
+            int  cases;
+            bit  found;
+
+            start_run(8, 4, 1);
+            build_pairs(wire_a, wire_b);
+            cases = 0;
+            for (int l = 0; l < 3; l++) begin
+                for (int q = 0; q < 8; q++) begin
+                    for (int s = 0; s < 4; s++) seen[l][q][s] = 1'b0;
+                end
+            end
+
+            // Every layer pair, bank of wire a and bank step to wire b
+            for (int p = 0; p < PAIR_COUNT; p++) begin
+                layer  = layer_of(wire_a[p]);
+                bank_a = queue_bank(wire_a[p]);
+                step   = (queue_bank(wire_b[p]) - bank_a + 8) % 8;
+                if (seen[layer][bank_a][step]) continue;
+                for (int c = 0; c < 4; c++) begin
+                    found = find_radii(wire_a[p], wire_b[p], c, 20000, radius_a, radius_b);
+                    if (!found && p + 1 < PAIR_COUNT) continue;
+                    if (!found) begin
+                        error($sformatf("no radii with C %0d for wires %0d and %0d", c, wire_a[p], wire_b[p]));
+                        continue;
+                    end
+                    send_pair_window(wire_a[p], wire_b[p], radius_a, radius_b);
+                    cases++;
+                end
+                seen[layer][bank_a][step] = 1'b1;
+            end
+            finish_checks(16);
+
+            for (int c = 0; c < 4; c++) begin
+                int worst;
+                int count;
+                worst = -1;
+                count = 0;
+                foreach (windows[i]) begin
+                    if (windows[i].model.conflicts != c) continue;
+                    count++;
+                    if (windows[i].latency > worst) worst = windows[i].latency;
+                end
+                $display("C %0d: %0d windows, latency at most %0d", c, count, worst);
+            end
+            print_latency();
+            if (latency_max > 22) error($sformatf("one-pair latency %0d exceeds 22 cycles", latency_max));
+            $display("%0d latency windows", cases);
+
+            // Several radius pairs from one wire pair
+            wire_pair_latency();
+        endtask
+
+        // ==================================================================
+        // Back-pressure
+        // ==================================================================
+
+        task test_backpressure();
+            window_stimulus stimulus;
+            int             eow_gap [4];
+            int             kind;
+
+            start_run(8, 4, 2);
+            seg_ready_percent = 60;
+            seg_stall_max     = 40;
+
+            // Back-to-back windows, so closes wait behind full merges
+            for (int n = 0; n < 14; n++) begin
+                kind = random_range(0, 5);
+                case (kind)
+                    0, 1: stimulus = make_occupancy(WIRES, 2, 3);
+                    2:    stimulus = make_occupancy(16, 1, 3);
+                    3:    stimulus = make_occupancy(random_range(2, 10), 0, 2);
+                    4: begin
+                        stimulus = new();
+                        if (n % 2 == 1) stimulus = make_occupancy(WIRES, 1, 2, 1, 2);
+                    end
+                    default: stimulus = make_occupancy(40, 3, 1);
+                endcase
+                for (int k = 0; k < 4; k++) eow_gap[k] = random_range(0, 60);
+                void'(submit(stimulus, eow_gap));
+            end
+            wait_quiet(400);
+
+            // Output held off across several windows
+            seg_ready_percent = 0;
+            for (int n = 0; n < 4; n++) void'(submit(make_occupancy(24, 2, 0)));
+            wait_cycles(2500);
+            seg_ready_percent = 50;
+            seg_stall_max     = 8;
+            wait_quiet(400);
+            seg_ready_percent = 100;
+            finish_checks(16);
+        endtask
+
+        // A second seed in the same run, from power-on again
+        task test_backpressure_seeds();
+            int unsigned next_seed;
+            test_backpressure();
+            if (!$value$plusargs("next_seed=%d", next_seed)) return;
+            @(posedge clk);
+            #0.5;
+            assert_core_reset();
+            assert_cfg_reset();
+            seg_stall_left = 0;
+            random_state   = 32'h9E37_79B9 ^ (next_seed * 32'h0001_0003);
+            if (random_state == 0) random_state = 1;
+            $display("seed %0d", next_seed);
+            test_backpressure();
+        endtask
+
+        // ==================================================================
+        // Mixed windows
+        // ==================================================================
+
+        // Wires with one to six clusters, so kept counts change between windows
+        task test_mixed();
+            window_stimulus stimulus;
+            window_stimulus repeated;
+            int             eow_gap [4];
+
+            start_run(8, 4, 2);
+            seg_ready_percent = 80;
+            seg_stall_max     = 6;
+            repeated = make_occupancy(WIRES, 2, 2, 1, 3);
+            for (int n = 0; n < 24; n++) begin
+                case (random_range(0, 4))
+                    0: stimulus = make_occupancy(random_range(8, WIRES), random_range(0, 3), 2, 1, 2);
+                    1: stimulus = make_occupancy(random_range(2, 24), 1, 0, 1, 6);
+                    2: stimulus = make_occupancy(WIRES, 1, 0, 1, 1);
+                    3: stimulus = repeated;
+                    default: stimulus = make_occupancy(WIRES, 2, 3, 2, 2);
+                endcase
+                for (int k = 0; k < 4; k++) eow_gap[k] = random_range(0, 12);
+                void'(submit(stimulus, eow_gap));
+                if (n % 6 == 5) wait_quiet(0);
+            end
+
+            // Each wire behind the rest of its queue bank
+            late_captures();
+            finish_checks(400);
+        endtask
+
+        // ==================================================================
+        // Arbitration, timeout edges, merge timing and steep tables
+        // ==================================================================
+
+        // Every link streams clusters into one queue bank, bank by bank. A link
+        // waiting on the round-robin arbiter is granted before any other link
+        // is granted twice, so its ready never stays low for long.
+        task bank_contention(input int clusters_per_wire);
+            window_stimulus stimulus;
+            int             low_run [4];
+            int             longest;
+            int             index;
+
+            longest = 0;
+            for (int bank = 0; bank < 8; bank++) begin
+                stimulus = new();
+                for (int c = 0; c < clusters_per_wire; c++) begin
+                    for (int k = 0; k < 4; k++) begin
+                        add_cluster(stimulus, 16 * k + (bank - 2 * k + 8) % 8, 100 * c + random_range(0, 40));
+                        add_cluster(stimulus, 16 * k + 8 + (bank - 2 * k + 8) % 8, 100 * c + random_range(0, 40));
+                    end
+                end
+                wait_quiet(16);
+                index = submit(stimulus);
+                for (int k = 0; k < 4; k++) low_run[k] = 0;
+                while (windows[index].eows_seen < 4) begin
+                    @(negedge clk);
+                    for (int k = 0; k < 4; k++) begin
+                        if (link_busy[k] && held_window[k] < 0 && link_ready[k] !== 1'b1) begin
+                            low_run[k]++;
+                        end else begin
+                            low_run[k] = 0;
+                        end
+                        if (low_run[k] > longest) longest = low_run[k];
+                        if (low_run[k] == 9) begin
+                            error($sformatf("link%0d waited 9 cycles for queue bank %0d", k, bank));
+                        end
+                    end
+                end
+            end
+            wait_quiet(16);
+            check_counters("one queue bank from every link");
+            $display("longest wait of a link on a shared queue bank: %0d cycles", longest);
+        endtask
+
+        // The fourth EOW word two cycles and one cycle before the timeout
+        // expires and in its cycle, then wrong-link words on the late link
+        // through a forced close. Each link is the late one in turn.
+        task timeout_edges(input int limit);
+            window_stimulus stimulus;
+            int             eow_gap [4];
+            bit             skip [4];
+            int             index;
+            int             elapsed;
+
+            cfg_write(REG_TIMEOUT, limit);
+            for (int late = 0; late < 4; late++) begin
+                for (int extra = 1; extra <= 3; extra++) begin
+                    wait_quiet(16);
+                    stimulus = new();
+                    eow_gap = '{0, 0, 0, 0};
+                    eow_gap[late] = limit + extra;
+                    index = submit(stimulus, eow_gap);
+                    while (windows[index].eows_seen < 4) @(negedge clk);
+                    elapsed = int'(windows[index].close_cycle - windows[index].first_eow_cycle);
+                    if (elapsed != limit + extra) begin
+                        error($sformatf("link%0d EOW accepted %0d cycles after the first, not %0d", late, elapsed,
+                                        limit + extra));
+                    end
+                    void'(submit(make_occupancy(24, 1, 0)));
+                end
+
+                wait_quiet(16);
+                stimulus = new();
+                for (int n = 0; n < limit + 12; n++) begin
+                    add_word_on(stimulus, late, cluster_word(16 * ((late + 1 + n % 3) % 4) + random_range(0, 15),
+                                                             random_range(0, 2800)));
+                end
+                skip = '{0, 0, 0, 0};
+                skip[late] = 1'b1;
+                void'(submit(stimulus, '{0, 0, 0, 0}, skip));
+                void'(submit(make_occupancy(24, 1, 0)));
+            end
+            wait_quiet(100);
+            check_counters("timeout edges");
+            cfg_write(REG_TIMEOUT, 32'h1000);
+        endtask
+
+        // Windows with clusters on the two wires of one pair only, and two
+        // clusters on at least one of them. Their first segment word leaves
+        // exactly T_1 + (N - 1) + C cycles after the last EOW word.
+        task wire_pair_latency();
+            window_stimulus stimulus;
+            int             wire_a [PAIR_COUNT];
+            int             wire_b [PAIR_COUNT];
+            int             eow_gap [4];
+            int             first [$];
+            int             latency_one;
+            int             expected_latency;
+            int             kept_a;
+            int             kept_b;
+            int             time_a;
+            int             time_b;
+
+            build_pairs(wire_a, wire_b);
+            latency_one = -1;
+            foreach (windows[i]) begin
+                if (windows[i].model.pairs == 1 && windows[i].model.conflicts == 0 && windows[i].latency >= 0 &&
+                    (latency_one < 0 || windows[i].latency < latency_one)) latency_one = windows[i].latency;
+            end
+            if (latency_one < 0) fatal("no one-pair window without conflicts to give T_1");
+
+            for (int p = 0; p < PAIR_COUNT; p++) begin
+                for (int shape = 1; shape <= 3; shape++) begin
+                    kept_a = (shape == 1) ? 1 : 2;
+                    kept_b = (shape == 2) ? 1 : 2;
+
+                    // A window without segments is not waited for, so the margin covers its sweep
+                    wait_quiet(48);
+                    stimulus = new();
+                    time_a = random_range(0, 1400);
+                    time_b = random_range(0, 1400);
+                    for (int c = 0; c < kept_a; c++) add_cluster(stimulus, wire_a[p], time_a + c * random_range(0, 1400));
+                    for (int c = 0; c < kept_b; c++) add_cluster(stimulus, wire_b[p], time_b + c * random_range(0, 1400));
+                    for (int k = 0; k < 4; k++) eow_gap[k] = (stimulus.words[k].size() > 0) ? 0 : 1;
+                    first.push_back(submit(stimulus, eow_gap));
+                end
+            end
+            wait_quiet(16);
+
+            foreach (first[i]) begin
+                window_record record;
+                record = windows[first[i]];
+                if (record.model.segments.size() == 0) continue;
+                expected_latency = latency_one + record.model.pairs - 1 + record.model.conflicts;
+                if (record.latency != expected_latency) begin
+                    error($sformatf("window %0d with %0d pairs and C %0d: latency %0d, expected %0d", first[i],
+                                    record.model.pairs, record.model.conflicts, record.latency, expected_latency));
+                end
+            end
+            check_counters("one wire pair a window");
+        endtask
+
+        // Each wire in turn is read after the other wires of its queue bank, in
+        // two windows with new distances, so a pair issued ahead of that wire's
+        // capture would take the distance of the window before.
+        task late_captures();
+            window_stimulus stimulus;
+            int             wire_a [PAIR_COUNT];
+            int             wire_b [PAIR_COUNT];
+            bit             adjacent [WIRES][WIRES];
+            int             hit [$];
+            int             partner;
+            bit             free;
+
+            build_pairs(wire_a, wire_b);
+            for (int x = 0; x < WIRES; x++) begin
+                for (int y = 0; y < WIRES; y++) adjacent[x][y] = 1'b0;
+            end
+            for (int p = 0; p < PAIR_COUNT; p++) begin
+                adjacent[wire_a[p]][wire_b[p]] = 1'b1;
+                adjacent[wire_b[p]][wire_a[p]] = 1'b1;
+            end
+
+            for (int target = 0; target < WIRES; target++) begin
+                partner = -1;
+                for (int p = 0; p < PAIR_COUNT; p++) begin
+                    if (wire_b[p] == target && (partner < 0 || random_range(0, 1) == 1)) partner = wire_a[p];
+                    if (wire_a[p] == target && partner < 0) partner = wire_b[p];
+                end
+
+                // Other wires of the bank that pair with nothing chosen
+                hit = '{target, partner};
+                for (int w = 0; w < WIRES; w++) begin
+                    if (w == target || queue_bank(w) != queue_bank(target)) continue;
+                    free = 1'b1;
+                    foreach (hit[i]) free = free && !adjacent[w][hit[i]];
+                    if (free) hit.push_back(w);
+                end
+
+                for (int round = 0; round < 2; round++) begin
+                    stimulus = new();
+                    foreach (hit[i]) begin
+                        int drift_time;
+                        drift_time = random_range(0, 2800);
+                        add_cluster(stimulus, hit[i], drift_time);
+                        add_cluster(stimulus, hit[i], (i < 2) ? drift_time : random_range(drift_time, 2800));
+                    end
+                    void'(submit(stimulus));
+                end
+            end
+            wait_quiet(100);
+            check_counters("late captures");
+        endtask
+
+        // Tables with slopes of 64 to 127, then 128 to 255, so the two high
+        // slope bits of every converter take part. Large bases reach the
+        // saturation at 1023.
+        task steep_tables();
+            settings_t steep;
+
+            for (int round = 0; round < 2; round++) begin
+                steep = reset_settings();
+                for (int s = 0; s < 16; s++) begin
+                    steep.base[s]  = 10'((s % 5 == 4) ? random_range(700, 1023) : random_range(0, 40 * s));
+                    steep.slope[s] = 8'((round == 0) ? random_range(64, 127) : random_range(128, 255));
+                end
+                steep.threshold = 10'd2;
+                wait_quiet(16);
+                write_settings(steep);
+                commit(windows.size() + 1);
+                void'(submit_idle());
+                for (int n = 0; n < 3; n++) void'(submit(make_occupancy(WIRES, 2, 0, 1, 2)));
+                void'(submit(make_occupancy(32, 1, 0, 1, 3)));
+            end
+            wait_quiet(600);
+        endtask
+
+        // ==================================================================
+        // Settings and registers
+        // ==================================================================
+
+        task check_reset_registers(input string what);
+            cfg_expect(REG_CONTROL, 32'h0, what);
+            cfg_expect(REG_THRESHOLD, 32'h4, what);
+            cfg_expect(REG_TIMEOUT, 32'h1000, what);
+            cfg_expect(REG_LIVE_THRESHOLD, 32'h4, what);
+            for (int s = 0; s < 16; s++) cfg_expect(REG_TABLE + 12'(s), (32'd16 << 16) | 32'(64 * s), what);
+            for (int c = 0; c < 8; c++) cfg_expect(REG_COUNTERS + 12'(c), 32'h0, what);
+        endtask
+
+        function settings_t random_settings(int threshold);
+            settings_t settings;
+            for (int s = 0; s < 16; s++) begin
+                settings.base[s]  = 10'(random_range(40 * s, 40 * s + 30));
+                settings.slope[s] = 8'(random_range(4, 40));
+            end
+            settings.threshold = 10'(threshold);
+            return settings;
+        endfunction
+
+        task write_settings(input settings_t settings);
+            for (int s = 0; s < 16; s++) begin
+                cfg_write(REG_TABLE + 12'(s), {8'h0, settings.slope[s], 6'h0, settings.base[s]});
+            end
+            cfg_write(REG_THRESHOLD, 32'(settings.threshold));
+        endtask
+
+        function window_stimulus make_sensitive(settings_t first, settings_t second, int wire_count);
+            window_stimulus stimulus;
+            for (int t = 0; t < 50; t++) begin
+                stimulus = make_occupancy(wire_count, 2, 0);
+                if (results_differ(stimulus, first, second)) return stimulus;
+            end
+            error("no stimulus found that tells the two settings apart");
+            return stimulus;
+        endfunction
+
+        // Hold back the second half of every link, so the window stays open
+        function void delay_second_half(window_stimulus stimulus, int gap);
+            for (int k = 0; k < 4; k++) begin
+                if (stimulus.words[k].size() > 1) stimulus.gaps[k][stimulus.words[k].size() / 2] = gap;
+            end
+        endfunction
+
+        task wait_window_word(input int index);
+            while (last_accepted_window < index) @(negedge clk);
+        endtask
+
+        task test_settings();
+            settings_t      first;
+            settings_t      second;
+            window_stimulus stimulus;
+            logic [11:0]    unlisted [5];
+            int             index;
+
+            power_on(6, 4);
+            cfg_expect(REG_STATUS, 32'h1, "status during vote clear");
+            wait_clear_done();
+            cfg_expect(REG_STATUS, 32'h0, "status after vote clear");
+            check_reset_registers("reset values");
+
+            // Unlisted addresses, read-only registers and unused bits
+            unlisted = '{12'h005, 12'h00F, 12'h030, 12'h7FF, 12'hFFF};
+            foreach (unlisted[i]) begin
+                cfg_write(unlisted[i], 32'hFFFF_FFFF);
+                cfg_expect(unlisted[i], 32'h0, "unlisted address");
+            end
+            cfg_write(REG_STATUS, 32'hFFFF_FFFF);
+            cfg_write(REG_LIVE_THRESHOLD, 32'hFFFF_FFFF);
+            cfg_expect(REG_STATUS, 32'h0, "status after write");
+            cfg_expect(REG_LIVE_THRESHOLD, 32'h4, "live threshold after write");
+            cfg_write(REG_THRESHOLD, 32'hFFFF_FFFF);
+            cfg_expect(REG_THRESHOLD, 32'h3FF, "threshold bits");
+            cfg_write(REG_TIMEOUT, 32'hFFFF_FFFF);
+            cfg_expect(REG_TIMEOUT, 32'hFFFF, "timeout bits");
+            cfg_write(REG_TABLE + 12'd5, 32'hFFFF_FFFF);
+            cfg_expect(REG_TABLE + 12'd5, 32'h00FF_03FF, "table bits");
+            cfg_write(REG_CONTROL, 32'h0);
+            cfg_expect(REG_CONTROL, 32'h0, "control after writing 0");
+
+            // Settings committed before RUN serve window 0
+            first = random_settings(2);
+            write_settings(first);
+            cfg_write(REG_TIMEOUT, 32'h1000);
+            commit(0);
+            cfg_expect(REG_CONTROL, 32'h2, "commit pending before RUN");
+            cfg_expect(REG_LIVE_THRESHOLD, 32'h4, "live threshold before RUN");
+            cfg_write(REG_CONTROL, 32'h1);
+            cfg_expect(REG_CONTROL, 32'h1, "commit done at the first open");
+            cfg_expect(REG_LIVE_THRESHOLD, 32'h2, "live threshold after the first open");
+            cfg_expect(REG_STATUS, 32'h2, "window 0 open");
+            void'(submit(make_sensitive(first, reset_settings(), 24)));
+            wait_quiet(400);
+
+            // New table and threshold written during window 1, not committed
+            second   = random_settings(3);
+            stimulus = make_sensitive(first, second, 16);
+            delay_second_half(stimulus, 1500);
+            index = submit(stimulus);
+            wait_window_word(index);
+            cfg_expect(REG_STATUS, {16'h0, 8'(index), 8'h2}, "window 1 open");
+            write_settings(second);
+            cfg_expect(REG_CONTROL, 32'h1, "no commit requested");
+
+            // Committed during window 2, with window 3 following at once on the new set
+            stimulus = make_sensitive(first, second, WIRES);
+            delay_second_half(stimulus, 1500);
+            index = submit(stimulus);
+            wait_window_word(index);
+            commit(index + 1);
+            cfg_expect(REG_CONTROL, 32'h3, "commit pending in window 2");
+            cfg_expect(REG_LIVE_THRESHOLD, 32'h2, "live threshold in window 2");
+            void'(submit(make_sensitive(second, first, WIRES)));
+            wait_quiet(600);
+            cfg_expect(REG_CONTROL, 32'h1, "commit done");
+            cfg_expect(REG_LIVE_THRESHOLD, 32'h3, "live threshold after commit");
+            cfg_expect(REG_TABLE + 12'd7, {8'h0, second.slope[7], 6'h0, second.base[7]}, "shadow table");
+
+            // Threshold 0 judges as 1
+            cfg_write(REG_THRESHOLD, 0);
+            commit(windows.size() + 1);
+            void'(submit_idle());
+            void'(submit(make_occupancy(12, 1, 0)));
+            wait_quiet(400);
+
+            // RUN cleared in an open window, which closes while no next window opens
+            stimulus = make_occupancy(8, 1, 0);
+            delay_second_half(stimulus, 200);
+            index = submit(stimulus);
+            wait_window_word(index);
+            cfg_write(REG_CONTROL, 32'h0);
+            wait_quiet(200);
+            run_stopped = 1'b1;
+            cfg_expect(REG_STATUS, {16'h0, 8'(index + 1), 8'h0}, "no window open with RUN clear");
+            void'(submit(make_occupancy(8, 1, 0)));
+            wait_cycles(300);
+            run_stopped = 1'b0;
+            cfg_write(REG_CONTROL, 32'h1);
+            wait_quiet(300);
+
+            // Slopes of 64 and up
+            steep_tables();
+
+            // Counters clear on any write
+            check_counters("before clear");
+            cfg_write(REG_COUNTERS + CNT_WINDOWS, 32'h0);
+            cfg_write(REG_COUNTERS + CNT_PAIRS, 32'h1234);
+            cfg_write(REG_COUNTERS + CNT_CLUSTERS, 32'hFFFF_FFFF);
+            check_counters("after clear");
+            void'(submit(make_occupancy(20, 1, 0)));
+            finish_checks(400);
+        endtask
+
+        // ==================================================================
+        // Design-review cases
+        // ==================================================================
+
+        function void add_word_on(window_stimulus stimulus, int link, logic [31:0] word);
+            stimulus.words[link].push_back(word);
+            stimulus.gaps[link].push_back(0);
+        endfunction
+
+        task test_hazards();
+            window_stimulus stimulus;
+            tsf_window      probe;
+            settings_t      settings;
+            int             same_bank [4][2];
+            int             wires [$];
+            int             radii [3];
+            int             record_index;
+            int             eow_gap [4];
+            bit             covered;
+
+            start_run(8, 4, 2);
+
+            // Interleaved wires of one layer, all links on queue bank 5, wrong-link words
+            same_bank = '{'{5, 13}, '{19, 27}, '{33, 41}, '{55, 63}};
+            stimulus  = new();
+            add_word_on(stimulus, 0, cluster_word(29, 40));
+            add_word_on(stimulus, 1, cluster_word(5, 220));
+            add_word_on(stimulus, 1, cluster_word(5, 248));
+            add_word_on(stimulus, 2, cluster_word(63, 100));
+            add_word_on(stimulus, 3, cluster_word(0, 100));
+            for (int c = 0; c < 6; c++) begin
+                for (int k = 0; k < 4; k++) begin
+                    add_cluster(stimulus, same_bank[k][c % 2], 160 + 300 * (c / 2) + random_range(0, 50));
+                    add_cluster(stimulus, same_bank[k][(c + 1) % 2], 160 + 300 * (c / 2) + random_range(0, 50));
+                end
+            end
+            wires = '{20, 21, 12, 4, 28, 26};
+            foreach (wires[i]) add_cluster(stimulus, wires[i], random_range(0, 2800));
+            wait_quiet(16);
+            void'(submit(stimulus));
+            wait_quiet(200);
+            check_counters("interleaved wires and wrong links");
+
+            // Every link on one queue bank, for each bank
+            bank_contention(20);
+
+            // Skewed EOWs and back-to-back windows behind a full merge
+            for (int n = 0; n < 3; n++) begin
+                for (int k = 0; k < 4; k++) eow_gap[k] = random_range(0, 80);
+                void'(submit(make_occupancy(n == 2 ? 10 : WIRES, 2, 1), eow_gap));
+            end
+            wait_quiet(400);
+
+            // Link 3 misses its EOW and the timeout closes the window
+            cfg_write(REG_TIMEOUT, 150);
+            wait_quiet(16);
+            record_index = submit(make_occupancy(20, 1, 0), '{0, 0, 0, 0}, '{0, 0, 0, 1});
+            while (windows[record_index].eows_seen < 3 || !links_idle()) @(negedge clk);
+            wait_cycles(150 + 60);
+            void'(submit(make_occupancy(20, 1, 0)));
+            wait_quiet(400);
+            check_counters("timeout");
+
+            // TIMEOUT 0 waits for a late EOW
+            cfg_write(REG_TIMEOUT, 0);
+            void'(submit(make_occupancy(20, 1, 0), '{0, 0, 400, 0}));
+            wait_quiet(400);
+            check_counters("timeout disabled");
+            cfg_write(REG_TIMEOUT, 32'h1000);
+
+            // EOW words at the edges of the timeout
+            timeout_edges(40);
+
+            // Consecutive windows on the same bins, votes 1 to 3 cycles apart
+            wires = '{4, 5, 6, 20, 21, 22, 36, 37};
+            for (int t = 0; t < 200; t++) begin
+                for (int r = 0; r < 3; r++) radii[r] = random_range(0, 300);
+                stimulus = new();
+                foreach (wires[i]) begin
+                    add_cluster(stimulus, wires[i], 4 * radii[random_range(0, 2)]);
+                    add_cluster(stimulus, wires[i], 4 * radii[random_range(0, 2)]);
+                end
+                settings = settings_for(windows.size());
+                probe    = new(0, settings);
+                for (int k = 0; k < 4; k++) foreach (stimulus.words[k][i]) probe.add_word(k, stimulus.words[k][i]);
+                probe.evaluate();
+                covered = probe.near_votes[1] > 0 && probe.near_votes[2] > 0 && probe.near_votes[3] > 0;
+                if (covered) break;
+            end
+            if (!covered) error("no window with votes 1, 2 and 3 cycles apart");
+            for (int n = 0; n < 4; n++) void'(submit(stimulus));
+            wait_quiet(100);
+
+            // A full wire, then early clusters on it in the next window
+            wait_quiet(600);
+            stimulus = new();
+            for (int c = 0; c < 32; c++) add_cluster(stimulus, 63, 100 + 100 * c);
+            for (int c = 0; c < 34; c++) add_cluster(stimulus, 62, 100 + 100 * c);
+            wires = '{46, 47, 45};
+            foreach (wires[i]) add_cluster(stimulus, wires[i], random_range(0, 2800));
+            void'(submit(stimulus));
+            stimulus = new();
+            add_cluster(stimulus, 63, 20);
+            add_cluster(stimulus, 63, 24);
+            add_cluster(stimulus, 62, 8);
+            add_cluster(stimulus, 62, 400);
+            add_cluster(stimulus, 47, 300);
+            add_cluster(stimulus, 46, 900);
+            void'(submit(stimulus));
+            wait_quiet(400);
+
+            // Window number wraps after 256 windows
+            while (windows.size() < 258) void'(submit_idle());
+            void'(submit(make_occupancy(16, 2, 0)));
+            wait_quiet(400);
+
+            $display("votes on one bin 1, 2 and 3 cycles apart: %0d %0d %0d", near_total[1], near_total[2],
+                     near_total[3]);
+            finish_checks(16);
+        endtask
+
+        // ==================================================================
+        // Resets
+        // ==================================================================
+
+        // Link words and a control request in the first cycle after a core reset
+        task after_core_reset(input window_stimulus first_window);
+            logic [31:0] rdata;
+            void'(submit(first_window));
+            cfg_read(REG_STATUS, rdata);
+            if (rdata !== 32'h1 && rdata !== 32'h0) error($sformatf("first status after core reset %h", rdata));
+            cfg_expect(REG_STATUS, 32'h1, "vote clear after core reset");
+            cfg_expect(REG_CONTROL, 32'h0, "RUN after core reset");
+            cfg_expect(REG_THRESHOLD, 32'h4, "threshold after core reset");
+            cfg_expect(REG_COUNTERS + CNT_WINDOWS, 32'h0, "windows after core reset");
+        endtask
+
+        // A write of THRESHOLD with a reset asserted delay core cycles after the request
+        task interrupted_write(input logic [31:0] value, input int delay, input bit core, input bit control,
+                               output bit done);
+            logic [31:0] rdata;
+            fork
+                cfg_transfer(1'b1, REG_THRESHOLD, value, rdata, done);
+                begin
+                    wait (cfg_req === 1'b1);
+                    repeat (delay) @(posedge clk);
+                    #0.5;
+                    if (core) assert_core_reset();
+                    if (control) assert_cfg_reset();
+                    fork
+                        if (core) begin
+                            repeat (3) @(posedge clk);
+                            #0.5;
+                            release_core_reset();
+                            cfg_release_cycle = cfg_cycle;
+                        end
+                        if (control) begin
+                            repeat (3) @(posedge cfg_clk);
+                            #0.5;
+                            release_cfg_reset();
+                        end
+                    join
+                end
+            join
+            if (!control) shadow.threshold = value[9:0];
+        endtask
+
+        function window_stimulus make_double_pair(int wire_a, int wire_b, int radius_a, int radius_b);
+            window_stimulus stimulus;
+            stimulus = new();
+            add_cluster(stimulus, wire_a, 4 * radius_a);
+            add_cluster(stimulus, wire_a, 4 * radius_a);
+            add_cluster(stimulus, wire_b, 4 * radius_b);
+            add_cluster(stimulus, wire_b, 4 * radius_b);
+            return stimulus;
+        endfunction
+
+        // Radii whose votes all lie at bank addresses 48 and up, beyond six sweeps
+        function bit find_high_radii(int wire_a, int wire_b, output int radius_a, output int radius_b);
+            vote_t vote;
+            bit    good;
+            for (int t = 0; t < 20000; t++) begin
+                radius_a = random_range(0, 700);
+                radius_b = random_range(0, 700);
+                good     = 1'b1;
+                for (int lane = 0; lane < 4; lane++) begin
+                    vote = tangent(wire_a, wire_b, radius_a, radius_b, lane);
+                    good = good && vote.valid && vote_address(int'(vote.bin)) >= 48;
+                end
+                if (good) return 1'b1;
+            end
+            return 1'b0;
+        endfunction
+
+        // Whether a pair with radii 0 writes a bank word that the first pair uses
+        function bit shares_word(int wire_a, int wire_b, int radius_a, int radius_b, int other_a,
+                                 int other_b);
+            vote_t first;
+            vote_t second;
+            for (int i = 0; i < 4; i++) begin
+                first = tangent(wire_a, wire_b, radius_a, radius_b, i);
+                for (int j = 0; j < 4; j++) begin
+                    second = tangent(other_a, other_b, 0, 0, j);
+                    if (first.valid && second.valid && vote_bank(int'(first.bin)) == vote_bank(int'(second.bin)) &&
+                        vote_address(int'(first.bin)) == vote_address(int'(second.bin))) return 1'b1;
+                end
+            end
+            return 1'b0;
+        endfunction
+
+        task test_reset_core();
+            logic [31:0] rdata;
+            bit          done;
+            bit          acked_late;
+            int          wire_a [PAIR_COUNT];
+            int          wire_b [PAIR_COUNT];
+            int          radius_a;
+            int          radius_b;
+            int          first_pair;
+            int          other_pair;
+
+            start_run(3, 4, 2);
+            build_pairs(wire_a, wire_b);
+
+            // Core reset in mid-traffic
+            for (int n = 0; n < 3; n++) void'(submit(make_occupancy(WIRES, 2, 1)));
+            wait_cycles(random_range(250, 450));
+            core_reset_pulse(random_range(3, 12));
+            after_core_reset(make_occupancy(24, 1, 0));
+            wait_clear_done();
+            cfg_write(REG_CONTROL, 32'h1);
+            void'(submit(make_occupancy(WIRES, 2, 0)));
+            wait_quiet(400);
+            check_counters("after core reset in traffic");
+
+            // A request made during a long core reset waits for its end
+            fork
+                core_reset_pulse(300);
+                begin
+                    wait_cycles(30);
+                    cfg_write(REG_THRESHOLD, 9);
+                end
+            join
+            cfg_expect(REG_THRESHOLD, 9, "write requested during core reset");
+
+            // Core reset swept over a control write
+            for (int delay = 0; delay < 44; delay++) begin
+                logic [31:0] value;
+                value = 32'(100 + delay);
+                interrupted_write(value, delay, 1'b1, 1'b0, done);
+                if (!done) error("control write lost at a core reset");
+                acked_late = cfg_ack_rise_cycle > cfg_release_cycle + 3;
+                cfg_read(REG_THRESHOLD, rdata);
+                if (rdata !== value && (rdata !== 32'h4 || acked_late)) begin
+                    error($sformatf("core reset %0d cycles into a write: threshold %h", delay, rdata));
+                end
+            end
+            cfg_expect(REG_CONTROL, 32'h0, "RUN after core reset sweep");
+
+            // More than 64 voting windows, then a core reset and a vote on old bins
+            first_pair = -1;
+            for (int p = 0; p < PAIR_COUNT && first_pair < 0; p++) begin
+                if (find_high_radii(wire_a[p], wire_b[p], radius_a, radius_b)) first_pair = p;
+            end
+            if (first_pair < 0) fatal("no pair with votes beyond the sweep");
+            wait_clear_done();
+            cfg_write(REG_CONTROL, 32'h1);
+            for (int n = 0; n < 65; n++) begin
+                void'(submit(make_double_pair(wire_a[first_pair], wire_b[first_pair], radius_a, radius_b)));
+            end
+
+            // Windows 65 to 69 vote another pair, so the words of window 64 keep
+            // tag 0 until the reset and would count again without the vote clear.
+            other_pair = PAIR_COUNT - 1;
+            while (shares_word(wire_a[first_pair], wire_b[first_pair], radius_a, radius_b, wire_a[other_pair],
+                               wire_b[other_pair])) other_pair--;
+            for (int n = 0; n < 5; n++) begin
+                void'(submit(make_double_pair(wire_a[other_pair], wire_b[other_pair], 0, 0)));
+            end
+            wait_quiet(40);
+            core_reset_pulse(3);
+            after_core_reset(make_double_pair(wire_a[first_pair], wire_b[first_pair], radius_a, radius_b));
+            wait_clear_done();
+            cfg_write(REG_CONTROL, 32'h1);
+            finish_checks(40);
+        endtask
+
+        task test_reset_cfg();
+            logic [31:0] rdata;
+            logic [31:0] current;
+            logic [31:0] value;
+            bit          done;
+
+            start_run(10, 3, 2);
+            current = 2;
+
+            // Traffic runs on through every control reset below
+            for (int n = 0; n < 7; n++) void'(submit(make_occupancy(n % 2 == 0 ? WIRES : 32, 2, 1)));
+            wait_cycles(200);
+
+            // Control reset alone in mid-traffic
+            value = 77;
+            interrupted_write(value, random_range(0, 30), 1'b0, 1'b1, done);
+            cfg_read(REG_THRESHOLD, rdata);
+            if (rdata !== value && (done || rdata !== current)) error($sformatf("threshold %h after control reset", rdata));
+            current = rdata;
+
+            // Control reset swept over a control write
+            for (int delay = 0; delay < 44; delay++) begin
+                value = 32'(300 + delay);
+                interrupted_write(value, delay, 1'b0, 1'b1, done);
+                cfg_read(REG_THRESHOLD, rdata);
+                if (rdata !== value && (done || rdata !== current)) begin
+                    error($sformatf("control reset %0d cycles into a write: threshold %h, old %h", delay, rdata,
+                                    current));
+                end
+                current = rdata;
+            end
+            shadow.threshold = current[9:0];
+            cfg_expect(REG_CONTROL, 32'h1, "RUN kept over control resets");
+            cfg_expect(REG_LIVE_THRESHOLD, 32'h2, "live threshold kept over control resets");
+            void'(submit(make_occupancy(WIRES, 2, 0)));
+            finish_checks(600);
+        endtask
+
+        task test_reset_both();
+            logic [31:0] rdata;
+            bit          done;
+
+            start_run(3, 3, 2);
+            void'(submit(make_occupancy(WIRES, 2, 1)));
+            wait_quiet(400);
+
+            // Both resets at minimum length in mid-traffic, from a state left by traffic
+            cfg_write(REG_TIMEOUT, 32'h0321);
+            for (int n = 0; n < 3; n++) void'(submit(make_occupancy(WIRES, 2, 1)));
+            wait_cycles(random_range(300, 600));
+            interrupted_write(32'h155, random_range(0, 30), 1'b1, 1'b1, done);
+            after_core_reset(make_occupancy(16, 1, 0));
+            cfg_expect(REG_TIMEOUT, 32'h1000, "timeout after both resets");
+
+            // Both resets swept over a control write
+            for (int delay = 0; delay < 44; delay++) begin
+                interrupted_write(32'(500 + delay), delay, 1'b1, 1'b1, done);
+                cfg_expect(REG_THRESHOLD, 32'h4, "threshold after both resets");
+            end
+            shadow = reset_settings();
+            wait_clear_done();
+            cfg_write(REG_CONTROL, 32'h1);
+            void'(submit(make_occupancy(WIRES, 2, 0)));
+            finish_checks(600);
+        endtask
+
+        // ==================================================================
+        // Window numbers
+        // ==================================================================
+
+        string links_case = "all";
+
+        // Windows formed from link streams, until every word is placed
+        function void submit_streams(tsf_link_streams streams, int pause_gap);
+            window_record record;
+            settings_t    settings;
+            int           index;
+            while (!streams.empty()) begin
+                index    = windows.size();
+                settings = settings_for(index);
+                record   = new();
+                record.model           = streams.next_window(index % 256, settings);
+                record.eows_expected   = record.model.eows_done;
+                record.eows_carried    = record.model.eows_carried;
+                record.eows_seen       = 0;
+                record.first_eow_cycle = 0;
+                record.close_cycle     = 0;
+                record.latency         = -1;
+                record.measured        = 1'b0;
+                record.full            = 1'b0;
+                record.first_seen      = 1'b0;
+                windows.push_back(record);
+
+                for (int k = 0; k < 4; k++) begin
+                    foreach (streams.taken[k][i]) begin
+                        link_queue[k].push_back('{streams.taken[k][i],
+                                                  16'(streams.taken_pause[k][i] ? pause_gap : 0), 16'(index)});
+                    end
+                end
+
+                record.model.evaluate();
+                foreach (record.model.segments[i]) expected.push_back('{record.model.segments[i], 16'(index)});
+                for (int d = 1; d < 4; d++) near_total[d] += record.model.near_votes[d];
+                expected_counter[CNT_WINDOWS]      += 1;
+                expected_counter[CNT_CLUSTERS]     += record.model.clusters;
+                expected_counter[CNT_WRONG_LINK]   += record.model.wrong_link;
+                expected_counter[CNT_QUEUE_FULL]   += record.model.queue_full;
+                expected_counter[CNT_LINK_ERRORS]  += record.model.link_errors;
+                expected_counter[CNT_PAIRS]        += record.model.pairs;
+                expected_counter[CNT_OUT_OF_RANGE] += record.model.out_of_range;
+                expected_counter[CNT_SEGMENTS]     += record.model.segments.size();
+            end
+        endfunction
+
+        // One window as the sender sends it, numbered EOWs unless dropped, and
+        // the second half of the pause link's words held back past a timeout
+        function void send_window(tsf_link_streams streams, window_stimulus stimulus, int number,
+                                  bit drop_eow [4] = '{0, 0, 0, 0}, int pause_link = -1);
+            logic [31:0] eow;
+            int          middle;
+            for (int k = 0; k < 4; k++) begin
+                middle = stimulus.words[k].size() / 2;
+                foreach (stimulus.words[k][i]) streams.add(k, stimulus.words[k][i], k == pause_link && i == middle);
+                if (drop_eow[k]) continue;
+                eow      = random32();
+                eow[31]  = 1'b1;
+                eow[7:0] = 8'(number);
+                streams.add(k, eow, k == pause_link && middle == 0);
+            end
+        endfunction
+
+        function bit link_matters(window_stimulus stimulus, int link);
+            tsf_window whole;
+            tsf_window part;
+            settings_t settings;
+            settings = settings_for(windows.size());
+            whole    = new(0, settings);
+            part     = new(0, settings);
+            for (int k = 0; k < 4; k++) begin
+                foreach (stimulus.words[k][i]) begin
+                    whole.add_word(k, stimulus.words[k][i]);
+                    if (k != link) part.add_word(k, stimulus.words[k][i]);
+                end
+            end
+            whole.evaluate();
+            part.evaluate();
+            if (whole.segments.size() != part.segments.size()) return 1'b1;
+            foreach (whole.segments[i]) begin
+                if (whole.segments[i] != part.segments[i]) return 1'b1;
+            end
+            return 1'b0;
+        endfunction
+
+        // A window whose segments change without the words of one link
+        function window_stimulus make_link_dependent(int link);
+            window_stimulus stimulus;
+            for (int t = 0; t < 50; t++) begin
+                stimulus = make_occupancy(24, 2, 0);
+                if (stimulus.words[link].size() >= 2 && link_matters(stimulus, link)) return stimulus;
+            end
+            error($sformatf("no window found whose segments depend on link %0d", link));
+            return stimulus;
+        endfunction
+
+        // Whether window n+1 would read differently if the late half of link 3
+        // in window n were not discarded
+        function bit discard_matters(window_stimulus late, window_stimulus next);
+            tsf_window kept_too;
+            tsf_window own;
+            settings_t settings;
+            settings = settings_for(windows.size() + 1);
+            kept_too = new(0, settings);
+            own      = new(0, settings);
+            foreach (late.words[3][i]) begin
+                if (i >= late.words[3].size() / 2) kept_too.add_word(3, late.words[3][i]);
+            end
+            for (int k = 0; k < 4; k++) begin
+                foreach (next.words[k][i]) begin
+                    kept_too.add_word(k, next.words[k][i]);
+                    own.add_word(k, next.words[k][i]);
+                end
+            end
+            kept_too.evaluate();
+            own.evaluate();
+            if (kept_too.segments.size() != own.segments.size()) return 1'b1;
+            foreach (own.segments[i]) begin
+                if (kept_too.segments[i] != own.segments[i]) return 1'b1;
+            end
+            return 1'b0;
+        endfunction
+
+        task check_realigned(input string what, input int errors_before, input int errors_added);
+            wait_quiet(400);
+            if (expected_counter[CNT_LINK_ERRORS] != errors_before + errors_added) begin
+                error($sformatf("%s: model gives %0d link errors, expected %0d", what,
+                                expected_counter[CNT_LINK_ERRORS] - errors_before, errors_added));
+            end
+            cfg_expect(REG_COUNTERS + CNT_LINK_ERRORS, 32'(errors_before + errors_added), {what, ", LINK_ERRORS"});
+            cfg_expect(REG_STATUS, {16'h0, 8'(windows.size()), 8'h2}, {what, ", number of the open window"});
+            check_counters(what);
+        endtask
+
+        // The link loses the EOW of window n, and its EOW n+1 closes window n
+        task case_lost_eow(input int link);
+            tsf_link_streams streams;
+            bit              drop [4];
+            int              first;
+            int              errors;
+            wait_quiet(16);
+            streams = new();
+            first   = windows.size();
+            errors  = expected_counter[CNT_LINK_ERRORS];
+            for (int n = 0; n < 4; n++) begin
+                drop       = '{0, 0, 0, 0};
+                drop[link] = (n == 0);
+                send_window(streams, make_link_dependent(link), first + n, drop);
+            end
+            submit_streams(streams, 0);
+            check_realigned($sformatf("lost EOW on link %0d", link), errors, 1);
+        endtask
+
+        // The timeout closes window n, then link 3 sends the rest of window n
+        // and its late EOW n in window n+1
+        task case_late_eow();
+            tsf_link_streams streams;
+            window_stimulus  late;
+            window_stimulus  next;
+            int              first;
+            int              errors;
+            cfg_write(REG_TIMEOUT, 1000);
+            wait_quiet(16);
+            streams = new();
+            first   = windows.size();
+            errors  = expected_counter[CNT_LINK_ERRORS];
+            for (int t = 0; t < 20; t++) begin
+                late = make_link_dependent(3);
+                next = make_link_dependent(3);
+                if (discard_matters(late, next)) break;
+                if (t == 19) error("no window pair found in which the discard shows");
+            end
+            send_window(streams, late, first, '{0, 0, 0, 0}, 3);
+            send_window(streams, next, first + 1);
+            for (int n = 2; n < 4; n++) send_window(streams, make_link_dependent(3), first + n);
+            submit_streams(streams, 1500);
+            check_realigned("late EOW", errors, 2);
+            cfg_write(REG_TIMEOUT, 32'h1000);
+        endtask
+
+        // The link misses its EOW and sends nothing until the next window, so
+        // only the timeout can end its part of the window.
+        task case_missing_eow(input int link);
+            bit skip [4];
+            int index;
+            int errors;
+            cfg_write(REG_TIMEOUT, 100);
+            wait_quiet(16);
+            errors     = expected_counter[CNT_LINK_ERRORS];
+            skip       = '{0, 0, 0, 0};
+            skip[link] = 1'b1;
+            index      = submit(make_link_dependent(link), '{0, 0, 0, 0}, skip);
+            while (windows[index].eows_seen < 3 || !links_idle()) @(negedge clk);
+            wait_cycles(100 + 60);
+            void'(submit(make_link_dependent(link)));
+            check_realigned($sformatf("missing EOW on link %0d", link), errors, 1);
+            cfg_write(REG_TIMEOUT, 32'h1000);
+        endtask
+
+        // Link 2 loses EOWs 254 and 255, and its EOW 0 arrives in window 254
+        task case_eow_ahead();
+            tsf_link_streams streams;
+            int              first;
+            int              errors;
+            while (windows.size() % 256 != 254) void'(submit_idle());
+            wait_quiet(16);
+            streams = new();
+            first   = windows.size();
+            errors  = expected_counter[CNT_LINK_ERRORS];
+            for (int n = 0; n < 5; n++) begin
+                send_window(streams, make_link_dependent(2), first + n, '{0, 0, n < 2, 0});
+            end
+            submit_streams(streams, 0);
+            check_realigned("EOW two windows ahead", errors, 1);
+        endtask
+
+        task test_links();
+            tsf_link_streams streams;
+            void'($value$plusargs("case=%s", links_case));
+            start_run(8, 4, 2);
+
+            // Every EOW in place
+            streams = new();
+            for (int n = 0; n < 2; n++) send_window(streams, make_occupancy(24, 2, 0), n);
+            submit_streams(streams, 0);
+            check_realigned("numbered EOWs", 0, 0);
+
+            for (int k = 0; k < 4; k++) begin
+                if (links_case == "all" || links_case == "lost") case_lost_eow(k);
+            end
+            if (links_case == "all" || links_case == "late") case_late_eow();
+            for (int k = 0; k < 4; k++) begin
+                if (links_case == "all" || links_case == "missing") case_missing_eow(k);
+            end
+            if (links_case == "all" || links_case == "ahead") case_eow_ahead();
+            void'(submit(make_occupancy(WIRES, 2, 1)));
+            finish_checks(400);
+        endtask
+
+    endclass
+
+    bench_sequences sequences;
 
     // ======================================================================
     // Main
@@ -2151,20 +2164,21 @@ module tsf_tb;
 
     initial begin
         #2;
+        sequences = new();
         $display("test %s seed %0d clk %0.3f ns cfg_clk %0.1f ns", test_name, seed, period_ns, CFG_PERIOD_NS);
         case (test_name)
-            "workload":     test_workload();
-            "quarter":      test_power(16);
-            "idle":         test_power(0);
-            "latency":      test_latency();
-            "backpressure": test_backpressure_seeds();
-            "mixed":        test_mixed();
-            "settings":     test_settings();
-            "hazards":      test_hazards();
-            "reset_core":   test_reset_core();
-            "reset_cfg":    test_reset_cfg();
-            "reset_both":   test_reset_both();
-            "links":        test_links();
+            "workload":     sequences.test_workload();
+            "quarter":      sequences.test_power(16);
+            "idle":         sequences.test_power(0);
+            "latency":      sequences.test_latency();
+            "backpressure": sequences.test_backpressure_seeds();
+            "mixed":        sequences.test_mixed();
+            "settings":     sequences.test_settings();
+            "hazards":      sequences.test_hazards();
+            "reset_core":   sequences.test_reset_core();
+            "reset_cfg":    sequences.test_reset_cfg();
+            "reset_both":   sequences.test_reset_both();
+            "links":        sequences.test_links();
             default:        fatal($sformatf("unknown test %s", test_name));
         endcase
         $display("%0d segment words checked in %0d cycles", segments_received, cycle);
