@@ -209,7 +209,9 @@ module tsf_tb;
     // Random numbers
     // ======================================================================
 
-    // Own generator, so a run draws the same stimulus on every simulator
+    // Own generator, so that no simulator's $urandom sets the stimulus. The
+    // link driver and the sequences share it, and the draw therefore also
+    // depends on the order in which they are resumed at one clock edge.
     function automatic int unsigned random32();
         random_state = random_state ^ (random_state << 13);
         random_state = random_state ^ (random_state >> 17);
