@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. r21_ci_time.rst
+.. r22_ci_time.rst
 .. Testbench build time and the length of CI
 .. ==========================================================================
 
-R21: CI time
+R22: CI time
 ============
 
 CI ran far longer than its aim of 25 minutes. Each part of

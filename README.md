@@ -29,8 +29,8 @@ The targets against the measured results are listed below.
 |---|---|---|---|
 | Latency, last EOW word to first segment word, one hit pair | at most 22 cycles | 21 (18 + 3 conflict cycles) | SO5, bench `test=latency` |
 | Sustained pair rate, full occupancy | at least 98 % | 99.98 % | SO5, bench `test=workload` |
-| Coverage, lines / branches | 90 % / 90 % | 99.66 % / 98.25 % in SO5; 99.89 % / 98.54 % with the bench of this commit (R21) | SO5 |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 14 of 20 in SO5; 27 of 30 / 17 of 20 with the bench of this commit (M3, R21) | SO5 |
+| Coverage, lines / branches | 90 % / 90 % | 99.66 % / 98.25 % in SO5; 99.89 % / 98.54 % with the bench of this commit (R22) | SO5 |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 14 of 20 in SO5; 27 of 30 / 17 of 20 with the bench of this commit (M3, R22) | SO5 |
 | Outline at 52 % utilization, about 4:1 | die area at most 3,480,000 um2 | 3,689.76 x 941.22 um = 3,472,899 um2; 58 % used after routing | F2, F7 |
 | Setup at slow, extracted, both modes | no negative slack | -0.503 ns at slow in func on 43 endpoints (seg_ready through an ECO hold cell, the core reset's recovery, control registers); shift met | SO5 |
 | Hold at slow / typical / fast, extracted | no negative slack | met at every corner in both modes | SO5 |
@@ -77,7 +77,7 @@ Closed in this commit, each with its record:
   sequences are now methods of a class, which Verilator compiles once each
   instead of copying them into one process of a million lines. The sign-off
   groups of CI take 3.5 minutes and the whole of CI 19 minutes, most of it
-  in placement (R21).
+  in placement (R22).
 
 Open, each with its row in `signoff/pending`:
 
