@@ -12,6 +12,9 @@ B       := $(BUILD_DIR)
 LOGS    := $(B)/logs
 YOSYS   := yosys
 ROUTER  := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+# The stages after placement run on a fixed thread count of their own, so
+# that a clean checkout repeats them exactly whatever NUM_THREADS is.
+STAGE   := NUM_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 SDC_FILES := flow/sdc/tsf_func.sdc flow/sdc/tsf_shift.sdc
@@ -73,48 +76,60 @@ $(B)/place.odb: $(B)/place.sum
 # Clock tree, routing and hand-off views
 # --------------------------------------------------------------------------
 CTS_KEYS   = $(DONT_USE) $(CTS_TRUNK_BUFFER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
-             $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_PAD_BUFFER) $(CTS_BRANCH_PAD_BUFFER) $(CTS_PAD_STEP) $(CTS_PAD_ROUNDS) $(CTS_LEAF_WINDOW) $(CTS_CLONE_SPAN) $(CTS_WIRE_LAYERS) \
-             $(SETUP_MARGIN) $(SETUP_REPAIR_TNS) $(HOLD_MARGIN)
+             $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_PAD_BUFFER) $(CTS_BRANCH_PAD_BUFFER) $(CTS_PAD_STEP) $(CTS_PAD_ROUNDS) $(CTS_LEAF_WINDOW) $(CTS_CLONE_SPAN) $(CTS_MAX_CAP) $(CTS_WIRE_LAYERS) \
+             $(SETUP_MARGIN) $(SETUP_REPAIR_TNS) $(HOLD_MARGIN) $(FLOW_THREADS)
 KIT_GDS    = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 PYTHON_EXE ?= python3
 
 $(B)/cts.sum: $(B)/place.odb FORCE
-	$(call stamp,$(B)/place.odb flow/scripts/cts.tcl $(SDC_FILES) $(LOADER),$(CTS_KEYS))
+	$(call stamp,$(B)/place.odb flow/scripts/cts.tcl flow/scripts/clock_split.tcl $(SDC_FILES) $(LOADER),$(CTS_KEYS))
 
 $(B)/grt.sum: $(B)/cts.odb FORCE
-	$(call stamp,$(B)/cts.odb flow/scripts/grt.tcl $(SDC_FILES) $(LOADER),$(ANTENNA_DIODE) $(ANTENNA_ROUNDS) $(CLOCK_ROUTING_LAYERS) $(UPPER_LAYER_ADJUSTMENT) $(CLOCK_NDR) $(SETUP_MARGIN) $(SETUP_REPAIR_TNS) $(HOLD_MARGIN))
+	$(call stamp,$(B)/cts.odb flow/scripts/grt.tcl flow/scripts/clock_split.tcl $(SDC_FILES) $(LOADER),$(ANTENNA_DIODE) $(ANTENNA_ROUNDS) $(CLOCK_ROUTING_LAYERS) $(UPPER_LAYER_ADJUSTMENT) $(CLOCK_NDR) $(SETUP_MARGIN) $(SETUP_REPAIR_TNS) $(HOLD_MARGIN) $(FLOW_THREADS))
 
 $(B)/route.sum: $(B)/grt.odb FORCE
 	$(call stamp,$(B)/grt.odb flow/scripts/drt.tcl $(LOADER),$(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS))
 
 $(B)/eco.sum: $(B)/route.odb FORCE
-	$(call stamp,$(B)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS))
+	$(call stamp,$(B)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
 
 $(B)/final.sum: $(B)/eco.odb FORCE
 	$(call stamp,$(B)/eco.odb flow/scripts/final.tcl flow/scripts/merge_gds.py $(SDC_FILES) $(LOADER),$(KIT_GDS))
 
 cts: $(B)/cts.odb
 $(B)/cts.odb: $(B)/cts.sum
-	$(ROUTER) flow/scripts/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	$(STAGE) flow/scripts/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
 
 grt: $(B)/grt.odb
 $(B)/grt.odb: $(B)/grt.sum
-	$(ROUTER) flow/scripts/grt.tcl > $(LOGS)/grt.log 2>&1 || { tail -20 $(LOGS)/grt.log; exit 1; }
+	$(STAGE) flow/scripts/grt.tcl > $(LOGS)/grt.log 2>&1 || { tail -20 $(LOGS)/grt.log; exit 1; }
 
 route: $(B)/route.odb
 $(B)/route.odb: $(B)/route.sum
-	$(ROUTER) flow/scripts/drt.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	$(STAGE) flow/scripts/drt.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
 
 # The ECO repairs what extraction shows on the routed database and
-# reroutes only the nets that it touched.
+# reroutes only the nets that it touched. Each round works on the
+# extraction of the database that the round before wrote.
+ECO_ROUND = ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(STAGE) flow/scripts/eco.tcl > $(LOGS)/$(3).log 2>&1 || { tail -20 $(LOGS)/$(3).log; exit 1; }
+ECO_EXTRACT = ECO_INPUT=$(1) $(STAGE) flow/scripts/eco_extract.tcl > $(LOGS)/$(1)_extract.log 2>&1 || { tail -20 $(LOGS)/$(1)_extract.log; exit 1; }
+
 eco: $(B)/eco.odb
-$(B)/eco.odb: $(B)/eco.sum
-	$(ROUTER) flow/scripts/eco_extract.tcl > $(LOGS)/eco_extract.log 2>&1 || { tail -20 $(LOGS)/eco_extract.log; exit 1; }
-	$(ROUTER) flow/scripts/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+$(B)/eco1.odb: $(B)/eco.sum
+	$(call ECO_EXTRACT,route)
+	$(call ECO_ROUND,1,route,eco1)
+
+$(B)/eco2.odb: $(B)/eco1.odb
+	$(call ECO_EXTRACT,eco1)
+	$(call ECO_ROUND,2,eco1,eco2)
+
+$(B)/eco.odb: $(B)/eco2.odb
+	$(call ECO_EXTRACT,eco2)
+	$(call ECO_ROUND,3,eco2,eco)
 
 final: $(B)/final.gds
 $(B)/final.gds: $(B)/final.sum
-	$(ROUTER) flow/scripts/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+	$(STAGE) flow/scripts/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
 	$(PYTHON_EXE) flow/scripts/merge_gds.py $(B)/final.def $@ $(KIT_GDS) > $(LOGS)/merge_gds.log 2>&1 || { tail -20 $(LOGS)/merge_gds.log; exit 1; }
 
 # Each corner is measured in a session of its own.
@@ -293,7 +308,7 @@ signoff: $(B)/final.gds views
 	for target in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$target CLOCK_DB=$(B)/final.odb CLOCK_SPEF=$(B)/final.spef SCAN_DB=$(B)/final.odb || status=1; \
 	done; \
-	signoff run signoff/tsf.toml || status=1; \
+	signoff run signoff/tsf.toml --record || status=1; \
 	exit $$status
 
 clean:

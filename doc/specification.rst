@@ -609,6 +609,14 @@ Capacitance         0.30 pF     about 1.5 mm of upper-layer wire between repeate
 Fanout              8           the kit's limit, on clock nets too
 =================== =========== ===================================================
 
+Every port that switches meets a buffer next to its pin, so that the
+outside load and drive see one known cell. An input port reaching more
+than eight loads drives one buffer for each group of nearby loads.
+
+The ECO stage also splits any clock net that the strongest buffer cannot
+drive within 0.27 pF, which keeps 10 % from the capacitance rule, since
+sign-off's extraction read up to 11 % more than the flow's on a clock net.
+
 14. Clock gating
 ================
 
@@ -774,11 +782,37 @@ it has. A leaf gate whose registers span more than 250 um along the strip
 is cloned, one clone for each 250 um stretch, each with the gate's clock,
 enable and test enable, so that no leaf tree spans the strip.
 
+The root net carries every root gate and branch buffer, more than the
+fanout limit of 8, so its loads are grouped by place behind trunk buffers,
+one level deeper for all of them. Every net of the built tree is held to a
+load that its driver can switch within the clock transition of section
+13.4. The table below gives these loads at the slow corner on the wire
+model.
+
+=================== ===========
+Driver              Load
+=================== ===========
+``sg13g2_buf_16``   0.22 pF
+``sg13g2_buf_8``    0.15 pF
+``sg13g2_buf_4``    0.08 pF
+``sg13g2_buf_2``    0.045 pF
+clock gate          0.10 pF
+=================== ===========
+
+A net over its driver's load gets the next stronger buffer where that
+carries the load. Otherwise its loads are halved across the wider side of
+their box, each half behind a buffer at its centre, or a lone far load gets
+a repeater halfway. The ECO stage repeats the resizing on extracted
+parasitics, where the strongest buffer is held to 0.27 pF.
+
 Branches that arrive early are balanced by delay buffers at the branch
-root, where one buffer serves every register of the branch. Leaf nets get
-a delay buffer only when all of their registers are more than 0.30 ns
-ahead of the target, because every such buffer toggles in every enabled
-cycle of its region.
+root, where one buffer serves every register of the branch. A gate whose
+enable comes from an input port within the cycle (each link gate) takes
+these buffers ahead of its clock pin instead, so that it latches the
+enable later and the port's budget holds. Leaf nets get a delay buffer
+only when all of their registers are more than 0.30 ns ahead of the
+target, because every such buffer toggles in every enabled cycle of its
+region.
 
 17. Power grid
 ==============

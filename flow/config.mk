@@ -10,6 +10,8 @@ DESIGN      := tsf
 DESIGN_JSON ?= design.json
 BUILD_DIR   ?= build/tsf
 NUM_THREADS ?= 4
+# Threads of every stage after placement (Makefile)
+FLOW_THREADS := 8
 
 # --------------------------------------------------------------------------
 # Kit views, read where they are installed
@@ -69,6 +71,10 @@ CTS_PAD_STEP         := 0.12
 CTS_PAD_ROUNDS       := 6
 CTS_LEAF_WINDOW      := 0.30
 CTS_CLONE_SPAN       := 250
+# Load bar on clock nets of the strongest buffer, at slow on the wire
+# model: below the specification's 0.30 pF (section 13.4) for the model's
+# error. Weaker drivers have lower bars (clock_split.tcl).
+CTS_MAX_CAP          := 0.22
 CTS_WIRE_LAYERS      := Metal4 Metal5
 CLOCK_ROUTING_LAYERS := Metal4-TopMetal1
 CLOCK_INSERTION_MAX  := 3.0
@@ -93,7 +99,10 @@ ECO_HOLD_MARGIN  := 0.08
 # Routing
 # --------------------------------------------------------------------------
 # Global routing keeps a share of the upper layers for detailed routing.
-UPPER_LAYER_ADJUSTMENT := 0.10
+# At 10 % Metal5 overflowed by one track in three gcells near x = 2,975 um,
+# where the horizontal wires of the mended clock tree meet the channel's
+# signal wires (run G13a), so 5 % is kept.
+UPPER_LAYER_ADJUSTMENT := 0.05
 CLOCK_NDR              := none
 
 # Detailed routing runs on a fixed 8 threads, so that it repeats exactly.
@@ -103,12 +112,12 @@ ANTENNA_ROUNDS   := 5
 ANTENNA_ROUTES   := 3
 FILL_CELLS       := sg13g2_fill_1 sg13g2_fill_2
 
-export DESIGN DESIGN_JSON BUILD_DIR NUM_THREADS
+export DESIGN DESIGN_JSON BUILD_DIR NUM_THREADS FLOW_THREADS
 export KIT_REF PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB
 export MACROS MACRO_LEF MACRO_SLOW MACRO_FAST
 export DONT_USE CLOCK_GATE_MIN STRAP_WIDTH STRAP_PITCH STRAP_OFFSET
 export PLACE_DENSITY SCAN_CHAINS
 export CTS_TRUNK_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE
-export CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_PAD_BUFFER CTS_BRANCH_PAD_BUFFER CTS_PAD_STEP CTS_PAD_ROUNDS CTS_LEAF_WINDOW CTS_CLONE_SPAN
+export CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_PAD_BUFFER CTS_BRANCH_PAD_BUFFER CTS_PAD_STEP CTS_PAD_ROUNDS CTS_LEAF_WINDOW CTS_CLONE_SPAN CTS_MAX_CAP
 export CTS_WIRE_LAYERS CLOCK_ROUTING_LAYERS CLOCK_INSERTION_MAX CLOCK_SKEW_MAX
 export SETUP_MARGIN SETUP_REPAIR_TNS HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN UPPER_LAYER_ADJUSTMENT CLOCK_NDR ROUTE_THREADS ANTENNA_DIODE ANTENNA_ROUNDS ANTENNA_ROUTES FILL_CELLS

@@ -69,3 +69,19 @@ F7,final,-0.33,-5.60,0.06,,,1958904,E3 extracted by the flow: worst setup on the
 M3,mutants,,,,,,,bench cases for the M2 survivors 92; 107 and 108 in the window-number logic: 27 of 30 and 17 of 20 on the RTL of commit 4c87c40 (R17)
 H2,hand-off,,,,,,,make handoff; handoff-check and handoff-check-bad on F7: every view read back; truncated LEF and broken Liberty fail (R20)
 SO5,sign-off (whole),-0.50,-13.26,0.018,,0,958690,signoff run -D flow=build/tsf3 --record on F7: 26 passed; open: slack; clocks; electrical; 73 min (R20)
+C17,clock tree,-0.21,,,,,,P13 with the root split in groups of 8; clock loads held per driver (buf_16 0.22 pF at slow) and pads ahead of the port-fed link gates: registers 0.99 to 3.35 ns on the estimate (R21)
+G12,global route,-0.01,,0.07,0,,,C17 with clock nets split in groups of 8: register clock arrivals 2.908 to 3.502 ns (R21)
+R6,detailed route,,,,0,0,,G12 routed on 8 threads: no router violation and no antenna net (R21)
+E4,ECO on the routed database,-0.24,,-0.05,,0,,R6 with the constraints read after the parasitics: 64 clock drivers upsized; 127 cells added; 448 nets rerouted (R21)
+F8,final,0.13,0.00,-0.01,,,,E4 extracted by the flow: 22 data slew misses to 0.78 ns; two link ports with fanout 10 and 11; three clock nets 0.27 to 0.28 pF (R21)
+DX1,DRC (extra rules),,,,,0,,signoff run signoff/tsf_extra_drc.toml --only drc on the GDS of F7: 862 rules of the kit's extra deck; no marker; 88.6 min (R21)
+P14,placement,0.05,0.00,-0.47,,,1862367,RTL of commit 4c87c40 on the flow of R21 from a clean build folder; channel density 58.9 % (R21)
+C18a,clock tree (failed),,,,,,,P14: the clock load loop stopped in its third round with EST-0104 after a resize left the estimated parasitics stale (R21)
+C18,clock tree,-0.12,-0.41,0.09,,,,P14 with buffers inserted before resizes in each load round; converged in six rounds; registers 0.99 to 3.36 ns on the estimate (R21)
+G13a,global route (failed),,,,43,,,C18 at 10 % upper-layer adjustment: GRT-0116 with one track over in three Metal5 gcells near x = 2975 um (R21)
+G13,global route,-0.05,-0.05,0.06,0,,,C18 at 5 % upper-layer adjustment: register clock arrivals 2.874 to 3.846 ns on the routed estimate (R21)
+R7,detailed route,,,,0,0,,G13 routed on 8 threads: no router violation and no antenna net (R21)
+E5,ECO on the routed database (round 1),-0.24,,0.00,,0,,R7 on its own extraction: 48 clock drivers upsized; 2 port buffers; 125 cells added; 510 nets rerouted; no router violation or antenna net (R21)
+E6,ECO round 2,-0.08,,0.04,,0,,E5 on its own extraction: 3 clock drivers upsized; 2 port buffers; 145 cells added (141 for hold); 345 nets rerouted (R21)
+F9,final,0.19,0.00,-0.03,,,1967102,E6 extracted by the flow: hold -0.03 ns at fast on scan paths (Q to SCD) in the merge unit behind rerouted clock nets; no slew; capacitance or fanout miss in the flow's report (R21)
+SO6,sign-off (partial),0.011,,-0.024,,,,slack; clocks and electrical on a copy of F9: hold at fast on two scan paths; one clock net at 326 fF with 244 ps of slew at typical on 4 pins; 125 ports without a buffer (R21)

@@ -5,6 +5,7 @@
 
 read_db $::env(BUILD_DIR)/place.odb
 source flow/scripts/load.tcl
+source flow/scripts/clock_split.tcl
 
 # The west block's fence has served global placement and is removed here,
 # because the antenna repair legalizes its diodes without regard to groups
@@ -236,12 +237,61 @@ foreach buffer $branch_buffers {
 }
 set branch_buffers $side_buffers
 
+# The root net carries every root gate and branch buffer, 19 loads in run
+# SO5, against the fanout limit of 8: they are grouped by place behind
+# trunk buffers, one level deeper for all of them.
+set root_groups {}
+split_clock_fanout $root_net 8 $::env(CTS_TRUNK_BUFFER)
+foreach inst [$block getInsts] {
+    if {[string match clk_group* [$inst getName]]} {
+        lappend root_groups $inst
+    }
+}
+puts "Root net split for fanout: [llength $root_groups] group buffers"
+
+# Gates whose enable comes from an input port within the cycle, the link
+# gates, take their branch's balancing delay ahead of the gate rather than
+# after it. The gate then latches its enable later, which the port's
+# budget needs: the link valid reached a gate at the root 0.48 ns late
+# in run SO5, while the registers behind it were 0.24 ns early.
+# The enable's cone is walked back through logic, up to registers.
+proc fed_from_port {net} {
+    set seen {}
+    set queue [list $net]
+    while {[llength $queue] && [dict size $seen] < 64} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] ni {scan_en test_mode}} {
+                return 1
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || [[$driver getMaster] findMTerm CLK] ne "NULL"} continue
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+    }
+    return 0
+}
+set port_gates {}
+foreach gate $root_gates {
+    if {[fed_from_port [[$gate findITerm GATE] getNet]]} {
+        dict set port_gates [$gate getName] 1
+    }
+}
+puts "Gates with an enable from a port: [lsort [dict keys $port_gates]]"
+
 join_fences
 detailed_placement
 
 # The tree builder moves and clones any clock gate or buffer that is not
 # fixed, towards its sinks, which would undo the root.
-foreach inst [concat $trunk $root_gates $split_buffers $branch_buffers] {
+foreach inst [concat $trunk $root_gates $split_buffers $branch_buffers $root_groups] {
     $inst setPlacementStatus FIRM
 }
 
@@ -350,6 +400,32 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] \
     -repair_clock_nets
 
 # --------------------------------------------------------------------------
+# Fanout and load of the built nets
+# --------------------------------------------------------------------------
+# The builder left nets of up to 17 loads at the top of some trees, and
+# H-tree nets whose loads lie 1.5 mm apart (0.57 pF and 0.45 ns of slew
+# at slow, run SO5). Such nets are split into groups behind buffers, and
+# the balancing below then sees the new delays. The bars carry a margin
+# for the difference between the wire model and extraction.
+join_fences
+detailed_placement
+set_propagated_clock [all_clocks]
+set added [split_clock_fanouts 8 $::env(CTS_ROOT_BUFFER)]
+puts "Clock nets split for fanout: $added buffers"
+proc mend_clock_loads {rounds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set heavy [heavy_clock_nets $::env(CTS_MAX_CAP)]
+        set added [mend_clock_nets $heavy $::env(CTS_MAX_CAP) $::env(CTS_ROOT_BUFFER)]
+        puts "Clock load round $round: [llength $heavy] nets over their driver's load, $added buffers added or resized"
+        if {!$added} break
+        join_fences
+        detailed_placement
+    }
+}
+mend_clock_loads 8
+
+# --------------------------------------------------------------------------
 # Branch and leaf balancing
 # --------------------------------------------------------------------------
 # The builder does not see the delay of the leaf gates, so the registers
@@ -419,9 +495,22 @@ for {set round 1} {$round <= 2 * $::env(CTS_PAD_ROUNDS)} {incr round} {
     set padded 0
     foreach net [array names branch_latest] {
         if {$target - $branch_latest($net) < $::env(CTS_PAD_STEP)} continue
-        set location [lmap value [[driver_of [$block findNet $net]] getLocation] {expr {$value / double($dbu)}}]
-        insert_buffer -buffer_cell $::env(CTS_BRANCH_PAD_BUFFER) -net $net -location $location \
-            -buffer_name clk_pad -net_name clk_pad_net
+        set branch_driver [driver_of [$block findNet $net]]
+        set location [lmap value [$branch_driver getLocation] {expr {$value / double($dbu)}}]
+        set gate ""
+        if {[$branch_driver findITerm A] ne "NULL"} {
+            set gate [driver_of [[$branch_driver findITerm A] getNet]]
+        }
+        if {$gate ne "" && [dict exists $port_gates [$gate getName]]} {
+            # Ahead of a gate whose enable comes from a port
+            set clock_pin [get_pins "[$gate getName]/CLK"]
+            insert_buffer -buffer_cell $::env(CTS_BRANCH_PAD_BUFFER) \
+                -net [get_full_name [get_nets -of_objects $clock_pin]] -load_pins $clock_pin \
+                -location $location -buffer_name clk_gate_pad -net_name clk_gate_pad_net
+        } else {
+            insert_buffer -buffer_cell $::env(CTS_BRANCH_PAD_BUFFER) -net $net -location $location \
+                -buffer_name clk_pad -net_name clk_pad_net
+        }
         incr padded
     }
     puts "Branch balancing round $round: $padded branches padded"

@@ -3,19 +3,37 @@
 # Timing ECO on the routed database
 # ==========================================================================
 
-read_db $::env(BUILD_DIR)/route.odb
+# Three rounds, each on the extraction of the database before it (route,
+# eco1, eco2). One round alone left 22 slew misses, a hold miss of 0.01 ns
+# and two link ports over the fanout limit (run F8), and two left a hold
+# miss of 0.03 ns at fast (run F9): the nets that a round rerouted, the
+# clock nets of the drivers that it resized and the diodes that it added
+# were timed only on estimates until the next extraction.
+set round  $::env(ECO_ROUND)
+set input  $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_db $::env(BUILD_DIR)/$input.odb
 source flow/scripts/load.tcl
+source flow/scripts/eco_common.tcl
+source flow/scripts/clock_split.tcl
+set_thread_count $::env(ROUTE_THREADS)
+set block [ord::get_db_block]
+
+# The parasitics go in ahead of the constraints, since the port budgets
+# take their reference register from the clock arrivals at the moment the
+# constraints are read. Read the other way round (run E3), the reference
+# came from unloaded wires, 0.14 ns early at fast, and the hold repair
+# put a 1.05 ns delay cell behind seg_ready that sign-off then failed on
+# setup (run SO5).
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/$input.spef
+}
 set ::clock_tree_built 1
 read_flow_constraints
 read_wire_model
 set_dont_use $::env(DONT_USE)
-set_thread_count $::env(ROUTE_THREADS)
-set block [ord::get_db_block]
 
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/route.spef
-}
-puts "Before the ECO"
+puts "Before ECO round $round"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -24,81 +42,86 @@ report_worst_slack -min
 # --------------------------------------------------------------------------
 # Every cell that the repair leaves as it was is locked during
 # legalization, so that only the cells that it adds or resizes move.
-proc placements {} {
-    set result {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set result $inst [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
-    return $result
-}
 remove_fillers
 set before [placements]
 
 global_route -start_incremental
+
+# Clock nets over their driver's load on extracted parasitics, mostly the
+# last balancing pad of a branch, get the next buffer size where that
+# carries the load, and are otherwise split behind buffers. The bar of
+# the strongest buffer keeps 10 % from the specification's 0.30 pF, since
+# sign-off read 0.326 pF on a net that the flow read at 0.293 pF (run F9).
+set heavy [heavy_clock_nets 0.27]
+set mended [mend_clock_nets $heavy 0.27 sg13g2_buf_16]
+puts "Clock nets over their driver's load: [llength $heavy], $mended buffers added or resized"
+
+# Every switching port meets a buffer (specification, section 13.4). An
+# input whose net reaches anything but buffers gets one beside its pin, or
+# one for each group of eight loads. An output driven by anything but a
+# buffer gets one between its driver and its pin.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getMaster]
+        } else {
+            lappend loads [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        if {![llength $loads] || [llength [lsearch -all -inline -not -glob $loads sg13g2_buf_*]] == 0} continue
+        set groups [clock_groups [clock_net_loads $net] 8]
+        if {[llength $groups] == 1} {
+            lappend port_buffers [port_buffer $bterm $net]
+        } else {
+            foreach group $groups {
+                lappend port_buffers [port_group_buffer $net $group sg13g2_buf_4]
+            }
+        }
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        if {$driver eq "" || [string match sg13g2_buf_* [$driver getName]] || [string match sg13g2_tie* [$driver getName]]} continue
+        lappend port_buffers [port_buffer $bterm $net]
+    }
+}
+puts "Port buffers: [llength $port_buffers]"
+
 set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_pins
+
+# The setup repair would take the port buffers out again, so they are kept
+# from it. The hold repair must still reach the port nets, where a fixed
+# buffer stopped it (RSZ-3009).
+set port_cells [get_cells -quiet {port_buffer* port_group*}]
+set_dont_touch $port_cells
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+unset_dont_touch $port_cells
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_case_analysis 0 $scan_enable
 
-set locked {}
-dict for {inst place} [placements] {
-    if {[dict exists $before $inst] && [dict get $before $inst] eq $place && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-join_fences
-detailed_placement
-foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
+# The delay cells of the hold repair drive whatever their net drove, and
+# at sign-off three of them broke the slew bar (run SO5), so the design
+# rules are repaired once more.
+unset_case_analysis $test_pins
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_pins
 
-# Wires whose pins moved or changed are rerouted whole. Keeping them gave
-# the router wires that end off their pin (DRT-1010, run E1).
-set touched {}
-set after [placements]
-dict for {inst place} $after {
-    if {[dict exists $before $inst] && [dict get $before $inst] eq $place} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set touched $net 1
-        }
-    }
-}
-foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "ECO: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+legalize_changed $before
+lassign [destroy_touched_wires $before] added rerouted
+puts "ECO round $round: $added cells added, $rerouted nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
 # --------------------------------------------------------------------------
 # Incremental detailed route
 # --------------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-connect_supplies
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-check_antennas -report_file $reports/eco_antennas.txt
-for {set round 1} {$round <= $::env(ANTENNA_ROUTES) && [ant::antenna_violation_count] > 0} {incr round} {
-    remove_fillers
-    repair_antennas $::env(ANTENNA_DIODE) -iterations 1
-    filler_placement $::env(FILL_CELLS)
-    connect_supplies
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-    check_antennas -report_file $reports/eco_antennas.txt
-}
-puts "Detailed route violations: [drt::detailed_route_num_drvs]"
-puts "Antenna violations: [ant::antenna_violation_count]"
-write_db $::env(BUILD_DIR)/eco.odb
-puts "ECO stage finished"
+route_changed $output
+write_db $::env(BUILD_DIR)/$output.odb
+puts "ECO round $round finished"

@@ -5,8 +5,6 @@
 
 read_db $::env(BUILD_DIR)/eco.odb
 source flow/scripts/load.tcl
-set ::clock_tree_built 1
-read_flow_constraints
 set block [ord::get_db_block]
 
 # --------------------------------------------------------------------------
@@ -28,6 +26,13 @@ write_spef $::env(BUILD_DIR)/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(BUILD_DIR)/final.spef
 }
+
+# The constraints are read once the parasitics are, since the port budgets
+# take their reference register from the clock arrivals at that moment.
+# Read ahead of the parasitics, they took it from unloaded wires, and the
+# port paths were timed from a register 0.14 ns from the mean at fast.
+set ::clock_tree_built 1
+read_flow_constraints
 
 # --------------------------------------------------------------------------
 # Final timing

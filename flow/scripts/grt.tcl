@@ -5,6 +5,7 @@
 
 read_db $::env(BUILD_DIR)/cts.odb
 source flow/scripts/load.tcl
+source flow/scripts/clock_split.tcl
 set ::clock_tree_built 1
 read_flow_constraints
 read_wire_model
@@ -38,44 +39,12 @@ if {$::env(CLOCK_NDR) eq "none"} {
 # --------------------------------------------------------------------------
 # Clock fanout
 # --------------------------------------------------------------------------
-# The tree builder leaves a few buffers above the root of a subtree with
-# up to 16 loads, and the kit's fanout limit of 8 holds on clock nets. The
-# far half of such a net's loads gets a buffer of its own at their centre.
-set dbu [$block getDefUnits]
-set split 0
-set clock_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        lappend clock_nets $net
-    }
-}
-foreach net $clock_nets {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
-        }
-    }
-    if {[llength $loads] <= 8} continue
-    set loads [lsort -integer -index 0 $loads]
-    set far [lrange $loads [expr {[llength $loads] / 2}] end]
-    set x 0.0
-    set y 0.0
-    set pins {}
-    foreach entry $far {
-        set iterm [lindex $entry 1]
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-    set count [llength $far]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins \
-        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
-        -buffer_name clk_split -net_name clk_split_net
-    incr split
-}
-puts "Clock nets split for fanout: $split"
+# The kit's fanout limit of 8 holds on clock nets. Any clock net that the
+# repairs after the tree left over it is split into groups of nearby
+# loads behind buffers (clock_split.tcl). Halving such a net, as before,
+# left 16 and 17 loads on a side (run SO5).
+set split [split_clock_fanouts 8 sg13g2_buf_8]
+puts "Clock nets split for fanout: $split buffers"
 detailed_placement
 
 # --------------------------------------------------------------------------

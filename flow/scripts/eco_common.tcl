@@ -1,0 +1,121 @@
+# ==========================================================================
+# eco_common.tcl
+# Procedures that both ECO rounds share: legalization that moves only new
+# and resized cells, and the incremental route of the nets they touch
+# ==========================================================================
+
+# Every instance with its location and master
+proc placements {} {
+    set result {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set result $inst [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $result
+}
+
+# Nets whose connections an edit changed without moving or resizing a
+# cell, such as a clock chain taken apart and joined again
+set ::eco_rewired {}
+
+# Legalizes with every unchanged cell locked, so that only the cells that
+# the round added or resized move.
+proc legalize_changed {before} {
+    set locked {}
+    dict for {inst place} [placements] {
+        if {[dict exists $before $inst] && [dict get $before $inst] eq $place && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    join_fences
+    detailed_placement
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# Wires whose pins moved or changed are destroyed and routed whole again.
+# Keeping them gave the router wires that end off their pin (DRT-1010,
+# run E1). Returns the number of cells added and of nets rerouted.
+proc destroy_touched_wires {before} {
+    set touched {}
+    set after [placements]
+    dict for {inst place} $after {
+        if {[dict exists $before $inst] && [dict get $before $inst] eq $place} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched $net 1
+            }
+        }
+    }
+    foreach net $::eco_rewired {
+        dict set touched $net 1
+    }
+    foreach net [dict keys $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return [list [expr {[dict size $after] - [dict size $before]}] [dict size $touched]]
+}
+
+# Fill, incremental detailed route and rounds of antenna diodes
+proc route_changed {name} {
+    global reports
+    filler_placement $::env(FILL_CELLS)
+    check_placement -verbose
+    connect_supplies
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+    detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
+    check_antennas -report_file $reports/${name}_antennas.txt
+    for {set round 1} {$round <= $::env(ANTENNA_ROUTES) && [ant::antenna_violation_count] > 0} {incr round} {
+        remove_fillers
+        repair_antennas $::env(ANTENNA_DIODE) -iterations 1
+        filler_placement $::env(FILL_CELLS)
+        connect_supplies
+        detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
+        check_antennas -report_file $reports/${name}_antennas.txt
+    }
+    puts "Detailed route violations: [drt::detailed_route_num_drvs]"
+    puts "Antenna violations: [ant::antenna_violation_count]"
+}
+
+# A buffer at the centre of a group of loads of a signal net, such as an
+# input port's; returns the new instance
+proc port_group_buffer {net group cell} {
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach load $group {
+        lassign $load load_x load_y iterm
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set count [llength $group]
+    set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins \
+        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+        -buffer_name port_group -net_name port_group_net]
+    return [[ord::get_db_block] findInst [get_full_name $buffer]]
+}
+
+# A buffer beside a port's pin, between the pin and the rest of its net;
+# returns the new instance
+proc port_buffer {bterm net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set box [$bterm getBBox]
+    set die [$block getDieArea]
+    set inset [expr {10 * $dbu}]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + $inset), [$die xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + $inset), [$die yMax] - $inset)}]
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    # Named load pins take another path in the buffer command, which
+    # crashed on an input port with a single load.
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+        -location $location -buffer_name port_buffer -net_name port_buffer_net]
+    return [$block findInst [get_full_name $buffer]]
+}
