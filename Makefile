@@ -123,9 +123,18 @@ $(B)/eco2.odb: $(B)/eco1.odb
 	$(call ECO_EXTRACT,eco1)
 	$(call ECO_ROUND,2,eco1,eco2)
 
-$(B)/eco.odb: $(B)/eco2.odb
+$(B)/eco3.odb: $(B)/eco2.odb
 	$(call ECO_EXTRACT,eco2)
-	$(call ECO_ROUND,3,eco2,eco)
+	$(call ECO_ROUND,3,eco2,eco3)
+
+# The last round mends clock pin slew and skews the clocks of the setup
+# endpoints left under the margin.
+$(B)/eco4.sum: $(B)/eco3.odb FORCE
+	$(call stamp,$(B)/eco3.odb flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
+
+$(B)/eco.odb: $(B)/eco4.sum
+	$(call ECO_EXTRACT,eco3)
+	$(STAGE) flow/scripts/eco_clock.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
 
 final: $(B)/final.gds
 $(B)/final.gds: $(B)/final.sum

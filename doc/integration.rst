@@ -178,7 +178,7 @@ asynchronous. In shift mode both clocks run at 25 MHz from the tester.
 ----------------------
 
 The insertion delay and skew of ``clk`` on the extracted design are listed
-below, from the clock report of run F7 (``make clock-report``). They are
+below, from the clock report of run F10 (``make clock-report``). They are
 counted from the ``clk`` pin to every register clock pin, with the 5 %
 derate and the port driver of the constraints. The typical corner is not
 measured by that report.
@@ -186,17 +186,17 @@ measured by that report.
 ========= ============ ============= ============= ============ =========
 Corner    Earliest     Mean          Latest        Skew         Registers
 ========= ============ ============= ============= ============ =========
-slow      2.584 ns     2.887 ns      3.515 ns      0.931 ns     6,892
-fast      1.242 ns     1.361 ns      1.772 ns      0.530 ns     6,892
+slow      2.606 ns     2.863 ns      3.532 ns      0.925 ns     6,892
+fast      1.274 ns     1.388 ns      1.731 ns      0.457 ns     6,892
 ========= ============ ============= ============= ============ =========
 
 The slow corner misses the targets of 3.0 ns insertion and 0.6 ns skew
 (section 10), because of a late tail of queue-bank registers (up to
-3.515 ns against a mean of 2.848 ns for that region). The fast corner meets
-both. The registers behind the cluster links see a mean of 2.862 ns at
-slow and 1.319 ns at fast, and those of the segment output 2.960 ns and
-1.458 ns. The SRAM clock pins see the edge earlier and are reported apart:
-1.924 to 2.301 ns at slow and 0.913 to 1.105 ns at fast.
+3.532 ns against a mean of 2.865 ns for that region). The fast corner meets
+both. The registers behind the cluster links see a mean of 2.917 ns at
+slow and 1.399 ns at fast, and those of the segment output 2.769 ns and
+1.334 ns. The SRAM clock pins see the edge earlier and are reported apart:
+2.009 to 2.505 ns at slow and 1.018 to 1.246 ns at fast.
 
 The timing views carry the tree without derate and without the port
 driver, over every clock pin with the SRAMs included. In run H1 ``clk``
@@ -210,8 +210,8 @@ to 0.319 ns at fast.
 The links to the receiver and to the segment linker are synchronous, so the
 chip's clock tree must place the neighbours' link registers in step with
 the block. A neighbour's link register is in step when its clock pin sees
-the edge at the block's mean register arrival (2.887 ns after the ``clk``
-pin at slow and 1.361 ns at fast, run F7). The chip tree must therefore
+the edge at the block's mean register arrival (2.863 ns after the ``clk``
+pin at slow and 1.388 ns at fast, run F10). The chip tree must therefore
 give those registers the latency of the block's ``clk`` pin plus this mean,
 measured from their common point.
 

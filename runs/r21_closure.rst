@@ -180,3 +180,91 @@ from the hold repair, which stopped with ``RSZ-3009`` on a port net whose
 only load was a fixed buffer. The buffer command crashed on an input port
 with a single named load pin, so the port buffers are inserted on the
 whole net instead.
+
+Three-round ECO and F10
+-----------------------
+
+.. list-table:: ECO rounds E7 to E9 on R7, and F10
+   :header-rows: 1
+
+   * - Run
+     - Setup before (ns)
+     - Hold before (ns)
+     - Clock nets mended
+     - Port buffers
+     - Hold buffers
+     - Cells added
+     - Nets rerouted
+   * - E7
+     - -0.24
+     - 0.00
+     - 49
+     - 213
+     - 106
+     - 336
+     - 923
+   * - E8
+     - -0.03
+     - +0.04
+     - 5
+     - 98
+     - 72
+     - 172
+     - 399
+   * - E9
+     - +0.15
+     - +0.07
+     - 0
+     - 98
+     - 14
+     - 112
+     - 268
+
+Every round ended with no router violation and no antenna net. The flow's
+extraction of F10 gives setup +0.18 ns and hold +0.08 ns, and its report
+of slew, capacitance and fanout is empty.
+
+Rounds E8 and E9 each put another buffer on the same 98 input ports. The
+router's antenna diode on each of those port nets counted as logic in the
+test for a buffered port, so those inputs now pass two or three buffers in
+series before their first register. Timing is met with them, but the test
+should pass over antenna cells, which will change the rounds, so it is
+left for the next pass and listed here.
+
+The clock report of F10 gives 3.532 ns of insertion and 0.925 ns of skew
+at slow, and 1.731 ns and 0.457 ns at fast. The late tail is again the
+queue banks (mean 2.865 ns, latest 3.532 ns); every other group stays
+within 3.05 ns. The balancing pads at the root of the ungated branch (12
+in series, 1.2 ns at slow) follow from the depth of the gated trees, which
+the balancing matches.
+
+Whole sign-off of F10
+---------------------
+
+Run SO7 was ``signoff run signoff/tsf.toml --record`` on F10, in 13
+minutes now that the bench builds in seconds. Electrical passed, the port
+buffers included, and only its row in the pending list failed, because
+nothing failed under it. DRC of the main rules, LVS, IR drop (27.19 mW),
+gate-level runs, coverage and mutants passed. Two checks stayed open:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.039827 ns (at least 0), capture_data[47]_reg/Q to g_lane[0].u_tangent_lane.pair_radius_a[7]_reg/D; 1 of 14417 endpoints miss
+   fail slew/func/typ_1p20V_25C: 190.62 ps (at most 150), g_queue[3].u_queue_bank.window_end[2]_reg/CLK; 2 of 6961 pins over
+
+The flow reads the setup path at +0.18 ns. Each cell on it is about 5 %
+slower at sign-off, and the ECO's setup repair stopped at +0.22 ns against
+its margin of 0.30 ns, because the path is mostly wire repeaters across
+the channel. The register at its end launches paths with 5.7 ns to spare.
+
+The two slow clock pins are on a leaf net of the window-end gate's clone
+10 that a ``sg13g2_buf_16`` drives under the load bar. The slew comes from
+the wire's resistance, which a load bar does not see: the flow reads
+0.216 ns at slow there, sign-off 0.240 ns at slow and 190 ps at typical.
+
+A fourth ECO round (``flow/scripts/eco_clock.tcl``) was added for both.
+It mends every clock net with a pin over 0.17 ns at slow in the flow, and
+puts a ``sg13g2_buf_1`` in front of the clock pin of each register whose
+setup stays under the ECO margin when its launched paths keep more than
+1 ns and its hold more than 0.15 ns. The hold repair of the same round
+follows.

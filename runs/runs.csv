@@ -85,3 +85,10 @@ E5,ECO on the routed database (round 1),-0.24,,0.00,,0,,R7 on its own extraction
 E6,ECO round 2,-0.08,,0.04,,0,,E5 on its own extraction: 3 clock drivers upsized; 2 port buffers; 145 cells added (141 for hold); 345 nets rerouted (R21)
 F9,final,0.19,0.00,-0.03,,,1967102,E6 extracted by the flow: hold -0.03 ns at fast on scan paths (Q to SCD) in the merge unit behind rerouted clock nets; no slew; capacitance or fanout miss in the flow's report (R21)
 SO6,sign-off (partial),0.011,,-0.024,,,,slack; clocks and electrical on a copy of F9: hold at fast on two scan paths; one clock net at 326 fF with 244 ps of slew at typical on 4 pins; 125 ports without a buffer (R21)
+E7,ECO round 1,-0.24,,0.00,,0,,R7 on its own extraction: 49 clock nets over their driver's load mended with 53 buffers or resizes; 213 port buffers; 106 hold buffers; 336 cells added; 923 nets rerouted (R21)
+E8,ECO round 2,-0.03,,0.04,,0,,E7 on its own extraction: 5 clock nets mended; 98 more port buffers because the antenna diode on an input's net counted as logic; 172 cells added; 399 nets rerouted (R21)
+E9,ECO round 3,0.15,,0.07,,0,,E8 on its own extraction: no clock net over; 98 more port buffers (same cause); 14 hold buffers; 112 cells added; 268 nets rerouted (R21)
+F10,final,0.18,0.00,0.08,,,1973949,E9 extracted by the flow: no slew; capacitance or fanout miss in the flow's report; clock report 3.532 / 0.925 ns at slow; 1.731 / 0.457 ns at fast (R21)
+SO7,sign-off (whole),-0.04,,0.018,,0,973730,signoff run signoff/tsf.toml --record on F10: 26 passed; setup -0.040 ns on one crossing endpoint; clock slew 190.6 ps at typical on 2 pins; electrical met (pending row left over); 13 min (R21)
+E10,ECO round 4 (clock),0.18,,0.08,,0,,E9 on its own extraction: one clock net over 0.17 ns of pin slew split behind two buffers; three registers skewed by a buffer ahead of their clock pin; 2 hold buffers; 7 cells added; 13 nets rerouted (R21)
+F11,final,0.24,0.00,0.08,,,1974094,E10 extracted by the flow: no slew; capacitance or fanout miss in the flow report (R21)

@@ -1,18 +1,18 @@
 name,figure,value
 tsf,bench_latency_cycles,21
 tsf,bench_pair_rate_pct,99.98
-tsf,bench_steady_end_ns,92847
-tsf,bench_steady_start_ns,5086
-tsf,cell_area_um2,958689
+tsf,bench_steady_end_ns,93168
+tsf,bench_steady_start_ns,5407
+tsf,cell_area_um2,973734
 tsf,core_area_um2,3.37067e+06
 tsf,die_area_um2,3.47288e+06
 tsf,excepted_endpoints,10272
 tsf,exceptions,16
-tsf,hold_slack_ns,0.018421
+tsf,hold_slack_ns,0.017582
 tsf,max_delays_ns,7.142
 tsf,period_ns,7.142
-tsf,power_mw,26.6662
-tsf,setup_slack_ns,-0.503189
+tsf,power_mw,27.1929
+tsf,setup_slack_ns,-0.039827
 tsf,synth_cells,37819
-tsf,timed_endpoints,37274
-tsf,wire_length_um,4.944e+06
+tsf,timed_endpoints,37242
+tsf,wire_length_um,5.13088e+06

@@ -1,0 +1,140 @@
+# ==========================================================================
+# eco_clock.tcl
+# Last ECO round: clock pin slew and useful skew
+# ==========================================================================
+
+# The three rounds of eco.tcl leave the clock tree as it was built, and
+# sign-off of their result (run SO7) still found two register clock pins at
+# 190 ps of slew at typical and one setup endpoint 0.04 ns short, which
+# the flow reads 0.22 ns better. This round mends those clock nets and
+# delays the clock of such endpoints where the register has time to spare.
+read_db $::env(BUILD_DIR)/eco3.odb
+source flow/scripts/load.tcl
+source flow/scripts/eco_common.tcl
+source flow/scripts/clock_split.tcl
+set_thread_count $::env(ROUTE_THREADS)
+set block [ord::get_db_block]
+
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/eco3.spef
+}
+set ::clock_tree_built 1
+read_flow_constraints
+read_wire_model
+set_dont_use $::env(DONT_USE)
+
+puts "Before the clock round"
+report_worst_slack -max
+report_worst_slack -min
+
+remove_fillers
+set before [placements]
+global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# Clock pin slew
+# --------------------------------------------------------------------------
+# Sign-off holds register clock pins to 150 ps at typical. 0.216 ns at
+# slow in the flow was 0.240 ns at slow and 190 ps at typical at sign-off
+# (run SO7), so 150 ps at typical is about 0.17 ns here.
+set slew_bar 0.17
+set scene [sta::find_scene slow]
+set slow_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_net_driver $net]
+    if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+    set worst 0.0
+    foreach load [clock_net_loads $net] {
+        set iterm [lindex $load 2]
+        if {![string match {sg13g2_*df*} [[[$iterm getInst] getMaster] getName]]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $slew_bar} {
+        set load [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e12}]
+        lappend slow_nets [list $net $load]
+        puts [format "Clock net %s: %.3f ns at its pins, %.3f pF on %s" [$net getName] $worst $load \
+            [[$driver getMaster] getName]]
+    }
+}
+set mended [mend_clock_nets $slow_nets 0.27 sg13g2_buf_16]
+puts "Clock nets over the pin slew: [llength $slow_nets], $mended buffers added or resized"
+
+# --------------------------------------------------------------------------
+# Useful skew
+# --------------------------------------------------------------------------
+# A register whose setup slack stays under the ECO margin gets a buffer in
+# front of its clock pin, when the paths that it launches keep more than a
+# nanosecond and its hold slack covers the buffer's delay at fast. The
+# hold repair below mends whatever the later edge costs.
+# The path ends are read before any slack is asked for, since a query
+# updates the timing and leaves the path ends dangling.
+set ends {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                      -slack_max $::env(ECO_SETUP_MARGIN)] {
+    lappend ends [$path_end pin]
+}
+set skewed {}
+foreach pin $ends {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set inst [$iterm getInst]
+    if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "D"} continue
+    if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
+    set name [$inst getName]
+    set launched [get_property [get_pins $name/Q] slack_max]
+    set hold [get_property $pin slack_min]
+    puts [format "Setup endpoint %s: %.3f ns, launched paths %.3f ns, hold %.3f ns" [get_full_name $pin] \
+        [get_property $pin slack_max] $launched $hold]
+    if {$launched > 1.0 && $hold > 0.15} {
+        lappend skewed $inst
+    }
+}
+set index 0
+foreach inst $skewed {
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] clk_skew$index]
+    set skew_net [odb::dbNet_create $block clk_skew_net$index]
+    $skew_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $skew_net
+    $clock_pin disconnect
+    $clock_pin connect $skew_net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+puts "Registers skewed: [llength $skewed]"
+
+# --------------------------------------------------------------------------
+# Repair and route
+# --------------------------------------------------------------------------
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_pins
+
+set port_cells [get_cells -quiet {port_buffer* port_group*}]
+set_dont_touch $port_cells
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+unset_dont_touch $port_cells
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_case_analysis 0 $scan_enable
+
+unset_case_analysis $test_pins
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_pins
+
+legalize_changed $before
+lassign [destroy_touched_wires $before] added rerouted
+puts "Clock round: $added cells added, $rerouted nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+route_changed eco
+write_db $::env(BUILD_DIR)/eco.odb
+puts "Clock round finished"
