@@ -5,6 +5,18 @@
 
 `timescale 1ns / 1ps
 
+// The sequences drive the resets and the control port through a virtual
+// interface. Verilator does not schedule logic on a module variable that only
+// class methods write, so a netlist cell behind such an input misses changes.
+interface sequence_pins;
+    logic        rst_n     = 1'b0;
+    logic        cfg_rst_n = 1'b0;
+    logic        cfg_req   = 1'b0;
+    logic        cfg_we    = 1'b0;
+    logic [11:0] cfg_addr  = '0;
+    logic [31:0] cfg_wdata = '0;
+endinterface
+
 module tsf_tb;
 
     import tsf_model_pkg::*;
@@ -50,8 +62,8 @@ module tsf_tb;
 
     logic        clk       = 1'b0;
     logic        cfg_clk   = 1'b0;
-    logic        rst_n     = 1'b0;
-    logic        cfg_rst_n = 1'b0;
+
+    sequence_pins pins ();
 
     logic [3:0]  link_valid = '0;
     logic [31:0] link_data [4];
@@ -61,10 +73,6 @@ module tsf_tb;
     wire  [63:0] seg_data;
     logic        seg_ready = 1'b0;
 
-    logic        cfg_req   = 1'b0;
-    logic        cfg_we    = 1'b0;
-    logic [11:0] cfg_addr  = '0;
-    logic [31:0] cfg_wdata = '0;
     wire         cfg_ack;
     wire  [31:0] cfg_rdata;
 
@@ -80,8 +88,8 @@ module tsf_tb;
     tsf dut (
         .clk         (clk),
         .cfg_clk     (cfg_clk),
-        .rst_n       (rst_n),
-        .cfg_rst_n   (cfg_rst_n),
+        .rst_n       (pins.rst_n),
+        .cfg_rst_n   (pins.cfg_rst_n),
         .link0_valid (link_valid[0]),
         .link0_data  (link_data[0]),
         .link0_ready (link_ready[0]),
@@ -97,10 +105,10 @@ module tsf_tb;
         .seg_valid   (seg_valid),
         .seg_data    (seg_data),
         .seg_ready   (seg_ready),
-        .cfg_req     (cfg_req),
-        .cfg_we      (cfg_we),
-        .cfg_addr    (cfg_addr),
-        .cfg_wdata   (cfg_wdata),
+        .cfg_req     (pins.cfg_req),
+        .cfg_we      (pins.cfg_we),
+        .cfg_addr    (pins.cfg_addr),
+        .cfg_wdata   (pins.cfg_wdata),
         .cfg_ack     (cfg_ack),
         .cfg_rdata   (cfg_rdata),
         .test_mode   (test_mode),
@@ -281,8 +289,8 @@ module tsf_tb;
         bit ready_next;
 
         cycle = cycle + 1;
-        if (rst_n && !rst_was_high) release_cycle = cycle;
-        rst_was_high = rst_n;
+        if (pins.rst_n && !rst_was_high) release_cycle = cycle;
+        rst_was_high = pins.rst_n;
 
         if (scan_out !== 8'h00) error($sformatf("scan_out %h while scan_en is 0", scan_out));
 
@@ -290,7 +298,7 @@ module tsf_tb;
 
         // Cluster links
         for (int k = 0; k < 4; k++) begin
-            if (!rst_n) begin
+            if (!pins.rst_n) begin
                 if (link_ready[k] !== 1'b0) error($sformatf("link%0d_ready high in core reset", k));
                 link_valid[k] <= 1'b0;
                 link_data[k]  <= random32();
@@ -332,7 +340,7 @@ module tsf_tb;
         end
 
         // Segment link
-        if (!rst_n) begin
+        if (!pins.rst_n) begin
             if (seg_valid !== 1'b0) error("seg_valid high in core reset");
             seg_hold_pending = 1'b0;
             seg_ready <= random32() % 2;
@@ -444,28 +452,28 @@ module tsf_tb;
 
     always @(negedge cfg_clk) begin
         cfg_cycle = cfg_cycle + 1;
-        core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
-        if (!rst_n) core_reset_in_transfer = 1'b1;
+        core_reset_edges = pins.rst_n ? 0 : core_reset_edges + 1;
+        if (!pins.rst_n) core_reset_in_transfer = 1'b1;
 
-        if (!cfg_rst_n) begin
+        if (!pins.cfg_rst_n) begin
             if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0) begin
                 error($sformatf("cfg_ack %b cfg_rdata %h in control reset", cfg_ack, cfg_rdata));
             end
             cfg_ack_prev = 1'b0;
         end else begin
             if (cfg_ack === 1'b1 && !cfg_ack_prev) begin
-                if (cfg_req !== 1'b1) error("cfg_ack raised without cfg_req");
+                if (pins.cfg_req !== 1'b1) error("cfg_ack raised without cfg_req");
                 else if (!cfg_transfer_open) error("cfg_ack raised twice in one transfer");
                 if (core_reset_edges > 3) error("cfg_ack raised during core reset");
                 cfg_transfer_open  = 1'b0;
-                cfg_held_we        = cfg_we;
+                cfg_held_we        = pins.cfg_we;
                 cfg_rdata_held     = cfg_rdata;
                 cfg_ack_rise_cycle = cfg_cycle;
                 last_progress      = cycle;
             end else if (cfg_ack === 1'b1 && !cfg_held_we && cfg_rdata !== cfg_rdata_held) begin
                 error($sformatf("cfg_rdata moved from %h to %h while cfg_ack high", cfg_rdata_held, cfg_rdata));
             end
-            if (cfg_ack === 1'b0 && cfg_ack_prev && cfg_req === 1'b1 && !core_reset_in_transfer) begin
+            if (cfg_ack === 1'b0 && cfg_ack_prev && pins.cfg_req === 1'b1 && !core_reset_in_transfer) begin
                 error("cfg_ack dropped while cfg_req high");
             end
             cfg_ack_prev = (cfg_ack === 1'b1);
@@ -481,6 +489,12 @@ module tsf_tb;
     // made one process of about a million lines.
     class bench_sequences;
 
+        virtual sequence_pins pins;
+
+        function new(virtual sequence_pins pins);
+            this.pins = pins;
+        endfunction
+
         // ==================================================================
         // Control host
         // ==================================================================
@@ -494,12 +508,12 @@ module tsf_tb;
             // Inputs change 1 ns after the falling edge, so the monitor samples them settled
             @(negedge cfg_clk);
             #1;
-            cfg_req   = 1'b1;
-            cfg_we    = we;
-            cfg_addr  = addr;
-            cfg_wdata = we ? wdata : random32();
+            pins.cfg_req   = 1'b1;
+            pins.cfg_we    = we;
+            pins.cfg_addr  = addr;
+            pins.cfg_wdata = we ? wdata : random32();
             cfg_transfer_open      = 1'b1;
-            core_reset_in_transfer = !rst_n;
+            core_reset_in_transfer = !pins.rst_n;
             if (we && addr == REG_CONTROL && wdata[0]) run_requested = 1'b1;
 
             waited = 0;
@@ -507,23 +521,23 @@ module tsf_tb;
                 @(negedge cfg_clk);
                 if (cfg_abort) return;
                 if (cfg_ack === 1'b1) break;
-                if (rst_n) waited++;
+                if (pins.rst_n) waited++;
                 if (waited > 100) fatal($sformatf("no cfg_ack for address %h", addr));
             end
             rdata = cfg_rdata;
             #1;
             if (cfg_abort) return;
-            cfg_req   = 1'b0;
-            cfg_we    = random32() % 2;
-            cfg_addr  = random32();
-            cfg_wdata = random32();
+            pins.cfg_req   = 1'b0;
+            pins.cfg_we    = random32() % 2;
+            pins.cfg_addr  = random32();
+            pins.cfg_wdata = random32();
 
             waited = 0;
             forever begin
                 @(negedge cfg_clk);
                 if (cfg_abort) return;
                 if (cfg_ack === 1'b0) break;
-                if (rst_n) waited++;
+                if (pins.rst_n) waited++;
                 if (waited > 100) fatal($sformatf("cfg_ack held for address %h", addr));
             end
             done = 1'b1;
@@ -612,12 +626,12 @@ module tsf_tb;
         endfunction
 
         task assert_core_reset();
-            rst_n = 1'b0;
+            pins.rst_n = 1'b0;
             flush_core();
         endtask
 
         task release_core_reset();
-            rst_n = 1'b1;
+            pins.rst_n = 1'b1;
         endtask
 
         task core_reset_pulse(input int cycles);
@@ -630,14 +644,14 @@ module tsf_tb;
         endtask
 
         task assert_cfg_reset();
-            cfg_rst_n = 1'b0;
+            pins.cfg_rst_n = 1'b0;
             cfg_abort = 1'b1;
-            cfg_req   = 1'b0;
+            pins.cfg_req   = 1'b0;
             cfg_transfer_open = 1'b0;
         endtask
 
         task release_cfg_reset();
-            cfg_rst_n = 1'b1;
+            pins.cfg_rst_n = 1'b1;
             cfg_release_cycle = cfg_cycle;
         endtask
 
@@ -1706,7 +1720,7 @@ module tsf_tb;
             fork
                 cfg_transfer(1'b1, REG_THRESHOLD, value, rdata, done);
                 begin
-                    wait (cfg_req === 1'b1);
+                    wait (pins.cfg_req === 1'b1);
                     repeat (delay) @(posedge clk);
                     #0.5;
                     if (core) assert_core_reset();
@@ -2166,7 +2180,7 @@ module tsf_tb;
 
     initial begin
         #2;
-        sequences = new();
+        sequences = new(pins);
         $display("test %s seed %0d clk %0.3f ns cfg_clk %0.1f ns", test_name, seed, period_ns, CFG_PERIOD_NS);
         case (test_name)
             "workload":     sequences.test_workload();
