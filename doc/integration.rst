@@ -15,11 +15,11 @@ about 38,000 standard cells and 12 two-port SRAMs and runs its core on
 ``clk`` at 140 MHz and its control port on ``cfg_clk`` at 25 MHz. The ports,
 transfers and registers are given in the interface document.
 
-The block is not signed off. The views described here are those of run F7,
-the routed design of the RTL of commit 4c87c40, built by ``make handoff``
-(run H2). The open items are listed in section 10. Figures marked H1 come
-from the same target on the earlier design F5, where the read-back checks
-were first run.
+The sign-off command passes the block (run SO10). The views described here
+are those of run F11, the routed design of the RTL of commit 4c87c40, built
+by ``make handoff`` (run H4). The open items are listed in section 10.
+Figures marked H1 come from the same target on the earlier design F5,
+where the read-back checks were first run.
 
 2. Views
 ========
@@ -178,7 +178,7 @@ asynchronous. In shift mode both clocks run at 25 MHz from the tester.
 ----------------------
 
 The insertion delay and skew of ``clk`` on the extracted design are listed
-below, from the clock report of run F10 (``make clock-report``). They are
+below, from the clock report of run F11 (``make clock-report``). They are
 counted from the ``clk`` pin to every register clock pin, with the 5 %
 derate and the port driver of the constraints. The typical corner is not
 measured by that report.
@@ -186,7 +186,7 @@ measured by that report.
 ========= ============ ============= ============= ============ =========
 Corner    Earliest     Mean          Latest        Skew         Registers
 ========= ============ ============= ============= ============ =========
-slow      2.606 ns     2.863 ns      3.532 ns      0.925 ns     6,892
+slow      2.606 ns     2.864 ns      3.532 ns      0.926 ns     6,892
 fast      1.274 ns     1.388 ns      1.731 ns      0.457 ns     6,892
 ========= ============ ============= ============= ============ =========
 
@@ -194,7 +194,7 @@ The slow corner misses the targets of 3.0 ns insertion and 0.6 ns skew
 (section 10), because of a late tail of queue-bank registers (up to
 3.532 ns against a mean of 2.865 ns for that region). The fast corner meets
 both. The registers behind the cluster links see a mean of 2.917 ns at
-slow and 1.399 ns at fast, and those of the segment output 2.769 ns and
+slow and 1.399 ns at fast, and those of the segment output 2.773 ns and
 1.334 ns. The SRAM clock pins see the edge earlier and are reported apart:
 2.009 to 2.505 ns at slow and 1.018 to 1.246 ns at fast.
 
@@ -210,8 +210,8 @@ to 0.319 ns at fast.
 The links to the receiver and to the segment linker are synchronous, so the
 chip's clock tree must place the neighbours' link registers in step with
 the block. A neighbour's link register is in step when its clock pin sees
-the edge at the block's mean register arrival (2.863 ns after the ``clk``
-pin at slow and 1.388 ns at fast, run F10). The chip tree must therefore
+the edge at the block's mean register arrival (2.864 ns after the ``clk``
+pin at slow and 1.388 ns at fast, run F11). The chip tree must therefore
 give those registers the latency of the block's ``clk`` pin plus this mean,
 measured from their common point.
 
@@ -269,17 +269,17 @@ Metal1      horizontal  0.44 um    every standard-cell row          full core wi
 5.2 Current and IR drop
 -----------------------
 
-Sign-off run SO5 gave a static drop of 0.225 % on ``VDD`` (2.7 mV) and
-0.173 % on ``VSS`` at the full-occupancy workload's power of 26.67 mW
-(typical corner). Static drop is linear in the current, so at 1.25 times
-that power the drop is 0.28 % on ``VDD``, scaled from SO5 and not analysed.
+Sign-off run SO10 gave a static drop of 0.229 % (2.75 mV) on ``VDD`` and 0.166 %
+on ``VSS`` at the full-occupancy workload's power of 27.61 mW (typical
+corner). Static drop is linear in the current, so at 1.25 times that power
+the drop is 0.29 % on ``VDD``, scaled from SO10 and not analysed.
 The limit is 2 % at that power. The chip's network up to the taps adds its
 own drop to the block's, so its share of the limit is at most 1.72 %.
 
-The standard cells draw 25.36 mW at full load (typical corner, run F7,
-``make power-report``). The idle run draws 11.2 % of that and the
-quarter-occupancy run 30.0 %, and every SRAM enable is low in all of the
-idle run's cycles. An excerpt of the report is in ``runs/power_f7.txt``.
+The standard cells draw 26.34 mW at full load (typical corner, run F11,
+``make power-report``). The idle run draws 14.7 % of that and the
+quarter-occupancy run 32.8 %, and every SRAM enable is low in all of the
+idle run's cycles. An excerpt of the report is in ``runs/power_f11.txt``.
 
 6. Abstract obstructions
 ========================
@@ -352,44 +352,42 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 25 MHz. Every ``scan_out`` is gated by ``scan_en`` and is 0 in functional
 mode.
 
-The chains of run F7 are listed below, from the flow's chain report.
+The chains of run F11 are listed below, from the flow's chain report.
 
 ======= ============= ================ ================= ==========
 Chain   Clock         Input            Output            Registers
 ======= ============= ================ ================= ==========
 0       ``clk``       ``scan_in[0]``   ``scan_out[0]``   984
 1       ``clk``       ``scan_in[1]``   ``scan_out[1]``   985
-2       ``clk``       ``scan_in[2]``   ``scan_out[2]``   986
-3       ``clk``       ``scan_in[3]``   ``scan_out[3]``   984
+2       ``clk``       ``scan_in[2]``   ``scan_out[2]``   985
+3       ``clk``       ``scan_in[3]``   ``scan_out[3]``   985
 4       ``clk``       ``scan_in[4]``   ``scan_out[4]``   984
 5       ``clk``       ``scan_in[5]``   ``scan_out[5]``   985
 6       ``clk``       ``scan_in[6]``   ``scan_out[6]``   984
 7       ``cfg_clk``   ``scan_in[7]``   ``scan_out[7]``   69
 ======= ============= ================ ================= ==========
 
-A shift of the longest chain takes 986 cycles. The scan shift simulation
-passes through all 8 chains on the final netlist of run F7.
+A shift of the longest chain takes 985 cycles. The scan shift simulation
+passes through all 8 chains on the final netlist of run F11.
 
 10. Open items and known limits
 ===============================
 
-The design misses the targets below. Each stands with its figure and the
-run that measured it.
+The design misses the targets or keeps the thin margins below. Each stands
+with its figure and the run that measured it.
 
 ========================================== ================================================ ===========
 Item                                       Figure                                           Run
 ========================================== ================================================ ===========
-Setup at slow, functional mode             -0.503 ns on 43 endpoints: ``seg_ready`` through SO5
-                                           an ECO hold cell, the core reset's recovery, and
-                                           control registers in the west block
-Clock insertion and skew at slow           3.515 ns and 0.931 ns against 3.0 ns and 0.6 ns; F7
+Clock insertion and skew at slow           3.532 ns and 0.926 ns against 3.0 ns and 0.6 ns; F11
                                            fast meets both
-Clock slew at the register pins            369 ps against 150 ps on 62 pins at typical      SO5
-Slew, capacitance and fanout               21 slew, 31 capacitance and 12 fanout misses at  SO5
-                                           slow, mostly clock buffers
-Unit registers in their floorplan band     distance converters 69.8 %, queue banks 74.3 %,  P13
-                                           window sequencer 66.7 %, against 95 %
-Kit's extra DRC rules                      not run on the final GDS                         none
+Unit registers in their floorplan band     distance converters 76.8 %, queue banks 71.9 %,  P14
+                                           merge unit 94.7 %, window sequencer 66.7 %,
+                                           against 95 %
+Setup and hold margins                     +0.037 ns setup at slow, +0.018 ns hold at fast  SO10
+                                           in shift mode
+Inputs with buffers in series              98 input ports pass two or three buffers before  F11
+                                           their first register
 ========================================== ================================================ ===========
 
 The views themselves have the limits below.
@@ -436,6 +434,10 @@ bad case               truncated LEF, Liberty with an open group                
                                                                                  line 1271, Liberty syntax
                                                                                  error at line 5386)
 ====================== ========================================================= ================================
+
+In run H4 on F11 every check passed again. The timing read-back gave
++0.24 ns setup and +0.08 ns hold in func and +1.81 ns and +0.01 ns in
+shift, as the flow gave on F11, and the bad case failed both read-backs.
 
 The GDS check was also seen to fail on the truncated abstract, the timing
 check on an SDC naming a port that does not exist, and the pin map check on

@@ -268,3 +268,99 @@ puts a ``sg13g2_buf_1`` in front of the clock pin of each register whose
 setup stays under the ECO margin when its launched paths keep more than
 1 ns and its hold more than 0.15 ns. The hold repair of the same round
 follows.
+
+Round four and sign-off of F11
+------------------------------
+
+Round E10 found one clock net over the pin slew bar, the leaf of clone 10
+(0.216 ns at slow), and split it behind two buffers. Three registers had
+setup under the margin with time to spare on the paths that they launch,
+and each got a ``sg13g2_buf_1`` ahead of its clock pin:
+
+.. code-block:: text
+
+   Setup endpoint g_lane[0].u_tangent_lane.pair_radius_a[7]_reg/D: 0.178 ns, launched paths 5.735 ns, hold 0.293 ns
+   Setup endpoint g_link[3].u_distance.fraction[3]_reg/D: 0.221 ns, launched paths 2.356 ns, hold 0.212 ns
+   Setup endpoint seg_data[30]_reg/D: 0.285 ns, launched paths 3.615 ns, hold 0.331 ns
+
+Two first tries of the round failed at their cause. The slew pass first
+took every clock pin, clock gates included, so it was narrowed to register
+clock pins, which is what sign-off holds to 150 ps. Reading slacks while
+walking the path ends crashed the timer (``sta::Path::vertex``), so the
+endpoints are now collected first.
+
+F11 gives setup +0.24 ns and hold +0.08 ns on the flow's extraction.
+Run SO8, the whole sign-off of F11, met setup and clock slew, and its only
+failures were the pending rows of those two checks, which no longer had
+anything under them. It was stopped, the rows were removed, and SO9 ran
+the whole sign-off again:
+
+.. code-block:: text
+
+   SIGNOFF PASS tsf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off, F10 against F11
+   :header-rows: 1
+
+   * - Figure
+     - SO7 (F10)
+     - SO9 (F11)
+   * - Setup at slow, func (ns)
+     - -0.040
+     - +0.037
+   * - Hold, worst corner and mode (ns)
+     - +0.018
+     - +0.018
+   * - Clock slew at typical, worst register pin (ps)
+     - 190.6
+     - 129.7
+   * - Verdict
+     - FAIL
+     - PASS
+
+The testbench then changed (R23), so SO10 ran the whole sign-off once more
+on F11 with the bench of this record's commit.
+
+.. code-block:: text
+
+   SIGNOFF PASS tsf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+SO10 gave the same timing as SO9, 99.885 % of lines and 98.542 % of
+branches, 27 of 30 and 17 of 20 mutants, and a static drop of 0.229 % on
+``VDD`` at 27.61 mW. Excerpts of SO9 are in ``runs/signoff_so9.txt``, and
+``runs/signoff.csv`` holds the figures of SO10.
+
+Own scripts on F11
+------------------
+
+.. list-table:: Own scripts on F11
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - Clock report, slow, extracted
+     - insertion 3.532 ns, skew 0.926 ns over 6,892 registers: missed
+   * - Clock report, fast, extracted
+     - insertion 1.731 ns, skew 0.457 ns: met
+   * - Unit bands (P14)
+     - distance converters 76.8 %, queue banks 71.9 %, merge unit 94.7 %,
+       window sequencer 66.7 %: missed; the other eight units pass
+   * - Scan shift, final netlist
+     - pass, 8 chains, 1,241 shifts; the cut chain fails as it must
+   * - Four-state reset simulation
+     - pass; the RTL without the reset of ``cfg_ack`` fails as it must
+   * - Power report (bench of R23)
+     - idle 14.7 %, quarter 32.8 % of 26.34 mW; every SRAM enable low in
+       the idle run: pass
+   * - Hand-off views (H4)
+     - every view read back; the damaged LEF and Liberty fail as they must
+
+Idle power rose from 11.2 % (F7) to 14.7 %. In the idle run the ungated
+branch's clock cells draw 1.16 mW against 0.69 mW on F7, from the stronger
+buffers and extra levels that now hold the clock loads and slew, and the
+other logic draws 1.87 mW against 1.36 mW, the port buffers included.
+Only 0.3 points of margin are left, which was not worked on further.
+
+Not run: ``make signoff`` from a clean checkout, and the kit's extra DRC
+rules on F11 (run DX2 ran them on F10, which differs from F11 by the seven
+cells and thirteen nets of round E10).

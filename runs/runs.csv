@@ -92,3 +92,8 @@ F10,final,0.18,0.00,0.08,,,1973949,E9 extracted by the flow: no slew; capacitanc
 SO7,sign-off (whole),-0.04,,0.018,,0,973730,signoff run signoff/tsf.toml --record on F10: 26 passed; setup -0.040 ns on one crossing endpoint; clock slew 190.6 ps at typical on 2 pins; electrical met (pending row left over); 13 min (R21)
 E10,ECO round 4 (clock),0.18,,0.08,,0,,E9 on its own extraction: one clock net over 0.17 ns of pin slew split behind two buffers; three registers skewed by a buffer ahead of their clock pin; 2 hold buffers; 7 cells added; 13 nets rerouted (R21)
 F11,final,0.24,0.00,0.08,,,1974094,E10 extracted by the flow: no slew; capacitance or fanout miss in the flow report (R21)
+SO8,sign-off (whole; stopped),,,,,,,signoff run on F11: slack and clocks met with only their pending rows failing; stopped to remove the rows (R21)
+SO9,sign-off (whole),0.037,,0.018,,0,973879,signoff run signoff/tsf.toml --record on F11: SIGNOFF PASS; 29 passed; clock slew 129.7 ps at typical; 13 min (R21)
+H4,hand-off,,,,,,,make handoff; handoff-check and handoff-check-bad on F11: every view read back; timing read-back setup +0.24 ns and hold +0.08 ns in func; damaged LEF and Liberty fail (R21)
+SO10,sign-off (whole),0.037,,0.018,,0,973879,signoff run signoff/tsf.toml --record on F11 with the testbench of R23: SIGNOFF PASS; 29 passed; IR drop 0.229 % at 27.61 mW (R21)
+PW11,power report,,,,,,,make power-report on F11 with the testbench of R23: idle 14.7 % and quarter 32.8 % of 26.34 mW; every SRAM enable low in 100 % of idle cycles (R21; R23)
