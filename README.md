@@ -15,11 +15,12 @@ review findings in `doc/design_review.rst`.
 ## Status
 
 The sign-off command gives **SIGNOFF PASS** at `tsf` on the final database
-F11 (run SO10, `signoff run signoff/tsf.toml --record`, 29 checks passed). Two targets that the command does not measure are
-still missed and stand in `signoff/pending`: the clock insertion and skew at
-the slow corner, and the share of four units' registers in their floorplan
-band. `make signoff` has not been run from a clean checkout, so the release
-is not made.
+F11, with 29 checks passed (run SO10, `signoff run signoff/tsf.toml
+--record`). Two targets that the command does not measure are still missed
+and stand in `signoff/pending`: the clock insertion and skew at the slow
+corner, and the share of four units' registers in their floorplan band.
+`make signoff` has not been run from a clean checkout, so the release is
+not made.
 
 The RTL is frozen at commit 4c87c40. The outline of 3,689.76 x 941.22 um
 (3.473 mm2) was set at the first freeze from 52 % utilization
