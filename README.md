@@ -81,8 +81,9 @@ Closed in this commit, each with its record:
 - The testbench builds in seconds instead of 25 minutes, because its
   sequences are methods of a class (R22). The resets and control port
   inputs are driven through an interface, since Verilator missed the
-  class's writes to module variables on the netlist (R23). CI takes about
-  19 minutes, most of it in placement.
+  class's writes to module variables on the netlist (R23). `.ci/run` on a
+  clean clone of commit 009360e passed in 15 minutes, most of it in
+  placement.
 - Hand-off views of F11 are built by `make handoff` and read back by
   `make handoff-check` (run H4).
 
