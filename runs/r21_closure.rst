@@ -361,6 +361,8 @@ buffers and extra levels that now hold the clock loads and slew, and the
 other logic draws 1.87 mW against 1.36 mW, the port buffers included.
 Only 0.3 points of margin are left, which was not worked on further.
 
-Not run: ``make signoff`` from a clean checkout, and the kit's extra DRC
-rules on F11 (run DX2 ran them on F10, which differs from F11 by the seven
-cells and thirteen nets of round E10).
+Run DX2 was ``signoff run signoff/tsf_extra_drc.toml --only drc -j 3 -D
+flow=build/f10`` on a copy of F10, outside CI. It ran the kit's 862 extra
+rules in 112 minutes and found no marker. F11 differs from F10 by the seven
+cells and thirteen nets of round E10, on which the extra rules were not
+run. ``make signoff`` was not run from a clean checkout.

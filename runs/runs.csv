@@ -97,3 +97,4 @@ SO9,sign-off (whole),0.037,,0.018,,0,973879,signoff run signoff/tsf.toml --recor
 H4,hand-off,,,,,,,make handoff; handoff-check and handoff-check-bad on F11: every view read back; timing read-back setup +0.24 ns and hold +0.08 ns in func; damaged LEF and Liberty fail (R21)
 SO10,sign-off (whole),0.037,,0.018,,0,973879,signoff run signoff/tsf.toml --record on F11 with the testbench of R23: SIGNOFF PASS; 29 passed; IR drop 0.229 % at 27.61 mW (R21)
 PW11,power report,,,,,,,make power-report on F11 with the testbench of R23: idle 14.7 % and quarter 32.8 % of 26.34 mW; every SRAM enable low in 100 % of idle cycles (R21; R23)
+DX2,DRC (extra rules),,,,,0,,signoff run signoff/tsf_extra_drc.toml --only drc -j 3 on a copy of F10: 862 rules of the kit's extra deck; no marker; 112 min (R21)

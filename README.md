@@ -50,7 +50,7 @@ The targets against the measured results are listed below.
 | Global-route overflow | 0 | 0 | G13 |
 | Routing rules, antennas | clean | clean | SO10 |
 | DRC (kit deck, main rules) and LVS | clean | clean | SO10 |
-| DRC, the kit's extra rules | clean | no marker over 862 rules on F7; the run on F10 (DX2) had not ended at this commit | DX1 |
+| DRC, the kit's extra rules | clean | no marker over 862 rules on F10, which differs from F11 by the 7 cells and 13 nets of the last ECO round; none on F7 (DX1) either | DX2 |
 | Static IR drop at the workload's power | 1.6 % | 0.229 % on VDD, 0.166 % on VSS (2.75 mV at 27.61 mW); 0.29 % scaled to 1.25 times full load | SO10 |
 | Idle / quarter standard-cell power | 15 % / 40 % of full | 14.7 % / 32.8 % (full 26.34 mW of standard cells, typical corner) | F11, `make power-report` |
 | SRAM enables low in the idle run | 98 % of cycles | 100 % | F11, `make power-report` |
