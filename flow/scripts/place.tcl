@@ -129,8 +129,13 @@ foreach net [$block getNets] {
         lappend nets $insts
     }
 }
+# Votes are kept in a dict, whose order is the order of insertion, so that
+# every run labels the same cells. An array would order them by the object
+# handles, which change from run to run. A tie with the west block goes to
+# the other band, so that a cell is fenced only when more of its
+# neighbours are there than in any other band.
 for {set round 1} {$round <= 40} {incr round} {
-    array unset votes
+    set votes [dict create]
     foreach insts $nets {
         set here {}
         foreach inst $insts {
@@ -142,16 +147,19 @@ for {set round 1} {$round <= 40} {incr round} {
         foreach inst $insts {
             if {[dict exists $label $inst]} continue
             foreach band $here {
-                incr votes($inst,$band)
+                dict incr votes $inst,$band
             }
         }
     }
     set added {}
-    foreach key [array names votes] {
+    dict for {key count} $votes {
         lassign [split $key ,] inst band
-        if {![dict exists $added $inst] || $votes($key) > [lindex [dict get $added $inst] 1]} {
-            dict set added $inst [list $band $votes($key)]
+        if {[dict exists $added $inst]} {
+            lassign [dict get $added $inst] best_band best_count
+            if {$count < $best_count} continue
+            if {$count == $best_count && ($band eq "west" || $best_band ne "west")} continue
         }
+        dict set added $inst [list $band $count]
     }
     if {![dict size $added]} break
     dict for {inst choice} $added {
