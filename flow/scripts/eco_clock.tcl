@@ -117,6 +117,47 @@ unset_case_analysis $test_pins
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_pins
 
+# A long net that repair_design reports but leaves over its capacitance
+# gets one buffer halfway between its driver and the centre of its loads.
+# Such a net read 304.7 fF against 300 fF at sign-off, 1.2 mm along the
+# channel below queue row B, after four rounds of the repair.
+set cap_bar 0.27
+set dbu     [$block getDefUnits]
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || ![llength $loads] || [[[$driver getInst] getMaster] isBlock]} continue
+    set load [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e12}]
+    if {$load <= $cap_bar} continue
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set count [llength $loads]
+    set location [list [expr {($driver_x + $x / $count) / 2.0 / $dbu}] [expr {($driver_y + $y / $count) / 2.0 / $dbu}]]
+    puts [format "Net %s: %.3f pF on %s, split at %.1f %.1f um" [$net getName] $load \
+        [[[$driver getInst] getMaster] getName] {*}$location]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location $location \
+        -buffer_name cap_split -net_name cap_split_net
+    incr split
+}
+puts "Nets split for capacitance: $split"
+
 set port_cells [get_cells -quiet {port_buffer* port_group*}]
 set_dont_touch $port_cells
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
