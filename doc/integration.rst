@@ -15,9 +15,10 @@ about 38,000 standard cells and 12 two-port SRAMs and runs its core on
 ``clk`` at 140 MHz and its control port on ``cfg_clk`` at 25 MHz. The ports,
 transfers and registers are given in the interface document.
 
-The sign-off command passes the block (run SO10). The views described here
-are those of run F11, the routed design of the RTL of commit 4c87c40, built
-by ``make handoff`` (run H4). The open items are listed in section 10.
+The sign-off command passes the block (release run SO13). The views
+described here are those of run CK3, the routed design of the RTL of commit
+4c87c40 with the flow of commit dba6273, built by ``make handoff`` (run
+H5). The open items are listed in section 10.
 Figures marked H1 come from the same target on the earlier design F5,
 where the read-back checks were first run.
 
@@ -178,7 +179,7 @@ asynchronous. In shift mode both clocks run at 25 MHz from the tester.
 ----------------------
 
 The insertion delay and skew of ``clk`` on the extracted design are listed
-below, from the clock report of run F11 (``make clock-report``). They are
+below, from the clock report of run CK3 (``make clock-report``). They are
 counted from the ``clk`` pin to every register clock pin, with the 5 %
 derate and the port driver of the constraints. The typical corner is not
 measured by that report.
@@ -186,17 +187,17 @@ measured by that report.
 ========= ============ ============= ============= ============ =========
 Corner    Earliest     Mean          Latest        Skew         Registers
 ========= ============ ============= ============= ============ =========
-slow      2.606 ns     2.864 ns      3.532 ns      0.926 ns     6,892
-fast      1.274 ns     1.388 ns      1.731 ns      0.457 ns     6,892
+slow      2.627 ns     2.921 ns      3.534 ns      0.908 ns     6,892
+fast      1.265 ns     1.406 ns      1.667 ns      0.402 ns     6,892
 ========= ============ ============= ============= ============ =========
 
 The slow corner misses the targets of 3.0 ns insertion and 0.6 ns skew
 (section 10), because of a late tail of queue-bank registers (up to
-3.532 ns against a mean of 2.865 ns for that region). The fast corner meets
-both. The registers behind the cluster links see a mean of 2.917 ns at
-slow and 1.399 ns at fast, and those of the segment output 2.773 ns and
-1.334 ns. The SRAM clock pins see the edge earlier and are reported apart:
-2.009 to 2.505 ns at slow and 1.018 to 1.246 ns at fast.
+3.534 ns against a mean of 2.890 ns for that region). The fast corner meets
+both. The registers behind the cluster links see a mean of 2.838 ns at
+slow and 1.349 ns at fast, and those of the segment output 2.753 ns and
+1.328 ns. The SRAM clock pins see the edge earlier and are reported apart:
+1.583 to 2.222 ns at slow and 0.787 to 1.113 ns at fast.
 
 The timing views carry the tree without derate and without the port
 driver, over every clock pin with the SRAMs included. In run H1 ``clk``
@@ -210,8 +211,8 @@ to 0.319 ns at fast.
 The links to the receiver and to the segment linker are synchronous, so the
 chip's clock tree must place the neighbours' link registers in step with
 the block. A neighbour's link register is in step when its clock pin sees
-the edge at the block's mean register arrival (2.864 ns after the ``clk``
-pin at slow and 1.388 ns at fast, run F11). The chip tree must therefore
+the edge at the block's mean register arrival (2.921 ns after the ``clk``
+pin at slow and 1.406 ns at fast, run CK3). The chip tree must therefore
 give those registers the latency of the block's ``clk`` pin plus this mean,
 measured from their common point.
 
@@ -269,17 +270,18 @@ Metal1      horizontal  0.44 um    every standard-cell row          full core wi
 5.2 Current and IR drop
 -----------------------
 
-Sign-off run SO10 gave a static drop of 0.229 % (2.75 mV) on ``VDD`` and 0.166 %
-on ``VSS`` at the full-occupancy workload's power of 27.61 mW (typical
-corner). Static drop is linear in the current, so at 1.25 times that power
-the drop is 0.29 % on ``VDD``, scaled from SO10 and not analysed.
-The limit is 2 % at that power. The chip's network up to the taps adds its
-own drop to the block's, so its share of the limit is at most 1.72 %.
+Sign-off run SO13 gave a static drop of 0.209 % (2.51 mV) on ``VDD`` and
+0.214 % (2.57 mV) on ``VSS`` at the full-occupancy workload's power of
+29.43 mW (typical corner). Static drop is linear in the current, so at 1.25
+times that power the drop is 0.27 % on ``VSS``, scaled from SO13 and not
+analysed. The limit is 2 % at that power. The chip's network up to the taps
+adds its own drop to the block's, so its share of the limit is at most
+1.73 %.
 
-The standard cells draw 26.34 mW at full load (typical corner, run F11,
-``make power-report``). The idle run draws 14.7 % of that and the
-quarter-occupancy run 32.8 %, and every SRAM enable is low in all of the
-idle run's cycles. An excerpt of the report is in ``runs/power_f11.txt``.
+The standard cells draw 28.17 mW at full load (typical corner, run CK3,
+``make power-report``). The idle run draws 14.3 % of that and the
+quarter-occupancy run 32.4 %, and every SRAM enable is low in all of the
+idle run's cycles. An excerpt of the report is in ``runs/power_ck3.txt``.
 
 6. Abstract obstructions
 ========================
@@ -352,23 +354,23 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 25 MHz. Every ``scan_out`` is gated by ``scan_en`` and is 0 in functional
 mode.
 
-The chains of run F11 are listed below, from the flow's chain report.
+The chains of run CK3 are listed below, from the flow's chain report.
 
 ======= ============= ================ ================= ==========
 Chain   Clock         Input            Output            Registers
 ======= ============= ================ ================= ==========
 0       ``clk``       ``scan_in[0]``   ``scan_out[0]``   984
 1       ``clk``       ``scan_in[1]``   ``scan_out[1]``   985
-2       ``clk``       ``scan_in[2]``   ``scan_out[2]``   985
-3       ``clk``       ``scan_in[3]``   ``scan_out[3]``   985
+2       ``clk``       ``scan_in[2]``   ``scan_out[2]``   986
+3       ``clk``       ``scan_in[3]``   ``scan_out[3]``   984
 4       ``clk``       ``scan_in[4]``   ``scan_out[4]``   984
 5       ``clk``       ``scan_in[5]``   ``scan_out[5]``   985
 6       ``clk``       ``scan_in[6]``   ``scan_out[6]``   984
 7       ``cfg_clk``   ``scan_in[7]``   ``scan_out[7]``   69
 ======= ============= ================ ================= ==========
 
-A shift of the longest chain takes 985 cycles. The scan shift simulation
-passes through all 8 chains on the final netlist of run F11.
+A shift of the longest chain takes 986 cycles. The scan shift simulation
+passes through all 8 chains on the final netlist of run CK3.
 
 10. Open items and known limits
 ===============================
@@ -379,15 +381,15 @@ with its figure and the run that measured it.
 ========================================== ================================================ ===========
 Item                                       Figure                                           Run
 ========================================== ================================================ ===========
-Clock insertion and skew at slow           3.532 ns and 0.926 ns against 3.0 ns and 0.6 ns; F11
+Clock insertion and skew at slow           3.534 ns and 0.908 ns against 3.0 ns and 0.6 ns; CK3
                                            fast meets both
-Unit registers in their floorplan band     distance converters 76.8 %, queue banks 71.9 %,  P14
-                                           merge unit 94.7 %, window sequencer 66.7 %,
+Unit registers in their floorplan band     distance converters 73.0 %, queue banks 73.1 %,  CK2
+                                           merge unit 92.4 %, window sequencer 66.7 %,
                                            against 95 %
-Setup and hold margins                     +0.037 ns setup at slow, +0.018 ns hold at fast  SO10
+Setup and hold margins                     +0.015 ns setup at slow, +0.067 ns hold at fast  SO13
                                            in shift mode
-Inputs with buffers in series              98 input ports pass two or three buffers before  F11
-                                           their first register
+Inputs with buffers in series              many input ports pass two or three buffers       CK3
+                                           before their first register
 ========================================== ================================================ ===========
 
 The views themselves have the limits below.
@@ -396,7 +398,7 @@ The views themselves have the limits below.
   views differ only in their cells.
 - The timing views carry no on-chip variation derate. The chip applies its
   own.
-- The IR drop at 1.25 times full load is scaled from SO3, not analysed.
+- The IR drop at 1.25 times full load is scaled from SO13, not analysed.
 - The abstract has not been placed or routed in a chip. The read-back
   checks of section 11 load it, and compare it with the GDS.
 
@@ -435,9 +437,9 @@ bad case               truncated LEF, Liberty with an open group                
                                                                                  error at line 5386)
 ====================== ========================================================= ================================
 
-In run H4 on F11 every check passed again. The timing read-back gave
-+0.24 ns setup and +0.08 ns hold in func and +1.81 ns and +0.01 ns in
-shift, as the flow gave on F11, and the bad case failed both read-backs.
+In run H5 on CK3 every check passed again. The timing read-back gave
++0.15 ns setup and +0.07 ns hold in func and +2.01 ns and +0.05 ns in
+shift, as the flow gave on CK3, and the bad case failed both read-backs.
 
 The GDS check was also seen to fail on the truncated abstract, the timing
 check on an SDC naming a port that does not exist, and the pin map check on

@@ -98,3 +98,11 @@ H4,hand-off,,,,,,,make handoff; handoff-check and handoff-check-bad on F11: ever
 SO10,sign-off (whole),0.037,,0.018,,0,973879,signoff run signoff/tsf.toml --record on F11 with the testbench of R23: SIGNOFF PASS; 29 passed; IR drop 0.229 % at 27.61 mW (R21)
 PW11,power report,,,,,,,make power-report on F11 with the testbench of R23: idle 14.7 % and quarter 32.8 % of 26.34 mW; every SRAM enable low in 100 % of idle cycles (R21; R23)
 DX2,DRC (extra rules),,,,,0,,signoff run signoff/tsf_extra_drc.toml --only drc -j 3 on a copy of F10: 862 rules of the kit's extra deck; no marker; 112 min (R21)
+SO11,sign-off (release),0.037,,0.018,,0,973879,signoff run signoff/tsf.toml --release on F11 at commit 619bc3d: SIGNOFF PASS; 30 passed; 12 min 36 s (R24)
+CK1,sign-off (whole),-0.095,,0.041,0,0,963896,make signoff on a clean clone of 619bc3d: SIGNOFF FAIL (setup on 8 endpoints; 7 pins over 300 fF up to 339.5 fF); placement differed from P14; 153 min (R24)
+CK2,sign-off (whole),0.015,,0.067,0,0,977359,make signoff on a clean clone of 28f9f45 (placement repeats): SIGNOFF FAIL on one pin at 304.7 fF; 146 min (R24)
+CK3,sign-off (whole),0.015,,0.067,0,0,977383,make signoff in CK2's clone after dba6273 (last ECO round and later stages rerun): SIGNOFF PASS; 28 passed; clock report and unit bands missed; 29 min (R24)
+PW12,power report,,,,,,,make power-report in CK3: idle 14.3 % and quarter 32.4 % of 28.17 mW; every SRAM enable low in 100 % of idle cycles (R24)
+H5,hand-off,,,,,,,make handoff handoff-check handoff-check-bad on CK3: every view read back; timing read-back setup +0.15 ns and hold +0.07 ns in func; damaged LEF and Liberty fail (R24)
+SO12,sign-off (release),0.015,,0.067,,0,977383,signoff run --release on CK3 at dba6273: SIGNOFF FAIL; record compared with F11's power (29.433 against 27.614 mW) (R24)
+SO13,sign-off (release),0.015,,0.067,,0,977383,signoff run --release on CK3 at a3c95e4 with CK3's record: SIGNOFF PASS; 30 passed; 12 min 50 s (R24)

@@ -10,66 +10,77 @@ specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
 review findings in `doc/design_review.rst`.
 
-![Final layout of run F11: queue rows Q0 to Q7, vote row V0 to V3, the unit bands, the clock trunk to the root gates and the supply taps](runs/tsf_layout.png)
+![Final layout of run CK3: queue rows Q0 to Q7, vote row V0 to V3, the unit bands, the clock trunk to the root gates and the supply taps](runs/tsf_layout.png)
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** at `tsf` on the final database
-F11, with 29 checks passed (run SO10, `signoff run signoff/tsf.toml
---record`). Two targets that the command does not measure are still missed
-and stand in `signoff/pending`: the clock insertion and skew at the slow
-corner, and the share of four units' registers in their floorplan band.
-`make signoff` has not been run from a clean checkout, so the release is
-not made.
+Release 1.0 is the design of commit dba6273: the RTL frozen at commit
+4c87c40 and the flow of dba6273, built by `make signoff` (runs CK2 and
+CK3, record R24). The commits after dba6273 change only records, documents
+and the script that writes the excerpts in `runs/`. The sign-off command
+gives **SIGNOFF PASS** at `tsf` on the final database, both in the
+`make signoff` run CK3 and in the release run SO13 (`signoff run
+signoff/tsf.toml --release`, 30 checks passed with the locked limits compared, 12 minutes 50 seconds).
 
-The RTL is frozen at commit 4c87c40. The outline of 3,689.76 x 941.22 um
-(3.473 mm2) was set at the first freeze from 52 % utilization
-(specification, section 16). The figures below come from the flow of
-commit 8618497, which this README's commit carries unchanged: placement P14,
-clock tree C18, global route G13, detailed route R7, the ECO rounds E7 to E10
-and the final stage F11 (record R21), each stage from the database that the
-one before wrote, in one build folder. Sign-off figures are from SO10 on
-F11 with the testbench of this commit, unless a row names another run.
+The design is not signed off by the specification's own rule, because two
+of the project's scripts still miss their targets: the clock insertion and
+skew at the slow corner, and the share of four units' registers in their
+floorplan band. Each has been missed by three different attempts, and
+each stands in `signoff/pending` with its best figure and cause, listed
+under Open below.
+
+CK2 was `make signoff` on a clean clone of commit 28f9f45 with an empty
+build folder (146 minutes). It failed sign-off on one pin at 304.7 fF
+against 300 fF. Commit dba6273 changes only the last ECO round, and CK3 is
+`make signoff` in CK2's clone and build folder after that commit, which
+reran the last ECO round and everything after it. `make signoff` of
+dba6273 from an empty build folder has not been run. The clean checkout
+of the earlier commit 619bc3d (CK1) failed sign-off, and its placement did
+not repeat that of F11 (R24). Figures below are from CK3 and SO13 on the
+same database unless a row names another run.
 
 The targets against the measured results are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, last EOW word to first segment word, one hit pair | at most 22 cycles | 21 (18 + 3 conflict cycles) | SO10, bench `test=latency` |
-| Sustained pair rate, full occupancy | at least 98 % | 99.98 % | SO10, bench `test=workload` |
-| Coverage, lines / branches | 90 % / 90 % | 99.885 % / 98.542 % | SO10 |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | SO10 |
-| Outline at 52 % utilization, about 4:1 | die area at most 3,480,000 um2 | 3,689.76 x 941.22 um = 3,472,876 um2; 58.6 % used after routing | SO10 |
-| Setup at slow, extracted, both modes | no negative slack | +0.037 ns at slow in func; +1.640 ns in shift | SO10 |
-| Hold at slow / typical / fast, extracted | no negative slack | met; worst +0.018 ns at fast in shift, +0.079 ns at fast in func | SO10 |
-| Clock insertion / skew at slow, extracted | 3.0 ns / 0.6 ns | 3.532 ns / 0.926 ns (6,892 registers): missed | F11, `make clock-report` |
-| Clock insertion / skew at fast, extracted | 3.0 ns / 0.6 ns | 1.731 ns / 0.457 ns | F11, `make clock-report` |
-| Clock slew at the register pins, typical | 150 ps | 129.7 ps at the worst pin | SO10 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits (specification, 13.4) | none over; worst capacitance 296.3 fF against 300 fF on a clock leaf | SO10 |
-| Unit registers in their floorplan band | 95 % of each unit | 8 of 12 units; distance converters 76.8 %, queue banks 71.9 %, merge unit 94.7 %, window sequencer 66.7 % | P14, `make check-regions` |
-| Global-route overflow | 0 | 0 | G13 |
-| Routing rules, antennas | clean | clean | SO10 |
-| DRC (kit deck, main rules) and LVS | clean | clean | SO10 |
-| DRC, the kit's extra rules | clean | no marker over 862 rules on F10, which differs from F11 by the 7 cells and 13 nets of the last ECO round; none on F7 (DX1) either | DX2 |
-| Static IR drop at the workload's power | 1.6 % | 0.229 % on VDD, 0.166 % on VSS (2.75 mV at 27.61 mW); 0.29 % scaled to 1.25 times full load | SO10 |
-| Idle / quarter standard-cell power | 15 % / 40 % of full | 14.7 % / 32.8 % (full 26.34 mW of standard cells, typical corner) | F11, `make power-report` |
-| SRAM enables low in the idle run | 98 % of cycles | 100 % | F11, `make power-report` |
-| Scan chains | at most 8, one clock each | 8 (7 on `clk`, 1 on `cfg_clk`) | P14 |
-| Scan shift through every chain, final netlist | all bits | pass, 1,241 shifts | F11, `make scan-shift` |
-| Control outputs known after reset (four-state) | no X | pass | `make xprop` on this commit's RTL |
-| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SO10 |
+| Latency, last EOW word to first segment word, one hit pair | at most 22 cycles | 21 (18 + 3 conflict cycles) | SO13, bench `test=latency` |
+| Sustained pair rate, full occupancy | at least 98 % | 99.98 % | SO13, bench `test=workload` |
+| Coverage, lines / branches | 90 % / 90 % | 99.885 % / 98.542 % | SO13 |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | SO13 |
+| Outline at 52 % utilization, about 4:1 | die area at most 3,480,000 um2 | 3,689.76 x 941.22 um = 3,472,876 um2; 58.7 % of the core used after routing | SO13 |
+| Setup at slow, extracted, both modes | no negative slack | +0.015 ns at slow in func; +1.777 ns in shift | SO13 |
+| Hold at slow / typical / fast, extracted | no negative slack | met; worst +0.067 ns at fast in shift, +0.077 ns at fast in func | SO13 |
+| Clock insertion / skew at slow, extracted | 3.0 ns / 0.6 ns | 3.534 ns / 0.908 ns (6,892 registers): missed | CK3, `make clock-report` |
+| Clock insertion / skew at fast, extracted | 3.0 ns / 0.6 ns | 1.667 ns / 0.402 ns | CK3, `make clock-report` |
+| Clock slew at the register pins, typical | 150 ps | 131.9 ps at the worst pin | SO13 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits (specification, 13.4) | none over; worst slew 0.684 ns against 0.7 ns at slow, worst capacitance 57.2 fF against 64 fF on an SRAM output | SO13 |
+| Unit registers in their floorplan band | 95 % of each unit | 8 of 12 units; distance converters 73.0 %, queue banks 73.1 %, merge unit 92.4 %, window sequencer 66.7 % | CK2 placement, `make check-regions` |
+| Global-route overflow | 0 | 0 | CK2 |
+| Routing rules, antennas | clean | clean | SO13 |
+| DRC (kit deck, main rules) and LVS | clean | clean | SO13 |
+| DRC, the kit's extra rules | clean | not run on CK3's GDS; no marker over 862 rules on F10 (DX2) and F7 (DX1) | DX2 |
+| Static IR drop at the workload's power | 1.6 % | 0.209 % on VDD, 0.214 % on VSS (2.57 mV at 29.43 mW); 0.27 % scaled to 1.25 times full load | SO13 |
+| Idle / quarter standard-cell power | 15 % / 40 % of full | 14.3 % / 32.4 % (full 28.17 mW of standard cells, typical corner) | CK3, `make power-report` |
+| SRAM enables low in the idle run | 98 % of cycles | 100 % | CK3, `make power-report` |
+| Scan chains | at most 8, one clock each | 8 (7 on `clk`, 1 on `cfg_clk`) | CK2 placement |
+| Scan shift through every chain, final netlist | all bits | pass, 1,242 shifts | CK3, `make scan-shift` |
+| Control outputs known after reset (four-state) | no X | pass | CK3, `make xprop` |
+| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed at release | SO13 |
 
 ## Closed and open
 
-Closed in this commit, each with its record:
+Closed, each with its record:
 
-- Setup, hold, clock slew and the design rules at sign-off (R21). The ECO
-  and final stages now read the parasitics ahead of the constraints, which
-  removed the hold cell behind `seg_ready` that failed SO5. Every clock net
-  is held to its driver's load, the root is grouped in eights, and the ECO
-  runs four rounds on fresh extractions: three of repair and one that mends
-  clock pin slew and skews the clocks of three registers whose setup stayed
-  under the margin.
+- Setup, hold, clock slew and the design rules at sign-off (R21, R24).
+  The ECO and final stages read the parasitics ahead of the constraints,
+  every clock net is held to its driver's load, the root is grouped in
+  eights, and the ECO runs four rounds on fresh extractions: three of
+  repair and one that mends clock pin slew, skews the clocks of registers
+  whose setup stays under the margin and splits any net that the repair
+  leaves over its capacitance.
+- Placement repeats exactly: the west block's labels no longer depend on
+  the order of object handles (R24). Two placements of one floorplan wrote
+  identical databases.
 - Every switching port has a buffer next to its pin (specification,
   section 13.4).
 - The EOW word carries the window number, and a late or early number
@@ -78,47 +89,42 @@ Closed in this commit, each with its record:
 - The wire model of Metal2 to Metal5 is fitted to the extraction (R18).
 - The merge unit crosses queue row B through registers held at the gap,
   and the clock tree is split at the gap (R19).
-- The testbench builds in seconds instead of 25 minutes, because its
-  sequences are methods of a class (R22). The resets and control port
-  inputs are driven through an interface, since Verilator missed the
-  class's writes to module variables on the netlist (R23). `.ci/run` on a
-  clean clone of commit 009360e passed in 15 minutes, most of it in
-  placement.
-- Hand-off views of F11 are built by `make handoff` and read back by
-  `make handoff-check` (run H4).
+- The testbench builds in seconds (R22), and drives the resets and control
+  port inputs through an interface (R23). `.ci/run` on a clean clone of
+  commit dba6273 passed in 14 minutes.
+- Hand-off views of CK3 are built by `make handoff` and read back by
+  `make handoff-check` (run H5).
 
 Open:
 
-- Clock insertion and skew at slow: 3.532 ns and 0.926 ns against 3.0 and
-  0.6 ns (F11); fast meets both. Three trees missed it: the first tree (F5,
+- Clock insertion and skew at slow: 3.534 ns and 0.908 ns against 3.0 and
+  0.6 ns (CK3); fast meets both. Three trees missed it: the first tree (F5,
   3.575 / 1.095 ns), the tree split at row B (F7, 3.515 / 0.931 ns) and that
-  tree held to its drivers' loads (F10, F11). The late tail is in queue
-  bank 3 and 7, behind the clones of the window-end gate, and every other
-  group stays within 3.05 ns. The ungated branch matches it with 12
-  balancing pads at its root. Row `clock_tree` in `signoff/pending`.
+  tree held to its drivers' loads (F10, F11, CK3). The late tail is in the
+  queue banks behind the clones of the window-end gate (queue registers
+  2.657 to 3.534 ns, every other group within 3.162 ns). Row `clock_tree`
+  in `signoff/pending`.
 - Unit bands: four units keep less than 95 % of their registers in their
-  band (P14). Three placements missed it: regions for every band (P11a,
+  band (CK2). Three placements missed it: regions for every band (P11a,
   failed to legalize), no fence with the crossing held at the gap (P11),
-  and the west block fenced with row B raised (P12 to P14). Row
+  and the west block fenced with row B raised (P12 to P14, CK2). Row
   `unit_regions`; `make check-regions` runs outside CI for that reason.
-- Rounds two and three of the ECO each put another buffer on 98 input
-  ports, because the router's antenna diode on the port net counted as
-  logic in the test for a buffered port. Those inputs pass two or three
-  buffers in series. Timing is met with them, and the test is left as it
-  is so that the scripts rebuild F11 (R21).
-- Setup (+0.037 ns) and hold (+0.018 ns) are met with thin margins. The
+- Placement puts `seg_valid` and five registers of the segment word next
+  to the control block, about 1.4 mm from their pins, whose nets then run
+  over the vote row. CK2 and CK3 met the capacitance limit on them, but
+  CK1's placement drove five of them to 340 fF (R24).
+- The ECO's test for a buffered port counts the router's antenna diode as
+  logic, so rounds two and three put another buffer on many input ports,
+  which then pass two or three buffers in series (R21). Timing is met
+  with them.
+- Setup (+0.015 ns) and hold (+0.067 ns) are met with thin margins. The
   flow's own timing reads setup about 0.2 ns better than sign-off on the
-  same database, and the ECO repairs to a margin of 0.30 ns for that reason.
-- Idle power is 14.7 % of full load against 15 % (F11), up from 11.2 % on
-  F7. The ungated branch's clock cells draw 1.16 mW in the idle run
-  against 0.69 mW, from the stronger buffers and extra levels that now
-  hold the clock loads and slew, and the other logic 1.87 mW against
-  1.36 mW, the port buffers included. The margin is 0.3 points.
+  same database (+0.15 ns on CK3), and the ECO repairs to a margin of
+  0.30 ns for that reason. CK1 missed setup by 0.095 ns.
+- Idle power is 14.3 % of full load against 15 % (CK3), a margin of 0.7
+  points. The ungated branch draws 1.81 mW of the 4.02 mW in the idle run.
 - Review findings W2, W9 and W11 have no testbench case.
-- `make signoff` has not been run from a clean checkout. F11 was built
-  stage by stage by the scripts of commits e0e9146 (rounds one to three)
-  and 8618497 (round four), which are unchanged in this commit, and the
-  release 1.0 waits for that run.
+- `make signoff` of dba6273 from an empty build folder has not been run.
 
 ## Tools
 
