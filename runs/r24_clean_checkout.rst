@@ -215,15 +215,42 @@ and failed both damaged views as it must. The timing read-back gave
 marks the commit as dirty because the clone's ``runs/signoff.csv`` and
 pictures had been rewritten by the runs, not by hand.
 
-The kit's extra DRC rules have not been run on CK3's GDS. They found no
-marker on F10 (DX2) and F7 (DX1).
+Run DX3 was ``signoff run signoff/tsf_extra_drc.toml --only drc -j 3 -D
+flow=build/ck3-drc`` on a copy of CK3's final database and GDS, outside CI
+and beside the other runs. It ran the kit's 862 extra rules in 98 minutes
+and found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5881 s
+
+Repeatability
+-------------
+
+CK4 was ``make signoff`` on a clean clone of commit a3c95e4, whose flow is
+that of dba6273, with an empty build folder. It was stopped after 101
+minutes, in the third ECO round, to leave time for the records. Every
+database that it
+wrote was identical, byte for byte, to CK2's:
+
+.. code-block:: text
+
+   place.odb  962e30871ef855f395257354430442ab   (CK2 and a scratch placement too)
+   cts.odb    e93f1968c7fc43906723cf604647c7a6
+   grt.odb    9e51b019a9cd8749738f403fe202f13a
+   route.odb  655f2a0115902e5a94877851173e6b01
+   eco1.odb   18c4bb7f3b825d3ab0d880d7b7ee1fef
+   eco2.odb   3dd5ad4d31f36fe05fc03d8dc2655266
+
+The MD5 sums are of the databases in both build folders. The flow of
+dba6273 thus repeats CK2 through the second ECO round on a fixed thread
+count. The third round was not compared.
 
 Not checked
 -----------
 
-The stages after placement were not run twice from one database, so
-their repeatability at 8 threads rests on the placement's and on earlier
-runs, not on a comparison in this record. CK3 is not a clean checkout of
-dba6273 from an empty build folder. The lock check is not applicable in a
-clone outside the project's own folder, so the clean-checkout runs did
-not compare it; the release run did.
+CK4 did not reach the last ECO round, the final stage or sign-off, so
+``make signoff`` of dba6273 from an empty build folder has not completed.
+CK3 is not such a run: its last stages ran in CK2's build folder. The lock
+check is not applicable in a clone outside the project's own folder, so
+the clean-checkout runs did not compare it; the release runs did.

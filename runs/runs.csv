@@ -106,3 +106,5 @@ PW12,power report,,,,,,,make power-report in CK3: idle 14.3 % and quarter 32.4 %
 H5,hand-off,,,,,,,make handoff handoff-check handoff-check-bad on CK3: every view read back; timing read-back setup +0.15 ns and hold +0.07 ns in func; damaged LEF and Liberty fail (R24)
 SO12,sign-off (release),0.015,,0.067,,0,977383,signoff run --release on CK3 at dba6273: SIGNOFF FAIL; record compared with F11's power (29.433 against 27.614 mW) (R24)
 SO13,sign-off (release),0.015,,0.067,,0,977383,signoff run --release on CK3 at a3c95e4 with CK3's record: SIGNOFF PASS; 30 passed; 12 min 50 s (R24)
+DX3,DRC (extra rules),,,,,0,,signoff run signoff/tsf_extra_drc.toml --only drc -j 3 on a copy of CK3: 862 rules of the kit's extra deck; no marker; 98 min (R24)
+CK4,ECO round 2 (stopped),,,,0,,,make signoff on a clean clone of a3c95e4 (flow of dba6273): place to eco2 identical byte for byte to CK2; stopped after 101 min in the third ECO round (R24)

@@ -20,7 +20,8 @@ CK3, record R24). The commits after dba6273 change only records, documents
 and the script that writes the excerpts in `runs/`. The sign-off command
 gives **SIGNOFF PASS** at `tsf` on the final database, both in the
 `make signoff` run CK3 and in the release run SO13 (`signoff run
-signoff/tsf.toml --release`, 30 checks passed with the locked limits compared, 12 minutes 50 seconds).
+signoff/tsf.toml --release`, 30 checks passed with the locked limits
+compared, 12 minutes 50 seconds).
 
 The design is not signed off by the specification's own rule, because two
 of the project's scripts still miss their targets: the clock insertion and
@@ -34,7 +35,9 @@ build folder (146 minutes). It failed sign-off on one pin at 304.7 fF
 against 300 fF. Commit dba6273 changes only the last ECO round, and CK3 is
 `make signoff` in CK2's clone and build folder after that commit, which
 reran the last ECO round and everything after it. `make signoff` of
-dba6273 from an empty build folder has not been run. The clean checkout
+dba6273 from an empty build folder has not completed: CK4, a clean clone
+of it, wrote databases identical to CK2's through the second ECO round
+and was stopped there. The clean checkout
 of the earlier commit 619bc3d (CK1) failed sign-off, and its placement did
 not repeat that of F11 (R24). Figures below are from CK3 and SO13 on the
 same database unless a row names another run.
@@ -58,7 +61,7 @@ The targets against the measured results are listed below.
 | Global-route overflow | 0 | 0 | CK2 |
 | Routing rules, antennas | clean | clean | SO13 |
 | DRC (kit deck, main rules) and LVS | clean | clean | SO13 |
-| DRC, the kit's extra rules | clean | not run on CK3's GDS; no marker over 862 rules on F10 (DX2) and F7 (DX1) | DX2 |
+| DRC, the kit's extra rules | clean | no marker over 862 rules on CK3's GDS | DX3 |
 | Static IR drop at the workload's power | 1.6 % | 0.209 % on VDD, 0.214 % on VSS (2.57 mV at 29.43 mW); 0.27 % scaled to 1.25 times full load | SO13 |
 | Idle / quarter standard-cell power | 15 % / 40 % of full | 14.3 % / 32.4 % (full 28.17 mW of standard cells, typical corner) | CK3, `make power-report` |
 | SRAM enables low in the idle run | 98 % of cycles | 100 % | CK3, `make power-report` |
@@ -78,9 +81,9 @@ Closed, each with its record:
   repair and one that mends clock pin slew, skews the clocks of registers
   whose setup stays under the margin and splits any net that the repair
   leaves over its capacitance.
-- Placement repeats exactly: the west block's labels no longer depend on
-  the order of object handles (R24). Two placements of one floorplan wrote
-  identical databases.
+- The flow repeats exactly: the west block's labels no longer depend on
+  the order of object handles (R24). Two clean checkouts wrote identical
+  databases from placement through the second ECO round (CK2, CK4).
 - Every switching port has a buffer next to its pin (specification,
   section 13.4).
 - The EOW word carries the window number, and a late or early number
@@ -124,7 +127,8 @@ Open:
 - Idle power is 14.3 % of full load against 15 % (CK3), a margin of 0.7
   points. The ungated branch draws 1.81 mW of the 4.02 mW in the idle run.
 - Review findings W2, W9 and W11 have no testbench case.
-- `make signoff` of dba6273 from an empty build folder has not been run.
+- `make signoff` of dba6273 from an empty build folder has not completed
+  (CK4 was stopped after the second ECO round, identical to CK2 so far).
 
 ## Tools
 
