@@ -230,8 +230,7 @@ Repeatability
 CK4 was ``make signoff`` on a clean clone of commit a3c95e4, whose flow is
 that of dba6273, with an empty build folder. It was stopped after 101
 minutes, in the third ECO round, to leave time for the records. Every
-database that it
-wrote was identical, byte for byte, to CK2's:
+database that it wrote was identical, byte for byte, to CK2's:
 
 .. code-block:: text
 
