@@ -382,3 +382,31 @@ xprop-bad:
 	fi
 	@grep -m3 "cfg_ack unknown" $(XPROP)/no_ack_reset.log
 	@echo "xprop failed the RTL without the reset of cfg_ack, as it must"
+
+# --------------------------------------------------------------------------
+# Bench over many seeds
+# --------------------------------------------------------------------------
+# The sign-off bench runs each test on one seed. The timeout case of the
+# links test fails on 14 of seeds 1 to 40 (design review, W2), so
+# bench-timeout fails until that is mended.
+BENCH_SEEDS := build/bench-seeds
+FIRST_SEED  ?= 1
+LAST_SEED   ?= 40
+BENCH_ARGS  ?= +test=links
+
+.PHONY: bench-seeds bench-timeout bench-seeds-bad
+
+bench-seeds:
+	tests/bench/run_seeds.sh $(BENCH_SEEDS)/run $(FIRST_SEED) $(LAST_SEED) $(BENCH_ARGS)
+
+bench-timeout:
+	tests/bench/run_seeds.sh $(BENCH_SEEDS)/timeout 1 40 +test=links +case=timeout
+
+# A test name that the bench does not know must fail every seed.
+bench-seeds-bad:
+	@mkdir -p $(BENCH_SEEDS)
+	@if tests/bench/run_seeds.sh $(BENCH_SEEDS)/bad 1 2 +test=no_such_test > $(BENCH_SEEDS).bad.log 2>&1; then \
+	    echo "run_seeds.sh passed an unknown test"; exit 1; \
+	fi
+	@tail -1 $(BENCH_SEEDS).bad.log
+	@echo "run_seeds.sh failed an unknown test, as it must"

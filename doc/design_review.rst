@@ -76,10 +76,11 @@ W1  A late EOW is judged while the link's last cluster is high     The late EOW 
     still in its converter, so a discard applied at once           link's clusters, and the discard is applied when it   case with the cluster
     misses that cluster, which then votes in the next              reaches the crossbar, after the last of them is       stalled by another link is
     window.                                                        written.                                              not tested
-W2  A late EOW offered in the cycle of a timeout can be   high     The word is judged against the window that is open    not in the testbench; a
-    judged against the closing or the next window.                 when it reaches the head of the skid register. A      throwaway directed test
-                                                                   timeout that meets a word still being judged puts the swept the word across the
-                                                                   forced boundary behind it.                            timeout cycle
+W2  A late EOW offered in the cycle of a timeout can be   high     The word is judged against the window that is open    ``links`` (timeout case):
+    judged against the closing or the next window.                 when it reaches the head of the skid register. A      fails on 14 of 40 seeds,
+                                                                   timeout that meets a word still being judged puts the see the note below
+                                                                   forced boundary behind it. Open: the timeout starts
+                                                                   late, see the note below.
 W3  A kept EOW that started the counter of each window it medium   A kept EOW does not start the counter (specification, ``links`` (ahead case, no
     passes would close those windows by the timeout                section 7.3).                                         timeout); the case with a
     before the other links' EOW words arrive.                                                                            short ``TIMEOUT`` is not
@@ -101,14 +102,30 @@ W8  A control gate that passes only on requests could     high     No change. Th
     no window opens.                                               done registers, which change only on a request or at
                                                                    a window open. The window opens from the ungated
                                                                    sequencer.
-W9  A link gate opens on ``link{k}_valid`` alone, so a    low      Open. It costs power only while a sender holds valid  not tested
+W9  A link gate opens on ``link{k}_valid`` alone, so a    low      Open. It costs power only while a sender holds valid  ``links`` (held case)
     sender that holds valid high while the link is not             against a low ready, which the idle workload does not
     ready keeps the gate running.                                  do.
 W10 The 256-cycle vote clear after reset enables the vote low      The idle measurement starts at the first window open  power report, ``idle``
     macros, so an idle run that counts it could fail the           after the clear (specification, section 18).
     98 % rule.
-W11 A link that lags by more than one timeout keeps its   low      The specification claims clean windows only after a   not tested
+W11 A link that lags by more than one timeout keeps its   low      The specification claims clean windows only after a   ``links`` (lag case)
     clusters of the older window in the next window,               lag of one window (section 7.3).
     since a late EOW discards only the open window's
     clusters.
 === ===================================================== ======== ===================================================== ==========================
+
+The timeout case of W2 offers link 3's late EOW word from three cycles
+before to three cycles after the cycle in which the next window's timeout
+expires, which section 7.2 of the specification puts ``TIMEOUT + 3``
+cycles after the acceptance of that window's first EOW word. It fails on
+14 of seeds 1 to 40 (``make bench-timeout``). The timeout counter starts
+when the first EOW word leaves its link's skid register, not when it is
+accepted, so the window closes as many cycles late as that word waited
+behind a stalled converter (one to three cycles in the failing seeds). A
+late EOW word offered in those cycles is accepted into the window that
+the specification has already closed, and it discards the clusters that
+the link sent after the previous forced close. With seed 1, the seed of
+the sign-off bench, the first EOW word does not wait, so the ``links`` run
+of the sign-off bench passes. The whole ``links`` test fails on 11 of
+seeds 1 to 40, each time on this case. The RTL is unchanged and the miss
+is open. The held case (W9) and the lag case (W11) pass on seeds 1 to 40.

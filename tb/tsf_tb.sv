@@ -198,6 +198,8 @@ module tsf_tb;
     bit           core_reset_in_transfer = 1'b0;
 
     int           near_total [4];
+    longint       accepted_cycle [4];
+    int           valid_held [4];
     int           latency_max  = -1;
     int           latency_zero = -1;
 
@@ -208,6 +210,8 @@ module tsf_tb;
             held_window[k] = -1;
             held_through[k] = -1;
             ready_low_cycles[k] = 0;
+            accepted_cycle[k] = 0;
+            valid_held[k] = 0;
         end
         for (int d = 0; d < 4; d++) near_total[d] = 0;
         for (int c = 0; c < 8; c++) expected_counter[c] = 0;
@@ -332,6 +336,7 @@ module tsf_tb;
             end
             link_valid[k] <= link_busy[k];
             link_data[k]  <= link_busy[k] ? link_queue[k][0].word : random32();
+            if (link_busy[k] && link_ready[k] !== 1'b1) valid_held[k]++;
             if (link_busy[k] && link_ready[k] === 1'b1) begin
                 accept_word(k, link_queue[k].pop_front());
                 link_busy[k]  = 1'b0;
@@ -406,6 +411,7 @@ module tsf_tb;
     function automatic void accept_word(int k, link_item_t item);
         window_record record;
         last_accepted_window = int'(item.window);
+        accepted_cycle[k]    = cycle;
         if (!item.word[31]) return;
 
         // A late EOW leaves its link open
@@ -1933,12 +1939,15 @@ module tsf_tb;
         // Window numbers
         // ==================================================================
 
-        string links_case = "all";
+        string      links_case = "all";
+        link_item_t held_words [$];
 
-        // Windows formed from link streams, until every word is placed
-        function void submit_streams(tsf_link_streams streams, int pause_gap);
+        // Windows formed from link streams, until every word is placed. The
+        // words of held_link wait in held_words for release_words.
+        function void submit_streams(tsf_link_streams streams, int pause_gap, int held_link = -1);
             window_record record;
             settings_t    settings;
+            link_item_t   item;
             int           index;
             while (!streams.empty()) begin
                 index    = windows.size();
@@ -1958,8 +1967,9 @@ module tsf_tb;
 
                 for (int k = 0; k < 4; k++) begin
                     foreach (streams.taken[k][i]) begin
-                        link_queue[k].push_back('{streams.taken[k][i],
-                                                  16'(streams.taken_pause[k][i] ? pause_gap : 0), 16'(index)});
+                        item = '{streams.taken[k][i], 16'(streams.taken_pause[k][i] ? pause_gap : 0), 16'(index)};
+                        if (k == held_link) held_words.push_back(item);
+                        else link_queue[k].push_back(item);
                     end
                 end
 
@@ -1977,20 +1987,38 @@ module tsf_tb;
             end
         endfunction
 
+        // The next count held words go to their link, the first after gap cycles
+        function void release_words(int link, int count, int gap);
+            link_item_t item;
+            for (int i = 0; i < count; i++) begin
+                item     = held_words.pop_front();
+                item.gap = 16'((i == 0) ? gap : 0);
+                link_queue[link].push_back(item);
+            end
+        endfunction
+
+        task wait_link_sent(input int link);
+            while (link_queue[link].size() > 0 || link_busy[link]) @(negedge clk);
+        endtask
+
+        function logic [31:0] eow_word(int number);
+            logic [31:0] word;
+            word      = random32();
+            word[31]  = 1'b1;
+            word[7:0] = 8'(number);
+            return word;
+        endfunction
+
         // One window as the sender sends it, numbered EOWs unless dropped, and
         // the second half of the pause link's words held back past a timeout
         function void send_window(tsf_link_streams streams, window_stimulus stimulus, int number,
                                   bit drop_eow [4] = '{0, 0, 0, 0}, int pause_link = -1);
-            logic [31:0] eow;
-            int          middle;
+            int middle;
             for (int k = 0; k < 4; k++) begin
                 middle = stimulus.words[k].size() / 2;
                 foreach (stimulus.words[k][i]) streams.add(k, stimulus.words[k][i], k == pause_link && i == middle);
                 if (drop_eow[k]) continue;
-                eow      = random32();
-                eow[31]  = 1'b1;
-                eow[7:0] = 8'(number);
-                streams.add(k, eow, k == pause_link && middle == 0);
+                streams.add(k, eow_word(number), k == pause_link && middle == 0);
             end
         endfunction
 
@@ -2030,15 +2058,19 @@ module tsf_tb;
         // Whether window n+1 would read differently if the late half of link 3
         // in window n were not discarded
         function bit discard_matters(window_stimulus late, window_stimulus next);
+            return words_matter(late, late.words[3].size() / 2, late.words[3].size(), next);
+        endfunction
+
+        // Whether window next would read differently with link 3's words low
+        // to high - 1 of window from in it
+        function bit words_matter(window_stimulus from, int low, int high, window_stimulus next);
             tsf_window kept_too;
             tsf_window own;
             settings_t settings;
             settings = settings_for(windows.size() + 1);
             kept_too = new(0, settings);
             own      = new(0, settings);
-            foreach (late.words[3][i]) begin
-                if (i >= late.words[3].size() / 2) kept_too.add_word(3, late.words[3][i]);
-            end
+            for (int i = low; i < high; i++) kept_too.add_word(3, from.words[3][i]);
             for (int k = 0; k < 4; k++) begin
                 foreach (next.words[k][i]) begin
                     kept_too.add_word(k, next.words[k][i]);
@@ -2147,6 +2179,165 @@ module tsf_tb;
             check_realigned("EOW two windows ahead", errors, 1);
         endtask
 
+        // Link 3 misses the timeout of window n, sends the rest of window n in
+        // window n+1 and offers its late EOW n offset cycles from the cycle in
+        // which the timeout of window n+1 expires. Taken up to that cycle, the
+        // word discards the rest of window n. Offered later, it waits for the
+        // forced close, and the rest of window n stays in window n+1.
+        task case_timeout_eow(input int limit, input int offset);
+            tsf_link_streams streams;
+            window_stimulus  window [4];
+            bit              in_window;
+            int              split;
+            int              first;
+            int              errors;
+            longint          target;
+
+            wait_quiet(16);
+            first  = windows.size();
+            errors = expected_counter[CNT_LINK_ERRORS];
+            for (int t = 0; t < 20; t++) begin
+                window[0] = make_link_dependent(3);
+                window[1] = make_link_dependent(3);
+                if (discard_matters(window[0], window[1])) break;
+                if (t == 19) error("no window pair found in which the discard shows");
+            end
+            for (int n = 2; n < 4; n++) window[n] = make_link_dependent(3);
+
+            // Link 3 pauses in window n, and after a late EOW taken in window n+1
+            in_window = offset <= 0;
+            split     = window[0].words[3].size() / 2;
+            streams   = new();
+            for (int n = 0; n < 4; n++) begin
+                for (int k = 0; k < 3; k++) begin
+                    foreach (window[n].words[k][i]) streams.add(k, window[n].words[k][i]);
+                    streams.add(k, eow_word(first + n));
+                end
+                foreach (window[n].words[3][i]) begin
+                    streams.add(3, window[n].words[3][i], (n == 0 && i == split) || (n == 1 && i == 0 && in_window));
+                end
+                streams.add(3, eow_word(first + n), n == 0 && !in_window);
+            end
+            cfg_write(REG_TIMEOUT, limit);
+            submit_streams(streams, 0, 3);
+
+            // Link 3 in step with the first EOW of window n+1
+            release_words(3, split, 0);
+            while (windows[first + 1].eows_seen == 0) @(negedge clk);
+            release_words(3, window[0].words[3].size() - split, 0);
+            wait_link_sent(3);
+
+            // The timeout expires TIMEOUT + 3 cycles after the first EOW word.
+            // A word queued between edges is offered gap + 1 cycles later.
+            @(posedge clk);
+            target = windows[first + 1].first_eow_cycle + limit + 3 + offset;
+            release_words(3, 1, int'(target - cycle) - 1);
+            wait_link_sent(3);
+            if (in_window && accepted_cycle[3] != target) begin
+                error($sformatf("late EOW offered %0d cycles from the timeout was accepted %0d cycles from it", offset,
+                                accepted_cycle[3] - target + offset));
+            end
+            if (!in_window && accepted_cycle[3] == target) begin
+                error($sformatf("late EOW offered %0d cycles after the timeout was accepted in that cycle", offset));
+            end
+
+            // Link 3's later windows after the forced close
+            release_words(3, held_words.size(), 30);
+            check_realigned($sformatf("late EOW %0d cycles from the timeout", offset), errors, 4);
+            cfg_write(REG_TIMEOUT, 32'h1000);
+        endtask
+
+        // Three links hold the first word of the next window against a low
+        // ready while the fourth link's EOW comes late. The held words are a
+        // cluster, a wrong-link word and an EOW.
+        task case_held_valid();
+            window_stimulus next;
+            int             held_before [4];
+            int             eow_gap [4];
+            int             errors;
+            int             link;
+            int             held;
+
+            wait_quiet(16);
+            errors      = expected_counter[CNT_LINK_ERRORS];
+            held_before = valid_held;
+            for (int late = 0; late < 4; late++) begin
+                eow_gap       = '{0, 0, 0, 0};
+                eow_gap[late] = 600;
+                void'(submit(make_link_dependent(late), eow_gap));
+
+                next = make_occupancy(24, 2, 0);
+                link = (late + 1) % 4;
+                next.words[link].push_front(cluster_word(16 * ((link + 1) % 4) + random_range(0, 15),
+                                                         random_range(0, 2800)));
+                next.gaps[link].push_front(0);
+                link = (late + 2) % 4;
+                next.words[link].delete();
+                next.gaps[link].delete();
+                void'(submit(next));
+            end
+            void'(submit(make_occupancy(24, 2, 0)));
+            check_realigned("valid held against a low ready", errors, 0);
+
+            // Each link is early in three of the rounds
+            for (int k = 0; k < 4; k++) begin
+                held = valid_held[k] - held_before[k];
+                $display("link%0d valid held against a low ready for %0d cycles", k, held);
+                if (held < 1500) error($sformatf("link%0d held valid against a low ready for only %0d cycles", k, held));
+            end
+        endtask
+
+        // Link 3 sends window n across lag forced closes, a part of its
+        // clusters in each window, before its late EOW n. The windows between
+        // hold link 3's older clusters and are compared with the model, which
+        // forms them the same way. Every window from n + lag on is right.
+        task case_long_lag(input int lag);
+            tsf_link_streams streams;
+            window_stimulus  window [$];
+            int              start [$];
+            int              first;
+            int              errors;
+            int              size;
+
+            wait_quiet(16);
+            first  = windows.size();
+            errors = expected_counter[CNT_LINK_ERRORS];
+            for (int t = 0; t < 20; t++) begin
+                window.delete();
+                window.push_back(make_link_dependent(3));
+                window.push_back(make_link_dependent(3));
+                size = window[0].words[3].size();
+                if (size > lag && words_matter(window[0], size / (lag + 1), 2 * size / (lag + 1), window[1])) break;
+                if (t == 19) error("no window pair found in which the older clusters show");
+            end
+            for (int n = 2; n < lag + 2; n++) window.push_back(make_link_dependent(3));
+            for (int j = 0; j <= lag + 1; j++) start.push_back(j * size / (lag + 1));
+
+            // Link 3 pauses at the start of each part of window n
+            streams = new();
+            foreach (window[n]) begin
+                for (int k = 0; k < 3; k++) begin
+                    foreach (window[n].words[k][i]) streams.add(k, window[n].words[k][i]);
+                    streams.add(k, eow_word(first + n));
+                end
+                foreach (window[n].words[3][i]) begin
+                    streams.add(3, window[n].words[3][i], n == 0 && i > 0 && i inside {start});
+                end
+                streams.add(3, eow_word(first + n));
+            end
+            cfg_write(REG_TIMEOUT, 200);
+            submit_streams(streams, 0, 3);
+
+            // Each part once the window after a forced close has its first EOW
+            release_words(3, start[1], 0);
+            for (int j = 1; j <= lag; j++) begin
+                while (windows[first + j].eows_seen == 0) @(negedge clk);
+                release_words(3, (j < lag) ? start[j + 1] - start[j] : held_words.size(), 0);
+            end
+            check_realigned($sformatf("lag of %0d windows", lag), errors, 2 * lag);
+            cfg_write(REG_TIMEOUT, 32'h1000);
+        endtask
+
         task test_links();
             tsf_link_streams streams;
             void'($value$plusargs("case=%s", links_case));
@@ -2166,6 +2357,13 @@ module tsf_tb;
                 if (links_case == "all" || links_case == "missing") case_missing_eow(k);
             end
             if (links_case == "all" || links_case == "ahead") case_eow_ahead();
+            for (int offset = -3; offset <= 3; offset++) begin
+                if (links_case == "all" || links_case == "timeout") case_timeout_eow(200, offset);
+            end
+            if (links_case == "all" || links_case == "held") case_held_valid();
+            for (int lag = 2; lag <= 3; lag++) begin
+                if (links_case == "all" || links_case == "lag") case_long_lag(lag);
+            end
             void'(submit(make_occupancy(WIRES, 2, 1)));
             finish_checks(400);
         endtask

@@ -126,7 +126,13 @@ Open:
   0.30 ns for that reason. CK1 missed setup by 0.095 ns.
 - Idle power is 14.3 % of full load against 15 % (CK3), a margin of 0.7
   points. The ungated branch draws 1.81 mW of the 4.02 mW in the idle run.
-- Review findings W2, W9 and W11 have no testbench case.
+- The timeout starts when the first EOW word of a window leaves its skid
+  register, not when it is accepted, so a window whose first EOW word waited
+  closes one to three cycles later than the specification's `TIMEOUT + 3`.
+  The timeout case of review finding W2 fails on 14 of seeds 1 to 40
+  (`make bench-timeout`); the sign-off bench's seed does not reach it. The
+  RTL is unchanged (design review, section 2). W9 and W11 have cases that
+  pass on seeds 1 to 40.
 - `make signoff` of dba6273 from an empty build folder has not completed
   (CK4 was stopped after the second ECO round, identical to CK2 so far).
 
@@ -163,6 +169,7 @@ floorplan check and the early sign-off of the constraints (`make ci-flow`).
 | `make scan-shift`, `make scan-shift-bad` | scan shift simulation through every chain, and its failure on a cut chain |
 | `make xprop`, `make xprop-bad` | four-state reset simulation, and its failure without one reset |
 | `make function-check` | `signoff run` of lock, design, bench, coverage and mutants |
+| `make bench-seeds`, `make bench-timeout`, `make bench-seeds-bad` | one bench test over a range of seeds (`BENCH_ARGS`, `FIRST_SEED`, `LAST_SEED`), the W2 timeout case over seeds 1 to 40, and the runner failing on an unknown test |
 
 Build results go to `build/`, which is not part of the repository.
 
@@ -173,7 +180,7 @@ Build results go to `build/`, which is not part of the repository.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model and bank-conflict statistics |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | scan shift, four-state, power and hand-off checks, and their test inputs |
+| `tests/` | scan shift, four-state, power, hand-off and seed-range bench checks, and their test inputs |
 | `flow/` | Yosys and OpenROAD scripts, constraints by mode, the fitted wire model |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | table of runs, a record of each run that decided something, report excerpts and pictures |
