@@ -1655,6 +1655,11 @@ module tsf_tb;
             // EOW words at the edges of the timeout
             timeout_edges(40);
 
+            // A late EOW compared in the cycle of the forced close, on each link
+            for (int link = 0; link < 4; link++) begin
+                for (int offset = -1; offset <= 0; offset++) case_timeout_eow(200, offset, link);
+            end
+
             // Consecutive windows on the same bins, votes 1 to 3 cycles apart
             wires = '{4, 5, 6, 20, 21, 22, 36, 37};
             for (int t = 0; t < 200; t++) begin
@@ -2061,16 +2066,16 @@ module tsf_tb;
             return words_matter(late, late.words[3].size() / 2, late.words[3].size(), next);
         endfunction
 
-        // Whether window next would read differently with link 3's words low
+        // Whether window next would read differently with the link's words low
         // to high - 1 of window from in it
-        function bit words_matter(window_stimulus from, int low, int high, window_stimulus next);
+        function bit words_matter(window_stimulus from, int low, int high, window_stimulus next, int link = 3);
             tsf_window kept_too;
             tsf_window own;
             settings_t settings;
             settings = settings_for(windows.size() + 1);
             kept_too = new(0, settings);
             own      = new(0, settings);
-            for (int i = low; i < high; i++) kept_too.add_word(3, from.words[3][i]);
+            for (int i = low; i < high; i++) kept_too.add_word(link, from.words[link][i]);
             for (int k = 0; k < 4; k++) begin
                 foreach (next.words[k][i]) begin
                     kept_too.add_word(k, next.words[k][i]);
@@ -2179,12 +2184,12 @@ module tsf_tb;
             check_realigned("EOW two windows ahead", errors, 1);
         endtask
 
-        // Link 3 misses the timeout of window n, sends the rest of window n in
-        // window n+1 and offers its late EOW n offset cycles from the cycle in
+        // The late link misses the timeout of window n, sends the rest of window
+        // n in window n+1 and offers its late EOW n offset cycles from the cycle in
         // which the timeout of window n+1 expires. Taken up to that cycle, the
         // word discards the rest of window n. Offered later, it waits for the
         // forced close, and the rest of window n stays in window n+1.
-        task case_timeout_eow(input int limit, input int offset);
+        task case_timeout_eow(input int limit, input int offset, input int late = 3);
             tsf_link_streams streams;
             window_stimulus  window [4];
             bit              in_window;
@@ -2197,53 +2202,56 @@ module tsf_tb;
             first  = windows.size();
             errors = expected_counter[CNT_LINK_ERRORS];
             for (int t = 0; t < 20; t++) begin
-                window[0] = make_link_dependent(3);
-                window[1] = make_link_dependent(3);
-                if (discard_matters(window[0], window[1])) break;
+                window[0] = make_link_dependent(late);
+                window[1] = make_link_dependent(late);
+                if (words_matter(window[0], window[0].words[late].size() / 2, window[0].words[late].size(),
+                                 window[1], late)) break;
                 if (t == 19) error("no window pair found in which the discard shows");
             end
-            for (int n = 2; n < 4; n++) window[n] = make_link_dependent(3);
+            for (int n = 2; n < 4; n++) window[n] = make_link_dependent(late);
 
-            // Link 3 pauses in window n, and after a late EOW taken in window n+1
+            // The late link pauses in window n, and after a late EOW taken in
+            // window n+1
             in_window = offset <= 0;
-            split     = window[0].words[3].size() / 2;
+            split     = window[0].words[late].size() / 2;
             streams   = new();
             for (int n = 0; n < 4; n++) begin
-                for (int k = 0; k < 3; k++) begin
+                for (int k = 0; k < 4; k++) begin
+                    if (k == late) continue;
                     foreach (window[n].words[k][i]) streams.add(k, window[n].words[k][i]);
                     streams.add(k, eow_word(first + n));
                 end
-                foreach (window[n].words[3][i]) begin
-                    streams.add(3, window[n].words[3][i], (n == 0 && i == split) || (n == 1 && i == 0 && in_window));
+                foreach (window[n].words[late][i]) begin
+                    streams.add(late, window[n].words[late][i], (n == 0 && i == split) || (n == 1 && i == 0 && in_window));
                 end
-                streams.add(3, eow_word(first + n), n == 0 && !in_window);
+                streams.add(late, eow_word(first + n), n == 0 && !in_window);
             end
             cfg_write(REG_TIMEOUT, limit);
-            submit_streams(streams, 0, 3);
+            submit_streams(streams, 0, late);
 
-            // Link 3 in step with the first EOW of window n+1
-            release_words(3, split, 0);
+            // The late link in step with the first EOW of window n+1
+            release_words(late, split, 0);
             while (windows[first + 1].eows_seen == 0) @(negedge clk);
-            release_words(3, window[0].words[3].size() - split, 0);
-            wait_link_sent(3);
+            release_words(late, window[0].words[late].size() - split, 0);
+            wait_link_sent(late);
 
             // The timeout expires TIMEOUT + 3 cycles after the first EOW word.
             // A word queued between edges is offered gap + 1 cycles later.
             @(posedge clk);
             target = windows[first + 1].first_eow_cycle + limit + 3 + offset;
-            release_words(3, 1, int'(target - cycle) - 1);
-            wait_link_sent(3);
-            if (in_window && accepted_cycle[3] != target) begin
-                error($sformatf("late EOW offered %0d cycles from the timeout was accepted %0d cycles from it", offset,
-                                accepted_cycle[3] - target + offset));
+            release_words(late, 1, int'(target - cycle) - 1);
+            wait_link_sent(late);
+            if (in_window && accepted_cycle[late] != target) begin
+                error($sformatf("late EOW of link %0d offered %0d cycles from the timeout was accepted %0d cycles from it", late, offset,
+                                accepted_cycle[late] - target + offset));
             end
-            if (!in_window && accepted_cycle[3] == target) begin
-                error($sformatf("late EOW offered %0d cycles after the timeout was accepted in that cycle", offset));
+            if (!in_window && accepted_cycle[late] == target) begin
+                error($sformatf("late EOW of link %0d offered %0d cycles after the timeout was accepted in that cycle", late, offset));
             end
 
-            // Link 3's later windows after the forced close
-            release_words(3, held_words.size(), 30);
-            check_realigned($sformatf("late EOW %0d cycles from the timeout", offset), errors, 4);
+            // The late link's later windows after the forced close
+            release_words(late, held_words.size(), 30);
+            check_realigned($sformatf("late EOW of link %0d %0d cycles from the timeout", late, offset), errors, 4);
             cfg_write(REG_TIMEOUT, 32'h1000);
         endtask
 
@@ -2359,6 +2367,9 @@ module tsf_tb;
             if (links_case == "all" || links_case == "ahead") case_eow_ahead();
             for (int offset = -3; offset <= 3; offset++) begin
                 if (links_case == "all" || links_case == "timeout") case_timeout_eow(200, offset);
+            end
+            for (int offset = -1; offset <= 0; offset++) begin
+                if (links_case == "all" || links_case == "timeout_edge") case_timeout_eow(200, offset, 2);
             end
             if (links_case == "all" || links_case == "held") case_held_valid();
             for (int lag = 2; lag <= 3; lag++) begin
