@@ -98,11 +98,11 @@ The RTL passes the test on seeds 1 to 40. The sign-off's function groups
    :header-rows: 1
 
    * - Figure
-     - Before (commit 1629a8e)
+     - Before (commit a37a939)
      - After
-   * - Bench runs
-     - 16 of 16 pass
-     - 16 of 16 pass
+   * - Bench items
+     - 16 of 16 passed
+     - 16 of 16 passed
    * - Line and branch coverage
      - 99.885 % and 98.542 %
      - 99.885 % and 98.542 %
