@@ -59,9 +59,7 @@ puts "Clock nets over their driver's load: [llength $heavy], $mended buffers add
 # Every switching port meets a buffer (specification, section 13.4). An
 # input whose net reaches anything but buffers gets one beside its pin, or
 # one for each group of eight loads. An output driven by anything but a
-# buffer gets one between its driver and its pin. The router's antenna
-# diodes are not logic: counted as loads, they gave 98 inputs a second and
-# a third buffer in series in the later rounds (runs E8, E9).
+# buffer gets one between its driver and its pin.
 set port_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -72,10 +70,7 @@ foreach bterm [$block getBTerms] {
         if {[$iterm isOutputSignal]} {
             set driver [[$iterm getInst] getMaster]
         } else {
-            set master [[[$iterm getInst] getMaster] getName]
-            if {$master ne $::env(ANTENNA_DIODE)} {
-                lappend loads $master
-            }
+            lappend loads [[[$iterm getInst] getMaster] getName]
         }
     }
     if {[$bterm getIoType] eq "INPUT"} {
