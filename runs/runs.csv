@@ -16,7 +16,7 @@ G2,global route,-1.93,-836.59,-0.34,0,,1856804,C2 routed globally; hold misses i
 P6,placement,-0.85,-137.90,-0.51,,,,queue write port registered at each bank and two-level merge search (R09)
 P7,placement,-0.71,-19.74,-0.54,,,1804611,merge ready flags registered and candidate entries copied at the list (R09)
 P8,placement,0.12,0.00,-0.54,0,,1804925,P7 with setup repair in the placement stage; commit a8e9c47 (R09)
-P9,placement,0.12,0.00,-0.61,0,,1822037,skid at each converter output; mutants 25 of 30 below the bar, change reverted (R09)
+P9,placement,0.12,0.00,-0.61,0,,1822037,"skid at each converter output; mutants 25 of 30 below the bar, change reverted (R09)"
 F2,floorplan,,,,,,1752845,frozen outline from 52 % utilization: core 3669.60 x 918.54 um (R10)
 P10,placement,0.13,0.00,-0.46,0,,1813672,frozen RTL on the frozen outline; 54 % after repair (R10)
 C3,clock tree,-0.19,-0.21,0.04,,,1881001,stock clock wire model: insertion 3.85 ns at slow (R11)
@@ -108,3 +108,8 @@ SO12,sign-off (release),0.015,,0.067,,0,977383,signoff run --release on CK3 at d
 SO13,sign-off (release),0.015,,0.067,,0,977383,signoff run --release on CK3 at a3c95e4 with CK3's record: SIGNOFF PASS; 30 passed; 12 min 50 s (R24)
 DX3,DRC (extra rules),,,,,0,,signoff run signoff/tsf_extra_drc.toml --only drc -j 3 on a copy of CK3: 862 rules of the kit's extra deck; no marker; 98 min (R24)
 CK4,ECO round 2 (stopped),,,,0,,,make signoff on a clean clone of a3c95e4 (flow of dba6273): place to eco2 identical byte for byte to CK2; stopped after 101 min in the third ECO round (R24)
+BS1,bench over seeds,,,,,,,tests/bench/run_seeds.sh on links cases 1 to 40 at a37a939: timeout case (W2) fails on 14 seeds (timeout starts at the skid register); held (W9) and lag (W11) pass on 40 (R25)
+M4,mutants,,,,,,,make function-check at 230f801 with the hazards case at the forced close: 28 of 30 and 17 of 20 caught; survivor 6 caught (R25)
+CK5,sign-off (whole),0.015,,0.067,0,0,977383,make signoff on a clean clone of 1629a8e (flow of dba6273) beside the lock: SIGNOFF PASS; 29 passed; every database identical to CK3; clock report and unit bands missed; 142 min (R26)
+CK6,sign-off (whole),-0.095,,0.051,0,0,961053,make signoff on a clean clone of 05eed84 (segment registers held at their pins; port test over antenna diodes): SIGNOFF FAIL on setup (queue bank 7 pointers); clock 3.344 / 0.836 ns; idle 12.7 %; 118 min (R26)
+SO14,sign-off (release),0.015,,0.067,,0,977383,signoff run --release on CK5 at a6402f5 (bench cases of R25): SIGNOFF PASS; 30 passed; mutants 28 of 30; 11 min 28 s (R26)

@@ -10,65 +10,64 @@ specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
 review findings in `doc/design_review.rst`.
 
-![Final layout of run CK3: queue rows Q0 to Q7, vote row V0 to V3, the unit bands, the clock trunk to the root gates and the supply taps](runs/tsf_layout.png)
+![Final layout of run CK3 (identical to CK5): queue rows Q0 to Q7, vote row V0 to V3, the unit bands, the clock trunk to the root gates and the supply taps](runs/tsf_layout.png)
 
 ## Status
 
 Release 1.0 is the design of commit dba6273: the RTL frozen at commit
-4c87c40 and the flow of dba6273, built by `make signoff` (runs CK2 and
-CK3, record R24). The commits after dba6273 change only records, documents
-and the script that writes the excerpts in `runs/`. The sign-off command
-gives **SIGNOFF PASS** at `tsf` on the final database, both in the
-`make signoff` run CK3 and in the release run SO13 (`signoff run
-signoff/tsf.toml --release`, 30 checks passed with the locked limits
-compared, 12 minutes 50 seconds).
+4c87c40 and the flow of dba6273. CK5, `make signoff` on a clean clone of
+commit 1629a8e (the same flow) with an empty build folder, gave
+**SIGNOFF PASS** at `tsf` with 29 checks, the locked limits compared, in
+142 minutes (R26). Every database that it wrote is identical to those of
+CK3, the run that the release was first built from (R24). The release run
+SO14 (`signoff run signoff/tsf.toml --release` on CK5's database at commit
+a6402f5, which adds bench cases to the testbench) gave **SIGNOFF PASS**
+with 30 checks in 11 minutes 28 seconds. The commits after a6402f5 change
+only records and documents.
 
 The design is not signed off by the specification's own rule, because two
 of the project's scripts still miss their targets: the clock insertion and
 skew at the slow corner, and the share of four units' registers in their
 floorplan band. Each has been missed by three different attempts, and
 each stands in `signoff/pending` with its best figure and cause, listed
-under Open below.
+under Open below. `make signoff` exits with an error for that reason,
+after `signoff run` has passed.
 
-CK2 was `make signoff` on a clean clone of commit 28f9f45 with an empty
-build folder (146 minutes). It failed sign-off on one pin at 304.7 fF
-against 300 fF. Commit dba6273 changes only the last ECO round, and CK3 is
-`make signoff` in CK2's clone and build folder after that commit, which
-reran the last ECO round and everything after it. `make signoff` of
-dba6273 from an empty build folder has not completed: CK4, a clean clone
-of it, wrote databases identical to CK2's through the second ECO round
-and was stopped there. The clean checkout
-of the earlier commit 619bc3d (CK1) failed sign-off, and its placement did
-not repeat that of F11 (R24). Figures below are from CK3 and SO13 on the
-same database unless a row names another run.
+A fourth flow, CK6 (commit 05eed84), held the segment port registers at
+their pins and kept antenna diodes out of the port buffer test. It met
+the clock and band targets no better than CK5, though closer, and failed
+sign-off on setup by 0.095 ns, so commit a6402f5 returned the flow to that
+of dba6273 (R26). Figures below are from CK5 and SO14 on the same
+database, which equal those of CK3 and SO13, unless a row names another
+run.
 
 The targets against the measured results are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, last EOW word to first segment word, one hit pair | at most 22 cycles | 21 (18 + 3 conflict cycles) | SO13, bench `test=latency` |
-| Sustained pair rate, full occupancy | at least 98 % | 99.98 % | SO13, bench `test=workload` |
-| Coverage, lines / branches | 90 % / 90 % | 99.885 % / 98.542 % | SO13 |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | SO13 |
-| Outline at 52 % utilization, about 4:1 | die area at most 3,480,000 um2 | 3,689.76 x 941.22 um = 3,472,876 um2; 58.7 % of the core used after routing | SO13 |
-| Setup at slow, extracted, both modes | no negative slack | +0.015 ns at slow in func; +1.777 ns in shift | SO13 |
-| Hold at slow / typical / fast, extracted | no negative slack | met; worst +0.067 ns at fast in shift, +0.077 ns at fast in func | SO13 |
+| Latency, last EOW word to first segment word, one hit pair | at most 22 cycles | 21 (18 + 3 conflict cycles) | SO14, bench `test=latency` |
+| Sustained pair rate, full occupancy | at least 98 % | 99.98 % | SO14, bench `test=workload` |
+| Coverage, lines / branches | 90 % / 90 % | 99.885 % / 98.542 % | SO14 |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | SO14 |
+| Outline at 52 % utilization, about 4:1 | die area at most 3,480,000 um2 | 3,689.76 x 941.22 um = 3,472,876 um2; 58.7 % of the core used after routing | SO14 |
+| Setup at slow, extracted, both modes | no negative slack | +0.015 ns at slow in func; +1.777 ns in shift | SO14 |
+| Hold at slow / typical / fast, extracted | no negative slack | met; worst +0.067 ns at fast in shift, +0.077 ns at fast in func | SO14 |
 | Clock insertion / skew at slow, extracted | 3.0 ns / 0.6 ns | 3.534 ns / 0.908 ns (6,892 registers): missed | CK3, `make clock-report` |
 | Clock insertion / skew at fast, extracted | 3.0 ns / 0.6 ns | 1.667 ns / 0.402 ns | CK3, `make clock-report` |
-| Clock slew at the register pins, typical | 150 ps | 131.9 ps at the worst pin | SO13 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits (specification, 13.4) | none over; worst slew 0.684 ns against 0.7 ns at slow, worst capacitance 57.2 fF against 64 fF on an SRAM output | SO13 |
+| Clock slew at the register pins, typical | 150 ps | 131.9 ps at the worst pin | SO14 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits (specification, 13.4) | none over; worst slew 0.684 ns against 0.7 ns at slow, worst capacitance 57.2 fF against 64 fF on an SRAM output | SO13 (same database as SO14) |
 | Unit registers in their floorplan band | 95 % of each unit | 8 of 12 units; distance converters 73.0 %, queue banks 73.1 %, merge unit 92.4 %, window sequencer 66.7 % | CK2 placement, `make check-regions` |
 | Global-route overflow | 0 | 0 | CK2 |
-| Routing rules, antennas | clean | clean | SO13 |
-| DRC (kit deck, main rules) and LVS | clean | clean | SO13 |
+| Routing rules, antennas | clean | clean | SO14 |
+| DRC (kit deck, main rules) and LVS | clean | clean | SO14 |
 | DRC, the kit's extra rules | clean | no marker over 862 rules on CK3's GDS | DX3 |
-| Static IR drop at the workload's power | 1.6 % | 0.209 % on VDD, 0.214 % on VSS (2.57 mV at 29.43 mW); 0.27 % scaled to 1.25 times full load | SO13 |
+| Static IR drop at the workload's power | 1.6 % | 0.209 % on VDD, 0.214 % on VSS (2.57 mV at 29.43 mW); 0.27 % scaled to 1.25 times full load | SO14 (scaling from SO13) |
 | Idle / quarter standard-cell power | 15 % / 40 % of full | 14.3 % / 32.4 % (full 28.17 mW of standard cells, typical corner) | CK3, `make power-report` |
 | SRAM enables low in the idle run | 98 % of cycles | 100 % | CK3, `make power-report` |
 | Scan chains | at most 8, one clock each | 8 (7 on `clk`, 1 on `cfg_clk`) | CK2 placement |
 | Scan shift through every chain, final netlist | all bits | pass, 1,242 shifts | CK3, `make scan-shift` |
 | Control outputs known after reset (four-state) | no X | pass | CK3, `make xprop` |
-| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed at release | SO13 |
+| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed at release | SO14 |
 
 ## Closed and open
 
@@ -82,8 +81,12 @@ Closed, each with its record:
   whose setup stays under the margin and splits any net that the repair
   leaves over its capacitance.
 - The flow repeats exactly: the west block's labels no longer depend on
-  the order of object handles (R24). Two clean checkouts wrote identical
-  databases from placement through the second ECO round (CK2, CK4).
+  the order of object handles (R24). Three clean checkouts wrote identical
+  databases from placement through the second ECO round (CK2, CK4, CK5),
+  and CK5 repeated CK3's final database (R26).
+- `make signoff` from an empty build folder gives SIGNOFF PASS (CK5, R26).
+- Mutant 6, a late EOW word at the forced close, is caught by the
+  `hazards` run (R25).
 - Every switching port has a buffer next to its pin (specification,
   section 13.4).
 - The EOW word carries the window number, and a late or early number
@@ -114,16 +117,22 @@ Open:
   `unit_regions`; `make check-regions` runs outside CI for that reason.
 - Placement puts `seg_valid` and five registers of the segment word next
   to the control block, about 1.4 mm from their pins, whose nets then run
-  over the vote row. CK2 and CK3 met the capacitance limit on them, but
-  CK1's placement drove five of them to 340 fF (R24).
+  over the vote row. CK2, CK3 and CK5 met the capacitance limit on them, but
+  CK1's placement drove five of them to 340 fF (R24). Holding them at
+  their pins (CK6) cured that but moved the setup miss elsewhere (R26).
 - The ECO's test for a buffered port counts the router's antenna diode as
-  logic, so rounds two and three put another buffer on many input ports,
-  which then pass two or three buffers in series (R21). Timing is met
-  with them.
+  logic, so rounds two and three put another buffer on about 100 input
+  ports, which then pass two or three buffers in series (R21, R26). Timing
+  is met with them. CK6's test without the diodes added none.
 - Setup (+0.015 ns) and hold (+0.067 ns) are met with thin margins. The
   flow's own timing reads setup about 0.2 ns better than sign-off on the
   same database (+0.15 ns on CK3), and the ECO repairs to a margin of
-  0.30 ns for that reason. CK1 missed setup by 0.095 ns.
+  0.30 ns for that reason. CK1 and CK6 missed setup by 0.095 ns on paths
+  between queue bank pointers. Sign-off times the slow corner on 1.12 times
+  the extracted capacitance and the fast one on 0.88 times, which the
+  flow's ECO does not do; a path that sign-off read at -0.095 ns read
+  +0.141 ns in the flow and -0.213 ns in the flow with the scaled
+  capacitance, and that last difference was not traced (R26).
 - Idle power is 14.3 % of full load against 15 % (CK3), a margin of 0.7
   points. The ungated branch draws 1.81 mW of the 4.02 mW in the idle run.
 - The timeout starts when the first EOW word of a window leaves its skid
@@ -133,8 +142,6 @@ Open:
   (`make bench-timeout`); the sign-off bench's seed does not reach it. The
   RTL is unchanged (design review, section 2). W9 and W11 have cases that
   pass on seeds 1 to 40.
-- `make signoff` of dba6273 from an empty build folder has not completed
-  (CK4 was stopped after the second ECO round, identical to CK2 so far).
 
 ## Tools
 
