@@ -15,10 +15,11 @@ about 38,000 standard cells and 12 two-port SRAMs and runs its core on
 ``clk`` at 140 MHz and its control port on ``cfg_clk`` at 25 MHz. The ports,
 transfers and registers are given in the interface document.
 
-The sign-off command passes the block (release run SO13). The views
-described here are those of run CK3, the routed design of the RTL of commit
-4c87c40 with the flow of commit dba6273, built by ``make handoff`` (run
-H5). The open items are listed in section 10.
+The sign-off command passes the block (release runs SO13 and SO14). The
+views described here are those of run CK3, the routed design of the RTL of
+commit 4c87c40 with the flow of commit dba6273, built by ``make handoff``
+(run H5). CK5, the same flow from an empty build folder, wrote the same
+databases. The open items are listed in section 10.
 Figures marked H1 come from the same target on the earlier design F5,
 where the read-back checks were first run.
 
@@ -390,6 +391,10 @@ Setup and hold margins                     +0.015 ns setup at slow, +0.067 ns ho
                                            in shift mode
 Inputs with buffers in series              many input ports pass two or three buffers       CK3
                                            before their first register
+Start of the window timeout                the counter starts when the first EOW word       BS1
+                                           leaves its skid register, up to three cycles
+                                           after its acceptance, so a forced close comes
+                                           that much later than ``TIMEOUT + 3``
 ========================================== ================================================ ===========
 
 The views themselves have the limits below.
