@@ -150,6 +150,7 @@ Not checked
 -----------
 
 CK6's flow was not run a second time, and an ECO on scaled parasitics was
-not run. The committed record ``runs/signoff.csv`` still holds CK3's
-figures, which CK5 wrote again unchanged; the mutant figure of SO14 is
-not in it.
+not run. The record ``runs/signoff.csv`` holds 17 figures, none of them
+from the mutants. CK5's ``--record`` run and SO15, a ``--record`` run on
+CK5's database at commit 9105111 (SIGNOFF PASS, 29 checks, 10 minutes 37
+seconds), both wrote it unchanged.
