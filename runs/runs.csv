@@ -114,3 +114,4 @@ CK5,sign-off (whole),0.015,,0.067,0,0,977383,make signoff on a clean clone of 16
 CK6,sign-off (whole),-0.095,,0.051,0,0,961053,make signoff on a clean clone of 05eed84 (segment registers held at their pins; port test over antenna diodes): SIGNOFF FAIL on setup (queue bank 7 pointers); clock 3.344 / 0.836 ns; idle 12.7 %; 118 min (R26)
 SO14,sign-off (release),0.015,,0.067,,0,977383,signoff run --release on CK5 at a6402f5 (bench cases of R25): SIGNOFF PASS; 30 passed; mutants 28 of 30; 11 min 28 s (R26)
 SO15,sign-off (record),0.015,,0.067,,0,977383,signoff run --record on CK5 at 9105111: SIGNOFF PASS; 29 passed; runs/signoff.csv written unchanged; 10 min 37 s (R26)
+CI7,CI,,,,,,,.ci/run on a clean clone of 9105111 with an empty home: pass in 902 s

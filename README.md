@@ -97,7 +97,7 @@ Closed, each with its record:
   and the clock tree is split at the gap (R19).
 - The testbench builds in seconds (R22), and drives the resets and control
   port inputs through an interface (R23). `.ci/run` on a clean clone of
-  commit dba6273 passed in 14 minutes.
+  commit 9105111 passed in 15 minutes.
 - Hand-off views of CK3 are built by `make handoff` and read back by
   `make handoff-check` (run H5).
 
