@@ -41,7 +41,7 @@ endef
 DESIGN_KEYS = $(shell jq -c '{top, files, inc, clocks}' $(DESIGN_JSON) | sha256sum)
 
 $(B)/synth.sum: FORCE
-	$(call stamp,$(RTL_FILES) flow/scripts/synth.tcl flow/scripts/abc.script,$(DESIGN_KEYS) $(SLOW_LIB) $(MACRO_SLOW) $(DONT_USE) $(CLOCK_GATE_MIN))
+	$(call stamp,$(RTL_FILES) flow/scripts/synth.tcl flow/scripts/abc.script,$(DESIGN_KEYS) $(SYNTH_LIB) $(MACRO_SLOW) $(DONT_USE) $(CLOCK_GATE_MIN))
 
 $(B)/floorplan.sum: $(B)/synth.v FORCE
 	$(call stamp,$(B)/synth.v flow/scripts/floorplan.tcl $(SDC_FILES) $(LOADER),$(KIT_VIEWS) $(STRAP_WIDTH) $(STRAP_PITCH) $(STRAP_OFFSET))
@@ -76,7 +76,7 @@ $(B)/place.odb: $(B)/place.sum
 # Clock tree, routing and hand-off views
 # --------------------------------------------------------------------------
 CTS_KEYS   = $(DONT_USE) $(CTS_TRUNK_BUFFER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
-             $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_PAD_BUFFER) $(CTS_BRANCH_PAD_BUFFER) $(CTS_PAD_STEP) $(CTS_PAD_ROUNDS) $(CTS_LEAF_WINDOW) $(CTS_CLONE_SPAN) $(CTS_MAX_CAP) $(CTS_WIRE_LAYERS) \
+             $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_PAD_BUFFER) $(CTS_BRANCH_PAD_BUFFER) $(CTS_PAD_STEP) $(CTS_PAD_ROUNDS) $(CTS_LEAF_WINDOW) $(CTS_TAP_PITCH) $(CTS_SPINE_BUFFER) $(CTS_TAP_BUFFER) $(CTS_TAP_GROUP_BUFFER) $(CTS_CLUSTER_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_MAX_CAP) $(CLOCK_WIRE_RES) $(CLOCK_WIRE_CAP) \
              $(SETUP_MARGIN) $(SETUP_REPAIR_TNS) $(HOLD_MARGIN) $(FLOW_THREADS)
 KIT_GDS    = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 PYTHON_EXE ?= python3
@@ -91,10 +91,10 @@ $(B)/route.sum: $(B)/grt.odb FORCE
 	$(call stamp,$(B)/grt.odb flow/scripts/drt.tcl $(LOADER),$(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS))
 
 $(B)/eco.sum: $(B)/route.odb FORCE
-	$(call stamp,$(B)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
+	$(call stamp,$(B)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
 
 $(B)/final.sum: $(B)/eco.odb FORCE
-	$(call stamp,$(B)/eco.odb flow/scripts/final.tcl flow/scripts/merge_gds.py $(SDC_FILES) $(LOADER),$(KIT_GDS))
+	$(call stamp,$(B)/eco.odb flow/scripts/final.tcl flow/scripts/merge_gds.py $(SDC_FILES) $(LOADER),$(KIT_GDS) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE))
 
 cts: $(B)/cts.odb
 $(B)/cts.odb: $(B)/cts.sum
@@ -130,7 +130,7 @@ $(B)/eco3.odb: $(B)/eco2.odb
 # The last round mends clock pin slew and skews the clocks of the setup
 # endpoints left under the margin.
 $(B)/eco4.sum: $(B)/eco3.odb FORCE
-	$(call stamp,$(B)/eco3.odb flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
+	$(call stamp,$(B)/eco3.odb flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
 
 $(B)/eco.odb: $(B)/eco4.sum
 	$(call ECO_EXTRACT,eco3)
@@ -144,7 +144,7 @@ $(B)/final.gds: $(B)/final.sum
 # Each corner is measured in a session of its own.
 CLOCK_DB ?= $(B)/cts.odb
 clock-report: $(CLOCK_DB)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	    CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner $(ROUTER) flow/scripts/clock_report.tcl \
 	        > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
 	    tail -1 $(LOGS)/clock_report_$$corner.log; \
@@ -226,11 +226,9 @@ ci: function-check ci-flow
 HANDOFF        ?= $(B)/handoff
 HANDOFF_WORK   := $(B)/handoff-work
 HANDOFF_BAD    := $(B)/handoff-bad
-HANDOFF_INPUTS := $(B)/final.odb $(B)/final.gds $(B)/final.spef
+HANDOFF_INPUTS := $(B)/final.odb $(B)/final.gds $(B)/final.spef $(foreach corner,slow typical fast,$(B)/final_$(corner).spef)
 VIEW_MODES     := func shift
 VIEW_CORNERS   := slow typical fast
-TYP_LIB        := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-MACRO_TYP      := $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 HANDOFF_ENV     = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) TYP_LIB="$(TYP_LIB)" MACRO_TYP="$(MACRO_TYP)"
 
 .PHONY: handoff-inputs handoff handoff-check handoff-check-bad
@@ -315,7 +313,7 @@ SIGNOFF_SCRIPTS := check-regions clock-report scan-shift scan-shift-bad xprop xp
 signoff: $(B)/final.gds views
 	status=0; \
 	for target in $(SIGNOFF_SCRIPTS); do \
-	    $(MAKE) --no-print-directory $$target CLOCK_DB=$(B)/final.odb CLOCK_SPEF=$(B)/final.spef SCAN_DB=$(B)/final.odb || status=1; \
+	    $(MAKE) --no-print-directory $$target CLOCK_DB=$(B)/final.odb CLOCK_SPEF=$(B)/final_%s.spef SCAN_DB=$(B)/final.odb || status=1; \
 	done; \
 	signoff run signoff/tsf.toml --record || status=1; \
 	exit $$status

@@ -21,12 +21,18 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 TECH_LEF   := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF   := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SLOW_LIB   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-FAST_LIB   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# Synthesis maps on the kit's Liberty. Every timing step reads the copy
+# that sign-off reads, the flow platform's: its tables of a21oi, a22oi,
+# o21ai, nand4, nor4 and the flip-flops differ from the kit's.
+SYNTH_LIB  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_LIB   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACROS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 MACRO_LEF  := $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 MACRO_SLOW := $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 MACRO_FAST := $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+TYP_LIB    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_TYP  := $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 
 # Die of the frozen outline, for the maps
 DIE := 3689.76 941.22
@@ -70,12 +76,23 @@ CTS_BRANCH_PAD_BUFFER := sg13g2_buf_8
 CTS_PAD_STEP         := 0.12
 CTS_PAD_ROUNDS       := 6
 CTS_LEAF_WINDOW      := 0.30
-CTS_CLONE_SPAN       := 250
-# Load bar on clock nets of the strongest buffer, at slow on the wire
-# model: below the specification's 0.30 pF (section 13.4) for the model's
-# error. Weaker drivers have lower bars (clock_split.tcl).
-CTS_MAX_CAP          := 0.22
-CTS_WIRE_LAYERS      := Metal4 Metal5
+# Tap grid of the distribution: stretches of one pitch along the strip,
+# eight on each side of the root
+CTS_TAP_PITCH        := 250
+CTS_SPINE_BUFFER     := sg13g2_buf_16
+CTS_TAP_BUFFER       := sg13g2_buf_16
+CTS_TAP_GROUP_BUFFER := sg13g2_buf_16
+CTS_CLUSTER_BUFFER   := sg13g2_buf_8
+CTS_LEAF_BUFFER      := sg13g2_buf_8
+# Load bar on clock nets of the strongest buffer, at slow on the clock
+# wire model, which is fitted to extraction: the ECO's bar, 10 % below
+# the specification's 0.30 pF (section 13.4). Weaker drivers have lower
+# bars (clock_split.tcl).
+CTS_MAX_CAP          := 0.27
+# Clock wire model in kohm and pF per um, fitted to the extraction of
+# the routed clock network of run T5 at slow
+CLOCK_WIRE_RES       := 0.45e-3
+CLOCK_WIRE_CAP       := 0.215e-3
 CLOCK_ROUTING_LAYERS := Metal4-TopMetal1
 CLOCK_INSERTION_MAX  := 3.0
 CLOCK_SKEW_MAX       := 0.6
@@ -90,10 +107,14 @@ HOLD_MARGIN      := 0.10
 # --------------------------------------------------------------------------
 # ECO on the routed database
 # --------------------------------------------------------------------------
-# The flow's extraction reads setup 0.27 ns better than sign-off's on the
-# same routed design (runs F6 and SO4), so the ECO repairs to that margin.
+# The ECO times each corner on sign-off's Liberty and capacitance scale,
+# on which its slack equals sign-off's on every endpoint (R30). It still
+# repairs setup to 0.30 ns, because the reroute of a round moved single
+# paths by up to 0.6 ns (runs CK6 and T5).
 ECO_SETUP_MARGIN := 0.30
 ECO_HOLD_MARGIN  := 0.08
+SLOW_CAP_SCALE   := 1.12
+FAST_CAP_SCALE   := 0.88
 
 # --------------------------------------------------------------------------
 # Routing
@@ -113,11 +134,11 @@ ANTENNA_ROUTES   := 3
 FILL_CELLS       := sg13g2_fill_1 sg13g2_fill_2
 
 export DESIGN DESIGN_JSON BUILD_DIR NUM_THREADS FLOW_THREADS
-export KIT_REF PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB
-export MACROS MACRO_LEF MACRO_SLOW MACRO_FAST
+export KIT_REF PLATFORM_DIR TECH_LEF CELL_LEF SYNTH_LIB SLOW_LIB FAST_LIB
+export MACROS MACRO_LEF MACRO_SLOW MACRO_FAST TYP_LIB MACRO_TYP
 export DONT_USE CLOCK_GATE_MIN STRAP_WIDTH STRAP_PITCH STRAP_OFFSET
 export PLACE_DENSITY SCAN_CHAINS
 export CTS_TRUNK_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE
-export CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_PAD_BUFFER CTS_BRANCH_PAD_BUFFER CTS_PAD_STEP CTS_PAD_ROUNDS CTS_LEAF_WINDOW CTS_CLONE_SPAN CTS_MAX_CAP
-export CTS_WIRE_LAYERS CLOCK_ROUTING_LAYERS CLOCK_INSERTION_MAX CLOCK_SKEW_MAX
-export SETUP_MARGIN SETUP_REPAIR_TNS HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN UPPER_LAYER_ADJUSTMENT CLOCK_NDR ROUTE_THREADS ANTENNA_DIODE ANTENNA_ROUNDS ANTENNA_ROUTES FILL_CELLS
+export CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_PAD_BUFFER CTS_BRANCH_PAD_BUFFER CTS_PAD_STEP CTS_PAD_ROUNDS CTS_LEAF_WINDOW CTS_TAP_PITCH CTS_SPINE_BUFFER CTS_TAP_BUFFER CTS_TAP_GROUP_BUFFER CTS_CLUSTER_BUFFER CTS_LEAF_BUFFER CTS_MAX_CAP
+export CLOCK_WIRE_RES CLOCK_WIRE_CAP CLOCK_ROUTING_LAYERS CLOCK_INSERTION_MAX CLOCK_SKEW_MAX
+export SETUP_MARGIN SETUP_REPAIR_TNS HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN SLOW_CAP_SCALE FAST_CAP_SCALE UPPER_LAYER_ADJUSTMENT CLOCK_NDR ROUTE_THREADS ANTENNA_DIODE ANTENNA_ROUNDS ANTENNA_ROUTES FILL_CELLS

@@ -12,6 +12,7 @@ set_thread_count $::env(NUM_THREADS)
 read_db $::env(CLOCK_DB)
 switch $corner {
     slow    { set libraries [concat $::env(SLOW_LIB) $::env(MACRO_SLOW)] }
+    typical { set libraries [concat $::env(TYP_LIB) $::env(MACRO_TYP)] }
     fast    { set libraries [concat $::env(FAST_LIB) $::env(MACRO_FAST)] }
     default { error "unknown corner $corner" }
 }
@@ -28,8 +29,9 @@ source flow/scripts/layer_rc.tcl
 if {[info exists ::env(CLOCK_SPEF)]} {
     read_spef [format $::env(CLOCK_SPEF) $corner]
 } else {
-    set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
-    estimate_parasitics -placement
+    source flow/scripts/clock_split.tcl
+    set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+    estimate_clock_parasitics
 }
 
 set block [ord::get_db_block]

@@ -8,6 +8,44 @@
 # nets of up to 0.57 pF over 1.5 mm (run SO5). These procedures split such
 # nets into groups of nearby loads, each behind a buffer of its own.
 
+# Every net of the clock network, from the clock ports through buffers
+# and clock gates to the register pins, is typed as a clock net, so that
+# the estimate prices it with the clock wire model. Nets that the buffer
+# command made were left as signal nets and priced at the fitted signal
+# model, which read the trunk 0.47 ns slower than extraction (run T5).
+proc mark_clock_nets {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach port {clk cfg_clk} {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        $net setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {[string match sg13g2_slgcp_* $master] && $pin eq "CLK"} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^sg13g2_buf_\d+$} $master] && $pin eq "A"} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return [dict size $seen]
+}
+
+proc estimate_clock_parasitics {} {
+    mark_clock_nets
+    estimate_parasitics -placement
+}
+
 # The loads of a net as {x y iterm}, in microns
 proc clock_net_loads {net} {
     set dbu [[ord::get_db_block] getDefUnits]

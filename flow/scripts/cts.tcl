@@ -20,11 +20,11 @@ read_flow_constraints
 read_wire_model
 set_dont_use $::env(DONT_USE)
 
-# Clock nets are routed on Metal4 and above, so the tree is built and
-# balanced on those layers' wire model. The kit's mean clock wire prices
-# every clock wire like Metal2 and makes the long branches look 3 times
-# slower than they route.
-set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
+# Clock nets are routed on Metal4 and above, mostly on Metal5 and
+# TopMetal1. The clock wire model was fitted to the extraction of run T5
+# at slow, against which it read the register arrivals 0.026 ns late on
+# average, with a standard deviation of 0.081 ns.
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -41,6 +41,13 @@ proc driver_of {net} {
         }
     }
     return ""
+}
+
+proc pin_names {loads} {
+    return [lmap load $loads {
+        set iterm [lindex $load 2]
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
 }
 
 # --------------------------------------------------------------------------
@@ -132,34 +139,9 @@ set lower_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b g
 puts "Gates of the RTL below the root moved to the root: [llength $lower_gates]"
 set root_gates [concat $root_gates $lower_gates]
 
-# Registers on the ungated clock get two branches at the root, one for
-# each side of queue row B, so that no branch crosses the row again.
-set south_loads {}
-set north_loads {}
-foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {$inst in $root_gates} continue
-    if {[microns [lindex [$inst getLocation] 1]] < $centre_y} {
-        lappend south_loads $pin
-    } else {
-        lappend north_loads $pin
-    }
-}
-set branch_buffers {}
-foreach side {south north} loads [list $south_loads $north_loads] y [list [expr {$row_b_bottom - 6.0}] [expr {$row_b_top + 6.0}]] {
-    if {![llength $loads]} continue
-    set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -net [$root_net getName] \
-        -load_pins $loads -location [list [expr {$root_x + 12.0}] $y] \
-        -buffer_name clk_ungated_$side -net_name clk_ungated_${side}_net]
-    lappend branch_buffers [$block findInst [get_full_name $buffer]]
-    puts "Ungated branch $side: [llength $loads] loads"
-}
-
 # Each gate sits at the mouth of the root gap on the side of row B where
-# its registers are, and drives a strong buffer beside it, which drives
-# its tree, since sg13g2_slgcp_1 alone is too weak for a net that spans
-# the strip. The gate's enable register and any cell between it and the
-# gate move with the gate, out of their unit's region.
+# most of its registers are. The gate's enable register and any cell
+# between it and the gate move with the gate, out of their unit's region.
 set gate_pitch 16.0
 set next_x [dict create south [expr {$root_x - 1.5 * $gate_pitch}] north [expr {$root_x - 1.5 * $gate_pitch}]]
 foreach gate $root_gates {
@@ -180,13 +162,6 @@ foreach gate $root_gates {
         [$gate getGroup] removeInst $gate
     }
     place_inst -name [$gate getName] -location [list $x $y] -status PLACED
-    if {![regexp {^u_gate_([a-z]+)} [$gate getName] -> region]} {
-        set region gate
-    }
-    set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) \
-        -net [[[$gate findITerm GCLK] getNet] getName] \
-        -location [list [expr {$x + 6.0}] $y] -buffer_name clk_$region -net_name clk_${region}_net]
-    lappend branch_buffers [$block findInst [get_full_name $buffer]]
 
     set net [[$gate findITerm GATE] getNet]
     for {set depth 0} {$depth < 4} {incr depth} {
@@ -203,43 +178,30 @@ foreach gate $root_gates {
     }
     puts "Root gate [$gate getName] $side of row B at x [format %.1f $x], enable from [$driver getName]"
 }
-# A branch whose loads lie on both sides of row B is split at the gap:
-# the branch buffer then drives one buffer at each mouth, each with the
-# loads of its side, and gets no tree of its own. Each tree then stays on
-# one side and the row is crossed once, through the gap.
-set side_buffers {}
-set split_buffers {}
-foreach buffer $branch_buffers {
-    set y_buffer [microns [lindex [$buffer getLocation] 1]]
-    set x_buffer [microns [lindex [$buffer getLocation] 0]]
-    set net [[$buffer findITerm X] getNet]
-    set loads [dict create near {} far {}]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set y [microns [lindex [[$iterm getInst] getLocation] 1]]
-        set side [expr {($y < $centre_y) == ($y_buffer < $centre_y) ? "near" : "far"}]
-        dict lappend loads $side [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-    if {![llength [dict get $loads far]]} {
-        lappend side_buffers $buffer
-        continue
-    }
-    foreach side {near far} {
-        set far_side [expr {$side eq "far"}]
-        set y [expr {($y_buffer < $centre_y) != $far_side ? $row_b_bottom - 6.0 : $row_b_top + 6.0}]
-        set new [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -net [$net getName] \
-            -load_pins [dict get $loads $side] -location [list [expr {$x_buffer + 6.0}] $y] \
-            -buffer_name clk_${side}_side -net_name clk_${side}_side_net]
-        lappend side_buffers [$block findInst [get_full_name $new]]
-    }
-    lappend split_buffers $buffer
-    puts "Branch [$net getName] split at the gap: [llength [dict get $loads near]] loads near, [llength [dict get $loads far]] across row B"
-}
-set branch_buffers $side_buffers
 
-# The root net carries every root gate and branch buffer, 19 loads in run
-# SO5, against the fanout limit of 8: they are grouped by place behind
-# trunk buffers, one level deeper for all of them.
+# The ungated loads of the root net are split by side of row B and half
+# of the strip, each part behind a buffer at the gap's mouth.
+set ungated_parts [dict create]
+foreach load [clock_net_loads $root_net] {
+    if {[[lindex $load 2] getInst] in $root_gates} continue
+    lassign $load x y
+    dict lappend ungated_parts "[expr {$y < $centre_y ? "south" : "north"}] [expr {$x < $root_x ? "west" : "east"}]" $load
+}
+set ungated_mouths {}
+dict for {key part_loads} $ungated_parts {
+    lassign $key side half
+    set y [expr {$side eq "south" ? $row_b_bottom - 6.0 : $row_b_top + 6.0}]
+    set x [expr {$root_x + 12.0 + ($half eq "east" ? 6.0 : -6.0)}]
+    set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -net [$root_net getName] \
+        -load_pins [pin_names $part_loads] -location [list $x $y] \
+        -buffer_name clk_ungated_${side}_$half -net_name clk_ungated_${side}_${half}_net]
+    lappend ungated_mouths [list [$block findInst [get_full_name $buffer]] $side $half $part_loads]
+    puts "Ungated part $side $half: [llength $part_loads] loads"
+}
+
+# The root net carries every root gate and the ungated parts, more than
+# the fanout limit of 8: they are grouped by place behind trunk buffers,
+# one level deeper for all of them.
 set root_groups {}
 split_clock_fanout $root_net 8 $::env(CTS_TRUNK_BUFFER)
 foreach inst [$block getInsts] {
@@ -288,10 +250,7 @@ puts "Gates with an enable from a port: [lsort [dict keys $port_gates]]"
 
 join_fences
 detailed_placement
-
-# The tree builder moves and clones any clock gate or buffer that is not
-# fixed, towards its sinks, which would undo the root.
-foreach inst [concat $trunk $root_gates $split_buffers $branch_buffers $root_groups] {
+foreach inst [concat $trunk $root_gates $root_groups [lmap part $ungated_mouths {lindex $part 0}]] {
     $inst setPlacementStatus FIRM
 }
 
@@ -299,42 +258,56 @@ foreach inst [concat $trunk $root_gates $split_buffers $branch_buffers $root_gro
 # Leaf gate clones
 # --------------------------------------------------------------------------
 # Synthesis gives one leaf gate to each enable, however many registers it
-# has, and one gate drove the window-end pointers of all eight queue banks
-# through six levels of tree (run C13). A leaf gate whose registers span
-# more than the clone span is cloned, one clone for each stretch of that
-# width along the strip, so that each clone's tree stays short. A clone
-# takes the gate's clock, enable and test enable.
-set clone_span [expr {int($::env(CTS_CLONE_SPAN) * $dbu)}]
+# has, and a leaf gate then needed a tree of two or three levels behind
+# it. Here each leaf gate of the core clock is cloned into one gate for
+# each group of at most eight of its registers, within one stretch of the
+# tap grid and one side of row B, and each clone drives its group
+# directly. A clone takes the gate's clock, enable and test enable.
+set tap_pitch [expr {int($::env(CTS_TAP_PITCH) * $dbu)}]
+set root_dbu  [expr {int($root_x * $dbu)}]
+set centre_dbu [expr {int($centre_y * $dbu)}]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+
+# Nets of the control clock, which the tree builder serves
+set queue [list [[$block findBTerm cfg_clk] getNet]]
+set control_nets [dict create]
+while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $control_nets $net]} continue
+    dict set control_nets $net 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getMaster] ne $gate_master || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set queue [linsert $queue end [[$inst findITerm GCLK] getNet]]
+    }
+}
+
 set cloned 0
 set leaf_gates {}
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $gate_master || $inst in $root_gates} continue
+    if {[dict exists $control_nets [[$inst findITerm CLK] getNet]]} continue
     lappend leaf_gates $inst
 }
 foreach gate $leaf_gates {
     set out_net [[$gate findITerm GCLK] getNet]
     if {$out_net eq "NULL"} continue
-    set loads {}
-    foreach iterm [$out_net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
-        }
+    set stretches [dict create]
+    foreach load [clock_net_loads $out_net] {
+        lassign [[[lindex $load 2] getInst] getLocation] load_x load_y
+        set stretch [expr {int(floor(double($load_x - $root_dbu) / $tap_pitch))}]
+        set side [expr {$load_y < $centre_dbu ? "south" : "north"}]
+        dict lappend stretches "$stretch $side" $load
     }
-    if {[llength $loads] < 2} continue
-    set loads [lsort -integer -index 0 $loads]
-    set west [lindex $loads 0 0]
-    if {[lindex $loads end 0] - $west <= $clone_span} continue
-    set groups [dict create]
-    foreach entry $loads {
-        dict lappend groups [expr {([lindex $entry 0] - $west) / $clone_span}] [lindex $entry 1]
+    set groups {}
+    dict for {key loads} $stretches {
+        lappend groups {*}[clock_groups $loads $::env(CTS_CLUSTER_SIZE)]
     }
-    set first 1
-    dict for {index iterms} $groups {
-        if {$first} {
-            set first 0
-            continue
-        }
+    if {[llength $groups] < 2} continue
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
         set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
         foreach pin {CLK GATE SCE} {
             [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -344,47 +317,207 @@ foreach gate $leaf_gates {
         [$clone findITerm GCLK] connect $net
         set x 0
         set y 0
-        foreach iterm $iterms {
+        foreach load $group {
+            set iterm [lindex $load 2]
             lassign [[$iterm getInst] getLocation] load_x load_y
             incr x $load_x
             incr y $load_y
             $iterm disconnect
             $iterm connect $net
         }
-        $clone setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+        $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $clone setPlacementStatus PLACED
         incr cloned
     }
 }
-puts "Leaf gates cloned: $cloned clones"
+puts "Leaf gates cloned: $cloned clones of [llength $leaf_gates] gates"
+
+
+# The original gate moves to the centre of the registers it kept.
+foreach gate $leaf_gates {
+    set out_net [[$gate findITerm GCLK] getNet]
+    if {$out_net eq "NULL"} continue
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr count
+    }
+    if {!$count} continue
+    $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+}
+# sg13g2_slgcp_1 switches eight clock pins in 0.65 ns with 0.69 ns of slew
+# at slow, so every leaf gate drives its group through a buffer beside it.
+set leaf_buffers 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $gate_master || $inst in $root_gates} continue
+    if {[dict exists $control_nets [[$inst findITerm CLK] getNet]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || ![llength [clock_net_loads $net]]} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -net [$net getName] \
+        -location [list [microns $x] [microns $y]] -buffer_name clk_leaf -net_name clk_leaf_net
+    incr leaf_buffers
+}
+puts "Leaf gate buffers: $leaf_buffers"
+
 connect_supplies
 join_fences
 detailed_placement
 
 # --------------------------------------------------------------------------
-# Trees below the root
+# Distribution from the root
 # --------------------------------------------------------------------------
-# Every net behind a clock gate is listed, or the tree builder leaves it
-# unbuffered. The trunk and root nets are not listed, and their cell is
-# kept out of the builder's list, or the builder takes a listed net that
-# it drives for a built tree and skips it.
-set queue [list [[$block findBTerm cfg_clk] getNet]]
-foreach buffer $branch_buffers {
-    lappend queue [[$buffer findITerm X] getNet]
+# Each branch (a root gate's output, or the ungated registers) is split at
+# the root by side of row B and by half of the strip, each part behind a
+# buffer at the gap's mouth. From each of these, a buffered binary tree of
+# fixed geometry runs along the half: a node at 4 tap pitches from the
+# root, two nodes 2 pitches either side of it, and a tap at the centre of
+# each stretch of one pitch. Every path from the root to a tap has the same
+# wire length and the same number of buffers, so branches and stretches
+# are balanced by structure. Unused nodes are left out.
+set taps_per_half 8
+set core_bottom [microns [$core yMin]]
+set band(south) [list [expr {$core_bottom + 150.0}] [expr {$row_b_bottom - 10.0}]]
+set band(north) [list [expr {$row_b_top + 10.0}] [expr {$row_b_top + 170.0}]]
+set pitch_um $::env(CTS_TAP_PITCH)
+
+proc mean_y {loads} {
+    set sum 0.0
+    foreach load $loads {
+        set sum [expr {$sum + [lindex $load 1]}]
+    }
+    return [expr {$sum / [llength $loads]}]
 }
-set clock_nets {}
-while {[llength $queue]} {
-    set net   [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend clock_nets [$net getName]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
-        if {[[$iterm getMTerm] getName] ne "CLK"} continue
-        lappend queue [[$inst findITerm GCLK] getNet]
+
+proc band_y {side y} {
+    global band
+    lassign $band($side) low high
+    return [expr {min(max($y, $low), $high)}]
+}
+
+proc tree_buffer {net loads cell x y stem} {
+    global block
+    set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [pin_names $loads] \
+        -location [list $x $y] -buffer_name $stem -net_name ${stem}_net]
+    return [$block findInst [get_full_name $buffer]]
+}
+
+# One part of a branch: its loads as {x y iterm}, on the net of the part's
+# buffer at the mouth. Two drivers stand at 4 tap pitches from the root,
+# one for the four inner stretches and one for the four outer ones, and
+# each drives a line along its stretches with a tap at each. Returns the
+# tap buffers.
+proc build_half {net side half loads} {
+    global root_x pitch_um taps_per_half
+    set sign [expr {$half eq "east" ? 1.0 : -1.0}]
+    set nodes [dict create]
+    foreach load $loads {
+        set stretch [expr {int(abs([lindex $load 0] - $root_x) / $pitch_um)}]
+        set stretch [expr {min($stretch, $taps_per_half - 1)}]
+        dict lappend nodes [expr {$stretch / 4}] [list $stretch $load]
+    }
+    set node_y [band_y $side [mean_y $loads]]
+    set taps {}
+    dict for {quarter entries} $nodes {
+        set quarter_loads [lmap entry $entries {lindex $entry 1}]
+        set node [tree_buffer $net $quarter_loads $::env(CTS_SPINE_BUFFER) \
+            [expr {$root_x + $sign * (4 * $pitch_um + 4.0 * ($quarter ? 1 : -1))}] $node_y clk_node]
+        set stretches [dict create]
+        foreach entry $entries {
+            dict lappend stretches [lindex $entry 0] [lindex $entry 1]
+        }
+        dict for {stretch stretch_loads} $stretches {
+            lappend taps [tree_buffer [[$node findITerm X] getNet] $stretch_loads $::env(CTS_TAP_BUFFER) \
+                [expr {$root_x + $sign * (0.5 + $stretch) * $pitch_um}] [band_y $side [mean_y $stretch_loads]] clk_tap]
+        }
+    }
+    return $taps
+}
+
+# Each root gate drives one buffer beside it, since sg13g2_slgcp_1 alone
+# is too weak for the parts' buffers, and that buffer drives the parts.
+set mouth_buffers {}
+set tap_buffers {}
+set parts $ungated_mouths
+foreach gate $root_gates {
+    if {![regexp {^u_gate_([a-z]+)} [$gate getName] -> name]} {
+        set name gate
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set gate_x [microns $gate_x]
+    set gate_y [expr {[microns $gate_y] < $centre_y ? $row_b_bottom - 6.0 : $row_b_top + 6.0}]
+    set branch [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) \
+        -net [[[$gate findITerm GCLK] getNet] getName] \
+        -location [list [expr {$gate_x + 6.0}] $gate_y] -buffer_name clk_$name -net_name clk_${name}_net]
+    set branch [$block findInst [get_full_name $branch]]
+    lappend mouth_buffers $branch
+    set net [[$branch findITerm X] getNet]
+    set gate_parts [dict create]
+    foreach load [clock_net_loads $net] {
+        lassign $load x y
+        dict lappend gate_parts "[expr {$y < $centre_y ? "south" : "north"}] [expr {$x < $root_x ? "west" : "east"}]" $load
+    }
+    dict for {key part_loads} $gate_parts {
+        lassign $key side half
+        set y [expr {$side eq "south" ? $row_b_bottom - 6.0 : $row_b_top + 6.0}]
+        set x [expr {$gate_x + 6.0 + ($half eq "east" ? 6.0 : -6.0)}]
+        set mouth [tree_buffer $net $part_loads $::env(CTS_TRUNK_BUFFER) $x $y clk_${name}_${side}_$half]
+        lappend parts [list $mouth $side $half $part_loads]
     }
 }
-puts "Clock nets below the roots: [llength $clock_nets]"
+foreach part $parts {
+    lassign $part mouth side half part_loads
+    lappend tap_buffers {*}[build_half [[$mouth findITerm X] getNet] $side $half $part_loads]
+}
+puts "Distribution: [llength $parts] parts at the root, [llength $tap_buffers] taps"
+set mouth_buffers [concat $mouth_buffers [lmap part $ungated_mouths {lindex $part 0}]]
+set branch_buffers $mouth_buffers
+
+# Below each tap, the registers that no leaf gate serves are grouped by
+# eight behind a buffer, as the gated ones are behind their gate. The tap
+# then drives at most eight of these groups and gates, or groups of eight
+# behind buffers at their centres.
+set clusters 0
+set tap_groups 0
+foreach tap $tap_buffers {
+    set net [[$tap findITerm X] getNet]
+    set direct {}
+    foreach load [clock_net_loads $net] {
+        if {[[[lindex $load 2] getInst] getMaster] ne $gate_master} {
+            lappend direct $load
+        }
+    }
+    if {[llength $direct]} {
+        foreach group [clock_groups $direct $::env(CTS_CLUSTER_SIZE)] {
+            clock_group_buffer $net $group $::env(CTS_CLUSTER_BUFFER)
+            incr clusters
+        }
+    }
+    incr tap_groups [split_clock_fanout $net 8 $::env(CTS_TAP_GROUP_BUFFER)]
+}
+puts "Tap clusters: $clusters buffers, tap groups: $tap_groups buffers"
+join_fences
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(spine|node|tap)} [$inst getName]] || $inst in $mouth_buffers || [string match clk_group* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# --------------------------------------------------------------------------
+# Trees below the root
+# --------------------------------------------------------------------------
+# The tree builder builds the control clock alone. The core clock's nets
+# are not listed, and the distribution's cells are kept out of the
+# builder's list, or the builder takes a listed net that they drive for a
+# built tree and skips it.
+set clock_nets [lmap net [dict keys $control_nets] {$net getName}]
+puts "Control clock nets: [llength $clock_nets]"
 
 # The kit's fanout limit of 8 holds on clock nets too. The names go as
 # one plain string, since the builder splits it at spaces and a Tcl list
@@ -414,9 +547,9 @@ set added [split_clock_fanouts 8 $::env(CTS_ROOT_BUFFER)]
 puts "Clock nets split for fanout: $added buffers"
 proc mend_clock_loads {rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
-        estimate_parasitics -placement
+        estimate_clock_parasitics
         set heavy [heavy_clock_nets $::env(CTS_MAX_CAP)]
-        set added [mend_clock_nets $heavy $::env(CTS_MAX_CAP) $::env(CTS_ROOT_BUFFER)]
+        set added [mend_clock_nets $heavy $::env(CTS_MAX_CAP) $::env(CTS_TRUNK_BUFFER)]
         puts "Clock load round $round: [llength $heavy] nets over their driver's load, $added buffers added or resized"
         if {!$added} break
         join_fences
@@ -438,7 +571,7 @@ mend_clock_loads 8
 join_fences
 detailed_placement
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 set arrivals [lsort -real [lmap pin [all_registers -clock clk -clock_pins] {
     if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
@@ -447,6 +580,30 @@ set arrivals [lsort -real [lmap pin [all_registers -clock clk -clock_pins] {
 set target [lindex $arrivals [expr {int(0.98 * [llength $arrivals])}]]
 puts [format "Leaf balancing: %d registers from %.3f to %.3f ns, target %.3f ns" \
     [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
+
+# Clock path of the latest register, driver by driver
+set latest_pin ""
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
+    if {[get_property $pin arrival_max_rise] == [lindex $arrivals end]} {
+        set latest_pin $pin
+        break
+    }
+}
+if {$latest_pin ne ""} {
+    puts "Latest register: [get_full_name $latest_pin]"
+    set net [[sta::sta_to_db_pin $latest_pin] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set output [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
+        lassign [$driver getLocation] x y
+        puts [format "  %-48s %-16s %7.1f %7.1f %7.3f ns, %d loads" [$driver getName] [[$driver getMaster] getName] \
+            [microns $x] [microns $y] [get_property $output arrival_max_rise] [expr {[llength [$net getITerms]] - 1}]]
+        set input [expr {[[$driver getMaster] findMTerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+}
 
 # Branch of every register, by the net of its branch buffer at the root
 foreach buffer $branch_buffers {
@@ -515,7 +672,7 @@ for {set round 1} {$round <= 2 * $::env(CTS_PAD_ROUNDS)} {incr round} {
     }
     puts "Branch balancing round $round: $padded branches padded"
     if {$padded == 0} break
-    estimate_parasitics -placement
+    estimate_clock_parasitics
 }
 
 # A leaf net whose latest register is later than the target gets the
@@ -536,7 +693,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
     incr faster
 }
 puts "Leaf drivers made stronger: $faster"
-estimate_parasitics -placement
+estimate_clock_parasitics
 set pads {}
 
 # A leaf net whose registers are all more than the leaf window ahead of
@@ -574,7 +731,7 @@ for {set round 1} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
     }
     puts "Leaf balancing round $round: $padded nets padded"
     if {$padded == 0} break
-    estimate_parasitics -placement
+    estimate_clock_parasitics
 
     # A pad that drives registers spread far apart adds far more than one
     # step and is taken out again.
@@ -596,7 +753,7 @@ for {set round 1} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
     puts "Leaf balancing round $round: [llength $overshoot] pads removed"
     if {[llength $overshoot]} {
         remove_buffers {*}$overshoot
-        estimate_parasitics -placement
+        estimate_clock_parasitics
     }
 }
 join_fences
@@ -609,7 +766,7 @@ detailed_placement
 # constraints are read again once it exists.
 set ::clock_tree_built 1
 read_flow_constraints
-estimate_parasitics -placement
+estimate_clock_parasitics
 report_clock_latency -clocks clk
 report_worst_slack -max
 report_worst_slack -min
@@ -638,7 +795,7 @@ write_db $::env(BUILD_DIR)/cts.odb
 # --------------------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------------------
-estimate_parasitics -placement
+estimate_clock_parasitics
 report_cts -out_file $reports/cts_tree.txt
 report_worst_slack -max
 report_tns -max

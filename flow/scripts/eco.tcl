@@ -26,7 +26,7 @@ set block [ord::get_db_block]
 # put a 1.05 ns delay cell behind seg_ready that sign-off then failed on
 # setup (run SO5).
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/$input.spef
+    read_spef -corner $corner $::env(BUILD_DIR)/${input}_$corner.spef
 }
 set ::clock_tree_built 1
 read_flow_constraints
@@ -59,7 +59,9 @@ puts "Clock nets over their driver's load: [llength $heavy], $mended buffers add
 # Every switching port meets a buffer (specification, section 13.4). An
 # input whose net reaches anything but buffers gets one beside its pin, or
 # one for each group of eight loads. An output driven by anything but a
-# buffer gets one between its driver and its pin.
+# buffer gets one between its driver and its pin. The router's antenna
+# diodes are not logic: counted as loads, they gave 98 inputs a second and
+# a third buffer in series in the later rounds (runs E8, E9).
 set port_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -70,7 +72,10 @@ foreach bterm [$block getBTerms] {
         if {[$iterm isOutputSignal]} {
             set driver [[$iterm getInst] getMaster]
         } else {
-            lappend loads [[[$iterm getInst] getMaster] getName]
+            set master [[[$iterm getInst] getMaster] getName]
+            if {$master ne $::env(ANTENNA_DIODE)} {
+                lappend loads $master
+            }
         }
     }
     if {[$bterm getIoType] eq "INPUT"} {

@@ -16,7 +16,7 @@ set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
 
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/eco3.spef
+    read_spef -corner $corner $::env(BUILD_DIR)/eco3_$corner.spef
 }
 set ::clock_tree_built 1
 read_flow_constraints

@@ -11,4 +11,6 @@ source flow/scripts/load.tcl
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/$::env(ECO_INPUT).spef
+
+write_corner_spefs $::env(BUILD_DIR)/$::env(ECO_INPUT)
 puts "Database $::env(ECO_INPUT) extracted"

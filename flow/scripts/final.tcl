@@ -23,8 +23,9 @@ write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/final.lef
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/final.spef
+write_corner_spefs $::env(BUILD_DIR)/final
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/final.spef
+    read_spef -corner $corner $::env(BUILD_DIR)/final_$corner.spef
 }
 
 # The constraints are read once the parasitics are, since the port budgets

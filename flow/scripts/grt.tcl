@@ -11,6 +11,7 @@ read_flow_constraints
 read_wire_model
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
+mark_clock_nets
 
 # --------------------------------------------------------------------------
 # Routing layers

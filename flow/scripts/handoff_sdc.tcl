@@ -8,7 +8,7 @@ set mode $::env(HANDOFF_MODE)
 read_db $::env(BUILD_DIR)/final.odb
 source flow/scripts/load.tcl
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/final.spef
+    read_spef -corner $corner $::env(BUILD_DIR)/final_$corner.spef
 }
 
 # The port budgets of the sources refer to a register chosen at the mean

@@ -24,6 +24,29 @@ foreach lib $::env(MACRO_FAST) {
 }
 
 # --------------------------------------------------------------------------
+# Corner parasitics
+# --------------------------------------------------------------------------
+# Sign-off times the slow corner on 1.12 times the extracted capacitance
+# and the fast corner on 0.88 times, through the unit line of its SPEF.
+# On nominal parasitics the ECO read +0.14 ns on a path that sign-off read
+# at -0.095 ns (run CK6), so each corner gets a copy of the extraction
+# with sign-off's unit: NAME_slow.spef, NAME_typical.spef, NAME_fast.spef.
+proc write_corner_spefs {stem} {
+    set source [open $stem.spef r]
+    set text [read $source]
+    close $source
+    foreach {corner scale} [list slow $::env(SLOW_CAP_SCALE) typical 1 fast $::env(FAST_CAP_SCALE)] {
+        set copy $text
+        if {[regsub -line {^\*C_UNIT 1 PF$} $copy "*C_UNIT $scale PF" copy] != 1} {
+            error "no capacitance unit line of 1 PF in $stem.spef"
+        }
+        set target [open ${stem}_$corner.spef w]
+        puts -nonewline $target $copy
+        close $target
+    }
+}
+
+# --------------------------------------------------------------------------
 # Constraints
 # --------------------------------------------------------------------------
 # Every warning while the constraints are read is an error, so that a

@@ -179,6 +179,39 @@ dict for {inst band} $label {
 puts "West block: $fenced cells fenced west of x [format %.1f [expr {double($west_end) / $dbu}]] um"
 
 # --------------------------------------------------------------------------
+# Segment port registers
+# --------------------------------------------------------------------------
+# The registers of the segment port are held beside their pins, in the
+# gap of the vote row, during global placement. The control block's status
+# reads otherwise pulled seg_valid and five bits of the segment word
+# 1.4 mm west, and their port nets then ran over the vote row, where no
+# buffer can be placed, to 340 fF against the 300 fF limit. The link ready
+# registers are left free, since their inputs lie far from their pins.
+set inset  [expr {int(20.0 * $dbu)}]
+set output_held 0
+foreach bterm [$block getBTerms] {
+    if {![string match seg_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL"} continue
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        if {[dict exists $label $inst] && [dict get $label $inst] eq "west"} continue
+        set pin [$bterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr output_held
+    }
+}
+puts "Segment port registers held at their pins: $output_held"
+
+# --------------------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------------------
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -27,7 +27,7 @@ foreach clock [dict get $design clocks] {
 # --------------------------------------------------------------------------
 # Cells and macros as black boxes
 # --------------------------------------------------------------------------
-read_liberty -lib $::env(SLOW_LIB)
+read_liberty -lib $::env(SYNTH_LIB)
 foreach lib $::env(MACRO_SLOW) {
     read_liberty -lib $lib
 }
@@ -79,7 +79,7 @@ set dont_use {}
 foreach cell $::env(DONT_USE) {
     lappend dont_use -dont_use $cell
 }
-dfflibmap -liberty $::env(SLOW_LIB) {*}$dont_use
+dfflibmap -liberty $::env(SYNTH_LIB) {*}$dont_use
 opt
 
 # Synchronizer registers, which scan stitching keeps in order
@@ -102,7 +102,7 @@ puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 6.0"
 close $handle
 
-abc -script flow/scripts/abc.script -liberty $::env(SLOW_LIB) {*}$dont_use \
+abc -script flow/scripts/abc.script -liberty $::env(SYNTH_LIB) {*}$dont_use \
     -constr $constraints -D $period_ps
 
 splitnets
@@ -115,7 +115,7 @@ insbuf -buf sg13g2_buf_1 A X
 # Checks and netlist
 # --------------------------------------------------------------------------
 tee -o $reports/synth_check.txt check -assert -mapped
-tee -o $reports/synth_stat.txt stat -liberty $::env(SLOW_LIB)
+tee -o $reports/synth_stat.txt stat -liberty $::env(SYNTH_LIB)
 
 write_verilog -noattr -noexpr -nohex -nodec $build/synth.v
 

@@ -25,7 +25,7 @@ foreach library $libraries {
     read_liberty $library
 }
 
-read_spef $build/final.spef
+read_spef $build/final_$corner.spef
 
 # --------------------------------------------------------------------------
 # Constraints without port drivers

@@ -9,7 +9,7 @@
 set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $::env(TYP_LIB)
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
 }
