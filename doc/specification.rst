@@ -766,33 +766,52 @@ are timed as any other.
 16.2 Clock tree
 ---------------
 
-The clock trunk runs from the west pin along the centreline on the upper
-layers to the root in the middle gap of row B. Each root gate sits at the
-mouth of the gap on the side of row B where most of its registers lie. A
-branch whose registers lie on both sides is split at the gap into one
-buffer at each mouth, each of which drives a tree of its own side, so that
-no tree crosses row B again. The ungated registers get one branch on each
-side in the same way.
+The clock trunk runs from the west pin along the centreline to the root
+in the middle gap of row B, through three ``sg13g2_buf_16`` (beside the
+pin, in the first gap and at the root). Each root gate sits at the mouth
+of the gap on the side of row B where most of its registers lie, and the
+RTL's gates below the root (the link gates, the sequencer events, the
+control registers and the counters) join them there. The root net
+carries these gates and the ungated parts below, more than the fanout
+limit of 8, so its loads are grouped behind ``sg13g2_buf_16``, one level
+deeper for all of them.
 
-The RTL's gates below the root (the link gates, the sequencer events,
-the control registers and the counters) are moved to the root beside the
-six root gates, each with its own buffer, so that their trees start at the
-root. Synthesis gives one leaf gate to each enable, however many registers
-it has. A leaf gate whose registers span more than 250 um along the strip
-is cloned, one clone for each 250 um stretch, each with the gate's clock,
-enable and test enable, so that no leaf tree spans the strip.
+Each root gate drives one ``sg13g2_buf_16`` beside it, because
+``sg13g2_slgcp_1`` switches only about 37 fF within the clock transition.
+That buffer drives one part buffer for each side of row B and each half
+of the strip that holds the gate's registers, at the gap's mouth. The
+ungated registers get part buffers of their own on the root net. Every
+part has the same distribution of fixed geometry along its half of the
+strip:
 
-The root net carries every root gate and branch buffer, more than the
-fanout limit of 8, so its loads are grouped by place behind trunk buffers,
-one level deeper for all of them. Every net of the built tree is held to a
-load that its driver can switch within the clock transition of section
-13.4. The table below gives these loads at the slow corner on the wire
-model.
+* two ``sg13g2_buf_16`` at 1,000 um (4 tap pitches) from the root, one for
+  the four inner stretches and one for the four outer ones;
+* from each, a line along its stretches with a tap buffer
+  (``sg13g2_buf_16``) at the centre of each 250 um stretch;
+* below each tap, its gates and groups of registers, at most eight on a
+  net, or groups of eight behind ``sg13g2_buf_16``.
+
+Every path from the root to a tap therefore has the same number of
+buffers and about the same wire length (1,875 um at the outermost tap),
+and branches and stretches are balanced by structure.
+
+Synthesis gives one leaf gate to each enable, however many registers it
+has. Each leaf gate of the core clock is cloned into one gate for each
+group of at most eight of its registers within one stretch and one side
+of row B, with the gate's clock, enable and test enable. Each clone drives
+its group through an ``sg13g2_buf_8`` beside it. Registers that no leaf
+gate serves are grouped by eight behind an ``sg13g2_buf_8``, so that every
+register sits behind one local driver.
+
+Every net of the built tree is held to a load that its driver can switch
+within the clock transition of section 13.4. The table below gives these
+loads at the slow corner on the clock wire model, which is fitted to
+extraction.
 
 =================== ===========
 Driver              Load
 =================== ===========
-``sg13g2_buf_16``   0.22 pF
+``sg13g2_buf_16``   0.27 pF
 ``sg13g2_buf_8``    0.15 pF
 ``sg13g2_buf_4``    0.08 pF
 ``sg13g2_buf_2``    0.045 pF
@@ -803,16 +822,38 @@ A net over its driver's load gets the next stronger buffer where that
 carries the load. Otherwise its loads are halved across the wider side of
 their box, each half behind a buffer at its centre, or a lone far load gets
 a repeater halfway. The ECO stage repeats the resizing on extracted
-parasitics, where the strongest buffer is held to 0.27 pF.
+parasitics with the same bar.
 
-Branches that arrive early are balanced by delay buffers at the branch
-root, where one buffer serves every register of the branch. A gate whose
-enable comes from an input port within the cycle (each link gate) takes
-these buffers ahead of its clock pin instead, so that it latches the
-enable later and the port's budget holds. Leaf nets get a delay buffer
-only when all of their registers are more than 0.30 ns ahead of the
-target, because every such buffer toggles in every enabled cycle of its
-region.
+Parts that arrive early are balanced by delay buffers at the part buffer,
+where one buffer serves every register of the part. A gate whose enable
+comes from an input port within the cycle (each link gate) takes these
+buffers ahead of its clock pin instead, so that it latches the enable
+later and the port's budget holds. Leaf nets get a delay buffer only when
+all of their registers are more than 0.30 ns ahead of the target, because
+every such buffer toggles in every enabled cycle of its region.
+
+The delay budget of the latest path at the slow corner is given below,
+on sign-off's slow parasitics. It is derived from repeated lines of
+``sg13g2_buf_16`` on Metal5 (0.29 to 0.32 ns per mm at 1,000 um spacing)
+and from the delay of one fanout-8 level (0.2 ns). The skew budget is
+0.5 ns. Both leave margin under the targets of 3.0 ns and 0.6 ns at every
+corner.
+
+=========================================== ======================= ==========
+Segment                                     Cells                   Budget
+=========================================== ======================= ==========
+Trunk, pin to root (2.0 mm)                 3 x ``sg13g2_buf_16``   0.60 ns
+Root fanout group                           ``sg13g2_buf_16``       0.15 ns
+Root gate and its buffer                    ``sg13g2_slgcp_1``,     0.45 ns
+                                            ``sg13g2_buf_16``
+Part buffer and line to the node (1.0 mm)   ``sg13g2_buf_16``       0.15 ns
+Node and line to the tap (up to 0.9 mm)     ``sg13g2_buf_16``       0.35 ns
+Tap                                         ``sg13g2_buf_16``       0.35 ns
+Tap group                                   ``sg13g2_buf_16``       0.20 ns
+Leaf gate and its buffer                    ``sg13g2_slgcp_1``,     0.45 ns
+                                            ``sg13g2_buf_8``
+Insertion                                                           2.70 ns
+=========================================== ======================= ==========
 
 17. Power grid
 ==============

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==========================================================================
 # enable_share.py
-# Share of clock cycles with each SRAM enable low
+# Share of clock cycles with each enable low
 # ==========================================================================
 
 import argparse
@@ -123,6 +123,7 @@ def main():
     parser.add_argument("--end-ns", type=float, required=True)
     parser.add_argument("--limit-pct", type=float, required=True)
     parser.add_argument("--signal", action="append", required=True)
+    parser.add_argument("--label", default="every SRAM enable")
     options = parser.parse_args()
 
     if options.end_ns <= options.start_ns:
@@ -149,7 +150,7 @@ def main():
     worst = min(options.signal, key=lambda path: low[path])
     share = 100.0 * low[worst] / edges
     verdict = "PASS" if share >= options.limit_pct else "FAIL"
-    print(f"{verdict} every SRAM enable low on at least {share:.2f} % of {edges} cycles, "
+    print(f"{verdict} {options.label} low on at least {share:.2f} % of {edges} cycles, "
           f"lowest {worst} (limit {options.limit_pct:g} %)")
     sys.exit(0 if verdict == "PASS" else 1)
 

@@ -26,6 +26,9 @@ root=$(cd "$here/../.." && pwd)
 idle_limit_pct=15
 quarter_limit_pct=40
 enable_limit_pct=98
+test_enable_limit_pct=100
+# Stopped regions get no work from a window of EOW words, so in the idle run their gates block every edge
+stopped_limit_pct=100
 annotated_min_pct=95
 macro_count=12
 
@@ -93,6 +96,39 @@ if python3 "$here/enable_share.py" "$held_high_vcd" "${held_high[@]}" --signal t
 fi
 
 # --------------------------------------------------------------------------
+# Root gate counter on a bad case
+# --------------------------------------------------------------------------
+root_regions=(input queue merge lanes vote output)
+stopped_regions=(queue merge lanes vote output)
+test_enables=()
+for region in "${root_regions[@]}"; do
+    test_enables+=(--signal "tsf_tb/dut/u_gate_$region.u_gate/SCE")
+done
+stopped_gates=()
+for region in "${stopped_regions[@]}"; do
+    stopped_gates+=(--signal "tsf_tb/dut/u_gate_$region.u_gate/GATE")
+done
+
+gate_case=$root/tests/cases/root_gate_held_high.vcd
+gate_case_window=(--clock tsf_tb/dut/clk --start-ns 0 --end-ns 100)
+if python3 "$here/enable_share.py" "$gate_case" "${gate_case_window[@]}" --limit-pct "$test_enable_limit_pct" \
+        --label "every root gate test enable" "${test_enables[@]}" > "$work/test_enable_held_high.log" 2>&1 ||
+        ! grep -qF "FAIL every root gate test enable low on at least 0.00 % of 10 cycles, lowest tsf_tb/dut/u_gate_input.u_gate/SCE" \
+        "$work/test_enable_held_high.log"; then
+    cat "$work/test_enable_held_high.log"
+    echo "FAIL the enable counter did not fail a root gate test enable held high"
+    exit 1
+fi
+if python3 "$here/enable_share.py" "$gate_case" "${gate_case_window[@]}" --limit-pct "$stopped_limit_pct" \
+        --label "every stopped region's gate enable" "${stopped_gates[@]}" > "$work/gate_held_high.log" 2>&1 ||
+        ! grep -qF "FAIL every stopped region's gate enable low on at least 0.00 % of 10 cycles, lowest tsf_tb/dut/u_gate_lanes.u_gate/GATE" \
+        "$work/gate_held_high.log"; then
+    cat "$work/gate_held_high.log"
+    echo "FAIL the enable counter did not fail a stopped region's gate enable held high"
+    exit 1
+fi
+
+# --------------------------------------------------------------------------
 # Cell models
 # --------------------------------------------------------------------------
 # Verilator evaluates a sequential UDP as combinational logic, so a register
@@ -128,6 +164,18 @@ fi
 enables=()
 for sram in "${srams[@]}"; do
     enables+=(--signal "tsf_tb/dut/$sram/A_MEN" --signal "tsf_tb/dut/$sram/B_MEN")
+done
+
+# --------------------------------------------------------------------------
+# Root clock gates
+# --------------------------------------------------------------------------
+# The VCD names each gate by its escaped instance name, less the backslash.
+mapfile -t gates < <(awk '$1 == "sg13g2_slgcp_1" && $2 ~ /^\\u_gate_[a-z]+\.u_gate$/ { print substr($2, 2) }' "$netlist")
+for region in "${root_regions[@]}"; do
+    if [[ " ${gates[*]} " != *" u_gate_$region.u_gate "* ]]; then
+        echo "FAIL the netlist holds no sg13g2_slgcp_1 named u_gate_$region.u_gate"
+        exit 1
+    fi
 done
 
 # --------------------------------------------------------------------------
@@ -305,18 +353,41 @@ for name in "${workloads[@]}"; do
 done
 
 # --------------------------------------------------------------------------
-# SRAM enables in the idle run
+# Enable counts
 # --------------------------------------------------------------------------
-status=0
-python3 "$here/enable_share.py" "$work/idle.vcd" --clock tsf_tb/dut/clk \
-    --start-ns "${start_ns[idle]}" --end-ns "${end_ns[idle]}" --limit-pct "$enable_limit_pct" \
-    "${enables[@]}" > "$work/enable_share.txt" 2>&1 || status=$?
-enable_verdict=$(grep -E '^(PASS|FAIL) every SRAM enable' "$work/enable_share.txt" || true)
-if [[ -z $enable_verdict || ($status -ne 0 && $enable_verdict != FAIL*) ]]; then
-    cat "$work/enable_share.txt"
-    echo "FAIL enable count on $work/idle.vcd"
-    exit 1
-fi
+# The counter's verdict line goes to counted. A run without one, or one
+# that fails without a FAIL line, stops the script.
+enable_count() {
+    local log=$1
+    local name=$2
+    shift 2
+    local status=0
+    python3 "$here/enable_share.py" "$work/$name.vcd" --clock tsf_tb/dut/clk \
+        --start-ns "${start_ns[$name]}" --end-ns "${end_ns[$name]}" "$@" > "$log" 2>&1 || status=$?
+    counted=$(grep -E '^(PASS|FAIL) every ' "$log" || true)
+    if [[ -z $counted || ($status -ne 0 && $counted != FAIL*) ]]; then
+        cat "$log"
+        echo "FAIL enable count on $work/$name.vcd"
+        exit 1
+    fi
+}
+
+# SRAM enables in the idle run
+enable_count "$work/enable_share.txt" idle --limit-pct "$enable_limit_pct" "${enables[@]}"
+enable_verdict=$counted
+
+# Root gate test enables in every run
+declare -A test_enable_verdict
+for name in "${workloads[@]}"; do
+    enable_count "$work/$name.test_enable.txt" "$name" --limit-pct "$test_enable_limit_pct" \
+        --label "every root gate test enable in the $name run" "${test_enables[@]}"
+    test_enable_verdict[$name]=$counted
+done
+
+# Stopped regions in the idle run
+enable_count "$work/stopped_gates.txt" idle --limit-pct "$stopped_limit_pct" \
+    --label "every stopped region's gate enable in the idle run" "${stopped_gates[@]}"
+stopped_verdict=$counted
 
 # --------------------------------------------------------------------------
 # Report
@@ -361,6 +432,16 @@ region_label() {
         *)       echo "$1" ;;
     esac
 }
+
+verdicts=(
+    "$(verdict "${stdcell_mw[idle]}" "$full" "$idle_limit_pct") idle standard-cell power $idle_pct % of full load (limit $idle_limit_pct %)$mark"
+    "$(verdict "${stdcell_mw[quarter]}" "$full" "$quarter_limit_pct") quarter-occupancy standard-cell power $quarter_pct % of full load (limit $quarter_limit_pct %)$mark"
+    "$enable_verdict$mark"
+)
+for name in "${workloads[@]}"; do
+    verdicts+=("${test_enable_verdict[$name]}$mark")
+done
+verdicts+=("$stopped_verdict$mark")
 
 report=$work/power_report.txt
 {
@@ -423,13 +504,21 @@ report=$work/power_report.txt
     echo "SRAM enables in the idle run, sampled at each rising edge of clk"
     echo
     grep -vE '^(PASS|FAIL)' "$work/enable_share.txt"
+    for name in "${workloads[@]}"; do
+        echo
+        echo "Root gate test enables (SCE) in the $name run, sampled at each rising edge of clk"
+        echo
+        grep -vE '^(PASS|FAIL)' "$work/$name.test_enable.txt"
+    done
     echo
-    echo "$(verdict "${stdcell_mw[idle]}" "$full" "$idle_limit_pct") idle standard-cell power $idle_pct % of full load (limit $idle_limit_pct %)$mark"
-    echo "$(verdict "${stdcell_mw[quarter]}" "$full" "$quarter_limit_pct") quarter-occupancy standard-cell power $quarter_pct % of full load (limit $quarter_limit_pct %)$mark"
-    echo "$enable_verdict$mark"
+    echo "Root gate enables (GATE) of the regions stopped in an idle window, in the idle run"
+    echo
+    grep -vE '^(PASS|FAIL)' "$work/stopped_gates.txt"
+    echo
+    printf "%s\n" "${verdicts[@]}"
 } > "$report"
 
-tail -3 "$report"
-if tail -3 "$report" | grep -q '^FAIL'; then
+printf "%s\n" "${verdicts[@]}"
+if printf "%s\n" "${verdicts[@]}" | grep -q '^FAIL'; then
     exit 1
 fi
