@@ -115,3 +115,15 @@ CK6,sign-off (whole),-0.095,,0.051,0,0,961053,make signoff on a clean clone of 0
 SO14,sign-off (release),0.015,,0.067,,0,977383,signoff run --release on CK5 at a6402f5 (bench cases of R25): SIGNOFF PASS; 30 passed; mutants 28 of 30; 11 min 28 s (R26)
 SO15,sign-off (record),0.015,,0.067,,0,977383,signoff run --record on CK5 at 9105111: SIGNOFF PASS; 29 passed; runs/signoff.csv written unchanged; 10 min 37 s (R26)
 CI7,CI,,,,,,,.ci/run on a clean clone of 9105111 with an empty home: pass in 902 s
+T1,clock tree (stopped),,,,,,,distribution of fixed geometry with the tree builder at each tap; each root gate drove its four part buffers: latest register 3.826 ns before balancing on the placement estimate (R29)
+T2,clock tree (stopped),,,,,,,one buffer behind each root gate; taps split by eight: latest register 3.503 ns before balancing; 1727 leaf delay buffers in two rounds (R29)
+T3,clock tree (stopped),,,,,,,leaf gates cloned by groups of eight registers; tree builder on the control clock alone: 1.733 to 3.308 ns before balancing; 1254 leaf delay buffers (R29)
+T4,clock tree (stopped),,,,,,,buffer beside each leaf gate: one buffer placed before its gate moved; 3.693 ns (R29)
+T5,final (flow),0.20,0.00,0.05,0,0,977715,T4 fixed and routed with the kit's Liberty: clock 2.752 / 0.644 ns at slow extracted (1.854 / 0.463 typical; 1.316 / 0.340 fast) against 3.410 / 0.519 ns estimated; ECO rounds began at -0.41 / -0.99 / -0.34 ns (R29)
+T6,clock tree,-0.02,-0.04,0.09,,,,commit 320edf4: clock nets typed as clock nets; clock wire model fitted to T5; 0.27 pF bar; platform Liberty: estimate 2.724 / 0.336 ns at slow; power estimate 13.2 % idle and 31.4 % quarter (R29)
+G14,global route,-0.43,-2.53,0.10,0,,,T6 routed globally: no overflow (R29)
+M5,mutants,,,,,,,make function-check at 4532563: 28 of 30 and 17 of 20; survivors 13 15 97 104 106 change no output (R27)
+SL1,timing comparison,,,,,,,CK6 timed in the flow on sign-off's Liberty and scaled parasitics: slack equal to sign-off's on every endpoint; kit Liberty and nominal parasitics read up to 0.33 ns better (R30)
+CI8,CI,,,,,,,.ci/run on a clean clone of 1714d84 with an empty home: pass in 1112 s
+CK7,sign-off (whole),-0.570,-3.133,0.0499,0,0,990962,make signoff on a clean clone of 320edf4 beside the lock: SIGNOFF FAIL on setup (17 endpoints from three launch registers) and one net's slew; 27 passed; clock 2.951 / 0.613 ns at slow (skew missed); 1.970 / 0.413 typical; 1.394 / 0.298 fast; idle 14.8 %; 161 min (R31)
+PR1,probe,-0.23,,,,,,CK7's final database in a scratch session: the 27 chained rebuffer cells on the failing paths taken out without new repair or routing (R31)

@@ -10,7 +10,7 @@ specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
 review findings in `doc/design_review.rst`.
 
-![Final layout of run CK3 (identical to CK5): queue rows Q0 to Q7, vote row V0 to V3, the unit bands, the clock trunk to the root gates and the supply taps](runs/tsf_layout.png)
+![Final layout of run CK7, the release 1.1 candidate: standard cells, queue rows Q0 to Q7, vote row V0 to V3, the outlines of the unit bands, the routed clock trunk (blue) and distribution (orange) from the root gates, and the supply taps](runs/tsf_layout.png)
 
 ## Status
 
@@ -18,28 +18,26 @@ Release 1.0 is the design of commit dba6273: the RTL frozen at commit
 4c87c40 and the flow of dba6273. CK5, `make signoff` on a clean clone of
 commit 1629a8e (the same flow) with an empty build folder, gave
 **SIGNOFF PASS** at `tsf` with 29 checks, the locked limits compared, in
-142 minutes (R26). Every database that it wrote is identical to those of
-CK3, the run that the release was first built from (R24). The release run
-SO14 (`signoff run signoff/tsf.toml --release` on CK5's database at commit
-a6402f5, which adds bench cases to the testbench) gave **SIGNOFF PASS**
-with 30 checks in 11 minutes 28 seconds. The commits after a6402f5 change
-only records and documents.
+142 minutes (R26). The release run SO14 (`signoff run signoff/tsf.toml
+--release` on CK5's database at commit a6402f5) gave **SIGNOFF PASS** with
+30 checks. Release 1.0 is not signed off by the specification's own rule,
+because its clock missed insertion and skew at the slow corner and four
+units missed their floorplan bands; both stood in `signoff/pending`.
 
-The design is not signed off by the specification's own rule, because two
-of the project's scripts still miss their targets: the clock insertion and
-skew at the slow corner, and the share of four units' registers in their
-floorplan band. Each has been missed by three different attempts, and
-each stands in `signoff/pending` with its best figure and cause, listed
-under Open below. `make signoff` exits with an error for that reason,
-after `signoff run` has passed.
-
-A fourth flow, CK6 (commit 05eed84), held the segment port registers at
-their pins and kept antenna diodes out of the port buffer test. It met
-the clock and band targets no better than CK5, though closer, and failed
-sign-off on setup by 0.095 ns, so commit a6402f5 returned the flow to that
-of dba6273 (R26). Figures below are from CK5 and SO14 on the same
-database, which equal those of CK3 and SO13, unless a row names another
-run.
+The flow on the main line since commit 320edf4 is the candidate for
+release 1.1. It replaces the clock tree below the root gates with a
+distribution of fixed geometry (specification, section 16.2; R28, R29),
+times every corner on sign-off's Liberty and capacitance scale (R30),
+holds the segment port registers at their pins and no longer buffers
+input ports twice over antenna diodes. CK7, `make signoff` on a clean
+clone of 320edf4, cut the clock insertion at slow from 3.534 ns to
+2.951 ns and met insertion and skew at typical and fast, but gave
+**SIGNOFF FAIL** on setup (-0.570 ns on 17 endpoints) and on the slew of
+one net (0.821 ns against 0.7 ns), and missed the skew at slow by 0.013 ns
+(R31). Release 1.1 has therefore not been made: no release run, hand-off
+or release power report exists for it, and release 1.0 stays the
+previous and current release. `make signoff` on the main line repeats
+CK7. The figures of the candidate are in the second table below.
 
 The targets against the measured results are listed below.
 
@@ -69,6 +67,21 @@ The targets against the measured results are listed below.
 | Control outputs known after reset (four-state) | no X | pass | CK3, `make xprop` |
 | Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed at release | SO14 |
 
+The figures of the release 1.1 candidate, CK7 at commit 320edf4, are
+listed below where they differ from release 1.0.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at slow, extracted, both modes | no negative slack | -0.570 ns in func (17 endpoints, TNS -3.133 ns): **missed**; +0.348 ns in shift | CK7 |
+| Hold at every corner, extracted | no negative slack | +0.078 ns at fast in func, +0.0499 ns at fast in shift | CK7 |
+| Clock insertion / skew at slow, extracted | 3.0 ns / 0.6 ns | 2.951 ns / 0.613 ns: skew **missed** | CK7, `make clock-report` |
+| Clock insertion / skew at typical / fast | 3.0 ns / 0.6 ns | 1.970 / 0.413 ns and 1.394 / 0.298 ns | CK7, `make clock-report` |
+| Slew, capacitance, fanout | Liberty and SDC limits | one net of five pins at 0.821 ns against 0.7 ns at slow: **missed** | CK7 |
+| Unit registers in their floorplan band | 95 % of each unit | 9 of 12 units; distance converters 73.0 %, queue banks 71.3 %, window sequencer 66.7 % | CK7, `make check-regions` |
+| Idle / quarter standard-cell power | 15 % / 40 % of full | 14.8 % / 32.7 % (full 29.74 mW) | CK7, `make power-report` |
+| Static IR drop at the workload's power | 1.6 % | 0.238 % | CK7 |
+| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical; 27 checks passed | CK7 |
+
 ## Closed and open
 
 Closed, each with its record:
@@ -97,44 +110,53 @@ Closed, each with its record:
   and the clock tree is split at the gap (R19).
 - The testbench builds in seconds (R22), and drives the resets and control
   port inputs through an interface (R23). `.ci/run` on a clean clone of
-  commit 9105111 passed in 15 minutes.
+  commit 1714d84 with an empty home passed in 18.5 minutes (CI8).
 - Hand-off views of CK3 are built by `make handoff` and read back by
   `make handoff-check` (run H5).
+- The flow's timing equals sign-off's on every endpoint: every timing
+  step reads the platform's Liberty that sign-off reads, and each corner
+  is timed on sign-off's capacitance scale (R30, CK7).
+- The clock report covers the typical corner, on the corner's own
+  parasitics.
+- On the 1.1 candidate the segment port registers stand at their pins, and
+  the ECO passes over antenna diodes when it tests a port for its buffer
+  (CK7: one port buffer in the second round, none in the third).
 
 Open:
 
-- Clock insertion and skew at slow: 3.534 ns and 0.908 ns against 3.0 and
-  0.6 ns (CK3); fast meets both. Three trees missed it: the first tree (F5,
-  3.575 / 1.095 ns), the tree split at row B (F7, 3.515 / 0.931 ns) and that
-  tree held to its drivers' loads (F10, F11, CK3). The late tail is in the
-  queue banks behind the clones of the window-end gate (queue registers
-  2.657 to 3.534 ns, every other group within 3.162 ns). Row `clock_tree`
-  in `signoff/pending`.
-- Unit bands: four units keep less than 95 % of their registers in their
-  band (CK2). Three placements missed it: regions for every band (P11a,
-  failed to legalize), no fence with the crossing held at the gap (P11),
-  and the west block fenced with row B raised (P12 to P14, CK2). Row
-  `unit_regions`; `make check-regions` runs outside CI for that reason.
-- Placement puts `seg_valid` and five registers of the segment word next
-  to the control block, about 1.4 mm from their pins, whose nets then run
-  over the vote row. CK2, CK3 and CK5 met the capacitance limit on them, but
-  CK1's placement drove five of them to 340 fF (R24). Holding them at
-  their pins (CK6) cured that but moved the setup miss elsewhere (R26).
-- The ECO's test for a buffered port counts the router's antenna diode as
-  logic, so rounds two and three put another buffer on about 100 input
-  ports, which then pass two or three buffers in series (R21, R26). Timing
-  is met with them. CK6's test without the diodes added none.
-- Setup (+0.015 ns) and hold (+0.067 ns) are met with thin margins. The
-  flow's own timing reads setup about 0.2 ns better than sign-off on the
-  same database (+0.15 ns on CK3), and the ECO repairs to a margin of
-  0.30 ns for that reason. CK1 and CK6 missed setup by 0.095 ns on paths
-  between queue bank pointers. Sign-off times the slow corner on 1.12 times
-  the extracted capacitance and the fast one on 0.88 times, which the
-  flow's ECO does not do; a path that sign-off read at -0.095 ns read
-  +0.141 ns in the flow and -0.213 ns in the flow with the scaled
-  capacitance, and that last difference was not traced (R26).
-- Idle power is 14.3 % of full load against 15 % (CK3), a margin of 0.7
-  points. The ungated branch draws 1.81 mW of the 4.02 mW in the idle run.
+- Setup on the 1.1 candidate: -0.570 ns at slow in `func` (CK7). The 17
+  failing endpoints are launched by three registers, the worst from
+  `g_queue[0].u_queue_bank.read_start_reg` to the read address of queue
+  bank 7, 2.8 mm along the strip. The ECO's repair strung chains of up to
+  four `sg13g2_buf_1` on these paths and then stalled (-0.63, -0.71,
+  -0.74 ns at the start of its rounds). Taking the 27 chained cells out in
+  a scratch session read -0.23 ns before any new repair (probe PR1, R31).
+- Clock skew at slow: 0.613 ns against 0.6 ns, with the insertion met at
+  2.951 ns (CK7). Four trees have missed the clock targets: the first tree
+  (F5, 3.575 / 1.095 ns), the tree split at row B (F7, 3.515 / 0.931 ns),
+  that tree held to its drivers' loads (CK3, 3.534 / 0.908 ns) and the
+  distribution of fixed geometry (CK7). In CK7 the binding segment is the
+  leaf end of the node lines: the first ECO round put group buffers on 36
+  clock nets whose extracted load passed 0.27 pF, after the tree had been
+  balanced, and the delay buffers sized on the placement estimate read
+  about 0.025 ns a buffer fast. Row `clock_tree` in `signoff/pending`.
+- One net of five pins at 0.821 ns of slew against 0.7 ns at slow (CK7).
+- Unit bands: three units keep less than 95 % of their registers in their
+  band (CK7: distance converters 73.0 %, queue banks 71.3 %, window
+  sequencer 66.7 %). Three placements missed it: regions for every band
+  (P11a, failed to legalize), no fence with the crossing held at the gap
+  (P11), and the west block fenced with row B raised (P12 to P14, CK2).
+  Row `unit_regions`; `make check-regions` runs outside CI for that reason.
+- Idle power is 14.8 % of full load against 15 % on the 1.1 candidate
+  (CK7), above the 13.2 % that the power estimate of its clock-tree
+  database gave (run T6) and above the 13.5 % aimed at. The ungated branch
+  draws 2.49 mW of the 4.39 mW in the idle run: each of the RTL's gates
+  below the root now drives a distribution of its own to the taps (R31).
+- Five mutants survive (13, 15, 97, 104, 106). None changes an output
+  under the inputs that the specification allows (R27). The power runs
+  now check that every root gate's test enable stays low and that the
+  stopped regions' gates stay shut in the idle run, which mutants 13 and
+  106 break; the sign-off's bench may not observe the gates.
 - The timeout starts when the first EOW word of a window leaves its skid
   register, not when it is accepted, so a window whose first EOW word waited
   closes one to three cycles later than the specification's `TIMEOUT + 3`.
@@ -164,7 +186,7 @@ floorplan check and the early sign-off of the constraints (`make ci-flow`).
 | `make cts grt route eco final` | clock tree, global and detailed routing, the four rounds of the ECO on the routed database, GDS, netlist, DEF and SPEF |
 | `make clock-report` | insertion delay and skew at every corner, failing on a miss |
 | `make power-estimate` | power of the three workloads from the clock-tree database, marked as an estimate |
-| `make power-report` | power of the three workloads from the final netlist and SPEF, by region, with the idle and quarter ratios and the SRAM enables |
+| `make power-report` | power of the three workloads from the final netlist and SPEF, by region, with the idle and quarter ratios, the SRAM enables and the root gate enables |
 | `make handoff` | hand-off views in `build/tsf/handoff/` with a manifest: GDS, LEF abstract, Liberty at slow, typical and fast for each mode, netlists with and without physical cells, SPEF, SDC |
 | `make handoff-check`, `make handoff-check-bad` | each view read back by its tool, and the read-back failing on a damaged LEF and Liberty |
 | `make views` | the Liberty views alone |
