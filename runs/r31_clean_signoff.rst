@@ -79,7 +79,13 @@ by one ``sg13g2_buf_1`` each, which did not cover the worst endpoints
 A probe (PR1) on the final database took the 27 ``rebuffer`` cells on the
 failing paths out in a scratch session, without routing: the worst slack
 went from -0.57 to -0.23 ns. The repair that followed in the same session
-crashed in ``repair_timing``. The probe is not part of the flow.
+crashed in ``repair_timing``. A second probe (PR2) took the same cells
+out of the final database, joined their nets, rerouted them with the
+ECO's procedures (no routing or antenna violation) and extracted the
+result: setup read -0.50 ns and TNS -1.73 ns at slow, hold +0.08 ns at
+fast, and the slew miss stayed. The chains therefore cost only 0.07 ns of
+the worst path once routed; the rest is the path itself. Neither probe is
+part of the flow.
 
 Sign-off and scripts
 --------------------

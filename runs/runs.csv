@@ -127,3 +127,4 @@ SL1,timing comparison,,,,,,,CK6 timed in the flow on sign-off's Liberty and scal
 CI8,CI,,,,,,,.ci/run on a clean clone of 1714d84 with an empty home: pass in 1112 s
 CK7,sign-off (whole),-0.570,-3.133,0.0499,0,0,990962,make signoff on a clean clone of 320edf4 beside the lock: SIGNOFF FAIL on setup (17 endpoints from three launch registers) and one net's slew; 27 passed; clock 2.951 / 0.613 ns at slow (skew missed); 1.970 / 0.413 typical; 1.394 / 0.298 fast; idle 14.8 %; 161 min (R31)
 PR1,probe,-0.23,,,,,,CK7's final database in a scratch session: the 27 chained rebuffer cells on the failing paths taken out without new repair or routing (R31)
+PR2,probe,-0.50,-1.73,0.08,,0,,PR1's cells taken out of CK7's final database; joined nets rerouted with the ECO's procedures and extracted: slack at slow; slew miss unchanged (R31)

@@ -130,7 +130,10 @@ Open:
   bank 7, 2.8 mm along the strip. The ECO's repair strung chains of up to
   four `sg13g2_buf_1` on these paths and then stalled (-0.63, -0.71,
   -0.74 ns at the start of its rounds). Taking the 27 chained cells out in
-  a scratch session read -0.23 ns before any new repair (probe PR1, R31).
+  a scratch session read -0.23 ns before routing (probe PR1) but -0.50 ns
+  once the joined nets were rerouted and extracted (probe PR2, R31). The
+  rest of the miss lies in the path itself, whose cells placement spreads
+  over 2.8 mm of the channel.
 - Clock skew at slow: 0.613 ns against 0.6 ns, with the insertion met at
   2.951 ns (CK7). Four trees have missed the clock targets: the first tree
   (F5, 3.575 / 1.095 ns), the tree split at row B (F7, 3.515 / 0.931 ns),
