@@ -125,6 +125,7 @@ G14,global route,-0.43,-2.53,0.10,0,,,T6 routed globally: no overflow (R29)
 M5,mutants,,,,,,,make function-check at 4532563: 28 of 30 and 17 of 20; survivors 13 15 97 104 106 change no output (R27)
 SL1,timing comparison,,,,,,,CK6 timed in the flow on sign-off's Liberty and scaled parasitics: slack equal to sign-off's on every endpoint; kit Liberty and nominal parasitics read up to 0.33 ns better (R30)
 CI8,CI,,,,,,,.ci/run on a clean clone of 1714d84 with an empty home: pass in 1112 s
+CI9,CI,,,,,,,.ci/run on a clean clone of d476192 with an empty home: pass in 1276 s
 CK7,sign-off (whole),-0.570,-3.133,0.0499,0,0,990962,make signoff on a clean clone of 320edf4 beside the lock: SIGNOFF FAIL on setup (17 endpoints from three launch registers) and one net's slew; 27 passed; clock 2.951 / 0.613 ns at slow (skew missed); 1.970 / 0.413 typical; 1.394 / 0.298 fast; idle 14.8 %; 161 min (R31)
 PR1,probe,-0.23,,,,,,CK7's final database in a scratch session: the 27 chained rebuffer cells on the failing paths taken out without new repair or routing (R31)
 PR2,probe,-0.50,-1.73,0.08,,0,,PR1's cells taken out of CK7's final database; joined nets rerouted with the ECO's procedures and extracted: slack at slow; slew miss unchanged (R31)

@@ -110,7 +110,7 @@ Closed, each with its record:
   and the clock tree is split at the gap (R19).
 - The testbench builds in seconds (R22), and drives the resets and control
   port inputs through an interface (R23). `.ci/run` on a clean clone of
-  commit 1714d84 with an empty home passed in 18.5 minutes (CI8).
+  commit d476192 with an empty home passed in 21 minutes (CI9).
 - Hand-off views of CK3 are built by `make handoff` and read back by
   `make handoff-check` (run H5).
 - The flow's timing equals sign-off's on every endpoint: every timing
