@@ -644,8 +644,12 @@ proc branch_of {net} {
     return $branch
 }
 
-# A branch whose latest register is early gets buffers at the root. They
-# drive the whole branch net, so they are stronger than the leaf pads.
+# A branch whose latest register is early gets buffers at the root. The
+# first drives the whole branch net, so it is stronger than the leaf pads.
+# Each later pad goes ahead of the first and drives only the pad beside
+# it, so it is a weak buffer: a chain of sg13g2_buf_2 has about the delay
+# of a chain of sg13g2_buf_8 for a third of the power, and these pads
+# toggle in every cycle (R34).
 for {set round 1} {$round <= 2 * $::env(CTS_PAD_ROUNDS)} {incr round} {
     array unset branch_cache
     array unset branch_latest
@@ -670,14 +674,27 @@ for {set round 1} {$round <= 2 * $::env(CTS_PAD_ROUNDS)} {incr round} {
         }
         if {$gate ne "" && [dict exists $port_gates [$gate getName]]} {
             # Ahead of a gate whose enable comes from a port
-            set clock_pin [get_pins "[$gate getName]/CLK"]
-            insert_buffer -buffer_cell $::env(CTS_BRANCH_PAD_BUFFER) \
-                -net [get_full_name [get_nets -of_objects $clock_pin]] -load_pins $clock_pin \
-                -location $location -buffer_name clk_gate_pad -net_name clk_gate_pad_net
+            set key gate:[$gate getName]
+            set first_pins [get_pins "[$gate getName]/CLK"]
+            set name clk_gate_pad
         } else {
-            insert_buffer -buffer_cell $::env(CTS_BRANCH_PAD_BUFFER) -net $net -location $location \
-                -buffer_name clk_pad -net_name clk_pad_net
+            # Ahead of the branch's loads, which keep the branch net
+            set key net:$net
+            set first_pins [pin_names [clock_net_loads [$block findNet $net]]]
+            set name clk_pad
         }
+        if {[info exists chain_head($key)]} {
+            # Ahead of the chain's first pad, which keeps driving the loads
+            set head_pin [get_pins "$chain_head($key)/A"]
+            set pad [insert_buffer -buffer_cell $::env(CTS_PAD_CHAIN_BUFFER) \
+                -net [get_full_name [get_nets -of_objects $head_pin]] -load_pins $head_pin \
+                -location $location -buffer_name $name -net_name ${name}_net]
+        } else {
+            set pad [insert_buffer -buffer_cell $::env(CTS_BRANCH_PAD_BUFFER) \
+                -net [get_full_name [get_nets -of_objects [lindex $first_pins 0]]] -load_pins $first_pins \
+                -location $location -buffer_name $name -net_name ${name}_net]
+        }
+        set chain_head($key) [get_full_name $pad]
         incr padded
     }
     puts "Branch balancing round $round: $padded branches padded"
