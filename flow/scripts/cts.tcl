@@ -717,6 +717,9 @@ foreach pin [all_registers -clock clk -clock_pins] {
     set master [[$driver getMaster] getName]
     if {![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} continue
     replace_cell [get_cells [$driver getName]] sg13g2_buf_[expr {2 * $size}]
+    # The distribution's group buffers are FIRM, and one that grows in
+    # place overlaps its neighbour unless the legalizer may move it.
+    $driver setPlacementStatus PLACED
     incr faster
 }
 puts "Leaf drivers made stronger: $faster"
