@@ -699,6 +699,11 @@ for {set round 1} {$round <= 2 * $::env(CTS_PAD_ROUNDS)} {incr round} {
     }
     puts "Branch balancing round $round: $padded branches padded"
     if {$padded == 0} break
+    # The pads are measured where the legalizer puts them: a chain of
+    # sg13g2_buf_2 left overlapping at the branch buffer read 0.09 ns
+    # faster than once placed apart.
+    join_fences
+    detailed_placement
     estimate_clock_parasitics
 }
 
