@@ -147,9 +147,9 @@ CLOCK_NDR              := none
 # Clock nets whose pins span this many um or more are routed at double
 # width on Metal4 and Metal5 (grt.tcl); 0 turns the rule off. The rule
 # cut the routed insertion at slow from 2.994 to 2.682 ns (CK9 against
-# CK10, before the ECO), but the ECO's second detailed route left 70 of
-# the ruled lines unconnected (DRT-0206, CK10), so it is off.
-CLOCK_LINE_SPAN        := 0
+# CK10, before the ECO). The ECO reroutes these lines whole in every round
+# (eco_common.tcl), since kept they were left unconnected (DRT-0206, CK10).
+CLOCK_LINE_SPAN        := 400
 
 # Detailed routing runs on a fixed 8 threads, so that it repeats exactly.
 ROUTE_THREADS    := 8

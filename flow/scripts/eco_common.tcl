@@ -112,7 +112,11 @@ proc legalize_changed {before} {
 
 # Wires whose pins moved or changed are destroyed and routed whole again.
 # Keeping them gave the router wires that end off their pin (DRT-1010,
-# run E1). Returns the number of cells added and of nets rerouted.
+# run E1). The clock lines with the double-width rule are routed whole
+# again in every round too: kept, 70 of them were left unconnected by the
+# second round's detailed route (DRT-0206, CK10); rerouted from their
+# guides, CK10's first round routed clean (trial T11). Returns the number
+# of cells added and of nets rerouted.
 proc destroy_touched_wires {before} {
     set touched {}
     set after [placements]
@@ -128,6 +132,14 @@ proc destroy_touched_wires {before} {
     foreach net $::eco_rewired {
         dict set touched $net 1
     }
+    set ruled 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched $net]} {
+            dict set touched $net 1
+            incr ruled
+        }
+    }
+    puts "Ruled clock lines rerouted: $ruled"
     foreach net [dict keys $touched] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
