@@ -831,7 +831,10 @@ Parts that arrive early are balanced by delay buffers at the part buffer,
 where one buffer serves every register of the part. A gate whose enable
 comes from an input port within the cycle (each link gate) takes these
 buffers ahead of its clock pin instead, so that it latches the enable
-later and the port's budget holds. Leaf nets get a delay buffer only when
+later and the port's budget holds. The first delay buffer of a part or a
+gate is an ``sg13g2_buf_8`` that drives it; every later one is an
+``sg13g2_buf_2`` ahead of the first, driving only the next buffer of the
+chain beside it, since the ungated parts' chains toggle in every cycle. Leaf nets get a delay buffer only when
 all of their registers are more than 0.30 ns ahead of the target, because
 every such buffer toggles in every enabled cycle of its region.
 
