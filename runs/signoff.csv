@@ -3,16 +3,16 @@ tsf,bench_latency_cycles,21
 tsf,bench_pair_rate_pct,99.98
 tsf,bench_steady_end_ns,92847
 tsf,bench_steady_start_ns,5086
-tsf,cell_area_um2,990269
+tsf,cell_area_um2,985526
 tsf,core_area_um2,3.37067e+06
 tsf,die_area_um2,3.47288e+06
-tsf,excepted_endpoints,10286
+tsf,excepted_endpoints,10288
 tsf,exceptions,16
-tsf,hold_slack_ns,0.04652
+tsf,hold_slack_ns,0.05044
 tsf,max_delays_ns,7.142
 tsf,period_ns,7.142
-tsf,power_mw,31.1189
-tsf,setup_slack_ns,0.275495
+tsf,power_mw,30.1223
+tsf,setup_slack_ns,0.269779
 tsf,synth_cells,38108
-tsf,timed_endpoints,37702
-tsf,wire_length_um,5.09728e+06
+tsf,timed_endpoints,37703
+tsf,wire_length_um,5.07012e+06
