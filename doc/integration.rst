@@ -72,7 +72,9 @@ block's insertion delay as ``min_clock_tree_path`` and
 that mode's views (for example ``scan_out`` in functional mode).
 
 The kit's extraction rules for OpenRCX hold one RC model, so the flow
-extracts once and ``tsf_all_corners.spef`` serves every corner. The kit also
+extracts once and ``tsf_all_corners.spef`` serves every corner; the slow
+and fast views are written on copies of it whose capacitance unit is
+scaled by 1.12 and 0.88, the scale at which sign-off times those corners. The kit also
 ships minimum, nominal and maximum rule files made with another extractor.
 The flow does not use them, and no SPEF has been written from them.
 
@@ -180,31 +182,31 @@ asynchronous. In shift mode both clocks run at 25 MHz from the tester.
 ----------------------
 
 The insertion delay and skew of ``clk`` on the extracted design are listed
-below, from the clock report of run CK3 (``make clock-report``). They are
-counted from the ``clk`` pin to every register clock pin, with the 5 %
-derate and the port driver of the constraints. The typical corner is not
-measured by that report.
+below, from the clock report of run CK14 (``make clock-report``), release
+1.1. They are counted from the ``clk`` pin to every register clock pin,
+with the 5 % derate and the port driver of the constraints, each corner on
+its own parasitics.
 
 ========= ============ ============= ============= ============ =========
 Corner    Earliest     Mean          Latest        Skew         Registers
 ========= ============ ============= ============= ============ =========
-slow      2.627 ns     2.921 ns      3.534 ns      0.908 ns     6,892
-fast      1.265 ns     1.406 ns      1.667 ns      0.402 ns     6,892
+slow      2.251 ns     2.423 ns      2.704 ns      0.453 ns     6,899
+typical   1.473 ns     1.590 ns      1.774 ns      0.302 ns     6,899
+fast      1.026 ns     1.109 ns      1.231 ns      0.205 ns     6,899
 ========= ============ ============= ============= ============ =========
 
-The slow corner misses the targets of 3.0 ns insertion and 0.6 ns skew
-(section 10), because of a late tail of queue-bank registers (up to
-3.534 ns against a mean of 2.890 ns for that region). The fast corner meets
-both. The registers behind the cluster links see a mean of 2.838 ns at
-slow and 1.349 ns at fast, and those of the segment output 2.753 ns and
-1.328 ns. The SRAM clock pins see the edge earlier and are reported apart:
-1.583 to 2.222 ns at slow and 0.787 to 1.113 ns at fast.
+Every corner meets the targets of 3.0 ns insertion and 0.6 ns skew
+(section 10). The registers behind the cluster links see a mean of
+2.385 ns at slow, 1.554 ns at typical and 1.077 ns at fast, and those of
+the segment output 2.516 ns, 1.651 ns and 1.154 ns. The SRAM clock pins
+see the edge earlier and are reported apart: 1.981 to 2.478 ns at slow,
+1.312 to 1.647 ns at typical and 0.922 to 1.164 ns at fast.
 
 The timing views carry the tree without derate and without the port
-driver, over every clock pin with the SRAMs included. In run H1 ``clk``
-spans 1.449 to 3.347 ns at slow, 0.968 to 2.319 ns at typical and 0.693 to
-1.736 ns at fast, and ``cfg_clk`` spans 0.627 to 0.716 ns at slow and 0.271
-to 0.319 ns at fast.
+driver, over every clock pin with the SRAMs included. In run H7 ``clk``
+spans 1.831 to 2.520 ns at slow, 1.216 to 1.657 ns at typical and 0.859
+to 1.153 ns at fast (rising edge), and ``cfg_clk`` spans 0.670 to
+0.698 ns at slow and 0.291 to 0.308 ns at fast.
 
 4.3 Neighbours' link registers
 ------------------------------
@@ -212,8 +214,8 @@ to 0.319 ns at fast.
 The links to the receiver and to the segment linker are synchronous, so the
 chip's clock tree must place the neighbours' link registers in step with
 the block. A neighbour's link register is in step when its clock pin sees
-the edge at the block's mean register arrival (2.921 ns after the ``clk``
-pin at slow and 1.406 ns at fast, run CK3). The chip tree must therefore
+the edge at the block's mean register arrival (2.423 ns after the ``clk``
+pin at slow, 1.590 ns at typical and 1.109 ns at fast, run CK14). The chip tree must therefore
 give those registers the latency of the block's ``clk`` pin plus this mean,
 measured from their common point.
 
@@ -382,15 +384,11 @@ with its figure and the run that measured it.
 ========================================== ================================================ ===========
 Item                                       Figure                                           Run
 ========================================== ================================================ ===========
-Clock insertion and skew at slow           3.534 ns and 0.908 ns against 3.0 ns and 0.6 ns; CK3
-                                           fast meets both
-Unit registers in their floorplan band     distance converters 73.0 %, queue banks 73.1 %,  CK2
-                                           merge unit 92.4 %, window sequencer 66.7 %,
+Unit registers in their floorplan band     distance converters 75.6 %, queue banks 71.1 %,  CK14
+                                           merge unit 93.8 %, window sequencer 66.7 %,
                                            against 95 %
-Setup and hold margins                     +0.015 ns setup at slow, +0.067 ns hold at fast  SO13
-                                           in shift mode
-Inputs with buffers in series              many input ports pass two or three buffers       CK3
-                                           before their first register
+Setup and hold margins                     +0.270 ns setup at slow, +0.0504 ns hold at      CK14
+                                           fast in shift mode
 Start of the window timeout                the counter starts when the first EOW word       BS1
                                            leaves its skid register, up to three cycles
                                            after its acceptance, so a forced close comes
@@ -399,8 +397,9 @@ Start of the window timeout                the counter starts when the first EOW
 
 The views themselves have the limits below.
 
-- The SPEF comes from one RC model for every corner, so the slow and fast
-  views differ only in their cells.
+- The SPEF comes from one RC model for every corner. The slow and fast
+  views read it with its capacitance scaled by 1.12 and 0.88, as sign-off
+  times those corners, and its resistance as extracted.
 - The timing views carry no on-chip variation derate. The chip applies its
   own.
 - The IR drop at 1.25 times full load is scaled from SO13, not analysed.

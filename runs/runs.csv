@@ -144,3 +144,12 @@ T12,ECO round (trial),,,,,0,,CK12's third ECO round with 8174c25 on a copy of it
 CK12r,sign-off (whole),0.275,0,0.0465,0,0,990269,CK12's clone moved to 8174c25 and make signoff run again: ECO and later stages redone; SIGNOFF PASS with 29 checks; clock 3.051 / 0.585 ns at slow (insertion missed); 2.032 / 0.393 typical; 1.428 / 0.279 fast; idle 15.03 % (missed); quarter 32.9 %; bands 8 of 12 (R33)
 SO16,sign-off (release),0.275,0,0.0465,0,0,990269,signoff run --release at c266615 on CK12r's database: SIGNOFF PASS with 30 checks (release 1.1)
 H6,hand-off,,,,,,,make handoff handoff-check on CK12r: every view read back; timing read-back setup +0.36 ns and hold +0.08 ns in func
+T13,clock tree (trial),,,,,,,tree stage with the later branch pads as sg13g2_buf_1 on CK12's placement: placed stages up to 0.19 ns; 153 leaf drivers upsized; placement check failed (DPL-0033) (R34)
+T14,clock tree (trial),,,,,,,tree stage with the later branch pads as sg13g2_buf_2 on CK12's placement: 24 leaf drivers upsized in place over FIRM neighbours; placement check failed (DPL-0033) (R34)
+T15,clock tree (trial),,,,,,,T14 with the upsized leaf drivers PLACED: estimate 3.141 / 0.610 ns at slow; the later pads went in front of the part loads (R34)
+T16,clock tree (trial),,,,,,,tree stage of cc4d40f on CK12's placement: estimate 2.980 / 0.447 ns at slow; unplaced pads read fast (R34)
+T17,clock tree (trial),,,,,,,tree stage of 65c8ce7 on CK12's placement: estimate 2.884 / 0.352 ns at slow; make power-estimate idle 13.1 % and quarter 31.4 % (R34)
+CK13,sign-off (whole),0.272,0,0.0489,0,0,987380,make signoff on a clean clone of 65c8ce7: SIGNOFF PASS with 29 checks; clock 2.824 / 0.519 ns at slow; 1.862 / 0.341 typical; 1.298 / 0.239 fast (all met); idle 13.8 %; quarter 31.9 %; bands 8 of 12 (R34)
+CK14,sign-off (whole),0.270,0,0.0504,0,0,985526,make signoff on a clean clone of c9ab8d4 (168 clock lines at double width): SIGNOFF PASS with 29 checks; clock 2.704 / 0.453 ns at slow; 1.774 / 0.302 typical; 1.231 / 0.205 fast (all met); idle 13.4 %; quarter 31.6 %; bands 8 of 12; release 1.1 (R34)
+SO17,sign-off (release),0.270,0,0.0504,0,0,985526,signoff run --release at ad43647 on CK14's database: SIGNOFF PASS with 30 checks; the record compared equal (release 1.1)
+H7,hand-off,,,,,,,make handoff handoff-check on CK14 at ad43647: every view read back; timing read-back setup +0.35 ns and hold +0.08 ns in func and +2.07 / +0.05 ns in shift

@@ -10,35 +10,36 @@ specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
 review findings in `doc/design_review.rst`.
 
-![Final layout of run CK12r, release 1.1: standard cells, queue rows Q0 to Q7, vote row V0 to V3, the outlines of the unit bands, the routed clock trunk (blue) and distribution (orange) from the root gates, and the supply taps](runs/tsf_layout.png)
+![Final layout of run CK14, release 1.1: standard cells, queue rows Q0 to Q7, vote row V0 to V3, the outlines of the unit bands, the routed clock trunk (blue) and distribution (orange) from the root gates, and the supply taps](runs/tsf_layout.png)
 
 ## Status
 
-Release 1.1 is the database of run CK12r, built by the flow of commit
-8174c25 (R32, R33), with the release run SO16 (`signoff run
-signoff/tsf.toml --release` on that database at commit c266615) giving
-**SIGNOFF PASS** with 30 checks. Against release 1.0 it replaces the
-clock tree below the root gates with a distribution of fixed geometry
-(specification, section 16.2; R28, R29), starts each queue bank's reads
-on a copy of the sequencer's `read_start` register beside the bank (an
-RTL change after 1.0's freeze, commit b1f8ace), times every corner on
-sign-off's Liberty and capacitance scale (R30), holds the segment port
-registers at their pins, and no longer buffers input ports twice over
-antenna diodes. Setup at slow rose from +0.015 to +0.275 ns and the clock
-insertion and skew at slow fell from 3.534 / 0.908 ns to 3.051 /
-0.585 ns: the skew now meets the specification, the insertion still
-misses it by 0.051 ns, and idle power misses its 15 % by 0.03 points
-(15.03 %). Both stand open below.
+Release 1.1 is the database of run CK14: `make signoff` on a clean
+checkout of commit c9ab8d4 with an empty build folder, which gives
+**SIGNOFF PASS** with 29 checks, and the release run SO17 (`signoff run
+signoff/tsf.toml --release` on that database at commit ad43647) gives
+**SIGNOFF PASS** with 30 checks. The clock report meets the
+specification's insertion and skew at slow, typical and fast, and the
+power, scan shift and four-state scripts pass (R34).
 
-CK12r is not one clean-checkout run of a single commit: its clean clone
-of 51f6e91 ran with an empty build folder to its third ECO round, which
-stopped on RSZ-0074, and was then moved to 8174c25, which changes only
-the ECO scripts; make redid the ECO and every later stage and kept the
-earlier ones, whose inputs are the same in both commits (R33). A clean
-`make signoff` of 8174c25 in one run has not been made. Release 1.0
-(commit dba6273; runs CK5 and SO14) is the previous release. The first
-table gives release 1.0's figures, the second release 1.1's where they
-differ.
+Against release 1.0 it replaces the clock tree below the root gates with
+a distribution of fixed geometry (specification, section 16.2; R28, R29),
+routes the clock lines whose pins span 400 um or more at double width on
+Metal4 and Metal5,
+and reroutes them whole in every ECO round, builds the delay pads of the
+ungated parts from light `sg13g2_buf_2` chains behind one `sg13g2_buf_8`
+(R34), starts each queue bank's reads on a copy of the sequencer's
+`read_start` register beside the bank (an RTL change after 1.0's freeze,
+commit b1f8ace), times every corner on sign-off's Liberty and capacitance
+scale (R30), holds the segment port registers at their pins, and no
+longer buffers input ports twice over antenna diodes. The clock
+insertion and skew at slow fell from 3.534 / 0.908 ns to 2.704 / 0.453 ns,
+setup at slow rose from +0.015 to +0.270 ns, and idle power fell from
+14.3 % to 13.4 % of full load.
+
+Release 1.0 (commit dba6273; runs CK5 and SO14) is the previous release.
+The first table gives release 1.0's figures, the second release 1.1's
+where they differ.
 
 The targets against the measured results of release 1.0 are listed below.
 
@@ -68,24 +69,26 @@ The targets against the measured results of release 1.0 are listed below.
 | Control outputs known after reset (four-state) | no X | pass | CK3, `make xprop` |
 | Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed at release | SO14 |
 
-The figures of release 1.1 (CK12r; release run SO16 at commit c266615)
-are listed below where they differ from release 1.0.
+The figures of release 1.1 (CK14, a clean checkout of c9ab8d4; release
+run SO17 at commit ad43647; hand-off H7) are listed below where they
+differ from release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow, extracted, both modes | no negative slack | +0.275 ns in func; +1.880 ns in shift | CK12r, SO16 |
-| Hold at every corner, extracted | no negative slack | +0.0465 ns at fast in shift, +0.080 ns at fast in func | CK12r, SO16 |
-| Clock insertion / skew at slow, extracted | 3.0 ns / 0.6 ns | 3.051 ns / 0.585 ns (6,899 registers): insertion **missed** | CK12r, `make clock-report` |
-| Clock insertion / skew at typical / fast | 3.0 ns / 0.6 ns | 2.032 / 0.393 ns and 1.428 / 0.279 ns | CK12r, `make clock-report` |
-| Clock slew at the register pins, typical | 150 ps | 91.9 ps | SO16 |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | SO16 |
-| Unit registers in their floorplan band | 95 % of each unit | 8 of 12 units; distance converters 75.6 %, queue banks 71.1 %, merge unit 93.8 %, window sequencer 66.7 % | CK12r, `make check-regions` |
-| Idle / quarter standard-cell power | 15 % / 40 % of full | 15.03 % / 32.9 % (full 29.60 mW): idle **missed** | CK12r, `make power-report` |
-| Static IR drop at the workload's power | 1.6 % | 0.288 % (3.45 mV at 31.12 mW) | SO16 |
-| Scan shift through every chain, final netlist | all bits | pass, 1,243 shifts | CK12r, `make scan-shift` |
-| Control outputs known after reset (four-state) | no X | pass | CK12r, `make xprop` |
-| Hand-off views read back | all | pass; timing read-back +0.36 / +0.08 ns in func | H6, `make handoff handoff-check` |
-| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks (CK12r), 30 at release (SO16) | CK12r, SO16 |
+| Setup at slow, extracted, both modes | no negative slack | +0.270 ns in func; +1.807 ns in shift | CK14, SO17 |
+| Hold at every corner, extracted | no negative slack | +0.0504 ns at fast in shift, +0.080 ns at fast in func | CK14, SO17 |
+| Clock insertion / skew at slow, extracted | 3.0 ns / 0.6 ns | 2.704 ns / 0.453 ns (6,899 registers) | CK14, `make clock-report` |
+| Clock insertion / skew at typical / fast | 3.0 ns / 0.6 ns | 1.774 / 0.302 ns and 1.231 / 0.205 ns | CK14, `make clock-report` |
+| Clock slew at the register pins, typical | 150 ps | 88.3 ps | CK14 |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | CK14, SO17 |
+| Unit registers in their floorplan band | 95 % of each unit | 8 of 12 units; distance converters 75.6 %, queue banks 71.1 %, merge unit 93.8 %, window sequencer 66.7 % | CK14, `make check-regions` |
+| Idle / quarter standard-cell power | 15 % / 40 % of full | 13.4 % / 31.6 % (full 28.61 mW of standard cells, typical corner) | CK14, `make power-report` |
+| SRAM enables low in the idle run | 98 % of cycles | 100 % | CK14, `make power-report` |
+| Static IR drop at the workload's power | 1.6 % | 0.278 % | CK14 |
+| Scan shift through every chain, final netlist | all bits | pass, 1,243 shifts | CK14, `make scan-shift` |
+| Control outputs known after reset (four-state) | no X | pass | CK14, `make xprop` |
+| Hand-off views read back | all | pass; timing read-back +0.35 / +0.08 ns in func, +2.07 / +0.05 ns in shift | H7, `make handoff handoff-check` |
+| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks (CK14), 30 at release (SO17) | CK14, SO17 |
 
 ## Closed and open
 
@@ -102,7 +105,10 @@ Closed, each with its record:
   the order of object handles (R24). Three clean checkouts wrote identical
   databases from placement through the second ECO round (CK2, CK4, CK5),
   and CK5 repeated CK3's final database (R26).
-- `make signoff` from an empty build folder gives SIGNOFF PASS (CK5, R26).
+- `make signoff` on a clean checkout of one commit with an empty build
+  folder gives SIGNOFF PASS: CK5 for release 1.0 (R26), CK14 of commit
+  c9ab8d4 for release 1.1 (R34). It ends with status 2 after the verdict,
+  because `make check-regions` fails (open below).
 - Mutant 6, a late EOW word at the forced close, is caught by the
   `hazards` run (R25).
 - Every switching port has a buffer next to its pin (specification,
@@ -116,16 +122,32 @@ Closed, each with its record:
 - The testbench builds in seconds (R22), and drives the resets and control
   port inputs through an interface (R23). `.ci/run` on a clean clone of
   commit 7993149 with an empty home passed in 13 minutes (CI11).
-- Hand-off views of release 1.1 (CK12r) are built by `make handoff` and
-  read back by `make handoff-check` (run H6).
-- Setup, hold and the design rules of release 1.1 at sign-off: +0.275 ns
-  of setup at slow. The read addresses of the queue banks, CK7's worst
+- Hand-off views of release 1.1 (CK14) are built by `make handoff` and
+  read back by `make handoff-check` (run H7).
+- Setup, hold and the design rules of release 1.1 at sign-off: +0.270 ns
+  of setup at slow and +0.0504 ns of hold, over the +0.10 and +0.05 ns
+  aimed at (CK14). The read addresses of the queue banks, CK7's worst
   paths, start from a copy of `read_start` beside each bank (R32), new
   weak buffers of an ECO round are sized for their net's span, and an ECO
   repair that stops on RSZ-0074 in the resizer is logged and left to the
-  next round (CK12r left the third round's setup and design rule repairs
-  out; R33).
-- Clock skew at every corner (CK12r: 0.585 ns at slow).
+  next round (CK14 left one design rule repair out in its second and
+  third rounds and one setup repair in its third; R34).
+- Clock insertion and skew at every corner, after four trees had missed
+  them at slow: the first tree (F5, 3.575 / 1.095 ns), the tree split at
+  row B (F7, 3.515 / 0.931 ns), that tree held to its drivers' loads
+  (CK3, 3.534 / 0.908 ns) and the distribution of fixed geometry with
+  lines of single width (CK7 2.951 / 0.613 ns, CK12r 3.051 / 0.585 ns).
+  The binding segment was the long lines from the part buffers to the
+  nodes and taps, 0.69 ohm per um at 0.2 um on Metal4 and Metal5 (R32).
+  At double width, rerouted whole from their guides in every ECO round,
+  CK14 reads 2.704 / 0.453 ns at slow, 1.774 / 0.302 ns at typical and
+  1.231 / 0.205 ns at fast (R34).
+- Idle power: 13.4 % of full load in CK14, under the 15 % limit and the
+  13.5 % aimed at (CK12r: 15.03 %). The delay pads of the ungated parts
+  and the port-enabled gates, which toggle in every cycle, are one
+  `sg13g2_buf_8` and a chain of `sg13g2_buf_2` ahead of it in place of
+  chains of `sg13g2_buf_8`; the ungated branch drew 2.060 mW in the idle
+  run against 2.602 mW (R34).
 - The flow's timing equals sign-off's on every endpoint: every timing
   step reads the platform's Liberty that sign-off reads, and each corner
   is timed on sign-off's capacitance scale (R30, CK7).
@@ -137,35 +159,17 @@ Closed, each with its record:
 
 Open:
 
-- Release 1.1 was not signed off by one clean-checkout run: CK12r's
-  clone was moved from 51f6e91 to 8174c25 before its ECO stage (R33).
-- Hold at fast in `shift` is +0.0465 ns, 0.0035 ns under the +0.05 ns
-  aimed at (met).
-- Clock insertion at slow: 3.051 ns against 3.0 ns, with the skew met at
-  0.585 ns (CK12r; CK7 read 2.951 / 0.613 ns). Four trees have missed
-  the clock targets: the first tree (F5, 3.575 / 1.095 ns), the tree
-  split at row B (F7, 3.515 / 0.931 ns), that tree held to its drivers'
-  loads (CK3, 3.534 / 0.908 ns) and the distribution of fixed geometry
-  (CK7, CK12r). The binding segment is the long lines from the part buffers to the nodes and taps: at 0.2 um on
-  Metal4 and Metal5 they extract at 0.69 ohm per um, up to 0.13 ns of wire
-  delay and 0.28 ns of slew on a 1.2 mm line, which the estimate read at a
-  third (R32). Without a rule the routed tree read 2.994 / 0.523 ns before
-  the ECO (CK9); at double width 2.682 / 0.418 ns (CK10), but the ECO's
-  incremental detailed route then left 70 of those lines unconnected, so
-  the rule is off. Rerouting every ruled line in each ECO round routed
-  clean in trial T11 and is not yet in the flow. Row `clock_tree` in
-  `signoff/pending`.
+- CK14's insertion at slow, 2.704 ns, is 0.004 ns over the 2.70 ns of
+  the specification's clock budget (section 16.2), and meets the 3.0 ns
+  target. The tree stage's estimate (2.884 ns at slow on the same tree,
+  T17) reads 0.18 ns above CK14's extraction, over the 0.15 ns aimed at,
+  since the clock wire model is fitted to lines of single width (R34).
 - Unit bands: four units keep less than 95 % of their registers in their
-  band (CK12r: distance converters 75.6 %, queue banks 71.1 %, merge unit
-  93.8 %, window sequencer 66.7 %). Three placements missed it: regions for every band
+  band (CK14, on the placement of CK12r: distance converters 75.6 %,
+  queue banks 71.1 %, merge unit 93.8 %, window sequencer 66.7 %). Three placements missed it: regions for every band
   (P11a, failed to legalize), no fence with the crossing held at the gap
   (P11), and the west block fenced with row B raised (P12 to P14, CK2).
   Row `unit_regions`; `make check-regions` runs outside CI for that reason.
-- Idle power is 15.03 % of full load against 15 % (CK12r, `make
-  power-report` fails), up from 14.8 % in CK7 and above the 13.5 % aimed
-  at. The ungated branch draws 2.602 mW of the 4.448 mW in the idle run
-  (CK7: 2.491 mW); it now holds the eight `read_start` copies and a tree
-  built to 0.24 pF (R33). Row `idle_power` in `signoff/pending`.
 - Five mutants survive (13, 15, 97, 104, 106). None changes an output
   under the inputs that the specification allows (R27). The power runs
   now check that every root gate's test enable stays low and that the
