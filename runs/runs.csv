@@ -153,3 +153,4 @@ CK13,sign-off (whole),0.272,0,0.0489,0,0,987380,make signoff on a clean clone of
 CK14,sign-off (whole),0.270,0,0.0504,0,0,985526,make signoff on a clean clone of c9ab8d4 (168 clock lines at double width): SIGNOFF PASS with 29 checks; clock 2.704 / 0.453 ns at slow; 1.774 / 0.302 typical; 1.231 / 0.205 fast (all met); idle 13.4 %; quarter 31.6 %; bands 8 of 12; release 1.1 (R34)
 SO17,sign-off (release),0.270,0,0.0504,0,0,985526,signoff run --release at ad43647 on CK14's database: SIGNOFF PASS with 30 checks; the record compared equal (release 1.1)
 H7,hand-off,,,,,,,make handoff handoff-check on CK14 at ad43647: every view read back; timing read-back setup +0.35 ns and hold +0.08 ns in func and +2.07 / +0.05 ns in shift
+CI12,CI,,,,,,,.ci/run on a clean clone of ad43647 with an empty home: pass in 720 s
