@@ -218,7 +218,7 @@ ci-flow: place check-floorplan early
 function-check:
 	signoff run signoff/tsf.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-ci: function-check ci-flow
+ci: function-check eco-function-check ci-flow
 
 # --------------------------------------------------------------------------
 # Hand-off views and the whole sign-off
@@ -307,7 +307,8 @@ power-estimate: $(ESTIMATE_DB)
 	tests/power/run_power.sh --estimate $(ESTIMATE)/cts.v $(ESTIMATE)/cts.spef $(ESTIMATE)/run
 
 # The whole sign-off runs on the final database, after the project's own
-# scripts, and reports every check however the scripts end.
+# scripts, and reports every check however the scripts end. Release 1.2's
+# ECO then runs on that database, with its own scripts and sign-off.
 SIGNOFF_SCRIPTS := check-regions clock-report scan-shift scan-shift-bad xprop xprop-bad power-report
 
 signoff: $(B)/final.gds views
@@ -316,10 +317,14 @@ signoff: $(B)/final.gds views
 	    $(MAKE) --no-print-directory $$target CLOCK_DB=$(B)/final.odb CLOCK_SPEF=$(B)/final_%s.spef SCAN_DB=$(B)/final.odb || status=1; \
 	done; \
 	signoff run signoff/tsf.toml --record || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(B)
+
+# Release 1.2, the functional ECO on release 1.1's database
+include eco/eco.mk
 
 FORCE:
 

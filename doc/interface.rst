@@ -111,8 +111,9 @@ Votes on one bin at read distance 1, 2 or 3       Each sees the count left by th
                                                   (specification, section 10.4).
 A window's EOW words complete while the previous  The window stays open with its links held until the
 window is still in the merge unit                 merge unit releases the previous window.
-EOW missing on a link                             Forced close after ``TIMEOUT`` cycles from the first
-                                                  EOW, ``LINK_ERRORS`` + 1.
+EOW missing on a link                             Forced close ``TIMEOUT + 3`` cycles after the first
+                                                  EOW word of the window is accepted at its port,
+                                                  ``LINK_ERRORS`` + 1.
 EOW word numbered 1 to 127 windows ahead of the   ``LINK_ERRORS`` + 1. The link is done for the open
 open window (the link lost one or more EOWs)      window and held. The word counts as the link's EOW of
                                                   each later window until the window with its number,

@@ -238,17 +238,38 @@ merge unit releases the previous one.
 7.2 Timeout
 -----------
 
-A 16-bit counter starts with the first EOW word of a window. When it reaches
-``TIMEOUT`` cycles before all four EOW words have arrived, the window is
-closed as if they had, and ``LINK_ERRORS`` is incremented once. The words
-that a link sends after a forced close are accepted in the next window, and
-the link's late EOW word then discards its clusters (section 7.3). A
-``TIMEOUT`` of 0 disables the timeout.
+A 16-bit counter starts in the cycle in which the first EOW word of a window
+is accepted at its link port, and the timeout expires ``TIMEOUT + 3`` cycles
+after that cycle. If all four EOW words have not been accepted by then, the
+window is closed as if they had, and ``LINK_ERRORS`` is incremented once.
+The words that a link sends after a forced close are accepted in the next
+window, and the link's late EOW word then discards its clusters (section
+7.3). A ``TIMEOUT`` of 0 disables the timeout, and a core reset clears the
+counter and a start that is under way.
+
+Only an EOW word whose number is that of the open window, or ahead of it,
+starts the counter. A late EOW word and a kept word (section 7.3) start
+nothing. The expiry does not depend on how long the first EOW word then
+waits in its skid register behind a stalled distance converter.
 
 A window closes normally, with no link error, when its fourth EOW word is
-accepted no later than ``TIMEOUT + 3`` cycles after the first. This includes
-an EOW word accepted in the cycle in which the timeout expires. A later
-fourth EOW word finds the window already closed by the timeout.
+accepted no later than the expiry cycle. This includes an EOW word accepted
+in the cycle in which the timeout expires, and a word accepted in that cycle
+belongs to the closing window. A fourth EOW word offered after the expiry
+cycle is accepted only after the forced close, and is then late.
+
+The counter compares ``TIMEOUT`` with its count in every cycle, so a value
+written during a count takes effect at once. A value below the running count
+lets the counter run on until it wraps, 65,536 cycles later.
+
+An EOW word is compared with the open window twice: at the port, to decide
+whether it starts the counter, and at the head of its skid register, one or
+more cycles later, to decide its outcome (section 7.3). Both see the same
+window. A window closes only after every link's EOW word or forced boundary
+has left its skid register, and no link is ready in the cycle of a close, so
+no window closes or opens while an accepted EOW word waits in a skid
+register. The judgment at the skid head decides the outcome, and the port's
+comparison only starts the counter.
 
 7.3 Window numbers
 ------------------
@@ -278,8 +299,9 @@ A window that link ``k`` passes with a kept word closes as soon as the other
 three links have delivered their EOW words, without waiting for the timeout,
 and counts no further error. The kept word counts as delivered from the
 cycle in which such a window opens, but it does not start that window's
-timeout counter, which waits for the first EOW word accepted in the window.
-A late EOW word neither ends its link's window nor starts the counter.
+timeout counter, which waits for the first EOW word accepted at a link port
+in the window. A late EOW word neither ends its link's window nor starts the
+counter, also when it is accepted while the counter runs.
 
 When link ``k`` loses the EOW of window ``n``, its clusters of windows ``n``
 and ``n + 1`` are both accepted in window ``n``, and its EOW ``n + 1`` ends

@@ -14,6 +14,8 @@ def_file = os.environ["PICTURE_DEF"]
 png_file = os.environ["PICTURE"]
 width    = int(os.environ.get("PICTURE_WIDTH", "2400"))
 taps     = [float(x) for x in os.environ["PICTURE_TAPS"].split()]
+# Optional list of instance names to mark, one a line, such as an ECO's
+mark_file = os.environ.get("PICTURE_MARK", "")
 
 for path in (gds_file, def_file):
     if not os.path.isfile(path):
@@ -122,6 +124,7 @@ layer_clock     = layout.layer(1005, 0)
 layer_gate      = layout.layer(1006, 0)
 layer_supply    = layout.layer(1007, 0)
 layer_text      = layout.layer(1008, 0)
+layer_mark      = layout.layer(1009, 0)
 
 # Cell sizes in DEF units, from the placement boundary where the GDS has one
 boundary = layout.find_layer(189, 4)
@@ -295,6 +298,25 @@ for x in taps:
 label("supply taps", taps[0] * units + 20 * units, centre_y - 60 * units)
 
 # --------------------------------------------------------------------------
+# Marked cells
+# --------------------------------------------------------------------------
+# Each marked cell gets a square of 16 um, so that a single cell shows at
+# the picture's scale.
+mark_note = ""
+if mark_file:
+    marked = [line.split()[0].replace("\\", "") for line in open(mark_file) if line.strip()]
+    missing = [name for name in marked if name not in components]
+    if missing:
+        sys.exit(f"FAIL marked cells not in the DEF: {', '.join(missing[:5])}")
+    for name in marked:
+        x, y = centre(name)
+        top.shapes(layer_mark).insert(box(x - 8 * units, y - 8 * units, x + 8 * units, y + 8 * units))
+    xs = [centre(name)[0] for name in marked]
+    ys = [centre(name)[1] for name in marked]
+    label(os.environ.get("PICTURE_MARK_LABEL", "marked cells"), max(xs) + 30 * units, max(ys) + 20 * units)
+    mark_note = f", {len(marked)} cells marked"
+
+# --------------------------------------------------------------------------
 # View
 # --------------------------------------------------------------------------
 view = lay.LayoutView()
@@ -318,6 +340,7 @@ styles = {
     (1006, 0): ("#2ca02c", "#2ca02c", 0, 2),
     (1007, 0): ("#d62728", "#d62728", 0, 2),
     (1008, 0): ("#000000", "#000000", 0, 1),
+    (1009, 0): ("#d400d4", "#d400d4", 0, 2),
 }
 iterator = view.begin_layers()
 while not iterator.at_end():
@@ -338,4 +361,4 @@ view.zoom_fit()
 bbox = top.bbox()
 height = max(1, int(width * bbox.height() / bbox.width()))
 view.save_image(png_file, width, height)
-print(f"wrote {png_file} ({width} x {height}), {cell_count} cells, {clock_note}")
+print(f"wrote {png_file} ({width} x {height}), {cell_count} cells, {clock_note}{mark_note}")

@@ -29,10 +29,20 @@ models=(
     "$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
     "$kit/RM_IHPSG13_2P_256x16_c2_bm_bist.v"
 )
-mapfile -t rtl < <(jq -r '.files[]' "$root/design.json" | sed "s|^|$root/|")
-mapfile -t bench < <(jq -r '.bench.files[]' "$root/design.json" | sed "s|^|$root/|")
+# The design file names the RTL and the bench, relative to the project's
+# root: design.json, or the patched copy's (DESIGN_JSON). RTL_JSON may name
+# another design file for the RTL alone, to run one bench on other RTL.
+design=$root/${DESIGN_JSON:-design.json}
+rtl_design=$root/${RTL_JSON:-${DESIGN_JSON:-design.json}}
+[[ -s $design && -s $rtl_design ]] || { echo "FAIL missing design file: $design $rtl_design"; exit 1; }
+mapfile -t rtl < <(jq -r '.files[]' "$rtl_design" | sed "s|^|$root/|")
+mapfile -t bench < <(jq -r '.bench.files[]' "$design" | sed "s|^|$root/|")
 for file in "${models[@]}" "${rtl[@]}" "${bench[@]}" "$here/kit_cells.sv"; do
     [[ -s $file ]] || { echo "FAIL missing file: $file"; exit 1; }
+done
+includes=()
+for folder in $(for file in "${rtl[@]}" "${bench[@]}"; do dirname "$file"; done | sort -u); do
+    includes+=("-I$folder")
 done
 
 # --------------------------------------------------------------------------
@@ -42,8 +52,8 @@ rm -rf "$work"
 mkdir -p "$work"
 if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --Mdir "$work/obj" --cc --main --exe \
-        --prefix Vbench --top-module "$(jq -r '.bench.top' "$root/design.json")" -o bench \
-        --x-initial unique --x-assign unique -I"$root/model" -I"$root/tb" -I"$root/rtl" \
+        --prefix Vbench --top-module "$(jq -r '.bench.top' "$design")" -o bench \
+        --x-initial unique --x-assign unique "${includes[@]}" \
         "$here/kit_cells.sv" "${models[@]}" "${rtl[@]}" "${bench[@]}" > "$work/build.log" 2>&1; then
     tail -20 "$work/build.log"
     echo "FAIL verilator"

@@ -61,8 +61,11 @@ for file in "$cells" "${models[@]}"; do
     [[ -s $file ]] || { echo "FAIL missing kit model: $file"; exit 1; }
 done
 
-bench_top=$(jq -r '.bench.top' "$root/design.json")
-mapfile -t bench_files < <(jq -r '.bench.files[]' "$root/design.json" | sed "s|^|$root/|")
+# The bench of design.json, or of the patched copy's design file
+design=$root/${DESIGN_JSON:-design.json}
+[[ -s $design ]] || { echo "FAIL missing design file: $design"; exit 1; }
+bench_top=$(jq -r '.bench.top' "$design")
+mapfile -t bench_files < <(jq -r '.bench.files[]' "$design" | sed "s|^|$root/|")
 for file in "${bench_files[@]}"; do
     [[ -s $file ]] || { echo "FAIL missing bench file: $file"; exit 1; }
 done

@@ -1,0 +1,130 @@
+# ==========================================================================
+# eco.mk
+# Release 1.2: the timeout-start change as a functional ECO on the
+# routed database of release 1.1
+# ==========================================================================
+# The RTL, bench and model of release 1.1 stay as they are. The patches in
+# eco/ are applied to a copy under $(E)/src, which has a design file of its
+# own, and the ECO stage starts from release 1.1's final database.
+
+E          := build/eco
+ELOGS      := $(E)/logs
+ECO_SRC    := $(E)/src
+ECO_JSON   := $(E)/design.json
+ECO_PATCH  := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(RTL_FILES) $(shell jq -r '.bench.files[]' $(DESIGN_JSON) 2>/dev/null)
+
+.PHONY: eco-src eco-synth eco-stage eco-signoff eco-function-check
+
+# --------------------------------------------------------------------------
+# Patched copy of the sources
+# --------------------------------------------------------------------------
+# Every file that the design file names is copied with its folder, the
+# patches are applied with patch -p1, and the design file is rewritten to
+# name the copies. A patch that does not apply cleanly stops here.
+$(E)/src.sum: FORCE
+	$(call stamp,$(ECO_COPIED) $(DESIGN_JSON) $(ECO_PATCH) eco/eco.mk,)
+
+eco-src: $(ECO_JSON)
+$(ECO_JSON): $(E)/src.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) $(ELOGS)
+	for file in $(ECO_COPIED); do mkdir -p $(ECO_SRC)/$$(dirname $$file) && cp $$file $(ECO_SRC)/$$file; done
+	for patch in $(ECO_PATCH); do \
+	    patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > $(ELOGS)/patch.log 2>&1 \
+	        || { cat $(ELOGS)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+	    ! grep -q "offset\|fuzz" $(ELOGS)/patch.log || { cat $(ELOGS)/patch.log; echo "$$patch applies only with offset or fuzz"; exit 1; }; \
+	done
+	jq --arg src $(ECO_SRC) '.files |= map($$src + "/" + .) | .bench.files |= map($$src + "/" + .) | .model = $$src + "/" + .model' \
+	    $(DESIGN_JSON) > $@.new && mv $@.new $@
+
+# --------------------------------------------------------------------------
+# Synthesis of the patched copy
+# --------------------------------------------------------------------------
+# Release 1.1's synthesis script, with the copy's design file and a build
+# folder of its own.
+ECO_RTL = $(shell jq -r '.files[]' $(ECO_JSON) 2>/dev/null)
+
+$(E)/synth.sum: $(ECO_JSON) FORCE
+	$(call stamp,$(ECO_RTL) $(ECO_JSON) flow/scripts/synth.tcl flow/scripts/abc.script,$(SYNTH_LIB) $(MACRO_SLOW) $(DONT_USE) $(CLOCK_GATE_MIN))
+
+eco-synth: $(E)/synth.v
+$(E)/synth.v: $(E)/synth.sum
+	BUILD_DIR=$(E) DESIGN_JSON=$(ECO_JSON) $(YOSYS) -c flow/scripts/synth.tcl > $(ELOGS)/synth.log 2>&1 || { tail -20 $(ELOGS)/synth.log; exit 1; }
+	@grep -A6 "^cells, all" $(ELOGS)/synth.log
+
+# --------------------------------------------------------------------------
+# ECO stage on release 1.1's final database
+# --------------------------------------------------------------------------
+# The cones of the registers that eco/endpoints.txt names are copied from
+# the patched synthesis, the gates that no longer drive anything are
+# removed, and only the changed nets are routed again.
+ECO_DELAY_CELL := sg13g2_dlygate4sd3_1
+ECO_SCRIPTS    := eco/scripts/eco_patch.tcl eco/scripts/eco_procs.tcl flow/scripts/eco_common.tcl $(LOADER)
+ECO_ENV         = BUILD_DIR=$(E) ECO_START=$(B) ECO_DELAY_CELL=$(ECO_DELAY_CELL)
+
+$(E)/cones.tcl: $(E)/synth.v eco/endpoints.txt eco/scripts/cone_extract.py eco/scripts/cone_diff.py
+	cd eco/scripts && python3 cone_extract.py ../../$(E)/synth.v ../endpoints.txt ../../$@.new
+	mv $@.new $@
+
+$(E)/eco.sum: $(B)/final.gds $(E)/cones.tcl FORCE
+	$(call stamp,$(B)/final.odb $(E)/cones.tcl $(ECO_SCRIPTS) $(SDC_FILES),$(ECO_DELAY_CELL) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
+
+eco-stage: $(E)/eco.odb
+$(E)/eco.odb: $(E)/eco.sum
+	@mkdir -p $(ELOGS)
+	$(ECO_ENV) $(STAGE) eco/scripts/eco_patch.tcl > $(ELOGS)/patch_stage.log 2>&1 || { tail -20 $(ELOGS)/patch_stage.log; exit 1; }
+	@grep "^Functional ECO:" $(ELOGS)/patch_stage.log
+
+# --------------------------------------------------------------------------
+# Final stage of the ECO
+# --------------------------------------------------------------------------
+# Release 1.1's final stage writes the views, the extraction and the GDS.
+$(E)/final.sum: $(E)/eco.odb FORCE
+	$(call stamp,$(E)/eco.odb flow/scripts/final.tcl flow/scripts/merge_gds.py $(SDC_FILES) $(LOADER),$(KIT_GDS) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE))
+
+eco-final: $(E)/final.gds
+$(E)/final.gds: $(E)/final.sum
+	BUILD_DIR=$(E) $(STAGE) flow/scripts/final.tcl > $(ELOGS)/final.log 2>&1 || { tail -20 $(ELOGS)/final.log; exit 1; }
+	$(PYTHON_EXE) flow/scripts/merge_gds.py $(E)/final.def $@ $(KIT_GDS) > $(ELOGS)/merge_gds.log 2>&1 || { tail -20 $(ELOGS)/merge_gds.log; exit 1; }
+	@grep -A4 "^worst slack max" $(ELOGS)/final.log
+
+# --------------------------------------------------------------------------
+# Own scripts on the ECO's database
+# --------------------------------------------------------------------------
+# The scan chains are release 1.1's: the new registers join none.
+ECO_SCRIPTS_RUN := eco-clock-report eco-scan-shift eco-xprop eco-power-report
+
+.PHONY: eco-clock-report eco-scan-shift eco-xprop eco-power-report eco-scripts
+
+eco-clock-report: $(E)/final.gds
+	for corner in slow typical fast; do \
+	    BUILD_DIR=$(E) CLOCK_DB=$(E)/final.odb CLOCK_SPEF=$(E)/final_%s.spef CLOCK_CORNER=$$corner \
+	        $(ROUTER) flow/scripts/clock_report.tcl > $(ELOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+	    tail -1 $(ELOGS)/clock_report_$$corner.log; \
+	done; exit $${status:-0}
+
+eco-scan-shift: $(E)/final.gds
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_DB=$(E)/final.odb DFT=build/dft-eco
+
+eco-xprop: $(ECO_JSON)
+	tests/xprop/run_xprop.sh build/xprop-eco/rtl $(ECO_RTL)
+
+eco-power-report: $(E)/final.gds
+	DESIGN_JSON=$(ECO_JSON) tests/power/run_power.sh $(E)/final.v $(E)/final.spef build/power-eco
+
+eco-scripts:
+	status=0; \
+	for target in $(ECO_SCRIPTS_RUN); do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+eco-signoff: $(E)/final.gds
+	status=0; \
+	$(MAKE) --no-print-directory eco-scripts || status=1; \
+	signoff run signoff/tsf_eco.toml --record || status=1; \
+	exit $$status
+
+# Function check of the patched copy, for CI
+eco-function-check: eco-synth
+	signoff run signoff/tsf_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-function
