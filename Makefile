@@ -389,21 +389,18 @@ xprop-bad:
 # --------------------------------------------------------------------------
 # Bench over many seeds
 # --------------------------------------------------------------------------
-# The sign-off bench runs each test on one seed. The timeout case of the
-# links test fails on 14 of seeds 1 to 40 (design review, W2), so
-# bench-timeout fails until that is mended.
+# The sign-off bench runs each test on one seed. The timeout cases of the
+# links test (design review, W2) run on release 1.2's patched copy
+# (bench-timeout, eco/eco.mk).
 BENCH_SEEDS := build/bench-seeds
 FIRST_SEED  ?= 1
 LAST_SEED   ?= 40
 BENCH_ARGS  ?= +test=links
 
-.PHONY: bench-seeds bench-timeout bench-seeds-bad
+.PHONY: bench-seeds bench-seeds-bad
 
 bench-seeds:
 	tests/bench/run_seeds.sh $(BENCH_SEEDS)/run $(FIRST_SEED) $(LAST_SEED) $(BENCH_ARGS)
-
-bench-timeout:
-	tests/bench/run_seeds.sh $(BENCH_SEEDS)/timeout 1 40 +test=links +case=timeout
 
 # A test name that the bench does not know must fail every seed.
 bench-seeds-bad:

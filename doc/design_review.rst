@@ -76,11 +76,12 @@ W1  A late EOW is judged while the link's last cluster is high     The late EOW 
     still in its converter, so a discard applied at once           link's clusters, and the discard is applied when it   case with the cluster
     misses that cluster, which then votes in the next              reaches the crossbar, after the last of them is       stalled by another link is
     window.                                                        written.                                              not tested
-W2  A late EOW offered in the cycle of a timeout can be   high     The word is judged against the window that is open    ``links`` (timeout case):
-    judged against the closing or the next window.                 when it reaches the head of the skid register. A      fails on 14 of 40 seeds,
-                                                                   timeout that meets a word still being judged puts the see the note below
-                                                                   forced boundary behind it. Open: the timeout starts
-                                                                   late, see the note below.
+W2  A late EOW offered in the cycle of a timeout can be   high     The word is judged against the window that is open    ``links`` (timeout case,
+    judged against the closing or the next window.                 when it reaches the head of the skid register. A      stalls built), ``make
+                                                                   timeout that meets a word still being judged puts the bench-timeout``: passes on
+                                                                   forced boundary behind it. The timeout counter starts seeds 1 to 40
+                                                                   from the first EOW word's acceptance at its port
+                                                                   (release 1.2, section 3 below). Closed.
 W3  A kept EOW that started the counter of each window it medium   A kept EOW does not start the counter (specification, ``links`` (ahead case, no
     passes would close those windows by the timeout                section 7.3).                                         timeout); the case with a
     before the other links' EOW words arrive.                                                                            short ``TIMEOUT`` is not
@@ -114,18 +115,74 @@ W11 A link that lags by more than one timeout keeps its   low      The specifica
     clusters.
 === ===================================================== ======== ===================================================== ==========================
 
-The timeout case of W2 offers link 3's late EOW word from three cycles
-before to three cycles after the cycle in which the next window's timeout
-expires, which section 7.2 of the specification puts ``TIMEOUT + 3``
-cycles after the acceptance of that window's first EOW word. It fails on
-14 of seeds 1 to 40 (``make bench-timeout``). The timeout counter starts
-when the first EOW word leaves its link's skid register, not when it is
-accepted, so the window closes as many cycles late as that word waited
-behind a stalled converter (one to three cycles in the failing seeds). A
-late EOW word offered in those cycles is accepted into the window that
-the specification has already closed, and it discards the clusters that
-the link sent after the previous forced close. With seed 1, the seed of
-the sign-off bench, the first EOW word does not wait, so the ``links`` run
-of the sign-off bench passes. The whole ``links`` test fails on 11 of
-seeds 1 to 40, each time on this case. The RTL is unchanged and the miss
-is open. The held case (W9) and the lag case (W11) pass on seeds 1 to 40.
+The timeout case of W2 builds the stall of the window's first EOW word in
+its skid register, 0, 1, 2 and 3 cycles, from queue-bank contention that
+the bench drives at the ports and measures at the links' ready outputs, and
+offers link 3's late EOW word in each cycle from three before to three after
+the expiry, which section 7.2 of the specification puts ``TIMEOUT + 3``
+cycles after the acceptance of the window's first EOW word. On release
+1.1's RTL, whose counter starts when that word leaves its skid register,
+the case fails on every seed (``make bench-timeout-frozen``, seeds 1 to 4),
+first with a late EOW word offered one cycle after the expiry behind a
+first EOW word held one cycle. On release 1.2's patched copy the case and
+the whole ``links`` test pass on seeds 1 to 40 (``make bench-timeout``,
+``make bench-links``). The held case (W9) and the lag case (W11) pass on
+seeds 1 to 40.
+
+3. Review of the timeout start of release 1.2
+=============================================
+
+The change that starts the timeout counter from the acceptance of a
+window's first EOW word was reviewed twice before its layout, each time by
+a reviewer who had only sections 7.2 and 7.3 of the specification and the
+RTL patch. The first review read an earlier form of the patch that compared
+the word's number at the link port. Its findings T6 and T7 moved the
+comparison into the skid register a cycle after acceptance, behind a flag
+registered in the link. The second review read the patch as released. The
+findings of both are listed below with the fix or the reason for none, and
+the bench run that covers each, on the patched copy.
+
+=== ===================================================== ======== ===================================================== ==========================
+ID  Failing case                                          Severity Fix or reason                                         Covered by
+=== ===================================================== ======== ===================================================== ==========================
+T1  A fourth EOW word is accepted in the expiry cycle     medium   No change. A link that holds or takes an EOW word at  ``links`` (fourth case:
+    while the window's first EOW word still waits in its           the expiry gets no forced boundary, and the timeout   stalls 0 to 3, offsets 0
+    skid register, which the counter's earlier start               counts an error only for a forced link (section 7.2). and +1), ``hazards``
+    makes possible. The window must close normally                                                                       (timeout edges)
+    without a link error.
+T2  Section 7.2 gave the expiry both at ``TIMEOUT`` and   medium   Section 7.2 states the expiry once, ``TIMEOUT + 3``   ``hazards`` (timeout
+    at ``TIMEOUT + 3`` cycles, so a bench written from             cycles after the acceptance of the first EOW word.    edges, exact cycle),
+    the text could check either.                                                                                         ``links`` (timeout case)
+T3  A late EOW word of the previous window accepted while none     No change. A late word starts nothing, and the        ``links`` (timeout case,
+    the counter runs could restart or move the expiry.             counter clears only at a close.                       offsets -3 to +3 at each
+                                                                                                                         stall)
+T4  Back-to-back windows: a start of the closing window   low      No change. A close comes at least three cycles after  not tested by a dedicated
+    could reach the counter after the close and start the          the acceptance of each of its EOW words, and a start  case; ``hazards`` and
+    next window's timeout.                                         reaches the counter two cycles after acceptance. A    ``workload`` run
+                                                                   start in the cycle of a close is dropped.             back-to-back windows
+T5  ``TIMEOUT`` of 1 with the first EOW word still in its medium   No change. The link that holds the word is not        ``links`` (fourth case,
+    skid register at the expiry.                                   forced, the other links are, and the timeout counts   ``TIMEOUT`` 1, stalls 0 to
+                                                                   one error.                                            2; a stall of 3 cannot be
+                                                                                                                         built at 1)
+T6  The number compared at the port came from the link    low      The link registers the acceptance and compares the    timing of the ECO database
+    inputs, 3.6 ns into the cycle, through a subtractor            number a cycle later from its skid register, where
+    to the sequencer up to 2.5 mm away (first review).             the word is the newest.
+T7  The comparison for the start and the judgment at the  medium   Both see the window open at acceptance. Section 7.2   ``links`` (all cases,
+    skid head could see different windows.                         states the conditions: no close before every EOW word seeds 1 to 40)
+                                                                   and forced boundary has left its skid register, no
+                                                                   word accepted behind an EOW word until it is judged,
+                                                                   and no link ready in the cycle of a close.
+T8  The newest word of a skid register holding two words  medium   No change. The newest word is the second of two, and  ``links`` (timeout case,
+    must be taken, or a cluster's time bits would decide           the head otherwise.                                   the EOW word behind
+    the start.                                                                                                           clusters)
+T9  A core reset in mid-count, or while a start is under  none     No change. Every register of the start and the        ``reset_core`` (reset 0,
+    way, must clear both.                                          counter resets asynchronously.                        1, 2 and 20 cycles after
+                                                                                                                         the first acceptance)
+T10 ``word_seen`` moved to the free-running clock: the    none     No change. The event gate's enable follows ``timing`` ``hazards`` (timeout
+    count must still begin in the cycle after it is set.           in the same cycle.                                    edges, exact cycle)
+T11 A ``TIMEOUT`` written during a count below the        low      Section 7.2 states the outcome. The RTL is as in      not tested
+    running count, or after 0, has no stated outcome.              release 1.1.
+T12 "No link error" in section 7.2 also read as excluding low      Section 7.2 reads that the timeout counts no link     text only
+    late and ahead words of other links in the same                error.
+    window.
+=== ===================================================== ======== ===================================================== ==========================

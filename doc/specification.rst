@@ -252,24 +252,32 @@ starts the counter. A late EOW word and a kept word (section 7.3) start
 nothing. The expiry does not depend on how long the first EOW word then
 waits in its skid register behind a stalled distance converter.
 
-A window closes normally, with no link error, when its fourth EOW word is
-accepted no later than the expiry cycle. This includes an EOW word accepted
-in the cycle in which the timeout expires, and a word accepted in that cycle
-belongs to the closing window. A fourth EOW word offered after the expiry
-cycle is accepted only after the forced close, and is then late.
+A window closes normally, and the timeout counts no link error, when its
+fourth EOW word is accepted no later than the expiry cycle. This includes an
+EOW word accepted in the cycle in which the timeout expires, and a word
+accepted in that cycle belongs to the closing window. A fourth EOW word
+offered after the expiry cycle is accepted only after the forced close, and
+is then late.
 
 The counter compares ``TIMEOUT`` with its count in every cycle, so a value
 written during a count takes effect at once. A value below the running count
-lets the counter run on until it wraps, 65,536 cycles later.
+lets the counter run on and wrap before the timeout expires, and a value
+written while the counter is held at 0 by a ``TIMEOUT`` of 0 starts the
+count from the write.
 
-An EOW word is compared with the open window twice: at the port, to decide
-whether it starts the counter, and at the head of its skid register, one or
-more cycles later, to decide its outcome (section 7.3). Both see the same
-window. A window closes only after every link's EOW word or forced boundary
-has left its skid register, and no link is ready in the cycle of a close, so
-no window closes or opens while an accepted EOW word waits in a skid
-register. The judgment at the skid head decides the outcome, and the port's
-comparison only starts the counter.
+An EOW word is compared with the open window twice. In the cycle after its
+acceptance, where it is the newest word in its skid register, the comparison
+decides whether it starts the counter. When it reaches the head of the skid
+register, the comparison decides its outcome (section 7.3). Both see the
+window that was open at its acceptance. A window closes only after every
+link's EOW word or forced boundary has left its skid register. A link that
+has accepted an EOW word accepts no further word until that word is judged,
+and after a normal or ahead word none until the close. A link that passes
+the window with a kept word holds neither an EOW word nor a forced boundary
+in its skid register, and no link is ready in the cycle of a close. No
+window therefore closes or opens between an EOW word's acceptance and its
+judgment at the skid head. The judgment at the skid head decides the
+outcome, and the first comparison only starts the counter.
 
 7.3 Window numbers
 ------------------
@@ -291,7 +299,7 @@ listed below.
 128 to 255   late: the EOW of a window    The clusters that link ``k`` delivered in window
              that has already closed      ``c`` ahead of the word are discarded, from their
                                           wires' queues and from the hit map.
-                                          ``LINK_ERRORS`` + 1. Link ``k`` stays ready for
+                                          ``LINK_ERRORS`` + 1. Link ``k`` is not held for
                                           window ``c``.
 ============ ============================ ==================================================
 

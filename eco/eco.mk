@@ -128,3 +128,27 @@ eco-signoff: $(E)/final.gds
 # Function check of the patched copy, for CI
 eco-function-check: eco-synth
 	signoff run signoff/tsf_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-function
+
+# --------------------------------------------------------------------------
+# Bench of the patched copy over many seeds
+# --------------------------------------------------------------------------
+# The timeout cases build the stall of the first EOW word of a window and
+# offer the late EOW word around the expiry (design review, W2).
+.PHONY: bench-timeout bench-links bench-timeout-frozen
+
+bench-timeout: $(ECO_JSON)
+	DESIGN_JSON=$(ECO_JSON) tests/bench/run_seeds.sh $(BENCH_SEEDS)/timeout 1 40 +test=links +case=timeout
+
+bench-links: $(ECO_JSON)
+	DESIGN_JSON=$(ECO_JSON) tests/bench/run_seeds.sh $(BENCH_SEEDS)/links 1 40 +test=links
+
+# The patched bench on release 1.1's RTL must fail the timeout cases.
+bench-timeout-frozen: $(ECO_JSON)
+	@mkdir -p $(BENCH_SEEDS)
+	@if DESIGN_JSON=$(ECO_JSON) RTL_JSON=$(DESIGN_JSON) tests/bench/run_seeds.sh $(BENCH_SEEDS)/frozen 1 4 \
+	        +test=links +case=timeout > $(BENCH_SEEDS)/frozen.log 2>&1; then \
+	    echo "the timeout cases passed on release 1.1's RTL"; exit 1; \
+	fi
+	@grep -h -m2 "^ERROR" $(BENCH_SEEDS)/frozen/seed_*.log
+	@tail -1 $(BENCH_SEEDS)/frozen.log
+	@echo "the timeout cases failed on release 1.1's RTL, as they must"

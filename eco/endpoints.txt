@@ -2,7 +2,10 @@
 # endpoints.txt
 # Registers whose fan-in cones the timeout-start change alters
 # ==========================================================================
-# register                          pin  kind     reason
-u_window_seq.start_delay[0]_reg     D    new      first stage after the port acceptance of a window's EOW word
-u_window_seq.start_delay[1]_reg     D    new      second stage, which keeps the expiry TIMEOUT + 3 cycles after acceptance
-u_window_seq.word_seen_reg          D    changed  set from the second stage, on the free-running clock
+# register                           pin  kind     reason
+g_link[0].u_link_in.eow_arrived_reg  D    new      flags an EOW word accepted at link 0's port
+g_link[1].u_link_in.eow_arrived_reg  D    new      flags an EOW word accepted at link 1's port
+g_link[2].u_link_in.eow_arrived_reg  D    new      flags an EOW word accepted at link 2's port
+g_link[3].u_link_in.eow_arrived_reg  D    new      flags an EOW word accepted at link 3's port
+u_window_seq.start_pending_reg       D    new      a flagged word that is not late, one cycle before the start
+u_window_seq.word_seen_reg           D    changed  set from the start, on the free-running clock

@@ -36,22 +36,39 @@ diff -ruN a/rtl/tsf_link_in.sv b/rtl/tsf_link_in.sv
      output logic        eow_applied,
      output logic        forced,
      output logic        link_error,
-@@ -74,6 +75,15 @@
-     assign accept     = link_valid && link_ready;
-     assign accept_eow = accept && link_data[31];
+@@ -223,6 +224,32 @@
+     end
  
-+    // An EOW word that is not late starts the window's timeout from its
-+    // acceptance here. The window open now is still open when the word
-+    // reaches the skid head, because no window closes before each link's
-+    // EOW word or forced boundary has left its skid register.
-+    logic [7:0] port_distance;
+     // ----------------------------------------------------------------------
++    // Timeout start
++    // ----------------------------------------------------------------------
 +
-+    assign port_distance = link_data[7:0] - open_number;
-+    assign eow_taken     = accept_eow && !port_distance[7];
++    // An EOW word accepted at the port starts the window's timeout unless it
++    // is late. Its number is compared in the next cycle, from the skid
++    // register, where it is then the newest word. The window open then is
++    // the one open at its acceptance, because no link is ready in the cycle
++    // of a close. The skid register holds the word in that cycle, so the
++    // link's gate is open and the flag falls again.
++    logic       eow_arrived;
++    logic [7:0] arrived_number;
++    logic [7:0] arrived_distance;
 +
-     assign head_present = (held_count != 2'd0);
-     assign head_wrong   = !word_head.eow
-                        && ((word_head.wire_number[5:4] != 2'(LINK))
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            eow_arrived <= 1'b0;
++        end else begin
++            eow_arrived <= accept_eow;
++        end
++    end
++
++    assign arrived_number   = (held_count == 2'd2) ? word_next.time_ticks[7:0] : word_head.time_ticks[7:0];
++    assign arrived_distance = arrived_number - open_number;
++    assign eow_taken        = eow_arrived && !arrived_distance[7];
++
++    // ----------------------------------------------------------------------
+     // Activity
+     // ----------------------------------------------------------------------
+ 
 diff -ruN a/rtl/tsf_window_seq.sv b/rtl/tsf_window_seq.sv
 --- a/rtl/tsf_window_seq.sv
 +++ b/rtl/tsf_window_seq.sv
@@ -75,24 +92,24 @@ diff -ruN a/rtl/tsf_window_seq.sv b/rtl/tsf_window_seq.sv
      // Timeout
      // ----------------------------------------------------------------------
  
-+    logic       word_seen;
-+    logic [1:0] start_delay;
++    logic word_seen;
++    logic start_pending;
 +
      assign timing = word_seen && (eow_seen != 4'b1111) && (timeout != 16'd0);
  
 +    // The counter starts from the acceptance of the window's first EOW word
 +    // at a link port, however long the word then waits in its skid
-+    // register. The two delay stages put the expiry TIMEOUT + 3 cycles
-+    // after that acceptance, as when the word passes the skid register at
-+    // once. The start is taken on the free-running clock, so that the event
-+    // gate need not open for it.
++    // register. The link flags the word a cycle after its acceptance, and
++    // the stage here puts the expiry TIMEOUT + 3 cycles after it, as when
++    // the word passes the skid register at once. The start is taken on the
++    // free-running clock, so that the event gate need not open for it.
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
-+            start_delay <= '0;
-+            word_seen   <= 1'b0;
++            start_pending <= 1'b0;
++            word_seen     <= 1'b0;
 +        end else begin
-+            start_delay <= {start_delay[0], (eow_taken != 4'b0000)};
-+            word_seen   <= !close_pulse && (word_seen || start_delay[1]);
++            start_pending <= (eow_taken != 4'b0000);
++            word_seen     <= !close_pulse && (word_seen || start_pending);
 +        end
 +    end
 +

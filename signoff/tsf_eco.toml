@@ -30,30 +30,36 @@ gds   = "$flow/final.gds"
 start  = "$start/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    # New registers of the timeout start, clocked by the ungated clock
-    "u_window_seq.start_delay[0]_reg",
-    "u_window_seq.start_delay[1]_reg",
+    # New registers: the EOW word accepted at each link port, behind the
+    # link's clock gate, and the start one cycle later on the ungated clock
+    "g_link[0].u_link_in.eow_arrived_reg",
+    "g_link[1].u_link_in.eow_arrived_reg",
+    "g_link[2].u_link_in.eow_arrived_reg",
+    "g_link[3].u_link_in.eow_arrived_reg",
+    "u_window_seq.start_pending_reg",
     # Changed register, moved from the event clock to the ungated clock
     "u_window_seq.word_seen_reg",
     # Gates of word_seen's former next state, which drive nothing now
-    "REMOVED",
+    "_46099_",
+    "_46100_",
+    "_46101_",
 ]
-reason = "the timeout counter starts from the first EOW word's acceptance at its link port (specification, section 7.2): two new registers, one register on the ungated clock, and the gates of its former next state removed"
+reason = "the timeout counter starts from the first EOW word's acceptance at its link port (specification, section 7.2): five new registers, one register moved to the ungated clock, and the three gates of its former next state removed"
 
-# ECO targets: no start cell moves, at most twice the 97 cells of the
-# patched cones at synthesis are added, and the rerouted nets stay near
-# the nets that the new cells touch.
+# ECO targets: no start cell moves, at most twice the 196 cells of the
+# patched cones at synthesis are added, and the rerouted nets stay within
+# twice the nets that the stage itself reroutes (338).
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 194
+max    = 392
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 400
+max    = 700
 
 # --------------------------------------------------------------------------
 # Decks

@@ -78,7 +78,7 @@ dict for {name record} $cells {
     lassign $record inst kind connections
     lassign [dict get $places $name] x y
     foreach {pin reference} $connections {
-        set net [eco_reference_net $reference $nets $x $y]
+        set net [eco_reference_net $reference $nets $x $y $pin]
         eco_connect $inst $pin $net
     }
 }
@@ -130,12 +130,28 @@ eco_legalize $before
 eco_report_moves $before
 
 # --------------------------------------------------------------------------
+# Design rules of the new nets
+# --------------------------------------------------------------------------
+# The cones reach from the link ports and skid registers to the window
+# sequencer, up to 2.5 mm apart. Their nets are buffered and their gates
+# sized on placement estimates, with every start cell and start net kept
+# from the repair. The start nets then take their extracted parasitics
+# again, so that only the new nets are estimated.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_START)/final_$corner.spef
+}
+eco_keep_start $before $nets
+repair_design_rules "of the new nets"
+eco_release_start
+eco_legalize $before
+eco_report_moves $before
+
+# --------------------------------------------------------------------------
 # Hold and setup of the new endpoints
 # --------------------------------------------------------------------------
-# The new nets have no parasitics until the route, so their wires count
-# as free here: their delay is read short, which leaves hold on the safe
-# side. Delay cells go in front of an endpoint pin under the hold margin,
-# one at a time, while its setup keeps the setup margin.
+# Delay cells go in front of an endpoint pin under the hold margin, one at
+# a time, while its setup keeps the setup margin.
 set endpoints [eco_endpoint_pins $cells]
 set delays [eco_fix_hold $endpoints $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_DELAY_CELL)]
 puts "ECO delay cells: [llength $delays]"
@@ -143,6 +159,7 @@ if {[llength $delays]} {
     eco_legalize $before
     eco_report_moves $before
 }
+eco_report_new_paths $endpoints
 
 # --------------------------------------------------------------------------
 # Route of the changed nets

@@ -204,7 +204,11 @@ proc eco_root_net {reference} {
     error "ECO: no root net for $reference"
 }
 
-proc eco_reference_net {reference nets x y} {
+proc eco_reference_net {reference nets x y {pin ""}} {
+    if {$pin eq "CLK" && [lindex $reference 0] eq "reg"} {
+        # A gated clock: the leaf of the gate's tree nearest the register
+        return [eco_nearest_net [eco_tree [eco_root_net $reference]] $x $y 0 1]
+    }
     switch -- [lindex $reference 0] {
         net {
             return [dict get $nets [lindex $reference 1]]
@@ -517,4 +521,44 @@ proc eco_destroy_changed_wires {before} {
     }
     close $handle
     return [list [expr {[dict size $after] - [dict size $before]}] [dict size $touched]]
+}
+
+# Every start cell and start net is kept from the repair, so that it buffers
+# and sizes only the new nets and cells.
+proc eco_keep_start {before nets} {
+    set block [ord::get_db_block]
+    set new_nets {}
+    dict for {name net} $nets {
+        dict set new_nets $net 1
+    }
+    set ::eco_kept {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend ::eco_kept $inst
+        }
+    }
+    set cells [llength $::eco_kept]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $new_nets $net] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend ::eco_kept $net
+        }
+    }
+    puts "ECO: $cells start cells and [expr {[llength $::eco_kept] - $cells}] start nets kept from the repair"
+}
+
+proc eco_release_start {} {
+    foreach object $::eco_kept {
+        $object setDoNotTouch 0
+    }
+}
+
+# Worst setup and hold of each new endpoint, and of the paths that the new
+# registers launch
+proc eco_report_new_paths {pins} {
+    foreach pin $pins {
+        puts [format "ECO endpoint %s: setup %.3f ns, hold %.3f ns" [get_full_name $pin] \
+            [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
 }
