@@ -152,3 +152,24 @@ bench-timeout-frozen: $(ECO_JSON)
 	@grep -h -m2 "^ERROR" $(BENCH_SEEDS)/frozen/seed_*.log
 	@tail -1 $(BENCH_SEEDS)/frozen.log
 	@echo "the timeout cases failed on release 1.1's RTL, as they must"
+
+# --------------------------------------------------------------------------
+# Hand-off, picture and the kit's extra rules on the ECO's database
+# --------------------------------------------------------------------------
+.PHONY: eco-handoff eco-picture eco-cells eco-extra-drc
+
+eco-handoff: $(E)/final.gds
+	$(MAKE) --no-print-directory handoff handoff-check BUILD_DIR=$(E)
+
+eco-cells: $(E)/final.gds
+	python3 eco/scripts/eco_cells.py $(B)/final.def $(E)/final.def $(E)/added_cells.txt
+
+# The picture marks every cell that the ECO added.
+eco-picture: eco-cells
+	PICTURE_GDS=$(E)/final.gds PICTURE_DEF=$(E)/final.def PICTURE_TAPS="$(TAPS)" PICTURE=runs/tsf_layout.png \
+	    PICTURE_MARK=$(E)/added_cells.txt PICTURE_MARK_LABEL="release 1.2 ECO cells" QT_QPA_PLATFORM=offscreen \
+	    $(PYTHON_EXE) flow/scripts/picture.py > $(ELOGS)/picture.log 2>&1 || { tail -20 $(ELOGS)/picture.log; exit 1; }
+	@tail -1 $(ELOGS)/picture.log
+
+eco-extra-drc: $(E)/final.gds
+	signoff run signoff/tsf_extra_drc.toml --only drc -D flow=$(E) --out build/signoff-extra-eco

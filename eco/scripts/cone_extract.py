@@ -8,7 +8,8 @@
 Reads the patched design's synthesized netlist and writes, for the
 registers that endpoints.txt names, every cell of their fan-in cones back
 to register outputs, primary inputs and constants. A register of kind
-"new" is written as a cell of its own. Each connection of a written cell
+"new" is written as a cell of its own, with the start register that it is
+placed beside. Each connection of a written cell
 is one of:
   net N      a net of the cone, N its name in the netlist
   reg R P    pin P of register R, which the database also holds
@@ -30,14 +31,18 @@ def tcl_word(text):
 def main():
     netlist = Netlist(sys.argv[1])
     endpoints = []
+    besides = {}
     for line in open(sys.argv[2]):
         line = line.split("#")[0].strip()
         if not line:
             continue
-        register, pin, kind = line.split()[:3]
+        register, pin, kind, beside = line.split()[:4]
         if register not in netlist.cells:
             sys.exit(f"cone_extract: {register} is not in {sys.argv[1]}")
+        if kind == "new" and beside == "-":
+            sys.exit(f"cone_extract: new register {register} names no register to stand beside")
         endpoints.append((register, pin, kind))
+        besides[register] = beside
     new_registers = {register for register, _, kind in endpoints if kind == "new"}
 
     cone = set()
@@ -86,7 +91,8 @@ def main():
                 continue
             connections.append(f"{pin} {{{reference(net, is_input)}}}")
         kind = "register" if name in new_registers else "logic"
-        lines.append(f"    {{{tcl_word(name)} {ctype} {kind} {{{' '.join(connections)}}}}}")
+        beside = tcl_word(besides[name]) if name in new_registers else "{}"
+        lines.append(f"    {{{tcl_word(name)} {ctype} {kind} {{{' '.join(connections)}}} {beside}}}")
     lines.append("}")
     lines.append("set ::eco_endpoints {")
     for register, pin, kind in endpoints:

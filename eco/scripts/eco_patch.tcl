@@ -40,13 +40,13 @@ global_route -start_incremental
 set cells {}
 set nets {}
 foreach entry $::eco_cells {
-    lassign $entry name master kind connections
+    lassign $entry name master kind connections beside
     set inst_name [eco_cell_name $name $kind]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $inst_name]
     if {$inst eq "NULL"} {
         error "ECO: cell $inst_name ($master) could not be created"
     }
-    dict set cells $name [list $inst $kind $connections]
+    dict set cells $name [list $inst $kind $connections $beside]
     foreach {pin reference} $connections {
         if {[lindex $reference 0] eq "net" && ![dict exists $nets [lindex $reference 1]]} {
             set net [odb::dbNet_create $block [eco_net_name [lindex $reference 1]]]
@@ -60,10 +60,12 @@ puts "ECO cells created: [dict size $cells], nets created: [dict size $nets]"
 # --------------------------------------------------------------------------
 # Places
 # --------------------------------------------------------------------------
-# Each new cell starts at the mean of what it connects to: a register where
-# it reads one, and for an input port the loads that the port already
-# reaches inside the core, not its pin. Twenty rounds of averaging settle
-# the cells between those anchors.
+# A new register goes beside the start register on its clock branch that
+# endpoints.txt names, so that its clock leaf is at hand. Each new gate
+# starts at the mean of what it connects to: a register where it reads one,
+# and for an input port the loads that the port already reaches inside the
+# core, not its pin. Twenty rounds of averaging settle the gates between
+# those anchors.
 set places [eco_initial_places $cells $nets]
 
 # --------------------------------------------------------------------------

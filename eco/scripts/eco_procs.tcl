@@ -109,6 +109,14 @@ proc eco_nearest_net {tree x y {skip_first 0} {clock 0}} {
         set loads [eco_loads $net]
         if {[llength $loads] >= 8} continue
         if {$clock} {
+            # Diodes count against a clock net's fanout too.
+            set pins 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr pins
+                }
+            }
+            if {$pins >= 8} continue
             set sinks 0
             foreach iterm $loads {
                 if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm Q] ne "NULL"} {
@@ -306,7 +314,19 @@ proc eco_initial_places {cells nets} {
     }
     set start [list [expr {[lindex $start 0] / $count}] [expr {[lindex $start 1] / $count}]]
     set places {}
+    set held {}
     dict for {name record} $cells {
+        lassign $record inst kind connections beside
+        if {$kind eq "register"} {
+            set other [[ord::get_db_block] findInst [eco_db_name $beside]]
+            if {$other eq "NULL"} {
+                error "ECO: $beside, beside which $name goes, is not in the database"
+            }
+            lassign [$other getLocation] x y
+            dict set places $name [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            dict set held $name 1
+            continue
+        }
         set points {}
         foreach {pin reference} [lindex $record 2] {
             set point [eco_anchor $reference]
@@ -322,8 +342,9 @@ proc eco_initial_places {cells nets} {
     }
 
     for {set round 0} {$round < 20} {incr round} {
-        set next {}
+        set next $places
         dict for {name record} $cells {
+            if {[dict exists $held $name]} continue
             set points [dict get $anchors $name]
             foreach {pin reference} [lindex $record 2] {
                 if {[lindex $reference 0] ne "net"} continue
