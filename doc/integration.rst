@@ -349,6 +349,21 @@ restarts with the block's, and drop any word that it holds at that reset.
 A count left at window 200 after a core reset of the block would make every
 EOW word late, and its link's clusters discarded, for 56 windows.
 
+8.1 Forced close in release 1.2
+-------------------------------
+
+Release 1.2 changes one time at the link ports. The timeout now starts from
+the acceptance of a window's first EOW word at its link port, so a window
+that misses an EOW word is closed ``TIMEOUT + 3`` cycles after that
+acceptance, however long the word then waits in its skid register behind a
+stalled distance converter. In release 1.1 the close came one to three
+cycles later whenever that word waited. The ready of each held link
+therefore returns, and an EOW word offered after the expiry is taken as
+late, up to three cycles earlier than in release 1.1 in those windows. The
+ports, their timing budgets and the register map are unchanged, and
+``TIMEOUT`` and ``LINK_ERRORS`` keep their meaning (specification, section
+7.2).
+
 9. Test
 =======
 

@@ -59,15 +59,18 @@ $(E)/synth.v: $(E)/synth.sum
 # the patched synthesis, the gates that no longer drive anything are
 # removed, and only the changed nets are routed again.
 ECO_DELAY_CELL := sg13g2_dlygate4sd3_1
+# A start net read from farther than this (um) is read through a new buffer.
+ECO_TAP_DISTANCE := 50
+ECO_TAP_BUFFER   := sg13g2_buf_2
 ECO_SCRIPTS    := eco/scripts/eco_patch.tcl eco/scripts/eco_procs.tcl flow/scripts/eco_common.tcl $(LOADER)
-ECO_ENV         = BUILD_DIR=$(E) ECO_START=$(B) ECO_DELAY_CELL=$(ECO_DELAY_CELL)
+ECO_ENV         = BUILD_DIR=$(E) ECO_START=$(B) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_TAP_DISTANCE=$(ECO_TAP_DISTANCE) ECO_TAP_BUFFER=$(ECO_TAP_BUFFER)
 
 $(E)/cones.tcl: $(E)/synth.v eco/endpoints.txt eco/scripts/cone_extract.py eco/scripts/cone_diff.py
 	cd eco/scripts && python3 cone_extract.py ../../$(E)/synth.v ../endpoints.txt ../../$@.new
 	mv $@.new $@
 
 $(E)/eco.sum: $(B)/final.gds $(E)/cones.tcl FORCE
-	$(call stamp,$(B)/final.odb $(E)/cones.tcl $(ECO_SCRIPTS) $(SDC_FILES),$(ECO_DELAY_CELL) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
+	$(call stamp,$(B)/final.odb $(E)/cones.tcl $(ECO_SCRIPTS) $(SDC_FILES),$(ECO_DELAY_CELL) $(ECO_TAP_DISTANCE) $(ECO_TAP_BUFFER) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
 
 eco-stage: $(E)/eco.odb
 $(E)/eco.odb: $(E)/eco.sum

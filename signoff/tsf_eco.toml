@@ -48,7 +48,9 @@ reason = "the timeout counter starts from the first EOW word's acceptance at its
 
 # ECO targets: no start cell moves, at most twice the 196 cells of the
 # patched cones at synthesis are added, and the rerouted nets stay within
-# twice the nets that the stage itself reroutes (338).
+# about a fifth over the 572 that the stage destroys and routes again: the
+# nets that the new cells and buffers touch, and the 168 clock lines with
+# the double-width rule, which are routed whole.
 [[goal]]
 figure = "cells_moved"
 max    = 0

@@ -228,13 +228,54 @@ proc eco_reference_net {reference nets x y {pin ""}} {
             return [eco_tie_net [lindex $reference 1] $x $y]
         }
         port {
-            return [eco_nearest_net [eco_tree [eco_root_net $reference]] $x $y 1]
+            return [eco_tap [eco_nearest_net [eco_tree [eco_root_net $reference]] $x $y 1] $x $y]
         }
         default {
-            return [eco_nearest_net [eco_tree [eco_root_net $reference]] $x $y]
+            return [eco_tap [eco_nearest_net [eco_tree [eco_root_net $reference]] $x $y] $x $y]
         }
     }
 }
+
+# A start net that a new cell reads from afar gets a new buffer beside its
+# nearest pin, so that the start net keeps a short stub and the long wire is
+# a new net, which the repair may buffer. The start nets are kept from the
+# repair, and three register outputs of link 2's skid register, read from
+# 0.8 mm away without such a buffer, broke the slew limit at 1.16 ns
+# (trial E4). Cells that read one start net share its buffer.
+proc eco_tap {net x y} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set nearest ""
+    set best 1e12
+    foreach point [eco_pin_points $net] {
+        set distance [eco_distance $point $x $y]
+        if {$distance < $best} {
+            set nearest $point
+            set best $distance
+        }
+    }
+    if {$best <= $::env(ECO_TAP_DISTANCE)} {
+        return $net
+    }
+    if {[dict exists $::eco_taps $net]} {
+        return [dict get $::eco_taps $net]
+    }
+    set block [ord::get_db_block]
+    set index [dict size $::eco_taps]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_TAP_BUFFER)] eco_timeout_tap$index]
+    set tap_net [odb::dbNet_create $block eco_timeout_tap_net$index]
+    $tap_net setSigType SIGNAL
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $tap_net
+    lassign $nearest px py
+    $buffer setLocation [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    dict set ::eco_taps $net $tap_net
+    lappend ::eco_tap_nets $tap_net
+    puts [format "ECO: %s read %.0f um away, through %s" [$net getName] $best [$buffer getName]]
+    return $tap_net
+}
+set ::eco_taps {}
+set ::eco_tap_nets {}
 
 proc eco_tie_net {value x y} {
     error "ECO: the cones need a constant $value, which this stage does not place"
@@ -514,7 +555,11 @@ proc eco_fix_hold {pins hold_margin setup_margin cell} {
 }
 
 # Wires of the nets whose pins changed or moved, and of the nets that the
-# edits rewired, are destroyed and routed again from new guides.
+# edits rewired, are destroyed and routed again from new guides. The clock
+# lines with the double-width rule are routed whole again as well, as in
+# every round of release 1.1's ECO: kept, clk_queue_south_west_net30322
+# lost 470 um of its Metal5 run to the detailed route with no violation
+# reported (trial E3), which left the line open.
 proc eco_destroy_changed_wires {before} {
     set touched {}
     set after [eco_placements]
@@ -533,6 +578,14 @@ proc eco_destroy_changed_wires {before} {
             dict set touched $net 1
         }
     }
+    set ruled 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched $net]} {
+            dict set touched $net 1
+            incr ruled
+        }
+    }
+    puts "ECO: ruled clock lines routed whole again: $ruled"
     set handle [open $::env(BUILD_DIR)/reports/eco_rerouted.txt w]
     foreach net [dict keys $touched] {
         puts $handle [$net getName]
@@ -550,6 +603,9 @@ proc eco_keep_start {before nets} {
     set block [ord::get_db_block]
     set new_nets {}
     dict for {name net} $nets {
+        dict set new_nets $net 1
+    }
+    foreach net $::eco_tap_nets {
         dict set new_nets $net 1
     }
     set ::eco_kept {}
