@@ -348,15 +348,18 @@ $(DFT)/place.odb: $(SCAN_DB)
 $(DFT)/tsf_scan.v: $(DFT)/place.odb tests/scan/write_netlist.tcl
 	SCAN_DB=$< SCAN_NETLIST=$@ $(ROUTER) tests/scan/write_netlist.tcl > $(DFT)/write_netlist.log 2>&1 || { tail -20 $(DFT)/write_netlist.log; exit 1; }
 
+# SCAN_UNSCANNED may name a file of registers that join no chain.
+SCAN_UNSCANNED ?=
+
 scan-shift: $(DFT)/tsf_scan.v
-	tests/scan/run_scan_shift.sh $< $(DFT)/scan_chains.txt $(DFT)/shift
+	tests/scan/run_scan_shift.sh $< $(DFT)/scan_chains.txt $(DFT)/shift $(SCAN_UNSCANNED)
 
 # A netlist with one register of a chain bypassed must fail the shift,
 # and for that chain alone.
 scan-shift-bad: $(DFT)/place.odb
 	SCAN_DB=$< SCAN_REPORT=$(DFT)/scan_chains.txt SCAN_NETLIST=$(DFT)/tsf_scan_cut.v CUT_CHAIN=$(CUT_CHAIN) \
 	    $(ROUTER) tests/scan/cut_chain.tcl > $(DFT)/cut_chain.log 2>&1 || { tail -20 $(DFT)/cut_chain.log; exit 1; }
-	@if tests/scan/run_scan_shift.sh $(DFT)/tsf_scan_cut.v $(DFT)/scan_chains.txt $(DFT)/shift_cut > $(DFT)/shift_cut.log 2>&1; then \
+	@if tests/scan/run_scan_shift.sh $(DFT)/tsf_scan_cut.v $(DFT)/scan_chains.txt $(DFT)/shift_cut $(SCAN_UNSCANNED) > $(DFT)/shift_cut.log 2>&1; then \
 	    echo "scan shift passed a cut chain"; exit 1; \
 	fi
 	@grep "does not shift" $(DFT)/shift_cut.log

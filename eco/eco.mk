@@ -106,8 +106,16 @@ eco-clock-report: $(E)/final.gds
 	    tail -1 $(ELOGS)/clock_report_$$corner.log; \
 	done; exit $${status:-0}
 
+# The five new registers join no chain (eco/unscanned.txt). Without that
+# list the shift must fail on the register count.
 eco-scan-shift: $(E)/final.gds
-	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_DB=$(E)/final.odb DFT=build/dft-eco
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_DB=$(E)/final.odb DFT=build/dft-eco SCAN_UNSCANNED=eco/unscanned.txt
+	@if tests/scan/run_scan_shift.sh build/dft-eco/tsf_scan.v build/dft-eco/scan_chains.txt build/dft-eco/shift_unlisted \
+	        > build/dft-eco/shift_unlisted.log 2>&1; then \
+	    echo "scan shift passed the ECO netlist without its list of unscanned registers"; exit 1; \
+	fi
+	@grep "^FAIL the netlist holds" build/dft-eco/shift_unlisted.log
+	@echo "scan shift failed the ECO netlist without its list of unscanned registers, as it must"
 
 eco-xprop: $(ECO_JSON)
 	tests/xprop/run_xprop.sh build/xprop-eco/rtl $(ECO_RTL)

@@ -5,13 +5,16 @@
 # ==========================================================================
 set -euo pipefail
 
-if [[ $# -ne 3 ]]; then
-    echo "FAIL usage: run_scan_shift.sh NETLIST CHAIN_REPORT WORK_DIR"
+# UNSCANNED names registers that join no chain, one a line, such as those
+# that an ECO adds without scan.
+if [[ $# -ne 3 && $# -ne 4 ]]; then
+    echo "FAIL usage: run_scan_shift.sh NETLIST CHAIN_REPORT WORK_DIR [UNSCANNED]"
     exit 1
 fi
 netlist=$1
 report=$2
 work=$3
+unscanned_file=${4:-}
 here=$(cd "$(dirname "$0")" && pwd)
 
 # --------------------------------------------------------------------------
@@ -21,7 +24,7 @@ for tool in iverilog vvp timeout; do
     command -v "$tool" > /dev/null || { echo "FAIL missing tool: $tool"; exit 1; }
 done
 [[ -n ${PDK_ROOT:-} ]] || { echo "FAIL PDK_ROOT is not set"; exit 1; }
-for file in "$netlist" "$report"; do
+for file in "$netlist" "$report" ${unscanned_file:+"$unscanned_file"}; do
     [[ -s $file ]] || { echo "FAIL missing file: $file"; exit 1; }
 done
 
@@ -51,11 +54,25 @@ fi
 lengths=$(awk '/^chain / {printf "+length%s=%s ", $2, $6}' "$report")
 listed=$(awk '/^chain / {total += $6} END {print total}' "$report")
 registers=$(grep -cE '^ *sg13g2_s?df[a-z0-9_]* ' "$netlist" || true)
-if [[ $registers -ne $listed ]]; then
-    echo "FAIL the netlist holds $registers registers and the chains $listed"
+
+# Each register named as unscanned must be a register of the netlist
+# without a scan input.
+unscanned=0
+if [[ -n $unscanned_file ]]; then
+    while read -r name _; do
+        [[ -z $name || $name == \#* ]] && continue
+        if ! awk -v name="$name" '$1 ~ /^sg13g2_df/ && ($2 == name || $2 == "\\" name) { found = 1 } END { exit !found }' "$netlist"; then
+            echo "FAIL $name is not a register without scan in $netlist"
+            exit 1
+        fi
+        unscanned=$((unscanned + 1))
+    done < "$unscanned_file"
+fi
+if [[ $registers -ne $((listed + unscanned)) ]]; then
+    echo "FAIL the netlist holds $registers registers and the chains $listed, with $unscanned named as unscanned"
     exit 1
 fi
-echo "Chains: $lengths($registers registers)"
+echo "Chains: $lengths($registers registers, $unscanned of them unscanned)"
 
 # --------------------------------------------------------------------------
 # Cell models
