@@ -15,6 +15,15 @@ about 38,000 standard cells and 12 two-port SRAMs and runs its core on
 ``clk`` at 140 MHz and its control port on ``cfg_clk`` at 25 MHz. The ports,
 transfers and registers are given in the interface document.
 
+Release 1.2 is release 1.1's routed database with a functional ECO that
+starts the window timeout from the acceptance of the window's first EOW
+word at its link port (section 8.1). Release 1.1 has no spare cells, so the
+ECO adds 293 cells in free sites on every row and routes their nets on
+every layer; no cell of release 1.1 moves. The ECO's own sign-off
+configuration passes (run SO18). The rest of this section describes the
+release 1.0 views, and sections 4 and 10 give release 1.1's figures, which
+the ECO keeps within 0.04 ns (record R35).
+
 The sign-off command passes the block (release runs SO13 and SO14). The
 views described here are those of run CK3, the routed design of the RTL of
 commit 4c87c40 with the flow of commit dba6273, built by ``make handoff``
@@ -388,7 +397,10 @@ Chain   Clock         Input            Output            Registers
 ======= ============= ================ ================= ==========
 
 A shift of the longest chain takes 986 cycles. The scan shift simulation
-passes through all 8 chains on the final netlist of run CK3.
+passes through all 8 chains on the final netlist of run CK3, and of
+release 1.2's ECO (trial E5). The five registers that release 1.2 adds
+(``eow_arrived`` of each link and the sequencer's ``start_pending``) join
+no chain, so a scan test neither sets nor observes them.
 
 10. Open items and known limits
 ===============================
@@ -404,10 +416,9 @@ Unit registers in their floorplan band     distance converters 75.6 %, queue ban
                                            against 95 %
 Setup and hold margins                     +0.270 ns setup at slow, +0.0504 ns hold at      CK14
                                            fast in shift mode
-Start of the window timeout                the counter starts when the first EOW word       BS1
-                                           leaves its skid register, up to three cycles
-                                           after its acceptance, so a forced close comes
-                                           that much later than ``TIMEOUT + 3``
+Registers outside the scan chains          the five registers of release 1.2's ECO          E5
+Setup and hold margins, release 1.2        +0.235 ns setup at slow, +0.0504 ns hold at      SO18
+                                           fast in shift mode
 ========================================== ================================================ ===========
 
 The views themselves have the limits below.

@@ -154,3 +154,10 @@ CK14,sign-off (whole),0.270,0,0.0504,0,0,985526,make signoff on a clean clone of
 SO17,sign-off (release),0.270,0,0.0504,0,0,985526,signoff run --release at ad43647 on CK14's database: SIGNOFF PASS with 30 checks; the record compared equal (release 1.1)
 H7,hand-off,,,,,,,make handoff handoff-check on CK14 at ad43647: every view read back; timing read-back setup +0.35 ns and hold +0.08 ns in func and +2.07 / +0.05 ns in shift
 CI12,CI,,,,,,,.ci/run on a clean clone of ad43647 with an empty home: pass in 720 s
+E1,ECO (trial),-5.21,,-0.02,,0,,timeout-start ECO on CK14 with the number compared at the port: link3_data[3] crossed 2.2 mm through an sg13g2_inv_1 (1.30 ns slew) (R35)
+E2,ECO (trial),,,-0.10,,0,,number compared in the link a cycle after acceptance; new nets repaired with the start kept: link 2's new register 840 um from its clock leaf (0.24 pF) (R35)
+E3,ECO (trial),0.16,0,-0.02,,0,,new registers beside a start register on their clock branch: clk_queue_south_west_net30322 lost 470 um of Metal5 in the detailed route (R35)
+E4,ECO (trial),0.23,0,0.08,,0,,ruled clock lines routed whole: sign-off failed the slew of 28 pins on start nets read from 0.8 mm (1.165 ns) (R35)
+E5,ECO (trial),0.23,0,0.08,,0,988139,start nets read from afar through a new buffer: 293 cells added, 3 removed, 0 moved, 569 nets rerouted; stage 11 min 24 s; clock 2.704 / 0.457 ns at slow; idle 13.48 %, quarter 31.7 %; scan shift pass with 5 unscanned registers (R35)
+SO18,sign-off (ECO),0.235,0,0.0504,0,0,988139,signoff run signoff/tsf_eco.toml --record on E5 (commit 8add5e9's ECO on CK14): SIGNOFF PASS with 30 checks
+BT1,bench,,,,,,,patched bench over seeds 1 to 40: timeout cases fail 40 of 40 on release 1.1's RTL and pass 40 of 40 on release 1.2's; the whole links test passes 40 of 40 (R35)

@@ -10,68 +10,75 @@ specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
 review findings in `doc/design_review.rst`.
 
-![Final layout of run CK14, release 1.1: standard cells, queue rows Q0 to Q7, vote row V0 to V3, the outlines of the unit bands, the routed clock trunk (blue) and distribution (orange) from the root gates, and the supply taps](runs/tsf_layout.png)
+![Final layout of release 1.2 (ECO trial E5 on CK14's database): standard cells, queue rows Q0 to Q7, vote row V0 to V3, the outlines of the unit bands, the routed clock trunk (blue) and distribution (orange) from the root gates, the supply taps, and the 293 cells that the ECO added (magenta)](runs/tsf_layout.png)
 
 ## Status
 
-Release 1.1 is the database of run CK14: `make signoff` on a clean
-checkout of commit c9ab8d4 with an empty build folder, which gives
-**SIGNOFF PASS** with 29 checks, and the release run SO17 (`signoff run
-signoff/tsf.toml --release` on that database at commit ad43647) gives
-**SIGNOFF PASS** with 30 checks. The clock report meets the
-specification's insertion and skew at slow, typical and fast, and the
-power, scan shift and four-state scripts pass (R34).
+Release 1.2 is release 1.1's routed database with a functional ECO that
+starts the window timeout from the acceptance of the window's first EOW
+word at its link port (specification, section 7.2; design review, W2 and
+section 3). The RTL and bench changes are patches in `eco/`, applied by
+make to a copy under `build/eco`, and the ECO is a scripted stage on
+release 1.1's final database. `rtl/`, `tb/`, `model/` and the flow
+scripts of release 1.1 are unchanged, and make rebuilds 1.1's database
+byte for byte. The ECO has its own sign-off configuration,
+`signoff/tsf_eco.toml`, with the same locked limits, a `[frozen]` table
+and its own targets. Record R35 gives the trials and figures.
 
-Against release 1.0 it replaces the clock tree below the root gates with
-a distribution of fixed geometry (specification, section 16.2; R28, R29),
-routes the clock lines whose pins span 400 um or more at double width on
-Metal4 and Metal5,
-and reroutes them whole in every ECO round, builds the delay pads of the
-ungated parts from light `sg13g2_buf_2` chains behind one `sg13g2_buf_8`
-(R34), starts each queue bank's reads on a copy of the sequencer's
-`read_start` register beside the bank (an RTL change after 1.0's freeze,
-commit b1f8ace), times every corner on sign-off's Liberty and capacitance
-scale (R30), holds the segment port registers at their pins, and no
-longer buffers input ports twice over antenna diodes. The clock
-insertion and skew at slow fell from 3.534 / 0.908 ns to 2.704 / 0.453 ns,
-setup at slow rose from +0.015 to +0.270 ns, and idle power fell from
-14.3 % to 13.4 % of full load.
+`make signoff` of commit 4754c02 (run CK15) gives **SIGNOFF PASS** on
+release 1.1's configuration and on the ECO's, and the project's own
+scripts pass on both databases apart from the unit bands (row
+`unit_regions`). CK15's build folder holds release 1.1's stages as a
+clean checkout of commit c1cea66 wrote them from an empty folder; the
+inputs of those stages are the same at both commits, so `make signoff`
+of 4754c02 kept them by their content stamps and built the ECO and every
+later step.
 
-Release 1.0 (commit dba6273; runs CK5 and SO14) is the previous release.
-The first table gives release 1.0's figures, the second release 1.1's
-where they differ.
+What changed from release 1.1:
 
-The targets against the measured results of release 1.0 are listed below.
+- The timeout expires `TIMEOUT + 3` cycles after the acceptance of the
+  window's first EOW word, however long that word waits in its skid
+  register. In 1.1 it expired one to three cycles later when the word
+  waited behind a stalled converter. The W2 case builds those stalls and
+  fails on every seed with 1.1's RTL and passes on seeds 1 to 40 with
+  1.2's (`make bench-timeout`, `make bench-timeout-frozen`).
+- 293 cells added (196 gates of the patched cones, 5 registers, 92
+  buffers), 3 gates removed, no start cell moved, 569 nets routed again
+  (168 of them the double-width clock lines, routed whole). Release 1.1
+  has no spare cells, so the ECO uses every layer.
+- The five new registers are not scanned (`eco/unscanned.txt`).
+- The ports, their timing budgets and the register map are unchanged;
+  the time of a forced close moves as above (integration notes, 8.1).
+
+Release 1.1 (commit c9ab8d4; runs CK14 and SO17) is the previous release,
+and release 1.0 (commit dba6273; runs CK5 and SO14) the one before it.
+Their figures are in the tables below and in R26 and R34.
+
+The targets against the measured results of release 1.2 are listed
+below. Figures named SO18 come from the sign-off of trial E5, the ECO on
+CK14's database at commit 8add5e9; CK15 repeated the ECO at 4754c02.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, last EOW word to first segment word, one hit pair | at most 22 cycles | 21 (18 + 3 conflict cycles) | SO14, bench `test=latency` |
-| Sustained pair rate, full occupancy | at least 98 % | 99.98 % | SO14, bench `test=workload` |
-| Coverage, lines / branches | 90 % / 90 % | 99.885 % / 98.542 % | SO14 |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | SO14 |
-| Outline at 52 % utilization, about 4:1 | die area at most 3,480,000 um2 | 3,689.76 x 941.22 um = 3,472,876 um2; 58.7 % of the core used after routing | SO14 |
-| Setup at slow, extracted, both modes | no negative slack | +0.015 ns at slow in func; +1.777 ns in shift | SO14 |
-| Hold at slow / typical / fast, extracted | no negative slack | met; worst +0.067 ns at fast in shift, +0.077 ns at fast in func | SO14 |
-| Clock insertion / skew at slow, extracted | 3.0 ns / 0.6 ns | 3.534 ns / 0.908 ns (6,892 registers): missed | CK3, `make clock-report` |
-| Clock insertion / skew at fast, extracted | 3.0 ns / 0.6 ns | 1.667 ns / 0.402 ns | CK3, `make clock-report` |
-| Clock slew at the register pins, typical | 150 ps | 131.9 ps at the worst pin | SO14 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits (specification, 13.4) | none over; worst slew 0.684 ns against 0.7 ns at slow, worst capacitance 57.2 fF against 64 fF on an SRAM output | SO13 (same database as SO14) |
-| Unit registers in their floorplan band | 95 % of each unit | 8 of 12 units; distance converters 73.0 %, queue banks 73.1 %, merge unit 92.4 %, window sequencer 66.7 % | CK2 placement, `make check-regions` |
-| Global-route overflow | 0 | 0 | CK2 |
-| Routing rules, antennas | clean | clean | SO14 |
-| DRC (kit deck, main rules) and LVS | clean | clean | SO14 |
-| DRC, the kit's extra rules | clean | no marker over 862 rules on CK3's GDS | DX3 |
-| Static IR drop at the workload's power | 1.6 % | 0.209 % on VDD, 0.214 % on VSS (2.57 mV at 29.43 mW); 0.27 % scaled to 1.25 times full load | SO14 (scaling from SO13) |
-| Idle / quarter standard-cell power | 15 % / 40 % of full | 14.3 % / 32.4 % (full 28.17 mW of standard cells, typical corner) | CK3, `make power-report` |
-| SRAM enables low in the idle run | 98 % of cycles | 100 % | CK3, `make power-report` |
-| Scan chains | at most 8, one clock each | 8 (7 on `clk`, 1 on `cfg_clk`) | CK2 placement |
-| Scan shift through every chain, final netlist | all bits | pass, 1,242 shifts | CK3, `make scan-shift` |
-| Control outputs known after reset (four-state) | no X | pass | CK3, `make xprop` |
-| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed at release | SO14 |
+| Latency, last EOW word to first segment word, one hit pair | at most 22 cycles | 21 | SO18, bench `test=latency` |
+| Sustained pair rate, full occupancy | at least 98 % | 99.98 % | SO18, bench `test=workload` |
+| Setup at slow, extracted | no negative slack; +0.10 ns aimed at in func | +0.235 ns in func (`link3_valid` to link 3's `eow_arrived`); +1.807 ns in shift | SO18 |
+| Hold at every corner, extracted | no negative slack; +0.05 ns aimed at | +0.0504 ns at fast in shift, +0.081 ns at fast in func | SO18 |
+| Clock insertion / skew at slow, typical, fast | 3.0 ns / 0.6 ns | 2.704 / 0.457, 1.774 / 0.305, 1.231 / 0.207 ns | E5, `make eco-clock-report` |
+| Clock slew at the register pins, typical | 150 ps | 88.3 ps | SO18 |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | SO18 |
+| Idle / quarter standard-cell power | 15 % / 40 % of full; 13.5 % / 36 % aimed at | 13.48 % / 31.7 % (full 28.65 mW, typical corner) | E5, `make eco-power-report` |
+| SRAM enables low in the idle run | 98 % of cycles | 100 % | E5, `make eco-power-report` |
+| Root gate test enables low, stopped gates shut | every cycle | pass | E5, `make eco-power-report` |
+| Static IR drop at the workload's power | 1.6 % | 0.278 % (VSS) | SO18 |
+| Scan shift through every chain, final netlist | all bits | pass, 1,243 shifts; 5 new registers outside the chains | E5, `make eco-scan-shift` |
+| Control outputs known after reset (four-state) | no X | pass | E5, `make eco-xprop` |
+| DRC (main rules) and LVS | clean | clean | SO18 |
+| ECO: cells moved / added / nets rerouted | 0 / 392 / 700 | 0 / 293 / 569 | SO18 |
+| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SO18 |
 
 The figures of release 1.1 (CK14, a clean checkout of c9ab8d4; release
-run SO17 at commit ad43647; hand-off H7) are listed below where they
-differ from release 1.0.
+run SO17 at commit ad43647; hand-off H7) are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -80,20 +87,26 @@ differ from release 1.0.
 | Clock insertion / skew at slow, extracted | 3.0 ns / 0.6 ns | 2.704 ns / 0.453 ns (6,899 registers) | CK14, `make clock-report` |
 | Clock insertion / skew at typical / fast | 3.0 ns / 0.6 ns | 1.774 / 0.302 ns and 1.231 / 0.205 ns | CK14, `make clock-report` |
 | Clock slew at the register pins, typical | 150 ps | 88.3 ps | CK14 |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | CK14, SO17 |
 | Unit registers in their floorplan band | 95 % of each unit | 8 of 12 units; distance converters 75.6 %, queue banks 71.1 %, merge unit 93.8 %, window sequencer 66.7 % | CK14, `make check-regions` |
 | Idle / quarter standard-cell power | 15 % / 40 % of full | 13.4 % / 31.6 % (full 28.61 mW of standard cells, typical corner) | CK14, `make power-report` |
-| SRAM enables low in the idle run | 98 % of cycles | 100 % | CK14, `make power-report` |
 | Static IR drop at the workload's power | 1.6 % | 0.278 % | CK14 |
 | Scan shift through every chain, final netlist | all bits | pass, 1,243 shifts | CK14, `make scan-shift` |
-| Control outputs known after reset (four-state) | no X | pass | CK14, `make xprop` |
 | Hand-off views read back | all | pass; timing read-back +0.35 / +0.08 ns in func, +2.07 / +0.05 ns in shift | H7, `make handoff handoff-check` |
 | Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks (CK14), 30 at release (SO17) | CK14, SO17 |
+
+Release 1.0's figures are those of CK5 and SO14 (R26): SIGNOFF PASS
+with 30 checks at release, setup +0.015 ns, clock insertion 3.534 ns at
+slow (missed), idle 14.3 %.
 
 ## Closed and open
 
 Closed, each with its record:
 
+- Release 1.2's timeout start (design review, W2): a functional ECO on
+  release 1.1's database, with SIGNOFF PASS on its own configuration and
+  the margins aimed at (R35). Before its layout, sections 7.2 and 7.3 and
+  the patch were reviewed twice by reviewers who had only those; the
+  findings are section 3 of the design review, T1 to T12.
 - Setup, hold, clock slew and the design rules at sign-off (R21, R24).
   The ECO and final stages read the parasitics ahead of the constraints,
   every clock net is held to its driver's load, the root is grouped in
@@ -176,13 +189,15 @@ Open:
   now check that every root gate's test enable stays low and that the
   stopped regions' gates stay shut in the idle run, which mutants 13 and
   106 break; the sign-off's bench may not observe the gates.
-- The timeout starts when the first EOW word of a window leaves its skid
-  register, not when it is accepted, so a window whose first EOW word waited
-  closes one to three cycles later than the specification's `TIMEOUT + 3`.
-  The timeout case of review finding W2 fails on 14 of seeds 1 to 40
-  (`make bench-timeout`); the sign-off bench's seed does not reach it. The
-  RTL is unchanged (design review, section 2). W9 and W11 have cases that
-  pass on seeds 1 to 40.
+- The five registers that release 1.2's ECO adds join no scan chain, so
+  they are neither set nor observed by a scan test. Scan shift lists them
+  (`eco/unscanned.txt`) and fails without the list.
+- Release 1.2's idle ratio, 13.48 %, is 0.02 points under the 13.5 %
+  aimed at (E5); the setup of the new path from `link3_valid`, +0.235 ns,
+  is release 1.2's worst (R35).
+- No bench case makes a window's start meet the previous window's close
+  (design review, T4); the close latency argues that it cannot.
+- W9 and W11 have cases that pass on seeds 1 to 40.
 
 ## Tools
 
@@ -196,8 +211,10 @@ as signed off.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 groups that need only the sources (`make function-check`: lock, design,
-testbench, coverage, mutants) and the flow through placement with the
-floorplan check and the early sign-off of the constraints (`make ci-flow`).
+testbench, coverage, mutants), the same groups of the ECO's configuration
+on the patched copy (`make eco-function-check`), and the flow through
+placement with the floorplan check and the early sign-off of the
+constraints (`make ci-flow`).
 
 | Target | Function |
 |---|---|
@@ -210,14 +227,19 @@ floorplan check and the early sign-off of the constraints (`make ci-flow`).
 | `make handoff-check`, `make handoff-check-bad` | each view read back by its tool, and the read-back failing on a damaged LEF and Liberty |
 | `make views` | the Liberty views alone |
 | `make picture`, `make maps` | layout picture, congestion map and drop maps in `runs/` |
-| `make signoff` | the project's own scripts and then the whole `signoff run` |
+| `make signoff` | release 1.1's own scripts and whole `signoff run`, then the ECO, its own scripts and its `signoff run` (`make eco-signoff`) |
 | `make check-floorplan` | floorplan and scan targets on the placed database, and the same check failing on a broken copy |
 | `make check-regions` | each unit's registers in its band of the floorplan, and the check failing on a moved unit |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift`, `make scan-shift-bad` | scan shift simulation through every chain, and its failure on a cut chain |
 | `make xprop`, `make xprop-bad` | four-state reset simulation, and its failure without one reset |
 | `make function-check` | `signoff run` of lock, design, bench, coverage and mutants |
-| `make bench-seeds`, `make bench-timeout`, `make bench-seeds-bad` | one bench test over a range of seeds (`BENCH_ARGS`, `FIRST_SEED`, `LAST_SEED`), the W2 timeout case over seeds 1 to 40, and the runner failing on an unknown test |
+| `make bench-seeds`, `make bench-seeds-bad` | one bench test over a range of seeds (`BENCH_ARGS`, `FIRST_SEED`, `LAST_SEED`), and the runner failing on an unknown test |
+| `make eco-src`, `make eco-synth` | the patched copy in `build/eco/src` with its design file, and its synthesis with release 1.1's script |
+| `make eco-stage`, `make eco-final` | the functional ECO on release 1.1's final database, and its GDS, netlist, DEF and SPEF |
+| `make eco-clock-report`, `make eco-scan-shift`, `make eco-xprop`, `make eco-power-report` | the project's own scripts on the ECO's database (`make eco-scripts` runs all four) |
+| `make eco-handoff`, `make eco-picture`, `make eco-extra-drc` | hand-off views and read-back, the layout picture with the added cells marked, and the kit's extra DRC rules, on the ECO's database |
+| `make bench-timeout`, `make bench-links`, `make bench-timeout-frozen` | the W2 timeout cases and the whole `links` test on the patched copy over seeds 1 to 40, and the timeout cases failing on release 1.1's RTL |
 
 Build results go to `build/`, which is not part of the repository.
 
@@ -225,11 +247,12 @@ Build results go to `build/`, which is not part of the repository.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.1) |
+| `eco/` | release 1.2's RTL and bench patches, the registers of the changed cones, and the ECO stage's scripts |
 | `model/` | reference model and bank-conflict statistics |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | scan shift, four-state, power, hand-off and seed-range bench checks, and their test inputs |
 | `flow/` | Yosys and OpenROAD scripts, constraints by mode, the fitted wire model |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configurations of release 1.1 (`tsf.toml`) and of the ECO (`tsf_eco.toml`), the extra DRC rules, the locked limits and the open items |
 | `runs/` | table of runs, a record of each run that decided something, report excerpts and pictures |
 | `doc/` | specification, interface, integration notes and design review |
