@@ -161,3 +161,4 @@ E4,ECO (trial),0.23,0,0.08,,0,,ruled clock lines routed whole: sign-off failed t
 E5,ECO (trial),0.23,0,0.08,,0,988139,start nets read from afar through a new buffer: 293 cells added, 3 removed, 0 moved, 569 nets rerouted; stage 11 min 24 s; clock 2.704 / 0.457 ns at slow; idle 13.48 %, quarter 31.7 %; scan shift pass with 5 unscanned registers (R35)
 SO18,sign-off (ECO),0.235,0,0.0504,0,0,988139,signoff run signoff/tsf_eco.toml --record on E5 (commit 8add5e9's ECO on CK14): SIGNOFF PASS with 30 checks
 BT1,bench,,,,,,,patched bench over seeds 1 to 40: timeout cases fail 40 of 40 on release 1.1's RTL and pass 40 of 40 on release 1.2's; the whole links test passes 40 of 40 (R35)
+CI13,CI,,,,,,,.ci/run on a clean clone of 4754c02 with an empty home: pass in 1009 s (function checks of tsf and tsf-eco and the flow through placement)

@@ -134,8 +134,9 @@ Closed, each with its record:
   and the clock tree is split at the gap (R19).
 - The testbench builds in seconds (R22), and drives the resets and control
   port inputs through an interface (R23). `.ci/run` on a clean clone of
-  commit ad43647 with an empty home passed in 12 minutes (CI12); later
-  commits change only records and documents.
+  commit 4754c02 with an empty home passed in 17 minutes, with the ECO's
+  function check on the patched copy (CI13); later commits change only
+  records and documents.
 - Hand-off views of release 1.1 (CK14) are built by `make handoff` and
   read back by `make handoff-check` (run H7).
 - Setup, hold and the design rules of release 1.1 at sign-off: +0.270 ns
