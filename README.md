@@ -26,13 +26,17 @@ byte for byte. The ECO has its own sign-off configuration,
 and its own targets. Record R35 gives the trials and figures.
 
 `make signoff` of commit 4754c02 (run CK15) gives **SIGNOFF PASS** on
-release 1.1's configuration and on the ECO's, and the project's own
-scripts pass on both databases apart from the unit bands (row
-`unit_regions`). CK15's build folder holds release 1.1's stages as a
-clean checkout of commit c1cea66 wrote them from an empty folder; the
-inputs of those stages are the same at both commits, so `make signoff`
-of 4754c02 kept them by their content stamps and built the ECO and every
-later step.
+release 1.1's configuration (29 checks) and on the ECO's (30 checks), and
+the project's own scripts pass on both databases apart from the unit
+bands (row `unit_regions`, so make ends with status 2). CK15's build
+folder held release 1.1's stages as a clean checkout of commit c1cea66
+wrote them from an empty folder; the inputs of those stages are the same
+at both commits, so `make signoff` of 4754c02 kept them by their content
+stamps and built the ECO and every later step. A single run of 4754c02
+from an empty folder was not made. The release run SO19 (`signoff run
+signoff/tsf_eco.toml --release` on CK15's ECO database at 4754c02) gives
+**SIGNOFF PASS** with 31 checks, the record compared equal, and the
+hand-off views of the ECO's database read back (H8).
 
 What changed from release 1.1:
 
@@ -55,8 +59,9 @@ and release 1.0 (commit dba6273; runs CK5 and SO14) the one before it.
 Their figures are in the tables below and in R26 and R34.
 
 The targets against the measured results of release 1.2 are listed
-below. Figures named SO18 come from the sign-off of trial E5, the ECO on
-CK14's database at commit 8add5e9; CK15 repeated the ECO at 4754c02.
+below. CK15's final databases, release 1.1's and the ECO's, equal CK14's
+and trial E5's byte for byte, so the figures of SO18 (the sign-off of E5,
+commit 8add5e9's ECO on CK14's database) are CK15's as well.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,18 +69,19 @@ CK14's database at commit 8add5e9; CK15 repeated the ECO at 4754c02.
 | Sustained pair rate, full occupancy | at least 98 % | 99.98 % | SO18, bench `test=workload` |
 | Setup at slow, extracted | no negative slack; +0.10 ns aimed at in func | +0.235 ns in func (`link3_valid` to link 3's `eow_arrived`); +1.807 ns in shift | SO18 |
 | Hold at every corner, extracted | no negative slack; +0.05 ns aimed at | +0.0504 ns at fast in shift, +0.081 ns at fast in func | SO18 |
-| Clock insertion / skew at slow, typical, fast | 3.0 ns / 0.6 ns | 2.704 / 0.457, 1.774 / 0.305, 1.231 / 0.207 ns | E5, `make eco-clock-report` |
+| Clock insertion / skew at slow, typical, fast | 3.0 ns / 0.6 ns | 2.704 / 0.457, 1.774 / 0.305, 1.231 / 0.207 ns | CK15, `make eco-clock-report` |
 | Clock slew at the register pins, typical | 150 ps | 88.3 ps | SO18 |
 | Slew, capacitance, fanout | Liberty and SDC limits | none over | SO18 |
-| Idle / quarter standard-cell power | 15 % / 40 % of full; 13.5 % / 36 % aimed at | 13.48 % / 31.7 % (full 28.65 mW, typical corner) | E5, `make eco-power-report` |
-| SRAM enables low in the idle run | 98 % of cycles | 100 % | E5, `make eco-power-report` |
-| Root gate test enables low, stopped gates shut | every cycle | pass | E5, `make eco-power-report` |
+| Idle / quarter standard-cell power | 15 % / 40 % of full; 13.5 % / 36 % aimed at | 13.48 % / 31.7 % (full 28.65 mW, typical corner) | CK15, `make eco-power-report` |
+| SRAM enables low in the idle run | 98 % of cycles | 100 % | CK15, `make eco-power-report` |
+| Root gate test enables low, stopped gates shut | every cycle | pass | CK15, `make eco-power-report` |
 | Static IR drop at the workload's power | 1.6 % | 0.278 % (VSS) | SO18 |
-| Scan shift through every chain, final netlist | all bits | pass, 1,243 shifts; 5 new registers outside the chains | E5, `make eco-scan-shift` |
-| Control outputs known after reset (four-state) | no X | pass | E5, `make eco-xprop` |
+| Scan shift through every chain, final netlist | all bits | pass, 1,243 shifts; 5 new registers outside the chains | CK15, `make eco-scan-shift` |
+| Control outputs known after reset (four-state) | no X | pass | CK15, `make eco-xprop` |
 | DRC (main rules) and LVS | clean | clean | SO18 |
 | ECO: cells moved / added / nets rerouted | 0 / 392 / 700 | 0 / 293 / 569 | SO18 |
-| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SO18 |
+| Hand-off views read back | all | pass; timing read-back +0.35 / +0.08 ns in func, +2.07 / +0.05 ns in shift | H8, `make eco-handoff` |
+| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks (CK15, SO18), 31 at release (SO19) | CK15, SO19 |
 
 The figures of release 1.1 (CK14, a clean checkout of c9ab8d4; release
 run SO17 at commit ad43647; hand-off H7) are listed below.
