@@ -20,7 +20,8 @@ starts the window timeout from the acceptance of the window's first EOW
 word at its link port (section 8.1). Release 1.1 has no spare cells, so the
 ECO adds 293 cells in free sites on every row and routes their nets on
 every layer; no cell of release 1.1 moves. The ECO's own sign-off
-configuration passes (run SO18). The rest of this section describes the
+configuration passes at release (run SO19), and its hand-off views are
+built and read back by ``make eco-handoff`` (run H8). The rest of this section describes the
 release 1.0 views, and sections 4 and 10 give release 1.1's figures, which
 the ECO keeps within 0.04 ns (record R35).
 

@@ -168,6 +168,37 @@ buffers that split a tree net that had no load to spare, and 19 buffers
 of the repair. The new ungated registers and buffers raise idle power by 0.04
 mW, and the idle ratio is 0.02 points under the 13.5 % aimed at.
 
+Clean run, release run and hand-off
+-----------------------------------
+
+CK15 is ``make signoff`` of commit 4754c02 in a clone whose build folder
+held release 1.1's stages as a clean checkout of commit c1cea66 had
+written them from an empty folder. Release 1.1's inputs are equal at both
+commits, so the content stamps kept those stages, and ``make signoff``
+ran release 1.1's own scripts and sign-off, the ECO from synthesis of the
+patched copy on, and the ECO's own scripts and sign-off, in 50 minutes.
+A single run of 4754c02 from an empty folder was not made.
+
+.. list-table:: CK15, SO19 and H8
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - CK15, release 1.1
+     - ``final.odb`` equal to CK14's; SIGNOFF PASS with 29 checks; clock,
+       scan shift, four-state and power scripts pass as in CK14;
+       ``make check-regions`` fails (row ``unit_regions``)
+   * - CK15, ECO
+     - ``final.odb`` and ``final.def`` equal to E5's; SIGNOFF PASS with
+       30 checks; clock report met at every corner; power 13.48 % idle,
+       31.7 % quarter; scan shift and four-state pass
+   * - SO19
+     - ``signoff run signoff/tsf_eco.toml --release`` on CK15's ECO
+       database: SIGNOFF PASS with 31 checks, the record compared equal
+   * - H8
+     - ``make eco-handoff``: every view read back; timing read-back
+       +0.35 / +0.08 ns in func, +2.07 / +0.05 ns in shift
+
 Not run or open
 ---------------
 
