@@ -198,6 +198,9 @@ A single run of 4754c02 from an empty folder was not made.
    * - H8
      - ``make eco-handoff``: every view read back; timing read-back
        +0.35 / +0.08 ns in func, +2.07 / +0.05 ns in shift
+   * - DX4
+     - the kit's extra rules on E5's GDS, equal to CK15's: 862 rules, no
+       marker
 
 Not run or open
 ---------------
@@ -206,4 +209,7 @@ Not run or open
   unscanned (``eco/unscanned.txt``) and fails without the list.
 * No bench case ends a window's start in the cycle of the previous
   window's close (design review, T4); the close latency argues it.
-* The kit's extra DRC rules on the ECO's GDS: run DX4.
+* The kit's extra DRC rules ran once, on E5's GDS (DX4, ``make
+  eco-extra-drc``, 81 minutes): 862 rules, no marker. KLayout's
+  ``strmcmp`` finds that GDS equal to CK15's. The rules last ran on release
+  1.0's GDS (DX3), before the clock lines went to double width.

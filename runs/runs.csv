@@ -165,3 +165,4 @@ CI13,CI,,,,,,,.ci/run on a clean clone of 4754c02 with an empty home: pass in 10
 CK15,sign-off (whole),0.235,0,0.0504,0,0,988139,make signoff of 4754c02 on a build holding 1.1's stages from a clean checkout of c1cea66 (final.odb equal to CK14's): SIGNOFF PASS tsf (29 checks) and tsf-eco (30 checks); ECO databases equal E5's; own scripts pass but check-regions; 50 min (R35)
 SO19,sign-off (release),0.235,0,0.0504,0,0,988139,signoff run signoff/tsf_eco.toml --release at 4754c02 on CK15's ECO database: SIGNOFF PASS with 31 checks; the record compared equal (release 1.2)
 H8,hand-off,,,,,,,make eco-handoff (handoff and handoff-check on the ECO's database) of CK15 at 4754c02: every view read back; timing read-back +0.35 / +0.08 ns in func and +2.07 / +0.05 ns in shift
+DX4,DRC (extra rules),,,,,0,,signoff run signoff/tsf_extra_drc.toml --only drc on E5's GDS (strmcmp equal to CK15's): 862 rules; no marker; 81 min

@@ -78,7 +78,8 @@ commit 8add5e9's ECO on CK14's database) are CK15's as well.
 | Static IR drop at the workload's power | 1.6 % | 0.278 % (VSS) | SO18 |
 | Scan shift through every chain, final netlist | all bits | pass, 1,243 shifts; 5 new registers outside the chains | CK15, `make eco-scan-shift` |
 | Control outputs known after reset (four-state) | no X | pass | CK15, `make eco-xprop` |
-| DRC (main rules) and LVS | clean | clean | SO18 |
+| DRC (main rules) and LVS | clean | clean | SO18, SO19 |
+| DRC, the kit's extra rules | clean | no marker over 862 rules on the ECO's GDS, which `strmcmp` finds equal to CK15's | DX4 |
 | ECO: cells moved / added / nets rerouted | 0 / 392 / 700 | 0 / 293 / 569 | SO18 |
 | Hand-off views read back | all | pass; timing read-back +0.35 / +0.08 ns in func, +2.07 / +0.05 ns in shift | H8, `make eco-handoff` |
 | Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks (CK15, SO18), 31 at release (SO19) | CK15, SO19 |
