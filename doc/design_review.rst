@@ -156,10 +156,11 @@ T2  Section 7.2 gave the expiry both at ``TIMEOUT`` and   medium   Section 7.2 s
 T3  A late EOW word of the previous window accepted while none     No change. A late word starts nothing, and the        ``links`` (timeout case,
     the counter runs could restart or move the expiry.             counter clears only at a close.                       offsets -3 to +3 at each
                                                                                                                          stall)
-T4  Back-to-back windows: a start of the closing window   low      No change. A close comes at least three cycles after  not tested by a dedicated
-    could reach the counter after the close and start the          the acceptance of each of its EOW words, and a start  case; ``hazards`` and
-    next window's timeout.                                         reaches the counter two cycles after acceptance. A    ``workload`` run
-                                                                   start in the cycle of a close is dropped.             back-to-back windows
+T4  Back-to-back windows: a start of the closing window   low      No change. The close comes at the earliest four       ``links`` (back_to_back
+    could reach the counter after the close and start the          cycles after the acceptance of the last EOW word, and case, ``TIMEOUT`` 1 and 2;
+    next window's timeout.                                         a start sets the counter three cycles after           fails with the start two
+                                                                   acceptance. A start in the cycle of a close is        stages later)
+                                                                   dropped, so two cycles are to spare.
 T5  ``TIMEOUT`` of 1 with the first EOW word still in its medium   No change. The link that holds the word is not        ``links`` (fourth case,
     skid register at the expiry.                                   forced, the other links are, and the timeout counts   ``TIMEOUT`` 1, stalls 0 to
                                                                    one error.                                            2; a stall of 3 cannot be

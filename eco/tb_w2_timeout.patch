@@ -342,7 +342,7 @@
              wait_link_sent(late);
  
              // The timeout expires TIMEOUT + 3 cycles after the first EOW word.
-@@ -2242,16 +2455,88 @@
+@@ -2242,16 +2455,176 @@
              release_words(late, 1, int'(target - cycle) - 1);
              wait_link_sent(late);
              if (in_window && accepted_cycle[late] != target) begin
@@ -432,10 +432,98 @@
 +            end
 +            if (offset > 0 && windows[first + 2].link_start[3] == target) error($sformatf("%s: accepted in that cycle", what));
 +            check_realigned(what, errors, (offset > 0) ? 2 : 0);
++            cfg_write(REG_TIMEOUT, 32'h1000);
++        endtask
++
++        function bit links_ready();
++            for (int k = 0; k < 4; k++) begin
++                if (!ready_history[k][0]) return 1'b0;
++            end
++            return 1'b1;
++        endfunction
++
++        // Cycles from the acceptance of the window's fourth EOW word, all four
++        // taken in one cycle, until the links are ready again
++        task wait_reopen(input int index, input string what, output int reopen);
++            longint accepted;
++
++            while (windows[index].eows_seen < windows[index].eows_expected) @(posedge clk);
++            accepted = windows[index].close_cycle;
++            for (int k = 0; k < 4; k++) begin
++                if (accepted_cycle[k] != accepted) begin
++                    error($sformatf("%s: link%0d's EOW of window %0d accepted %0d cycles before the fourth", what, k,
++                                    index, accepted - accepted_cycle[k]));
++                end
++            end
++            do @(posedge clk); while (!links_ready());
++            reopen = int'(cycle - accepted);
++        endtask
++
++        // Window n takes its four EOW words in one cycle, so that its close
++        // follows the start of its timeout as closely as it can. Window n+1
++        // then sends no EOW word for 200 cycles, with or without a cluster on
++        // each link at its open. A start carried across the close would time
++        // out window n+1 and force its links.
++        task case_back_to_back(input int limit, input bit clusters);
++            window_stimulus next;
++            int             index;
++            int             errors;
++            int             reopen;
++            int             reopen_next;
++            bit             dropped;
++            string          load;
++            string          what;
++
++            wait_quiet(16);
++            clear_counters();
++            cfg_write(REG_TIMEOUT, limit);
++            errors = expected_counter[CNT_LINK_ERRORS];
++            load   = clusters ? "one cluster a link" : "no clusters";
++            what   = $sformatf("back-to-back windows, TIMEOUT %0d, %s", limit, load);
++
++            // Window n with EOW words only, then window n+1
++            next = new();
++            if (clusters) begin
++                for (int k = 0; k < 4; k++) add_cluster(next, 16 * k + random_range(0, 15), random_range(0, 2800));
++            end
++            index = submit_idle();
++            void'(submit(next, '{200, 200, 200, 200}));
++            wait_reopen(index, what, reopen);
++            $display("window %0d: links ready again %0d cycles after its four EOW words", index, reopen);
++
++            // Window n+1 until its first EOW word
++            dropped = 1'b0;
++            fork
++                begin
++                    while (windows[index + 1].eows_seen == 0) begin
++                        for (int k = 0; k < 4; k++) begin
++                            if (!ready_history[k][0] && !dropped) begin
++                                error($sformatf("%s: link%0d_ready low %0d cycles into window %0d, before its EOW words",
++                                                what, k, cycle - windows[index].close_cycle - reopen, index + 1));
++                                dropped = 1'b1;
++                            end
++                        end
++                        @(posedge clk);
++                    end
++                end
++                begin
++                    wait_cycles(16);
++                    cfg_expect(REG_COUNTERS + CNT_LINK_ERRORS, 32'(errors), {what, ", LINK_ERRORS before the EOW words"});
++                    cfg_expect(REG_STATUS, {16'h0, 8'(index + 1), 8'h2}, {what, ", open window before the EOW words"});
++                end
++            join
++
++            // Normal close of window n+1
++            wait_reopen(index + 1, what, reopen_next);
++            if (reopen_next != reopen) begin
++                error($sformatf("%s: links ready again %0d cycles after the EOW words of window %0d, not %0d", what,
++                                reopen_next, index + 1, reopen));
++            end
++            check_realigned(what, errors, 0);
              cfg_write(REG_TIMEOUT, 32'h1000);
          endtask
  
-@@ -2365,9 +2650,24 @@
+@@ -2365,12 +2738,32 @@
                  if (links_case == "all" || links_case == "missing") case_missing_eow(k);
              end
              if (links_case == "all" || links_case == "ahead") case_eow_ahead();
@@ -460,3 +548,11 @@
              for (int offset = -1; offset <= 0; offset++) begin
                  if (links_case == "all" || links_case == "timeout_edge") case_timeout_eow(200, offset, 2);
              end
++            for (int limit = 1; limit <= 2; limit++) begin
++                for (int clusters = 0; clusters <= 1; clusters++) begin
++                    if (links_case == "all" || links_case == "back_to_back") case_back_to_back(limit, clusters);
++                end
++            end
+             if (links_case == "all" || links_case == "held") case_held_valid();
+             for (int lag = 2; lag <= 3; lag++) begin
+                 if (links_case == "all" || links_case == "lag") case_long_lag(lag);

@@ -32,8 +32,9 @@ The W2 case builds the stall of the first EOW word, 0 to 3 cycles, from
 queue-bank contention that the bench drives at the ports and measures at
 the links' ready outputs, and offers link 3's late EOW word from three
 cycles before to three after the expiry (28 cases). New cases cover the
-fourth EOW word in the expiry cycle with a stalled first word (``fourth``)
-and a core reset in mid-count (``reset_core``).
+fourth EOW word in the expiry cycle with a stalled first word (``fourth``),
+back-to-back windows at ``TIMEOUT`` 1 and 2 (``back_to_back``) and a core
+reset in mid-count (``reset_core``).
 
 .. list-table:: Bench runs, patched bench
    :header-rows: 1
@@ -207,8 +208,11 @@ Not run or open
 
 * The five new registers are not scanned. Scan shift lists them as
   unscanned (``eco/unscanned.txt``) and fails without the list.
-* No bench case ends a window's start in the cycle of the previous
-  window's close (design review, T4); the close latency argues it.
+* A start of the closing window cannot reach the next window: the close
+  comes four cycles after the last EOW word's acceptance at the earliest
+  and the start sets the counter after three. The ``back_to_back`` case
+  (design review, T4) therefore guards against a later change; it fails
+  when the start is delayed by two more stages.
 * The kit's extra DRC rules ran once, on E5's GDS (DX4, ``make
   eco-extra-drc``, 81 minutes): 862 rules, no marker. KLayout's
   ``strmcmp`` finds that GDS equal to CK15's. The rules last ran on release

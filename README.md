@@ -203,8 +203,6 @@ Open:
 - Release 1.2's idle ratio, 13.48 %, is 0.02 points under the 13.5 %
   aimed at (E5); the setup of the new path from `link3_valid`, +0.235 ns,
   is release 1.2's worst (R35).
-- No bench case makes a window's start meet the previous window's close
-  (design review, T4); the close latency argues that it cannot.
 - W9 and W11 have cases that pass on seeds 1 to 40.
 
 ## Tools
