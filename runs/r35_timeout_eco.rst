@@ -202,6 +202,14 @@ A single run of 4754c02 from an empty folder was not made.
    * - DX4
      - the kit's extra rules on E5's GDS, equal to CK15's: 862 rules, no
        marker
+   * - CK16
+     - ``make signoff`` of commit ca61260 (the ``back_to_back`` case
+       added) in CK15's build folder: SIGNOFF PASS on both
+       configurations, the same figures, in 39 minutes
+   * - SO20
+     - ``signoff run signoff/tsf_eco.toml --release`` at ca61260 on E5's
+       ECO database: SIGNOFF PASS with 31 checks, the record compared
+       equal
 
 Not run or open
 ---------------

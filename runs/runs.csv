@@ -166,3 +166,6 @@ CK15,sign-off (whole),0.235,0,0.0504,0,0,988139,make signoff of 4754c02 on a bui
 SO19,sign-off (release),0.235,0,0.0504,0,0,988139,signoff run signoff/tsf_eco.toml --release at 4754c02 on CK15's ECO database: SIGNOFF PASS with 31 checks; the record compared equal (release 1.2)
 H8,hand-off,,,,,,,make eco-handoff (handoff and handoff-check on the ECO's database) of CK15 at 4754c02: every view read back; timing read-back +0.35 / +0.08 ns in func and +2.07 / +0.05 ns in shift
 DX4,DRC (extra rules),,,,,0,,signoff run signoff/tsf_extra_drc.toml --only drc on E5's GDS (strmcmp equal to CK15's): 862 rules; no marker; 81 min
+CK16,sign-off (whole),0.235,0,0.0504,0,0,988139,make signoff of ca61260 in CK15's build (the back_to_back bench case added): SIGNOFF PASS tsf (29 checks) and tsf-eco (30 checks); own scripts pass but check-regions; 39 min (R35)
+SO20,sign-off (release),0.235,0,0.0504,0,0,988139,signoff run signoff/tsf_eco.toml --release at ca61260 on E5's ECO database (equal to CK15's): SIGNOFF PASS with 31 checks; the record compared equal (release 1.2)
+CI14,CI,,,,,,,.ci/run on a clean clone of ca61260 with an empty home: pass in 1016 s

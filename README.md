@@ -25,18 +25,19 @@ byte for byte. The ECO has its own sign-off configuration,
 `signoff/tsf_eco.toml`, with the same locked limits, a `[frozen]` table
 and its own targets. Record R35 gives the trials and figures.
 
-`make signoff` of commit 4754c02 (run CK15) gives **SIGNOFF PASS** on
-release 1.1's configuration (29 checks) and on the ECO's (30 checks), and
-the project's own scripts pass on both databases apart from the unit
-bands (row `unit_regions`, so make ends with status 2). CK15's build
-folder held release 1.1's stages as a clean checkout of commit c1cea66
-wrote them from an empty folder; the inputs of those stages are the same
-at both commits, so `make signoff` of 4754c02 kept them by their content
-stamps and built the ECO and every later step. A single run of 4754c02
-from an empty folder was not made. The release run SO19 (`signoff run
-signoff/tsf_eco.toml --release` on CK15's ECO database at 4754c02) gives
-**SIGNOFF PASS** with 31 checks, the record compared equal, and the
-hand-off views of the ECO's database read back (H8).
+`make signoff` of commit 4754c02 (run CK15) and again of commit ca61260
+(run CK16, after the bench's `back_to_back` case was added) gives
+**SIGNOFF PASS** on release 1.1's configuration (29 checks) and on the
+ECO's (30 checks), and the project's own scripts pass on both databases
+apart from the unit bands (row `unit_regions`, so make ends with status
+2). The build folder of both runs held release 1.1's stages as a clean
+checkout of commit c1cea66 wrote them from an empty folder; the inputs of
+those stages are the same at all three commits, so `make signoff` kept
+them by their content stamps and built the ECO and every later step. A
+single run from an empty folder was not made. The release runs SO19 (at
+4754c02 on CK15's ECO database) and SO20 (at ca61260 on E5's, equal to
+CK15's) give **SIGNOFF PASS** with 31 checks and the record compared
+equal, and the hand-off views of the ECO's database read back (H8).
 
 What changed from release 1.1:
 
@@ -82,7 +83,7 @@ commit 8add5e9's ECO on CK14's database) are CK15's as well.
 | DRC, the kit's extra rules | clean | no marker over 862 rules on the ECO's GDS, which `strmcmp` finds equal to CK15's | DX4 |
 | ECO: cells moved / added / nets rerouted | 0 / 392 / 700 | 0 / 293 / 569 | SO18 |
 | Hand-off views read back | all | pass; timing read-back +0.35 / +0.08 ns in func, +2.07 / +0.05 ns in shift | H8, `make eco-handoff` |
-| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks (CK15, SO18), 31 at release (SO19) | CK15, SO19 |
+| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks (CK15, CK16, SO18), 31 at release (SO19, SO20) | CK16, SO20 |
 
 The figures of release 1.1 (CK14, a clean checkout of c9ab8d4; release
 run SO17 at commit ad43647; hand-off H7) are listed below.
@@ -141,8 +142,8 @@ Closed, each with its record:
   and the clock tree is split at the gap (R19).
 - The testbench builds in seconds (R22), and drives the resets and control
   port inputs through an interface (R23). `.ci/run` on a clean clone of
-  commit 4754c02 with an empty home passed in 17 minutes, with the ECO's
-  function check on the patched copy (CI13); later commits change only
+  commit ca61260 with an empty home passed in 17 minutes, with the ECO's
+  function check on the patched copy (CI14); later commits change only
   records and documents.
 - Hand-off views of release 1.1 (CK14) are built by `make handoff` and
   read back by `make handoff-check` (run H7).
