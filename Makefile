@@ -182,7 +182,7 @@ check-floorplan-bad: $(B)/place.odb
 	@echo "check_floorplan failed the broken copy, as it must"
 
 # Registers of each unit in its band. It runs outside CI, because the
-# queue banks and vote banks do not meet it yet (signoff/pending).
+# queue banks and vote banks do not meet it yet (tb/pending).
 check-regions: $(B)/place.odb check-regions-bad
 	CHECK_DB=$(B)/place.odb $(ROUTER) flow/scripts/check_regions.tcl 2>&1 | tee $(LOGS)/check_regions.log
 
@@ -218,7 +218,7 @@ ci-flow: place check-floorplan early
 function-check:
 	signoff run signoff/tsf.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-ci: function-check eco-function-check ci-flow
+ci: function-check ci-flow
 
 # --------------------------------------------------------------------------
 # Hand-off views and the whole sign-off
@@ -307,8 +307,7 @@ power-estimate: $(ESTIMATE_DB)
 	tests/power/run_power.sh --estimate $(ESTIMATE)/cts.v $(ESTIMATE)/cts.spef $(ESTIMATE)/run
 
 # The whole sign-off runs on the final database, after the project's own
-# scripts, and reports every check however the scripts end. Release 1.2's
-# ECO then runs on that database, with its own scripts and sign-off.
+# scripts, and reports every check however the scripts end.
 SIGNOFF_SCRIPTS := check-regions clock-report scan-shift scan-shift-bad xprop xprop-bad power-report
 
 signoff: $(B)/final.gds views
@@ -317,14 +316,15 @@ signoff: $(B)/final.gds views
 	    $(MAKE) --no-print-directory $$target CLOCK_DB=$(B)/final.odb CLOCK_SPEF=$(B)/final_%s.spef SCAN_DB=$(B)/final.odb || status=1; \
 	done; \
 	signoff run signoff/tsf.toml --record || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(B)
 
-# Release 1.2, the functional ECO on release 1.1's database
-include eco/eco.mk
+# The kit's extra DRC rules on the final GDS, outside make signoff
+.PHONY: extra-drc
+extra-drc: $(B)/final.gds
+	signoff run signoff/tsf_extra_drc.toml --only drc -D flow=$(B) --out build/signoff-extra
 
 FORCE:
 
@@ -392,9 +392,7 @@ xprop-bad:
 # --------------------------------------------------------------------------
 # Bench over many seeds
 # --------------------------------------------------------------------------
-# The sign-off bench runs each test on one seed. The timeout cases of the
-# links test (design review, W2) run on release 1.2's patched copy
-# (bench-timeout, eco/eco.mk).
+# The sign-off bench runs each test on one seed.
 BENCH_SEEDS := build/bench-seeds
 FIRST_SEED  ?= 1
 LAST_SEED   ?= 40
@@ -413,3 +411,31 @@ bench-seeds-bad:
 	fi
 	@tail -1 $(BENCH_SEEDS).bad.log
 	@echo "run_seeds.sh failed an unknown test, as it must"
+
+# The timeout cases of the links test (design review, W2) build the stall
+# of a window's first EOW word and offer the late EOW word around the
+# expiry.
+.PHONY: bench-timeout bench-links bench-timeout-bad
+
+bench-timeout:
+	tests/bench/run_seeds.sh $(BENCH_SEEDS)/timeout 1 40 +test=links +case=timeout
+
+bench-links:
+	tests/bench/run_seeds.sh $(BENCH_SEEDS)/links 1 40 +test=links
+
+# The same cases on a copy of the RTL that starts the timeout when the
+# first EOW word leaves its skid register, as release 1.1 did, must fail.
+SKID_START := $(BENCH_SEEDS)/skid_start
+
+bench-timeout-bad:
+	rm -rf $(SKID_START) && mkdir -p $(SKID_START)
+	for file in $(RTL_FILES); do mkdir -p $(SKID_START)/$$(dirname $$file) && cp $$file $(SKID_START)/$$file; done
+	patch -p1 --forward --batch -d $(SKID_START) < tests/cases/rtl_timeout_at_skid.patch > $(SKID_START)/patch.log
+	jq --arg src $(SKID_START) '.files |= map($$src + "/" + .)' $(DESIGN_JSON) > $(SKID_START)/design.json
+	@if RTL_JSON=$(SKID_START)/design.json tests/bench/run_seeds.sh $(SKID_START)/run 1 4 \
+	        +test=links +case=timeout > $(SKID_START)/run.log 2>&1; then \
+	    echo "the timeout cases passed on the RTL that starts the timeout at the skid register"; exit 1; \
+	fi
+	@grep -h -m2 "^ERROR" $(SKID_START)/run/seed_*.log
+	@tail -1 $(SKID_START)/run.log
+	@echo "the timeout cases failed on the RTL that starts the timeout at the skid register, as they must"

@@ -21,7 +21,7 @@ word at its link port (section 8.1). Release 1.1 has no spare cells, so the
 ECO adds 293 cells in free sites on every row and routes their nets on
 every layer; no cell of release 1.1 moves. The ECO's own sign-off
 configuration passes at release (run SO19), and its hand-off views are
-built and read back by ``make eco-handoff`` (run H8). The rest of this section describes the
+built and read back by ``make eco-handoff`` at commit ca61260 (run H8). The rest of this section describes the
 release 1.0 views, and sections 4 and 10 give release 1.1's figures, which
 the ECO keeps within 0.04 ns (record R35).
 

@@ -239,6 +239,7 @@ module tsf #(
     logic                   force_eow;
     logic                   close_pulse;
     logic [3:0]             eow_accepted;
+    logic [3:0]             eow_taken;
     logic [3:0]             eow_applied;
     logic [3:0]             link_forced;
     logic [3:0]             link_error;
@@ -301,6 +302,7 @@ module tsf #(
             .force_eow    (force_eow),
             .close_pulse  (close_pulse),
             .eow_accepted (eow_accepted[k]),
+            .eow_taken    (eow_taken[k]),
             .eow_applied  (eow_applied[k]),
             .forced       (link_forced[k]),
             .link_error   (link_error[k]),
@@ -454,6 +456,7 @@ module tsf #(
         .window_open      (window_open),
         .window_number    (window_number),
         .eow_accepted     (eow_accepted),
+        .eow_taken        (eow_taken),
         .eow_applied      (eow_applied),
         .link_forced      (link_forced),
         .link_error       (link_error),

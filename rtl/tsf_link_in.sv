@@ -21,6 +21,7 @@ module tsf_link_in #(
     input  logic        force_eow,
     input  logic        close_pulse,
     output logic        eow_accepted,
+    output logic        eow_taken,
     output logic        eow_applied,
     output logic        forced,
     output logic        link_error,
@@ -221,6 +222,32 @@ module tsf_link_in #(
             end
         end
     end
+
+    // ----------------------------------------------------------------------
+    // Timeout start
+    // ----------------------------------------------------------------------
+
+    // An EOW word accepted at the port starts the window's timeout unless it
+    // is late. Its number is compared in the next cycle, from the skid
+    // register, where it is then the newest word. The window open then is
+    // the one open at its acceptance, because no link is ready in the cycle
+    // of a close. The skid register holds the word in that cycle, so the
+    // link's gate is open and the flag falls again.
+    logic       eow_arrived;
+    logic [7:0] arrived_number;
+    logic [7:0] arrived_distance;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eow_arrived <= 1'b0;
+        end else begin
+            eow_arrived <= accept_eow;
+        end
+    end
+
+    assign arrived_number   = (held_count == 2'd2) ? word_next.time_ticks[7:0] : word_head.time_ticks[7:0];
+    assign arrived_distance = arrived_number - open_number;
+    assign eow_taken        = eow_arrived && !arrived_distance[7];
 
     // ----------------------------------------------------------------------
     // Activity

@@ -23,6 +23,7 @@ module tsf_window_seq #(
 
     // Link ingress and crossbar
     input  logic [3:0]             eow_accepted,
+    input  logic [3:0]             eow_taken,
     input  logic [3:0]             eow_applied,
     input  logic [3:0]             link_forced,
     input  logic [3:0]             link_error,
@@ -213,7 +214,6 @@ module tsf_window_seq #(
     // a link or bank event, at close, or while the timer runs, so they are
     // clocked only then, and in reset.
     logic [3:0]  eow_seen;
-    logic        word_seen;
     logic [15:0] timer;
     logic        timing;
     logic        event_enable;
@@ -247,24 +247,39 @@ module tsf_window_seq #(
     // Timeout
     // ----------------------------------------------------------------------
 
+    logic word_seen;
+    logic start_pending;
+
     assign timing = word_seen && (eow_seen != 4'b1111) && (timeout != 16'd0);
+
+    // The counter starts from the acceptance of the window's first EOW word
+    // at a link port, however long the word then waits in its skid
+    // register. The link flags the word a cycle after its acceptance, and
+    // the stage here puts the expiry TIMEOUT + 3 cycles after it, as when
+    // the word passes the skid register at once. The start is taken on the
+    // free-running clock, so that the event gate need not open for it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_pending <= 1'b0;
+            word_seen     <= 1'b0;
+        end else begin
+            start_pending <= (eow_taken != 4'b0000);
+            word_seen     <= !close_pulse && (word_seen || start_pending);
+        end
+    end
 
     always_ff @(posedge event_clk or negedge rst_n) begin
         if (!rst_n) begin
             eow_seen  <= '0;
-            word_seen <= 1'b0;
             timer     <= '0;
             force_eow <= 1'b0;
         end else begin
             // An EOW carried over from an earlier window counts as seen but
-            // does not start the counter, which waits for an EOW word of
-            // this window.
+            // does not start the counter.
             if (close_pulse) begin
-                eow_seen  <= '0;
-                word_seen <= 1'b0;
+                eow_seen <= '0;
             end else begin
-                eow_seen  <= eow_seen | eow_accepted | eow_applied | link_forced;
-                word_seen <= word_seen || (eow_accepted != 4'b0000);
+                eow_seen <= eow_seen | eow_accepted | eow_applied | link_forced;
             end
 
             timer     <= (timing && !close_pulse) ? timer + 16'd1 : 16'd0;

@@ -14,16 +14,27 @@ review findings in `doc/design_review.rst`.
 
 ## Status
 
+Release 1.2 (commit ca61260; runs CK16 and SO20) is the signed-off
+release. `make signoff` of that commit rebuilds it from release 1.1's flow
+and the functional ECO that made it. Against the current lock that commit
+fails only the lock group, because the locked bench is now release 1.2's.
+
+The head is release 2.0 in progress, a new implementation of the block.
+Release 1.2's timeout start is now part of `rtl/`, the bench in `tb/` is
+release 1.2's, and the ECO stage, its patches and its sign-off
+configuration are gone from the head. The head's flow therefore builds a
+new database in which every register is scanned. Release 2.0 is not yet
+implemented or signed off; the figures in the tables below are those of
+releases 1.2 and 1.1.
+
 Release 1.2 is release 1.1's routed database with a functional ECO that
 starts the window timeout from the acceptance of the window's first EOW
 word at its link port (specification, section 7.2; design review, W2 and
-section 3). The RTL and bench changes are patches in `eco/`, applied by
-make to a copy under `build/eco`, and the ECO is a scripted stage on
-release 1.1's final database. `rtl/`, `tb/`, `model/` and the flow
-scripts of release 1.1 are unchanged, and make rebuilds 1.1's database
-byte for byte. The ECO has its own sign-off configuration,
-`signoff/tsf_eco.toml`, with the same locked limits, a `[frozen]` table
-and its own targets. Record R35 gives the trials and figures.
+section 3). At commit ca61260 the RTL and bench changes are patches,
+applied by make to a copy of the sources, and the ECO is a scripted stage
+on release 1.1's final database, with its own sign-off configuration
+holding the same locked limits, a `[frozen]` table and its own targets.
+Record R35 gives the trials and figures.
 
 `make signoff` of commit 4754c02 (run CK15) and again of commit ca61260
 (run CK16, after the bench's `back_to_back` case was added) gives
@@ -51,7 +62,7 @@ What changed from release 1.1:
   buffers), 3 gates removed, no start cell moved, 569 nets routed again
   (168 of them the double-width clock lines, routed whole). Release 1.1
   has no spare cells, so the ECO uses every layer.
-- The five new registers are not scanned (`eco/unscanned.txt`).
+- The five new registers are not scanned in release 1.2.
 - The ports, their timing budgets and the register map are unchanged;
   the time of a forced close moves as above (integration notes, 8.1).
 
@@ -60,7 +71,7 @@ and release 1.0 (commit dba6273; runs CK5 and SO14) the one before it.
 Their figures are in the tables below and in R26 and R34.
 
 The targets against the measured results of release 1.2 are listed
-below. CK15's final databases, release 1.1's and the ECO's, equal CK14's
+below. The `make eco-*` targets that it names are those of commit ca61260. CK15's final databases, release 1.1's and the ECO's, equal CK14's
 and trial E5's byte for byte, so the figures of SO18 (the sign-off of E5,
 commit 8add5e9's ECO on CK14's database) are CK15's as well.
 
@@ -198,9 +209,9 @@ Open:
   now check that every root gate's test enable stays low and that the
   stopped regions' gates stay shut in the idle run, which mutants 13 and
   106 break; the sign-off's bench may not observe the gates.
-- The five registers that release 1.2's ECO adds join no scan chain, so
-  they are neither set nor observed by a scan test. Scan shift lists them
-  (`eco/unscanned.txt`) and fails without the list.
+- In release 1.2 the five registers that the ECO adds join no scan chain,
+  so they are neither set nor observed by a scan test. The head's RTL
+  carries them, so a new implementation scans them.
 - Release 1.2's idle ratio, 13.48 %, is 0.02 points under the 13.5 %
   aimed at (E5); the setup of the new path from `link3_valid`, +0.235 ns,
   is release 1.2's worst (R35).
@@ -218,8 +229,7 @@ as signed off.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 groups that need only the sources (`make function-check`: lock, design,
-testbench, coverage, mutants), the same groups of the ECO's configuration
-on the patched copy (`make eco-function-check`), and the flow through
+testbench, coverage, mutants) and the flow through
 placement with the floorplan check and the early sign-off of the
 constraints (`make ci-flow`).
 
@@ -234,7 +244,8 @@ constraints (`make ci-flow`).
 | `make handoff-check`, `make handoff-check-bad` | each view read back by its tool, and the read-back failing on a damaged LEF and Liberty |
 | `make views` | the Liberty views alone |
 | `make picture`, `make maps` | layout picture, congestion map and drop maps in `runs/` |
-| `make signoff` | release 1.1's own scripts and whole `signoff run`, then the ECO, its own scripts and its `signoff run` (`make eco-signoff`) |
+| `make signoff` | the project's own scripts and the whole `signoff run` on the final database |
+| `make extra-drc` | the kit's extra DRC rules on the final GDS (`signoff/tsf_extra_drc.toml`), outside `make signoff` |
 | `make check-floorplan` | floorplan and scan targets on the placed database, and the same check failing on a broken copy |
 | `make check-regions` | each unit's registers in its band of the floorplan, and the check failing on a moved unit |
 | `make early` | `signoff run --early` on the placed database |
@@ -242,11 +253,7 @@ constraints (`make ci-flow`).
 | `make xprop`, `make xprop-bad` | four-state reset simulation, and its failure without one reset |
 | `make function-check` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make bench-seeds`, `make bench-seeds-bad` | one bench test over a range of seeds (`BENCH_ARGS`, `FIRST_SEED`, `LAST_SEED`), and the runner failing on an unknown test |
-| `make eco-src`, `make eco-synth` | the patched copy in `build/eco/src` with its design file, and its synthesis with release 1.1's script |
-| `make eco-stage`, `make eco-final` | the functional ECO on release 1.1's final database, and its GDS, netlist, DEF and SPEF |
-| `make eco-clock-report`, `make eco-scan-shift`, `make eco-xprop`, `make eco-power-report` | the project's own scripts on the ECO's database (`make eco-scripts` runs all four) |
-| `make eco-handoff`, `make eco-picture`, `make eco-extra-drc` | hand-off views and read-back, the layout picture with the added cells marked, and the kit's extra DRC rules, on the ECO's database |
-| `make bench-timeout`, `make bench-links`, `make bench-timeout-frozen` | the W2 timeout cases and the whole `links` test on the patched copy over seeds 1 to 40, and the timeout cases failing on release 1.1's RTL |
+| `make bench-timeout`, `make bench-links`, `make bench-timeout-bad` | the W2 timeout cases and the whole `links` test over seeds 1 to 40, and the timeout cases failing on a copy of the RTL that starts the timeout at the skid register (`tests/cases/rtl_timeout_at_skid.patch`) |
 
 Build results go to `build/`, which is not part of the repository.
 
@@ -254,12 +261,11 @@ Build results go to `build/`, which is not part of the repository.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file (release 1.1) |
-| `eco/` | release 1.2's RTL and bench patches, the registers of the changed cones, and the ECO stage's scripts |
+| `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model and bank-conflict statistics |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench (locked) and the open items (`tb/pending`) |
 | `tests/` | scan shift, four-state, power, hand-off and seed-range bench checks, and their test inputs |
 | `flow/` | Yosys and OpenROAD scripts, constraints by mode, the fitted wire model |
-| `signoff/` | sign-off configurations of release 1.1 (`tsf.toml`) and of the ECO (`tsf_eco.toml`), the extra DRC rules, the locked limits and the open items |
+| `signoff/` | sign-off configuration (`tsf.toml`), the extra DRC rules and the locked limits |
 | `runs/` | table of runs, a record of each run that decided something, report excerpts and pictures |
 | `doc/` | specification, interface, integration notes and design review |
