@@ -22,7 +22,7 @@ LOADER    := flow/scripts/load.tcl flow/scripts/layer_rc.tcl
 KIT_VIEWS  = $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB) $(MACRO_LEF) $(MACRO_SLOW) $(MACRO_FAST)
 
 .PHONY: all synth floorplan pdn place cts grt route eco final clock-report picture check-floorplan \
-        check-floorplan-bad check-regions check-regions-bad early ci-flow function-check ci maps views power-report power-estimate signoff clean FORCE
+        check-floorplan-bad check-regions check-regions-bad early ci-flow function-check ci maps views power-report power-breakdown power-breakdown-bad power-estimate signoff clean FORCE
 
 all: place check-floorplan
 
@@ -294,6 +294,27 @@ POWER := build/power
 
 power-report: $(B)/final.gds
 	tests/power/run_power.sh $(B)/final.v $(B)/final.spef $(POWER)
+
+# The breakdown reads the per-cell listing that the power report leaves in
+# its folder, so it runs after make power-report on the same database.
+POWER_BREAKDOWN_BAD := build/power-breakdown-bad
+
+power-breakdown: power-breakdown-bad
+	tests/power/breakdown.py $(POWER) $(B)/final.v $(TYP_LIB) $(POWER)/power_breakdown.txt
+
+# A listing with one trunk buffer left out must fail the sum.
+power-breakdown-bad:
+	rm -rf $(POWER_BREAKDOWN_BAD) && mkdir -p $(POWER_BREAKDOWN_BAD)
+	for name in workload quarter idle; do \
+	    grep -v '^clk_trunk' $(POWER)/$$name.cells.txt > $(POWER_BREAKDOWN_BAD)/$$name.cells.txt; \
+	    cp $(POWER)/$$name.power.txt $(POWER_BREAKDOWN_BAD)/; \
+	done
+	@if tests/power/breakdown.py $(POWER_BREAKDOWN_BAD) $(B)/final.v $(TYP_LIB) $(POWER_BREAKDOWN_BAD)/power_breakdown.txt \
+	        > $(POWER_BREAKDOWN_BAD).log 2>&1; then \
+	    echo "the breakdown passed a listing without the trunk buffers"; exit 1; \
+	fi
+	@grep -m1 "^FAIL idle: breakdown sums to" $(POWER_BREAKDOWN_BAD).log || { cat $(POWER_BREAKDOWN_BAD).log; exit 1; }
+	@echo "the breakdown failed a listing without the trunk buffers, as it must"
 
 # Before routing the netlist and the placement estimate of its wires are
 # taken from the clock-tree database.

@@ -169,3 +169,4 @@ DX4,DRC (extra rules),,,,,0,,signoff run signoff/tsf_extra_drc.toml --only drc o
 CK16,sign-off (whole),0.235,0,0.0504,0,0,988139,make signoff of ca61260 in CK15's build (the back_to_back bench case added): SIGNOFF PASS tsf (29 checks) and tsf-eco (30 checks); own scripts pass but check-regions; 39 min (R35)
 SO20,sign-off (release),0.235,0,0.0504,0,0,988139,signoff run signoff/tsf_eco.toml --release at ca61260 on E5's ECO database (equal to CK15's): SIGNOFF PASS with 31 checks; the record compared equal (release 1.2)
 CI14,CI,,,,,,,.ci/run on a clean clone of ca61260 with an empty home: pass in 1016 s
+PB1,power breakdown,,,,,,,tests/power/run_power.sh and make power-breakdown on release 1.2's final database (CK15's ECO database) with the locked bench: 3.863 / 9.078 / 28.652 mW as CK15; link-data shares 1.874 mW idle; ungated clock 1.508 mW idle; the new targets fail (R36)

@@ -228,3 +228,38 @@ foreach region $regions {
     puts $result [format "region %-12s %.4f %.4f" $region $region_mw($region,clock) $region_mw($region,register)]
 }
 close $result
+
+# --------------------------------------------------------------------------
+# Power of every cell
+# --------------------------------------------------------------------------
+# For the breakdown, every instance with its region, kind, power (mW) and
+# the toggles of its outputs per clk cycle. Logic is every cell that the
+# clock walk did not reach.
+if {[info exists ::env(POWER_CELLS)]} {
+    set period_s [expr {1e-9 * [get_property [get_clocks clk] period]}]
+    set cells [open $::env(POWER_CELLS) w]
+    puts $cells "# instance master region kind internal_mw switching_mw leakage_mw total_mw toggles_per_cycle"
+    foreach cell [get_cells *] {
+        set name [get_full_name $cell]
+        set ref  [get_property $cell ref_name]
+        if {[string match RM_IHPSG13_* $ref]} {
+            set region macro
+            set kind   macro
+        } elseif {[info exists region_of($name)]} {
+            set region $region_of($name)
+            set kind   $kind_of($name)
+        } else {
+            set region none
+            set kind   logic
+        }
+        lassign [sta::instance_power $cell $scene] internal switching leakage total
+        set toggles 0.0
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            set density [lindex [get_property $pin activity] 0]
+            set toggles [expr {$toggles + $density * $period_s}]
+        }
+        puts $cells [format "%s %s %s %s %.6e %.6e %.6e %.6e %.4f" $name $ref $region $kind \
+            [expr {1e3 * $internal}] [expr {1e3 * $switching}] [expr {1e3 * $leakage}] [expr {1e3 * $total}] $toggles]
+    }
+    close $cells
+}

@@ -25,6 +25,10 @@ root=$(cd "$here/../.." && pwd)
 # --------------------------------------------------------------------------
 idle_limit_pct=15
 quarter_limit_pct=40
+# Release 2.0's standard-cell power targets at the typical corner (mW)
+idle_limit_mw=3.10
+quarter_limit_mw=8.60
+full_limit_mw=28.65
 enable_limit_pct=98
 test_enable_limit_pct=100
 # Stopped regions get no work from a window of EOW words, so in the idle run their gates block every edge
@@ -298,7 +302,7 @@ for name in "${workloads[@]}"; do
     started=$SECONDS
     result=$work/$name.power.txt
     if ! (cd "$root" && POWER_NETLIST=$netlist POWER_SPEF=$spef POWER_VCD=$vcd POWER_SCOPE=tsf_tb/dut \
-            POWER_SDC=$root/flow/sdc/tsf_func.sdc POWER_RESULT=$result \
+            POWER_SDC=$root/flow/sdc/tsf_func.sdc POWER_RESULT=$result POWER_CELLS=$work/$name.cells.txt \
             POWER_MIN_ANNOTATED_PCT=$annotated_min_pct POWER_MACRO_COUNT=$macro_count \
             timeout 1800 sta -no_init -no_splash -threads 1 -exit "$here/power.tcl") \
             > "$work/$name.sta.log" 2>&1 || [[ ! -s $result ]]; then
@@ -436,9 +440,16 @@ region_label() {
     esac
 }
 
+at_most() {
+    awk -v value="$1" -v limit="$2" 'BEGIN { print (value <= limit) ? "PASS" : "FAIL" }'
+}
+
 verdicts=(
     "$(verdict "${stdcell_mw[idle]}" "$full" "$idle_limit_pct") idle standard-cell power $idle_pct % of full load (limit $idle_limit_pct %)$mark"
     "$(verdict "${stdcell_mw[quarter]}" "$full" "$quarter_limit_pct") quarter-occupancy standard-cell power $quarter_pct % of full load (limit $quarter_limit_pct %)$mark"
+    "$(at_most "${stdcell_mw[idle]}" "$idle_limit_mw") idle standard-cell power ${stdcell_mw[idle]} mW (limit $idle_limit_mw mW)$mark"
+    "$(at_most "${stdcell_mw[quarter]}" "$quarter_limit_mw") quarter-occupancy standard-cell power ${stdcell_mw[quarter]} mW (limit $quarter_limit_mw mW)$mark"
+    "$(at_most "$full" "$full_limit_mw") full-load standard-cell power $full mW (limit $full_limit_mw mW)$mark"
     "$enable_verdict$mark"
 )
 for name in "${workloads[@]}"; do

@@ -239,7 +239,8 @@ constraints (`make ci-flow`).
 | `make cts grt route eco final` | clock tree, global and detailed routing, the four rounds of the ECO on the routed database, GDS, netlist, DEF and SPEF |
 | `make clock-report` | insertion delay and skew at every corner, failing on a miss |
 | `make power-estimate` | power of the three workloads from the clock-tree database, marked as an estimate |
-| `make power-report` | power of the three workloads from the final netlist and SPEF, by region, with the idle and quarter ratios, the SRAM enables and the root gate enables |
+| `make power-report` | power of the three workloads from the final netlist and SPEF, by region, with the idle and quarter ratios, release 2.0's limits in mW, the SRAM enables and the root gate enables |
+| `make power-breakdown`, `make power-breakdown-bad` | the report's per-cell power by region, clock role and logic group, summed to the report's totals, and the sum failing on a listing with cells left out |
 | `make handoff` | hand-off views in `build/tsf/handoff/` with a manifest: GDS, LEF abstract, Liberty at slow, typical and fast for each mode, netlists with and without physical cells, SPEF, SDC |
 | `make handoff-check`, `make handoff-check-bad` | each view read back by its tool, and the read-back failing on a damaged LEF and Liberty |
 | `make views` | the Liberty views alone |
