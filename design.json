@@ -8,6 +8,7 @@
     "rtl/tsf_reset_sync.sv",
     "rtl/tsf_cfg_port.sv",
     "rtl/tsf_regs.sv",
+    "rtl/tsf_link_isolate.sv",
     "rtl/tsf_link_in.sv",
     "rtl/tsf_distance.sv",
     "rtl/tsf_queue_xbar.sv",

@@ -122,11 +122,11 @@ offers link 3's late EOW word in each cycle from three before to three after
 the expiry, which section 7.2 of the specification puts ``TIMEOUT + 3``
 cycles after the acceptance of the window's first EOW word. On release
 1.1's RTL, whose counter starts when that word leaves its skid register,
-the case fails on every seed (``make bench-timeout-frozen``, seeds 1 to 4),
-first with a late EOW word offered one cycle after the expiry behind a
-first EOW word held one cycle. On release 1.2's patched copy the case and
-the whole ``links`` test pass on seeds 1 to 40 (``make bench-timeout``,
-``make bench-links``). The held case (W9) and the lag case (W11) pass on
+the case fails on every seed (``make bench-timeout-bad``, which applies
+that start to a copy of the RTL, seeds 1 to 4), first with a late EOW word
+offered one cycle after the expiry behind a first EOW word held one cycle.
+With release 1.2's RTL the case and the whole ``links`` test pass on seeds
+1 to 40 (``make bench-timeout``, ``make bench-links``). The held case (W9) and the lag case (W11) pass on
 seeds 1 to 40.
 
 3. Review of the timeout start of release 1.2
@@ -140,7 +140,7 @@ the word's number at the link port. Its findings T6 and T7 moved the
 comparison into the skid register a cycle after acceptance, behind a flag
 registered in the link. The second review read the patch as released. The
 findings of both are listed below with the fix or the reason for none, and
-the bench run that covers each, on the patched copy.
+the bench run that covers each.
 
 === ===================================================== ======== ===================================================== ==========================
 ID  Failing case                                          Severity Fix or reason                                         Covered by
@@ -186,4 +186,37 @@ T11 A ``TIMEOUT`` written during a count below the        low      Section 7.2 s
 T12 "No link error" in section 7.2 also read as excluding low      Section 7.2 reads that the timeout counts no link     text only
     late and ahead words of other links in the same                error.
     window.
+=== ===================================================== ======== ===================================================== ==========================
+
+4. Review of the link data isolation of release 2.0
+===================================================
+
+The isolation cells of the link data pins (specification, sections 14,
+16 and 18.2) were reviewed before layout by a reviewer who had only the
+requirements and the specification with its changed sections. The cases
+worked were a window with hits after a run of idle windows, a reset of each
+domain while a region is stopped and in mid-transfer, scan shift and
+capture with the new cells, the timing of ``link{k}_valid`` at the cells,
+the power derivation, and any logic that reads the data while valid is low.
+Only the timing and the derivation gave faults. Nothing reads the link data
+while valid is low, no port accepts a word while the core is in reset, and
+the cells' faults are observed through the skid registers in capture.
+
+=== ===================================================== ======== ===================================================== ==========================
+ID  Failing case                                          Severity Fix or reason                                         Covered by
+=== ===================================================== ======== ===================================================== ==========================
+I1  Each data path now waits at its cell for              high     Section 18.2 derives the budget with the valid tree   placed trial of release
+    ``link{k}_valid``, which reaches 27 cells through one          and the loaded cell, and requires it to be met on the 2.0 before routing;
+    more buffer level, and the cell drives the channel             placed design before routing. The resizer may size    sign-off ``slack``
+    net: 0.45 to 0.52 ns more at slow against 0.42 ns of           the cells up.
+    setup slack in release 1.2.
+I2  Written as logic, the AND is folded into the skid     medium   The cells are kit cells in a wrapper,                 ``make check-floorplan``
+    register's input multiplexers by synthesis, so the             ``tsf_link_isolate``, placed by the placement script  (108 cells at the channel
+    raw pins reach the logic again, and no script can find         by their name and held at the channel's south edge.   edge, in CI)
+    the cells.
+I3  An offered word takes each bit up and down again, two low      The offered words keep twice their share. Saving      power report of release
+    edges, not one as the derivation counted: 0.19 mW              1.63 mW in the full run (was 1.72).                   2.0
+    more in the full run.
+I4  The cells' area was given as 0.8 um2 each, less than  low      Corrected to 9.07 um2, 980 um2 in all.                ``cell_area_um2`` goal
+    one site.
 === ===================================================== ======== ===================================================== ==========================

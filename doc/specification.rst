@@ -703,6 +703,16 @@ these gates as well. Every clock gate is ``sg13g2_slgcp_1``, whose test
 enable is ``scan_en`` or ``test_mode``. The sequencer's window state, the root gate enables, the
 synchronizers and the control port run on the ungated clocks.
 
+The data pins of each link reach the block through isolation cells. Each
+bit of ``link{k}_data`` that the block reads (bits 31:13 and 7:0) passes an
+``sg13g2_and2_1`` whose other input is ``link{k}_valid``, so the net behind
+the cell is low while valid is low. The receiver may drive any value on
+the data pins while valid is low, and without the cells each change would
+switch the port's repeaters, the skid register's input logic and the input
+pins of registers whose gates are shut (section 18.1). The cells stand at
+the channel's south edge at the x of their pins (section 16). A word is
+still accepted in the cycle that it is offered.
+
 In an idle window (EOW words only) no macro is enabled. Both enables of
 every macro (``A_MEN``, ``B_MEN``) are low in at least 98 % of the cycles of
 the idle workload.
@@ -771,7 +781,10 @@ full.
 
 Bank ``k`` of row A sits below bank ``k + 4`` of row B. Macros keep gaps and
 halos of at least 40 um. The link pins sit on the south edge above their
-banks, and the segment pins on the north edge between V1 and V2. The height
+banks, and the segment pins on the north edge between V1 and V2. The
+isolation cells of the link data pins (section 14) stand in a row at the
+channel's south edge, each at the x of its pin, beside the pin's port
+buffer. The height
 gained over the planning estimate (878 um) and the 60 um taken from the
 centre band went to the channel. The vote row stands flush with the north
 edge.
@@ -922,6 +935,87 @@ quarter-occupancy power at most 40 %. Standard-cell power is total power less
 macro power. Power and the share of cycles with each macro enable low are
 measured from the first power window to the end of the last, which leaves
 out the vote clear after reset and the settings.
+
+Release 2.0 also holds the standard-cell power at the typical corner to at
+most 3.10 mW in the idle run, 8.60 mW in the quarter run and 28.65 mW in
+the full run, and the idle and quarter ratios to 13.5 % and 36 %.
+
+18.1 Power by share
+-------------------
+
+Release 1.2's power at the typical corner (run PB1, on its final netlist
+and extraction) is split below by share. The link-data shares are the
+cells that switch with the words that the receiver drives on
+``link{k}_data`` while ``link{k}_valid`` is low: the port buffers and
+repeaters that carry each data pin across the channel, the logic that feeds
+the skid registers and the first stage of the distance converters, and
+the input power of those registers, whose gates are shut in such a cycle.
+
+================================================ ========== ========== ==========
+Share (mW)                                       Idle       Quarter    Full
+================================================ ========== ========== ==========
+Link port buffers and repeaters                  0.686      0.682      0.670
+Logic feeding the skid registers                 0.589      0.592      0.605
+Logic feeding the distance converters            0.202      0.225      0.285
+Skid and converter input registers               0.396      0.402      0.420
+Clock of the ungated branch, trunk excluded      1.508      1.646      2.111
+Registers of the ungated branch, others          0.173      0.274      0.627
+Clock trunk                                      0.196      0.196      0.196
+Gated regions and ``cfg_clk`` domain             0.103      4.594      21.485
+Other logic                                      0.009      0.466      2.253
+Standard cells                                   3.863      9.078      28.652
+================================================ ========== ========== ==========
+
+The receiver offers a word in about one cycle in twenty even at full
+occupancy (48 words and one EOW word a link in a window of 1,024 cycles),
+so the link-data shares hardly change between the runs. Together they are
+1.87 mW of the idle run's 3.86 mW. The clock of the ungated branch is the
+other large share. It is made of the distribution of the ungated parts and
+of the delay pads that balance them against the gated regions (section
+16.2), and it switches in every cycle whatever the load.
+
+18.2 Link data isolation
+------------------------
+
+The link data are held low at the pins while valid is low (section 14).
+Behind the isolation cells the link-data shares then switch only on offered
+words. What stays is the port buffers, which still follow the pins but
+drive only the cell beside them, and the inputs of the isolation cells.
+The saving is derived below from the shares of section 18.1. It is an
+estimate, because the new implementation places and buffers the inputs
+anew.
+
+================================================ ========== ========== ==========
+Estimate (mW)                                    Idle       Quarter    Full
+================================================ ========== ========== ==========
+Link-data shares of release 1.2                  1.874      1.902      1.980
+Port buffers, 108 inputs at about 1.2 uW         0.13       0.13       0.13
+Isolation cell inputs, 108 at about 0.3 uW       0.03       0.03       0.03
+Offered words, two edges a bit a word            0.00       0.05       0.19
+Saving                                           1.71       1.69       1.63
+Standard cells after the saving                  2.15       7.39       27.02
+Ratio to the full run                            8.0 %      27.3 %     100 %
+================================================ ========== ========== ==========
+
+A link offers a word in 4.8 % of the cycles of the full run (48 words and
+an EOW word in 1,024 cycles), 1.3 % of the quarter run's and 0.1 % of the
+idle run's. Behind the cells an offered word takes each bit that is 1 up
+and down again, two edges, where the pins of release 1.2 changed each bit
+in half the cycles, so the offered words keep twice their share of the
+link-data power.
+
+The cells lengthen the link input paths. Each data path now waits at its
+cell for ``link{k}_valid``, which reaches the 27 cells of its link through
+one more buffer level (the fanout limit is 8), about 0.2 ns at slow, and
+the cell then drives the net into the channel that the port used to drive,
+0.25 to 0.32 ns at slow for 23 to 39 fF. Release 1.2 had 0.42 ns of setup
+slack on the data paths and 0.23 ns on the valid paths, so the budget is
+about even and must be shown on the placed design before routing. The
+cells are kit cells in a wrapper (``tsf_link_isolate``), so synthesis
+keeps them and the placement script finds them by name, and the resizer
+may size them up. They add 108 cells of 9.07 um2 (980 um2, 0.1 % of the cell area) and
+nothing to the clock. The clock of the ungated branch is kept as section 16.2 gives it,
+because the saving above meets the targets with margin.
 
 19. Test
 ========

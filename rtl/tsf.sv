@@ -271,7 +271,17 @@ module tsf #(
     // opens in the cycle that a word is offered. The input region then wakes
     // one cycle ahead of the crossbar's first use of the word.
     for (genvar k = 0; k < 4; k++) begin : g_link
-        logic link_enable;
+        logic        link_enable;
+        logic [31:0] isolated_data;
+
+        // The receiver drives words while valid is low. Cells beside the
+        // pins hold the data low then, so that the wires and logic behind
+        // them switch only on words that are offered.
+        tsf_link_isolate u_isolate (
+            .link_valid    (link_valid[k]),
+            .link_data     (link_data[k]),
+            .isolated_data (isolated_data)
+        );
 
         // The valid pin reaches the gate through a single kit cell, because
         // it arrives 3.6 ns into the cycle and the gate's clock is early.
@@ -295,7 +305,7 @@ module tsf #(
             .clk          (link_clk[k]),
             .rst_n        (core_rst_n),
             .link_valid   (link_valid[k]),
-            .link_data    (link_data[k]),
+            .link_data    (isolated_data),
             .link_ready   (link_ready[k]),
             .window_open  (window_open),
             .open_number  (window_number),

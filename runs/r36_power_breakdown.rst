@@ -159,11 +159,12 @@ estimates scale PB1's shares and are not measured.
    * - Isolation of the link data at the pins: each read data bit through
        an ``sg13g2_and2_1`` with its link's valid, beside the pin's port
        buffer
-     - 1.70 / 1.71 / 1.72 (link-data shares less the port buffers, 0.13,
-       the cells' inputs, 0.03, and the offered words)
-     - one AND delay, about 0.1 ns at slow, on the link inputs (PB1's
-       database: +0.42 ns on the data paths, +0.23 ns on the valid paths);
-       27 more loads on each valid pin
+     - 1.71 / 1.69 / 1.63 (link-data shares less the port buffers, 0.13,
+       the cells' inputs, 0.03, and the offered words at two edges a bit)
+     - the valid tree to 27 cells, about 0.2 ns at slow, and the loaded
+       cell, 0.25 to 0.32 ns, on the link data paths, which had +0.42 ns
+       in PB1's database (+0.23 ns on the valid paths); to be shown on
+       the placed design
      - none
      - 108 cells of 9.07 um2, 980 um2 in all, 0.1 % of release 1.2's cell area
      - yes
@@ -189,9 +190,11 @@ estimates scale PB1's shares and are not measured.
      - less
      - no: it changes the clock structure that release 1.1 closed
 
-With the isolation alone, release 2.0 is estimated at 2.16 mW idle,
-7.37 mW quarter and 26.93 mW full (8.0 % and 27.4 %), against the targets
-of 3.10, 8.60 and 28.65 mW.
+With the isolation alone, release 2.0 is estimated at 2.15 mW idle,
+7.39 mW quarter and 27.02 mW full (8.0 % and 27.3 %), against the targets
+of 3.10, 8.60 and 28.65 mW. A fresh review of the change before layout
+corrected the timing budget and the offered words' share (design review,
+section 4).
 
 Not checked
 -----------

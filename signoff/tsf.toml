@@ -147,3 +147,16 @@ VSS = [["TopMetal2",  368.98, 463.11],
        ["TopMetal2", 1844.88, 463.11],
        ["TopMetal2", 2582.83, 463.11],
        ["TopMetal2", 3320.78, 463.11]]
+
+# --------------------------------------------------------------------------
+# Release 2.0 goals
+# --------------------------------------------------------------------------
+# Full-load power no higher than release 1.2's sign-off figure (30.16 mW),
+# and cell area at most 2 % over release 1.2's 988,139 um2.
+[[goal]]
+figure = "power_mw"
+max    = 30.16
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 1007900

@@ -212,6 +212,39 @@ foreach bterm [$block getBTerms] {
 puts "Segment port registers held at their pins: $output_held"
 
 # --------------------------------------------------------------------------
+# Link data isolation cells
+# --------------------------------------------------------------------------
+# Each isolation cell is held at the channel's south edge at the x of the
+# data pin that it reads, so that the port net ends at the pin's port
+# buffer and the cell beside it, and only the cell's output runs into the
+# channel. The cells are found by the port net that they load.
+set row_a_top 0
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_2P_256x32* [[$inst getMaster] getName]] && [$inst getOrient] ne "R0"} {
+        set row_a_top [expr {max($row_a_top, [[$inst getBBox] yMax])}]
+    }
+}
+set isolation_y [expr {$row_a_top + int(44.0 * $dbu)}]
+set isolated 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^link\d_data} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![string match *u_isolate* [$inst getName]]} continue
+        set pin [$bterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+        $inst setLocation $x $isolation_y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr isolated
+    }
+}
+if {$isolated != 108} {
+    error "$isolated link data isolation cells found on the link data pins, not 108"
+}
+puts "Link data isolation cells held at y [format %.1f [expr {double($isolation_y) / $dbu}]] um: $isolated"
+
+# --------------------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------------------
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
