@@ -329,7 +329,7 @@ power-estimate: $(ESTIMATE_DB)
 
 # The whole sign-off runs on the final database, after the project's own
 # scripts, and reports every check however the scripts end.
-SIGNOFF_SCRIPTS := check-regions clock-report scan-shift scan-shift-bad xprop xprop-bad power-report
+SIGNOFF_SCRIPTS := check-regions clock-report scan-shift scan-shift-bad xprop xprop-bad power-report power-breakdown
 
 signoff: $(B)/final.gds views
 	status=0; \

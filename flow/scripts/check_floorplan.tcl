@@ -204,6 +204,42 @@ foreach bterm [$block getBTerms] {
 judge [expr {$strays == 0}] "link pins above their banks, segment pins above the output unit ($strays astray)"
 
 # --------------------------------------------------------------------------
+# Link data isolation
+# --------------------------------------------------------------------------
+# One isolation cell on each read data pin (bits 31:13 and 7:0 of each
+# link), at the channel's south edge within 20 um of its pin's x.
+set row_a_top 0
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_2P_256x32* [[$inst getMaster] getName]] && [$inst getOrient] eq "MX"} {
+        set row_a_top [expr {max($row_a_top, [[$inst getBBox] yMax])}]
+    }
+}
+set isolation_cells 0
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^link\d_data\[(\d+)\]$} [$bterm getName] -> bit] || [$bterm getNet] eq "NULL"} continue
+    set cells 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![string match *u_isolate* [$inst getName]]} continue
+        incr cells
+        set box [$inst getBBox]
+        set pin [$bterm getBBox]
+        set offset_x [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)}]]
+        set offset_y [um [expr {[$box yMin] - $row_a_top}]]
+        if {$offset_x > 20.0 || $offset_y < 40.0 || $offset_y > 60.0} {
+            lappend misplaced "[plain_name $inst] ([format %.1f $offset_x] um from its pin, [format %.1f $offset_y] um above row A)"
+        }
+    }
+    if {$cells != (($bit < 8 || $bit > 12) ? 1 : 0)} {
+        lappend misplaced "[$bterm getName] reaches $cells isolation cells"
+    }
+    incr isolation_cells $cells
+}
+judge {$isolation_cells == 108 && ![llength $misplaced]} \
+    "link data isolation: $isolation_cells cells of 108 beside their pins at the channel's south edge[expr {[llength $misplaced] ? ", misplaced: [join [lrange $misplaced 0 4] {, }]" : ""}]"
+
+# --------------------------------------------------------------------------
 # Routing layers
 # --------------------------------------------------------------------------
 # Signals end at TopMetal1; TopMetal2 carries power only.

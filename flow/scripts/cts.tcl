@@ -819,6 +819,15 @@ unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 $scan_enable
 
+# The setup repair resizes FIRM distribution buffers where they stand, and
+# one that grew onto a site outside the rows failed the placement check
+# (trial T1, clk_group31543). They are released to this last legalization,
+# which moves only cells that are not legal.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [string match clk_* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 join_fences
 detailed_placement
 optimize_mirroring

@@ -245,6 +245,54 @@ if {$isolated != 108} {
 puts "Link data isolation cells held at y [format %.1f [expr {double($isolation_y) / $dbu}]] um: $isolated"
 
 # --------------------------------------------------------------------------
+# Isolation enables
+# --------------------------------------------------------------------------
+# Each link's valid pin sets the output time of its 27 isolation cells. It
+# reaches them through one buffer at the middle of their row and one for
+# each group of seven cells, two levels in all. The fanout repair strung a
+# chain of four buffers there instead (trial T1, +0.12 ns at placement on
+# link 3's valid path). The buffers are made ahead of global placement,
+# whose timing-driven repair buffers the valid nets otherwise, and are held
+# with the cells.
+set group_size 7
+set isolation_buffers {}
+foreach link {0 1 2 3} {
+    set loads {}
+    foreach iterm [[$block findNet link${link}_valid] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match *u_isolate* [$inst getName]]} {
+            lappend loads [list [[$inst getBBox] xMin] [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+        }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set xs [lmap load $loads {lindex $load 0}]
+    set middle [expr {double([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 / $dbu}]
+    set enable_y [expr {double($isolation_y) / $dbu + 3.78}]
+    set enable [insert_buffer -buffer_cell sg13g2_buf_8 -net link${link}_valid \
+        -load_pins [lmap load $loads {lindex $load 1}] -location [list $middle $enable_y] \
+        -buffer_name link${link}_isolation_enable -net_name link${link}_isolation_enable_net]
+    lappend isolation_buffers [get_full_name $enable]
+    set enable_net [get_full_name [get_nets -of_objects [get_pins -of_objects $enable -filter "direction == output"]]]
+    for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
+        set group [lrange $loads $first [expr {$first + $group_size - 1}]]
+        set group_xs [lmap load $group {lindex $load 0}]
+        set x [expr {double([tcl::mathfunc::min {*}$group_xs] + [tcl::mathfunc::max {*}$group_xs]) / 2 / $dbu}]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $enable_net -load_pins [lmap load $group {lindex $load 1}] \
+            -location [list $x $enable_y] -buffer_name link${link}_isolation_group -net_name link${link}_isolation_group_net]
+        lappend isolation_buffers [get_full_name $buffer]
+    }
+}
+foreach name $isolation_buffers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "isolation enable buffer $name not found"
+    }
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+}
+puts "Isolation enables: a buffer and [expr {(27 + $group_size - 1) / $group_size}] group buffers a link"
+
+# --------------------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------------------
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -27,6 +27,17 @@ new database in which every register is scanned. Release 2.0 is not yet
 implemented or signed off; the figures in the tables below are those of
 releases 1.2 and 1.1.
 
+Release 2.0 is planned from a breakdown of release 1.2's power (run PB1,
+record R36, `make power-breakdown`). Of the 3.863 mW of the idle run,
+1.874 mW is the link data that the receiver drives while valid is low,
+carried through the port buffers and repeaters into the skid registers'
+and converters' input logic, and 1.508 mW is the clock of the ungated
+branch. The RTL now holds each read data bit low at its pin while the
+link's valid is low (`rtl/tsf_link_isolate.sv`; specification, sections
+14 and 18.2), which is estimated to bring the runs to 2.15, 7.39 and
+27.02 mW against the targets of 3.10, 8.60 and 28.65 mW. The change was
+reviewed before layout (design review, section 4).
+
 Release 1.2 is release 1.1's routed database with a functional ECO that
 starts the window timeout from the acceptance of the window's first EOW
 word at its link port (specification, section 7.2; design review, W2 and
@@ -204,11 +215,12 @@ Open:
   (P11a, failed to legalize), no fence with the crossing held at the gap
   (P11), and the west block fenced with row B raised (P12 to P14, CK2).
   Row `unit_regions`; `make check-regions` runs outside CI for that reason.
-- Five mutants survive (13, 15, 97, 104, 106). None changes an output
-  under the inputs that the specification allows (R27). The power runs
-  now check that every root gate's test enable stays low and that the
-  stopped regions' gates stay shut in the idle run, which mutants 13 and
-  106 break; the sign-off's bench may not observe the gates.
+- Five mutants survive (14, 16, 97, 104 and 106 at the head, where 14 and
+  16 are release 1.2's 13 and 15). None changes an output under the
+  inputs that the specification allows (R27). The power runs check that
+  every root gate's test enable stays low and that the stopped regions'
+  gates stay shut in the idle run, which mutants 14 and 106 break; the
+  sign-off's bench may not observe the gates.
 - In release 1.2 the five registers that the ECO adds join no scan chain,
   so they are neither set nor observed by a scan test. The head's RTL
   carries them, so a new implementation scans them.
