@@ -50,7 +50,7 @@ $(B)/pdn.sum: $(B)/floorplan.odb FORCE
 	$(call stamp,$(B)/floorplan.odb flow/scripts/pdn.tcl $(LOADER),$(MACROS) $(STRAP_WIDTH) $(STRAP_PITCH) $(STRAP_OFFSET))
 
 $(B)/place.sum: $(B)/pdn.odb FORCE
-	$(call stamp,$(B)/pdn.odb $(B)/synchronizers.txt flow/scripts/place.tcl $(SDC_FILES) $(LOADER),$(PLACE_DENSITY) $(SCAN_CHAINS) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE))
+	$(call stamp,$(B)/pdn.odb $(B)/synchronizers.txt flow/scripts/place.tcl flow/scripts/spares.tcl $(SDC_FILES) $(LOADER),$(PLACE_DENSITY) $(SCAN_CHAINS) $(SPARE_SHARE) $(SPARE_CLUSTER) $(SPARE_REGIONS) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE))
 
 # --------------------------------------------------------------------------
 # Stages
@@ -171,14 +171,22 @@ maps: $(B)/grt.odb
 check-floorplan: $(B)/place.odb check-floorplan-bad
 	CHECK_DB=$(B)/place.odb $(ROUTER) flow/scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# A copy with one queue macro flipped must fail the check.
+# A copy with one queue macro flipped, one input of a spare gate left
+# floating and one isolation cell moved from its pin must fail the check
+# on all three.
 check-floorplan-bad: $(B)/place.odb
 	$(ROUTER) flow/scripts/break_floorplan.tcl > $(LOGS)/break_floorplan.log 2>&1
 	@if CHECK_DB=$(B)/broken.odb $(ROUTER) flow/scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
-	    echo "check_floorplan passed a flipped macro"; exit 1; \
+	    echo "check_floorplan passed a flipped macro and a floating spare input"; exit 1; \
 	fi
 	@grep "FAIL" $(LOGS)/check_floorplan_bad.log
 	@grep -q "^FAIL .*in row A is R0" $(LOGS)/check_floorplan_bad.log || { echo "check_floorplan missed the flipped macro"; exit 1; }
+	@floating=$$(sed -n 's/^Left \(.*\) floating$$/\1/p' $(LOGS)/break_floorplan.log); \
+	if [ -z "$$floating" ] || ! grep -qF "FAIL  every spare input on a tie cell (1 untied: $$floating)" $(LOGS)/check_floorplan_bad.log; then \
+	    echo "check_floorplan missed the floating spare input"; exit 1; \
+	fi
+	@grep -q "^FAIL  link data isolation: 108 cells of 108 beside their pins at the channel's south edge, misplaced: " \
+	    $(LOGS)/check_floorplan_bad.log || { echo "check_floorplan missed the moved isolation cell"; exit 1; }
 	@echo "check_floorplan failed the broken copy, as it must"
 
 # Registers of each unit in its band. It runs outside CI, because the
@@ -376,8 +384,9 @@ scan-shift: $(DFT)/tsf_scan.v
 	tests/scan/run_scan_shift.sh $< $(DFT)/scan_chains.txt $(DFT)/shift $(SCAN_UNSCANNED)
 
 # A netlist with one register of a chain bypassed must fail the shift,
-# and for that chain alone.
-scan-shift-bad: $(DFT)/place.odb
+# and for that chain alone. A chain report that leaves out one spare flop
+# must fail it too, naming that flop.
+scan-shift-bad: $(DFT)/place.odb $(DFT)/tsf_scan.v
 	SCAN_DB=$< SCAN_REPORT=$(DFT)/scan_chains.txt SCAN_NETLIST=$(DFT)/tsf_scan_cut.v CUT_CHAIN=$(CUT_CHAIN) \
 	    $(ROUTER) tests/scan/cut_chain.tcl > $(DFT)/cut_chain.log 2>&1 || { tail -20 $(DFT)/cut_chain.log; exit 1; }
 	@if tests/scan/run_scan_shift.sh $(DFT)/tsf_scan_cut.v $(DFT)/scan_chains.txt $(DFT)/shift_cut $(SCAN_UNSCANNED) > $(DFT)/shift_cut.log 2>&1; then \
@@ -388,6 +397,17 @@ scan-shift-bad: $(DFT)/place.odb
 	    echo "scan shift failed the cut netlist for another reason"; exit 1; \
 	fi
 	@echo "scan shift failed the cut chain, as it must"
+	@spare=$$(awk '/^  spare_[a-z]+_[0-9]+_flop$$/ {print $$1; exit}' $(DFT)/scan_chains.txt); \
+	[ -n "$$spare" ] || { echo "no spare flop in $(DFT)/scan_chains.txt"; exit 1; }; \
+	awk -v spare=$$spare '/^chain / {header = NR} $$1 == spare {drop = NR; chain = header} {line[NR] = $$0} \
+	    END {for (k = 1; k <= NR; k++) if (k != drop) {$$0 = line[k]; if (k == chain) $$6 -= 1; print}}' \
+	    $(DFT)/scan_chains.txt > $(DFT)/scan_chains_spare_out.txt; \
+	if tests/scan/run_scan_shift.sh $(DFT)/tsf_scan.v $(DFT)/scan_chains_spare_out.txt $(DFT)/shift_spare_out $(SCAN_UNSCANNED) \
+	        > $(DFT)/shift_spare_out.log 2>&1; then \
+	    echo "scan shift passed a chain report without $$spare"; exit 1; \
+	fi; \
+	grep -x "FAIL spare flop outside the chains: $$spare" $(DFT)/shift_spare_out.log || { echo "scan shift did not name $$spare"; exit 1; }
+	@echo "scan shift named the spare flop left out of the chains, as it must"
 
 xprop:
 	tests/xprop/run_xprop.sh $(XPROP)/rtl $(RTL_FILES)

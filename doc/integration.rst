@@ -477,3 +477,109 @@ check on an SDC naming a port that does not exist, and the pin map check on
 a table with one moved pin, each run once by hand. No chip-level run has
 used the views, and the typical timing view has not been compared with a
 flat analysis at typical.
+
+12. Spare cells
+===============
+
+Release 2.0 carries spare cells so that a later fix can change metal
+only. They are added after global placement, in clusters of ten, one
+cluster for about every thousand logic cells of the synthesized netlist
+(buffers and ties aside). On the placed database of release 2.0 the block
+holds 380 spares in 38 clusters, 20 in the queue channel, 16 in the centre
+band and 2 in the west block, with 152 tie cells. The spares take
+6,205 um2 and their ties 1,103 um2, about 0.8 % of the standard-cell area,
+and the channel density rises from 60.0 % to 60.5 %.
+
+Each cluster holds the cells listed below. NAND, NOR and AND-OR-invert
+gates are the most numerous, because a fix to this design is most often
+a changed condition on an enable, a pointer or a comparison.
+
+========= ====================== ========= ======= ========================================
+Kind      Cell                   Cluster   Block   Tie-off
+========= ====================== ========= ======= ========================================
+``inv``   ``sg13g2_inv_2``       2         76      input low
+``nand2`` ``sg13g2_nand2_2``     2         76      inputs low
+``nor2``  ``sg13g2_nor2_2``      1         38      inputs low
+``aoi21`` ``sg13g2_a21oi_1``     1         38      inputs low
+``aoi22`` ``sg13g2_a22oi_1``     1         38      inputs low
+``mux2``  ``sg13g2_mux2_1``      1         38      inputs low
+``buf``   ``sg13g2_buf_4``       1         38      input low
+``flop``  ``sg13g2_sdfrbpq_1``   1         38      ``D`` low, ``RESET_B`` high, clock and
+                                                   scan pins connected
+========= ====================== ========= ======= ========================================
+
+12.1 Placement rule
+-------------------
+
+The clusters are shared out among the units whose logic is most likely to
+change: link ingress 5, distance converters 4, queue pointers 4 and the
+merge unit 7 in the channel, the window sequencer 2, the tangent lanes 7
+and the vote pipelines 7 in the centre band, and the control registers 2
+in the west block. A unit's clusters are spread over its instances
+(links, banks, lanes) in order of x, and each starts at the median of its
+registers after global placement. A cluster is then held 20 um inside its
+band, out of every gap between macros and the 80 um in front of it, and
+at least 60 um from any other cluster. The legalizer places the cells
+with the rest of the design. No spare cell moved more than 15.1 um from
+the site that it was given, and the mean move was 3.8 um
+(``reports/place_spares.txt``).
+
+Every input of a spare gate is tied low through an ``sg13g2_tielo`` of its
+own cluster, and every output is open. No tie cell carries more than 8
+loads. A spare flop is clocked by the output of the root clock gate
+(``u_gate_<region>.u_gate``) of a region that an idle window stops (queue,
+merge, lanes, vote or output), the one with a register nearest to the
+cluster. Its clock is therefore stopped in an idle window, and it adds no
+clock power there. In this placement 16 flops are on the queue gate, 8 on
+the merge gate, 7 on the lanes gate and 7 on the vote gate. The flops'
+scan inputs and enables are stitched into the chains like those of any
+register, which puts 991 to 994 registers on each ``clk`` chain against
+986 to 988 without spares. The scan shift simulation names any spare flop
+that no chain holds.
+
+Spare gates and ties are marked dont_touch, so that repair and buffer
+removal keep them. The flops are not, because the tree builder stops on a
+dont_touch register. ``make check-floorplan`` holds the placed database to
+the count of each kind, the tie-offs, the open outputs, the chains, the
+gated clocks and the bands given here.
+
+12.2 Names
+----------
+
+Every spare cell is named ``spare_<band>_<number>_<kind>``, where the band
+is ``channel``, ``centre`` or ``west``, the number counts the cells of the
+band, and the kind is that of the table in section 12 or ``tielo`` or
+``tiehi`` for a tie cell. Each tie cell drives a net of its own name
+with ``_net`` appended (``spare_channel_12_tielo_net``). In OpenROAD,
+``get_cells spare_*`` finds every spare and tie, and
+``get_cells spare_*_flop`` the flops. The
+merge unit's registers ``u_merge.spare_pair*`` and ``u_merge.spare_valid``
+are part of the function, and the pattern does not match them because
+their names begin with the unit.
+
+12.3 Use in a metal-only fix
+----------------------------
+
+A fix that uses the spares changes Metal1 to TopMetal1 and the vias
+between them. Activ, GatPoly, Cont and the implants stay as they are, and
+TopMetal2 carries power only. A fix is made on the final database as
+follows:
+
+1. Choose spares of the needed kinds in the clusters nearest the logic to
+   be changed.
+2. Release each chosen spare from dont_touch (``unset_dont_touch``),
+   because odb refuses to change the connections of a dont_touch cell
+   (ODB-0370).
+3. Disconnect the inputs to be used from their tie net, and connect them
+   and the output to the nets of the fix. Inputs left unused stay on
+   their tie cell. An input freed from a functional cell can be tied to a
+   tie cell of the cluster that carries fewer than 8 loads.
+4. A spare flop keeps its scan connections, so the chains and the scan
+   shift need no change. Its clock can stay on its root gate, or move to
+   the clock net that the fix needs, in which case the clock report must
+   be run again on the new database.
+5. Route the changed nets again: ``global_route -start_incremental``, the
+   wires of every changed net destroyed, ``global_route -end_incremental``,
+   then ``detailed_route``. The fix's sign-off configuration keeps
+   ``base_layers`` in its ``[frozen]`` table, which fails on any cell that
+   is added, removed or moved.

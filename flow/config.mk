@@ -60,6 +60,17 @@ STRAP_OFFSET := 30.0
 PLACE_DENSITY   := 0.60
 SCAN_CHAINS     := 8
 
+# Spare cells: clusters of the mix below, kind, cell and count, to about
+# one percent of the design's cells. Fixes here are most often a changed
+# condition on an enable, a pointer or a comparison, so NAND, NOR and
+# AND-OR-invert gates lead, with a multiplexer for a changed selection, a
+# buffer for a long net and a scan flop for a missing register.
+SPARE_SHARE   := 0.01
+SPARE_CLUSTER := inv sg13g2_inv_2 2 nand2 sg13g2_nand2_2 2 nor2 sg13g2_nor2_2 1 aoi21 sg13g2_a21oi_1 1 \
+                 aoi22 sg13g2_a22oi_1 1 mux2 sg13g2_mux2_1 1 buf sg13g2_buf_4 1 flop sg13g2_sdfrbpq_1 1
+# Root gates that an idle window stops, which clock the spare flops
+SPARE_REGIONS := queue merge lanes vote output
+
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
@@ -162,7 +173,7 @@ export DESIGN DESIGN_JSON BUILD_DIR NUM_THREADS FLOW_THREADS
 export KIT_REF PLATFORM_DIR TECH_LEF CELL_LEF SYNTH_LIB SLOW_LIB FAST_LIB
 export MACROS MACRO_LEF MACRO_SLOW MACRO_FAST TYP_LIB MACRO_TYP
 export DONT_USE CLOCK_GATE_MIN STRAP_WIDTH STRAP_PITCH STRAP_OFFSET
-export PLACE_DENSITY SCAN_CHAINS
+export PLACE_DENSITY SCAN_CHAINS SPARE_SHARE SPARE_CLUSTER SPARE_REGIONS
 export CTS_TRUNK_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE
 export CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_PAD_BUFFER CTS_BRANCH_PAD_BUFFER CTS_PAD_CHAIN_BUFFER CTS_PAD_STEP CTS_PAD_ROUNDS CTS_LEAF_WINDOW CTS_TAP_PITCH CTS_SPINE_BUFFER CTS_TAP_BUFFER CTS_TAP_GROUP_BUFFER CTS_CLUSTER_BUFFER CTS_LEAF_BUFFER CTS_MAX_CAP
 export ECO_CLOCK_MAX_CAP CLOCK_WIRE_RES CLOCK_WIRE_CAP CLOCK_ROUTING_LAYERS CLOCK_INSERTION_MAX CLOCK_SKEW_MAX

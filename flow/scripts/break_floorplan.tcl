@@ -1,6 +1,6 @@
 # ==========================================================================
 # break_floorplan.tcl
-# Flipped-macro copy of the placed design for the checker
+# Broken copy of the placed design for the checker
 # ==========================================================================
 
 read_db $::env(BUILD_DIR)/place.odb
@@ -21,5 +21,38 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
     puts "Flipped [$inst getName] to R0"
 }
+
+# One input of the first spare gate left floating. The spare is released
+# from dont_touch for the change, since odb refuses it otherwise.
+set gates [lsort [lmap inst [$block getInsts] {
+    if {![regexp {^spare_[a-z]+_\d+_[a-z0-9]+$} [$inst getName]] || ![$inst isDoNotTouch]} continue
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    $inst getName
+}]]
+if {![llength $gates]} {
+    error "no spare gate in the placed design"
+}
+set spare [$block findInst [lindex $gates 0]]
+set input [lindex [lmap iterm [$spare getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+}] 0]
+$spare setDoNotTouch 0
+$input disconnect
+$spare setDoNotTouch 1
+puts "Left [$spare getName]/[[$input getMTerm] getName] floating"
+
+# One link data isolation cell moved 100 um east of its pin
+set isolation [lsort [lmap inst [$block getInsts] {
+    if {![string match *u_isolate* [$inst getName]]} continue
+    $inst getName
+}]]
+if {![llength $isolation]} {
+    error "no isolation cell in the placed design"
+}
+set moved [$block findInst [lindex $isolation 0]]
+lassign [$moved getLocation] x y
+$moved setLocation [expr {$x + int(100.0 * [$block getDefUnits])}] $y
+puts "Moved [$moved getName] 100 um east"
 
 write_db $::env(BUILD_DIR)/broken.odb

@@ -27,6 +27,13 @@ proc plain_name {object} {
     return [string map {\\ ""} [$object getName]]
 }
 
+proc examples {items} {
+    if {![llength $items]} {
+        return ""
+    }
+    return ": [join [lrange $items 0 4] ", "][expr {[llength $items] > 5 ? ", ..." : ""}]"
+}
+
 # --------------------------------------------------------------------------
 # Outline and utilization
 # --------------------------------------------------------------------------
@@ -236,7 +243,7 @@ foreach bterm [$block getBTerms] {
     }
     incr isolation_cells $cells
 }
-judge {$isolation_cells == 108 && ![llength $misplaced]} \
+judge [expr {$isolation_cells == 108 && ![llength $misplaced]}] \
     "link data isolation: $isolation_cells cells of 108 beside their pins at the channel's south edge[expr {[llength $misplaced] ? ", misplaced: [join [lrange $misplaced 0 4] {, }]" : ""}]"
 
 # --------------------------------------------------------------------------
@@ -349,8 +356,9 @@ proc sinks {net} {
     return $found
 }
 
-set chains  0
-set chained 0
+set chains   0
+set chained  0
+set in_chain [dict create]
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> k]} continue
     set net    [$bterm getNet]
@@ -381,6 +389,7 @@ foreach bterm [$block getBTerms] {
         if {$next eq ""} break
         incr length
         dict set clocks [clock_root [[$next findITerm CLK] getNet]] 1
+        dict set in_chain $next $k
         set last $next
         set net [[$next findITerm Q] getNet]
     }
@@ -393,6 +402,233 @@ foreach bterm [$block getBTerms] {
 }
 judge [expr {$chains >= 1 && $chains <= 8}] "$chains scan chains, at most 8"
 judge [expr {$chained == $registers}] "$chained of $registers registers in chains"
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# The spares are found by name, and the count is planned from the cell
+# count that placement recorded in the database.
+set spares [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(channel|centre|west)_\d+_([a-z0-9]+)$} [$inst getName] -> band kind]} {
+        dict lappend spares $kind $inst
+    }
+}
+
+set property [odb::dbIntProperty_find $block spare_base_cells]
+set base [expr {$property eq "NULL" ? 0 : [$property getValue]}]
+judge [expr {$base > 0}] "placement recorded the spare plan, from $base cells"
+
+set cluster_size  0
+set planned_kinds {tielo tiehi}
+foreach {kind master_name count} $::env(SPARE_CLUSTER) {
+    incr cluster_size $count
+    lappend planned_kinds $kind
+}
+set clusters [expr {max(1, round($::env(SPARE_SHARE) * $base / $cluster_size))}]
+set spare_count 0
+foreach {kind master_name count} $::env(SPARE_CLUSTER) {
+    set insts [expr {[dict exists $spares $kind] ? [dict get $spares $kind] : {}}]
+    set right [llength [lsearch -all -exact [lmap inst $insts {[$inst getMaster] getName}] $master_name]]
+    judge [expr {$right == [llength $insts] && $right == $clusters * $count}] \
+        "[llength $insts] spare $kind cells, $right of them $master_name, planned [expr {$clusters * $count}]"
+    incr spare_count [llength $insts]
+}
+set strangers [lmap kind [dict keys $spares] {
+    if {$kind in $planned_kinds} continue
+    set kind
+}]
+judge [expr {![llength $strangers]}] "no spare of a kind outside the plan ([llength $strangers] kinds[examples $strangers])"
+
+# Logic cells of the synthesized netlist, buffers and ties aside
+set handle [open [file dirname $::env(CHECK_DB)]/synth.v]
+set text [read $handle]
+close $handle
+set synthesized [expr {[regexp -all -line {^\s+sg13g2_\w+\s} $text] - [regexp -all -line {^\s+sg13g2_(buf|tie)\w*\s} $text]}]
+set share [expr {100.0 * $spare_count / max($synthesized, 1)}]
+judge [expr {$share >= 0.8 && $share <= 1.2}] \
+    [format "%d spare cells, %.2f %% of the %d synthesized logic cells, about 1 %%" $spare_count $share $synthesized]
+
+# Inputs on tie cells of at most eight loads, within 50 um. A flop's data
+# is tied low and its reset high, and its clock and scan pins are left out.
+proc tie_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            return [$driver getInst]
+        }
+    }
+    return ""
+}
+
+set untied {}
+set tie_faults {}
+foreach {kind insts} $spares {
+    if {$kind in {tielo tiehi}} continue
+    foreach inst $insts {
+        set master [$inst getMaster]
+        if {[$master findMTerm CLK] ne "NULL"} {
+            set wanted [dict create D sg13g2_tielo RESET_B sg13g2_tiehi]
+        } else {
+            set wanted [dict create]
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                    dict set wanted [$mterm getName] sg13g2_tie*
+                }
+            }
+        }
+        dict for {pin tie_master} $wanted {
+            set iterm [$inst findITerm $pin]
+            set tie [tie_of $iterm]
+            if {$tie eq "" || ![string match $tie_master [[$tie getMaster] getName]]} {
+                lappend untied [plain_name $inst]/$pin
+                continue
+            }
+            set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+            lassign [$tie getLocation] tie_x tie_y
+            lassign [$inst getLocation] x y
+            set distance [um [expr {abs($x - $tie_x) + abs($y - $tie_y)}]]
+            if {$loads > 8 || $distance > 50.0} {
+                lappend tie_faults "[plain_name $inst]/$pin ($loads loads, [format %.1f $distance] um)"
+            }
+        }
+    }
+}
+judge [expr {![llength $untied]}] "every spare input on a tie cell ([llength $untied] untied[examples $untied])"
+judge [expr {![llength $tie_faults]}] "spare ties carry at most 8 loads within 50 um ([llength $tie_faults] over[examples $tie_faults])"
+
+# Open outputs. A flop's output may feed only the next scan input or the
+# scan output gate.
+proc scan_load {iterm} {
+    set pin  [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    if {$pin eq "SCD"} {
+        return 1
+    }
+    if {$pin ne "A" || [[$inst getMaster] getName] ne "sg13g2_and2_1"} {
+        return 0
+    }
+    foreach entry [sinks [[$inst findITerm X] getNet]] {
+        if {[lindex $entry 0] eq "port" && [string match scan_out* [lindex $entry 1]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set loaded {}
+foreach {kind insts} $spares {
+    if {$kind in {tielo tiehi}} continue
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach entry [sinks [$iterm getNet]] {
+                lassign $entry sink_kind sink
+                if {$sink_kind eq "pin" && $kind eq "flop" && [scan_load $sink]} continue
+                lappend loaded [plain_name $inst]
+                break
+            }
+        }
+    }
+}
+judge [expr {![llength $loaded]}] "no spare output loaded ([llength $loaded] loaded[examples $loaded])"
+
+# Flops in the chain report and in the traced chains, each behind a root
+# gate that an idle window stops
+set handle [open [file dirname $::env(CHECK_DB)]/reports/scan_chains.txt]
+set reported [dict create]
+foreach line [split [read $handle] "\n"] {
+    if {[string match "  *" $line]} {
+        dict set reported [string trim $line] 1
+    }
+}
+close $handle
+
+proc gate_of {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set flops [expr {[dict exists $spares flop] ? [dict get $spares flop] : {}}]
+set unchained {}
+set free_running {}
+foreach inst $flops {
+    if {![dict exists $reported [plain_name $inst]] || ![dict exists $in_chain $inst]} {
+        lappend unchained [plain_name $inst]
+    }
+    set gate [gate_of [[$inst findITerm CLK] getNet]]
+    if {$gate eq "" || [[$gate getMaster] getName] ne "sg13g2_slgcp_1" ||
+        ![regexp {^u_gate_([a-z]+)\.u_gate$} [plain_name $gate] -> region] || $region ni $::env(SPARE_REGIONS)} {
+        lappend free_running [plain_name $inst]
+    }
+}
+judge [expr {[llength $flops] && ![llength $unchained]}] \
+    "[expr {[llength $flops] - [llength $unchained]}] of [llength $flops] spare flops in scan chains[examples $unchained]"
+judge [expr {![llength $free_running]}] \
+    "every spare flop behind a root gate of $::env(SPARE_REGIONS) ([llength $free_running] elsewhere[examples $free_running])"
+
+# Gates and ties are kept from repair, flops are left free for the tree
+set touchable {}
+foreach {kind insts} $spares {
+    foreach inst $insts {
+        if {[$inst isDoNotTouch] != ($kind ne "flop")} {
+            lappend touchable [plain_name $inst]
+        }
+    }
+}
+judge [expr {![llength $touchable]}] "spare gates and ties dont_touch, spare flops free ([llength $touchable] not[examples $touchable])"
+
+# Bands between the rows, and the gaps' mouths, twice the halo deep
+set row_a_top    [tcl::mathfunc::max {*}[lmap inst $row_a {[$inst getBBox] yMax}]]
+set row_b_bottom [tcl::mathfunc::min {*}[lmap inst $row_b {[$inst getBBox] yMin}]]
+set row_b_top    [tcl::mathfunc::max {*}[lmap inst $row_b {[$inst getBBox] yMax}]]
+set vote_bottom  [tcl::mathfunc::min {*}[lmap inst $vote_banks {[$inst getBBox] yMin}]]
+set west_end     [expr {[tcl::mathfunc::min {*}[lmap inst $row_b {[$inst getBBox] xMin}]] - $halo_dbu}]
+set mouths {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend mouths [list [$box xMin] [expr {[$box yMin] - 2 * $halo_dbu}] [$box xMax] [expr {[$box yMax] + 2 * $halo_dbu}]]
+}
+set astray {}
+foreach {kind insts} $spares {
+    foreach inst $insts {
+        regexp {^spare_([a-z]+)_} [$inst getName] -> band
+        set box [$inst getBBox]
+        if {[$box xMax] <= $west_end} {
+            set found west
+        } elseif {[$box yMin] >= $row_a_top + $halo_dbu && [$box yMax] <= $row_b_bottom - $halo_dbu} {
+            set found channel
+        } elseif {[$box yMin] >= $row_b_top + $halo_dbu && [$box yMax] <= $vote_bottom - $halo_dbu} {
+            set found centre
+        } else {
+            set found none
+        }
+        foreach mouth $mouths {
+            lassign $mouth x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                set found mouth
+            }
+        }
+        if {$found ne $band} {
+            lappend astray "[plain_name $inst] ($found)"
+        }
+    }
+}
+judge [expr {![llength $astray]}] "every spare in its band, clear of the gaps' mouths ([llength $astray] astray[examples $astray])"
 
 # --------------------------------------------------------------------------
 # Verdict

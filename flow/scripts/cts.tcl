@@ -144,6 +144,7 @@ set root_gates [concat $root_gates $lower_gates]
 # most of its registers are. The gate's enable register and any cell
 # between it and the gate move with the gate, out of their unit's region.
 set gate_pitch 16.0
+set gate_side [dict create]
 set next_x [dict create south [expr {$root_x - 1.5 * $gate_pitch}] north [expr {$root_x - 1.5 * $gate_pitch}]]
 foreach gate $root_gates {
     set sum   0.0
@@ -154,6 +155,7 @@ foreach gate $root_gates {
         incr count
     }
     set side [expr {$count && $sum / $count < $centre_y ? "south" : "north"}]
+    dict set gate_side [$gate getName] $side
     set x    [dict get $next_x $side]
     set y    [expr {$side eq "south" ? $row_b_bottom - 6.0 : $row_b_top + 6.0}]
     set step [expr {$side eq "south" ? -4.0 : 4.0}]
@@ -449,9 +451,13 @@ foreach gate $root_gates {
     if {![regexp {^u_gate_([a-z]+)} [$gate getName] -> name]} {
         set name gate
     }
+    # The buffer goes on the gate's side of row B, as the gate was placed.
+    # Taken from the gate's legalized y, it went north of row B for the
+    # queue gate, which legalization had moved 21 um into the gap, and the
+    # queue branch came 0.2 ns late (trial T2).
     lassign [$gate getLocation] gate_x gate_y
     set gate_x [microns $gate_x]
-    set gate_y [expr {[microns $gate_y] < $centre_y ? $row_b_bottom - 6.0 : $row_b_top + 6.0}]
+    set gate_y [expr {[dict get $gate_side [$gate getName]] eq "south" ? $row_b_bottom - 6.0 : $row_b_top + 6.0}]
     set branch [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) \
         -net [[[$gate findITerm GCLK] getNet] getName] \
         -location [list [expr {$gate_x + 6.0}] $gate_y] -buffer_name clk_$name -net_name clk_${name}_net]

@@ -301,6 +301,12 @@ foreach inst $held {
 }
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# Added ahead of the stitching, so that the spare flops join the chains
+source flow/scripts/spares.tcl
+
+# --------------------------------------------------------------------------
 # Scan chains, stitched by location
 # --------------------------------------------------------------------------
 # Port of the clock that reaches a net, through buffers and clock gates;
@@ -574,6 +580,29 @@ foreach row [$block getRows] {
 }
 puts [format "Channel density: %.1f %% (%.0f um2 of cells in %.0f um2 of rows, y %.1f to %.1f um)" \
     [expr {100.0 * $cell_area / $row_area}] $cell_area $row_area $low $high]
+
+# Spare cells against the sites that they were given
+set spare_report [open $reports/place_spares.txt w]
+puts $spare_report [format "%-28s %-18s %10s %10s %8s" cell master x_um y_um moved_um]
+set spare_area [dict create spare 0.0 tie 0.0]
+set largest_move 0
+set farthest ""
+dict for {inst site} $spare_sites {
+    lassign [$inst getLocation] x y
+    set moved [expr {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])}]
+    if {$moved >= $largest_move} {
+        set largest_move $moved
+        set farthest [$inst getName]
+    }
+    set master [$inst getMaster]
+    set kind [expr {[string match sg13g2_tie* [$master getName]] ? "tie" : "spare"}]
+    dict set spare_area $kind [expr {[dict get $spare_area $kind] + [$master getWidth] * [$master getHeight] / 1.0e6}]
+    puts $spare_report [format "%-28s %-18s %10.2f %10.2f %8.2f" [$inst getName] [$master getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$moved / 1000.0}]]
+}
+close $spare_report
+puts [format "Spare cells placed: %d cells, %.1f um2 of spares and %.1f um2 of tie cells, largest move %.2f um (%s)" \
+    [dict size $spare_sites] [dict get $spare_area spare] [dict get $spare_area tie] [expr {$largest_move / 1000.0}] $farthest]
 
 # Congestion estimate from a global route that is not kept
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt

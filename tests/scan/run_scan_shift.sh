@@ -68,6 +68,23 @@ if [[ -n $unscanned_file ]]; then
         unscanned=$((unscanned + 1))
     done < "$unscanned_file"
 fi
+
+# Registers that neither the chain report nor the unscanned list names
+# are printed, every spare flop among them by name.
+{
+    sed -n 's/^  \([^ ]*\)$/\1/p' "$report"
+    if [[ -n $unscanned_file ]]; then
+        awk '$1 !~ /^#/ && NF {print $1}' "$unscanned_file"
+    fi
+} | LC_ALL=C sort -u > "$work/named.txt"
+awk '$1 ~ /^sg13g2_s?df/ {name = $2; sub(/^\\/, "", name); print name}' "$netlist" | LC_ALL=C sort -u > "$work/registers.txt"
+LC_ALL=C comm -23 "$work/registers.txt" "$work/named.txt" > "$work/unchained.txt"
+if [[ -s $work/unchained.txt ]]; then
+    grep '^spare_' "$work/unchained.txt" | sed 's/^/FAIL spare flop outside the chains: /' || true
+    grep -v '^spare_' "$work/unchained.txt" | head -20 | sed 's/^/FAIL register outside the chains: /' || true
+    echo "FAIL $(wc -l < "$work/unchained.txt") registers of $netlist join no chain"
+    exit 1
+fi
 if [[ $registers -ne $((listed + unscanned)) ]]; then
     echo "FAIL the netlist holds $registers registers and the chains $listed, with $unscanned named as unscanned"
     exit 1
