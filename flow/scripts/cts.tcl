@@ -454,7 +454,7 @@ foreach gate $root_gates {
     # The buffer goes on the gate's side of row B, as the gate was placed.
     # Taken from the gate's legalized y, it went north of row B for the
     # queue gate, which legalization had moved 21 um into the gap, and the
-    # queue branch came 0.2 ns late (trial T2).
+    # queue branch came 0.2 ns late (trial N2).
     lassign [$gate getLocation] gate_x gate_y
     set gate_x [microns $gate_x]
     set gate_y [expr {[dict get $gate_side [$gate getName]] eq "south" ? $row_b_bottom - 6.0 : $row_b_top + 6.0}]
@@ -827,7 +827,7 @@ set_case_analysis 0 $scan_enable
 
 # The setup repair resizes FIRM distribution buffers where they stand, and
 # one that grew onto a site outside the rows failed the placement check
-# (trial T1, clk_group31543). They are released to this last legalization,
+# (trial N1, clk_group31543). They are released to this last legalization,
 # which moves only cells that are not legal.
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && [string match clk_* [$inst getName]]} {

@@ -250,7 +250,7 @@ puts "Link data isolation cells held at y [format %.1f [expr {double($isolation_
 # Each link's valid pin sets the output time of its 27 isolation cells. It
 # reaches them through one buffer at the middle of their row and one for
 # each group of seven cells, two levels in all. The fanout repair strung a
-# chain of four buffers there instead (trial T1, +0.12 ns at placement on
+# chain of four buffers there instead (trial N1, +0.12 ns at placement on
 # link 3's valid path). The buffers are made ahead of global placement,
 # whose timing-driven repair buffers the valid nets otherwise, and are held
 # with the cells.
