@@ -210,9 +210,15 @@ picture: runs/tsf_layout.png
 # Supply taps at x = (2k - 1) W / 10 on the centreline
 TAPS = $(shell awk 'BEGIN { for (k = 1; k <= 5; k++) printf "%.2f ", (2 * k - 1) * $(word 1,$(DIE)) / 10 }')
 
+# The spare cells and their ties are marked.
 runs/tsf_layout.png: $(B)/final.gds flow/scripts/picture.py
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && $$1 == "-" && $$2 ~ /^spare_/ { print $$2 }' \
+	    $(B)/final.def > $(B)/spare_cells.txt
+	@[ -s $(B)/spare_cells.txt ] || { echo "no spare cell in $(B)/final.def"; exit 1; }
 	PICTURE_GDS=$< PICTURE_DEF=$(B)/final.def PICTURE_TAPS="$(TAPS)" PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    PICTURE_MARK=$(B)/spare_cells.txt PICTURE_MARK_LABEL="spare cells" \
 	    $(PYTHON_EXE) flow/scripts/picture.py > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	@tail -1 $(LOGS)/picture.log
 
 early: $(B)/place.odb
 	signoff run signoff/tsf.toml --early $(B)/place.odb --out build/signoff-early

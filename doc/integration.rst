@@ -382,26 +382,26 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 25 MHz. Every ``scan_out`` is gated by ``scan_en`` and is 0 in functional
 mode.
 
-The chains of run CK3 are listed below, from the flow's chain report.
+The chains of release 2.0 (run CK17) are listed below, from the flow's
+chain report. They hold all 7,011 registers, the 38 spare flops among them.
 
 ======= ============= ================ ================= ==========
 Chain   Clock         Input            Output            Registers
 ======= ============= ================ ================= ==========
-0       ``clk``       ``scan_in[0]``   ``scan_out[0]``   984
-1       ``clk``       ``scan_in[1]``   ``scan_out[1]``   985
-2       ``clk``       ``scan_in[2]``   ``scan_out[2]``   986
-3       ``clk``       ``scan_in[3]``   ``scan_out[3]``   984
-4       ``clk``       ``scan_in[4]``   ``scan_out[4]``   984
-5       ``clk``       ``scan_in[5]``   ``scan_out[5]``   985
-6       ``clk``       ``scan_in[6]``   ``scan_out[6]``   984
+0       ``clk``       ``scan_in[0]``   ``scan_out[0]``   991
+1       ``clk``       ``scan_in[1]``   ``scan_out[1]``   992
+2       ``clk``       ``scan_in[2]``   ``scan_out[2]``   992
+3       ``clk``       ``scan_in[3]``   ``scan_out[3]``   992
+4       ``clk``       ``scan_in[4]``   ``scan_out[4]``   992
+5       ``clk``       ``scan_in[5]``   ``scan_out[5]``   992
+6       ``clk``       ``scan_in[6]``   ``scan_out[6]``   991
 7       ``cfg_clk``   ``scan_in[7]``   ``scan_out[7]``   69
 ======= ============= ================ ================= ==========
 
-A shift of the longest chain takes 986 cycles. The scan shift simulation
-passes through all 8 chains on the final netlist of run CK3, and of
-release 1.2's ECO (trial E5). The five registers that release 1.2 adds
-(``eow_arrived`` of each link and the sequencer's ``start_pending``) join
-no chain, so a scan test neither sets nor observes them.
+A shift of the longest chain takes 992 cycles. Release 1.2 left the five
+registers of its ECO (``eow_arrived`` of each link and the sequencer's
+``start_pending``) out of the chains. Release 2.0 holds them in its RTL,
+and they are scanned like every other register.
 
 10. Open items and known limits
 ===============================
@@ -484,11 +484,10 @@ flat analysis at typical.
 Release 2.0 carries spare cells so that a later fix can change metal
 only. They are added after global placement, in clusters of ten, one
 cluster for about every thousand logic cells of the synthesized netlist
-(buffers and ties aside). On the placed database of release 2.0 the block
-holds 380 spares in 38 clusters, 20 in the queue channel, 16 in the centre
-band and 2 in the west block, with 152 tie cells. The spares take
-6,205 um2 and their ties 1,103 um2, about 0.8 % of the standard-cell area,
-and the channel density rises from 60.0 % to 60.5 %.
+(buffers and ties aside). On the placed database of release 2.0 (run
+CK17) the block holds 380 spares in 38 clusters, 22 in the queue channel
+and 16 in the centre band, with 152 tie cells. The spares take 6,205 um2
+and their ties 1,103 um2, about 0.8 % of the standard-cell area.
 
 Each cluster holds the cells listed below. NAND, NOR and AND-OR-invert
 gates are the most numerous, because a fix to this design is most often
@@ -512,17 +511,19 @@ Kind      Cell                   Cluster   Block   Tie-off
 -------------------
 
 The clusters are shared out among the units whose logic is most likely to
-change: link ingress 5, distance converters 4, queue pointers 4 and the
-merge unit 7 in the channel, the window sequencer 2, the tangent lanes 7
-and the vote pipelines 7 in the centre band, and the control registers 2
-in the west block. A unit's clusters are spread over its instances
+change: link ingress 5, distance converters 5, queue pointers 5 and the
+merge unit 7 in the channel, and the window sequencer 2, the tangent lanes
+7 and the vote pipelines 7 in the centre band. The west block has none,
+because its registers run on the free-running and control clocks, and a
+spare flop there would need a branch of a stopped region's tree into the
+block. A unit's clusters are spread over its instances
 (links, banks, lanes) in order of x, and each starts at the median of its
 registers after global placement. A cluster is then held 20 um inside its
 band, out of every gap between macros and the 80 um in front of it, and
 at least 60 um from any other cluster. The legalizer places the cells
-with the rest of the design. No spare cell moved more than 15.1 um from
-the site that it was given, and the mean move was 3.8 um
-(``reports/place_spares.txt``).
+with the rest of the design. No spare cell moved more than 15.4 um from
+the site that it was given, and the mean move was 3.9 um
+(``reports/place_spares.txt`` of CK17).
 
 Every input of a spare gate is tied low through an ``sg13g2_tielo`` of its
 own cluster, and every output is open. No tie cell carries more than 8
@@ -530,12 +531,11 @@ loads. A spare flop is clocked by the output of the root clock gate
 (``u_gate_<region>.u_gate``) of a region that an idle window stops (queue,
 merge, lanes, vote or output), the one with a register nearest to the
 cluster. Its clock is therefore stopped in an idle window, and it adds no
-clock power there. In this placement 16 flops are on the queue gate, 8 on
-the merge gate, 7 on the lanes gate and 7 on the vote gate. The flops'
-scan inputs and enables are stitched into the chains like those of any
-register, which puts 991 to 994 registers on each ``clk`` chain against
-986 to 988 without spares. The scan shift simulation names any spare flop
-that no chain holds.
+clock power there. In CK17 19 flops are on the queue gate, 9 on the merge
+gate, 7 on the lanes gate and 3 on the vote gate. The flops' scan inputs
+and enables are stitched into the chains like those of any register
+(section 9). The scan shift simulation names any spare flop that no chain
+holds.
 
 Spare gates and ties are marked dont_touch, so that repair and buffer
 removal keep them. The flops are not, because the tree builder stops on a
@@ -547,7 +547,7 @@ gated clocks and the bands given here.
 ----------
 
 Every spare cell is named ``spare_<band>_<number>_<kind>``, where the band
-is ``channel``, ``centre`` or ``west``, the number counts the cells of the
+is ``channel`` or ``centre``, the number counts the cells of the
 band, and the kind is that of the table in section 12 or ``tielo`` or
 ``tiehi`` for a tie cell. Each tie cell drives a net of its own name
 with ``_net`` appended (``spare_channel_12_tielo_net``). In OpenROAD,

@@ -904,6 +904,24 @@ Leaf gate and its buffer                    ``sg13g2_slgcp_1``,     0.45 ns
 Insertion                                                           2.70 ns
 =========================================== ======================= ==========
 
+The root gate's buffer stands on the side of row B where most of the
+gate's registers are, the side on which the gate itself is placed. It
+drives the part buffers of that side through the gap.
+
+16.3 Spare cells
+----------------
+
+Release 2.0 carries spare cells for metal-only fixes, about 1 % of the
+synthesized logic cells, in clusters of ten (two inverters, two NAND2, a
+NOR2, two AND-OR-invert gates (``a21oi``, ``a22oi``), a multiplexer, a buffer and a
+scan flop). The clusters are shared out among the units whose logic is most
+likely to change, in the channel and the centre band, and are kept out of
+the halos and the gaps' mouths. Every input is tied through a tie cell of
+the cluster, every output is open, and each flop is clocked behind the
+nearest root gate that an idle window stops and is stitched into the scan
+chains. The integration notes give the placement and the procedure for a
+fix.
+
 17. Power grid
 ==============
 

@@ -170,3 +170,5 @@ CK16,sign-off (whole),0.235,0,0.0504,0,0,988139,make signoff of ca61260 in CK15'
 SO20,sign-off (release),0.235,0,0.0504,0,0,988139,signoff run signoff/tsf_eco.toml --release at ca61260 on E5's ECO database (equal to CK15's): SIGNOFF PASS with 31 checks; the record compared equal (release 1.2)
 CI14,CI,,,,,,,.ci/run on a clean clone of ca61260 with an empty home: pass in 1016 s
 PB1,power breakdown,,,,,,,tests/power/run_power.sh and make power-breakdown on release 1.2's final database (CK15's ECO database) with the locked bench: 3.863 / 9.078 / 28.652 mW as CK15; link-data shares 1.874 mW idle; ungated clock 1.508 mW idle; the new targets fail (R36)
+N1,clock tree (stopped),0.08,0,,,,1884882,placement of a9dbc30 (link data isolation; no spares): setup +0.08 ns at placement; the fanout repair put four buffers between link 3's valid pin and its isolation cells (+0.12 ns on that path); the tree stage stopped on DPL-0004 for a FIRM group buffer (clk_group31543) that the setup repair had resized in place (R37)
+N2,clock tree (estimate),0.14,0,0.09,,,1970843,N1 with the isolation enables built ahead of global placement and FIRM clock buffers released to the last legalization: setup +0.14 ns at placement; tree: leaf target 3.057 ns (CK14 2.853) behind a queue mouth buffer north of row B; power estimate 2.402 / 8.019 / 29.263 mW (8.2 % / 27.4 %) with 658 leaf pads in the merge region (CK14 305) (R37)

@@ -57,7 +57,8 @@ if {$::env(POWER_SPEF) ne "none"} {
             puts "FAIL unannotated driver not found: $name"
             exit 1
         }
-        if {![llength $nets]} continue
+        # An open output, such as a spare cell's, has no net.
+        if {![llength $nets] || $nets eq "NULL"} continue
         set loads [llength [get_pins -quiet -of_objects $nets -filter "direction == input"]]
         foreach port [get_ports -quiet [get_full_name $nets]] {
             if {[get_property $port direction] eq "output"} {
