@@ -62,6 +62,8 @@ A word is accepted in every ``clk`` cycle in which ``link{k}_valid`` and
 and does not depend on ``link{k}_valid`` in the same cycle. The sender may
 raise ``link{k}_valid`` at any time and must hold the word until it is
 accepted. The word formats are given in the specification, section 4.
+While ``link{k}_valid`` is low the sender may drive any value on
+``link{k}_data``, and the block reads none of it.
 
 2.2 Window numbers
 ------------------

@@ -1023,17 +1023,19 @@ in half the cycles, so the offered words keep twice their share of the
 link-data power.
 
 The cells lengthen the link input paths. Each data path now waits at its
-cell for ``link{k}_valid``, which reaches the 27 cells of its link through
-one more buffer level (the fanout limit is 8), about 0.2 ns at slow, and
-the cell then drives the net into the channel that the port used to drive,
-0.25 to 0.32 ns at slow for 23 to 39 fF. Release 1.2 had 0.42 ns of setup
-slack on the data paths and 0.23 ns on the valid paths, so the budget is
-about even and must be shown on the placed design before routing. The
-cells are kit cells in a wrapper (``tsf_link_isolate``), so synthesis
-keeps them and the placement script finds them by name, and the resizer
-may size them up. They add 108 cells of 9.07 um2 (980 um2, 0.1 % of the cell area) and
-nothing to the clock. The clock of the ungated branch is kept as section 16.2 gives it,
-because the saving above meets the targets with margin.
+cell for ``link{k}_valid``, and the cell then drives the net into the
+channel that the port used to drive, 0.25 to 0.32 ns at slow for 23 to
+39 fF. The valid pin reaches the 27 cells of its link through a buffer at
+the middle of their row and one buffer for each group of seven cells,
+which the placement script builds ahead of global placement (about 0.35 ns
+at slow for both levels). Release 1.2 had 0.42 ns of setup slack on the
+data paths and 0.23 ns on the valid paths, so the budget is about even and
+must be shown on the placed design before routing. The cells are kit
+cells in a wrapper (``tsf_link_isolate``), so synthesis keeps them and the
+placement script finds them by name, and the resizer may size them up.
+They add 108 cells of 9.07 um2 (980 um2, 0.1 % of the cell area) and
+nothing to the clock. The clock of the ungated branch is kept as section
+16.2 gives it, because the saving above meets the targets with margin.
 
 19. Test
 ========

@@ -70,6 +70,17 @@ puts "Clock nets over the pin slew: [llength $slow_nets], $mended buffers added 
 # hold repair below mends whatever the later edge costs.
 # The path ends are read before any slack is asked for, since a query
 # updates the timing and leaves the path ends dangling.
+# A register is skewed only while its clock stays within the latest
+# register arrival with the buffer added, so that the spread that the
+# clock report holds to 0.6 ns does not grow. In CK17 a buffer took a
+# crossing register 0.05 ns past the latest one (2.821 ns at slow), and
+# the skew read 0.624 ns.
+set skew_delay 0.17
+set latest 0.0
+foreach clock_pin [all_registers -clock clk -clock_pins] {
+    set latest [expr {max($latest, [get_property $clock_pin arrival_max_rise])}]
+}
+puts [format "Latest register clock arrival: %.3f ns" $latest]
 set ends {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
                       -slack_max $::env(ECO_SETUP_MARGIN)] {
@@ -85,9 +96,10 @@ foreach pin $ends {
     set name [$inst getName]
     set launched [get_property [get_pins $name/Q] slack_max]
     set hold [get_property $pin slack_min]
-    puts [format "Setup endpoint %s: %.3f ns, launched paths %.3f ns, hold %.3f ns" [get_full_name $pin] \
-        [get_property $pin slack_max] $launched $hold]
-    if {$launched > 1.0 && $hold > 0.15} {
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    puts [format "Setup endpoint %s: %.3f ns, launched paths %.3f ns, hold %.3f ns, clock %.3f ns" [get_full_name $pin] \
+        [get_property $pin slack_max] $launched $hold $arrival]
+    if {$launched > 1.0 && $hold > 0.15 && $arrival + $skew_delay <= $latest} {
         lappend skewed $inst
     }
 }
