@@ -15,23 +15,16 @@ about 38,000 standard cells and 12 two-port SRAMs and runs its core on
 ``clk`` at 140 MHz and its control port on ``cfg_clk`` at 25 MHz. The ports,
 transfers and registers are given in the interface document.
 
-Release 1.2 is release 1.1's routed database with a functional ECO that
-starts the window timeout from the acceptance of the window's first EOW
-word at its link port (section 8.1). Release 1.1 has no spare cells, so the
-ECO adds 293 cells in free sites on every row and routes their nets on
-every layer; no cell of release 1.1 moves. The ECO's own sign-off
-configuration passes at release (run SO19), and its hand-off views are
-built and read back by ``make eco-handoff`` at commit ca61260 (run H8). The rest of this section describes the
-release 1.0 views, and sections 4 and 10 give release 1.1's figures, which
-the ECO keeps within 0.04 ns (record R35).
-
-The sign-off command passes the block (release runs SO13 and SO14). The
-views described here are those of run CK3, the routed design of the RTL of
-commit 4c87c40 with the flow of commit dba6273, built by ``make handoff``
-(run H5). CK5, the same flow from an empty build folder, wrote the same
-databases. The open items are listed in section 10.
-Figures marked H1 come from the same target on the earlier design F5,
-where the read-back checks were first run.
+Release 2.0 is a new implementation of the block at commit 3355928, built
+from an empty build folder by ``make signoff`` (run CK19). Its RTL holds
+release 1.2's timeout start (section 8.1) and isolation cells that hold
+the link data low at the pins while a link's valid is low, every register
+is scanned (section 9), and 380 spare cells stand ready for metal-only
+fixes (section 12). The ports, their timing budgets and the register map
+are those of release 1.2 and do not change. The block reads nothing on
+``link{k}_data`` while ``link{k}_valid`` is low, as before, so the
+receiver may drive any value then. The views are built by ``make
+handoff`` and read back by ``make handoff-check`` (run H9).
 
 2. Views
 ========
@@ -192,25 +185,25 @@ asynchronous. In shift mode both clocks run at 25 MHz from the tester.
 ----------------------
 
 The insertion delay and skew of ``clk`` on the extracted design are listed
-below, from the clock report of run CK14 (``make clock-report``), release
-1.1. They are counted from the ``clk`` pin to every register clock pin,
-with the 5 % derate and the port driver of the constraints, each corner on
-its own parasitics.
+below, from the clock report of run CK19 (``make clock-report``). They are
+counted from the ``clk`` pin to every register clock pin, with the 5 %
+derate and the port driver of the constraints, each corner on its own
+parasitics.
 
 ========= ============ ============= ============= ============ =========
 Corner    Earliest     Mean          Latest        Skew         Registers
 ========= ============ ============= ============= ============ =========
-slow      2.251 ns     2.423 ns      2.704 ns      0.453 ns     6,899
-typical   1.473 ns     1.590 ns      1.774 ns      0.302 ns     6,899
-fast      1.026 ns     1.109 ns      1.231 ns      0.205 ns     6,899
+slow      2.197 ns     2.409 ns      2.768 ns      0.572 ns     6,942
+typical   1.428 ns     1.576 ns      1.813 ns      0.385 ns     6,942
+fast      0.990 ns     1.098 ns      1.258 ns      0.268 ns     6,942
 ========= ============ ============= ============= ============ =========
 
-Every corner meets the targets of 3.0 ns insertion and 0.6 ns skew
-(section 10). The registers behind the cluster links see a mean of
-2.385 ns at slow, 1.554 ns at typical and 1.077 ns at fast, and those of
-the segment output 2.516 ns, 1.651 ns and 1.154 ns. The SRAM clock pins
-see the edge earlier and are reported apart: 1.981 to 2.478 ns at slow,
-1.312 to 1.647 ns at typical and 0.922 to 1.164 ns at fast.
+Every corner meets the targets of 3.0 ns insertion and 0.6 ns skew. The
+registers behind the cluster links see a mean of 2.396 ns at slow,
+1.562 ns at typical and 1.083 ns at fast, and those of the segment output
+2.530 ns, 1.665 ns and 1.170 ns. The SRAM clock pins see the edge earlier
+and are reported apart: 1.980 to 2.389 ns at slow, 1.304 to 1.557 ns at
+typical and 0.911 to 1.083 ns at fast.
 
 The timing views carry the tree without derate and without the port
 driver, over every clock pin with the SRAMs included. In run H7 ``clk``
@@ -224,8 +217,9 @@ to 1.153 ns at fast (rising edge), and ``cfg_clk`` spans 0.670 to
 The links to the receiver and to the segment linker are synchronous, so the
 chip's clock tree must place the neighbours' link registers in step with
 the block. A neighbour's link register is in step when its clock pin sees
-the edge at the block's mean register arrival (2.423 ns after the ``clk``
-pin at slow, 1.590 ns at typical and 1.109 ns at fast, run CK14). The chip tree must therefore
+the edge at the block's mean register arrival (2.409 ns after the ``clk``
+pin at slow, 1.576 ns at typical and 1.098 ns at fast, run CK19). The chip
+tree must therefore
 give those registers the latency of the block's ``clk`` pin plus this mean,
 measured from their common point.
 
@@ -283,18 +277,35 @@ Metal1      horizontal  0.44 um    every standard-cell row          full core wi
 5.2 Current and IR drop
 -----------------------
 
-Sign-off run SO13 gave a static drop of 0.209 % (2.51 mV) on ``VDD`` and
-0.214 % (2.57 mV) on ``VSS`` at the full-occupancy workload's power of
-29.43 mW (typical corner). Static drop is linear in the current, so at 1.25
-times that power the drop is 0.27 % on ``VSS``, scaled from SO13 and not
-analysed. The limit is 2 % at that power. The chip's network up to the taps
-adds its own drop to the block's, so its share of the limit is at most
-1.73 %.
+Sign-off run CK19 gave a static drop of 0.203 % (2.44 mV) on ``VDD`` and
+0.219 % (2.62 mV) on ``VSS`` at the full-occupancy workload's power of
+28.67 mW (typical corner, macros included). Static drop is linear in the
+current, so at 1.25 times that power the drop is 0.27 % on ``VSS``,
+scaled and not analysed. The limit is 2 % at that power. The chip's
+network up to the taps adds its own drop to the block's, so its share of
+the limit is at most 1.73 %.
 
-The standard cells draw 28.17 mW at full load (typical corner, run CK3,
-``make power-report``). The idle run draws 14.3 % of that and the
-quarter-occupancy run 32.4 %, and every SRAM enable is low in all of the
-idle run's cycles. An excerpt of the report is in ``runs/power_ck3.txt``.
+5.3 Power by workload
+---------------------
+
+The power of the three bench workloads at the typical corner is listed
+below, from ``make power-report`` on the final netlist and extraction of
+run CK19. The SRAM power comes from the kit's Liberty model of the macros
+and is an estimate. The activity is that of a zero-delay simulation, so
+glitches are not counted.
+
+============ ============ ============ ============== ===========
+Workload     Total        SRAMs        Standard cells Ratio
+============ ============ ============ ============== ===========
+full         28.582 mW    1.430 mW     27.151 mW      100 %
+quarter      7.525 mW     0.025 mW     7.500 mW       27.6 %
+idle         2.258 mW     0.002 mW     2.257 mW       8.3 %
+============ ============ ============ ============== ===========
+
+Every SRAM enable is low in all of the idle run's cycles, and the test
+enables of the root gates are low in every run. ``make power-breakdown``
+splits each figure by region, clock role and logic group. The report and
+the breakdown are excerpted in ``runs/power_ck19.txt``.
 
 6. Abstract obstructions
 ========================
@@ -412,14 +423,11 @@ with its figure and the run that measured it.
 ========================================== ================================================ ===========
 Item                                       Figure                                           Run
 ========================================== ================================================ ===========
-Unit registers in their floorplan band     distance converters 75.6 %, queue banks 71.1 %,  CK14
-                                           merge unit 93.8 %, window sequencer 66.7 %,
-                                           against 95 %
-Setup and hold margins                     +0.270 ns setup at slow, +0.0504 ns hold at      CK14
-                                           fast in shift mode
-Registers outside the scan chains          the five registers of release 1.2's ECO          E5
-Setup and hold margins, release 1.2        +0.235 ns setup at slow, +0.0504 ns hold at      SO18
-                                           fast in shift mode
+Unit registers in their floorplan band     distance converters 75.6 %, queue banks 65.9 %,  CK19
+                                           window sequencer 64.0 %, against 95 %
+Clock insertion against the plan's budget  2.768 ns at slow, against the 2.70 ns of the     CK19
+                                           specification's budget (target 3.0 ns met)
+Setup and hold margins                     +0.273 ns setup at slow, +0.081 ns hold at fast  CK19
 ========================================== ================================================ ===========
 
 The views themselves have the limits below.
@@ -429,7 +437,7 @@ The views themselves have the limits below.
   times those corners, and its resistance as extracted.
 - The timing views carry no on-chip variation derate. The chip applies its
   own.
-- The IR drop at 1.25 times full load is scaled from SO13, not analysed.
+- The IR drop at 1.25 times full load is scaled from CK19, not analysed.
 - The abstract has not been placed or routed in a chip. The read-back
   checks of section 11 load it, and compare it with the GDS.
 

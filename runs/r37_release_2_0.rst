@@ -96,8 +96,94 @@ vote regions at full load, over the 28.65 mW target. Fix: the root gate's
 buffer goes on the side of row B chosen for the gate, not the side of its
 legalized place (specification, section 16.2).
 
+CK17 and CK18
+-------------
+
+CK17 ran ``make signoff`` on a clean clone of commit 5a51bab (the mouth
+fix) with an empty build folder. The tree's leaf target came back to
+2.857 ns, and the power estimate of its tree database read 27.42 mW of
+standard cells at full load. Sign-off gave **SIGNOFF PASS** with 29
+checks. Two of the project's scripts failed besides the unit bands:
+
+* The power report stopped in its annotation count. The spare cells'
+  outputs are open, and the timer returns a null net for them, which the
+  script took for a net. Fixed in the script (commit 8804f61).
+* The clock report read a skew of 0.624 ns at slow against 0.6 ns::
+
+      Clock clk at slow: insertion 2.821 ns (limit 3.0), skew 0.624 ns (limit 0.6) over 6942 registers, MISSED
+
+  The latest register was a row B crossing register behind
+  ``clk_skew2``, the useful-skew buffer of the last ECO round, whose
+  setup had stood at +0.259 ns. The buffer took it to 2.821 ns, 0.05 ns
+  past the latest unskewed register (2.768 ns). The round now skews a
+  register only while its arrival plus the buffer's delay (0.17 ns)
+  stays within the latest arrival (commit 3355928). It then skewed two
+  registers at 2.36 ns and left this one.
+
+CK18, a clean run of 8804f61, was stopped by hand in its ECO rounds once
+the skew was found, since its database would have been CK17's.
+
+CK17b and CK19
+--------------
+
+CK17b ran ``make signoff`` of commit 3355928 in a copy of CK17's build
+folder: make kept every stage to the third ECO round by its content
+stamps and redid the last round, the final stage, the scripts and the
+sign-off. CK19 ran the same commit on a clean clone with an empty build
+folder.
+
+.. list-table:: Release 2.0 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (CK16, SO18)
+     - CK17
+     - CK17b
+   * - Setup at slow, func
+     - +0.235 ns
+     - +0.30 ns (flow)
+     - +0.273 ns
+   * - Hold at fast
+     - +0.0504 ns
+     - +0.08 ns (flow)
+     - +0.081 ns
+   * - Clock at slow, insertion / skew
+     - 2.704 / 0.457 ns
+     - 2.821 / 0.624 ns
+     - 2.768 / 0.572 ns
+   * - Standard cells, idle / quarter / full
+     - 3.863 / 9.078 / 28.652 mW
+     - not measured (script fault)
+     - 2.257 / 7.500 / 27.151 mW
+   * - Idle and quarter ratios
+     - 13.5 % / 31.7 %
+     -
+     - 8.3 % / 27.6 %
+   * - Cell area
+     - 988,139 um2
+     -
+     - 997,129 um2
+   * - Static drop (VSS)
+     - 0.278 %
+     -
+     - 0.219 %
+   * - Sign-off
+     - PASS, 30 checks
+     - PASS, 29 checks
+     - PASS, 29 checks
+
+The breakdown of CK17b (``make power-breakdown``) shows where the saving
+came from: the logic of the idle run fell from 1.487 to 0.236 mW, and the
+ungated branch from 2.077 to 1.729 mW, because the skid and converter
+registers no longer see their D pins change behind shut gates. The link
+port buffers and repeaters that remain (0.223 mW idle) are the port
+buffers and the isolation enables, which follow the pins.
+
+CK19_SECTION
+
 Not checked
 -----------
 
-N1 and N2 were not routed. Their power figures rest on the placement's
-wire estimate and are estimates.
+N1 and N2 were not routed, and their power figures rest on the
+placement's wire estimate. The power figures come from a zero-delay
+simulation and the kit's Liberty model of the SRAMs.

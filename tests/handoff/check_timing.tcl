@@ -48,7 +48,8 @@ foreach line [split $annotation "\n"] {
     } else {
         set net [get_nets -quiet -of_objects [get_pins $name]]
     }
-    if {$net eq ""} continue
+    # An open output, such as a spare cell's, has no net.
+    if {$net eq "" || $net eq "NULL"} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set ports [get_ports -quiet -filter "direction == output" [get_full_name $net]]
     if {[llength $loads] + [llength $ports] > 0} {
