@@ -141,11 +141,11 @@ folder.
      - CK17b
    * - Setup at slow, func
      - +0.235 ns
-     - +0.30 ns (flow)
+     - +0.302 ns
      - +0.273 ns
    * - Hold at fast
      - +0.0504 ns
-     - +0.08 ns (flow)
+     - +0.082 ns
      - +0.081 ns
    * - Clock at slow, insertion / skew
      - 2.704 / 0.457 ns
@@ -161,7 +161,7 @@ folder.
      - 8.3 % / 27.6 %
    * - Cell area
      - 988,139 um2
-     -
+     - 997,136 um2
      - 997,129 um2
    * - Static drop (VSS)
      - 0.278 %
@@ -179,7 +179,13 @@ registers no longer see their D pins change behind shut gates. The link
 port buffers and repeaters that remain (0.223 mW idle) are the port
 buffers and the isolation enables, which follow the pins.
 
-CK19_SECTION
+SO21 (``signoff run --release`` at commit 39fe373 on CK17b's database,
+with CK17b's record) gives SIGNOFF PASS with 30 checks and the record
+compared equal. H9 (``make handoff handoff-check handoff-check-bad``)
+reads every view back: timing +0.37 / +0.08 ns in func and +2.16 /
++0.08 ns in shift. Its first try stopped in the timing read-back on the
+spare cells' open outputs, the power report's fault, fixed the same way
+(commit 39fe373).
 
 Not checked
 -----------

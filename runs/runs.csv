@@ -172,3 +172,8 @@ CI14,CI,,,,,,,.ci/run on a clean clone of ca61260 with an empty home: pass in 10
 PB1,power breakdown,,,,,,,tests/power/run_power.sh and make power-breakdown on release 1.2's final database (CK15's ECO database) with the locked bench: 3.863 / 9.078 / 28.652 mW as CK15; link-data shares 1.874 mW idle; ungated clock 1.508 mW idle; the new targets fail (R36)
 N1,clock tree (stopped),0.08,0,,,,1884882,placement of a9dbc30 (link data isolation; no spares): setup +0.08 ns at placement; the fanout repair put four buffers between link 3's valid pin and its isolation cells (+0.12 ns on that path); the tree stage stopped on DPL-0004 for a FIRM group buffer (clk_group31543) that the setup repair had resized in place (R37)
 N2,clock tree (estimate),0.14,0,0.09,,,1970843,N1 with the isolation enables built ahead of global placement and FIRM clock buffers released to the last legalization: setup +0.14 ns at placement; tree: leaf target 3.057 ns (CK14 2.853) behind a queue mouth buffer north of row B; power estimate 2.402 / 8.019 / 29.263 mW (8.2 % / 27.4 %) with 658 leaf pads in the merge region (CK14 305) (R37)
+CK17,sign-off (whole),0.302,0,0.082,0,0,997136,make signoff of 5a51bab on a clean clone with an empty build folder: SIGNOFF PASS (29 checks); leaf target 2.857 ns; power estimate of the tree database 27.42 mW full; own scripts: clock skew 0.624 ns at slow (a useful-skew buffer past the latest arrival) and the power report stopped on the spares' open outputs (R37)
+CK18,ECO (stopped),,,,,,,make signoff of 8804f61 on a clean clone with an empty build folder; its tree database equalled CK17's byte for byte; stopped by hand in the ECO rounds once CK17's skew was traced (R37)
+CK17b,sign-off (whole),0.273,0,0.081,0,0,997129,make signoff of 3355928 in a copy of CK17's build folder (ECO round 4 and later redone): SIGNOFF PASS (29 checks); clock 2.768 / 0.572 ns slow; 2.257 / 7.500 / 27.151 mW (8.3 % / 27.6 %); power_mw 28.667; drop 0.219 %; scan shift 1248 shifts; own scripts pass but check-regions (R37)
+SO21,sign-off (release),0.273,0,0.081,0,0,997129,signoff run signoff/tsf.toml --release at 39fe373 on CK17b's database with CK17b's record: SIGNOFF PASS with 30 checks; record compared equal (release 2.0)
+H9,hand-off,,,,,,,make handoff handoff-check handoff-check-bad at 39fe373 on CK17b's database: every view read back; timing +0.37 / +0.08 ns func and +2.16 / +0.08 ns shift; the bad views fail (the first try stopped on the spares' open outputs in the timing read-back)
