@@ -16,7 +16,7 @@ about 38,000 standard cells and 12 two-port SRAMs and runs its core on
 transfers and registers are given in the interface document.
 
 Release 2.0 is a new implementation of the block at commit 3355928, built
-by ``make signoff`` (run CK17b). Its RTL holds
+from an empty build folder by ``make signoff`` (run CK19). Its RTL holds
 release 1.2's timeout start (section 8.1) and isolation cells that hold
 the link data low at the pins while a link's valid is low, every register
 is scanned (section 9), and 380 spare cells stand ready for metal-only
@@ -24,7 +24,7 @@ fixes (section 12). The ports, their timing budgets and the register map
 are those of release 1.2 and do not change. The block reads nothing on
 ``link{k}_data`` while ``link{k}_valid`` is low, as before, so the
 receiver may drive any value then. The views are built by ``make
-handoff`` and read back by ``make handoff-check`` (run H9).
+handoff`` and read back by ``make handoff-check`` (run H9, on the database of run CK19, which equals CK19's).
 
 2. Views
 ========
@@ -185,7 +185,7 @@ asynchronous. In shift mode both clocks run at 25 MHz from the tester.
 ----------------------
 
 The insertion delay and skew of ``clk`` on the extracted design are listed
-below, from the clock report of run CK17b (``make clock-report``). They are
+below, from the clock report of run CK19 (``make clock-report``). They are
 counted from the ``clk`` pin to every register clock pin, with the 5 %
 derate and the port driver of the constraints, each corner on its own
 parasitics.
@@ -218,7 +218,7 @@ The links to the receiver and to the segment linker are synchronous, so the
 chip's clock tree must place the neighbours' link registers in step with
 the block. A neighbour's link register is in step when its clock pin sees
 the edge at the block's mean register arrival (2.409 ns after the ``clk``
-pin at slow, 1.576 ns at typical and 1.098 ns at fast, run CK17b). The chip
+pin at slow, 1.576 ns at typical and 1.098 ns at fast, run CK19). The chip
 tree must therefore
 give those registers the latency of the block's ``clk`` pin plus this mean,
 measured from their common point.
@@ -277,7 +277,7 @@ Metal1      horizontal  0.44 um    every standard-cell row          full core wi
 5.2 Current and IR drop
 -----------------------
 
-Sign-off run CK17b gave a static drop of 0.203 % (2.44 mV) on ``VDD`` and
+Sign-off run CK19 gave a static drop of 0.203 % (2.44 mV) on ``VDD`` and
 0.219 % (2.62 mV) on ``VSS`` at the full-occupancy workload's power of
 28.67 mW (typical corner, macros included). Static drop is linear in the
 current, so at 1.25 times that power the drop is 0.27 % on ``VSS``,
@@ -290,7 +290,7 @@ the limit is at most 1.73 %.
 
 The power of the three bench workloads at the typical corner is listed
 below, from ``make power-report`` on the final netlist and extraction of
-run CK17b. The SRAM power comes from the kit's Liberty model of the macros
+run CK19. The SRAM power comes from the kit's Liberty model of the macros
 and is an estimate. The activity is that of a zero-delay simulation, so
 glitches are not counted.
 
@@ -305,7 +305,7 @@ idle         2.258 mW     0.002 mW     2.257 mW       8.3 %
 Every SRAM enable is low in all of the idle run's cycles, and the test
 enables of the root gates are low in every run. ``make power-breakdown``
 splits each figure by region, clock role and logic group. The report and
-the breakdown are excerpted in ``runs/power_ck17b.txt``.
+the breakdown are excerpted in ``runs/power_ck19.txt``.
 
 6. Abstract obstructions
 ========================
@@ -423,11 +423,11 @@ with its figure and the run that measured it.
 ========================================== ================================================ ===========
 Item                                       Figure                                           Run
 ========================================== ================================================ ===========
-Unit registers in their floorplan band     distance converters 75.6 %, queue banks 65.9 %,  CK17b
+Unit registers in their floorplan band     distance converters 75.6 %, queue banks 65.9 %,  CK19
                                            window sequencer 64.0 %, against 95 %
-Clock insertion against the plan's budget  2.768 ns at slow, against the 2.70 ns of the     CK17b
+Clock insertion against the plan's budget  2.768 ns at slow, against the 2.70 ns of the     CK19
                                            specification's budget (target 3.0 ns met)
-Setup and hold margins                     +0.273 ns setup at slow, +0.081 ns hold at fast  CK17b
+Setup and hold margins                     +0.273 ns setup at slow, +0.081 ns hold at fast  CK19
 ========================================== ================================================ ===========
 
 The views themselves have the limits below.
@@ -437,7 +437,7 @@ The views themselves have the limits below.
   times those corners, and its resistance as extracted.
 - The timing views carry no on-chip variation derate. The chip applies its
   own.
-- The IR drop at 1.25 times full load is scaled from CK17b, not analysed.
+- The IR drop at 1.25 times full load is scaled from CK19, not analysed.
 - The abstract has not been placed or routed in a chip. The read-back
   checks of section 11 load it, and compare it with the GDS.
 

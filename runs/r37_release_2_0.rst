@@ -179,6 +179,17 @@ registers no longer see their D pins change behind shut gates. The link
 port buffers and repeaters that remain (0.223 mW idle) are the port
 buffers and the isolation enables, which follow the pins.
 
+CK19, ``make signoff`` of commit 3355928 on a clean clone with an empty
+build folder, took 120 minutes and gave **SIGNOFF PASS** with 29 checks;
+the project's scripts passed but the unit bands, and its record equals
+CK17b's. Its final database and DEF equal CK17b's byte for byte,
+``strmcmp`` finds the two GDS equal, and every sign-off figure but the
+simulator's run time is the same, so the columns of CK17b above are
+CK19's. Its tree database equals CK17's and CK18's as well.
+
+DX6 ran the kit's extra DRC rules (``signoff/tsf_extra_drc.toml``) on
+CK17b's GDS: 862 rules and no marker, in 85 minutes.
+
 SO21 (``signoff run --release`` at commit 39fe373 on CK17b's database,
 with CK17b's record) gives SIGNOFF PASS with 30 checks and the record
 compared equal. H9 (``make handoff handoff-check handoff-check-bad``)

@@ -177,3 +177,6 @@ CK18,ECO (stopped),,,,,,,make signoff of 8804f61 on a clean clone with an empty 
 CK17b,sign-off (whole),0.273,0,0.081,0,0,997129,make signoff of 3355928 in a copy of CK17's build folder (ECO round 4 and later redone): SIGNOFF PASS (29 checks); clock 2.768 / 0.572 ns slow; 2.257 / 7.500 / 27.151 mW (8.3 % / 27.6 %); power_mw 28.667; drop 0.219 %; scan shift 1248 shifts; own scripts pass but check-regions (R37)
 SO21,sign-off (release),0.273,0,0.081,0,0,997129,signoff run signoff/tsf.toml --release at 39fe373 on CK17b's database with CK17b's record: SIGNOFF PASS with 30 checks; record compared equal (release 2.0)
 H9,hand-off,,,,,,,make handoff handoff-check handoff-check-bad at 39fe373 on CK17b's database: every view read back; timing +0.37 / +0.08 ns func and +2.16 / +0.08 ns shift; the bad views fail (the first try stopped on the spares' open outputs in the timing read-back)
+CI15,CI,,,,,,,.ci/run on a clean clone of 2d94d53 with an empty home: pass in 739 s
+DX6,DRC (extra rules),,,,,0,,signoff run signoff/tsf_extra_drc.toml --only drc on CK17b's final GDS: 862 rules; no marker; 85 min
+CK19,sign-off (whole),0.273,0,0.081,0,0,997129,make signoff of 3355928 on a clean clone with an empty build folder: SIGNOFF PASS (29 checks); own scripts pass but check-regions; final database and DEF equal CK17b's byte for byte and the GDS strmcmp-equal; record equal; 120 min (R37)

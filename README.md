@@ -10,25 +10,25 @@ specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
 review findings in `doc/design_review.rst`.
 
-![Final layout of release 2.0 (run CK17b): standard cells, queue rows Q0 to Q7, vote row V0 to V3, the outlines of the unit bands, the routed clock trunk (blue) and distribution (orange) from the root gates, the supply taps, and the 532 spare cells and their ties (magenta)](runs/tsf_layout.png)
+![Final layout of release 2.0 (run CK17b, equal to CK19): standard cells, queue rows Q0 to Q7, vote row V0 to V3, the outlines of the unit bands, the routed clock trunk (blue) and distribution (orange) from the root gates, the supply taps, and the 532 spare cells and their ties (magenta)](runs/tsf_layout.png)
 
 ## Status
 
-Release 2.0 is a new implementation of the block at commit 3355928.
-`make signoff` of that commit (run CK17b) gives **SIGNOFF PASS** with 29
-checks and every target below met, and the project's own scripts pass
-apart from the unit bands (row `unit_regions` in `tb/pending`), so `make
-signoff` ends with status 2 after the verdict. CK17b ran in a copy of the
-build folder of CK17, a clean clone of commit 5a51bab whose stages
-through the third ECO round have the same inputs: make kept those stages
-by their content stamps and redid the last ECO round, whose useful-skew
-rule had changed, and everything after it. CK17 itself gave SIGNOFF PASS
-from an empty folder, with a skew of 0.624 ns that the rule change mends
-(R37). A run of commit 3355928 from an empty build folder (CK19) had not
-finished at this commit. The release run SO21 (`signoff run --release`)
-gives SIGNOFF PASS with 30 checks and the record compared equal, and the
-hand-off views are built and read back (H9). Records
-R36 and R37 give the plan and the runs.
+Release 2.0 is the signed-off release, a new implementation of the block
+at commit 3355928. `make signoff` of that commit on a clean clone with an
+empty build folder (run CK19) gives **SIGNOFF PASS** with 29 checks and
+every target below met, and the project's own scripts pass apart from the
+unit bands (row `unit_regions` in `tb/pending`), so `make signoff` ends
+with status 2 after the verdict. CK19's final database and DEF equal
+those of CK17b byte for byte, and `strmcmp` finds their GDS equal. CK17b
+was the same commit's `make signoff` in a copy of the build folder of
+CK17, a clean run of commit 5a51bab that gave SIGNOFF PASS with a skew of
+0.624 ns, which the last ECO round's useful-skew rule of 3355928 mends
+(R37). The release run SO21 (`signoff run --release`), the hand-off H9
+and the extra DRC DX6 were made on CK17b's database and hold for CK19's:
+SO21 gives SIGNOFF PASS with 30 checks and the record compared equal,
+and every hand-off view reads back. Records R36 and R37 give the plan and
+the runs.
 
 What changed from release 1.2:
 
@@ -47,36 +47,36 @@ What changed from release 1.2:
 - The ports, their timing budgets and the register map are unchanged. The
   block reads nothing on a link's data while its valid is low, as before.
 
-The targets against the measured results of release 2.0 (CK17b, commit
+The targets against the measured results of release 2.0 (CK19, commit
 3355928) are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, last EOW word to first segment word, one hit pair | at most 22 cycles | 21 | CK17b, bench `test=latency` |
-| Sustained pair rate, full occupancy | at least 98 % | 99.98 % | CK17b, bench `test=workload` |
-| Setup at slow, extracted | no negative slack; +0.10 ns in func | +0.273 ns in func (`capture_data[8]` to the row B crossing); +1.894 ns in shift | CK17b |
-| Hold at every corner, extracted | +0.05 ns | +0.081 ns at fast in func and in shift | CK17b |
-| Clock insertion / skew at slow, typical, fast | 3.0 ns / 0.6 ns | 2.768 / 0.572, 1.813 / 0.385, 1.258 / 0.268 ns | CK17b, `make clock-report` |
-| Clock slew at the register pins, typical | 150 ps | 84.2 ps | CK17b |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | CK17b |
-| Idle standard-cell power | 3.10 mW; 15 % of full, 13.5 % aimed at | 2.257 mW, 8.3 % | CK17b, `make power-report` |
-| Quarter-occupancy standard-cell power | 8.60 mW; 40 % of full, 36 % aimed at | 7.500 mW, 27.6 % | CK17b, `make power-report` |
-| Full-load standard-cell power | 28.65 mW | 27.151 mW | CK17b, `make power-report` |
-| Full-load power with macros (`power_mw` goal) | 30.16 mW | 28.667 mW | CK17b |
-| Standard-cell area (`cell_area_um2` goal) | 1,007,900 um2 (release 1.2 + 2 %) | 997,129 um2 (+0.9 %) | CK17b |
-| SRAM enables low in the idle run | 98 % of cycles | 100 % | CK17b, `make power-report` |
-| Root gate test enables low, stopped gates shut | every cycle | pass | CK17b, `make power-report` |
-| Static IR drop at the workload's power | 1.6 % | 0.219 % (2.62 mV) | CK17b |
-| Scan shift through every chain, final netlist | every register in a chain | pass, 1,248 shifts, 7,011 registers in 8 chains | CK17b, `make scan-shift` |
-| Control outputs known after reset (four-state) | no X | pass | CK17b, `make xprop` |
-| DRC (main rules) and LVS | clean | clean | CK17b |
-| DRC, the kit's extra rules | clean | not finished at this commit | DX6 |
+| Latency, last EOW word to first segment word, one hit pair | at most 22 cycles | 21 | CK19, bench `test=latency` |
+| Sustained pair rate, full occupancy | at least 98 % | 99.98 % | CK19, bench `test=workload` |
+| Setup at slow, extracted | no negative slack; +0.10 ns in func | +0.273 ns in func (`capture_data[8]` to the row B crossing); +1.894 ns in shift | CK19 |
+| Hold at every corner, extracted | +0.05 ns | +0.081 ns at fast in func and in shift | CK19 |
+| Clock insertion / skew at slow, typical, fast | 3.0 ns / 0.6 ns | 2.768 / 0.572, 1.813 / 0.385, 1.258 / 0.268 ns | CK19, `make clock-report` |
+| Clock slew at the register pins, typical | 150 ps | 84.2 ps | CK19 |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | CK19 |
+| Idle standard-cell power | 3.10 mW; 15 % of full, 13.5 % aimed at | 2.257 mW, 8.3 % | CK19, `make power-report` |
+| Quarter-occupancy standard-cell power | 8.60 mW; 40 % of full, 36 % aimed at | 7.500 mW, 27.6 % | CK19, `make power-report` |
+| Full-load standard-cell power | 28.65 mW | 27.151 mW | CK19, `make power-report` |
+| Full-load power with macros (`power_mw` goal) | 30.16 mW | 28.667 mW | CK19 |
+| Standard-cell area (`cell_area_um2` goal) | 1,007,900 um2 (release 1.2 + 2 %) | 997,129 um2 (+0.9 %) | CK19 |
+| SRAM enables low in the idle run | 98 % of cycles | 100 % | CK19, `make power-report` |
+| Root gate test enables low, stopped gates shut | every cycle | pass | CK19, `make power-report` |
+| Static IR drop at the workload's power | 1.6 % | 0.219 % (2.62 mV) | CK19 |
+| Scan shift through every chain, final netlist | every register in a chain | pass, 1,248 shifts, 7,011 registers in 8 chains | CK19, `make scan-shift` |
+| Control outputs known after reset (four-state) | no X | pass | CK19, `make xprop` |
+| DRC (main rules) and LVS | clean | clean | CK19 |
+| DRC, the kit's extra rules | clean | no marker over 862 rules on CK17b's GDS, equal to CK19's | DX6, `make extra-drc` |
 | Hand-off views read back | all | pass; timing read-back +0.37 / +0.08 ns in func, +2.16 / +0.08 ns in shift | H9, `make handoff handoff-check` |
-| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 30 at release | CK17b, SO21 |
+| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 30 at release | CK19, SO21 |
 
 Power at the typical corner by clock-gating region and workload is listed
 below, release 1.2 (CK15's report of its ECO database) against release 2.0
-(CK17b), in mW. Logic is every standard cell outside the clock network and
+(CK19), in mW. Logic is every standard cell outside the clock network and
 its registers.
 
 | Region | Full 1.2 | Full 2.0 | Quarter 1.2 | Quarter 2.0 | Idle 1.2 | Idle 2.0 |
@@ -110,7 +110,7 @@ release 1.0 commit dba6273 (runs CK5 and SO14, R26).
 Closed, each with its record:
 
 - Release 2.0's power targets: idle 2.257 mW, quarter 7.500 mW and full
-  27.151 mW against 3.10, 8.60 and 28.65 mW (CK17b), from the breakdown of
+  27.151 mW against 3.10, 8.60 and 28.65 mW (CK19), from the breakdown of
   release 1.2 (`make power-breakdown`, PB1, R36) and the link data
   isolation, which a fresh reviewer read before layout (design review,
   section 4, I1 to I4). The power report fails above those figures.
@@ -123,7 +123,7 @@ Closed, each with its record:
   last legalization, and each root gate's buffer stands on the gate's side
   of row B. CK17's skew of 0.624 ns at slow came from a useful-skew buffer
   that took a register past the latest arrival; the last ECO round now
-  skews a register only within that arrival (CK17b: 0.572 ns).
+  skews a register only within that arrival (CK19: 0.572 ns).
 - Release 1.2's timeout start (design review, W2): a functional ECO on
   release 1.1's database, with SIGNOFF PASS on its own configuration and
   the margins aimed at (R35). Before its layout, sections 7.2 and 7.3 and
@@ -196,11 +196,11 @@ Closed, each with its record:
 
 Open:
 
-- The insertion at slow, 2.768 ns in CK17b, meets the 3.0 ns target and is
+- The insertion at slow, 2.768 ns in CK19, meets the 3.0 ns target and is
   0.068 ns over the 2.70 ns of the specification's clock budget (section
   16.2), which release 1.1 held to 0.004 ns.
 - Unit bands: three units keep less than 95 % of their registers in
-  their band (CK17b: distance converters 75.6 %, queue banks 65.9 %,
+  their band (CK19: distance converters 75.6 %, queue banks 65.9 %,
   window sequencer 64.0 %; the other nine pass, the merge unit with
   95.8 %). Three placements missed it in release 1.0: regions
   for every band (P11a, failed to legalize), no fence with the crossing
