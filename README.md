@@ -142,8 +142,9 @@ Closed, each with its record:
   and CK5 repeated CK3's final database (R26).
 - `make signoff` on a clean checkout of one commit with an empty build
   folder gives SIGNOFF PASS: CK5 for release 1.0 (R26), CK14 of commit
-  c9ab8d4 for release 1.1 (R34). It ends with status 2 after the verdict,
-  because `make check-regions` fails (open below).
+  c9ab8d4 for release 1.1 (R34), CK19 of commit 3355928 for release 2.0
+  (R37). It ends with status 2 after the verdict, because `make
+  check-regions` fails (open below).
 - Mutant 6, a late EOW word at the forced close, is caught by the
   `hazards` run (R25).
 - Every switching port has a buffer next to its pin (specification,
@@ -156,11 +157,10 @@ Closed, each with its record:
   and the clock tree is split at the gap (R19).
 - The testbench builds in seconds (R22), and drives the resets and control
   port inputs through an interface (R23). `.ci/run` on a clean clone of
-  commit ca61260 with an empty home passed in 17 minutes, with the ECO's
-  function check on the patched copy (CI14); later commits change only
-  records and documents.
-- Hand-off views of release 1.1 (CK14) are built by `make handoff` and
-  read back by `make handoff-check` (run H7).
+  commit 2d94d53 with an empty home passed in 12 minutes (CI15); later
+  commits change only records and documents.
+- Hand-off views of release 2.0 are built by `make handoff` and read
+  back by `make handoff-check` (run H9).
 - Setup, hold and the design rules of release 1.1 at sign-off: +0.270 ns
   of setup at slow and +0.0504 ns of hold, over the +0.10 and +0.05 ns
   aimed at (CK14). The read addresses of the queue banks, CK7's worst
