@@ -207,16 +207,16 @@ ID  Failing case                                          Severity Fix or reason
 === ===================================================== ======== ===================================================== ==========================
 I1  Each data path now waits at its cell for              high     Section 18.2 derives the budget with the valid tree   placed trial of release
     ``link{k}_valid``, which reaches 27 cells through one          and the loaded cell, and requires it to be met on the 2.0 before routing;
-    more buffer level, and the cell drives the channel             placed design before routing. The resizer may size    sign-off ``slack``
-    net: 0.45 to 0.52 ns more at slow against 0.42 ns of           the cells up.
-    setup slack in release 1.2.
+    more buffer level, and the cell drives the channel             placed design before routing. The resizer may size    sign-off ``slack``: +0.14 ns
+    net: 0.45 to 0.52 ns more at slow against 0.42 ns of           the cells up.                                         at placement (N2), +0.306 ns
+    setup slack in release 1.2.                                                                                          on the valid paths (CK19)
 I2  Written as logic, the AND is folded into the skid     medium   The cells are kit cells in a wrapper,                 ``make check-floorplan``
     register's input multiplexers by synthesis, so the             ``tsf_link_isolate``, placed by the placement script  (108 cells at the channel
-    raw pins reach the logic again, and no script can find         by their name and held at the channel's south edge.   edge, in CI)
-    the cells.
+    raw pins reach the logic again, and no script can              by their name and held at the channel's south edge.   edge, in CI)
+    find the cells.
 I3  An offered word takes each bit up and down again, two low      The offered words keep twice their share. Saving      power report of release
-    edges, not one as the derivation counted: 0.19 mW              1.63 mW in the full run (was 1.72).                   2.0
+    edges, not one as the derivation counted: 0.19 mW              1.63 mW in the full run (was 1.72).                   2.0 (CK19)
     more in the full run.
-I4  The cells' area was given as 0.8 um2 each, less than  low      Corrected to 9.07 um2, 980 um2 in all.                ``cell_area_um2`` goal
+I4  The cells' area was given as 0.8 um2 each, less than  low      Corrected to 9.07 um2, 980 um2 in all.                ``cell_area_um2`` goal (CK19)
     one site.
 === ===================================================== ======== ===================================================== ==========================
