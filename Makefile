@@ -486,3 +486,29 @@ bench-timeout-bad:
 	@grep -h -m2 "^ERROR" $(SKID_START)/run/seed_*.log
 	@tail -1 $(SKID_START)/run.log
 	@echo "the timeout cases failed on the RTL that starts the timeout at the skid register, as they must"
+
+# A TIMEOUT written while a window waits (specification, section 7.2):
+# above and below the running count, and from 0 during a wait.
+TIMEOUT_WRITE       := build/timeout-write
+TIMEOUT_WRITE_BENCH := tests/timeout/bench.json
+TIMEOUT_AT_OR_ABOVE := $(TIMEOUT_WRITE)/at_or_above
+
+.PHONY: bench-timeout-write bench-timeout-write-bad
+
+bench-timeout-write:
+	DESIGN_JSON=$(TIMEOUT_WRITE_BENCH) RTL_JSON=$(DESIGN_JSON) tests/bench/run_seeds.sh $(TIMEOUT_WRITE)/run 1 10 +case=all
+
+# A copy of the RTL whose counter expires once the count reaches TIMEOUT,
+# rather than when it equals it, must fail the case below the running count.
+bench-timeout-write-bad:
+	rm -rf $(TIMEOUT_AT_OR_ABOVE) && mkdir -p $(TIMEOUT_AT_OR_ABOVE)
+	for file in $(RTL_FILES); do mkdir -p $(TIMEOUT_AT_OR_ABOVE)/$$(dirname $$file) && cp $$file $(TIMEOUT_AT_OR_ABOVE)/$$file; done
+	patch -p1 --forward --batch -d $(TIMEOUT_AT_OR_ABOVE) < tests/cases/rtl_timeout_at_or_above.patch > $(TIMEOUT_AT_OR_ABOVE)/patch.log
+	jq --arg src $(TIMEOUT_AT_OR_ABOVE) '.files |= map($$src + "/" + .)' $(DESIGN_JSON) > $(TIMEOUT_AT_OR_ABOVE)/design.json
+	@if DESIGN_JSON=$(TIMEOUT_WRITE_BENCH) RTL_JSON=$(TIMEOUT_AT_OR_ABOVE)/design.json tests/bench/run_seeds.sh \
+	        $(TIMEOUT_AT_OR_ABOVE)/run 1 2 +case=wrap > $(TIMEOUT_AT_OR_ABOVE)/run.log 2>&1; then \
+	    echo "the write below the running count passed on the RTL that expires at or above TIMEOUT"; exit 1; \
+	fi
+	@grep -h -m2 "^ERROR.*TIMEOUT 3000 lowered to 200" $(TIMEOUT_AT_OR_ABOVE)/run/seed_*.log || { tail -3 $(TIMEOUT_AT_OR_ABOVE)/run.log; exit 1; }
+	@tail -1 $(TIMEOUT_AT_OR_ABOVE)/run.log
+	@echo "the write below the running count failed on the RTL that expires at or above TIMEOUT, as it must"
