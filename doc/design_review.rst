@@ -181,8 +181,9 @@ T9  A core reset in mid-count, or while a start is under  none     No change. Ev
                                                                                                                          the first acceptance)
 T10 ``word_seen`` moved to the free-running clock: the    none     No change. The event gate's enable follows ``timing`` ``hazards`` (timeout
     count must still begin in the cycle after it is set.           in the same cycle.                                    edges, exact cycle)
-T11 A ``TIMEOUT`` written during a count below the        low      Section 7.2 states the outcome. The RTL is as in      not tested
-    running count, or after 0, has no stated outcome.              release 1.1.
+T11 A ``TIMEOUT`` written during a count below the        low      Section 7.2 states the outcome. The RTL is as in      ``bench-timeout-write``
+    running count, or after 0, has no stated outcome.              release 1.1. A value written after 0 expires two      (fails after 0, row
+                                                                   cycles before the stated ``TIMEOUT + 3``.             ``timeout_write``)
 T12 "No link error" in section 7.2 also read as excluding low      Section 7.2 reads that the timeout counts no link     text only
     late and ahead words of other links in the same                error.
     window.

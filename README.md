@@ -218,6 +218,12 @@ Open:
   bad input; the count and band checks failed once on a first placement,
   and the floating input fails in the broken copy.
 - W9 and W11 have cases that pass on seeds 1 to 40.
+- A `TIMEOUT` written while a `TIMEOUT` of 0 holds the counter expires
+  `TIMEOUT + 1` cycles after the write, two cycles before the `TIMEOUT + 3`
+  of the specification, section 7.2 (design review T11, row
+  `timeout_write`, `make bench-timeout-write`). Values written during a
+  count, above or below it, expire as stated, the latter after the 16-bit
+  count wraps.
 
 ## Tools
 
@@ -257,6 +263,7 @@ constraints (`make ci-flow`).
 | `make function-check` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make bench-seeds`, `make bench-seeds-bad` | one bench test over a range of seeds (`BENCH_ARGS`, `FIRST_SEED`, `LAST_SEED`), and the runner failing on an unknown test |
 | `make bench-timeout`, `make bench-links`, `make bench-timeout-bad` | the W2 timeout cases and the whole `links` test over seeds 1 to 40, and the timeout cases failing on a copy of the RTL that starts the timeout at the skid register (`tests/cases/rtl_timeout_at_skid.patch`) |
+| `make bench-timeout-write`, `make bench-timeout-write-bad` | a `TIMEOUT` written while a window waits for an EOW word (specification, section 7.2) over seeds 1 to 10, and the write below the running count failing on a copy of the RTL that expires once the count reaches `TIMEOUT` (`tests/cases/rtl_timeout_at_or_above.patch`) |
 
 Build results go to `build/`, which is not part of the repository.
 
