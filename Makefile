@@ -171,13 +171,15 @@ maps: $(B)/grt.odb
 check-floorplan: $(B)/place.odb check-floorplan-bad
 	CHECK_DB=$(B)/place.odb $(ROUTER) flow/scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# A copy with one queue macro flipped, one input of a spare gate left
-# floating and one isolation cell moved from its pin must fail the check
-# on all three.
+# A copy with one queue macro flipped, one isolation cell moved from its
+# pin and five spare cells broken must fail the check on each: a spare
+# gate with a floating input, one with a loaded output and one without
+# dont_touch, a spare flop clocked from the clk port and one bypassed in
+# its scan chain.
 check-floorplan-bad: $(B)/place.odb
 	$(ROUTER) flow/scripts/break_floorplan.tcl > $(LOGS)/break_floorplan.log 2>&1
 	@if CHECK_DB=$(B)/broken.odb $(ROUTER) flow/scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
-	    echo "check_floorplan passed a flipped macro and a floating spare input"; exit 1; \
+	    echo "check_floorplan passed the broken copy"; exit 1; \
 	fi
 	@grep "FAIL" $(LOGS)/check_floorplan_bad.log
 	@grep -q "^FAIL .*in row A is R0" $(LOGS)/check_floorplan_bad.log || { echo "check_floorplan missed the flipped macro"; exit 1; }
@@ -187,6 +189,24 @@ check-floorplan-bad: $(B)/place.odb
 	fi
 	@grep -q "^FAIL  link data isolation: 108 cells of 108 beside their pins at the channel's south edge, misplaced: " \
 	    $(LOGS)/check_floorplan_bad.log || { echo "check_floorplan missed the moved isolation cell"; exit 1; }
+	@loaded=$$(sed -n 's|^Loaded \([^/]*\)/.* with .*$$|\1|p' $(LOGS)/break_floorplan.log); \
+	if [ -z "$$loaded" ] || ! grep -qxF "FAIL  no spare output loaded (1 loaded: $$loaded)" $(LOGS)/check_floorplan_bad.log; then \
+	    echo "check_floorplan missed the loaded spare output"; exit 1; \
+	fi
+	@released=$$(sed -n 's/^Released \(.*\) from dont_touch$$/\1/p' $(LOGS)/break_floorplan.log); \
+	if [ -z "$$released" ] || ! grep -qxF "FAIL  spare gates and ties dont_touch, spare flops free (1 not: $$released)" \
+	        $(LOGS)/check_floorplan_bad.log; then \
+	    echo "check_floorplan missed the spare gate without dont_touch"; exit 1; \
+	fi
+	@free=$$(sed -n 's/^Clocked \(.*\) from the clk port$$/\1/p' $(LOGS)/break_floorplan.log); \
+	if [ -z "$$free" ] || ! grep -qxF "FAIL  every spare flop behind a root gate of $(SPARE_REGIONS) (1 elsewhere: $$free)" \
+	        $(LOGS)/check_floorplan_bad.log; then \
+	    echo "check_floorplan missed the free-running spare flop"; exit 1; \
+	fi
+	@bypassed=$$(sed -n 's/^Bypassed \(.*\) in its scan chain$$/\1/p' $(LOGS)/break_floorplan.log); \
+	if [ -z "$$bypassed" ] || ! grep -qxE "FAIL  [0-9]+ of [0-9]+ spare flops in scan chains: $$bypassed" $(LOGS)/check_floorplan_bad.log; then \
+	    echo "check_floorplan missed the spare flop outside the chains"; exit 1; \
+	fi
 	@echo "check_floorplan failed the broken copy, as it must"
 
 # Registers of each unit in its band. It runs outside CI, because the

@@ -42,6 +42,56 @@ $input disconnect
 $spare setDoNotTouch 1
 puts "Left [$spare getName]/[[$input getMTerm] getName] floating"
 
+# The second spare gate's output wired to a new inverter beside it
+set loaded [$block findInst [lindex $gates 1]]
+set output [lindex [lmap iterm [$loaded getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set iterm
+}] 0]
+set load [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] broken_spare_load]
+lassign [$loaded getLocation] x y
+$load setLocation $x $y
+$load setPlacementStatus PLACED
+set net [odb::dbNet_create $block broken_spare_output]
+$loaded setDoNotTouch 0
+$output connect $net
+$loaded setDoNotTouch 1
+[$load findITerm A] connect $net
+puts "Loaded [$loaded getName]/[[$output getMTerm] getName] with [$load getName]"
+
+# The third spare gate released from dont_touch
+set released [$block findInst [lindex $gates 2]]
+$released setDoNotTouch 0
+puts "Released [$released getName] from dont_touch"
+
+# The first spare flop clocked from the clk port, ahead of every root gate
+set flops [lsort [lmap inst [$block getInsts] {
+    if {![regexp {^spare_[a-z]+_\d+_flop$} [$inst getName]]} continue
+    $inst getName
+}]]
+if {[llength $flops] < 2} {
+    error "fewer than two spare flops in the placed design"
+}
+set free [$block findInst [lindex $flops 0]]
+set clock [$free findITerm CLK]
+$clock disconnect
+$clock connect [[$block findBTerm clk] getNet]
+puts "Clocked [$free getName] from the clk port"
+
+# The second spare flop bypassed in its scan chain. Its scan input is left
+# open, so that the chain's trace cannot take the old path through it.
+set bypassed [$block findInst [lindex $flops 1]]
+set scan_input [$bypassed findITerm SCD]
+set chain_net  [$scan_input getNet]
+set output_net [[$bypassed findITerm Q] getNet]
+foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $bypassed} continue
+    $iterm disconnect
+    $iterm connect $chain_net
+}
+$scan_input disconnect
+puts "Bypassed [$bypassed getName] in its scan chain"
+
 # One link data isolation cell moved 100 um east of its pin
 set isolation [lsort [lmap inst [$block getInsts] {
     if {![string match *u_isolate* [$inst getName]]} continue
