@@ -549,7 +549,10 @@ Spare gates and ties are marked dont_touch, so that repair and buffer
 removal keep them. The flops are not, because the tree builder stops on a
 dont_touch register. ``make check-floorplan`` holds the placed database to
 the count of each kind, the tie-offs, the open outputs, the chains, the
-gated clocks and the bands given here.
+gated clocks and the bands given here. A broken copy of the database must
+fail it on a spare gate with a floating input, one with a loaded output,
+one without dont_touch, a spare flop clocked from the ``clk`` port and one
+bypassed in its scan chain.
 
 12.2 Names
 ----------

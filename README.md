@@ -117,7 +117,10 @@ Closed, each with its record:
 - Every register of release 2.0 is in a scan chain, the spare flops
   among them, and scan shift names any register left out.
 - Spare cells for metal-only fixes, checked on the placed database by
-  `make check-floorplan` with a broken copy that fails (R37).
+  `make check-floorplan` (R37). Its broken copy fails the tie-off, open
+  output, dont_touch, gated clock and chain checks on release 2.0's placed
+  database, and the count and band checks failed once on a first
+  placement.
 - Trials N1 and N2 (R37): the valid tree of the isolation cells is built
   by the placement script, the tree stage releases its FIRM buffers to its
   last legalization, and each root gate's buffer stands on the gate's side
@@ -213,10 +216,6 @@ Open:
   gate's test enable stays low and that the stopped regions' gates stay
   shut in the idle run, which mutants 14 and 106 break; the sign-off's
   bench may not observe the gates.
-- The spare cells' checks on a loaded output, a free-running clock, a
-  missing dont_touch and chain membership have not been seen to fail on a
-  bad input; the count and band checks failed once on a first placement,
-  and the floating input fails in the broken copy.
 - W9 and W11 have cases that pass on seeds 1 to 40.
 - A `TIMEOUT` written while a `TIMEOUT` of 0 holds the counter expires
   `TIMEOUT + 1` cycles after the write, two cycles before the `TIMEOUT + 3`
@@ -255,7 +254,7 @@ constraints (`make ci-flow`).
 | `make picture`, `make maps` | layout picture with the spare cells marked, congestion map and drop maps in `runs/` |
 | `make signoff` | the project's own scripts and the whole `signoff run` on the final database |
 | `make extra-drc` | the kit's extra DRC rules on the final GDS (`signoff/tsf_extra_drc.toml`), outside `make signoff` |
-| `make check-floorplan` | floorplan, scan, isolation cell and spare cell targets on the placed database, and the same check failing on a broken copy (a flipped macro, a floating spare input, a moved isolation cell) |
+| `make check-floorplan` | floorplan, scan, isolation cell and spare cell targets on the placed database, and the same check failing on a broken copy (a flipped macro, a moved isolation cell, a spare gate with a floating input, one with a loaded output and one without dont_touch, a spare flop clocked from the `clk` port and one bypassed in its chain) |
 | `make check-regions` | each unit's registers in its band of the floorplan, and the check failing on a moved unit |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift`, `make scan-shift-bad` | scan shift simulation through every chain, and its failure on a cut chain and on a chain report without one spare flop |
