@@ -252,7 +252,7 @@ ci-flow: place check-floorplan early
 function-check:
 	signoff run signoff/tsf.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-ci: function-check ci-flow
+ci: function-check eco-function-check held-rtl held-rtl-bad ci-flow
 
 # --------------------------------------------------------------------------
 # Hand-off views and the whole sign-off
@@ -362,7 +362,8 @@ power-estimate: $(ESTIMATE_DB)
 	tests/power/run_power.sh --estimate $(ESTIMATE)/cts.v $(ESTIMATE)/cts.spef $(ESTIMATE)/run
 
 # The whole sign-off runs on the final database, after the project's own
-# scripts, and reports every check however the scripts end.
+# scripts, and reports every check however the scripts end. Release 2.1's
+# ECO then runs on that database, with its own scripts and sign-off.
 SIGNOFF_SCRIPTS := check-regions clock-report scan-shift scan-shift-bad xprop xprop-bad power-report power-breakdown
 
 signoff: $(B)/final.gds views
@@ -371,10 +372,14 @@ signoff: $(B)/final.gds views
 	    $(MAKE) --no-print-directory $$target CLOCK_DB=$(B)/final.odb CLOCK_SPEF=$(B)/final_%s.spef SCAN_DB=$(B)/final.odb || status=1; \
 	done; \
 	signoff run signoff/tsf.toml --record || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(B)
+
+# Release 2.1, the metal-only ECO on release 2.0's database
+include eco/eco.mk
 
 # The kit's extra DRC rules on the final GDS, outside make signoff
 .PHONY: extra-drc

@@ -16,6 +16,11 @@ width    = int(os.environ.get("PICTURE_WIDTH", "2400"))
 taps     = [float(x) for x in os.environ["PICTURE_TAPS"].split()]
 # Optional list of instance names to mark, one a line, such as an ECO's
 mark_file = os.environ.get("PICTURE_MARK", "")
+# Optional list of net names to draw, one a line, such as an ECO's
+nets_file = os.environ.get("PICTURE_NETS", "")
+drawn_names = set()
+if nets_file:
+    drawn_names = {line.split()[0].replace("\\", "") for line in open(nets_file) if line.strip()}
 
 for path in (gds_file, def_file):
     if not os.path.isfile(path):
@@ -68,7 +73,8 @@ with open(def_file) as handle:
                 text = "".join(net_lines).replace("\\", "")
                 net_lines = None
                 name = text.split()[1]
-                if any(pattern.match(name) for pattern in clock_patterns) or "( PIN clk )" in text:
+                if any(pattern.match(name) for pattern in clock_patterns) or "( PIN clk )" in text \
+                        or name in drawn_names:
                     nets[name] = text
 if units is None or die is None or not components:
     sys.exit(f"FAIL could not read units, die area or components from {def_file}")
@@ -125,6 +131,7 @@ layer_gate      = layout.layer(1006, 0)
 layer_supply    = layout.layer(1007, 0)
 layer_text      = layout.layer(1008, 0)
 layer_mark      = layout.layer(1009, 0)
+layer_route     = layout.layer(1010, 0)
 
 # Cell sizes in DEF units, from the placement boundary where the GDS has one
 boundary = layout.find_layer(189, 4)
@@ -317,6 +324,22 @@ if mark_file:
     mark_note = f", {len(marked)} cells marked"
 
 # --------------------------------------------------------------------------
+# Drawn nets
+# --------------------------------------------------------------------------
+nets_note = ""
+if nets_file:
+    missing = sorted(drawn_names - set(nets))
+    if missing:
+        sys.exit(f"FAIL drawn nets not in the DEF: {', '.join(missing[:5])}")
+    results = [draw_net(layer_route, nets[name], 2 * pixel) for name in sorted(drawn_names)]
+    if results.count(True) != len(results):
+        sys.exit(f"FAIL {results.count(True)} of {len(results)} drawn nets are routed in {def_file}")
+    ends = [point for name in drawn_names for segment in wire_segments(nets[name]) for point in segment]
+    label(os.environ.get("PICTURE_NETS_LABEL", "drawn nets"), max(x for x, y in ends) + 30 * units,
+          min(y for x, y in ends) - 60 * units)
+    nets_note = f", {len(results)} nets drawn"
+
+# --------------------------------------------------------------------------
 # View
 # --------------------------------------------------------------------------
 view = lay.LayoutView()
@@ -341,6 +364,7 @@ styles = {
     (1007, 0): ("#d62728", "#d62728", 0, 2),
     (1008, 0): ("#000000", "#000000", 0, 1),
     (1009, 0): ("#d400d4", "#d400d4", 0, 2),
+    (1010, 0): ("#00a0c8", "#00a0c8", 0, 1),
 }
 iterator = view.begin_layers()
 while not iterator.at_end():
@@ -361,4 +385,4 @@ view.zoom_fit()
 bbox = top.bbox()
 height = max(1, int(width * bbox.height() / bbox.width()))
 view.save_image(png_file, width, height)
-print(f"wrote {png_file} ({width} x {height}), {cell_count} cells, {clock_note}{mark_note}")
+print(f"wrote {png_file} ({width} x {height}), {cell_count} cells, {clock_note}{mark_note}{nets_note}")
