@@ -13,8 +13,14 @@ fi
 mode=$1
 work=$2
 design=$3
-# HELD_SEED draws other windows.
+# HELD_SEED draws other windows. HELD_VCD names a VCD of the whole run
+# on a netlist, for its power.
 seed=${HELD_SEED:-1}
+vcd=${HELD_VCD:-}
+if [[ -n $vcd && $mode != netlist ]]; then
+    echo "FAIL HELD_VCD is for a netlist run"
+    exit 1
+fi
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 
@@ -107,7 +113,19 @@ if [[ $mode == netlist ]]; then
         echo "FAIL no register output delay was added to the cell models"
         exit 1
     fi
-    if ! iverilog -g2012 -DFUNCTIONAL -DNETLIST -I"$here" -s tsf_held_tb -o "$work/bench.vvp" \
+    dump=()
+    if [[ -n $vcd ]]; then
+        cat > "$work/held_dump.sv" << EOF
+module held_dump;
+    initial begin
+        \$dumpfile("$vcd");
+        \$dumpvars(0, tsf_held_tb.dut);
+    end
+endmodule
+EOF
+        dump=(-s held_dump "$work/held_dump.sv")
+    fi
+    if ! iverilog -g2012 -DFUNCTIONAL -DNETLIST -I"$here" -s tsf_held_tb "${dump[@]}" -o "$work/bench.vvp" \
             "$here/tsf_held_tb.sv" "$primitives" "$work/sg13g2_stdcell_delayed.v" "${macros[@]}" "$design" \
             > "$work/compile.log" 2>&1; then
         grep -v "sorry: ifnone" "$work/compile.log" | tail -20
