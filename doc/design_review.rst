@@ -93,9 +93,10 @@ W5  A region enable set from work in the cycle before     medium   No change. Th
     could miss the crossbar's first write after idle               the link and converter stages ahead of the crossbar,  followed by ``workload``
     windows.                                                       so the first write is clocked.
 W6  A link gate woken by ``link{k}_valid`` 3.6 ns into    medium   The valid pin reaches each link gate through one kit  sign-off ``slack`` on the
-    the cycle has little time before the gate's early              cell, and the gate is placed beside the link's        final database
-    clock, and a late enable loses a word.                         registers. The path is a clock-gating check in every
-                                                                   timing run.
+    the cycle has little time before the gate's early              cell (from release 2.1 through a NAND and an inverter final database
+    clock, and a late enable loses a word.                         beside it as well), and the OR cell stands beside the
+                                                                   gate at the clock root. The path is a clock-gating
+                                                                   check in every timing run.
 W7  A one-cycle event register behind a gate that closes  medium   No change. Every gate that holds event registers      ``hazards`` (counters read
     after the event stays set and counts in every cycle.           stays enabled while any of them is set.               after single events)
 W8  A control gate that passes only on requests could     high     No change. The control gate holds only the run,       ``reset_core``,
@@ -103,9 +104,10 @@ W8  A control gate that passes only on requests could     high     No change. Th
     no window opens.                                               done registers, which change only on a request or at
                                                                    a window open. The window opens from the ungated
                                                                    sequencer.
-W9  A link gate opens on ``link{k}_valid`` alone, so a    low      Open. It costs power only while a sender holds valid  ``links`` (held case)
-    sender that holds valid high while the link is not             against a low ready, which the idle workload does not
-    ready keeps the gate running.                                  do.
+W9  A link gate opens on ``link{k}_valid`` alone, so a    low      Release 2.1 opens the gate on valid with ready        ``links`` (held case),
+    sender that holds valid high while the link is not             (section 14), a metal-only ECO from spare cells. The  ``make held-eco``
+    ready keeps the gate running.                                  idle workload holds no valid, so its power is as      (section 5)
+                                                                   before (section 5, L5).
 W10 The 256-cycle vote clear after reset enables the vote low      The idle measurement starts at the first window open  power report, ``idle``
     macros, so an idle run that counts it could fail the           after the clear (specification, section 18).
     98 % rule.
@@ -220,4 +222,51 @@ I3  An offered word takes each bit up and down again, two low      The offered w
     more in the full run.
 I4  The cells' area was given as 0.8 um2 each, less than  low      Corrected to 9.07 um2, 980 um2 in all.                ``cell_area_um2`` goal (CK19)
     one site.
+=== ===================================================== ======== ===================================================== ==========================
+
+5. Review of the link gate ECO of release 2.1
+=============================================
+
+The change that opens each link gate on an accepted word (specification,
+sections 14 and 16.3) was reviewed before layout by a reviewer who had only
+the requirements, the specification and the RTL patch, with the planned use
+of the spare cells and release 2.0's slack at the gates. The cases worked
+were a word offered in the cycle in which ready rises, a sender that holds
+valid through a close and the next open, a core reset and a control reset
+with valid held, scan shift and capture, and the enable's timing at each
+gate. None of these changes the block's function. Each link register
+depends on valid only through the accepted word, and the converter loads
+only from the skid register. Ready rises at an edge that its own wake term
+enables, so a word offered in that cycle is accepted at the next edge as
+before. The gate passes the clock in reset and in shift and capture, where
+its test enable is high. The faults found are listed below.
+
+=== ===================================================== ======== ===================================================== ==========================
+ID  Failing case                                          Severity Fix or reason                                         Covered by
+=== ===================================================== ======== ===================================================== ==========================
+L1  On link 3 synthesis put valid on the OR cell's input  high     The ECO stage takes as the valid input the one whose  sign-off ``equiv`` of the
+    B, so rewiring input A by name would give valid alone          net reaches ``link{k}_valid`` through buffers alone,  ECO netlist against the
+    and drop every wake term: link 3 would stall.                  and stops unless exactly one does.                    patched RTL;
+                                                                                                                         ``make held-eco``
+L2  The ready registers stand 1.1 to 1.3 mm west of the   high     A spare buffer of the link's own cluster, 12 to 95 um sign-off ``slew``,
+    gates. A bare wire from them loads ``link0_ready``'s           from the register, drives the new wire to the NAND.   ``capacitance`` and
+    register with 0.29 pF and 1.8 ns of slew, in shift                                                                   ``slack`` in both modes
+    mode too through the scan input that it feeds.
+L3  The NAND and inverter add about 0.16 ns to the valid  medium   The links take the free spares in order of slack at   sign-off ``slack``
+    path at the nearest cluster and 0.25 ns at the next.           the OR cell's valid input, least first, so that link  (gating checks at each
+    Each cluster has two NAND2 and two inverters, so two           3 (0.353 ns) and link 0 (0.740 ns) get the nearest    ``u_link_gate``)
+    links must use the farther one.                                cluster and links 1 and 2 (0.955 and 0.958 ns) the
+                                                                   farther.
+L4  Section 14 still gave the enable as ``link{k}_valid``  medium   Section 14, its table and W6 are corrected, and the    text only
+    through one OR cell, W6 placed the gate beside the             patch corrects the comment.
+    link's registers, and a comment in the link ingress
+    said that a valid word opens the gate.
+L5  After a link's EOW word is accepted, the word waits   low      No function fault. The saving is stated for the       ``make held-eco``,
+    in the converter's second stage until the close, so            cycles in which no other term holds, such as a link   held-valid power runs
+    its valid holds the gate open whatever valid does:             held while no window is open.
+    the change saves nothing in those cycles.
+L6  Under release 2.0's gating a gate opened by valid     low      None. Every reader qualifies these bits by their      sign-off ``equiv`` against
+    alone loads converter bits that their valid does not           valid. An equivalence check must compare against the  the patched RTL
+    qualify (``stage1_eow``, bank and slot), so those              patched RTL, not release 2.0's.
+    registers differ from release 2.0 while unread.
 === ===================================================== ======== ===================================================== ==========================

@@ -679,9 +679,9 @@ listed below.
 =============================== ========================================= ===============================================
 Gate                            Registers                                 Enable
 =============================== ========================================= ===============================================
-link ``k`` (x4)                 link ingress and distance converter ``k`` ``link{k}_valid``, a word held in the link or
-                                                                          converter, a forced EOW, the close pulse, or a
-                                                                          change of ``link{k}_ready``
+link ``k`` (x4)                 link ingress and distance converter ``k`` ``link{k}_valid`` with ``link{k}_ready``, a word
+                                                                          held in the link or converter, a forced EOW, the
+                                                                          close pulse, or a change of ``link{k}_ready``
 window sequencer events         window number, timer, counter events      a link or bank event, a link error, the close
                                                                           pulse, the timer running, or an event register
                                                                           still set
@@ -694,9 +694,14 @@ Each of these enables is combinational and is taken by the gate's latch
 ahead of the edge that it passes. Every one of these gates also passes the
 clock while the core reset is asserted, so that the registers behind it load
 their reset values in simulation as well. The link gate's enable includes
-the valid pin through one OR cell, because the pin arrives 3.6 ns after the
-clock and the gate's clock is early. A word is therefore accepted in
-the cycle that it is offered, and no cycle is added to the latency.
+the valid pin through a NAND with ``link{k}_ready``, an inverter and one OR
+cell, because the pin arrives 3.6 ns after the clock and the gate's clock
+is early. Ready is a register output and settles early in the cycle. A
+word is therefore accepted in the cycle that it is offered while ready is
+high, and no cycle is added to the latency. A sender that holds valid
+against a low ready opens the gate only where another term of the enable
+holds. Release 2.0 opened the gate on valid alone. Release 2.1 changes the
+enable by a metal-only ECO from the spare cells (section 16.3).
 
 Synthesis adds leaf gates for every register group with an enable, behind
 these gates as well. Every clock gate is ``sg13g2_slgcp_1``, whose test
@@ -921,6 +926,13 @@ the cluster, every output is open, and each flop is clocked behind the
 nearest root gate that an idle window stops and is stitched into the scan
 chains. The integration notes give the placement and the procedure for a
 fix.
+
+Release 2.1 uses twelve of them. For each link a NAND2 and an inverter of
+the cluster nearest the link's OR cell form the accepted word of section
+14, and a buffer of the link's own cluster carries ``link{k}_ready`` from
+its register, over 1 mm west, to the NAND. A used spare keeps its place and
+is taken off its tie cell. No cell is added, moved or removed, and only the
+wires and vias of Metal1 to TopMetal1 change.
 
 17. Power grid
 ==============
