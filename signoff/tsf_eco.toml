@@ -36,9 +36,9 @@ reason = "each link gate opens on an accepted word or a wake condition (specific
 
 # ECO targets: no cell is added, removed or moved. The stage changes 26
 # nets: per link the valid branch, the ready net and three new nets, and
-# the tie nets of the spares. The detailed router moves the wires of some
-# neighbours where it needs room (ten in trial E2), and the ceiling leaves
-# about as many again.
+# the tie nets of the spares. The detailed router reroutes 59 clock lines
+# of the double-width rule and moves some neighbours where it needs room
+# (trial E4), and the ceiling leaves about half as many again.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -53,7 +53,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 50
+max    = 150
 
 # --------------------------------------------------------------------------
 # Decks

@@ -129,20 +129,46 @@ puts "Nets changed: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # The detailed router ripped up and rerouted all 158 clock lines of the
-# double-width rule in a first trial, although none had changed, and left
-# one of them over the antenna ratio. The rule is lifted from them for
-# the route, so that the router keeps their wires where they are. It then
-# writes their segments back without the rule, at the default width, so
-# the rule and release 2.0's wires are put back after the route.
-set ruled {}
+# double-width rule in a first trial (E1), although none had changed, and
+# left one of them over the antenna ratio. For the route, the rule's
+# spacing is set to the LEF's (0.21 um on Metal4 and Metal5 in place of
+# 0.24 um), and the rule is restored after. The router then reroutes 59
+# of the lines, at their double width, and leaves the rest as they are
+# (E4). Lifting the whole rule instead (E2, E3) made the router take the
+# lines at single width, and it routed a valid branch 0.21 um from a
+# double-width line, which sign-off failed.
+set tech [[ord::get_db] getTech]
+set held_spacing {}
+set ruled_nets {}
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend ruled $net $rule
-        $net setNonDefaultRule NULL
+    if {$rule eq "NULL"} continue
+    dict set ruled_nets $net 1
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL" || [dict exists $held_spacing $layer_rule]} continue
+        dict set held_spacing $layer_rule [$layer_rule getSpacing]
+        if {[$layer_rule getSpacing] > [$layer getSpacing]} {
+            $layer_rule setSpacing [$layer getSpacing]
+        }
     }
 }
-puts "Clock lines held during the route: [expr {[llength $ruled] / 2}]"
+puts "Clock lines held during the route: [dict size $ruled_nets]"
+
+# Each line's wire is kept as its opcodes and data, and compared after.
+proc wire_text {net} {
+    set wire [$net getWire]
+    set text {}
+    for {set index 0} {$index < [$wire count]} {incr index} {
+        lappend text [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $text
+}
+set ruled_wires {}
+foreach net [dict keys $ruled_nets] {
+    dict set ruled_wires $net [wire_text $net]
+}
 
 proc route_eco {} {
     global reports
@@ -185,27 +211,16 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUTES) && [ant::antenna_violation_c
     route_eco
 }
 
-set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $::env(ECO_START)/final.odb
-set start_block [[$start_db getChip] getBlock]
-foreach {net rule} $ruled {
-    if {[dict exists $touched $net]} {
-        error "clock line [$net getName] was changed by the ECO"
-    }
-    $net setNonDefaultRule $rule
-    set start_net [$start_block findNet [$net getName]]
-    if {$start_net eq "NULL" || [$start_net getNonDefaultRule] eq "NULL"} {
-        error "clock line [$net getName] has no ruled net in release 2.0's database"
-    }
-    odb::dbWire_destroy [$net getWire]
-    set wire [odb::dbWire_create $net]
-    $wire append [$start_net getWire]
-    if {[$wire count] != [[$start_net getWire] count]} {
-        error "clock line [$net getName] was not restored"
+dict for {layer_rule spacing} $held_spacing {
+    $layer_rule setSpacing $spacing
+}
+set rerouted_lines {}
+foreach net [dict keys $ruled_nets] {
+    if {[wire_text $net] ne [dict get $ruled_wires $net]} {
+        lappend rerouted_lines [$net getName]
     }
 }
-puts "Clock lines restored from release 2.0: [expr {[llength $ruled] / 2}]"
-check_antennas -report_file $reports/eco_antennas.txt
+puts "Clock lines rerouted by the router: [llength $rerouted_lines] of [dict size $ruled_nets]"
 
 puts "Detailed route violations: [drt::detailed_route_num_drvs]"
 puts "Antenna violations: [ant::antenna_violation_count]"
@@ -226,10 +241,13 @@ close $handle
 
 set handle [open $::env(BUILD_DIR)/nets_changed.txt w]
 foreach net [lsort [lmap net [dict keys $touched] {$net getName}]] {
-    puts $handle $net
+    puts $handle "$net changed"
+}
+foreach name [lsort $rerouted_lines] {
+    puts $handle "$name rerouted"
 }
 close $handle
 
 puts "Spares left: [join [lmap kind {inv nand2 nor2 aoi21 aoi22 mux2 buf flop} {format "%s %d" $kind [llength [spare_free $kind]]}] ", "]"
 write_db $::env(BUILD_DIR)/eco.odb
-puts "Metal-only ECO: [expr {3 * [llength $used]}] spares used, 0 cells added, [dict size $touched] nets changed"
+puts "Metal-only ECO: [expr {3 * [llength $used]}] spares used, 0 cells added, [dict size $touched] nets changed, [llength $rerouted_lines] clock lines rerouted"
