@@ -36,9 +36,11 @@ reason = "each link gate opens on an accepted word or a wake condition (specific
 
 # ECO targets: no cell is added, removed or moved. The stage changes 26
 # nets: per link the valid branch, the ready net and three new nets, and
-# the tie nets of the spares. The detailed router reroutes 59 clock lines
-# of the double-width rule and moves some neighbours where it needs room
-# (trial E4), and the ceiling leaves about half as many again.
+# the tie nets of the spares. It routes the 158 clock lines of the
+# double-width rule again from their guides, and the router moves some
+# neighbours where it needs room. Sign-off counted 59 nets rerouted in
+# trial E6 (the DEF's text differs on 73), and the ceiling leaves about a
+# third more.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -53,7 +55,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 150
+max    = 100
 
 # --------------------------------------------------------------------------
 # Decks

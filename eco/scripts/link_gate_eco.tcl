@@ -126,49 +126,25 @@ foreach net [dict keys $touched] {
     }
 }
 puts "Nets changed: [dict size $touched]"
+
+# The clock lines of the double-width rule are routed whole again from
+# their guides, as in release 2.0's own ECO rounds. The detailed router
+# reads a kept line at single width: kept with the rule (E1), it rerouted
+# every line on its own and left one over the antenna ratio; kept with
+# the rule lifted (E2, E3) or its spacing set to the LEF's (E4, E5), it
+# routed new wires 0.21 um from the edge of a 0.2 um line that is 0.4 um
+# wide, and sign-off failed 20 Metal5 spacings.
+set rerouted_lines {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [dict exists $touched $net]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted_lines [$net getName]
+}
+puts "Clock lines routed again: [llength $rerouted_lines]"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# The detailed router ripped up and rerouted all 158 clock lines of the
-# double-width rule in a first trial (E1), although none had changed, and
-# left one of them over the antenna ratio. For the route, the rule's
-# spacing is set to the LEF's (0.21 um on Metal4 and Metal5 in place of
-# 0.24 um), and the rule is restored after. The router then reroutes 59
-# of the lines, at their double width, and leaves the rest as they are
-# (E4). Lifting the whole rule instead (E2, E3) made the router take the
-# lines at single width, and it routed a valid branch 0.21 um from a
-# double-width line, which sign-off failed.
-set tech [[ord::get_db] getTech]
-set held_spacing {}
-set ruled_nets {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL"} continue
-    dict set ruled_nets $net 1
-    foreach layer [$tech getLayers] {
-        if {[$layer getType] ne "ROUTING"} continue
-        set layer_rule [$rule getLayerRule $layer]
-        if {$layer_rule eq "NULL" || [dict exists $held_spacing $layer_rule]} continue
-        dict set held_spacing $layer_rule [$layer_rule getSpacing]
-        if {[$layer_rule getSpacing] > [$layer getSpacing]} {
-            $layer_rule setSpacing [$layer getSpacing]
-        }
-    }
-}
-puts "Clock lines held during the route: [dict size $ruled_nets]"
-
-# Each line's wire is kept as its opcodes and data, and compared after.
-proc wire_text {net} {
-    set wire [$net getWire]
-    set text {}
-    for {set index 0} {$index < [$wire count]} {incr index} {
-        lappend text [$wire getOpcode $index] [$wire getData $index]
-    }
-    return $text
-}
-set ruled_wires {}
-foreach net [dict keys $ruled_nets] {
-    dict set ruled_wires $net [wire_text $net]
-}
 
 proc route_eco {} {
     global reports
@@ -211,17 +187,6 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUTES) && [ant::antenna_violation_c
     route_eco
 }
 
-dict for {layer_rule spacing} $held_spacing {
-    $layer_rule setSpacing $spacing
-}
-set rerouted_lines {}
-foreach net [dict keys $ruled_nets] {
-    if {[wire_text $net] ne [dict get $ruled_wires $net]} {
-        lappend rerouted_lines [$net getName]
-    }
-}
-puts "Clock lines rerouted by the router: [llength $rerouted_lines] of [dict size $ruled_nets]"
-
 puts "Detailed route violations: [drt::detailed_route_num_drvs]"
 puts "Antenna violations: [ant::antenna_violation_count]"
 
@@ -250,4 +215,4 @@ close $handle
 
 puts "Spares left: [join [lmap kind {inv nand2 nor2 aoi21 aoi22 mux2 buf flop} {format "%s %d" $kind [llength [spare_free $kind]]}] ", "]"
 write_db $::env(BUILD_DIR)/eco.odb
-puts "Metal-only ECO: [expr {3 * [llength $used]}] spares used, 0 cells added, [dict size $touched] nets changed, [llength $rerouted_lines] clock lines rerouted"
+puts "Metal-only ECO: [expr {3 * [llength $used]}] spares used, 0 cells added, [dict size $touched] nets changed, [llength $rerouted_lines] clock lines routed again"
