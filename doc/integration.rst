@@ -15,6 +15,11 @@ about 38,000 standard cells and 12 two-port SRAMs and runs its core on
 ``clk`` at 140 MHz and its control port on ``cfg_clk`` at 25 MHz. The ports,
 transfers and registers are given in the interface document.
 
+Release 2.1 is release 2.0 with a metal-only ECO that opens each link
+gate on an accepted word (section 13). ``make signoff`` of commit 87b1d0a
+rebuilds both from an empty build folder (run CK22), and the hand-off views
+of release 2.1 are those of the ECO's database (``build/eco``).
+
 Release 2.0 is a new implementation of the block at commit 3355928, built
 from an empty build folder by ``make signoff`` (run CK19). Its RTL holds
 release 1.2's timeout start (section 8.1) and isolation cells that hold
@@ -24,7 +29,7 @@ fixes (section 12). The ports, their timing budgets and the register map
 are those of release 1.2 and do not change. The block reads nothing on
 ``link{k}_data`` while ``link{k}_valid`` is low, as before, so the
 receiver may drive any value then. The views are built by ``make
-handoff`` and read back by ``make handoff-check`` (run H9, on the database of run CK19, which equals CK19's).
+handoff`` and read back by ``make handoff-check`` (run H9, on the database of run CK17b, which equals CK19's). Those of release 2.1 are built and read back by ``make eco-handoff`` (run H10).
 
 2. Views
 ========
@@ -303,7 +308,8 @@ idle         2.258 mW     0.002 mW     2.257 mW       8.3 %
 ============ ============ ============ ============== ===========
 
 Every SRAM enable is low in all of the idle run's cycles, and the test
-enables of the root gates are low in every run. ``make power-breakdown``
+enables of the root gates are low in every run. Release 2.1's ECO moves
+each workload's standard-cell power by less than 0.002 mW (section 13). ``make power-breakdown``
 splits each figure by region, clock role and logic group. The report and
 the breakdown are excerpted in ``runs/power_ck19.txt``.
 
@@ -427,7 +433,8 @@ Unit registers in their floorplan band     distance converters 75.6 %, queue ban
                                            window sequencer 64.0 %, against 95 %
 Clock insertion against the plan's budget  2.768 ns at slow, against the 2.70 ns of the     CK19
                                            specification's budget (target 3.0 ns met)
-Setup and hold margins                     +0.273 ns setup at slow, +0.081 ns hold at fast  CK19
+Setup and hold margins                     +0.195 ns setup at slow (link 3's gate), +0.080   CK22
+                                           ns hold at fast
 ========================================== ================================================ ===========
 
 The views themselves have the limits below.
@@ -591,6 +598,123 @@ follows:
    be run again on the new database.
 5. Route the changed nets again: ``global_route -start_incremental``, the
    wires of every changed net destroyed, ``global_route -end_incremental``,
-   then ``detailed_route``. The fix's sign-off configuration keeps
+   then ``detailed_route``. The wires of the clock lines of the
+   double-width rule are destroyed too and routed again from their guides,
+   because the detailed router reads a kept line at single width and
+   routes new wires too close to it (run record R38). An antenna violation
+   is mended by ``repair_antennas -jumper_only`` and a new route of the
+   violating net, since a diode would be a new cell. The fix's sign-off configuration keeps
    ``base_layers`` in its ``[frozen]`` table, which fails on any cell that
    is added, removed or moved.
+
+13. Release 2.1 link gate ECO
+=============================
+
+Release 2.1 changes each link gate's enable by a metal-only ECO on
+release 2.0's final database. The gate now opens on ``link{k}_valid``
+with ``link{k}_ready``, or on a wake term of the link or its converter
+(specification, section 14), so a sender that holds valid against a low
+ready no longer runs it. The saving is confined to cycles that no other
+term of the enable names, mainly while no window is open (design review,
+L5). ``make eco-stage`` runs the ECO from ``eco/scripts/link_gate_eco.tcl``,
+and ``make signoff`` signs it off with ``signoff/tsf_eco.toml`` after
+release 2.0's own sign-off.
+
+The ports, their timing budgets and the register map do not change, and
+neither do the pins, the outline, the placement of every cell, the clock
+tree's cells and the power grid. The hand-off views are written again from
+the ECO's database by ``make eco-handoff``.
+
+13.1 Spares used
+----------------
+
+Twelve spares are used, three for each link, as listed below. The NAND2
+and the inverter come from the two clusters nearest the link's OR cell,
+taken in order of setup slack at the OR's valid input, least first. The
+buffer is the free one nearest the link's ready register.
+
+========================= ================ ==================== ==== ============================================
+Spare                     Cell             Place (um)           Link Use
+========================= ================ ==================== ==== ============================================
+spare_channel_186_nand2   sg13g2_nand2_2   2125.44, 395.01      3    NAND of valid and ready
+spare_channel_184_inv     sg13g2_inv_2     2120.64, 395.01      3    accepted word to the OR cell's input B
+spare_channel_121_buf     sg13g2_buf_4     972.96, 315.63       3    ready from ``link3_ready_reg`` to the NAND
+spare_channel_185_nand2   sg13g2_nand2_2   2117.28, 402.57      0    NAND of valid and ready
+spare_channel_183_inv     sg13g2_inv_2     2117.28, 398.79      0    accepted word to the OR cell's input A
+spare_channel_23_buf      sg13g2_buf_4     916.32, 281.61       0    ready from ``link0_ready_reg`` to the NAND
+spare_channel_214_nand2   sg13g2_nand2_2   2079.84, 342.09      1    NAND of valid and ready
+spare_channel_211_inv     sg13g2_inv_2     2075.04, 342.09      1    accepted word to the OR cell's input A
+spare_channel_65_buf      sg13g2_buf_4     1056.48, 255.15      1    ready from ``link1_ready_reg`` to the NAND
+spare_channel_213_nand2   sg13g2_nand2_2   2074.08, 345.87      2    NAND of valid and ready
+spare_channel_212_inv     sg13g2_inv_2     2067.36, 345.87      2    accepted word to the OR cell's input A
+spare_channel_51_buf      sg13g2_buf_4     987.84, 236.25       2    ready from ``link2_ready_reg`` to the NAND
+========================= ================ ==================== ==== ============================================
+
+Each used spare keeps its place, is taken off its tie cell and loses its
+dont_touch, so that the free-spare query of the stage no longer returns
+it. The spares left are listed below by kind.
+
+============ ======= ==== ====
+Kind         Cell    Left Used
+============ ======= ==== ====
+inv          inv_2   72   4
+nand2        nand2_2 72   4
+nor2         nor2_2  38   0
+aoi21        a21oi_1 38   0
+aoi22        a22oi_1 38   0
+mux2         mux2_1  38   0
+buf          buf_4   34   4
+flop         sdfrbpq_1 38 0
+============ ======= ==== ====
+
+13.2 Nets
+---------
+
+The stage changes 26 nets: the valid branch that fed each OR cell, each
+link's ready net, three new nets a link (``g_link[k].link_ready_far``,
+``g_link[k].link_accept_n``, ``g_link[k].link_accept``) and the six tie
+nets that the spares leave. It routes the 158 clock lines of the
+double-width rule whole again from their guides, as release 2.0's own ECO
+rounds do, because the detailed router reads a kept line at single width
+and would route new wires too close to it (run record R38). In the DEF
+42 of the lines came out different from release 2.0 and five
+neighbouring signal nets moved, and sign-off's ``frozen`` check counts 59
+nets rerouted. ``make eco-picture`` draws every net whose wiring differs
+and lists them in ``build/eco/rerouted_nets.txt``.
+
+13.3 Layers
+-----------
+
+``make eco-layers`` compares release 2.0's GDS with the ECO's, cell by
+cell and layer by layer, and fails if a layer other than Metal1 to
+TopMetal1 and their vias differs. Sign-off's ``frozen`` check holds the
+base layers, the placement and TopVia2 and TopMetal2 on the database. The layers that differ, which are the
+masks of the revision, are Metal1 to Metal5 and Via1 to Via4. Activ,
+GatPoly, Cont, the implants, TopVia1, TopMetal1, TopVia2 and TopMetal2
+are unchanged.
+
+13.4 Power
+----------
+
+The power of the three workloads at the typical corner, from ``make
+eco-power-report`` on the ECO's netlist and extraction, is listed below
+against release 2.0's, in mW of standard cells. The held-valid run of
+``tests/held`` holds valid against a low ready, and ``make held-power``
+measures it on both final netlists, with the power of the link gates'
+branches: every cell of ``g_link[k]``, the buffers and registers behind
+each link gate and the spares of its enable.
+
+===================== =========== =========== ========
+Run                   Release 2.0 Release 2.1 Change
+===================== =========== =========== ========
+idle                  2.2569      2.2561      -0.0008
+quarter               7.5004      7.5001      -0.0003
+full                  27.1512     27.1527     +0.0015
+held-valid            29.0604     28.4973     -0.5631
+held-valid, links     2.6307      2.1123      -0.5184
+===================== =========== =========== ========
+
+The saving comes from the cycles of the held-valid run in which a link
+holds valid with no window open, 2,257 summed over the four links out of
+3,623 cycles. The activity comes from a
+zero-delay simulation, so glitches are not counted.

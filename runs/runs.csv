@@ -157,7 +157,7 @@ CI12,CI,,,,,,,.ci/run on a clean clone of ad43647 with an empty home: pass in 72
 E1,ECO (trial),-5.21,,-0.02,,0,,timeout-start ECO on CK14 with the number compared at the port: link3_data[3] crossed 2.2 mm through an sg13g2_inv_1 (1.30 ns slew) (R35)
 E2,ECO (trial),,,-0.10,,0,,number compared in the link a cycle after acceptance; new nets repaired with the start kept: link 2's new register 840 um from its clock leaf (0.24 pF) (R35)
 E3,ECO (trial),0.16,0,-0.02,,0,,new registers beside a start register on their clock branch: clk_queue_south_west_net30322 lost 470 um of Metal5 in the detailed route (R35)
-E4,ECO (trial),0.23,0,0.08,,0,,ruled clock lines routed whole: sign-off failed the slew of 28 pins on start nets read from 0.8 mm (1.165 ns) (R35)
+X4,ECO (trial),0.23,0,0.08,,0,,ruled clock lines routed whole: sign-off failed the slew of 28 pins on start nets read from 0.8 mm (1.165 ns) (R35)
 E5,ECO (trial),0.23,0,0.08,,0,988139,start nets read from afar through a new buffer: 293 cells added, 3 removed, 0 moved, 569 nets rerouted; stage 11 min 24 s; clock 2.704 / 0.457 ns at slow; idle 13.48 %, quarter 31.7 %; scan shift pass with 5 unscanned registers (R35)
 SO18,sign-off (ECO),0.235,0,0.0504,0,0,988139,signoff run signoff/tsf_eco.toml --record on E5 (commit 8add5e9's ECO on CK14): SIGNOFF PASS with 30 checks
 BT1,bench,,,,,,,patched bench over seeds 1 to 40: timeout cases fail 40 of 40 on release 1.1's RTL and pass 40 of 40 on release 1.2's; the whole links test passes 40 of 40 (R35)
@@ -180,3 +180,9 @@ H9,hand-off,,,,,,,make handoff handoff-check handoff-check-bad at 39fe373 on CK1
 CI15,CI,,,,,,,.ci/run on a clean clone of 2d94d53 with an empty home: pass in 739 s
 DX6,DRC (extra rules),,,,,0,,signoff run signoff/tsf_extra_drc.toml --only drc on CK17b's final GDS: 862 rules; no marker; 85 min
 CK19,sign-off (whole),0.273,0,0.081,0,0,997129,make signoff of 3355928 on a clean clone with an empty build folder: SIGNOFF PASS (29 checks); own scripts pass but check-regions; final database and DEF equal CK17b's byte for byte and the GDS strmcmp-equal; record equal; 120 min (R37)
+X1,ECO (trial),,,,,0,,metal-only link gate ECO on CK19's final database (12 spares): route 390 violations to 0; the router rerouted all 158 clock lines of the double-width rule; one (clk_node_net30253) over the antenna ratio on Metal5 (216 against 200); a jumper round with the wire kept left it (R38)
+X2,ECO (trial),,,,,0,,X1 with the clock lines' rule lifted for the route: 0 route and antenna violations; the lines' segments written back without the rule; sign-off frozen counted 194 nets rerouted (R38)
+X3,sign-off (ECO),0.199,0,0.0745,,42,997129,X2 with release 2.0's clock line wires put back after the route: clock lines equal in the DEF; sign-off fails routing (20 Metal5 spacings) and DRC (M5.b, M5.e) where link 0's valid branch runs 0.21 um from a 0.4 um line read at 0.2 um; equiv, frozen, slack pass (R38)
+X4,ECO (trial),,,,,0,,X1 with the rule's spacing set to the LEF's for the route: 0 route and antenna violations; 59 of 158 clock lines rerouted (R38)
+X5,sign-off (ECO),,,,,20,,X4 at 9f062f9 in build/eco: sign-off routing fails the same 20 Metal5 spacings as X3 on the kept lines (R38)
+X6,sign-off (ECO),0.195,0,0.0804,,0,997129,the 158 clock lines routed whole again from their guides (87b1d0a): 0 route and antenna violations; signoff routing, drc, lvs, antenna, frozen (59 nets rerouted, no cell added, removed or moved), slack, clocks and electrical pass (R38)

@@ -39,7 +39,7 @@ reason = "each link gate opens on an accepted word or a wake condition (specific
 # the tie nets of the spares. It routes the 158 clock lines of the
 # double-width rule again from their guides, and the router moves some
 # neighbours where it needs room. Sign-off counted 59 nets rerouted in
-# trial E6 (the DEF's text differs on 73), and the ceiling leaves about a
+# trial X6 (the DEF's text differs on 73), and the ceiling leaves about a
 # third more.
 [[goal]]
 figure = "cells_added"

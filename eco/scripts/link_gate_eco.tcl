@@ -129,9 +129,9 @@ puts "Nets changed: [dict size $touched]"
 
 # The clock lines of the double-width rule are routed whole again from
 # their guides, as in release 2.0's own ECO rounds. The detailed router
-# reads a kept line at single width: kept with the rule (E1), it rerouted
+# reads a kept line at single width: kept with the rule (X1), it rerouted
 # every line on its own and left one over the antenna ratio; kept with
-# the rule lifted (E2, E3) or its spacing set to the LEF's (E4, E5), it
+# the rule lifted (X2, X3) or its spacing set to the LEF's (X4, X5), it
 # routed new wires 0.21 um from the edge of a 0.2 um line that is 0.4 um
 # wide, and sign-off failed 20 Metal5 spacings.
 set rerouted_lines {}

@@ -10,105 +10,110 @@ specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
 review findings in `doc/design_review.rst`.
 
-![Final layout of release 2.0 (run CK17b, equal to CK19): standard cells, queue rows Q0 to Q7, vote row V0 to V3, the outlines of the unit bands, the routed clock trunk (blue) and distribution (orange) from the root gates, the supply taps, and the 532 spare cells and their ties (magenta)](runs/tsf_layout.png)
+![Final layout of release 2.1 (run X6, the database that CK22 rebuilds): standard cells, queue rows Q0 to Q7, vote row V0 to V3, the outlines of the unit bands, the routed clock trunk (blue) and distribution (orange) from the root gates, the supply taps, the twelve spare cells that the ECO uses (magenta) and the nets whose wiring differs from release 2.0 (cyan). Release 2.0's picture marked its 380 spare cells and their 152 tie cells](runs/tsf_layout.png)
 
 ## Status
 
-Release 2.0 is the signed-off release, a new implementation of the block
-at commit 3355928. `make signoff` of that commit on a clean clone with an
-empty build folder (run CK19) gives **SIGNOFF PASS** with 29 checks and
-every target below met, and the project's own scripts pass apart from the
-unit bands (row `unit_regions` in `tb/pending`), so `make signoff` ends
-with status 2 after the verdict. CK19's final database and DEF equal
-those of CK17b byte for byte, and `strmcmp` finds their GDS equal. CK17b
-was the same commit's `make signoff` in a copy of the build folder of
-CK17, a clean run of commit 5a51bab that gave SIGNOFF PASS with a skew of
-0.624 ns, which the last ECO round's useful-skew rule of 3355928 mends
-(R37). The release run SO21 (`signoff run --release`), the hand-off H9
-and the extra DRC DX6 were made on CK17b's database and hold for CK19's:
-SO21 gives SIGNOFF PASS with 30 checks and the record compared equal,
-and every hand-off view reads back. Records R36 and R37 give the plan and
-the runs.
+Release 2.1 is release 2.0 with a metal-only ECO from its spare cells:
+each link gate now opens on an accepted word (valid with ready) or on a
+wake term, where release 2.0 opened it on valid alone (design review,
+W9). `make signoff` of commit 87b1d0a on a clean clone with an empty
+build folder (run CK22) rebuilds release 2.0 and the ECO and gives
+**SIGNOFF PASS** on both `tsf` and `tsf-eco`, with every target below
+met. The project's own scripts pass apart from the unit bands (row
+`unit_regions` in `tb/pending`), so `make signoff` ends with status 2
+after the verdicts. A `TIMEOUT` written after a `TIMEOUT` of 0 expires two
+cycles early against section 7.2 (row `timeout_write`, outside `make
+signoff`). Record R38 gives the ECO's trials X1 to X6.
 
-What changed from release 1.2:
+What changed from release 2.0:
 
-- The link data pins pass isolation cells that hold the data low while
-  the link's valid is low (`rtl/tsf_link_isolate.sv`; specification,
-  sections 14 and 18.2). Release 1.2's breakdown (run PB1, R36) put 1.874
-  mW of its 3.863 mW idle power on the words that the receiver drives
-  while valid is low. Standard-cell power falls to 2.257 mW idle, 7.500
-  mW quarter and 27.151 mW full.
-- Release 1.2's timeout start is in the RTL, and every register is
-  scanned.
-- 380 spare cells in 38 clusters (inverters, NAND, NOR, AND-OR-invert,
-  multiplexers, buffers and scan flops) stand near the units most likely
-  to change, tied off and named `spare_*`, for metal-only fixes
-  (specification, section 16.3; integration notes, section 12).
-- The ports, their timing budgets and the register map are unchanged. The
-  block reads nothing on a link's data while its valid is low, as before.
+- Each link's OR cell takes valid through a NAND with ready and an
+  inverter, both spares beside it, and ready reaches the NAND through a
+  spare buffer beside the ready register (specification, sections 14 and
+  16.3; integration notes, section 13). The RTL change is
+  `eco/link_gate_accept.patch`, which make applies to a copy of `rtl/`.
+- No cell is added, removed or moved. The masks that differ are Metal1
+  to Metal5 and Via1 to Via4 (`make eco-layers`).
+- The gate saves power only in cycles that no other term of the enable
+  names, mainly while no window is open. While a held link's EOW word
+  waits in its converter, the converter's valid keeps the gate open as
+  before (design review, L5).
+- The ports, their timing budgets, the register map and the clock tree's
+  cells are unchanged. 368 spares are left.
 
-The targets against the measured results of release 2.0 (CK19, commit
-3355928) are listed below.
+The targets against the measured results of release 2.1 are listed
+below, from CK22 (commit 87b1d0a) and the runs on its ECO database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, last EOW word to first segment word, one hit pair | at most 22 cycles | 21 | CK19, bench `test=latency` |
-| Sustained pair rate, full occupancy | at least 98 % | 99.98 % | CK19, bench `test=workload` |
-| Setup at slow, extracted | no negative slack; +0.10 ns in func | +0.273 ns in func (`capture_data[8]` to the row B crossing); +1.894 ns in shift | CK19 |
-| Hold at every corner, extracted | +0.05 ns | +0.081 ns at fast in func and in shift | CK19 |
-| Clock insertion / skew at slow, typical, fast | 3.0 ns / 0.6 ns | 2.768 / 0.572, 1.813 / 0.385, 1.258 / 0.268 ns | CK19, `make clock-report` |
-| Clock slew at the register pins, typical | 150 ps | 84.2 ps | CK19 |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | CK19 |
-| Idle standard-cell power | 3.10 mW; 15 % of full, 13.5 % aimed at | 2.257 mW, 8.3 % | CK19, `make power-report` |
-| Quarter-occupancy standard-cell power | 8.60 mW; 40 % of full, 36 % aimed at | 7.500 mW, 27.6 % | CK19, `make power-report` |
-| Full-load standard-cell power | 28.65 mW | 27.151 mW | CK19, `make power-report` |
-| Full-load power with macros (`power_mw` goal) | 30.16 mW | 28.667 mW | CK19 |
-| Standard-cell area (`cell_area_um2` goal) | 1,007,900 um2 (release 1.2 + 2 %) | 997,129 um2 (+0.9 %) | CK19 |
-| SRAM enables low in the idle run | 98 % of cycles | 100 % | CK19, `make power-report` |
-| Root gate test enables low, stopped gates shut | every cycle | pass | CK19, `make power-report` |
-| Static IR drop at the workload's power | 1.6 % | 0.219 % (2.62 mV) | CK19 |
-| Scan shift through every chain, final netlist | every register in a chain | pass, 1,248 shifts, 7,011 registers in 8 chains | CK19, `make scan-shift` |
-| Control outputs known after reset (four-state) | no X | pass | CK19, `make xprop` |
-| DRC (main rules) and LVS | clean | clean | CK19 |
-| DRC, the kit's extra rules | clean | no marker over 862 rules on CK17b's GDS, equal to CK19's | DX6, `make extra-drc` |
-| Hand-off views read back | all | pass; timing read-back +0.37 / +0.08 ns in func, +2.16 / +0.08 ns in shift | H9, `make handoff handoff-check` |
-| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 30 at release | CK19, SO21 |
+| Sign-off of release 2.0 and of the ECO | SIGNOFF PASS | PASS on `tsf` (29 checks) and `tsf-eco` (30 checks); the ECO's release run PASS | CK22, SO22 |
+| Metal-only change | no cell added, removed or moved | 0, 0, 0; 59 nets rerouted (goal 100); base layers, placement, pins, outline, clock tree and power layers unchanged | CK22, `frozen` |
+| Latency, last EOW word to first segment word, one hit pair | at most 22 cycles | 21 | CK22, bench `test=latency` |
+| Sustained pair rate, full occupancy | at least 98 % | 99.98 % | CK22, bench `test=workload` |
+| Setup at slow in func, link gates' gating checks included | +0.10 ns | +0.195 ns (link 3's gate, from `link3_valid`); +1.894 ns in shift | CK22 |
+| Hold at every corner | +0.05 ns | +0.080 ns at fast in func and in shift | CK22 |
+| Clock insertion / skew at slow, typical, fast | 3.0 ns / 0.6 ns | 2.768 / 0.572, 1.813 / 0.385, 1.258 / 0.268 ns | CK22, `make eco-clock-report` |
+| Clock slew at the register pins | 150 ps | 84.2 ps | CK22 |
+| Idle / quarter / full standard-cell power | 3.10 / 8.60 / 28.65 mW, and release 2.0's figure + 0.01 mW | see the power table below | CK22, `make eco-power-report` |
+| Full-load power with macros (`power_mw` goal) | 30.16 mW | 28.668 mW | CK22 |
+| Static IR drop at the workload's power | 1.6 % | 0.218 % (2.62 mV) | CK22 |
+| Scan shift through every chain, final netlist | every register in a chain | pass, 1,248 shifts, 7,011 registers in 8 chains, the 38 spare flops among them | CK22, `make eco-scan-shift` |
+| Control outputs known after reset (four-state) | no X | pass | CK22, `make eco-xprop` |
+| DRC (main rules) and LVS | clean | clean | CK22 |
+| DRC, the kit's extra rules | clean | PENDING | DX7, `make eco-extra-drc` |
+| Hand-off views read back | all | PENDING | H10, `make eco-handoff` |
+| Link gate enables with valid held against a low ready | low where no wake term holds, words taken as specified | pass on the ECO's final netlist (2,257 cycles checked, summed over the four links, 52 segments and 8 counters as the model gives); release 2.0's final netlist fails | CK22, `make held-eco held-netlist-bad` |
 
-Power at the typical corner by clock-gating region and workload is listed
-below, release 1.2 (CK15's report of its ECO database) against release 2.0
-(CK19), in mW. Logic is every standard cell outside the clock network and
-its registers.
+Standard-cell power at the typical corner is listed below, release 2.0
+(CK19) against release 2.1 (CK22's ECO database), in mW. The three locked
+workloads hold no valid against a low ready, so the ECO leaves them within
+a few microwatts. The held-valid run of `tests/held` (3,623 cycles, 11
+windows, senders holding valid while no window is open, after their EOW
+and behind a busy merge unit) shows the saving, with the part that the
+link gates' branches draw (`make held-power`).
 
-| Region | Full 1.2 | Full 2.0 | Quarter 1.2 | Quarter 2.0 | Idle 1.2 | Idle 2.0 |
-|---|---|---|---|---|---|---|
-| Clock trunk | 0.196 | 0.193 | 0.196 | 0.193 | 0.196 | 0.193 |
-| Input | 0.170 | 0.145 | 0.053 | 0.045 | 0.012 | 0.011 |
-| Queue | 1.376 | 1.434 | 0.468 | 0.486 | 0.004 | 0.004 |
-| Merge | 10.549 | 10.827 | 2.056 | 2.108 | 0.004 | 0.004 |
-| Lanes | 2.320 | 2.302 | 0.473 | 0.469 | 0.002 | 0.002 |
-| Vote | 6.520 | 6.361 | 1.373 | 1.340 | 0.003 | 0.003 |
-| Output | 0.474 | 0.475 | 0.096 | 0.096 | 0.002 | 0.002 |
-| Ungated branch | 3.158 | 2.842 | 2.322 | 1.980 | 2.077 | 1.729 |
-| `cfg_clk` domain | 0.075 | 0.072 | 0.075 | 0.072 | 0.075 | 0.072 |
-| Logic | 3.813 | 2.499 | 1.965 | 0.710 | 1.487 | 0.236 |
-| Standard cells | 28.652 | 27.151 | 9.078 | 7.500 | 3.863 | 2.257 |
+| Run | Release 2.0 | Release 2.1 | Change | Limit |
+|---|---|---|---|---|
+| Idle (`test=idle`) | 2.2569 | 2.2561 | -0.0008 | 3.10, and 2.0 + 0.01 |
+| Quarter occupancy (`test=quarter`) | 7.5004 | 7.5001 | -0.0003 | 8.60, and 2.0 + 0.01 |
+| Full load (`test=workload`) | 27.1512 | 27.1527 | +0.0015 | 28.65, and 2.0 + 0.01 |
+| Held-valid run, all standard cells | 29.0604 | 28.4973 | -0.5631 | none |
+| Held-valid run, link gates' branches | 2.6307 (9.1 %) | 2.1123 (7.4 %) | -0.5184 | none |
 
-The ungated branch falls as well, because its skid and converter
-registers no longer see their D pins change while their gates are shut.
+The link gates' branches are every cell of `g_link[k]`, the buffers and
+registers behind each link gate and the spares that form its enable. The
+idle and quarter ratios stay at 8.3 % and 27.6 %, SRAM enables are low in
+every idle cycle, and the root gates' test enables stay low.
 
-Release 1.2 (commit ca61260; runs CK16 and SO20) is the previous release:
-release 1.1's routed database with the timeout start as a functional ECO,
-SIGNOFF PASS with 31 checks at release, setup +0.235 ns, hold +0.0504 ns,
-clock 2.704 / 0.457 ns at slow, and 3.863 / 9.078 / 28.652 mW (R35).
-`make signoff` of that commit rebuilds it, and against the current lock
-it fails only the lock group, because the locked bench is now release
-1.2's. Release 1.1 is commit c9ab8d4 (runs CK14 and SO17, R34), and
-release 1.0 commit dba6273 (runs CK5 and SO14, R26).
+Release 2.0 (commit 3355928; runs CK19 and SO21) is the previous release
+and stays in the build: `make signoff` rebuilds it first, and CK22's
+database of it is the one that the ECO starts from. It gave SIGNOFF PASS
+with 29 checks and 30 at release, setup +0.273 ns, hold +0.081 ns, clock
+2.768 / 0.572 ns at slow, and 2.257 / 7.500 / 27.151 mW (R37). Release
+2.0 added the link data isolation, every register in a scan chain and the
+380 spare cells to release 1.2's RTL. Release 1.2 is commit ca61260
+(runs CK16 and SO20, R35), release 1.1 commit c9ab8d4 (runs CK14 and
+SO17, R34), and release 1.0 commit dba6273 (runs CK5 and SO14, R26).
 
 ## Closed and open
 
 Closed, each with its record:
 
+- Release 2.1's link gate ECO (design review, W9; R38): a metal-only
+  change from twelve spares, signed off on its own configuration with no
+  cell added, removed or moved, the base layers, placement, pins,
+  outline, clock tree and power layers held by `[frozen]`, and the
+  equivalence checked against the patched copy's synthesis. The
+  configuration's `[frozen] layers` lists the layers held unchanged, so it
+  names TopVia2 and TopMetal2, and Metal1 to TopMetal1 with their vias are
+  the layers that may change. A fresh reviewer read the patch before
+  layout (design review, section 5, L1 to L6). The held-valid test fails
+  on release 2.0's RTL and final netlist and passes on the patched copy,
+  its synthesis and the ECO's final netlist.
+- The layer comparison of two GDS files fails on a copy with an Activ
+  shape added, and the ECO's power comparison on a report with the idle
+  power raised by 0.02 mW.
 - Release 2.0's power targets: idle 2.257 mW, quarter 7.500 mW and full
   27.151 mW against 3.10, 8.60 and 28.65 mW (CK19), from the breakdown of
   release 1.2 (`make power-breakdown`, PB1, R36) and the link data
@@ -146,8 +151,9 @@ Closed, each with its record:
 - `make signoff` on a clean checkout of one commit with an empty build
   folder gives SIGNOFF PASS: CK5 for release 1.0 (R26), CK14 of commit
   c9ab8d4 for release 1.1 (R34), CK19 of commit 3355928 for release 2.0
-  (R37). It ends with status 2 after the verdict, because `make
-  check-regions` fails (open below).
+  (R37), CK22 of commit 87b1d0a for release 2.1 and its ECO (R38). It
+  ends with status 2 after the verdicts, because `make check-regions`
+  fails (open below).
 - Mutant 6, a late EOW word at the forced close, is caught by the
   `hazards` run (R25).
 - Every switching port has a buffer next to its pin (specification,
@@ -216,7 +222,14 @@ Open:
   gate's test enable stays low and that the stopped regions' gates stay
   shut in the idle run, which mutants 14 and 106 break; the sign-off's
   bench may not observe the gates.
-- W9 and W11 have cases that pass on seeds 1 to 40.
+- W11 has cases that pass on seeds 1 to 40.
+- The held-valid test's cases of a link held after its EOW word and of
+  links held behind a busy merge unit check no cycle of the gate enable,
+  because the converter's valid, a wake term, holds every such cycle (L5).
+  Only the case with no window open checks the enable (1,441 cycles before
+  the first window and 816 with the run bit clear, over four links). The
+  test runs one seed by default, with no timeout, reset or back-pressure
+  on the segment link.
 - A `TIMEOUT` written while a `TIMEOUT` of 0 holds the counter expires
   `TIMEOUT + 1` cycles after the write, two cycles before the `TIMEOUT + 3`
   of the specification, section 7.2 (design review T11, row
@@ -236,9 +249,11 @@ as signed off.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 groups that need only the sources (`make function-check`: lock, design,
-testbench, coverage, mutants) and the flow through
-placement with the floorplan check and the early sign-off of the
-constraints (`make ci-flow`).
+testbench, coverage, mutants), the locked bench and the held-valid test on
+release 2.1's patched copy (`make eco-function-check held-rtl`) with the
+held-valid test failing on release 2.0's RTL (`make held-rtl-bad`), and
+the flow through placement with the floorplan check and the early
+sign-off of the constraints (`make ci-flow`).
 
 | Target | Function |
 |---|---|
@@ -260,8 +275,16 @@ constraints (`make ci-flow`).
 | `make scan-shift`, `make scan-shift-bad` | scan shift simulation through every chain, and its failure on a cut chain and on a chain report without one spare flop |
 | `make xprop`, `make xprop-bad` | four-state reset simulation, and its failure without one reset |
 | `make function-check` | `signoff run` of lock, design, bench, coverage and mutants |
+| `make eco-function-check` | `signoff run signoff/tsf_eco.toml` of lock, design and bench: the locked bench on the patched copy |
 | `make bench-seeds`, `make bench-seeds-bad` | one bench test over a range of seeds (`BENCH_ARGS`, `FIRST_SEED`, `LAST_SEED`), and the runner failing on an unknown test |
 | `make bench-timeout`, `make bench-links`, `make bench-timeout-bad` | the W2 timeout cases and the whole `links` test over seeds 1 to 40, and the timeout cases failing on a copy of the RTL that starts the timeout at the skid register (`tests/cases/rtl_timeout_at_skid.patch`) |
+| `make eco-src eco-synth eco-stage eco-final` | release 2.1: the copy of `rtl/` with the patches of `eco/`, its synthesis, the metal-only ECO on release 2.0's final database and its GDS, netlist, DEF and SPEF in `build/eco/` |
+| `make eco-signoff` | the ECO's own scripts (`eco-clock-report`, `eco-scan-shift`, `eco-xprop`, `eco-power-report`, `eco-layers`, `held-eco`, `held-netlist-bad`) and `signoff run signoff/tsf_eco.toml`; `make signoff` runs it after release 2.0's sign-off |
+| `make eco-layers`, `make eco-layers-bad` | the GDS layers that differ between release 2.0 and the ECO, failing on any base layer, and the comparison failing on a copy of the ECO's GDS with an Activ shape added |
+| `make eco-power-report` | the power report on the ECO's netlist, its breakdown, and each workload held within 0.01 mW of release 2.0's report, with the comparison failing on a copy of the report with the idle power raised |
+| `make held-rtl`, `make held-synth`, `make held-eco`, `make held-rtl-bad`, `make held-netlist-bad` | senders hold valid against a low ready (`tests/held`): the link gate enables must be low where no wake condition holds, and every word is taken; on the patched copy, its synthesis and the ECO's final netlist, failing on release 2.0's RTL and final netlist |
+| `make held-power` | power of the held-valid run on release 2.0's final netlist and on the ECO's, with the link gates' branches |
+| `make eco-picture`, `make eco-handoff`, `make eco-extra-drc` | layout picture with the used spares and rerouted nets marked, the hand-off views of the ECO's database, and the kit's extra DRC rules on its GDS |
 | `make bench-timeout-write`, `make bench-timeout-write-bad` | a `TIMEOUT` written while a window waits for an EOW word (specification, section 7.2) over seeds 1 to 10, and the write below the running count failing on a copy of the RTL that expires once the count reaches `TIMEOUT` (`tests/cases/rtl_timeout_at_or_above.patch`) |
 
 Build results go to `build/`, which is not part of the repository.
@@ -273,8 +296,9 @@ Build results go to `build/`, which is not part of the repository.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model and bank-conflict statistics |
 | `tb/` | self-checking top-level testbench (locked) and the open items (`tb/pending`) |
-| `tests/` | scan shift, four-state, power, hand-off and seed-range bench checks, and their test inputs |
+| `tests/` | scan shift, four-state, power, hand-off, held-valid, timeout-write, ECO layer and power comparisons and seed-range bench checks, and their test inputs |
 | `flow/` | Yosys and OpenROAD scripts, constraints by mode, the fitted wire model |
-| `signoff/` | sign-off configuration (`tsf.toml`), the extra DRC rules and the locked limits |
+| `signoff/` | sign-off configurations (`tsf.toml`, the ECO's `tsf_eco.toml`), the extra DRC rules and the locked limits |
+| `eco/` | release 2.1: the RTL patch, the ECO stage and its make rules |
 | `runs/` | table of runs, a record of each run that decided something, report excerpts and pictures |
 | `doc/` | specification, interface, integration notes and design review |
