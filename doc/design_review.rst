@@ -246,17 +246,18 @@ ID  Failing case                                          Severity Fix or reason
 === ===================================================== ======== ===================================================== ==========================
 L1  On link 3 synthesis put valid on the OR cell's input  high     The ECO stage takes as the valid input the one whose  sign-off ``equiv`` of the
     B, so rewiring input A by name would give valid alone          net reaches ``link{k}_valid`` through buffers alone,  ECO netlist against the
-    and drop every wake term: link 3 would stall.                  and stops unless exactly one does.                    patched RTL;
-                                                                                                                         ``make held-eco``
+    and drop every wake term: link 3 would stall.                  and stops unless exactly one does.                    patched synthesis (SE1,
+                                                                                                                         CK22); ``make held-eco``
 L2  The ready registers stand 1.1 to 1.3 mm west of the   high     A spare buffer of the link's own cluster, 12 to 95 um sign-off ``slew``,
     gates. A bare wire from them loads ``link0_ready``'s           from the register, drives the new wire to the NAND.   ``capacitance`` and
     register with 0.29 pF and 1.8 ns of slew, in shift                                                                   ``slack`` in both modes
-    mode too through the scan input that it feeds.
+    mode too through the scan input that it feeds.                                                                       (``electrical`` passes,
+                                                                                                                         SE1, CK22)
 L3  The NAND and inverter add about 0.16 ns to the valid  medium   The links take the free spares in order of slack at   sign-off ``slack``
     path at the nearest cluster and 0.25 ns at the next.           the OR cell's valid input, least first, so that link  (gating checks at each
-    Each cluster has two NAND2 and two inverters, so two           3 (0.353 ns) and link 0 (0.740 ns) get the nearest    ``u_link_gate``)
-    links must use the farther one.                                cluster and links 1 and 2 (0.955 and 0.958 ns) the
-                                                                   farther.
+    Each cluster has two NAND2 and two inverters, so two           3 (0.353 ns) and link 0 (0.740 ns) get the nearest    ``u_link_gate``): +0.195
+    links must use the farther one.                                cluster and links 1 and 2 (0.955 and 0.958 ns) the    ns at link 3's gate
+                                                                   farther.                                              (SE1, CK22)
 L4  Section 14 still gave the enable as ``link{k}_valid``  medium   Section 14, its table and W6 are corrected, and the    text only
     through one OR cell, W6 placed the gate beside the             patch corrects the comment.
     link's registers, and a comment in the link ingress

@@ -82,3 +82,69 @@ the 158 lines are destroyed with those of the changed nets and routed
 from their guides, and an antenna violation is mended by a jumper on the
 violating net, whose wire is destroyed so that the router follows the
 new guide.
+
+X6 destroyed the wires of the 158 lines with those of the changed nets
+and routed them from their guides. The router ended with no violation
+and no antenna violation, and 42 of the lines came out different in the
+DEF. Sign-off of routing, DRC, LVS, antenna, frozen, slack, clocks and
+electrical then passed on X6. Rebuilt in ``build/eco`` at 09d2aa9, whose
+script differs from 87b1d0a's in comments only, the stage wrote a
+database byte for byte equal to X6's.
+
+Sign-off of the ECO
+-------------------
+
+SE1 ran the whole ``signoff run signoff/tsf_eco.toml --record`` on X6's
+database::
+
+    PASS  frozen       9 of 9 items passed, 232 s
+    PASS  routing      6 of 6 items passed, 365 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS tsf-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The figures against release 2.0 (CK19) are listed below.
+
+==================== ============ ============
+Figure               Release 2.0  Release 2.1
+==================== ============ ============
+setup, func, slow    +0.273 ns    +0.195 ns
+hold, fast           +0.081 ns    +0.080 ns
+clock slew           84.2 ps      84.2 ps
+power_mw             28.667       28.668
+IR drop              0.219 %      0.218 %
+cells added/moved    (start)      0 / 0
+nets rerouted        (start)      59
+==================== ============ ============
+
+The worst setup path is now the clock-gating check of link 3's gate from
+``link3_valid``, through the spare NAND and inverter and the OR cell, in
+sign-off's report of SE1 at slow::
+
+    3.6000    6.0104 v input external delay
+    0.1198    6.1302 v link3_valid (in)
+    0.1573    7.1249 v max_cap32660/X (sg13g2_buf_16)
+    0.1140    7.2390 ^ spare_channel_186_nand2/Y (sg13g2_nand2_2)
+    0.0896    7.3286 v spare_channel_184_inv/Y (sg13g2_inv_2)
+    0.1779    7.5065 v g_link[3].u_link_enable/X (sg13g2_or2_1)
+              7.7015   data required time
+              0.1947   slack (MET)
+
+The two spares take 0.16 ns of release 2.0's 0.353 ns at this gate,
+as the review estimated (L3). The
+release run SO22 (``--release``) passed with 31 checks and the record
+compared equal. ``make eco-scripts`` passed: the clock report at every
+corner (2.768 / 0.572, 1.813 / 0.385, 1.258 / 0.268 ns, as release 2.0),
+scan shift with the cut chain and the left-out spare flop failing, the
+four-state run, the power report with the comparison failing on a raised
+report, the layer comparison (Metal1 to Metal5 and Via1 to Via4 differ,
+no base layer) with the Activ copy failing, the held-valid test passing
+on the ECO's netlist and failing on release 2.0's.
+
+The held-valid run's power (``make held-power``) fell from 29.0604 to
+28.4973 mW of standard cells, 0.5184 mW of it in the link gates' branches
+(2.6307 to 2.1123 mW). The three locked workloads moved by -0.0008,
+-0.0003 and +0.0015 mW.
+
+What was not run: a timing view or an IR map of the ECO at 1.25 times
+full load (scaled, as for release 2.0), and the held-valid test on more
+than one seed of windows on the netlists.

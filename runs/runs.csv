@@ -186,3 +186,7 @@ X3,sign-off (ECO),0.199,0,0.0745,,42,997129,X2 with release 2.0's clock line wir
 X4,ECO (trial),,,,,0,,X1 with the rule's spacing set to the LEF's for the route: 0 route and antenna violations; 59 of 158 clock lines rerouted (R38)
 X5,sign-off (ECO),,,,,20,,X4 at 9f062f9 in build/eco: sign-off routing fails the same 20 Metal5 spacings as X3 on the kept lines (R38)
 X6,sign-off (ECO),0.195,0,0.0804,,0,997129,the 158 clock lines routed whole again from their guides (87b1d0a): 0 route and antenna violations; signoff routing, drc, lvs, antenna, frozen (59 nets rerouted, no cell added, removed or moved), slack, clocks and electrical pass (R38)
+SE1,sign-off (ECO),0.195,0,0.0804,0,0,997129,signoff run signoff/tsf_eco.toml --record on X6's database (09d2aa9's build/eco; the stage rebuilt there wrote a database equal to X6's): SIGNOFF PASS with 30 checks; 0 cells added/removed/moved; 59 nets rerouted; power_mw 28.668; drop 0.218 %; eco-scripts pass (R38)
+SO22,sign-off (release),0.195,0,0.0804,0,0,997129,signoff run signoff/tsf_eco.toml --release on X6's database with SE1's record: SIGNOFF PASS with 31 checks; record compared equal (release 2.1)
+HP1,power (held-valid),,,,,,,make held-power: the held-valid run on CK19's and X6's final netlists: 29.0604 and 28.4973 mW of standard cells; link gates' branches 2.6307 (9.1 %) and 2.1123 mW (7.4 %) (R38)
+H10,hand-off,,,,,,,make eco-handoff and handoff-check-bad on X6's database: every view read back; timing +0.30 / +0.08 ns func and +2.16 / +0.08 ns shift; the bad views fail

@@ -9,6 +9,7 @@ if [[ $# -ne 3 ]]; then
     echo "FAIL usage: held_power.sh NETLIST SPEF WORK_DIR"
     exit 1
 fi
+name=$1
 netlist=$(realpath -m "$1")
 spef=$(realpath -m "$2")
 work=$(realpath -m "$3")
@@ -34,10 +35,10 @@ HELD_VCD=$work/held.vcd "$root/tests/held/run_held.sh" netlist "$work/run" "$net
 if [[ $status -ne 0 ]]; then
     if ! grep -q "gate enable high in" "$work/run/held.log" || grep "^ERROR" "$work/run/held.log" | grep -qv "gate enable"; then
         tail -20 "$work/held.log"
-        echo "FAIL held-valid run on $netlist"
+        echo "FAIL held-valid run on $name"
         exit 1
     fi
-    echo "The held-valid run on $netlist fails on its gate enables only"
+    echo "The held-valid run on $name fails on its gate enables only"
 fi
 [[ -s $work/held.vcd ]] || { echo "FAIL no VCD written"; exit 1; }
 
