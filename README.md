@@ -166,8 +166,8 @@ Closed, each with its record:
   and the clock tree is split at the gap (R19).
 - The testbench builds in seconds (R22), and drives the resets and control
   port inputs through an interface (R23). `.ci/run` on a clean clone of
-  commit 2d94d53 with an empty home passed in 12 minutes (CI15); later
-  commits change only records and documents.
+  commit 09d2aa9 with an empty home passed in 14 minutes (CI16), with the
+  locked bench and the held-valid test on release 2.1's patched copy.
 - Hand-off views of release 2.0 are built by `make handoff` and read
   back by `make handoff-check` (run H9).
 - Setup, hold and the design rules of release 1.1 at sign-off: +0.270 ns
