@@ -654,18 +654,18 @@ Each used spare keeps its place, is taken off its tie cell and loses its
 dont_touch, so that the free-spare query of the stage no longer returns
 it. The spares left are listed below by kind.
 
-============ ======= ==== ====
-Kind         Cell    Left Used
-============ ======= ==== ====
-inv          inv_2   72   4
-nand2        nand2_2 72   4
-nor2         nor2_2  38   0
-aoi21        a21oi_1 38   0
-aoi22        a22oi_1 38   0
-mux2         mux2_1  38   0
-buf          buf_4   34   4
-flop         sdfrbpq_1 38 0
-============ ======= ==== ====
+============ ========== ==== ====
+Kind         Cell       Left Used
+============ ========== ==== ====
+inv          inv_2      72   4
+nand2        nand2_2    72   4
+nor2         nor2_2     38   0
+aoi21        a21oi_1    38   0
+aoi22        a22oi_1    38   0
+mux2         mux2_1     38   0
+buf          buf_4      34   4
+flop         sdfrbpq_1  38   0
+============ ========== ==== ====
 
 13.2 Nets
 ---------
