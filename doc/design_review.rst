@@ -258,7 +258,7 @@ L3  The NAND and inverter add about 0.16 ns to the valid  medium   The links tak
     Each cluster has two NAND2 and two inverters, so two           3 (0.353 ns) and link 0 (0.740 ns) get the nearest    ``u_link_gate``): +0.195
     links must use the farther one.                                cluster and links 1 and 2 (0.955 and 0.958 ns) the    ns at link 3's gate
                                                                    farther.                                              (SE1, CK22)
-L4  Section 14 gave the enable as ``link{k}_valid``        medium   Section 14, its table and W6 are corrected, and the    text only
+L4  Section 14 gave the enable as ``link{k}_valid``       medium   Section 14, its table and W6 are corrected, and the    text only
     through one OR cell, W6 placed the gate beside the             patch corrects the comment.
     link's registers, and a comment in the link ingress
     said that a valid word opens the gate.
