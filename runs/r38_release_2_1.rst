@@ -145,6 +145,11 @@ The held-valid run's power (``make held-power``) fell from 29.0604 to
 (2.6307 to 2.1123 mW). The three locked workloads moved by -0.0008,
 -0.0003 and +0.0015 mW.
 
+DX7 ran the kit's extra DRC rules (``make eco-extra-drc``) on X6's GDS:
+862 rules and no marker, in 88 minutes. H10 built the hand-off views of
+X6's database and read every one back (timing +0.30 / +0.08 ns in func,
++2.16 / +0.08 ns in shift), and the damaged views failed.
+
 What was not run: a timing view or an IR map of the ECO at 1.25 times
 full load (scaled, as for release 2.0), and the held-valid test on more
 than one seed of windows on the netlists.

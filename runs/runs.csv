@@ -191,3 +191,4 @@ SO22,sign-off (release),0.195,0,0.0804,0,0,997129,signoff run signoff/tsf_eco.to
 HP1,power (held-valid),,,,,,,make held-power: the held-valid run on CK19's and X6's final netlists: 29.0604 and 28.4973 mW of standard cells; link gates' branches 2.6307 (9.1 %) and 2.1123 mW (7.4 %) (R38)
 H10,hand-off,,,,,,,make eco-handoff and handoff-check-bad on X6's database: every view read back; timing +0.30 / +0.08 ns func and +2.16 / +0.08 ns shift; the bad views fail
 CI16,CI,,,,,,,.ci/run on a clean clone of 09d2aa9 with an empty home: pass in 817 s (the locked bench and the held-valid test on the patched copy, the held-valid test failing on release 2.0's RTL)
+DX7,DRC (extra rules),,,,,0,,signoff run signoff/tsf_extra_drc.toml --only drc -D flow=build/eco on X6's GDS (release 2.1): 862 rules; no marker; 88 min

@@ -61,7 +61,7 @@ below, from CK22 (commit 87b1d0a) and the runs on its ECO database.
 | Scan shift through every chain, final netlist | every register in a chain | pass, 1,248 shifts, 7,011 registers in 8 chains, the 38 spare flops among them | CK22, `make eco-scan-shift` |
 | Control outputs known after reset (four-state) | no X | pass | CK22, `make eco-xprop` |
 | DRC (main rules) and LVS | clean | clean | CK22 |
-| DRC, the kit's extra rules | clean | PENDING | DX7, `make eco-extra-drc` |
+| DRC, the kit's extra rules | clean | no marker over 862 rules on the ECO's GDS | DX7, `make eco-extra-drc` |
 | Hand-off views read back | all | pass; timing read-back +0.30 / +0.08 ns in func, +2.16 / +0.08 ns in shift | H10, `make eco-handoff` |
 | Link gate enables with valid held against a low ready | low where no wake term holds, words taken as specified | pass on the ECO's final netlist (2,257 cycles checked, summed over the four links, 52 segments and 8 counters as the model gives); release 2.0's final netlist fails | CK22, `make held-eco held-netlist-bad` |
 
