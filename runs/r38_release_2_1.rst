@@ -150,6 +150,26 @@ DX7 ran the kit's extra DRC rules (``make eco-extra-drc``) on X6's GDS:
 X6's database and read every one back (timing +0.30 / +0.08 ns in func,
 +2.16 / +0.08 ns in shift), and the damaged views failed.
 
+The clean run
+-------------
+
+CK22 ran ``make signoff`` of commit 87b1d0a on a clean clone with an
+empty build folder in 160 minutes. It rebuilt release 2.0, whose final
+database and DEF equal CK19's byte for byte, ran release 2.0's scripts
+and sign-off, and then the ECO, its scripts and its sign-off::
+
+    SIGNOFF PASS tsf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    Metal-only ECO: 12 spares used, 0 cells added, 26 nets changed, 158 clock lines routed again
+    Masks that differ: Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
+    PASS held-valid test on build/eco/final.v
+    SIGNOFF PASS tsf-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ECO's database, DEF and netlist equal X6's byte for byte, and
+``strmcmp`` finds the GDS equal, so SO22, H10, DX7 and HP1, made on X6's
+database, hold for CK22's. The record that CK22 wrote equals SE1's. Its
+own scripts passed but ``make check-regions`` (row ``unit_regions``), so
+``make signoff`` ended with status 2 after the verdicts.
+
 What was not run: a timing view or an IR map of the ECO at 1.25 times
 full load (scaled, as for release 2.0), and the held-valid test on more
 than one seed of windows on the netlists.

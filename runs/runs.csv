@@ -192,3 +192,4 @@ HP1,power (held-valid),,,,,,,make held-power: the held-valid run on CK19's and X
 H10,hand-off,,,,,,,make eco-handoff and handoff-check-bad on X6's database: every view read back; timing +0.30 / +0.08 ns func and +2.16 / +0.08 ns shift; the bad views fail
 CI16,CI,,,,,,,.ci/run on a clean clone of 09d2aa9 with an empty home: pass in 817 s (the locked bench and the held-valid test on the patched copy, the held-valid test failing on release 2.0's RTL)
 DX7,DRC (extra rules),,,,,0,,signoff run signoff/tsf_extra_drc.toml --only drc -D flow=build/eco on X6's GDS (release 2.1): 862 rules; no marker; 88 min
+CK22,sign-off (whole),0.195,0,0.0804,0,0,997129,make signoff of 87b1d0a on a clean clone with an empty build folder: SIGNOFF PASS tsf (29 checks) and tsf-eco (30 checks); release 2.0's final database and DEF equal CK19's byte for byte; the ECO's database equal to X6's, its GDS strmcmp-equal; own scripts pass but check-regions; record equal to SE1's; 160 min (R38)

@@ -22,9 +22,14 @@ build folder (run CK22) rebuilds release 2.0 and the ECO and gives
 **SIGNOFF PASS** on both `tsf` and `tsf-eco`, with every target below
 met. The project's own scripts pass apart from the unit bands (row
 `unit_regions` in `tb/pending`), so `make signoff` ends with status 2
-after the verdicts. A `TIMEOUT` written after a `TIMEOUT` of 0 expires two
-cycles early against section 7.2 (row `timeout_write`, outside `make
-signoff`). Record R38 gives the ECO's trials X1 to X6.
+after the verdicts. CK22 took 160 minutes, its release 2.0 database equals CK19's
+byte for byte, and its ECO database equals that of trial X6, on which the
+release run SO22, the hand-off H10, the extra DRC DX7 and the held-valid
+power HP1 were made. Commits after 87b1d0a change only comments of the
+ECO script, a message of `tests/eco/held_power.sh`, records and
+documents. A `TIMEOUT` written after a `TIMEOUT` of 0 expires two cycles
+early against section 7.2 (row `timeout_write`, outside `make signoff`).
+Record R38 gives the ECO's trials X1 to X6 and the runs.
 
 What changed from release 2.0:
 
@@ -43,7 +48,8 @@ What changed from release 2.0:
   cells are unchanged. 368 spares are left.
 
 The targets against the measured results of release 2.1 are listed
-below, from CK22 (commit 87b1d0a) and the runs on its ECO database.
+below, from CK22 (commit 87b1d0a) and the runs on its ECO database
+(X6's, equal to it).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
