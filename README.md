@@ -211,11 +211,11 @@ Closed, each with its record:
 
 Open:
 
-- The insertion at slow, 2.768 ns in CK19, meets the 3.0 ns target and is
+- The insertion at slow, 2.768 ns in CK19 and CK22, meets the 3.0 ns target and is
   0.068 ns over the 2.70 ns of the specification's clock budget (section
   16.2), which release 1.1 held to 0.004 ns.
 - Unit bands: three units keep less than 95 % of their registers in
-  their band (CK19: distance converters 75.6 %, queue banks 65.9 %,
+  their band (CK19 and CK22: distance converters 75.6 %, queue banks 65.9 %,
   window sequencer 64.0 %; the other nine pass, the merge unit with
   95.8 %). Three placements missed it in release 1.0: regions
   for every band (P11a, failed to legalize), no fence with the crossing
@@ -229,6 +229,13 @@ Open:
   shut in the idle run, which mutants 14 and 106 break; the sign-off's
   bench may not observe the gates.
 - W11 has cases that pass on seeds 1 to 40.
+- The link gate saves nothing while a held link's EOW word waits in its
+  converter (L5). A gate that stays shut then as well would need the
+  converter's held EOW word left out of the enable, a change of function
+  that release 2.1 does not make.
+- The ECO's extra DRC (DX7), hand-off (H10) and held-valid power (HP1)
+  were made on trial X6's database, which equals CK22's byte for byte,
+  not on CK22's folder itself.
 - The held-valid test's cases of a link held after its EOW word and of
   links held behind a busy merge unit check no cycle of the gate enable,
   because the converter's valid, a wake term, holds every such cycle (L5).
