@@ -231,8 +231,8 @@ Open:
 - W11 has cases that pass on seeds 1 to 40.
 - The link gate saves nothing while a held link's EOW word waits in its
   converter (L5). A gate that stays shut then as well would need the
-  converter's held EOW word left out of the enable, a change of function
-  that release 2.1 does not make.
+  converter's held EOW word left out of the enable, which release 2.1
+  neither makes nor has reviewed.
 - The ECO's extra DRC (DX7), hand-off (H10) and held-valid power (HP1)
   were made on trial X6's database, which equals CK22's byte for byte,
   not on CK22's folder itself.
