@@ -88,6 +88,77 @@ foreach {side patterns} $crossing_patterns {
 }
 
 # --------------------------------------------------------------------------
+# Queue bank anchors
+# --------------------------------------------------------------------------
+# Every queue macro's pins face the channel. The registers that address a
+# bank's macro (read and write address, write enable) and the bank's copy
+# of read_start are held in the channel beside the macro's address pins
+# during global placement, so that the rest of the bank follows them into
+# the channel. Without them the new revision's placement put all of bank
+# 7's registers of tsf north of row B and its read_start copy 1.85 mm west
+# of the bank (P64N, -0.62 ns), and banks 5, 8 and 9 of tsf80 north of row
+# B (P80A), so that the bank's reads and writes crossed its macro. They are
+# released to the legalizer after global placement.
+set anchor_patterns {
+    {g_queue\[%d\].read_start_copy*}
+    {g_queue\[%d\].u_queue_bank.read_address*}
+    {g_queue\[%d\].u_queue_bank.u_sram.write_address*}
+    {g_queue\[%d\].u_queue_bank.u_sram.write_enable*}
+}
+set anchored 0
+for {set q 0} {$q < $::env(QUEUE_BANKS)} {incr q} {
+    set macro [$block findInst "g_queue\\\[$q\\\].u_queue_bank.u_sram.u_sram"]
+    if {$macro eq "NULL"} {
+        error "queue macro of bank $q not found"
+    }
+    # Centre of the macro's address pins, on its channel side
+    set pin_xs {}
+    set edge_y ""
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^[AB]_ADDR\[} [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        set edge_y [expr {[$macro getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]
+    }
+    if {![llength $pin_xs]} {
+        error "queue macro of bank $q has no address pins"
+    }
+    set centre_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
+    set members {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        foreach pattern $anchor_patterns {
+            if {[string match [format $pattern $q] $name]} {
+                lappend members $inst
+                break
+            }
+        }
+    }
+    # read_start copy, 8 read address bits, 8 write address bits and the
+    # write enable
+    if {[llength $members] != 18} {
+        error "bank $q: [llength $members] anchor registers found, expected 18"
+    }
+    set columns 6
+    set pitch_x [expr {int(8.0 * $dbu)}]
+    set pitch_y [expr {int(3.78 * $dbu)}]
+    set halo_y  [expr {int(44.0 * $dbu)}]
+    set step    [expr {[$macro getOrient] eq "R0" ? -$pitch_y : $pitch_y}]
+    set y0      [expr {[$macro getOrient] eq "R0" ? $edge_y - $halo_y - $pitch_y : $edge_y + $halo_y}]
+    set k 0
+    foreach inst $members {
+        set x [expr {$centre_x + ($k % $columns - $columns / 2) * $pitch_x}]
+        set y [expr {$y0 + ($k / $columns) * $step}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr k
+        incr anchored
+    }
+}
+puts "Queue bank anchors held beside the macros' address pins: $anchored registers"
+
+# --------------------------------------------------------------------------
 # West block
 # --------------------------------------------------------------------------
 # The control port, registers and reset synchronizers are fenced into the
