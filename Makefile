@@ -489,9 +489,11 @@ FORCE:
 # --------------------------------------------------------------------------
 .PHONY: scan-shift scan-shift-bad xprop xprop-bad
 
-DFT       := build/dft
-XPROP     := build/xprop
+# Output folders, apart for each level
+DFT       := build/dft$(LEVEL_SUFFIX)
+XPROP     := build/xprop$(LEVEL_SUFFIX)
 SCAN_DB   ?= $(B)/place.odb
+SCAN_V    := $(DFT)/$(DESIGN)_scan.v
 CUT_CHAIN := 3
 
 # The database and its chain report are copied together, because the flow
@@ -501,22 +503,22 @@ $(DFT)/place.odb: $(SCAN_DB)
 	cp $(SCAN_DB) $@
 	cp $(B)/reports/scan_chains.txt $(DFT)/scan_chains.txt
 
-$(DFT)/tsf_scan.v: $(DFT)/place.odb tests/scan/write_netlist.tcl
+$(SCAN_V): $(DFT)/place.odb tests/scan/write_netlist.tcl
 	SCAN_DB=$< SCAN_NETLIST=$@ $(ROUTER) tests/scan/write_netlist.tcl > $(DFT)/write_netlist.log 2>&1 || { tail -20 $(DFT)/write_netlist.log; exit 1; }
 
 # SCAN_UNSCANNED may name a file of registers that join no chain.
 SCAN_UNSCANNED ?=
 
-scan-shift: $(DFT)/tsf_scan.v
+scan-shift: $(SCAN_V)
 	tests/scan/run_scan_shift.sh $< $(DFT)/scan_chains.txt $(DFT)/shift $(SCAN_UNSCANNED)
 
 # A netlist with one register of a chain bypassed must fail the shift,
 # and for that chain alone. A chain report that leaves out one spare flop
 # must fail it too, naming that flop.
-scan-shift-bad: $(DFT)/place.odb $(DFT)/tsf_scan.v
-	SCAN_DB=$< SCAN_REPORT=$(DFT)/scan_chains.txt SCAN_NETLIST=$(DFT)/tsf_scan_cut.v CUT_CHAIN=$(CUT_CHAIN) \
+scan-shift-bad: $(DFT)/place.odb $(SCAN_V)
+	SCAN_DB=$< SCAN_REPORT=$(DFT)/scan_chains.txt SCAN_NETLIST=$(DFT)/$(DESIGN)_scan_cut.v CUT_CHAIN=$(CUT_CHAIN) \
 	    $(ROUTER) tests/scan/cut_chain.tcl > $(DFT)/cut_chain.log 2>&1 || { tail -20 $(DFT)/cut_chain.log; exit 1; }
-	@if tests/scan/run_scan_shift.sh $(DFT)/tsf_scan_cut.v $(DFT)/scan_chains.txt $(DFT)/shift_cut $(SCAN_UNSCANNED) > $(DFT)/shift_cut.log 2>&1; then \
+	@if tests/scan/run_scan_shift.sh $(DFT)/$(DESIGN)_scan_cut.v $(DFT)/scan_chains.txt $(DFT)/shift_cut $(SCAN_UNSCANNED) > $(DFT)/shift_cut.log 2>&1; then \
 	    echo "scan shift passed a cut chain"; exit 1; \
 	fi
 	@grep "does not shift" $(DFT)/shift_cut.log
@@ -529,7 +531,7 @@ scan-shift-bad: $(DFT)/place.odb $(DFT)/tsf_scan.v
 	awk -v spare=$$spare '/^chain / {header = NR} $$1 == spare {drop = NR; chain = header} {line[NR] = $$0} \
 	    END {for (k = 1; k <= NR; k++) if (k != drop) {$$0 = line[k]; if (k == chain) $$6 -= 1; print}}' \
 	    $(DFT)/scan_chains.txt > $(DFT)/scan_chains_spare_out.txt; \
-	if tests/scan/run_scan_shift.sh $(DFT)/tsf_scan.v $(DFT)/scan_chains_spare_out.txt $(DFT)/shift_spare_out $(SCAN_UNSCANNED) \
+	if tests/scan/run_scan_shift.sh $(SCAN_V) $(DFT)/scan_chains_spare_out.txt $(DFT)/shift_spare_out $(SCAN_UNSCANNED) \
 	        > $(DFT)/shift_spare_out.log 2>&1; then \
 	    echo "scan shift passed a chain report without $$spare"; exit 1; \
 	fi; \

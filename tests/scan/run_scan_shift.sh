@@ -6,7 +6,8 @@
 set -euo pipefail
 
 # UNSCANNED names registers that join no chain, one a line, such as those
-# that an ECO adds without scan.
+# that an ECO adds without scan. The top module is read from the level's
+# design file (DESIGN_JSON, design.json if unset).
 if [[ $# -ne 3 && $# -ne 4 ]]; then
     echo "FAIL usage: run_scan_shift.sh NETLIST CHAIN_REPORT WORK_DIR [UNSCANNED]"
     exit 1
@@ -16,17 +17,26 @@ report=$2
 work=$3
 unscanned_file=${4:-}
 here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+design=${DESIGN_JSON:-design.json}
+[[ $design == /* ]] || design=$root/$design
 
 # --------------------------------------------------------------------------
 # Tools and inputs
 # --------------------------------------------------------------------------
-for tool in iverilog vvp timeout; do
+for tool in iverilog vvp jq timeout; do
     command -v "$tool" > /dev/null || { echo "FAIL missing tool: $tool"; exit 1; }
 done
 [[ -n ${PDK_ROOT:-} ]] || { echo "FAIL PDK_ROOT is not set"; exit 1; }
-for file in "$netlist" "$report" ${unscanned_file:+"$unscanned_file"}; do
+for file in "$design" "$netlist" "$report" ${unscanned_file:+"$unscanned_file"}; do
     [[ -s $file ]] || { echo "FAIL missing file: $file"; exit 1; }
 done
+top=$(jq -r '.top // empty' "$design")
+[[ -n $top ]] || { echo "FAIL no top module in $design"; exit 1; }
+if ! grep -qE "^module [\\]?$top[ (]" "$netlist"; then
+    echo "FAIL $netlist holds no module $top"
+    exit 1
+fi
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -106,7 +116,7 @@ fi
 # --------------------------------------------------------------------------
 # Compile and run
 # --------------------------------------------------------------------------
-if ! iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o "$work/scan_shift.vvp" \
+if ! iverilog -g2012 -DFUNCTIONAL -DTSF_TOP="$top" -s scan_shift_tb -o "$work/scan_shift.vvp" \
         "$here/scan_shift_tb.sv" "${models[@]}" "$work/sg13g2_stdcell_delayed.v" \
         "$netlist" > "$work/compile.log" 2>&1; then
     grep -v "sorry: ifnone" "$work/compile.log" | tail -20

@@ -5,6 +5,11 @@
 
 `timescale 1ns / 1ps
 
+// Top module of the level, which the script takes from its design file
+`ifndef TSF_TOP
+`define TSF_TOP tsf
+`endif
+
 module scan_shift_tb;
 
     localparam int  CHAINS     = 8;
@@ -34,7 +39,7 @@ module scan_shift_tb;
     wire         cfg_ack;
     wire  [31:0] cfg_rdata;
 
-    tsf dut (
+    `TSF_TOP dut (
         .clk         (clk),
         .cfg_clk     (cfg_clk),
         .rst_n       (rst_n),

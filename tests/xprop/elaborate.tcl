@@ -11,8 +11,13 @@ foreach lib $::env(MACRO_SLOW) {
     read_liberty -lib $lib
 }
 
-read_slang --top tsf {*}$::env(RTL_FILES)
-hierarchy -check -top tsf
+set top $::env(XPROP_TOP)
+set options {}
+foreach define $::env(XPROP_DEFINES) {
+    lappend options -D $define
+}
+read_slang --top $top {*}$options {*}$::env(RTL_FILES)
+hierarchy -check -top $top
 chformal -remove
 
 # Processes only, without optimization, so that no register gets an

@@ -12,19 +12,28 @@ fi
 work=$1
 shift
 here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+
+# The top module and its defines come from the level's design file
+# (DESIGN_JSON, design.json if unset), the RTL files from the caller.
+design=${DESIGN_JSON:-design.json}
+[[ $design == /* ]] || design=$root/$design
 
 # --------------------------------------------------------------------------
 # Tools and inputs
 # --------------------------------------------------------------------------
-for tool in yosys iverilog vvp timeout; do
+for tool in yosys iverilog vvp jq timeout; do
     command -v "$tool" > /dev/null || { echo "FAIL missing tool: $tool"; exit 1; }
 done
 for name in PDK_ROOT SLOW_LIB MACRO_SLOW; do
     [[ -n ${!name:-} ]] || { echo "FAIL $name is not set"; exit 1; }
 done
-for file in "$@"; do
+for file in "$design" "$@"; do
     [[ -s $file ]] || { echo "FAIL missing file: $file"; exit 1; }
 done
+top=$(jq -r '.top // empty' "$design")
+[[ -n $top ]] || { echo "FAIL no top module in $design"; exit 1; }
+mapfile -t defines < <(jq -r '(.defines // {}) | to_entries[] | "\(.key)=\(.value)"' "$design")
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 models=(
@@ -45,14 +54,18 @@ mkdir -p "$work"
 # Elaborate, compile and run
 # --------------------------------------------------------------------------
 export RTL_FILES="$*"
-export XPROP_NETLIST=$work/tsf_elaborated.v
+export XPROP_TOP=$top
+export XPROP_DEFINES="${defines[*]}"
+export XPROP_NETLIST=$work/${top}_elaborated.v
 if ! yosys -q -c "$here/elaborate.tcl" -l "$work/elaborate.log" > /dev/null 2>&1; then
     tail -20 "$work/elaborate.log"
     echo "FAIL elaboration"
     exit 1
 fi
 
-if ! iverilog -g2012 -DFUNCTIONAL -s xprop_tb -o "$work/xprop.vvp" \
+echo "Elaborated $top${defines:+ with ${defines[*]}}"
+
+if ! iverilog -g2012 -DFUNCTIONAL -DTSF_TOP="$top" "${defines[@]/#/-D}" -s xprop_tb -o "$work/xprop.vvp" \
         "$here/xprop_tb.sv" "$XPROP_NETLIST" "${models[@]}" > "$work/compile.log" 2>&1; then
     grep -v "sorry: ifnone" "$work/compile.log" | tail -20
     echo "FAIL compilation"

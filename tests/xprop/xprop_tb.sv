@@ -5,6 +5,15 @@
 
 `timescale 1ns / 1ps
 
+// Top module and size of the level, which the script takes from its
+// design file
+`ifndef TSF_TOP
+`define TSF_TOP tsf
+`endif
+`ifndef TSF_WIRES
+`define TSF_WIRES 64
+`endif
+
 module xprop_tb;
 
     localparam real CORE_PERIOD    = 7.142;
@@ -12,6 +21,7 @@ module xprop_tb;
     localparam int  RESET_CYCLES   = 3;
     localparam int  WAIT_LIMIT     = 2000;
     localparam int  REPORT_LIMIT   = 10;
+    localparam int  LAYER_WIRES    = `TSF_WIRES / 4;
 
     localparam logic [11:0] REG_CONTROL   = 12'h000;
     localparam logic [11:0] REG_STATUS    = 12'h001;
@@ -52,7 +62,7 @@ module xprop_tb;
         end
     end
 
-    tsf dut (
+    `TSF_TOP dut (
         .clk         (clk),
         .cfg_clk     (cfg_clk),
         .rst_n       (rst_n),
@@ -173,7 +183,7 @@ module xprop_tb;
         link_data[link]  = '0;
     endtask
 
-    // One cluster on wire 5 of layer 0 and one on wire 5 of layer 1, an
+    // One cluster on index 5 of layer 0 and one on index 5 of layer 1, an
     // adjacent pair, then the end-of-window word on every link
     task automatic send_window(input logic [7:0] number);
         fork
@@ -182,7 +192,7 @@ module xprop_tb;
                 send_word(0, EOW_WORD | 32'(number));
             end
             begin
-                send_word(1, {1'b0, 6'd21, 12'd600, 8'd70, 5'd0});
+                send_word(1, {1'b0, 6'(LAYER_WIRES + 5), 12'd600, 8'd70, 5'd0});
                 send_word(1, EOW_WORD | 32'(number));
             end
             send_word(2, EOW_WORD | 32'(number));
