@@ -412,17 +412,17 @@ handoff-check-bad:
 	@grep -m3 "Error\|FAIL" $(LOGS)/handoff_bad_lib.log
 	@echo "the read-back failed the truncated abstract and the broken Liberty view, as it must"
 
-POWER := build/power
+POWER := build/power$(LEVEL_SUFFIX)
 
 power-report: $(B)/final.gds
 	tests/power/run_power.sh $(B)/final.v $(B)/final.spef $(POWER)
 
 # The breakdown reads the per-cell listing that the power report leaves in
 # its folder, so it runs after make power-report on the same database.
-POWER_BREAKDOWN_BAD := build/power-breakdown-bad
+POWER_BREAKDOWN_BAD := build/power-breakdown-bad$(LEVEL_SUFFIX)
 
 power-breakdown: power-breakdown-bad
-	tests/power/breakdown.py $(POWER) $(B)/final.v $(TYP_LIB) $(POWER)/power_breakdown.txt
+	tests/power/breakdown.py --top $(DESIGN) $(POWER) $(B)/final.v $(TYP_LIB) $(POWER)/power_breakdown.txt
 
 # A listing with one trunk buffer left out must fail the sum.
 power-breakdown-bad:
@@ -431,7 +431,7 @@ power-breakdown-bad:
 	    grep -v '^clk_trunk' $(POWER)/$$name.cells.txt > $(POWER_BREAKDOWN_BAD)/$$name.cells.txt; \
 	    cp $(POWER)/$$name.power.txt $(POWER_BREAKDOWN_BAD)/; \
 	done
-	@if tests/power/breakdown.py $(POWER_BREAKDOWN_BAD) $(B)/final.v $(TYP_LIB) $(POWER_BREAKDOWN_BAD)/power_breakdown.txt \
+	@if tests/power/breakdown.py --top $(DESIGN) $(POWER_BREAKDOWN_BAD) $(B)/final.v $(TYP_LIB) $(POWER_BREAKDOWN_BAD)/power_breakdown.txt \
 	        > $(POWER_BREAKDOWN_BAD).log 2>&1; then \
 	    echo "the breakdown passed a listing without the trunk buffers"; exit 1; \
 	fi
@@ -441,7 +441,7 @@ power-breakdown-bad:
 # Before routing the netlist and the placement estimate of its wires are
 # taken from the clock-tree database.
 ESTIMATE_DB ?= $(B)/cts.odb
-ESTIMATE    ?= build/power-estimate
+ESTIMATE    ?= build/power-estimate$(LEVEL_SUFFIX)
 
 power-estimate: $(ESTIMATE_DB)
 	@mkdir -p $(ESTIMATE)

@@ -208,6 +208,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("liberty")
     parser.add_argument("report")
+    parser.add_argument("--top", default="tsf")
     arguments = parser.parse_args()
 
     masters, drivers, inputs, loads = read_netlist(arguments.netlist, output_pins(arguments.liberty))
@@ -268,7 +269,7 @@ def main():
         return (rank, region, group)
 
     lines = []
-    lines.append("Standard-cell power of tsf by role and group (mW), typical corner")
+    lines.append(f"Standard-cell power of {arguments.top} by role and group (mW), typical corner")
     lines.append("")
     lines.append(f"Netlist      {arguments.netlist}")
     lines.append(f"Activity     the VCDs of the power report in {arguments.work}")

@@ -15,7 +15,7 @@ foreach macro $macros {
 }
 
 read_verilog $::env(POWER_NETLIST)
-link_design tsf
+link_design $::env(POWER_TOP)
 
 # --------------------------------------------------------------------------
 # Parasitics

@@ -25,16 +25,17 @@ root=$(cd "$here/../.." && pwd)
 # --------------------------------------------------------------------------
 idle_limit_pct=15
 quarter_limit_pct=40
-# Release 2.0's standard-cell power targets at the typical corner (mW)
-idle_limit_mw=3.10
-quarter_limit_mw=8.60
-full_limit_mw=28.65
+# Release 2.0's standard-cell power targets at the typical corner (mW), by
+# top module. The specification sets none for tsf80, so its figures are
+# printed and not judged.
+declare -A idle_limit_mw=([tsf]=3.10)
+declare -A quarter_limit_mw=([tsf]=8.60)
+declare -A full_limit_mw=([tsf]=28.65)
 enable_limit_pct=98
 test_enable_limit_pct=100
 # Stopped regions get no work from a window of EOW words, so in the idle run their gates block every edge
 stopped_limit_pct=100
 annotated_min_pct=95
-macro_count=12
 
 # --------------------------------------------------------------------------
 # Tools and inputs
@@ -65,9 +66,25 @@ for file in "$cells" "${models[@]}"; do
     [[ -s $file ]] || { echo "FAIL missing kit model: $file"; exit 1; }
 done
 
-# The bench of design.json, or of the patched copy's design file
-design=$root/${DESIGN_JSON:-design.json}
+# The level's design file (DESIGN_JSON, design.json if unset) gives the
+# top module, the bench and the defines of its size. Each queue bank holds
+# eight wires, and there are four vote banks.
+design=${DESIGN_JSON:-design.json}
+[[ $design == /* ]] || design=$root/$design
 [[ -s $design ]] || { echo "FAIL missing design file: $design"; exit 1; }
+top=$(jq -r '.top // empty' "$design")
+[[ -n $top ]] || { echo "FAIL no top module in $design"; exit 1; }
+mapfile -t defines < <(jq -r '(.defines // {}) | to_entries[] | "\(.key)=\(.value)"' "$design")
+wires=$(jq -r '.defines.TSF_WIRES // "64"' "$design")
+if [[ ! $wires =~ ^[0-9]+$ || $((wires % 8)) -ne 0 ]]; then
+    echo "FAIL $design gives $wires wires, not a multiple of 8"
+    exit 1
+fi
+macro_count=$((wires / 8 + 4))
+if ! grep -qE "^module [\\]?$top[ (]" "$netlist"; then
+    echo "FAIL $netlist holds no module $top"
+    exit 1
+fi
 bench_top=$(jq -r '.bench.top' "$design")
 mapfile -t bench_files < <(jq -r '.bench.files[]' "$design" | sed "s|^|$root/|")
 for file in "${bench_files[@]}"; do
@@ -216,7 +233,7 @@ started=$SECONDS
 if ! (cd "$work" && timeout 3600 verilator --binary --timing -j 3 --build-jobs 3 \
         -Wno-fatal -Wno-lint -Wno-style --trace --trace-underscore \
         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-        -DFUNCTIONAL --top-module "$bench_top" -Mdir build -o tsf_gate \
+        -DFUNCTIONAL "${defines[@]/#/-D}" --top-module "$bench_top" -Mdir build -o tsf_gate \
         "${bench_files[@]}" power_dump.sv "${models[0]}" sg13g2_stdcell_behavioral.v "${models[@]:1}" \
         "$netlist") > "$work/build.log" 2>&1; then
     grep -E '%Error' "$work/build.log" | head -20 || tail -20 "$work/build.log"
@@ -301,7 +318,7 @@ for name in "${workloads[@]}"; do
 
     started=$SECONDS
     result=$work/$name.power.txt
-    if ! (cd "$root" && POWER_NETLIST=$netlist POWER_SPEF=$spef POWER_VCD=$vcd POWER_SCOPE=tsf_tb/dut \
+    if ! (cd "$root" && POWER_TOP=$top POWER_NETLIST=$netlist POWER_SPEF=$spef POWER_VCD=$vcd POWER_SCOPE=tsf_tb/dut \
             POWER_SDC=$root/flow/sdc/tsf_func.sdc POWER_RESULT=$result POWER_CELLS=$work/$name.cells.txt \
             POWER_MIN_ANNOTATED_PCT=$annotated_min_pct POWER_MACRO_COUNT=$macro_count \
             timeout 1800 sta -no_init -no_splash -threads 1 -exit "$here/power.tcl") \
@@ -424,10 +441,10 @@ fi
 
 # Results from estimated parasitics are marked on every verdict line.
 if [[ $spef == none || $estimate -eq 1 ]]; then
-    title="Power of tsf under the bench workloads (ESTIMATE, before routing)"
+    title="Power of $top at $wires wires under the bench workloads (ESTIMATE, before routing)"
     mark=" (estimate)"
 else
-    title="Power of tsf under the bench workloads"
+    title="Power of $top at $wires wires under the bench workloads"
     mark=""
 fi
 
@@ -444,12 +461,30 @@ at_most() {
     awk -v value="$1" -v limit="$2" 'BEGIN { print (value <= limit) ? "PASS" : "FAIL" }'
 }
 
+# A level without mW targets gets INFO lines for its mW figures.
+milliwatts() {
+    local label=$1
+    local value=$2
+    local limit=$3
+    if [[ -n $limit ]]; then
+        echo "$(at_most "$value" "$limit") $label standard-cell power $value mW (limit $limit mW)$mark"
+    else
+        echo "INFO $label standard-cell power $value mW (no target for $top)$mark"
+    fi
+}
+
+if [[ -n ${full_limit_mw[$top]:-} ]]; then
+    judged="the ratios, the enables and release 2.0's mW targets"
+else
+    judged="the ratios and the enables, since the specification sets no mW target for $top"
+fi
+
 verdicts=(
     "$(verdict "${stdcell_mw[idle]}" "$full" "$idle_limit_pct") idle standard-cell power $idle_pct % of full load (limit $idle_limit_pct %)$mark"
     "$(verdict "${stdcell_mw[quarter]}" "$full" "$quarter_limit_pct") quarter-occupancy standard-cell power $quarter_pct % of full load (limit $quarter_limit_pct %)$mark"
-    "$(at_most "${stdcell_mw[idle]}" "$idle_limit_mw") idle standard-cell power ${stdcell_mw[idle]} mW (limit $idle_limit_mw mW)$mark"
-    "$(at_most "${stdcell_mw[quarter]}" "$quarter_limit_mw") quarter-occupancy standard-cell power ${stdcell_mw[quarter]} mW (limit $quarter_limit_mw mW)$mark"
-    "$(at_most "$full" "$full_limit_mw") full-load standard-cell power $full mW (limit $full_limit_mw mW)$mark"
+    "$(milliwatts idle "${stdcell_mw[idle]}" "${idle_limit_mw[$top]:-}")"
+    "$(milliwatts quarter-occupancy "${stdcell_mw[quarter]}" "${quarter_limit_mw[$top]:-}")"
+    "$(milliwatts full-load "$full" "${full_limit_mw[$top]:-}")"
     "$enable_verdict$mark"
 )
 for name in "${workloads[@]}"; do
@@ -468,6 +503,7 @@ report=$work/power_report.txt
     printf "%-12s %s\n" "Activity"   "zero-delay two-state simulation of the netlist ($(verilator --version | awk '{print $1, $2}'))"
     printf "%-12s %s\n" ""           "over the steady window of each run, so glitches are not counted"
     printf "%-12s %s\n" "SRAM power" "from the kit's Liberty model of the macros, an estimate"
+    printf "%-12s %s\n" "Judged"     "$judged"
     echo
     printf "%-9s  %-15s  %10s  %10s  %13s  %10s  %7s  %10s\n" \
         "Workload" "Window (ns)" "Total (mW)" "Macro (mW)" "Std cell (mW)" "Clock (mW)" "Ratio" "Annotated"
@@ -532,6 +568,7 @@ report=$work/power_report.txt
     printf "%s\n" "${verdicts[@]}"
 } > "$report"
 
+echo "Judged at $top: $judged"
 printf "%s\n" "${verdicts[@]}"
 if printf "%s\n" "${verdicts[@]}" | grep -q '^FAIL'; then
     exit 1

@@ -348,7 +348,7 @@ Every flow target takes the level from `LEVEL` (`tsf` by default, or
 | `make cts grt route eco final` | clock tree, global and detailed routing, the four rounds of the ECO on the routed database, GDS, netlist, DEF and SPEF |
 | `make clock-report` | insertion delay and skew at every corner, with the clock paths of the latest and earliest register segment by segment, failing on a miss |
 | `make power-estimate` | power of the three workloads from the clock-tree database, marked as an estimate |
-| `make power-report` | power of the three workloads from the final netlist and SPEF, by region, with the idle and quarter ratios, release 2.0's limits in mW, the SRAM enables and the root gate enables |
+| `make power-report` | power of the three workloads from the final netlist and SPEF, by region, with the idle and quarter ratios, release 2.0's limits in mW (at `tsf` only, since `tsf80` has no mW target and its figures are printed unjudged), the SRAM enables and the root gate enables |
 | `make power-breakdown`, `make power-breakdown-bad` | the report's per-cell power by region, clock role and logic group, summed to the report's totals, and the sum failing on a listing with cells left out |
 | `make handoff` | hand-off views in `build/tsf/handoff/` with a manifest: GDS, LEF abstract, Liberty at slow, typical and fast for each mode, netlists with and without physical cells, SPEF, SDC |
 | `make handoff-check`, `make handoff-check-bad` | each view read back by its tool, and the read-back failing on a damaged LEF and Liberty |
@@ -374,7 +374,9 @@ Every flow target takes the level from `LEVEL` (`tsf` by default, or
 | `make eco-layers ECO_BASE=... ECO_REVISED=...`, `make eco-rerouted` | for a metal-only revision: the GDS layers that differ, failing on any base layer (and on a copy with an Activ shape added), and the nets whose wiring differs |
 | `make bench-timeout-write`, `make bench-timeout-write-bad` | a `TIMEOUT` written while a window waits for an EOW word (specification, section 7.2) over seeds 1 to 10, and the write below the running count failing on a copy of the RTL that expires once the count reaches `TIMEOUT` (`tests/cases/rtl_timeout_at_or_above.patch`) |
 
-Build results go to `build/`, which is not part of the repository.
+Build results go to `build/`, which is not part of the repository. The
+scan, four-state and power scripts of `tsf80` write to folders with the
+suffix `-tsf80` (`build/dft-tsf80`, `build/power-tsf80` and so on).
 
 ## Repository
 
