@@ -27,7 +27,7 @@ KIT_VIEWS  = $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB) $(MACRO_LEF) $(MACR
 
 .PHONY: all synth floorplan pdn place cts grt route eco final clock-report picture check-floorplan \
         check-floorplan-bad check-row-fit check-regions check-regions-bad early ci-flow ci-flow-all synth-count function-check ci maps \
-        placed-maps placed-picture views power-report power-breakdown power-breakdown-bad power-estimate signoff clean FORCE
+        placed-maps placed-picture views power-report power-breakdown power-breakdown-bad power-estimate signoff signoff-level clean FORCE
 
 all: place check-floorplan
 
@@ -456,17 +456,57 @@ power-estimate: $(ESTIMATE_DB)
 held-power: $(B)/final.gds
 	tests/eco/held_power.sh $(B)/final.v $(B)/final.spef build/held-power$(LEVEL_SUFFIX)
 
-# The whole sign-off runs on the final database, after the project's own
-# scripts, and reports every check however the scripts end.
+# The whole sign-off of one level runs on its final database, after the
+# project's own scripts, and reports every check however the scripts end.
+# The scripts that fail are listed in the log. The sign-off command stands
+# in a line of its own, so that make -n does not run it.
 SIGNOFF_SCRIPTS := check-regions clock-report scan-shift scan-shift-bad xprop xprop-bad power-report power-breakdown
+SCRIPT_MISSES   := $(LOGS)/signoff_scripts_failed.txt
 
-signoff: $(B)/final.gds views
-	status=0; \
+signoff-level: $(B)/final.gds views
+	mkdir -p $(LOGS) && rm -f $(SCRIPT_MISSES); \
 	for target in $(SIGNOFF_SCRIPTS); do \
-	    $(MAKE) --no-print-directory $$target CLOCK_DB=$(B)/final.odb CLOCK_SPEF=$(B)/final_%s.spef SCAN_DB=$(B)/final.odb || status=1; \
-	done; \
+	    $(MAKE) --no-print-directory $$target CLOCK_DB=$(B)/final.odb CLOCK_SPEF=$(B)/final_%s.spef SCAN_DB=$(B)/final.odb \
+	        || echo $$target >> $(SCRIPT_MISSES); \
+	done
+	status=0; \
 	signoff run $(SIGNOFF_TOML) --record || status=1; \
+	missed=$$(cat $(SCRIPT_MISSES) 2>/dev/null | xargs || true); \
+	if [ -n "$$missed" ]; then \
+	    echo "Scripts of $(LEVEL): FAILED $$missed"; status=1; \
+	else \
+	    echo "Scripts of $(LEVEL): all $(words $(SIGNOFF_SCRIPTS)) passed"; \
+	fi; \
 	exit $$status
+
+# Every level from one command, side by side. Each level takes its settings
+# from flow/LEVEL.mk, never from the caller's environment, and builds in
+# build/LEVEL with its log there. Both keep the flow's fixed thread counts,
+# so their routing stages can take 16 threads at once. The verdict of each
+# level and the scripts that failed are printed at the end. Under make -n
+# the logs hold the levels' recipes and are printed too.
+SIGNOFF_LEVELS := $(CI_LEVELS)
+DRY_RUN         = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(words $(SIGNOFF_LEVELS)) $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    log=build/$$level/logs/signoff.log; \
+	    $(if $(DRY_RUN),echo "---- $$log"; cat $$log;) \
+	    verdict=$$(grep -h "^SIGNOFF " $$log 2>/dev/null | tail -1 || true); \
+	    scripts=$$(grep -h "^Scripts of $$level: " $$log 2>/dev/null | tail -1 || true); \
+	    echo "signoff LEVEL=$$level: $${verdict:-no SIGNOFF line}. $${scripts:-Scripts not run}. Log $$log"; \
+	done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s"; exit $${status:-0}
+
+signoff-level-%: FORCE
+	@mkdir -p build/$*/logs; \
+	start=$$(date +%s); \
+	if env -u DESIGN_JSON -u BUILD_DIR $(MAKE) --no-print-directory -j1 signoff-level LEVEL=$* BUILD_DIR=build/$* \
+	        > build/$*/logs/signoff.log 2>&1; then status=0; else status=1; fi; \
+	echo "signoff-level LEVEL=$*: $$(( $$(date +%s) - start )) s, $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	[ $$status = 0 ] || { tail -20 build/$*/logs/signoff.log; exit 1; }
 
 clean:
 	rm -rf $(B)

@@ -354,7 +354,8 @@ Every flow target takes the level from `LEVEL` (`tsf` by default, or
 | `make handoff-check`, `make handoff-check-bad` | each view read back by its tool, and the read-back failing on a damaged LEF and Liberty |
 | `make views` | the Liberty views alone |
 | `make picture`, `make maps` | layout picture with the spare cells marked, congestion map and drop maps in `runs/` |
-| `make signoff` | the project's own scripts and the whole `signoff run` on the final database |
+| `make signoff` | both levels side by side from one command (`signoff-level-tsf`, `signoff-level-tsf80`), each built in `build/LEVEL` with its log in `build/LEVEL/logs/signoff.log`, and each level's verdict and failed scripts printed at the end |
+| `make signoff-level` | one level (`LEVEL`): the project's own scripts and the whole `signoff run --record` on its final database |
 | `make extra-drc` | the kit's extra DRC rules on the final GDS (`signoff/tsf_extra_drc.toml`), outside `make signoff` |
 | `make check-floorplan` | floorplan, scan, isolation cell and spare cell targets on the placed database, and the same check failing on a broken copy (a flipped macro, a moved isolation cell, a spare gate with a floating input, one with a loaded output and one without dont_touch, a spare flop clocked from the `clk` port and one bypassed in its chain); the floorplan stopping on a core too narrow for a queue row, and at `tsf80` the row fit setting the width (`check-row-fit`) |
 | `make check-regions` | each unit's registers in its band of the floorplan, and the check failing on a moved unit |
