@@ -90,15 +90,14 @@ foreach {side patterns} $crossing_patterns {
 # --------------------------------------------------------------------------
 # Queue bank anchors
 # --------------------------------------------------------------------------
-# Every queue macro's pins face the channel. The registers that address a
-# bank's macro (read and write address, write enable) and the bank's copy
-# of read_start are held in the channel beside the macro's address pins
-# during global placement, so that the rest of the bank follows them into
-# the channel. Without them the new revision's placement put all of bank
-# 7's registers of tsf north of row B and its read_start copy 1.85 mm west
-# of the bank (P64N, -0.62 ns), and banks 5, 8 and 9 of tsf80 north of row
-# B (P80A), so that the bank's reads and writes crossed its macro. They are
-# released to the legalizer after global placement.
+# The pins of row B's macros face the channel. The registers that address
+# such a macro (read and write address, write enable) and the bank's copy
+# of read_start are held in the channel beside the address pins during
+# global placement, and released to the legalizer after it. Without them
+# the new revision's placement of tsf put bank 7's registers north of row
+# B and ended its global route with 156 overflows (P64N). Held beside row
+# A's macros as well, they shared the rows of the link isolation cells,
+# and a 250 um net of bank 2 detoured to the die's edge.
 set anchor_patterns {
     {g_queue\[%d\].read_start_copy*}
     {g_queue\[%d\].u_queue_bank.read_address*}
@@ -111,6 +110,7 @@ for {set q 0} {$q < $::env(QUEUE_BANKS)} {incr q} {
     if {$macro eq "NULL"} {
         error "queue macro of bank $q not found"
     }
+    if {[$macro getOrient] ne "R0"} continue
     # Centre of the macro's address pins, on its channel side
     set pin_xs {}
     set edge_y ""
@@ -374,6 +374,27 @@ puts "Isolation enables: a buffer and [expr {(27 + $group_size - 1) / $group_siz
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 foreach inst $held {
     $inst setPlacementStatus PLACED
+}
+
+# Each bank's read_start copy then moves to the middle of its loads. Left
+# where global placement put it, bank 7's copy of tsf stood 1.85 mm west
+# of its bank (P64N, -0.62 ns).
+foreach inst [$block getInsts] {
+    if {![string match {g_queue*read_start_copy_reg} [string map {\\ ""} [$inst getName]]]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach sink [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$sink getInst] eq $inst} continue
+        lassign [[$sink getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count} {
+        error "read_start copy [$inst getName] drives nothing"
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
 # --------------------------------------------------------------------------
