@@ -93,10 +93,11 @@ W5  A region enable set from work in the cycle before     medium   No change. Th
     could miss the crossbar's first write after idle               the link and converter stages ahead of the crossbar,  followed by ``workload``
     windows.                                                       so the first write is clocked.
 W6  A link gate woken by ``link{k}_valid`` 3.6 ns into    medium   The valid pin reaches each link gate through one kit  sign-off ``slack`` on the
-    the cycle has little time before the gate's early              cell (from release 2.1 through a NAND and an inverter final database
-    clock, and a late enable loses a word.                         beside it as well), and the OR cell stands beside the
-                                                                   gate at the clock root. The path is a clock-gating
-                                                                   check in every timing run.
+    the cycle has little time before the gate's early              cell (release 2.1 through a NAND and an inverter      final database
+    clock, and a late enable loses a word.                         beside it as well, the revision for every size
+                                                                   through one AND-OR cell), and that cell stands beside
+                                                                   the gate at the clock root. The path is a
+                                                                   clock-gating check in every timing run.
 W7  A one-cycle event register behind a gate that closes  medium   No change. Every gate that holds event registers      ``hazards`` (counters read
     after the event stays set and counts in every cycle.           stays enabled while any of them is set.               after single events)
 W8  A control gate that passes only on requests could     high     No change. The control gate holds only the run,       ``reset_core``,

@@ -733,9 +733,11 @@ Each of these enables is combinational and is taken by the gate's latch
 ahead of the edge that it passes. Every one of these gates also passes the
 clock while the core reset is asserted, so that the registers behind it load
 their reset values in simulation as well. The link gate's enable includes
-the accepted word, ``link{k}_valid`` AND ``link{k}_ready``, through one
-AND and one OR cell ahead of the gate, because the pin arrives 3.6 ns after
-the clock and the gate's clock is early. Ready is a register output and
+the accepted word, ``link{k}_valid`` AND ``link{k}_ready``, through a
+single AND-OR cell (``sg13g2_a21o_1``) ahead of the gate, because the pin
+arrives 3.6 ns after the clock and the gate's clock is early. A separate
+AND and OR cost link 3's path 0.39 ns and left it at -0.24 ns after the
+tree of ``tsf`` (run C64B). Ready is a register output and
 settles early in the cycle. A word is therefore accepted in the cycle that
 it is offered while ready is high, and no cycle is added to the latency. A
 sender that holds valid against a low ready opens the gate only where

@@ -285,7 +285,6 @@ module tsf #(
     // one cycle ahead of the crossbar's first use of the word.
     for (genvar k = 0; k < 4; k++) begin : g_link
         logic        link_enable;
-        logic        link_accept;
         logic [31:0] isolated_data;
 
         // The receiver drives words while valid is low. Cells beside the
@@ -299,14 +298,14 @@ module tsf #(
 
         // A sender may hold valid against a low ready for a whole window,
         // so the pin opens the gate only together with ready. The valid pin
-        // reaches the gate through the AND and a single kit cell, because it
-        // arrives 3.6 ns into the cycle and the gate's clock is early.
-        assign link_accept = link_valid[k] && link_ready[k];
-
-        sg13g2_or2_1 u_link_enable (
-            .A (link_accept),
-            .B (link_wake[k] || distance_next_valid[k] || distance_valid[k]),
-            .X (link_enable)
+        // reaches the gate through a single kit cell, because it arrives
+        // 3.6 ns into the cycle and the gate's clock is early. An AND ahead
+        // of an OR cost link 3 0.39 ns there (run C64B).
+        sg13g2_a21o_1 u_link_enable (
+            .A1 (link_valid[k]),
+            .A2 (link_ready[k]),
+            .B1 (link_wake[k] || distance_next_valid[k] || distance_valid[k]),
+            .X  (link_enable)
         );
 
         tsf_clock_gate u_link_gate (

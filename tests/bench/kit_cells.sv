@@ -13,6 +13,10 @@ module sg13g2_or2_1 (output wire X, input wire A, input wire B);
     assign X = A | B;
 endmodule
 
+module sg13g2_a21o_1 (output wire X, input wire A1, input wire A2, input wire B1);
+    assign X = (A1 & A2) | B1;
+endmodule
+
 module sg13g2_slgcp_1 (output wire GCLK, input wire CLK, input wire GATE, input wire SCE);
     logic enable;
 
