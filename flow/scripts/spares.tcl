@@ -145,17 +145,19 @@ foreach entry [lsort -real -decreasing -index 1 $remainders] {
 
 # A cluster keeps 20 um inside its band, since the legalizer moved cells
 # of clusters on a band's edge out of it. It moves along the band in steps
-# of 20 um until it is clear of the gaps' mouths and 60 um from every
-# other cluster.
+# of 20 um until it is 12 um clear of the gaps' mouths and 60 um from
+# every other cluster. Clusters that touched a mouth's edge had cells
+# legalized up to 11 um into it.
 set half_width  [expr {int(12.0 * $dbu)}]
 set half_height [expr {int(6.0 * $dbu)}]
+set mouth_clear [expr {int(12.0 * $dbu)}]
 set inset       [expr {int(20.0 * $dbu)}]
 set step        [expr {int(20.0 * $dbu)}]
 set spacing     [expr {int(60.0 * $dbu)}]
 set clusters {}
 
 proc spare_cluster_site {unit band x y} {
-    global bands mouths clusters half_width half_height inset step spacing dbu
+    global bands mouths clusters half_width half_height mouth_clear inset step spacing dbu
     lassign [dict get $bands $band] band_x0 band_y0 band_x1 band_y1
     set y [expr {min(max($y, $band_y0 + $inset + $half_height), $band_y1 - $inset - $half_height)}]
     for {set attempt 0} {$attempt < 400} {incr attempt} {
@@ -164,8 +166,8 @@ proc spare_cluster_site {unit band x y} {
         set clear 1
         foreach mouth $mouths {
             lassign $mouth x0 y0 x1 y1
-            if {$try_x + $half_width > $x0 && $try_x - $half_width < $x1 &&
-                $y + $half_height > $y0 && $y - $half_height < $y1} {
+            if {$try_x + $half_width + $mouth_clear > $x0 && $try_x - $half_width - $mouth_clear < $x1 &&
+                $y + $half_height + $mouth_clear > $y0 && $y - $half_height - $mouth_clear < $y1} {
                 set clear 0
                 break
             }
