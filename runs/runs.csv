@@ -204,3 +204,24 @@ CI17,CI,,,,,,,.ci/run on a clean clone of 510ff16 with an empty environment and 
 P64N,placement,-0.62,-1.62,,156,,,make place (LEVEL=tsf) at 581d862: tsf from the new RTL; bank 7's read_start copy at x 1129 um against its bank at 2976 um; the placement stage's global route 156 overflows (R40)
 T80A,clock tree,-0.62,-1.45,0.09,,,,make cts LEVEL=tsf80 at 6fc5ced on P80A with 4 threads: insertion / skew 2.994 / 0.379 (slow) 2.010 / 0.245 (typical) 1.442 / 0.176 ns (fast) on the placement wire model; make grt stopped after 60 min (the router dropped the double-width rule line by line); a check route without the rule 160 overflows; clock crossing row B routed round its west end (R41)
 CI18,CI,,,,,,,.ci/run on a clean clone of f295078 with an empty environment and home: pass in 805 s (ci-flow-all 630 s: tsf 630 s and tsf80 561 s)
+P64R,clock tree and global route,-1.43,-31.07,0.06,5,,,make signoff LEVEL=tsf at 93278ac (anchors beside all eight queue macros): placement +0.10 / 0 with 5 overflows and 6.42 m; tree -1.67 (a chain of 48 sg13g2_buf_1 left by the tree stage's setup repair on u_merge.remaining[18]); global route -1.43 on bank 2's read_start net routed round to the die edge; stopped (R42)
+P80R,placement,0.13,0,,55,,,make place LEVEL=tsf80 at 93278ac (anchors beside all ten queue macros): 9.34 m of wire; banks 5 8 9 north of row B (R42)
+P80S,placement,0.14,0,,2393,,,trial: P80R with the row B crossing registers spread over Q7's width; 8.28 m; row B's band over 100 % from Q7 to Q9; not taken (R42)
+P80H,placement,,,,,,,trial: every register of each queue bank held beside its macro during global placement; global placement diverged (GPL-0305); not taken (R42)
+C64A-1,placement,0.10,0,,0,,,trial on 93278ac's RTL: anchors beside row B's macros only; 6.08 m (R42)
+C64A-2,placement,0.11,0,,0,,,trial on 93278ac's RTL: anchors beside row B's macros and each read_start copy moved to its loads (the placement of 05fe995); 6.09 m (R42)
+C64A-3,placement,-1.19,-2.13,,,,,trial on 93278ac's RTL: no anchors and each read_start copy moved to its loads (R42)
+C64B,global route,-0.09,-0.36,0.10,0,,,tree and global route of C64A-2 with 8 threads: after the tree -0.24 / -0.46 on link3_valid to its link gate (0.39 ns in the AND ahead of the OR cell); the reason for the RTL change of 21130cd (R42)
+FC3,function,,,,,,,signoff run signoff/tsf.toml --only lock design bench coverage mutants at 21130cd: pass; mutants 93.3 % all / 85.0 % control; survivors 14 16 97 104 106 as release 2.1
+FC4,function,,,,,,,same for signoff/tsf80.toml at 21130cd: pass; mutants 93.3 % / 85.0 %; survivors 14 16 97 104 105 (105 at 80 wires is the mutation of 106 at 64, merge_busy stuck at 1 in enable_lanes; FC2 on 2a0a6dc's RTL had 90.0 % control without it, and the draw follows the RTL)
+BN2,bench,,,,,,,make bench-ci bench-edges-bad held-64 held-80 held-64-bad held-80-bad timeout-write-64 timeout-write-80 timeout-write-64-bad at 21130cd: all pass; the bad copies fail as they must
+P80C,placement,0.06,0,,127,,,make place LEVEL=tsf80 at 21130cd: 8.94 m of wire; banks 8 and 9 north of row B (184 of 214 registers each); design area after scan 2059103 um2 (R42)
+T80B,clock tree,-0.08,-0.08,0.09,,,,make cts LEVEL=tsf80 at 21130cd on P80C: insertion / skew 2.960 / 0.345 (slow) 1.992 / 0.237 (typical) 1.427 / 0.172 ns (fast) on the placement wire model
+G80B,global route,,,,222,,,make grt LEVEL=tsf80 CLOCK_LINE_SPAN=0 on T80B (trial without the double-width clock rule): stopped on congestion after 50 extra rounds (GRT-0116); 222 overflows, 164 of them on Metal5; 9.72 m
+CI19,CI,,,,,,,.ci/run on a clean clone of 21130cd with an empty environment and home: FAILED in 758 s; check_floorplan of tsf: 8 spare cells of two centre clusters legalized into the mouths of a row B gap and a vote row gap
+CF1,placement (CI form),,,,,,,make ci-flow-all on c1212fc's flow (spare clusters 12 um clear of the mouths) on 21130cd's RTL: both levels pass check_floorplan and --early in 486 s
+P64F,placement,,,,,,,trial on 21130cd: every cell that the band vote gives the channel fenced into the channel (exclusive region); legalization failed on three repair buffers (DPL-0036); not taken (R42)
+P80F,placement,-6.09,-1829.01,,,,,same trial for tsf80: legalized with the channel 66.5 % full; not taken (R42)
+P80D,placement,0.12,0,,185,,,trial on 21130cd's RTL and c1212fc's flow: tsf80 at PLACE_DENSITY 0.70 (0.60 in the flow); 7.89 m; bank 5 back in the channel, banks 8 and 9 still north of row B; not taken
+C64,sign-off,-0.219,-0.948,0.043,0,0,2029931,make signoff-level LEVEL=tsf at 21130cd (tsf from the new RTL): placement -0.14 / tree -0.09 / global route -0.62 / final -0.22 ns; clock 2.815 / 0.545 (slow) 1.850 / 0.355 (typical) 1.285 / 0.242 ns (fast); power 2.711 / 8.205 / 28.772 mW; power_mw 30.313; IR 0.241 %; scan shift and four-state pass; unit bands 4 fail; SIGNOFF FAIL (slack electrical goals) (R43)
+CI20,CI,,,,,,,.ci/run on a clean clone of 25c6792 with an empty environment and home: pass in 820 s (ci-flow-all 633 s: tsf 633 s and tsf80 584 s)

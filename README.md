@@ -46,21 +46,77 @@ The revision for every size is under way. What has landed, with its runs:
 - The first synthesis of `tsf80` with R01's area-oriented mapping gives
   38,474 cells (33,476 for `tsf`), so its planned size became 38,500
   instances (SC1, R39).
-- One flow serves both levels (`LEVEL=tsf80`). `tsf80` is placed on its
-  floorplan at 140 MHz with WNS +0.032 ns and TNS 0 at slow (P80A, R40,
+- One flow serves both levels (`LEVEL=tsf80`). The floorplan check covers
+  `tsf80` and fails on a row that does not fit. The placement holds the
+  address registers of row B's queue macros and each bank's `read_start`
+  copy in the channel beside the macro during global placement, and moves
+  each copy to the middle of its loads after it (R42). Spare clusters keep
+  12 um clear of the gaps' mouths.
+- Each link gate's enable is one `sg13g2_a21o_1` (valid AND ready, OR the
+  wake terms), since an AND ahead of the OR cell cost link 3 0.39 ns after
+  the tree (C64B, R42). The bench at every size, the held-valid and
+  timeout-write tests and sign-off's function group pass on it (BN2, FC3,
+  FC4).
+- `make signoff` builds and signs off both levels side by side, and the
+  scan shift, four-state and power scripts serve either level, with
+  output folders of their own.
+- `tsf80` at 21130cd is placed with WNS +0.06 ns and TNS 0 at slow (P80C,
   [picture](runs/tsf80_placed_layout.png), [congestion
-  map](runs/tsf80_placed_congestion.png)). The floorplan check covers it
-  and fails on a row that does not fit.
+  map](runs/tsf80_placed_congestion.png)), and its tree reads 2.960 /
+  0.345 ns at slow, 1.992 / 0.237 ns at typical and 1.427 / 0.172 ns at
+  fast on the placement's wire model, with setup -0.08 ns and hold +0.09
+  ns (T80B). P80A (R40) was the first placement.
 - `make ci` runs the checks of both levels side by side. `.ci/run` on a
-  clean clone of 510ff16 with an empty home passed in 935 s (CI17), and
-  on one of f295078 in 805 s (CI18).
+  clean clone of 25c6792 with an empty environment and home passed in
+  820 s (CI20); on 21130cd it had failed the floorplan check of `tsf` on
+  spare cells in two gaps' mouths (CI19), which 49f3201 mends. Later
+  commits change records and documents only.
 
-Open for the revision: the global route of `tsf80`'s clock over Q7
-(R41), the 54 overflows of its placement's global route over row B,
-routing and sign-off of `tsf80`, the new implementation of `tsf` from
-this RTL and its sign-off at release 2.1's targets, and RTL freeze. `tsf`
-placed from the new RTL reads WNS -0.62 ns at slow and ends the
-placement's global route with 156 overflows (P64N, R40).
+`tsf` from the new RTL has had one whole run, C64 (`make signoff-level
+LEVEL=tsf` at 21130cd, R43). It is not signed off: sign-off gives
+**SIGNOFF FAIL** with 26 checks passed and `slack`, `electrical` and
+`goals` failed, which `tb/pending` lists. Its figures against release
+2.1's are below. Commits after 21130cd change the spare clusters' margin
+to the gaps' mouths, records and documents, so C64's placement is not
+that of the head.
+
+| Target | Limit | C64 (21130cd) | Release 2.1 (CK22) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | FAIL: slack, electrical, goals | PASS |
+| Setup at slow in func, gating checks included | +0.10 ns | -0.219 ns, 8 endpoints (vote bank 0 to the candidate list) | +0.195 ns |
+| Hold at every corner | +0.05 ns | +0.043 ns (fast, shift), +0.068 ns (fast, func) | +0.080 ns |
+| Clock insertion / skew at slow | 3.0 / 0.6 ns | 2.815 / 0.545 ns | 2.768 / 0.572 ns |
+| Clock at typical and fast | 3.0 / 0.6 ns | 1.850 / 0.355, 1.285 / 0.242 ns | 1.813 / 0.385, 1.258 / 0.268 ns |
+| Clock slew | 150 ps | 88.4 ps | 84.2 ps |
+| Slew at the pins, slow | 0.7 ns | 9 pins over, worst 0.766 ns | none over |
+| Static IR drop | 1.6 % | 0.241 % (2.89 mV) | 0.218 % |
+| DRC (main rules) and LVS | clean | clean | clean |
+| DRC, the kit's extra rules | clean | not run | clean (DX7) |
+| Scan shift, every register in a chain | pass | pass, 1,242 shifts, 8 chains, spare flops among them | pass |
+| Four-state run | no X | pass | pass |
+| Latency / pair rate | 22 cycles / 98 % | 21 / 99.98 % | 21 / 99.98 % |
+| Standard-cell power idle / quarter / full | 3.10 / 8.60 / 28.65 mW | 2.711 / 8.205 / 28.772 mW | 2.256 / 7.500 / 27.153 mW |
+| `power_mw` goal | 30.16 mW | 30.313 mW | 28.668 mW |
+| Cell area goal | 1,007,900 um2 | 1,029,716 um2 | 997,129 um2 |
+| Held-valid power | release 2.1's 28.4973 mW | not run | 28.4973 mW |
+| Unit bands | 95 % of each unit | 4 of 12 fail | 3 of 12 fail |
+
+Global placement spreads the candidate list and the queue banks of row
+B's ends into the empty ends of the centre band, east and west of the
+vote row, which makes both the setup misses and the larger trees of the
+vote and lanes regions and of the ungated branch (R42, R43).
+
+![First whole run of tsf from the new RTL (run C64, 21130cd): standard cells, queue rows Q0 to Q7, vote row V0 to V3, the unit bands, the routed clock trunk (blue) and distribution (orange), the supply taps and the 518 spare cells (magenta)](runs/tsf_c64_layout.png)
+
+`tsf80` has not been routed. Its global route, on T80B's tree, stops on
+congestion after 50 extra rounds with 222 overflows, 164 of them on
+Metal5 over row B, when run without the double-width clock rule (G80B);
+with the rule the router dropped the rule line by line for an hour
+(T80A, R41). Row B's five macros leave gaps of 42.7 um, so almost every
+net that crosses the row must use TopMetal1 over a macro, where `tsf`'s
+three gaps of 173 um carry Metal2 and Metal4. Banks 8 and 9 place north
+of row B at every density tried (P80C, P80D). The routing, sign-off and
+own checks of `tsf80` and RTL freeze are open.
 
 Release 2.1 is release 2.0 with a metal-only ECO from its spare cells:
 each link gate now opens on an accepted word (valid with ready) or on a
@@ -294,22 +350,24 @@ Open:
   the first window and 816 with the run bit clear, over four links). The
   test runs one seed by default, with no timeout, reset or back-pressure
   on the segment link.
-- Revision for every size: the tree script builds `tsf80`'s tree around
-  Q7 as section 21.6 gives it (T80A, R41: insertion 2.994 / 2.010 / 1.442
-  ns and skew 0.379 / 0.245 / 0.176 ns at slow, typical and fast on the
-  placement's wire model, `tsf`'s tree unchanged byte for byte), but its
-  global route does not finish: the clock lines that cross row B are
-  routed round its west end, and the router drops their double-width
-  rule one by one.
-- The placement of `tsf80` ends its global route with 54 overflows over
-  row B and in the east channel (P80A). The capture registers of banks 7
-  to 9 lie north of row B while their macros' pins face south, and the
-  lanes' middle registers lie under Q7 (R40).
-- `make check-regions LEVEL=tsf80` fails five unit bands on P80A.
-- `tsf` is not yet rebuilt from the new RTL. Placed from it, it reads WNS
-  -0.62 ns at slow, from bank 7's copy of `read_start` placed 1.85 mm
-  west of its bank, and the placement's global route ends with 156
-  overflows (P64C, P64N, R40).
+- `tsf` from the new RTL misses setup (-0.219 ns at slow), hold at the
+  +0.05 ns target (+0.043 ns at fast in shift), the slew limit on nine
+  pins, the full-load power (28.772 mW) and the `power_mw` and cell area
+  goals in its first whole run (C64, R43); `tb/pending` lists the sign-off
+  items. The cause traced so far is the spread of global placement into
+  the empty ends of the centre band. The extra DRC and the held-valid
+  power were not run on it.
+- `tsf80`: the global route does not finish (G80B, 222 overflows without
+  the double-width clock rule; T80A with it), so spares, chains and tree
+  are built (P80C, T80B) but routing, GDS, sign-off in `func` and
+  `shift`, and the own checks on a final database are not done. Its
+  placement's global route ends with 127 overflows (P80C), and `make
+  check-regions LEVEL=tsf80` failed five unit bands on P80A.
+- RTL freeze is not declared. At 21130cd the floorplan of `tsf80` reports
+  2,059,103 um2 after scan replacement with the macros, 866,355 um2 of
+  standard cells against the 865,000 um2 of the planning outline.
+- The tree stage's setup repair once left a chain of 48 `sg13g2_buf_1` on
+  one path (P64R, R42); its cause is not known.
 - The planned size of `tsf80` is 38,500 instances in the specification,
   while the locked limits' comment gives the ceiling of 70,600 cells as
   twice 35,300. The ceiling holds (43,491 cells in the flow's synthesis).
