@@ -112,4 +112,6 @@ where their neighbours are, and the centre band's empty ends are the
 place to look first: a placement that keeps the candidate list beside
 the vote row, and the banks of row B's ends in the channel, should answer
 setup, slew, power and area together. Raising the placement density to
-0.70 did not keep banks 8 and 9 of ``tsf80`` in the channel (P80D).
+0.70 did not keep banks 8 and 9 of ``tsf80`` in the channel (P80D), and
+with the band's ends blocked during global placement the placer diverged
+(P64E).

@@ -225,3 +225,4 @@ P80F,placement,-6.09,-1829.01,,,,,same trial for tsf80: legalized with the chann
 P80D,placement,0.12,0,,185,,,trial on 21130cd's RTL and c1212fc's flow: tsf80 at PLACE_DENSITY 0.70 (0.60 in the flow); 7.89 m; bank 5 back in the channel, banks 8 and 9 still north of row B; not taken
 C64,sign-off,-0.219,-0.948,0.043,0,0,2029931,make signoff-level LEVEL=tsf at 21130cd (tsf from the new RTL): placement -0.14 / tree -0.09 / global route -0.62 / final -0.22 ns; clock 2.815 / 0.545 (slow) 1.850 / 0.355 (typical) 1.285 / 0.242 ns (fast); power 2.711 / 8.205 / 28.772 mW; power_mw 30.313; IR 0.241 %; scan shift and four-state pass; unit bands 4 fail; SIGNOFF FAIL (slack electrical goals) (R43)
 CI20,CI,,,,,,,.ci/run on a clean clone of 25c6792 with an empty environment and home: pass in 820 s (ci-flow-all 633 s: tsf 633 s and tsf80 584 s)
+P64E,placement,,,,,,,trial on df9cebc: tsf with the centre band's ends east and west of the vote row blocked during global placement; global placement diverged (GPL-0305); not taken (R43)
