@@ -369,7 +369,8 @@ the interface document, section 5.
 
 A core reset alone clears ``RUN`` and every setting, so steps 3 to 6 must
 follow each core reset. A control reset alone leaves the core's registers
-as they were.
+as they were. ``cfg_clk`` may stop while ``cfg_req`` and ``cfg_ack`` are
+both low.
 
 8. End-of-window numbering
 ==========================
@@ -377,14 +378,20 @@ as they were.
 The link receiver must number its windows. Windows are counted from 0 after
 each core reset, in 8 bits that wrap, and bits 7:0 of every EOW word carry
 the number of the window that the EOW closes. All four links send the same
-number for one window. An EOW whose number is late or early is realigned by
-the block and counted in ``LINK_ERRORS``. The word format is given in the
-specification, section 4.2.
+number for one window. An EOW word 1 to 127 windows ahead of the block's
+open window, and one late EOW word after a forced close, realign the link
+and are counted in ``LINK_ERRORS``. While a link's count is 128 to 255
+windows ahead of the block's, every EOW word on it is late (specification,
+section 7.3). The word format is given in the specification, section 4.2.
 
 The receiver must see each core reset of the block, so that its count
 restarts with the block's, and drop any word that it holds at that reset.
 A count left at window 200 after a core reset of the block would make every
 EOW word late, and its link's clusters discarded, for 56 windows.
+
+The segment linker must be reset with ``rst_n``, or ``rst_n`` must be
+asserted in step with ``clk``, because a core reset clears ``seg_valid``
+and ``seg_data`` asynchronously.
 
 8.1 Forced close in release 1.2
 -------------------------------

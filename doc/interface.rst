@@ -74,15 +74,16 @@ While ``link{k}_valid`` is low the sender may drive any value on
 
 Every EOW word carries in bits 7:0 the number of the window that it closes.
 Bits 30:8 of an EOW word are reserved and ignored. Windows are numbered from
-0 after each core reset, 8 bits wide and wrapping, and ``STATUS`` bits 15:8
-give the number of the open window. The link receiver must count windows in
-the same way and end each window on each link with exactly one EOW word that
-carries the window's number, after the link's clusters of that window. The
-receiver must restart its count at 0 at every core reset of the block and
+0 after each core reset, 8 bits wide and wrapping, as ``STATUS`` bits 15:8
+show (section 5). The link receiver must count windows in the same way and
+end each window on each link with exactly one EOW word that carries the
+window's number, after the link's clusters of that window. The receiver
+must restart its count at 0 at every core reset of the block and
 drop any word that it holds, because a count left at window 200 would make
-every EOW word late for 56 windows. An EOW word numbered for another window
-realigns its link as given in section 2.4 and in the specification, section
-7.3.
+every EOW word late for 56 windows. An EOW word 1 to 127 windows ahead of
+the open window realigns its link, and so does one late EOW word after a
+forced close (section 2.4). While a link's count is 128 to 255 windows ahead
+of the block's, every EOW word on it is late (specification, section 7.3).
 
 2.3 Ready
 ---------
@@ -92,8 +93,10 @@ realigns its link as given in section 2.4 and in the specification, section
 1. while the core is in reset, during the vote clear after reset, and while
    no window is open (run bit clear);
 2. from the cycle after link k's EOW word is accepted until the window
-   closes, and for an EOW word numbered 1 to 127 windows ahead of the open
-   window, until the window with its number closes;
+   closes, or, for a link without its EOW word, from the cycle after the
+   timeout expires, until the window closes, and for an EOW word numbered
+   1 to 127 windows ahead of the open window, until the window with its
+   number closes;
 3. while the link's skid register holds two words.
 
 2.4 Outcomes where transfers meet
@@ -143,7 +146,9 @@ A segment word is transferred in every ``clk`` cycle in which ``seg_valid``
 and ``seg_ready`` are both high. Once ``seg_valid`` is high, it and
 ``seg_data`` hold until the transfer. ``seg_valid`` is driven from a
 register. A window's words leave in the order of the specification, section
-11.2, and the words of one window leave before any of the next.
+11.2, and the words of one window leave before any of the next. While
+``seg_ready`` is low, the block takes in windows until its pipeline is full
+and then holds the links. How many it takes in is free.
 
 4. Control port
 ===============
@@ -180,14 +185,16 @@ Write to a counter in the cycle it counts        The write wins: the counter rea
 Request while the core is in reset               Not acknowledged until the core leaves reset, then
                                                  performed.
 Core reset after the core has performed a        The access has taken effect and the reset then returns
-request, before ``cfg_ack``                      every register to its reset value. If ``cfg_ack`` has
+request, before ``cfg_ack`` has returned to 0    every register to its reset value. If ``cfg_ack`` has
                                                  not returned to 0 when the core leaves reset, the access
                                                  is performed again. A read then returns the value from
                                                  before the reset, the reset value, or a bitwise mix of
                                                  the two.
-``COMMIT`` written in the cycle of a window open A pending copy is made and ``COMMIT`` stays set, so the
-                                                 copy is made again at the next open. A shadow write in
-                                                 that cycle is not part of the first copy.
+``COMMIT`` written in the cycle of a window open A copy pending from an earlier write is made at that
+                                                 open. ``COMMIT`` stays set, so the write is copied at the
+                                                 next open.
+Write to a table entry or ``THRESHOLD`` in the   Not part of the copy made at that open.
+cycle of a window open
 Control reset during a transfer                  ``cfg_ack`` and ``cfg_rdata`` go to 0. A write takes
                                                  effect if its request reached the core before the reset,
                                                  so the register holds the old or the new value.
@@ -209,7 +216,8 @@ Address    Name                Access Reset       Function
 ========== =================== ====== =========== ==============================================
 0x000      ``CONTROL``         rw     0x0         bit 0 ``RUN``, bit 1 ``COMMIT``
 0x001      ``STATUS``          ro     0x0         bit 0 vote clear busy, bit 1 window open,
-                                                  bits 15:8 number of the open window
+                                                  bits 15:8 number of the open window, or of
+                                                  the next window while none is open
 0x002      ``THRESHOLD``       rw     0x4         bits 9:0, shadow threshold
 0x003      ``TIMEOUT``         rw     0x1000      bits 15:0, EOW timeout in cycles, 0 disables
 0x004      ``LIVE_THRESHOLD``  ro     0x4         bits 9:0, live threshold

@@ -251,9 +251,10 @@ Windows are numbered from 0 after each core reset. The number is 8 bits and
 wraps.
 
 While a window is open, link ``k`` is ready except when its skid register is
-full. Once link ``k`` has delivered its EOW word, it holds ``link{k}_ready``
-low until the window closes, so no word of the next window joins the closing
-one.
+full, or, for a link without its EOW word, from the cycle after the timeout
+expires, until the window closes. Once link ``k`` has delivered its EOW
+word, it holds ``link{k}_ready`` low until the window closes, so no word of
+the next window joins the closing one.
 
 A window closes when all four EOW words have been accepted and every cluster
 accepted before them has been written to its queue. At most one closed window
@@ -390,7 +391,8 @@ this order:
 2. within it, index ``i`` of wire ``a`` ascending;
 3. for one ``a``, partner ``b`` ascending;
 4. for one wire pair, the clusters (a0, b0), (a0, b1), (a1, b0), (a1, b1),
-   where 0 is the earlier cluster, leaving out those that do not exist.
+   where 0 is the wire's first kept entry in queue order, leaving out those
+   that do not exist.
 
 A full window therefore has at most ``12 (2 N - 1)`` radius pairs, 372 at
 64 wires and 468 at 80. Each pair carries its
@@ -577,7 +579,10 @@ Bits      Field        Meaning
 Latency is counted from the cycle in which the last EOW word of a window is
 accepted to the first cycle in which ``seg_valid`` is high with a word of that
 window. For a window holding one hit pair (one cluster on each of two adjacent
-wires, one radius pair, threshold 1) it is at most 22 cycles.
+wires, one radius pair, threshold 1) it is at most 22 cycles for a window
+that closes after the previous window's segment words have been sent. A
+window that closes earlier waits for the previous window's sweep and
+hand-off (section 10.5).
 
 The planned budget is listed below. ``C`` is the pair's conflict count
 (0 to 3).

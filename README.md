@@ -119,7 +119,7 @@ levels has not been run yet.
 | DRC, the kit's extra rules | clean | clean, 862 rules (DX8) | clean (DX7) |
 | Scan shift, every register in a chain | pass | pass, 1,247 shifts, 8 chains, spare flops among them | pass |
 | Four-state run | no X | pass | pass |
-| Latency / pair rate | 22 cycles / 98 % | 21 / 99.98 % | 21 / 99.98 % |
+| Latency of a one-pair window closing after the previous window's segment words, and pair rate | 22 cycles / 98 % | 21 / 99.98 % | 21 / 99.98 % |
 | Standard-cell power idle / quarter / full | 3.10 / 8.60 / 28.65 mW | 2.501 / 7.684 / 27.112 mW | 2.256 / 7.500 / 27.153 mW |
 | `power_mw` goal | 30.16 mW | 28.609 mW | 28.668 mW |
 | Cell area goal | 1,007,900 um2 | 973,984 um2 | 997,129 um2 |
@@ -195,7 +195,7 @@ below, from CK22 (commit 87b1d0a) and the runs on its ECO database
 |---|---|---|---|
 | Sign-off of release 2.0 and of the ECO | SIGNOFF PASS | PASS on `tsf` (29 checks) and `tsf-eco` (30 checks); the ECO's release run PASS | CK22, SO22 |
 | Metal-only change | no cell added, removed or moved | 0, 0, 0; 59 nets rerouted (goal 100); base layers, placement, pins, outline, clock tree and power layers unchanged | CK22, `frozen` |
-| Latency, last EOW word to first segment word, one hit pair | at most 22 cycles | 21 | CK22, bench `test=latency` |
+| Latency, last EOW word to first segment word, one hit pair, window closing after the previous window's segment words | at most 22 cycles | 21 | CK22, bench `test=latency` |
 | Sustained pair rate, full occupancy | at least 98 % | 99.98 % | CK22, bench `test=workload` |
 | Setup at slow in func, link gates' gating checks included | +0.10 ns | +0.195 ns (link 3's gate, from `link3_valid`); +1.894 ns in shift | CK22 |
 | Hold at every corner | +0.05 ns | +0.080 ns at fast in func and in shift | CK22 |
@@ -355,9 +355,9 @@ Open:
   0.068 ns over the 2.70 ns of the specification's clock budget (section
   16.2), which release 1.1 held to 0.004 ns.
 - Unit bands: three units keep less than 95 % of their registers in
-  their band (CK19 and CK22: distance converters 75.6 %, queue banks 65.9 %,
-  window sequencer 64.0 %; the other nine pass, the merge unit with
-  95.8 %). Three placements missed it in release 1.0: regions
+  their band (C66: distance converters 83.1 %, queue banks 90.0 %,
+  window sequencer 59.3 %; the other nine pass, the merge unit with
+  96.8 %). Three placements missed it in release 1.0: regions
   for every band (P11a, failed to legalize), no fence with the crossing
   held at the gap (P11), and the west block fenced with row B raised (P12
   to P14, CK2). Row `unit_regions`; `make check-regions` runs outside CI
