@@ -337,7 +337,8 @@ function-check-%: FORCE
 # held-valid and timeout-write tests and the flow of both levels are
 # independent, so CI runs them side by side (make -j).
 CI_SOURCES := $(addprefix function-check-,$(CI_LEVELS)) bench-ci bench-edges-bad \
-              held-64 held-80 held-64-bad held-80-bad timeout-write-64 timeout-write-80 timeout-write-64-bad
+              held-64 held-80 held-64-bad held-80-bad timeout-write-64 timeout-write-80 timeout-write-64-bad \
+              timeout-write-80-bad
 
 ci: $(CI_SOURCES) ci-flow-all
 

@@ -28,7 +28,7 @@ bench-size-bad: $(if $(size_known),bench-$(WIRES)-bad,bench-size-unknown)
 bench-size-unknown:
 	@echo "FAIL WIRES=$(WIRES) is not one of $(BENCH_SIZES)"; exit 1
 
-bench-ci: $(addprefix bench-,$(BENCH_CI)) bench-64-bad
+bench-ci: $(foreach size,$(BENCH_CI),bench-$(size) bench-$(size)-bad)
 
 bench-sizes: $(foreach size,$(BENCH_SIZES),bench-$(size) bench-$(size)-bad) bench-edges-bad
 
