@@ -246,3 +246,4 @@ DX8,extra DRC,,,,,0,,signoff run signoff/tsf_extra_drc.toml --only drc -D flow=b
 CI21,CI,,,,,,,.ci/run on a clean clone of 2da1d84 with an empty environment and home: failed; tsf80's floorplan check found one of 44 spare flops sized up by the placement's repair
 CI22,CI,,,,,,,.ci/run on a clean clone of e5df877 (spare flops dont_touch through the placement's repairs): failed; the repair stopped on RSZ-3006 at both levels, on nets that a spare flop loads
 CI23,CI,,,,,,,.ci/run on a clean clone of b918f4f with an empty environment and home: pass in 860 s (ci-flow-all 656 s); the placement set one spare flop of tsf80 back to sg13g2_sdfrbpq_1 and none of tsf
+CI24,CI,,,,,,,.ci/run on a clean clone of 122cd52 with an empty environment and home: pass in 824 s (ci-flow-all 599 s); make ci now also runs timeout-write-80-bad and the bench's bad cases at 48 and 80 wires (bench-48-bad and bench-80-bad), and each fails its bad input as it must

@@ -71,12 +71,13 @@ The revision for every size is under way. What has landed, with its runs:
   fast on the placement's wire model, with setup -0.08 ns and hold +0.09
   ns (T80B). P80A (R40) was the first placement.
 - `make ci` runs the checks of both levels side by side. `.ci/run` on a
-  clean clone of b918f4f with an empty environment and home passed in
-  860 s (CI23), with one spare flop of `tsf80` set back and none of
-  `tsf`. On 2da1d84 it had failed `tsf80`'s floorplan check on a spare
-  flop that the placement's repair had sized up (CI21), and holding the
-  spare flops dont_touch instead stopped the repair (CI22).
-  Later commits change records and documents only.
+  clean clone of 122cd52 with an empty environment and home passed in
+  824 s (CI24). On b918f4f it passed in 860 s (CI23), with one spare flop
+  of `tsf80` set back and none of `tsf`. On 2da1d84 it had failed
+  `tsf80`'s floorplan check on a spare flop that the placement's repair
+  had sized up (CI21), and holding the spare flops dont_touch instead
+  stopped the repair (CI22). Later commits change records and documents
+  only.
 
 `tsf` from the new RTL is signed off at release 2.1's targets. Run C66
 (`make signoff-level LEVEL=tsf` at 89fec41, R45) built it through every
