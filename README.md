@@ -306,8 +306,9 @@ Closed, each with its record:
 - Every switching port has a buffer next to its pin (specification,
   section 13.4).
 - The EOW word carries the window number, and a late or early number
-  realigns its link and counts a link error (design review R3, bench run
-  `links`), with findings W1 to W11 in `doc/design_review.rst`.
+  counts a link error (design review R3, bench run `links`); the cases in
+  which an EOW word realigns its link are those of the interface,
+  section 2.2. Findings W1 to W11 are in `doc/design_review.rst`.
 - The wire model of Metal2 to Metal5 is fitted to the extraction (R18).
 - The merge unit crosses queue row B through registers held at the gap,
   and the clock tree is split at the gap (R19).
