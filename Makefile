@@ -97,13 +97,13 @@ $(B)/cts.sum: $(B)/place.odb FORCE
 	$(call stamp,$(B)/place.odb flow/scripts/cts.tcl flow/scripts/clock_split.tcl $(SDC_FILES) $(LOADER),$(CTS_KEYS))
 
 $(B)/grt.sum: $(B)/cts.odb FORCE
-	$(call stamp,$(B)/cts.odb flow/scripts/grt.tcl flow/scripts/clock_split.tcl $(SDC_FILES) $(LOADER),$(ANTENNA_DIODE) $(ANTENNA_ROUNDS) $(CLOCK_ROUTING_LAYERS) $(UPPER_LAYER_ADJUSTMENT) $(TOP_LAYER_ADJUSTMENT) $(CLOCK_NDR) $(CLOCK_LINE_SPAN) $(SETUP_MARGIN) $(SETUP_REPAIR_TNS) $(HOLD_MARGIN) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FLOW_THREADS))
+	$(call stamp,$(B)/cts.odb flow/scripts/grt.tcl flow/scripts/clock_split.tcl flow/scripts/macro_diodes.tcl $(SDC_FILES) $(LOADER),$(ANTENNA_DIODE) $(ANTENNA_ROUNDS) $(CLOCK_ROUTING_LAYERS) $(UPPER_LAYER_ADJUSTMENT) $(TOP_LAYER_ADJUSTMENT) $(CLOCK_NDR) $(CLOCK_LINE_SPAN) $(SETUP_MARGIN) $(SETUP_REPAIR_TNS) $(HOLD_MARGIN) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FLOW_THREADS))
 
 $(B)/route.sum: $(B)/grt.odb FORCE
 	$(call stamp,$(B)/grt.odb flow/scripts/drt.tcl $(LOADER),$(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS))
 
 $(B)/eco.sum: $(B)/route.odb FORCE
-	$(call stamp,$(B)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_MAX_CAP) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
+	$(call stamp,$(B)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl flow/scripts/macro_diodes.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_MAX_CAP) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
 
 $(B)/final.sum: $(B)/eco.odb FORCE
 	$(call stamp,$(B)/eco.odb flow/scripts/final.tcl flow/scripts/merge_gds.py $(SDC_FILES) $(LOADER),$(KIT_GDS) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE))
@@ -142,7 +142,7 @@ $(B)/eco3.odb: $(B)/eco2.odb
 # The last round mends clock pin slew and skews the clocks of the setup
 # endpoints left under the margin.
 $(B)/eco4.sum: $(B)/eco3.odb FORCE
-	$(call stamp,$(B)/eco3.odb flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_MAX_CAP) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
+	$(call stamp,$(B)/eco3.odb flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl flow/scripts/macro_diodes.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_MAX_CAP) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
 
 $(B)/eco.odb: $(B)/eco4.sum
 	$(call ECO_EXTRACT,eco3)
@@ -338,7 +338,7 @@ function-check-%: FORCE
 # independent, so CI runs them side by side (make -j).
 CI_SOURCES := $(addprefix function-check-,$(CI_LEVELS)) bench-ci bench-edges-bad \
               held-64 held-80 held-64-bad held-80-bad timeout-write-64 timeout-write-80 timeout-write-64-bad \
-              timeout-write-80-bad
+              timeout-write-80-bad antenna-strict-bad
 
 ci: $(CI_SOURCES) ci-flow-all
 
@@ -522,6 +522,29 @@ include tests/bench/bench.mk
 .PHONY: extra-drc
 extra-drc: $(B)/final.gds
 	signoff run signoff/tsf_extra_drc.toml --only drc -D flow=$(B) --out build/signoff-extra
+
+# The kit's antenna deck with each diode or driver counted only from the
+# metal that joins it (flow/scripts/antenna_strict.py), on the final GDS
+# with the SRAMs' own wiring and gates, which check_antennas does not see.
+# The bad cases are a gate on a Metal4 plate with no diode and with a
+# diode that only Metal5 joins, which the check must fail, and the same
+# gate with its diode on Metal1, which it must pass.
+ANTENNA_STRICT     := build/antenna-strict$(LEVEL_SUFFIX)
+ANTENNA_CASES      := build/antenna-cases
+ANTENNA_THREADS    := 8
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict: $(B)/final.gds
+	$(PYTHON_EXE) flow/scripts/antenna_strict.py $(B)/final.gds $(DESIGN) $(ANTENNA_STRICT) $(ANTENNA_THREADS)
+
+antenna-strict-bad:
+	$(PYTHON_EXE) tests/cases/antenna/make_cases.py $(ANTENNA_CASES)
+	@for kind in bare late guarded; do \
+	    rc=0; $(PYTHON_EXE) flow/scripts/antenna_strict.py $(ANTENNA_CASES)/$$kind.gds antenna_case $(ANTENNA_CASES)/$$kind 2 > $(ANTENNA_CASES)/$$kind.txt || rc=$$?; \
+	    want=1; [ $$kind = guarded ] && want=0; \
+	    if [ $$rc -ne $$want ]; then cat $(ANTENNA_CASES)/$$kind.txt; echo "antenna-strict-bad: $$kind exited $$rc, expected $$want"; exit 1; fi; \
+	    if [ $$want -eq 1 ] && ! grep -q "Ant.b_Metal4: gate" $(ANTENNA_CASES)/$$kind.txt; then cat $(ANTENNA_CASES)/$$kind.txt; echo "antenna-strict-bad: $$kind has no Metal4 marker"; exit 1; fi; \
+	    echo "antenna-strict-bad: $$kind exited $$rc as expected"; \
+	done
 
 FORCE:
 

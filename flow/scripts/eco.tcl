@@ -16,6 +16,7 @@ read_db $::env(BUILD_DIR)/$input.odb
 source flow/scripts/load.tcl
 source flow/scripts/eco_common.tcl
 source flow/scripts/clock_split.tcl
+source flow/scripts/macro_diodes.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
 
@@ -121,6 +122,10 @@ repair_design_rules "after the timing repair of round $round"
 strengthen_new_buffers $before
 mend_slow_nets 0.66
 
+# The repairs may have buffered a net between an SRAM pin and its diode
+# (macro_diodes.tcl).
+protect_macro_pins
+connect_supplies
 legalize_changed $before
 lassign [destroy_touched_wires $before] added rerouted
 puts "ECO round $round: $added cells added, $rerouted nets rerouted"
@@ -130,5 +135,6 @@ global_route -end_incremental -congestion_report_file $reports/${output}_congest
 # Incremental detailed route
 # --------------------------------------------------------------------------
 route_changed $output
+report_macro_diodes $reports/${output}_macro_diodes.txt
 write_db $::env(BUILD_DIR)/$output.odb
 puts "ECO round $round finished"

@@ -12,6 +12,7 @@ read_db $::env(BUILD_DIR)/eco3.odb
 source flow/scripts/load.tcl
 source flow/scripts/eco_common.tcl
 source flow/scripts/clock_split.tcl
+source flow/scripts/macro_diodes.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
 
@@ -182,11 +183,16 @@ repair_design_rules "after the timing repair of the clock round"
 strengthen_new_buffers $before
 mend_slow_nets 0.66
 
+# The repairs may have buffered a net between an SRAM pin and its diode
+# (macro_diodes.tcl).
+protect_macro_pins
+connect_supplies
 legalize_changed $before
 lassign [destroy_touched_wires $before] added rerouted
 puts "Clock round: $added cells added, $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 route_changed eco
+report_macro_diodes $reports/eco_macro_diodes.txt
 write_db $::env(BUILD_DIR)/eco.odb
 puts "Clock round finished"

@@ -121,6 +121,18 @@ set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 $scan_enable
+# A diode beside each SRAM input and beside each gate that an SRAM drives
+# (macro_diodes.tcl), placed once the repairs are done and routed with
+# them. Added before the first global route, the diodes' wire gave the
+# repairs 35 more slew and 22 more capacitance violations, and the
+# estimate after them read -0.87 ns (TNS -5.49) against -0.33 ns (-2.48)
+# without diodes, on a path in the queue crossbar that no SRAM net joins
+# (trials A1 and A0 on one tree). The clock split above leaves every
+# SRAM clock net with room for its diodes in this design (it split none
+# with the diodes in, in A1).
+source flow/scripts/macro_diodes.tcl
+protect_macro_pins
+connect_supplies
 global_route -start_incremental
 join_fences
 detailed_placement
@@ -133,6 +145,7 @@ repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ROUNDS)
 check_placement -verbose
 connect_supplies
 check_antennas -report_file $reports/grt_antennas.txt
+report_macro_diodes $reports/grt_macro_diodes.txt
 
 write_db $::env(BUILD_DIR)/grt.odb
 
