@@ -103,7 +103,7 @@ $(B)/route.sum: $(B)/grt.odb FORCE
 	$(call stamp,$(B)/grt.odb flow/scripts/drt.tcl $(LOADER),$(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS))
 
 $(B)/eco.sum: $(B)/route.odb FORCE
-	$(call stamp,$(B)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl flow/scripts/macro_diodes.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_MAX_CAP) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
+	$(call stamp,$(B)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl flow/scripts/macro_diodes.tcl flow/scripts/port_diodes.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_MAX_CAP) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
 
 $(B)/final.sum: $(B)/eco.odb FORCE
 	$(call stamp,$(B)/eco.odb flow/scripts/final.tcl flow/scripts/merge_gds.py $(SDC_FILES) $(LOADER),$(KIT_GDS) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE))
@@ -142,7 +142,7 @@ $(B)/eco3.odb: $(B)/eco2.odb
 # The last round mends clock pin slew and skews the clocks of the setup
 # endpoints left under the margin.
 $(B)/eco4.sum: $(B)/eco3.odb FORCE
-	$(call stamp,$(B)/eco3.odb flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl flow/scripts/macro_diodes.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_MAX_CAP) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
+	$(call stamp,$(B)/eco3.odb flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl flow/scripts/macro_diodes.tcl flow/scripts/port_diodes.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_MAX_CAP) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
 
 $(B)/eco.odb: $(B)/eco4.sum
 	$(call ECO_EXTRACT,eco3)
@@ -461,7 +461,8 @@ held-power: $(B)/final.gds
 # project's own scripts, and reports every check however the scripts end.
 # The scripts that fail are listed in the log. The sign-off command stands
 # in a line of its own, so that make -n does not run it.
-SIGNOFF_SCRIPTS := check-regions clock-report scan-shift scan-shift-bad xprop xprop-bad power-report power-breakdown
+SIGNOFF_SCRIPTS := check-regions clock-report scan-shift scan-shift-bad xprop xprop-bad power-report power-breakdown \
+                   antenna-strict antenna-strict-bad
 SCRIPT_MISSES   := $(LOGS)/signoff_scripts_failed.txt
 
 signoff-level: $(B)/final.gds views

@@ -13,6 +13,7 @@ source flow/scripts/load.tcl
 source flow/scripts/eco_common.tcl
 source flow/scripts/clock_split.tcl
 source flow/scripts/macro_diodes.tcl
+source flow/scripts/port_diodes.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
 
@@ -184,8 +185,10 @@ strengthen_new_buffers $before
 mend_slow_nets 0.66
 
 # The repairs may have buffered a net between an SRAM pin and its diode
-# (macro_diodes.tcl).
+# (macro_diodes.tcl). The gates of the input ports get theirs here
+# (port_diodes.tcl).
 protect_macro_pins
+protect_port_gates
 connect_supplies
 legalize_changed $before
 lassign [destroy_touched_wires $before] added rerouted
