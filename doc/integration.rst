@@ -464,6 +464,13 @@ The views themselves have the limits below.
 - The IR drop at 1.25 times full load is scaled from CK19, not analysed.
 - The abstract has not been placed or routed in a chip. The read-back
   checks of section 11 load it, and compare it with the GDS.
+- The GDS has not been read with the strict antenna check (``make
+  antenna-strict``, run record R46), in which a diode or driver counts
+  only from the metal that joins it and the SRAMs' own wiring and gates
+  count. Sign-off's antenna check sees of an SRAM only its LEF. Release
+  2.1's flow put no diode at the SRAM pins, and the GDS of the revision
+  at d225d6d, built by a flow with the same antenna repair, had one SRAM
+  address net at a ratio of 226 on Metal4 against 200 under that check.
 
 11. Read-back checks
 ====================

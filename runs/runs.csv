@@ -247,3 +247,10 @@ CI21,CI,,,,,,,.ci/run on a clean clone of 2da1d84 with an empty environment and 
 CI22,CI,,,,,,,.ci/run on a clean clone of e5df877 (spare flops dont_touch through the placement's repairs): failed; the repair stopped on RSZ-3006 at both levels, on nets that a spare flop loads
 CI23,CI,,,,,,,.ci/run on a clean clone of b918f4f with an empty environment and home: pass in 860 s (ci-flow-all 656 s); the placement set one spare flop of tsf80 back to sg13g2_sdfrbpq_1 and none of tsf
 CI24,CI,,,,,,,.ci/run on a clean clone of 122cd52 with an empty environment and home: pass in 824 s (ci-flow-all 599 s); make ci now also runs timeout-write-80-bad and the bench's bad cases at 48 and 80 wires (bench-48-bad and bench-80-bad), and each fails its bad input as it must
+A0,global route,-0.33,-2.48,0.10,0,,1968020,trial: grt.tcl of d225d6d on C67's tree (no diodes at the SRAM pins): 5.89 m; equal to C66's global route figures (R46)
+A1,global route,-0.87,-5.49,0.09,0,,1972666,trial: 536 diodes at the SRAM pins placed ahead of the first global route on C67's tree: 35 more slew and 22 more capacitance violations for the repairs; worst path in the queue crossbar; not taken (R46)
+C67,ECO round 1,0.01,,0.04,0,0,1970937,make final LEVEL=tsf from an empty build folder with 21e909c's content: placement +0.13 (3.63 m) / tree 0.00 / global route -0.09 ns TNS -0.67 with 538 diodes at the SRAM pins / detailed route 0 violations and 1 antenna net with 767 diodes / +0.01 ns extracted before ECO round 1; stopped in ECO round 1 to add the input ports' diodes (R46)
+AS1,strict antenna,,,,,,,flow/scripts/antenna_strict.py on C67's routed database written as DEF and merged by merge_gds.py: 28 markers on 5 gates (four link data isolation gates at 221.0 to 247.0 on TopMetal1 and one buffer at 222.5 on Metal2); none at an SRAM pin (R46)
+AB1,strict antenna,,,,,,,make antenna-strict-bad at 21e909c: bare and late fail with a Metal4 marker at 502.4 and guarded passes; klayout with the kit's own antenna.drc on the same cases gives late no marker and bare four (R46)
+CI26,CI,,,,,,,.ci/run on a clean clone of 21e909c with an empty environment and home: pass in 1771 s beside C67's detailed route; make ci runs antenna-strict-bad
+C67b,ECO round 1,,,,,,,make final LEVEL=tsf from C67's routed database with the ECO rounds also placing a diode beside each gate of an input port (176 gates; 66 diodes added on C67's routed database in a trial); running when recorded (R46)

@@ -1,0 +1,154 @@
+.. ==========================================================================
+.. r46_sram_diodes.rst
+.. Antenna diodes at the SRAM pins of tsf, and the strict antenna check
+.. ==========================================================================
+
+R46: antenna diodes at the SRAM pins
+====================================
+
+Sign-off's antenna check and the flow's ``check_antennas`` judge a net by
+the technology LEF's rules and see of an SRAM only the antenna values in
+its LEF. The merged GDS holds the SRAM's own wiring and gates as well.
+Read on the final GDS of commit d225d6d with the kit's antenna deck made
+strict (below), one gate broke the rule: the net of
+``g_vote[3].u_vote_bank.u_sram.u_sram/B_ADDR[7]`` had a cumulative ratio
+of 226 at Metal4, against 200. That GDS was not rebuilt here, so the
+figure is not one of this project's runs. This record gives the cause,
+the diodes that the flow now places at the SRAM pins, the strict check
+and run C67, which builds ``tsf`` with them.
+
+Cause
+-----
+
+The SRAM's Metal2 from an input pin to its gates is large: the LEF gives
+``B_ADDR[7]`` 16.38 um2 of Metal2 over 0.20 um2 of gate, a ratio of 82,
+41 % of the limit, before any routed wire. A gate counts as protected
+while a layer is etched only if a diode or a driver's diffusion joins it
+through the layers below. The kit's deck counts a diode that only a higher
+metal joins, and judges the net by the protected ratio, so it passes most
+such nets. Where the route to an SRAM pin climbs above Metal4 on its way
+from the driver, the SRAM's gates, their own Metal2 and the route's lower
+layers near the pin stand alone until the higher metal is etched.
+
+Diodes at the pins
+------------------
+
+``flow/scripts/macro_diodes.tcl`` adds an ``sg13g2_antennanp`` beside
+each input of a hardened block and beside each gate that a hardened block
+drives:
+
+* An input's diode is aimed at a spot 42 um out from the macro edge
+  nearest the pin, just past the 40 um halo, and legalized there.
+* A gate driven by an SRAM output gets its diode at the gate.
+* An input that a tie cell of its own drives, with the tie within reach
+  of the pin, gets none: ``sg13g2_tielo`` and ``sg13g2_tiehi`` have 0.30
+  and 0.39 um2 of output diffusion on Metal1, beside the pin as a diode
+  would be.
+* A diode within 120 um of an input pin, or within 40 um of a gate,
+  counts as beside it. The rows along the SRAMs' pin edges are full of
+  address registers and tie cells: on ``tsf``'s placement, diodes aimed
+  42 um from their pins were legalized up to 104 um from them.
+
+The procedure adds only the diodes that are missing, so the global route
+stage calls it after its repairs and each ECO round calls it again after
+its own, since a repair can buffer a net between a pin and its diode.
+Each stage writes the distance from every pin to its nearest diode or own
+tie in ``reports/*_macro_diodes.txt``.
+
+The diodes first went in ahead of the global route. On one tree, the
+repairs then met 35 more slew and 22 more capacitance violations and the
+estimate after them read -0.87 ns (TNS -5.49 ns) on a path in the queue
+crossbar that no SRAM net joins, against -0.33 ns (-2.48 ns) without
+diodes (trials A1 and A0). Placed after the repairs, the same tree reads
+-0.09 ns (-0.67 ns) at the end of the stage (C67).
+
+Strict check
+------------
+
+``make antenna-strict`` runs ``flow/scripts/antenna_strict.py`` on the
+level's final GDS. It copies the kit's ``antenna.drc`` with three edits:
+no net counts as protected as a whole, each layer's ratio sees the diodes
+and drivers that the layers so far join, and a piece of net with one adds
+nothing at that layer. It stops if any edit fails to apply, so that a
+changed kit deck is never run as the lenient one, and fails on any marker
+of the cumulative rule, with each marker's gate and ratio in
+``summary.txt``. ``make antenna-strict-bad``, part of ``make ci``, builds
+three small layouts (``tests/cases/antenna/make_cases.py``): a gate on a
+10 x 10 um Metal4 plate with no diode, the same gate with a diode that
+only Metal5 joins, and the same gate with its diode on Metal1. The check
+fails the first two with a Metal4 marker at a ratio of 502.4 and passes
+the third. klayout with the kit's own deck gives the second no marker (AB1).
+
+Both targets are in ``make signoff-level``'s list of own scripts.
+
+C67
+---
+
+C67 is ``make final LEVEL=tsf`` from an empty build folder, with the
+content of 21e909c in every stage's inputs. It was stopped in its first
+ECO round, to take the diodes of the input ports into the ECO rounds
+(below), and was then restarted from the routed database with that
+change (C67b), which had not reached the final stage when this record
+was written.
+
+======================= ================== ===================================
+Stage                   Figure             Note
+======================= ================== ===================================
+Placement               +0.13 ns / 0       3.63 m placed, as P64G
+Tree                    0.00 ns / 0        hold +0.09 ns
+Global route, diodes    538 at the pins    427 inputs on signal nets (24 of
+                                           them SRAM clock pins), 144 gates
+                                           driven by SRAM outputs; 2,757
+                                           inputs on a tie of their own
+Global route            -0.09 / -0.67 ns   5.89 m, no overflow; hold +0.10 ns
+Detailed route          0 violations       1 antenna net left to the ECO;
+                                           767 diodes, 538 of them at the pins
+ECO round 1, extracted  +0.01 ns           hold +0.04 ns before the round
+======================= ================== ===================================
+
+After the global route's legalization every SRAM input had its own tie
+or a diode within 128.6 um, and every gate driven by an SRAM one within
+56.9 um. 16 pins (vote bank 3's pins 13 and 14, three address pins of
+bank 5 and five buffers on SRAM outputs) had theirs beyond the 120 um and
+40 um of reach, and the first ECO round added 16 diodes for them.
+
+Strict check of the routed database
+-----------------------------------
+
+C67's routed database, written as DEF and merged with the kit's layouts by
+the final stage's ``merge_gds.py``, gives 28 markers of the strict deck on
+five gates (AS1, excerpt in ``runs/antenna_strict_as1.txt``). None is an
+SRAM's: the SRAM pins are clean.
+
+============================================ =============== ===============
+Gate                                         Layer reached   Ratio
+============================================ =============== ===============
+``g_link[2].u_isolate.g_bit[17]`` (and2_1)    TopMetal1       247.0
+``g_link[3].u_isolate.g_bit[27]`` (and2_2)    TopMetal1       236.5
+``g_link[3].u_isolate.g_bit[29]`` (and2_2)    TopMetal1       233.6
+``g_link[1].u_isolate.g_bit[1]`` (and2_1)     TopMetal1       221.0
+``place20943`` (buf_2, net ``net20952``)      Metal2          222.5
+============================================ =============== ===============
+
+Each marker is counted again at every higher layer and for both of the
+cell's gate polygons, hence 28. The four isolation gates are the first
+gates of link data inputs. In the block's GDS such a net has no driver,
+so a gate on it is unprotected at every layer, and the routes of C67
+reached TopMetal1. ``net20952`` is the one net that the detailed route's
+own check left over: the router's three diodes on it join the buffer's
+input only above Metal2.
+
+The ECO rounds now also place a diode beside each gate that an input
+port drives (``flow/scripts/port_diodes.tcl``): on C67's routed database,
+176 such gates and 66 diodes added, the other 110 gates having a diode
+within 40 um already.
+
+Open
+----
+
+* C67b has not reached the final stage, so the strict check, the own
+  scripts and sign-off have not run on a final GDS with the diodes.
+* A gate whose diodes the router joins only through a higher metal, as
+  on ``net20952``, is not found by ``check_antennas``, and no stage of
+  the flow yet reads the strict check's markers back into a repair.
+* Release 2.1's GDS has not been read with the strict check.

@@ -71,15 +71,18 @@ The revision for every size is under way. What has landed, with its runs:
   fast on the placement's wire model, with setup -0.08 ns and hold +0.09
   ns (T80B). P80A (R40) was the first placement.
 - `make ci` runs the checks of both levels side by side. `.ci/run` on a
-  clean clone of 122cd52 with an empty environment and home passed in
-  824 s (CI24). On b918f4f it passed in 860 s (CI23), with one spare flop
+  clean clone of 21e909c with an empty environment and home passed in
+  1,771 s beside a detailed route on the same machine (CI26), with the
+  strict antenna check's bad cases; on 122cd52 it passed in 824 s
+  (CI24). On b918f4f it passed in 860 s (CI23), with one spare flop
   of `tsf80` set back and none of `tsf`. On 2da1d84 it had failed
   `tsf80`'s floorplan check on a spare flop that the placement's repair
   had sized up (CI21), and holding the spare flops dont_touch instead
   stopped the repair (CI22). Later commits change records and documents
   only.
 
-`tsf` from the new RTL is signed off at release 2.1's targets. Run C66
+`tsf` from the new RTL was signed off at release 2.1's targets, but its
+GDS breaks the antenna rule where sign-off does not look (below). Run C66
 (`make signoff-level LEVEL=tsf` at 89fec41, R45) built it through every
 stage, and `signoff run signoff/tsf.toml --record` on its final database
 gives **SIGNOFF PASS** with 29 checks passed (SO23, on the content of
@@ -126,10 +129,41 @@ levels has not been run yet.
 | Cell area goal | 1,007,900 um2 | 973,984 um2 | 997,129 um2 |
 | Held-valid power | release 2.1's 28.4973 mW | 28.1668 mW (HP2) | 28.4973 mW |
 | Unit bands | 95 % of each unit | 3 of 12 fail | 3 of 12 fail |
+| Antenna ratio in the merged GDS, SRAMs' own wiring included (`make antenna-strict`) | 200 | not run; its flow put no diode at the SRAM pins (R46) | not run |
 
 C64 (21130cd, R43), the first whole run from the new RTL, had failed
 setup (-0.219 ns), slew, `power_mw` (30.313 mW) and cell area (1,029,716
 um2).
+
+Antenna diodes at the SRAM pins (R46). Sign-off's antenna check and the
+flow's `check_antennas` see of an SRAM only its LEF's antenna values,
+while the SRAM's own Metal2 gives an address pin 41 % of the rule's
+ratio of 200. Read with the kit's antenna deck made strict, a diode or
+driver counting only from the metal that joins it, the final GDS of
+d225d6d had `g_vote[3].u_vote_bank.u_sram.u_sram/B_ADDR[7]` at 226 on
+Metal4 (not a run of this project). The flow now places an
+`sg13g2_antennanp` beside each SRAM input that no tie cell of its own
+drives and beside each gate that an SRAM drives, after the global
+route's repairs, and each ECO round adds any that its repairs left
+missing and one beside each gate of an input port. `make antenna-strict`
+runs the strict deck on the final GDS and fails on any marker; it is one
+of `make signoff-level`'s own scripts, and its bad cases run in `make
+ci` (AB1).
+
+- C67 (`make final` from an empty build folder, 21e909c's content)
+  placed 538 diodes at the SRAM pins and read -0.09 ns (TNS -0.67 ns) at
+  global route, against -0.33 ns (-2.48 ns) without them (A0). Placed
+  ahead of the first global route, they had given -0.87 ns (A1). The
+  detailed route ended with 0 violations.
+- On C67's routed database the strict deck finds no marker at any SRAM
+  pin, and five gates over the rule (AS1, `runs/antenna_strict_as1.txt`):
+  four link data isolation gates, first gates of input ports, at 221.0 to
+  247.0 on TopMetal1, and one buffer at 222.5 on Metal2 whose three router
+  diodes join it only above Metal2.
+- C67b restarted the ECO rounds from C67's routed database with the
+  input ports' diodes. It has not reached the final stage, so no final
+  GDS with the diodes has been read by the strict check or signed off,
+  and the sign-off figures above are C66's.
 
 ![tsf from the new RTL, signed off (run C66, 89fec41): standard cells, queue rows Q0 to Q7, vote row V0 to V3, the unit bands, the routed clock trunk (blue) and distribution (orange), the supply taps and the 532 spare cells (magenta)](runs/tsf_c66_layout.png)
 
@@ -385,6 +419,16 @@ Open:
   the first window and 816 with the run bit clear, over four links). The
   test runs one seed by default, with no timeout, reset or back-pressure
   on the segment link.
+- Antennas in the merged GDS (R46): no final GDS of `tsf` with the
+  diodes at the SRAM pins and input ports has been built, read by `make
+  antenna-strict` or signed off. C66's GDS, signed off as SO23, had one
+  SRAM address net at 226 on Metal4 against 200. On C67's routed database
+  the strict deck marks five gates at 221.0 to 247.0 (AS1). A gate whose
+  router diodes join it only above its own layers, as on `net20952`, is
+  not found by `check_antennas`, and no stage reads the strict markers
+  back into a repair. Sign-off's antenna check does not see the SRAMs'
+  own wiring and gates, so `make antenna-strict` stands in for it there.
+  Release 2.1's GDS has not been read with the strict deck.
 - `tsf`'s clock skew at slow is 0.589 ns against the 0.6 ns limit (C66).
   Its channel is 64.4 % full at the placement density of 0.70, above the
   60 % that design review DR9 planned, and routed clean.
@@ -425,9 +469,10 @@ side by side the sign-off groups that need only the sources for both
 levels (`make function-check LEVEL=tsf` and `LEVEL=tsf80`: lock, design,
 testbench, coverage, mutants), the bench at 48, 64 and 80 wires with its
 bad cases (`make bench-ci bench-edges-bad`), the held-valid and
-timeout-write tests at 64 and 80 with their bad copies, and the flow of
-both levels through placement with the floorplan checks and the early
-sign-off of the constraints (`make ci-flow-all`).
+timeout-write tests at 64 and 80 with their bad copies, the strict
+antenna check on its three small layouts (`make antenna-strict-bad`), and
+the flow of both levels through placement with the floorplan checks and
+the early sign-off of the constraints (`make ci-flow-all`).
 
 Every flow target takes the level from `LEVEL` (`tsf` by default, or
 `tsf80`), with the build in `build/LEVEL`.
@@ -438,7 +483,7 @@ Every flow target takes the level from `LEVEL` (`tsf` by default, or
 | `make synth-count` | cell count of the first synthesis with R01's area-oriented mapping |
 | `make ci-flow-all` | both levels through placement side by side, with `check-floorplan` and `early` |
 | `make placed-picture`, `make placed-maps` | layout picture and congestion map of the placed database |
-| `make cts grt route eco final` | clock tree, global and detailed routing, the four rounds of the ECO on the routed database, GDS, netlist, DEF and SPEF |
+| `make cts grt route eco final` | clock tree, global and detailed routing, the four rounds of the ECO on the routed database, GDS, netlist, DEF and SPEF; a diode beside each SRAM input and each gate that an SRAM drives (global route and every ECO round) and beside each gate of an input port (every ECO round) |
 | `make clock-report` | insertion delay and skew at every corner, with the clock paths of the latest and earliest register segment by segment, failing on a miss |
 | `make power-estimate` | power of the three workloads from the clock-tree database, marked as an estimate |
 | `make power-report` | power of the three workloads from the final netlist and SPEF, by region, with the idle and quarter ratios, release 2.0's limits in mW (at `tsf` only, since `tsf80` has no mW target and its figures are printed unjudged), the SRAM enables and the root gate enables |
@@ -450,6 +495,7 @@ Every flow target takes the level from `LEVEL` (`tsf` by default, or
 | `make signoff` | both levels side by side from one command (`signoff-level-tsf`, `signoff-level-tsf80`), each built in `build/LEVEL` with its log in `build/LEVEL/logs/signoff.log`, and each level's verdict and failed scripts printed at the end |
 | `make signoff-level` | one level (`LEVEL`): the project's own scripts and the whole `signoff run --record` on its final database |
 | `make extra-drc` | the kit's extra DRC rules on the final GDS (`signoff/tsf_extra_drc.toml`), outside `make signoff` |
+| `make antenna-strict`, `make antenna-strict-bad` | the kit's antenna deck on the final GDS with a diode or driver counted only from the metal that joins it, the SRAMs' own wiring and gates included, failing on any marker; and the check failing on a gate with no diode and one with a diode that only Metal5 joins, and passing it with its diode on Metal1 |
 | `make check-floorplan` | floorplan, scan, isolation cell and spare cell targets on the placed database, and the same check failing on a broken copy (a flipped macro, a moved isolation cell, a spare gate with a floating input, one with a loaded output and one without dont_touch, a spare flop clocked from the `clk` port and one bypassed in its chain); the floorplan stopping on a core too narrow for a queue row, and at `tsf80` the row fit setting the width (`check-row-fit`) |
 | `make check-regions` | each unit's registers in its band of the floorplan, and the check failing on a moved unit |
 | `make early` | `signoff run --early` on the placed database |
