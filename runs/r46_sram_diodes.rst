@@ -143,12 +143,32 @@ port drives (``flow/scripts/port_diodes.tcl``): on C67's routed database,
 176 such gates and 66 diodes added, the other 110 gates having a diode
 within 40 um already.
 
+Diodes at the marked gates
+--------------------------
+
+``flow/scripts/antenna_eco.tcl`` reads a routed database and the strict
+check's ``summary.txt``, finds the standard cell under each marker, and
+places a diode beside it on each of its signal inputs, legalized with
+every other cell locked, then routes the touched nets again with the ECO
+rounds' procedures. It stops on a summary whose marker lines it cannot
+read or count, and lists a marker inside an SRAM, since the gate behind
+it cannot be told from the marker. Trial AE1 ran it on a copy of C67's
+routed database with AS1's summary, at four threads: it found the five
+cells and added nine diodes, one on each input of the five, since a
+marker names a gate and not the input whose poly it is. A diode counts
+as a load against the fanout limit of 8, which the stage does not check:
+``net20952`` already had ten loads, three of them the router's diodes,
+and the isolation cells' group enable nets went from seven and six loads
+to eight. No make target runs the script yet.
+
 Open
 ----
 
 * C67b has not reached the final stage, so the strict check, the own
   scripts and sign-off have not run on a final GDS with the diodes.
 * A gate whose diodes the router joins only through a higher metal, as
-  on ``net20952``, is not found by ``check_antennas``, and no stage of
-  the flow yet reads the strict check's markers back into a repair.
+  on ``net20952``, is not found by ``check_antennas``. No stage of the
+  flow yet reads the strict check's markers back into a repair:
+  ``antenna_eco.tcl`` is not wired into the flow, and AE1's result was
+  not read by the strict check when this record was written.
 * Release 2.1's GDS has not been read with the strict check.

@@ -254,3 +254,4 @@ AS1,strict antenna,,,,,,,flow/scripts/antenna_strict.py on C67's routed database
 AB1,strict antenna,,,,,,,make antenna-strict-bad at 21e909c: bare and late fail with a Metal4 marker at 502.4 and guarded passes; klayout with the kit's own antenna.drc on the same cases gives late no marker and bare four (R46)
 CI26,CI,,,,,,,.ci/run on a clean clone of 21e909c with an empty environment and home: pass in 1771 s beside C67's detailed route; make ci runs antenna-strict-bad
 C67b,ECO round 1,,,,,,,make final LEVEL=tsf from C67's routed database with the ECO rounds also placing a diode beside each gate of an input port (176 gates; 66 diodes added on C67's routed database in a trial); running when recorded (R46)
+AE1,antenna ECO trial,,,,,,,flow/scripts/antenna_eco.tcl (ANTENNA_ECO_INPUT a copy of C67's route.odb; ANTENNA_MARKERS AS1's summary.txt; ROUTE_THREADS=4) at fd55956's content: 28 markers at 10 gate positions on 5 cells; 9 diodes added; running when recorded (R46)
