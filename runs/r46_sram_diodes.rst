@@ -135,8 +135,8 @@ cell's gate polygons, hence 28. The four isolation gates are the first
 gates of link data inputs. In the block's GDS such a net has no driver,
 so a gate on it is unprotected at every layer, and the routes of C67
 reached TopMetal1. ``net20952`` is the one net that the detailed route's
-own check left over: the router's three diodes on it join the buffer's
-input only above Metal2.
+own check left over: no diode or driver joins the buffer's input below
+Metal3, although the router put three diodes on the net.
 
 The ECO rounds now also place a diode beside each gate that an input
 port drives (``flow/scripts/port_diodes.tcl``): on C67's routed database,

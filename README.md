@@ -81,8 +81,9 @@ The revision for every size is under way. What has landed, with its runs:
   stopped the repair (CI22). Later commits change records and documents
   only.
 
-`tsf` from the new RTL was signed off at release 2.1's targets, but its
-GDS breaks the antenna rule where sign-off does not look (below). Run C66
+`tsf` from the new RTL was signed off at release 2.1's targets, but the
+GDS that the same flow built at d225d6d breaks the antenna rule where
+sign-off does not look (below). Run C66
 (`make signoff-level LEVEL=tsf` at 89fec41, R45) built it through every
 stage, and `signoff run signoff/tsf.toml --record` on its final database
 gives **SIGNOFF PASS** with 29 checks passed (SO23, on the content of
@@ -158,8 +159,8 @@ ci` (AB1).
 - On C67's routed database the strict deck finds no marker at any SRAM
   pin, and five gates over the rule (AS1, `runs/antenna_strict_as1.txt`):
   four link data isolation gates, first gates of input ports, at 221.0 to
-  247.0 on TopMetal1, and one buffer at 222.5 on Metal2 whose three router
-  diodes join it only above Metal2.
+  247.0 on TopMetal1, and one buffer at 222.5 on Metal2, which no diode
+  or driver joins below Metal3 although its net has three router diodes.
 - C67b restarted the ECO rounds from C67's routed database with the
   input ports' diodes. It has not reached the final stage, so no final
   GDS with the diodes has been read by the strict check or signed off,
@@ -421,12 +422,15 @@ Open:
   on the segment link.
 - Antennas in the merged GDS (R46): no final GDS of `tsf` with the
   diodes at the SRAM pins and input ports has been built, read by `make
-  antenna-strict` or signed off. C66's GDS, signed off as SO23, had one
-  SRAM address net at 226 on Metal4 against 200. On C67's routed database
-  the strict deck marks five gates at 221.0 to 247.0 (AS1). A gate whose
-  router diodes join it only above its own layers, as on `net20952`, is
-  not found by `check_antennas`, and no stage reads the strict markers
-  back into a repair. Sign-off's antenna check does not see the SRAMs'
+  antenna-strict` or signed off. The GDS of d225d6d, whose flow is C66's
+  and puts no diode at the SRAM pins, had one SRAM address net at 226 on
+  Metal4 against 200; C66's own GDS has not been read with the strict
+  deck. On C67's routed database the strict deck marks five gates at
+  221.0 to 247.0 (AS1). A gate that no diode or driver joins below a
+  higher metal, as on `net20952`, is not found by `check_antennas`, and no
+  stage of the flow reads the strict markers back into a repair yet
+  (`flow/scripts/antenna_eco.tcl` does so on a routed database, trial
+  AE1, outside the flow). Sign-off's antenna check does not see the SRAMs'
   own wiring and gates, so `make antenna-strict` stands in for it there.
   Release 2.1's GDS has not been read with the strict deck.
 - `tsf`'s clock skew at slow is 0.589 ns against the 0.6 ns limit (C66).
