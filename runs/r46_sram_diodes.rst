@@ -141,7 +141,15 @@ Metal3, although the router put three diodes on the net.
 The ECO rounds now also place a diode beside each gate that an input
 port drives (``flow/scripts/port_diodes.tcl``): on C67's routed database,
 176 such gates and 66 diodes added, the other 110 gates having a diode
-within 40 um already.
+within 40 um already. In C67b's first ECO round, after the port buffers
+of the round had gone in, it found 168 gates and added 165 diodes; the
+round added 16 diodes at SRAM pins, routed with 0 violations and 0
+antenna nets by ``check_antennas``, and read -0.09 ns (hold +0.06 ns) on
+its extraction. Ten pins then had their diode beyond reach, up to
+129.7 um from an input. Rounds 2 and 3 added 45 and 11 cells and rerouted
+266 and 174 nets, each with 0 violations and 0 antenna nets, and the
+extraction before round 3 read +0.12 ns (hold +0.08 ns). The clock round
+was running when this record was written.
 
 Diodes at the marked gates
 --------------------------
@@ -155,7 +163,11 @@ read or count, and lists a marker inside an SRAM, since the gate behind
 it cannot be told from the marker. Trial AE1 ran it on a copy of C67's
 routed database with AS1's summary, at four threads: it found the five
 cells and added nine diodes, one on each input of the five, since a
-marker names a gate and not the input whose poly it is. A diode counts
+marker names a gate and not the input whose poly it is. It rerouted 166
+nets, 158 of them the ruled clock lines that every ECO route takes whole,
+with 0 violations and no antenna net left by ``check_antennas``. The
+strict deck on AE1's database, written and merged as for AS1, gives no
+marker (AS2, ``runs/antenna_strict_as2.txt``). A diode counts
 as a load against the fanout limit of 8, which the stage does not check:
 ``net20952`` already had ten loads, three of them the router's diodes,
 and the isolation cells' group enable nets went from seven and six loads
@@ -169,6 +181,6 @@ Open
 * A gate whose diodes the router joins only through a higher metal, as
   on ``net20952``, is not found by ``check_antennas``. No stage of the
   flow yet reads the strict check's markers back into a repair:
-  ``antenna_eco.tcl`` is not wired into the flow, and AE1's result was
-  not read by the strict check when this record was written.
+  ``antenna_eco.tcl`` cleared AS1's markers on a routed database (AE1,
+  AS2), but is not wired into the flow, and it checks no fanout limit.
 * Release 2.1's GDS has not been read with the strict check.

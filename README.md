@@ -161,8 +161,12 @@ ci` (AB1).
   four link data isolation gates, first gates of input ports, at 221.0 to
   247.0 on TopMetal1, and one buffer at 222.5 on Metal2, which no diode
   or driver joins below Metal3 although its net has three router diodes.
+- A diode beside each of those five cells on a copy of C67's routed
+  database (`flow/scripts/antenna_eco.tcl`, trial AE1, outside the flow)
+  left the strict deck with no marker (AS2).
 - C67b restarted the ECO rounds from C67's routed database with the
-  input ports' diodes. It has not reached the final stage, so no final
+  input ports' diodes and read +0.12 ns (hold +0.08 ns) on the
+  extraction before its third round. It has not reached the final stage, so no final
   GDS with the diodes has been read by the strict check or signed off,
   and the sign-off figures above are C66's.
 
@@ -428,9 +432,10 @@ Open:
   deck. On C67's routed database the strict deck marks five gates at
   221.0 to 247.0 (AS1). A gate that no diode or driver joins below a
   higher metal, as on `net20952`, is not found by `check_antennas`, and no
-  stage of the flow reads the strict markers back into a repair yet
-  (`flow/scripts/antenna_eco.tcl` does so on a routed database, trial
-  AE1, outside the flow). Sign-off's antenna check does not see the SRAMs'
+  stage of the flow reads the strict markers back into a repair yet:
+  `flow/scripts/antenna_eco.tcl`, outside the flow, put nine diodes
+  beside AS1's five cells on a copy of C67's routed database (AE1), after
+  which the strict deck gave no marker (AS2); it checks no fanout limit. Sign-off's antenna check does not see the SRAMs'
   own wiring and gates, so `make antenna-strict` stands in for it there.
   Release 2.1's GDS has not been read with the strict deck.
 - `tsf`'s clock skew at slow is 0.589 ns against the 0.6 ns limit (C66).
