@@ -256,3 +256,4 @@ CI26,CI,,,,,,,.ci/run on a clean clone of 21e909c with an empty environment and 
 C67b,ECO round 3,0.12,,0.08,0,0,,make final LEVEL=tsf at fd55956's content from C67's routed database: ECO round 1 added 16 diodes at SRAM pins and 165 beside the 168 gates of input ports (457 cells, 838 nets rerouted), detailed route 0 violations and 0 antenna nets; -0.09 ns / hold +0.06 ns extracted before round 2; 10 pins with their diode beyond reach (up to 129.7 um from an input); round 2 45 cells / 266 nets, round 3 11 cells / 174 nets, each routed with 0 violations and 0 antenna nets; +0.12 ns / hold +0.08 ns extracted before round 3; in the clock round when recorded (R46)
 AE1,antenna ECO trial,,,,,,,flow/scripts/antenna_eco.tcl (ANTENNA_ECO_INPUT a copy of C67's route.odb; ANTENNA_MARKERS AS1's summary.txt; ROUTE_THREADS=4) at fd55956's content: 28 markers at 10 gate positions on 5 cells; 9 diodes added, one on each input of the five; 166 nets rerouted (158 of them the ruled clock lines); detailed route 0 violations and 0 antenna nets by check_antennas (R46)
 AS2,strict antenna,,,,,,,flow/scripts/antenna_strict.py (6 threads) on AE1's database written as DEF and merged by merge_gds.py: 0 markers (R46)
+CI27,CI,,,,,,,.ci/run on a clean clone of 7a448bd with an empty environment and home: pass in 1562 s beside C67b's ECO rounds

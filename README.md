@@ -71,10 +71,11 @@ The revision for every size is under way. What has landed, with its runs:
   fast on the placement's wire model, with setup -0.08 ns and hold +0.09
   ns (T80B). P80A (R40) was the first placement.
 - `make ci` runs the checks of both levels side by side. `.ci/run` on a
-  clean clone of 21e909c with an empty environment and home passed in
-  1,771 s beside a detailed route on the same machine (CI26), with the
-  strict antenna check's bad cases; on 122cd52 it passed in 824 s
-  (CI24). On b918f4f it passed in 860 s (CI23), with one spare flop
+  clean clone of 7a448bd with an empty environment and home passed in
+  1,562 s beside ECO rounds on the same machine (CI27), with the strict
+  antenna check's bad cases, and on 21e909c in 1,771 s (CI26); on
+  122cd52 it had passed in 824 s alone (CI24). Later commits add the
+  antenna ECO script, which no CI target runs, and records. On b918f4f it passed in 860 s (CI23), with one spare flop
   of `tsf80` set back and none of `tsf`. On 2da1d84 it had failed
   `tsf80`'s floorplan check on a spare flop that the placement's repair
   had sized up (CI21), and holding the spare flops dont_touch instead
