@@ -25,7 +25,7 @@ SDC_FILES := flow/sdc/tsf_func.sdc flow/sdc/tsf_shift.sdc
 LOADER    := flow/scripts/load.tcl flow/scripts/layer_rc.tcl
 KIT_VIEWS  = $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB) $(MACRO_LEF) $(MACRO_SLOW) $(MACRO_FAST)
 
-.PHONY: all synth floorplan pdn place cts grt route eco final clock-report picture check-floorplan \
+.PHONY: all synth floorplan pdn place cts grt route eco antenna final clock-report picture check-floorplan \
         check-floorplan-bad check-row-fit check-regions check-regions-bad early ci-flow ci-flow-all synth-count function-check ci maps \
         placed-maps placed-picture views power-report power-breakdown power-breakdown-bad power-estimate signoff signoff-level clean FORCE
 
@@ -105,8 +105,11 @@ $(B)/route.sum: $(B)/grt.odb FORCE
 $(B)/eco.sum: $(B)/route.odb FORCE
 	$(call stamp,$(B)/route.odb flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/clock_split.tcl flow/scripts/macro_diodes.tcl flow/scripts/port_diodes.tcl $(SDC_FILES) $(LOADER),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_MAX_CAP) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(FILL_CELLS) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(ROUTE_THREADS) $(FLOW_THREADS))
 
-$(B)/final.sum: $(B)/eco.odb FORCE
-	$(call stamp,$(B)/eco.odb flow/scripts/final.tcl flow/scripts/merge_gds.py $(SDC_FILES) $(LOADER),$(KIT_GDS) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE))
+$(B)/antenna.sum: $(B)/eco.odb FORCE
+	$(call stamp,$(B)/eco.odb flow/scripts/write_def.tcl flow/scripts/merge_gds.py flow/scripts/antenna_strict.py flow/scripts/eco_extract.tcl flow/scripts/antenna_eco.tcl flow/scripts/eco_common.tcl flow/scripts/macro_diodes.tcl flow/scripts/port_diodes.tcl $(SDC_FILES) $(LOADER),$(KIT_GDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(DONT_USE) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE) $(ANTENNA_DIODE) $(ANTENNA_ROUTES) $(FILL_CELLS) $(ANTENNA_THREADS) $(ROUTE_THREADS) $(FLOW_THREADS))
+
+$(B)/final.sum: $(B)/antenna.odb FORCE
+	$(call stamp,$(B)/antenna.odb flow/scripts/final.tcl flow/scripts/merge_gds.py $(SDC_FILES) $(LOADER),$(KIT_GDS) $(SLOW_CAP_SCALE) $(FAST_CAP_SCALE))
 
 cts: $(B)/cts.odb
 $(B)/cts.odb: $(B)/cts.sum
@@ -147,6 +150,27 @@ $(B)/eco4.sum: $(B)/eco3.odb FORCE
 $(B)/eco.odb: $(B)/eco4.sum
 	$(call ECO_EXTRACT,eco3)
 	$(STAGE) flow/scripts/eco_clock.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+
+# The antenna stage reads the clock round's database as a GDS with the
+# strict antenna deck, which sees the metal inside the SRAMs, and puts a
+# diode beside each gate that it marks. On the database's extraction it
+# repairs design rules, setup and hold as an ECO round does, since the
+# clock round's last diodes go in after its repairs
+# (flow/scripts/antenna_eco.tcl). The final GDS is read with the same deck
+# by antenna-strict.
+ANTENNA_MARKER_DIR := $(B)/antenna_markers
+antenna: $(B)/antenna.odb
+$(B)/antenna.odb: $(B)/antenna.sum
+	DEF_DB=$(B)/eco.odb DEF_FILE=$(B)/eco.def $(ROUTER) flow/scripts/write_def.tcl > $(LOGS)/eco_def.log 2>&1 || { tail -20 $(LOGS)/eco_def.log; exit 1; }
+	$(PYTHON_EXE) flow/scripts/merge_gds.py $(B)/eco.def $(B)/eco.gds $(KIT_GDS) > $(LOGS)/eco_gds.log 2>&1 || { tail -20 $(LOGS)/eco_gds.log; exit 1; }
+	rc=0; $(PYTHON_EXE) flow/scripts/antenna_strict.py $(B)/eco.gds $(DESIGN) $(ANTENNA_MARKER_DIR) $(ANTENNA_THREADS) > $(LOGS)/antenna_markers.log 2>&1 || rc=$$?; \
+	if [ $$rc -gt 1 ]; then tail -20 $(LOGS)/antenna_markers.log; exit 1; fi
+	cp $(ANTENNA_MARKER_DIR)/summary.txt $(B)/reports/antenna_markers.txt
+	head -2 $(ANTENNA_MARKER_DIR)/summary.txt
+	$(call ECO_EXTRACT,eco)
+	ANTENNA_ECO_INPUT=eco ANTENNA_ECO_OUTPUT=antenna ANTENNA_MARKERS=$(ANTENNA_MARKER_DIR)/summary.txt \
+	    $(STAGE) flow/scripts/antenna_eco.tcl > $(LOGS)/antenna.log 2>&1 || { tail -20 $(LOGS)/antenna.log; exit 1; }
+	@grep -E "^(Marked cells|Antenna ECO|Detailed route violations|Antenna violations)" $(LOGS)/antenna.log
 
 final: $(B)/final.gds
 $(B)/final.gds: $(B)/final.sum

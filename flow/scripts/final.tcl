@@ -3,7 +3,7 @@
 # Extraction, final timing and hand-off views of tsf
 # ==========================================================================
 
-read_db $::env(BUILD_DIR)/eco.odb
+read_db $::env(BUILD_DIR)/antenna.odb
 source flow/scripts/load.tcl
 set block [ord::get_db_block]
 
