@@ -154,8 +154,8 @@ $(B)/eco.odb: $(B)/eco4.sum
 # The antenna stage reads the clock round's database as a GDS with the
 # strict antenna deck, which sees the metal inside the SRAMs, and puts a
 # diode beside each gate that it marks. On the database's extraction it
-# repairs design rules, setup and hold as an ECO round does, since the
-# clock round's last diodes go in after its repairs
+# also sizes up the drivers of SRAM inputs near their slew limit, which
+# repair_design leaves, and repairs design rules
 # (flow/scripts/antenna_eco.tcl). The final GDS is read with the same deck
 # by antenna-strict.
 ANTENNA_MARKER_DIR := $(B)/antenna_markers

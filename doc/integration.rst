@@ -471,6 +471,11 @@ The views themselves have the limits below.
   2.1's flow put no diode at the SRAM pins, and the GDS of the revision
   at d225d6d, built by a flow with the same antenna repair, had one SRAM
   address net at a ratio of 226 on Metal4 against 200 under that check.
+  The revision's flow now places diodes at the SRAM pins, at the gates
+  that SRAMs drive and at the gates of input ports, and adds the strict
+  check's markers back as diodes; its GDS of run C67b gave no marker, but
+  that run is not a release and misses the setup target (+0.022 ns
+  against +0.10 ns).
 
 11. Read-back checks
 ====================

@@ -14,8 +14,9 @@ strict (below), one gate broke the rule: the net of
 ``g_vote[3].u_vote_bank.u_sram.u_sram/B_ADDR[7]`` had a cumulative ratio
 of 226 at Metal4, against 200. That GDS was not rebuilt here, so the
 figure is not one of this project's runs. This record gives the cause,
-the diodes that the flow now places at the SRAM pins, the strict check
-and run C67, which builds ``tsf`` with them.
+the diodes that the flow now places at the SRAM pins, the strict check,
+the antenna stage, and runs C67 and C67b, which build ``tsf`` with them
+to a final GDS with no strict marker and SIGNOFF PASS (SO24).
 
 Cause
 -----
@@ -88,8 +89,7 @@ C67 is ``make final LEVEL=tsf`` from an empty build folder, with the
 content of 21e909c in every stage's inputs. It was stopped in its first
 ECO round, to take the diodes of the input ports into the ECO rounds
 (below), and was then restarted from the routed database with that
-change (C67b), which had not reached the final stage when this record
-was written.
+change (C67b).
 
 ======================= ================== ===================================
 Stage                   Figure             Note
@@ -148,8 +148,7 @@ antenna nets by ``check_antennas``, and read -0.09 ns (hold +0.06 ns) on
 its extraction. Ten pins then had their diode beyond reach, up to
 129.7 um from an input. Rounds 2 and 3 added 45 and 11 cells and rerouted
 266 and 174 nets, each with 0 violations and 0 antenna nets, and the
-extraction before round 3 read +0.12 ns (hold +0.08 ns). The clock round
-was running when this record was written.
+extraction before round 3 read +0.12 ns (hold +0.08 ns).
 
 Diodes at the marked gates
 --------------------------
@@ -160,27 +159,115 @@ places a diode beside it on each of its signal inputs, legalized with
 every other cell locked, then routes the touched nets again with the ECO
 rounds' procedures. It stops on a summary whose marker lines it cannot
 read or count, and lists a marker inside an SRAM, since the gate behind
-it cannot be told from the marker. Trial AE1 ran it on a copy of C67's
-routed database with AS1's summary, at four threads: it found the five
-cells and added nine diodes, one on each input of the five, since a
-marker names a gate and not the input whose poly it is. It rerouted 166
-nets, 158 of them the ruled clock lines that every ECO route takes whole,
-with 0 violations and no antenna net left by ``check_antennas``. The
-strict deck on AE1's database, written and merged as for AS1, gives no
-marker (AS2, ``runs/antenna_strict_as2.txt``). A diode counts
-as a load against the fanout limit of 8, which the stage does not check:
-``net20952`` already had ten loads, three of them the router's diodes,
-and the isolation cells' group enable nets went from seven and six loads
-to eight. No make target runs the script yet.
+it cannot be told from the marker. Trial AE1 ran its first version on a
+copy of C67's routed database with AS1's summary, at four threads: it
+found the five cells and added nine diodes, one on each input of the
+five, since a marker names a gate and not the input whose poly it is.
+It rerouted 166 nets, 158 of them the ruled clock lines that every ECO
+route takes whole, with 0 violations and no antenna net left by
+``check_antennas``. The strict deck on AE1's database, written and
+merged as for AS1, gives no marker (AS2,
+``runs/antenna_strict_as2.txt``). Sign-off's electrical check leaves
+antenna diodes out of the fanout limit of 8 (``net20952`` had ten loads,
+three of them the router's diodes).
+
+C67b to the final stage
+-----------------------
+
+C67b's clock round (``eco_clock.tcl``) ended with 0 violations and 0
+antenna nets. Its final GDS, built before the antenna stage below
+existed, gave no marker of the strict deck (AS3, 25 minutes at eight
+threads), but ``signoff run signoff/tsf.toml --only timing`` on its
+database failed the electrical check (ST1):
+``g_queue[2].u_queue_bank.u_sram.u_sram/A_ADDR[1]`` at 0.6229 ns of slew
+at slow against the pin's Liberty limit of 0.5952 ns, in both modes,
+with setup +0.022 ns and hold +0.076 ns. A ``sg13g2_buf_2`` about 380 um
+away drives the pin's net, whose diode (``macro_diode_100``) the global
+route stage placed. The flow's own final report read the pin at 0.62
+against 0.60: no ECO round's ``repair_design`` had mended it, and AN1's
+did not either (below).
+
+Antenna stage
+-------------
+
+``make antenna`` (the antenna stage, between the clock round and the
+final stage, whose database it now feeds) writes the clock round's
+database as DEF, merges it with the kit's layouts, runs the strict check
+on it, extracts it, and runs ``antenna_eco.tcl``. On the extraction the
+script adds the marked gates' diodes, sizes up one step the driver of
+each SRAM input whose slew is within 10 % of the SRAMs' limit (over
+0.536 ns), runs the ECO rounds' design rule repair, adds the SRAM and
+port diodes that are missing, and reroutes the touched nets.
+
+* AN1: the marked gates' diodes and the design rule repair, then the
+  clock round's setup repair (sizing only) and hold repair, estimated at
+  +0.177 ns; 14 cells added or moved and 179 nets rerouted. The final
+  stage then read -0.04 ns (hold +0.08 ns), and the SRAM pin still at
+  0.62 ns. Not taken.
+* AN2 (618b7b7): the diodes, the SRAM input drivers and the design rule
+  repair. Three ``buf_2`` became ``buf_4`` (``A_ADDR[0]``, ``[1]`` and
+  ``[3]`` of queue bank 2, at 0.579, 0.623 and 0.541 ns), and the repair
+  put one buffer in two nets; 11 cells added or moved, 175 nets rerouted
+  with 0 violations and 0 antenna nets. The final stage reads +0.02 ns,
+  hold +0.08 ns, and no slew, capacitance or fanout violation.
+
+AN1's ``repair_design`` did not mend the SRAM pin, and its setup repair
+sized up ``wire10349``, the first gate of ``link3_valid``: rerouted, the
+port's net grew from 0.09 to 0.15 pF and the link gate's check lost 0.06
+ns against the stage's input. The stage therefore leaves setup and hold
+alone (AN2). Both trials ran ``antenna_eco.tcl`` with AS3's summary in
+place of the stage's own strict read, since both GDS files come from the
+same database. The stage's own commands on that database, run in a
+scratch folder (AS5: DEF, merge and strict check), also gave 0 markers.
+
+Sign-off of C67b
+----------------
+
+``make signoff-level LEVEL=tsf`` on C67b's final database, built with
+618b7b7's content from the antenna stage on, gives **SIGNOFF PASS** with
+29 checks passed (SO24, excerpt in ``runs/signoff_so24.txt``). Its own
+scripts pass but for ``check-regions`` (three unit bands, listed in
+``tb/pending``, as in C66), and ``make antenna-strict`` on its final GDS
+gives 0 markers (AS4, ``runs/antenna_strict_as4.txt``, 23 minutes at
+eight threads).
+
+===================================== ===================== =================
+Figure                                C67b / SO24           C66 / SO23
+===================================== ===================== =================
+Setup at slow, func (target +0.10 ns) **+0.022 ns, missed** +0.234 ns
+Hold, fast                            +0.080 ns             +0.080 ns
+Clock insertion / skew, slow          2.887 / 0.586 ns      2.889 / 0.589 ns
+Clock slew                            89.9 ps               85.2 ps
+Static IR drop                        0.243 % (2.92 mV)     0.240 %
+Power idle / quarter / full           2.513 / 7.707 /       2.501 / 7.684 /
+                                      27.179 mW             27.112 mW
+``power_mw``                          28.677 mW             28.609 mW
+Cell area                             978,392 um2           973,984 um2
+Wire                                  4.70 m                4.67 m
+Diodes                                1,027                 not counted
+Strict antenna markers                0 (AS4)               not read
+===================================== ===================== =================
+
+The setup miss is on C66's worst path too, ``link3_valid`` to the clock
+gating check of link 3's gate: its data path takes 1.70 ns from the port
+against C66's 1.49 ns. The port's net carries two diodes more (0.09
+against 0.076 pF), and the clock round's capacitance split put a
+``cap_split`` buffer (0.19 to 0.24 ns) on the path.
 
 Open
 ----
 
-* C67b has not reached the final stage, so the strict check, the own
-  scripts and sign-off have not run on a final GDS with the diodes.
+* Setup at slow is +0.022 ns against release 2.1's target of +0.10 ns
+  (SO24). No stage repairs the link gate's path without rerouting the
+  port's net (AN1).
+* Ten pins (six of vote bank 3's pins 13, queue bank 5's ``B_ADDR[6]``
+  and three gates that SRAM outputs drive) have their diode beyond the
+  120 / 40 um reach, up to 129.7 um. Every ECO round and the antenna
+  stage add one more diode for each, which lands beyond reach again: in
+  C67b's final database such a net has five or six diodes.
 * A gate whose diodes the router joins only through a higher metal, as
-  on ``net20952``, is not found by ``check_antennas``. No stage of the
-  flow yet reads the strict check's markers back into a repair:
-  ``antenna_eco.tcl`` cleared AS1's markers on a routed database (AE1,
-  AS2), but is not wired into the flow, and it checks no fanout limit.
+  on ``net20952``, is not found by ``check_antennas``; the antenna stage
+  finds it with the strict check, which takes about 25 minutes a read.
+* C67b's antenna stage took AS3's strict read, on the final GDS of the
+  same database, in place of its own (AS5 ran those commands apart).
 * Release 2.1's GDS has not been read with the strict check.

@@ -71,26 +71,33 @@ The revision for every size is under way. What has landed, with its runs:
   fast on the placement's wire model, with setup -0.08 ns and hold +0.09
   ns (T80B). P80A (R40) was the first placement.
 - `make ci` runs the checks of both levels side by side. `.ci/run` on a
-  clean clone of 7a448bd with an empty environment and home passed in
-  1,562 s beside ECO rounds on the same machine (CI27), with the strict
-  antenna check's bad cases, and on 21e909c in 1,771 s (CI26); on
-  122cd52 it had passed in 824 s alone (CI24). Later commits add the
-  antenna ECO script, which no CI target runs, and records. On b918f4f it passed in 860 s (CI23), with one spare flop
-  of `tsf80` set back and none of `tsf`. On 2da1d84 it had failed
-  `tsf80`'s floorplan check on a spare flop that the placement's repair
-  had sized up (CI21), and holding the spare flops dont_touch instead
-  stopped the repair (CI22). Later commits change records and documents
-  only.
+  clean clone of 618b7b7 with an empty environment and home passed in
+  1,276 s beside `make signoff-level` on the same machine (CI29), with
+  the strict antenna check's bad cases; on cdd37a5 in 1,479 s (CI28), on
+  7a448bd in 1,562 s (CI27) and on 122cd52 in 824 s alone (CI24). Later
+  commits change records, documents and comments only. On b918f4f it passed in 860
+  s (CI23), with one spare flop of `tsf80` set back and none of `tsf`. On
+  2da1d84 it had failed `tsf80`'s floorplan check on a spare flop that the
+  placement's repair had sized up (CI21), and holding the spare flops
+  dont_touch instead stopped the repair (CI22).
 
-`tsf` from the new RTL was signed off at release 2.1's targets, but the
-GDS that the same flow built at d225d6d breaks the antenna rule where
-sign-off does not look (below). Run C66
-(`make signoff-level LEVEL=tsf` at 89fec41, R45) built it through every
-stage, and `signoff run signoff/tsf.toml --record` on its final database
-gives **SIGNOFF PASS** with 29 checks passed (SO23, on the content of
-e772ea7, which removes C64's four rows from `tb/pending` and changes
-nothing else that sign-off reads). Its figures against release 2.1's
-are below. Three changes made the difference from C64:
+`tsf` with antenna diodes at its SRAM pins and input port gates is
+signed off, and its final GDS gives no marker of the strict antenna
+check, but it misses release 2.1's setup target: run C67b (`make final`
+from C67's routed database, then `make signoff-level LEVEL=tsf`, R46)
+gives **SIGNOFF PASS** with 29 checks passed (SO24) and +0.022 ns of
+setup at slow against +0.10 ns. Every stage read 618b7b7's content: C67
+ran the stages up to detailed routing at 21e909c and C67b the ECO rounds
+at fd55956, and the content stamps of those stages are the same at
+618b7b7; the antenna and final stages ran at 618b7b7.
+
+Run C66 (`make signoff-level LEVEL=tsf` at 89fec41, R45) met every
+target of release 2.1 below and gave **SIGNOFF PASS** with 29 checks
+passed (SO23, on the content of e772ea7, which removes C64's four rows
+from `tb/pending` and changes nothing else that sign-off reads), but its
+flow put no diode at the SRAM pins, and the GDS that the same flow built
+at d225d6d breaks the antenna rule where sign-off does not look (below).
+Three changes made the difference from C64:
 
 - each vote bank compares against its own copy of the window threshold,
   whose single register had fed all four banks across the vote row and
@@ -107,31 +114,31 @@ are below. Three changes made the difference from C64:
 Commits after e772ea7 add `tsf80`'s routing settings, which change no
 command of `tsf` but its global route's stamp, and set a spare flop that
 a placement repair sized up back to its planned cell (b918f4f), which no
-repair of C66's placement did. A fresh build of `tsf` therefore reruns
-from placement. The clean-clone `make signoff` of one commit for both
+repair of C66's placement did. C67 was built from an empty build folder
+after both. The clean-clone `make signoff` of one commit for both
 levels has not been run yet.
 
-| Target | Limit | C66 / SO23 (89fec41) | Release 2.1 (CK22) |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS |
-| Setup at slow in func, gating checks included | +0.10 ns | +0.234 ns (link 3's gating check) | +0.195 ns |
-| Hold at every corner | +0.05 ns | +0.080 ns (fast, func and shift) | +0.080 ns |
-| Clock insertion / skew at slow | 3.0 / 0.6 ns | 2.889 / 0.589 ns | 2.768 / 0.572 ns |
-| Clock at typical and fast | 3.0 / 0.6 ns | 1.894 / 0.394, 1.315 / 0.274 ns | 1.813 / 0.385, 1.258 / 0.268 ns |
-| Clock slew | 150 ps | 85.2 ps | 84.2 ps |
-| Slew at the pins, slow | 0.7 ns | none over | none over |
-| Static IR drop | 1.6 % | 0.240 % (2.88 mV) | 0.218 % |
-| DRC (main rules) and LVS | clean | clean | clean |
-| DRC, the kit's extra rules | clean | clean, 862 rules (DX8) | clean (DX7) |
-| Scan shift, every register in a chain | pass | pass, 1,247 shifts, 8 chains, spare flops among them | pass |
-| Four-state run | no X | pass | pass |
-| Latency of a one-pair window closing after the previous window's segment words, and pair rate | 22 cycles / 98 % | 21 / 99.98 % | 21 / 99.98 % |
-| Standard-cell power idle / quarter / full | 3.10 / 8.60 / 28.65 mW | 2.501 / 7.684 / 27.112 mW | 2.256 / 7.500 / 27.153 mW |
-| `power_mw` goal | 30.16 mW | 28.609 mW | 28.668 mW |
-| Cell area goal | 1,007,900 um2 | 973,984 um2 | 997,129 um2 |
-| Held-valid power | release 2.1's 28.4973 mW | 28.1668 mW (HP2) | 28.4973 mW |
-| Unit bands | 95 % of each unit | 3 of 12 fail | 3 of 12 fail |
-| Antenna ratio in the merged GDS, SRAMs' own wiring included (`make antenna-strict`) | 200 | not run; its flow put no diode at the SRAM pins (R46) | not run |
+| Target | Limit | C67b / SO24 (618b7b7) | C66 / SO23 (89fec41) | Release 2.1 (CK22) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS |
+| Setup at slow in func, gating checks included | +0.10 ns | **+0.022 ns, missed** (link 3's gating check) | +0.234 ns (link 3's gating check) | +0.195 ns |
+| Hold at every corner | +0.05 ns | +0.080 ns (fast, func and shift) | +0.080 ns (fast, func and shift) | +0.080 ns |
+| Clock insertion / skew at slow | 3.0 / 0.6 ns | 2.887 / 0.586 ns | 2.889 / 0.589 ns | 2.768 / 0.572 ns |
+| Clock at typical and fast | 3.0 / 0.6 ns | 1.893 / 0.392, 1.314 / 0.273 ns | 1.894 / 0.394, 1.315 / 0.274 ns | 1.813 / 0.385, 1.258 / 0.268 ns |
+| Clock slew | 150 ps | 89.9 ps | 85.2 ps | 84.2 ps |
+| Slew at the pins, slow | 0.7 ns | none over (after the antenna stage) | none over | none over |
+| Static IR drop | 1.6 % | 0.243 % (2.92 mV) | 0.240 % (2.88 mV) | 0.218 % |
+| DRC (main rules) and LVS | clean | clean | clean | clean |
+| DRC, the kit's extra rules | clean | not run | clean, 862 rules (DX8) | clean (DX7) |
+| Scan shift, every register in a chain | pass | pass, 1,247 shifts, 8 chains | pass, 1,247 shifts, 8 chains, spare flops among them | pass |
+| Four-state run | no X | pass | pass | pass |
+| Latency of a one-pair window closing after the previous window's segment words, and pair rate | 22 cycles / 98 % | 21 / 99.98 % | 21 / 99.98 % | 21 / 99.98 % |
+| Standard-cell power idle / quarter / full | 3.10 / 8.60 / 28.65 mW | 2.513 / 7.707 / 27.179 mW | 2.501 / 7.684 / 27.112 mW | 2.256 / 7.500 / 27.153 mW |
+| `power_mw` goal | 30.16 mW | 28.677 mW | 28.609 mW | 28.668 mW |
+| Cell area goal | 1,007,900 um2 | 978,392 um2 | 973,984 um2 | 997,129 um2 |
+| Held-valid power | release 2.1's 28.4973 mW | not run | 28.1668 mW (HP2) | 28.4973 mW |
+| Unit bands | 95 % of each unit | 3 of 12 fail | 3 of 12 fail | 3 of 12 fail |
+| Antenna ratio in the merged GDS, SRAMs' own wiring included (`make antenna-strict`) | 200 | 0 markers (AS4) | not run; its flow put no diode at the SRAM pins (R46) | not run |
 
 C64 (21130cd, R43), the first whole run from the new RTL, had failed
 setup (-0.219 ns), slew, `power_mw` (30.313 mW) and cell area (1,029,716
@@ -147,7 +154,11 @@ Metal4 (not a run of this project). The flow now places an
 `sg13g2_antennanp` beside each SRAM input that no tie cell of its own
 drives and beside each gate that an SRAM drives, after the global
 route's repairs, and each ECO round adds any that its repairs left
-missing and one beside each gate of an input port. `make antenna-strict`
+missing and one beside each gate of an input port. The antenna stage,
+between the ECO's clock round and the final stage, reads the clock
+round's database as a GDS with the strict deck, puts a diode beside each
+gate that it marks, sizes up the drivers of SRAM inputs near their slew
+limit, and repairs design rules on the extraction. `make antenna-strict`
 runs the strict deck on the final GDS and fails on any marker; it is one
 of `make signoff-level`'s own scripts, and its bad cases run in `make
 ci` (AB1).
@@ -155,23 +166,30 @@ ci` (AB1).
 - C67 (`make final` from an empty build folder, 21e909c's content)
   placed 538 diodes at the SRAM pins and read -0.09 ns (TNS -0.67 ns) at
   global route, against -0.33 ns (-2.48 ns) without them (A0). Placed
-  ahead of the first global route, they had given -0.87 ns (A1). The
-  detailed route ended with 0 violations.
-- On C67's routed database the strict deck finds no marker at any SRAM
-  pin, and five gates over the rule (AS1, `runs/antenna_strict_as1.txt`):
-  four link data isolation gates, first gates of input ports, at 221.0 to
+  ahead of the first global route, they had given -0.87 ns (A1). On its
+  routed database the strict deck found no marker at any SRAM pin and
+  five gates over the rule (AS1, `runs/antenna_strict_as1.txt`): four
+  link data isolation gates, first gates of input ports, at 221.0 to
   247.0 on TopMetal1, and one buffer at 222.5 on Metal2, which no diode
   or driver joins below Metal3 although its net has three router diodes.
-- A diode beside each of those five cells on a copy of C67's routed
-  database (`flow/scripts/antenna_eco.tcl`, trial AE1, outside the flow)
-  left the strict deck with no marker (AS2).
+  Diodes beside them on a copy cleared all five (AE1, AS2).
 - C67b restarted the ECO rounds from C67's routed database with the
-  input ports' diodes and read +0.12 ns (hold +0.08 ns) on the
-  extraction before its third round. It has not reached the final stage, so no final
-  GDS with the diodes has been read by the strict check or signed off,
-  and the sign-off figures above are C66's.
+  input ports' diodes. The final GDS of its clock round's database gave
+  no strict marker (AS3), but sign-off's electrical check failed on
+  `A_ADDR[1]` of queue bank 2 at 0.6229 ns of slew against 0.5952 ns
+  (ST1), which no ECO round's `repair_design` mended. The antenna stage
+  (AN2) sized its driver and two others from `buf_2` to `buf_4`; a first
+  version that also repaired setup lost 0.06 ns on the link gate of
+  `link3_valid` once routed (AN1, not taken).
+- C67b's final database gives SIGNOFF PASS (SO24, excerpt in
+  `runs/signoff_so24.txt`), 0 markers of the strict deck (AS4), and
+  every own script passes but `check-regions`. Its setup at slow,
+  +0.022 ns on link 3's gating check, misses the +0.10 ns target: the
+  path from `link3_valid` takes 1.70 ns against C66's 1.49 ns, with two
+  more diodes on the port's net and a capacitance split of the clock
+  round on the path.
 
-![tsf from the new RTL, signed off (run C66, 89fec41): standard cells, queue rows Q0 to Q7, vote row V0 to V3, the unit bands, the routed clock trunk (blue) and distribution (orange), the supply taps and the 532 spare cells (magenta)](runs/tsf_c66_layout.png)
+![tsf with the antenna diodes, signed off (run C67b, 618b7b7): standard cells, queue rows Q0 to Q7, vote row V0 to V3, the unit bands, the routed clock trunk (blue) and distribution (orange), the supply taps and the 532 spare cells (magenta)](runs/tsf_c67b_layout.png)
 
 `tsf80` now routes globally with no overflow. Its global route had
 stopped on congestion (G80B, T80A) because the router's 5 % share of
@@ -287,6 +305,12 @@ SO17, R34), and release 1.0 commit dba6273 (runs CK5 and SO14, R26).
 
 Closed, each with its record:
 
+- Antenna faults in the merged GDS where sign-off does not look (R46):
+  diodes at the SRAM pins, at the gates that SRAMs drive and at the gates
+  of input ports, and the antenna stage's diodes at the gates that the
+  strict deck marks. C67b's final GDS gives 0 markers of `make
+  antenna-strict` (AS4) and SIGNOFF PASS (SO24); the check fails on its
+  bad cases (AB1).
 - Release 2.1's link gate ECO (design review, W9; R38): a metal-only
   change from twelve spares, signed off on its own configuration with no
   cell added, removed or moved, the base layers, placement, pins,
@@ -397,7 +421,7 @@ Open:
   0.068 ns over the 2.70 ns of the specification's clock budget (section
   16.2), which release 1.1 held to 0.004 ns.
 - Unit bands: three units keep less than 95 % of their registers in
-  their band (C66: distance converters 83.1 %, queue banks 90.0 %,
+  their band (C66 and C67b: distance converters 83.1 %, queue banks 90.0 %,
   window sequencer 59.3 %; the other nine pass, the merge unit with
   96.8 %). Three placements missed it in release 1.0: regions
   for every band (P11a, failed to legalize), no fence with the crossing
@@ -425,21 +449,23 @@ Open:
   the first window and 816 with the run bit clear, over four links). The
   test runs one seed by default, with no timeout, reset or back-pressure
   on the segment link.
-- Antennas in the merged GDS (R46): no final GDS of `tsf` with the
-  diodes at the SRAM pins and input ports has been built, read by `make
-  antenna-strict` or signed off. The GDS of d225d6d, whose flow is C66's
-  and puts no diode at the SRAM pins, had one SRAM address net at 226 on
-  Metal4 against 200; C66's own GDS has not been read with the strict
-  deck. On C67's routed database the strict deck marks five gates at
-  221.0 to 247.0 (AS1). A gate that no diode or driver joins below a
-  higher metal, as on `net20952`, is not found by `check_antennas`, and no
-  stage of the flow reads the strict markers back into a repair yet:
-  `flow/scripts/antenna_eco.tcl`, outside the flow, put nine diodes
-  beside AS1's five cells on a copy of C67's routed database (AE1), after
-  which the strict deck gave no marker (AS2); it checks no fanout limit. Sign-off's antenna check does not see the SRAMs'
-  own wiring and gates, so `make antenna-strict` stands in for it there.
-  Release 2.1's GDS has not been read with the strict deck.
-- `tsf`'s clock skew at slow is 0.589 ns against the 0.6 ns limit (C66).
+- Setup of `tsf` with the antenna diodes: +0.022 ns at slow on link 3's
+  gating check against release 2.1's +0.10 ns (C67b, SO24). A setup
+  repair in the antenna stage rerouted the port's net longer and lost
+  0.06 ns (AN1). C66 met the target but its flow put no diode at the
+  SRAM pins.
+- Antennas in the merged GDS (R46): sign-off's antenna check does not see
+  the SRAMs' own wiring and gates, so `make antenna-strict` stands in for
+  it there (0 markers on C67b's final GDS, AS4). Ten pins (six of vote
+  bank 3's pins 13, queue bank 5's `B_ADDR[6]` and three gates that SRAM
+  outputs drive) have their diode beyond the 120 / 40 um reach, up to
+  129.7 um, and every ECO round and the antenna stage add one more for
+  each: in C67b's final database such a net has five or six diodes. Each
+  strict read takes about 25 minutes. C67b's antenna stage used AS3's
+  read of the same database in place of its own (AS5 ran the stage's
+  commands apart). C66's GDS and release 2.1's have not been read with
+  the strict deck.
+- `tsf`'s clock skew at slow is 0.586 ns against the 0.6 ns limit (C67b; 0.589 ns in C66).
   Its channel is 64.4 % full at the placement density of 0.70, above the
   60 % that design review DR9 planned, and routed clean.
 - The clean-clone `make signoff` of one commit for both levels has not
@@ -493,7 +519,7 @@ Every flow target takes the level from `LEVEL` (`tsf` by default, or
 | `make synth-count` | cell count of the first synthesis with R01's area-oriented mapping |
 | `make ci-flow-all` | both levels through placement side by side, with `check-floorplan` and `early` |
 | `make placed-picture`, `make placed-maps` | layout picture and congestion map of the placed database |
-| `make cts grt route eco final` | clock tree, global and detailed routing, the four rounds of the ECO on the routed database, GDS, netlist, DEF and SPEF; a diode beside each SRAM input and each gate that an SRAM drives (global route and every ECO round) and beside each gate of an input port (every ECO round) |
+| `make cts grt route eco antenna final` | clock tree, global and detailed routing, the four rounds of the ECO on the routed database, the antenna stage, GDS, netlist, DEF and SPEF; a diode beside each SRAM input and each gate that an SRAM drives (global route, every ECO round and the antenna stage), beside each gate of an input port (every ECO round and the antenna stage) and beside each gate that the strict antenna check marks on the ECO's database (antenna stage) |
 | `make clock-report` | insertion delay and skew at every corner, with the clock paths of the latest and earliest register segment by segment, failing on a miss |
 | `make power-estimate` | power of the three workloads from the clock-tree database, marked as an estimate |
 | `make power-report` | power of the three workloads from the final netlist and SPEF, by region, with the idle and quarter ratios, release 2.0's limits in mW (at `tsf` only, since `tsf80` has no mW target and its figures are printed unjudged), the SRAM enables and the root gate enables |
