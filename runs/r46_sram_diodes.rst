@@ -258,8 +258,13 @@ Open
 ----
 
 * Setup at slow is +0.022 ns against release 2.1's target of +0.10 ns
-  (SO24). No stage repairs the link gate's path without rerouting the
-  port's net (AN1).
+  (SO24). In trial AN3, a scratch copy of the antenna stage ran the
+  clock round's setup repair (sizing only) after its design rule repair,
+  with every cell on an input port's net held (585 cells). It sized the
+  ``cap_split`` buffer on ``link3_valid``'s path from ``buf_8`` to
+  ``buf_16``, and the final stage, run in the scratch folder, read +0.08
+  ns, hold +0.08 ns and no slew, capacitance or fanout violation. That is
+  still under the target, and neither signed off nor in the flow.
 * Ten pins (six of vote bank 3's pins 13, queue bank 5's ``B_ADDR[6]``
   and three gates that SRAM outputs drive) have their diode beyond the
   120 / 40 um reach, up to 129.7 um. Every ECO round and the antenna

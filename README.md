@@ -75,7 +75,8 @@ The revision for every size is under way. What has landed, with its runs:
   1,276 s beside `make signoff-level` on the same machine (CI29), with
   the strict antenna check's bad cases; on cdd37a5 in 1,479 s (CI28), on
   7a448bd in 1,562 s (CI27) and on 122cd52 in 824 s alone (CI24). Later
-  commits change records, documents and comments only. On b918f4f it passed in 860
+  commits change records, documents and comments only; dcbaf95 passed
+  in 2,021 s beside trial AN3 (CI30). On b918f4f it passed in 860
   s (CI23), with one spare flop of `tsf80` set back and none of `tsf`. On
   2da1d84 it had failed `tsf80`'s floorplan check on a spare flop that the
   placement's repair had sized up (CI21), and holding the spare flops
@@ -452,8 +453,10 @@ Open:
 - Setup of `tsf` with the antenna diodes: +0.022 ns at slow on link 3's
   gating check against release 2.1's +0.10 ns (C67b, SO24). A setup
   repair in the antenna stage rerouted the port's net longer and lost
-  0.06 ns (AN1). C66 met the target but its flow put no diode at the
-  SRAM pins.
+  0.06 ns (AN1); with the cells on input port nets held, a scratch copy
+  of the stage reached +0.08 ns at the final stage (AN3, not signed off
+  and not in the flow). C66 met the target but its flow put no diode at
+  the SRAM pins.
 - Antennas in the merged GDS (R46): sign-off's antenna check does not see
   the SRAMs' own wiring and gates, so `make antenna-strict` stands in for
   it there (0 markers on C67b's final GDS, AS4). Ten pins (six of vote
